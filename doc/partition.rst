@@ -1,0 +1,100 @@
+Bank partition ports
+====================
+
+``emc_bank`` is hardened once and placed eight times. It never knows its own
+number: rows on its ports are bank-local (``index[30:3]``, 28 bits), and the
+top adds the bank bits. All ports are synchronous to ``core_clk`` and every
+input and output of the bank is a register on the bank side, except the scan
+ports. Station registers sit on the top side of each link, so every link is
+register to register. Signal names below are the ports of ``rtl/emc_bank.sv``.
+
+Reset
+-----
+
+``rst_n`` is the core reset after the top's synchronizer and its pipeline, so
+it is synchronous to ``core_clk``. Every bank flop that needs a reset uses it
+synchronously. Each bank sees assertion and release at the same edge.
+
+Lookups
+-------
+
+``lk_valid``, ``lk_row``, ``lk_tag``: one lookup per cycle at most. The bank
+always takes it. The top sends a lookup only when it holds a lookup credit for
+the bank. The bank starts with ``RSP_ENTRIES`` (4) credits at the top and
+returns one by a one-cycle pulse of ``lk_credit`` when a response buffer entry
+frees, after the last beat of its response has left for the station.
+
+Gradient beats
+--------------
+
+``gb_valid``, ``gb_first``, ``gb_last``, ``gb_row``, ``gb_epoch``, ``gb_data``:
+one beat per cycle at most, the four beats of a row in order, possibly with
+gaps. ``gb_row`` and ``gb_epoch`` are valid with every beat. The top sends a
+first beat only when it holds a gradient credit for the bank. The bank starts
+with ``QUEUE_ROWS`` (16) credits at the top, one per queue slot, and returns
+one by a pulse of ``gb_credit`` when the lanes have written the last word of
+a row. A lookup and a gradient beat in the same cycle are ordered gradient
+first. In every other case the cycle of arrival is the acceptance order,
+because both paths from the top's input stage to every bank have the same
+fixed latency and never stall.
+
+Coefficients and flush
+----------------------
+
+``cfg_pair_valid`` writes ``cfg_beta`` and ``cfg_eta`` into pair
+``cfg_pair_slot``. The top writes a slot only when no row of that epoch is in
+any bank, and the write reaches the bank with the same latency as gradient
+beats, ahead of the first row that uses it. A row of epoch ``e`` uses pair
+``e`` for all its elements. ``epoch_busy[e]`` is 1 while the bank holds any
+queued or active row of epoch ``e``, from the cycle its first beat arrives.
+
+``flush_start`` is a one-cycle pulse that arrives at a gradient row boundary,
+after which no gradient beat arrives until ``flush_done`` has been seen at the
+top. The bank finishes every queued row, writes back each dirty line by a walk
+over every set and way, waits for the write response of every write-back it
+issued, and then holds ``flush_done`` at 1 until the next ``flush_start``.
+``flush_done`` is 0 from reset until the first flush completes, and the top
+counts it only after its own ``flush_start``.
+
+Events
+------
+
+``ev_hit``, ``ev_miss``, ``ev_writeback`` and ``ev_axi_error`` are one-cycle
+pulses, at most one of each kind per cycle: a lookup found its row present and
+not pending, a line was allocated, a write-back's address was issued, an AXI
+burst ended with SLVERR or DECERR (counted once per burst, at ``r_last`` or at
+the write response).
+
+Responses
+---------
+
+``rsp_valid``, ``rsp_data``, ``rsp_tag``, ``rsp_last``: four beats of one
+lookup in consecutive cycles. The bank starts a response only when it holds
+four response credits. It starts with ``STATION_RSP_CREDITS`` (8) and gets one
+back by a pulse of ``rsp_credit`` for each beat the station passes on.
+
+AXI requests
+------------
+
+``aw_valid``, ``aw_row``: the address of a write-back. ``w_valid``,
+``w_data``, ``w_last``: its eight beats, beat 7 with ``w_last``. ``ar_valid``,
+``ar_row``: a fetch. Each of the three channels has its own credits at the
+bank (``STATION_AW_CREDITS``, ``STATION_W_CREDITS``, ``STATION_AR_CREDITS``)
+and a one-cycle return pulse (``aw_credit``, ``w_credit``, ``ar_credit``) per
+item the station passes on. The bank issues a victim's AW and all its W beats
+before the AR of the fetch that replaces it; the top then keeps that order at
+the AXI port. The bank issues at most one AR at a time: the next only after
+the previous burst's last beat has arrived. It never issues a fetch of a row
+whose write-back has not yet had its write response.
+
+``r_valid``, ``r_data``, ``r_resp``, ``r_last``: read data of this bank's
+outstanding burst, in order, at most one beat per cycle, possibly with gaps.
+``b_valid``, ``b_resp``: a write response of this bank, in the order of the
+write addresses. The bank always takes both.
+
+Scan
+----
+
+``scan_en`` drives the test enable of every clock gate. ``scan_in[3:0]`` and
+``scan_out[3:0]`` are the four chains, stitched after placement. In the RTL
+``scan_out`` equals ``scan_in``.
