@@ -109,8 +109,11 @@ An accepted row updates its line in place, element by element:
 * ``beta`` and ``eta`` are the binary32 pair in force when the row's first beat
   was accepted (see Coefficients).
 
-Infinities and NaNs follow IEEE binary32 arithmetic; a NaN result is stored as
-the BF16 quiet NaN ``0x7FC0`` with the sign of the binary32 result.
+A binary32 result is rounded to 24 significant bits with an unbounded
+exponent range and is then flushed to zero, with its sign, if its magnitude is
+below 2^-126. Infinities follow IEEE binary32 arithmetic. Every NaN result,
+including one from a NaN input, is the quiet NaN ``0x7FC00000`` in binary32 and
+``0x7FC0`` in BF16.
 
 Lookup responses
 ----------------
