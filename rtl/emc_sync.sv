@@ -1,0 +1,20 @@
+// Two-flop synchronizer
+
+module emc_sync #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic [STAGES-1:0] sync_stage;
+
+  // shift the level in
+  always_ff @(posedge clk) begin
+    sync_stage <= {sync_stage[STAGES-2:0], d};
+  end
+
+  assign q = sync_stage[STAGES-1];
+
+endmodule
