@@ -1,0 +1,815 @@
+Obidos-EMC specification
+========================
+
+Obidos-EMC is a write-back embedding cache for one HBM3 pseudo-channel. It
+holds 1,024 lines in eight bank partitions, and each line is a 64-element BF16
+weight row with its BF16 momentum row. The tensor cluster sends lookups and
+gradient rows on the north edge. A lookup returns the 64 weights of its row in
+four beats. A gradient row updates the momentum and then the weights of its row
+in place, with the arithmetic given in `Interface <interface.html>`_. A request
+that misses allocates a line, writes back the victim if it is dirty, and
+fetches its row over the AXI4 manager on the south edge. Software sets the
+coefficients, starts a flush and reads the status and the counters over the
+register ring on the west edge.
+
+The ports and registers of the block are specified in
+`Interface <interface.html>`_, and the ports between the top and a bank in
+`Bank partition ports <partition.html>`_. This page gives the design behind
+them. You need it to build the RTL and the layout, and to write tests that
+reach the cases that the ports alone do not show.
+
+Normal operation
+----------------
+
+A lookup is accepted at the top's input stage and goes to the bank that its
+index bits [2:0] select. The bank reads the set's tags and compares the row with
+the gradient rows and fills that are still in progress. On a hit it reads the
+weight row in two reads of its four weight macros and sends the four beats to
+the top, which merges them into the response link.
+
+A gradient row is four beats. It counts as accepted with its first beat, and
+from then on it holds a slot of its bank's gradient queue. The bank's update
+lanes take the row one element a cycle and write the new momentum and weight
+words back into the line. The slot is free again after the last word is
+written.
+
+A request that misses takes a way of its set that nothing else is using. If
+that way is dirty, the bank first reads the victim into its write-back buffer
+and sends it as one AXI write burst. It then fetches the new row as one read
+burst and writes it into the way as the beats arrive. Requests that waited for
+the fill go on when its last beat is written.
+
+A flush writes back every dirty line while lookups continue. A commit makes a
+new pair of coefficients current for every row accepted after it.
+
+Levels, clocks and modes
+------------------------
+
+These names are fixed, because the locked sign-off limits use them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top level, module and sign-off name
+     - ``emc_top``
+   * - bank partition, hardened once and placed eight times
+     - ``emc_bank``, instances ``u_bank_0`` to ``u_bank_7`` from west to east
+   * - core clock
+     - ``core_clk``, 1.0 GHz in ``func`` and 100 MHz in ``shift``
+   * - ring clock, asynchronous to the core clock
+     - ``ring_clk``, 100 MHz in both modes
+   * - resets, active low
+     - ``core_rst_n``, ``ring_rst_n``
+   * - modes
+     - ``func``, ``shift``
+   * - update lanes per bank
+     - ``LANES`` in the package, 2 (1 is allowed and halves the gradient rate)
+
+The bank has ``core_clk`` and a reset input ``rst_n`` driven by the top's reset
+pipeline. It has no ring clock. In ``shift`` both clocks run at 10 ns,
+asynchronous to each other, with ``scan_en`` at 1, and no chain mixes the two
+domains.
+
+Address map and memories
+------------------------
+
+A row index splits into the bank in bits [2:0], the set in bits [7:3] and the
+23-bit tag in bits [30:8]. Each bank has 32 sets of four ways. A row's AXI
+address is its index times 256, and a line moves as one eight-beat INCR burst
+with the weight row in beats 0 to 3 and the momentum row in beats 4 to 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - per bank
+     - organization
+   * - tags
+     - ``fakeram_32x46``
+     - 2
+     - ways 0 and 1 in one macro, ways 2 and 3 in the other, 23 bits each
+   * - weights
+     - ``fakeram_256x128``
+     - 4 (``W0`` to ``W3``)
+     - word j of a line (elements 8j to 8j+7) in macro j mod 4 at address
+       {line, j / 4}
+   * - momentum
+     - ``fakeram_256x128``
+     - 4 (``M0`` to ``M3``)
+     - the same as the weights, so ``Wk`` and ``Mk`` hold the same elements
+   * - gradient queue
+     - ``fakeram7_64x256``
+     - 1
+     - 16 rows of four 256-bit beats
+
+The eight banks hold 88 macros. Valid, dirty, fill-pending and pseudo-LRU bits
+are flip-flops, so the victim choice and the flush walk never wait for a macro.
+The macros have no write mask. A tag write therefore rewrites both ways of its
+macro, and the other way's tag comes from the read that found the miss, with a
+bypass when a second write to the same set follows. A response needs two reads
+of all four weight macros, the first for beats 0 and 1 and the second for beats
+2 and 3.
+
+The ASAP7 macro views are typical-only, so every macro timing figure on this
+page is an estimate.
+
+Units of the top
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - place
+     - job
+   * - input stage
+     - north band, west of centre
+     - Pin registers and input FIFOs of both links, the gradient beat count,
+       the epoch of each row, lookup and gradient credits for every bank, and
+       the order of forwarding.
+   * - request stages
+     - north band, near x = 340 um and x = 1,000 um
+     - One register stage for each half of the strip.
+   * - bus stations
+     - above and below each bank
+     - Register the request, gradient and reset paths into the bank. Hold the
+       bank's response, AW, W and AR items against the credits they grant,
+       and merge them towards the pins.
+   * - response merge and output FIFO
+     - north band, east end
+     - Merge the stations' responses and hold eight beats next to the
+       response pins. ``rsp_ready`` reads the FIFO directly.
+   * - AXI arbiter
+     - south band, centre
+     - Merge AW, W and AR from the stations, keep the order at the port, and
+       return R and B to the bank that the ID names. The AXI ready inputs read
+       small FIFOs next to their pins directly.
+   * - register block
+     - north band, west end
+     - The registers, commit and flush control, and the counters, in the core
+       domain.
+   * - ring node
+     - west end
+     - Forwards frames and carries register accesses across to the core
+       domain, in the ring domain.
+   * - reset synchronizers and pipeline
+     - south band, centre, and the ring node
+     - One synchronizer for each reset pin, the port gates, and the core
+       reset pipeline to every bank.
+
+Every station holds as many items of each channel as it grants its bank
+credits (see `Bank partition ports <partition.html>`_). The stations forward
+only against the credits of the stage ahead, so nothing between a station and
+the pins ever stalls with data on a wire.
+
+Units of the bank
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - input stage and input buffer
+     - Registers the lookups and gradient beats from the station and holds the
+       requests that wait for a way.
+   * - tag pipeline
+     - Reads the two tag macros, compares four ways and picks a victim.
+   * - in-flight table
+     - The bank-local rows of the 16 queue slots, 28 bits each, compared
+       with every lookup.
+   * - miss table
+     - Four entries, one for each fill in progress, compared with every
+       request.
+   * - gradient queue
+     - The 64x256 macro and its slot state.
+   * - update lanes
+     - ``LANES`` pipelined FP32 datapaths, one element a cycle each.
+   * - response buffer
+     - ``RSP_ENTRIES`` (4) entries of a whole response each, one for each
+       lookup credit.
+   * - fill engine
+     - One line buffer, filled from the read data and written into the
+       macros in free cycles.
+   * - write-back engine
+     - One line buffer, read from the victim's way, and the AW and W items.
+   * - flush walker
+     - Walks every set and way when a flush starts.
+   * - coefficient pairs
+     - Two pairs of binary32 ``beta`` and ``eta``, one for each epoch.
+
+A lookup is compared with the in-flight table and the miss table in the cycle
+after it enters the bank, in parallel with its tag read. A gradient row or an
+allocation in the same or the previous cycle reaches that check through a
+bypass. This one-cycle check is the bank's critical control path, because the
+ordering rules below rest on it.
+
+Each way has a fill-pending state, set with its tag at allocation and cleared
+by the last fill beat. A pending way never hits and is never chosen as a
+victim.
+
+With two lanes, lane 0 owns macros 0 and 1 (words 0, 1, 4 and 5, which are
+gradient beats 0 and 2) and lane 1 owns macros 2 and 3. A lane reads the weight
+word and the momentum word of one macro pair in one cycle, updates their eight
+elements in eight cycles and writes both words back. It reads each gradient
+beat from the queue one word ahead of its use. The lanes have priority at the
+macro ports, fill beats are written in the cycles that the lanes leave free,
+and the lanes pass a queued row that waits for a fill. Rows of one line stay in
+order. Both lanes use the pair of the row's epoch for the whole row.
+
+Hit path
+--------
+
+A hit returns its first beat 13 cycles after it was accepted. Cycle 0 is the
+edge at which ``req_valid`` and ``req_ready`` are both sampled high. The path
+below is that of bank 0, the farthest from the response pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register that holds the lookup or its first beat
+     - stretch
+   * - 0
+     - pin register of the input stage
+     - pin register to the bank's input register, 3 cycles
+   * - 1
+     - west request stage
+     -
+   * - 2
+     - station above bank 0
+     -
+   * - 3
+     - bank input register
+     - bank input register to the bank's response register, 5 cycles
+   * - 4
+     - tag read data, and the result of the in-flight and miss check
+     -
+   * - 5
+     - hit way
+     -
+   * - 6
+     - first weight read (beats 0 and 1)
+     -
+   * - 7
+     - second weight read (beats 2 and 3)
+     -
+   * - 8
+     - bank response register
+     - bank response register to the output register, 4 cycles
+   * - 9
+     - station above bank 0
+     -
+   * - 10
+     - merge stage near x = 490 um
+     -
+   * - 11
+     - merge stage near x = 890 um
+     -
+   * - 12
+     - output FIFO register
+     - output register to the transfer, 1 cycle
+   * - 13
+     - transfer with ``rsp_ready`` high
+     -
+
+The sum is 3 + 5 + 4 + 1 = 13 cycles, with no cycle to spare. Banks nearer the
+east end join the merge chain further on and return sooner. Every bank's
+request path has the same two stages, its half's request stage and its own
+station, so the request latency is the same for all eight banks, as rule 2
+needs.
+
+Throughput
+----------
+
+A lane updates one element a cycle, so two lanes take a 64-element row in 32
+cycles. With rows spread evenly, each of the eight banks gets one row in every
+32 cycles, which is one row every 4 cycles for the block. A gradient row is
+four beats and a response is four beats, so both links are busy in every cycle
+at that rate.
+
+That rate has no margin. A lane cycle that is lost is never made up, and the
+queue then fills until ``grad_ready`` falls. This is why the lanes have
+priority at the macro ports and only the later row's writes to a line wait for
+a reader, as described above and in rule 3. The macro ports are far from full.
+In 32 cycles a weight macro serves 2 lane reads, 2 lane writes and 2 lookup
+reads, and the queue macro 4 beat writes and 4 beat reads.
+
+With ``LANES`` at 1, one lane owns all four pairs, a row takes 64 cycles, and
+the block sustains a gradient row every 8 cycles.
+
+Ordering rules
+--------------
+
+The rules below state what the top and the banks must keep. What a test sees at
+the ports is in Interface, under Where requests meet.
+
+1. A lookup returns its row after every gradient row accepted before it and
+   none accepted after it, never a partly updated row. A lookup and a first
+   beat for the same row accepted at the same edge are ordered gradient first.
+2. The top's input stage is the ordering point. For each bank, lookups and
+   gradient rows are forwarded in acceptance order. A request held for lack of
+   a credit holds the later requests of the other link to the same bank. Both
+   paths from the input stage to every bank have the same fixed latency and
+   never stall.
+3. In a bank, a lookup is a pending reader of its line from its check until its
+   second weight read. It waits for exactly the in-flight rows and the fill
+   that it matched. The lane writes of a later gradient row to that line wait
+   until the reader is done, while the lanes go on with other words and rows.
+   No write to a line falls between the two reads of one lookup.
+4. Every request is compared with the miss table. A lookup that matches a
+   pending fill waits for it, and a gradient row that matches one joins it and
+   is applied after the fill. A miss allocates a way that is not fill-pending
+   and has no in-flight row or pending reader. When every way of the set is
+   busy, the request waits in the bank's input buffer and holds every later
+   request to the same set until it has a way. Those held requests are left
+   out when the bank decides whether a way is busy, to avoid a deadlock, so
+   the wait ends once the rows and reads ahead of it finish.
+5. A dirty victim is read into the write-back buffer first, and its dirty bit
+   clears when that read commits. Its AW and W items leave the bank before the
+   AR of the fetch. The top releases a bank's AR to the port only after both
+   the AW handshake and the ``axi_wlast`` handshake of every write burst that
+   the bank issued before that AR have completed at the port. A fetch of a row
+   whose write-back has no write response yet waits for it.
+6. A flush command takes effect at a gradient row boundary. The top then holds
+   the gradient link, every bank drains its queue and lanes, walks every set
+   and way and writes back each dirty line. Lookups continue. The flush is
+   done when every bank has walked and every write-back has its write
+   response. A flush command while one runs is refused.
+7. A commit takes the shadow pair and waits, with ``STATUS.COMMIT_BUSY`` set,
+   until no accepted gradient row still carries the previous epoch. Only then
+   is that epoch's pair slot rewritten and the new epoch made current, at a
+   gradient row boundary. A second commit while one waits is refused.
+8. A core reset also resets the tensor cluster's ends of the three links and
+   the HBM controller's port. After the reset, the next gradient beat is a
+   first beat, and no earlier lookup is answered.
+9. A ring node that has an access in flight holds its response until a ring
+   cycle in which no frame arrives, so no passing frame is lost or delayed. A
+   request to a busy node is refused at once with status 10.
+10. AXI read data of different IDs may interleave, and each bank takes its own
+    beats as they come. An error response is counted and latched in
+    ``STATUS.AXI_ERROR``, and the data is used as received.
+
+The epoch of a row is set at the input stage, but a bank reports a row in
+``epoch_busy`` only from the cycle in which its first beat arrives. For rule 7
+the top therefore counts its own rows of each epoch in the input FIFO and the
+request stages, and it trusts a bank's ``epoch_busy`` only after the
+round trip of that signal has passed since it last forwarded a row of that
+epoch.
+
+Protocol model results
+----------------------
+
+The rules above are model-checked, at the smallest size at which requests
+collide, by a messages model and a pipeline model. Their results, what each
+model leaves out, and the decisions taken while writing them are in
+`Protocol models <protocol_models.html>`_.
+
+Resets
+------
+
+A reset of one domain alone leaves the other domain running. Each reset pin
+enters a two-flop synchronizer (``emc_sync``) for assertion and release alike,
+and no flop in the design has an asynchronous reset, because no ASAP7 scan flop
+has one. The synchronizer's output is a register, and it closes every valid and
+ready output of its domain. An output therefore changes only just after an edge
+of its own clock. Behind the synchronizer the reset is pipelined, and every
+flop of the domain enters and leaves reset at the same edge, at least one cycle
+after the ports have closed.
+
+.. list-table:: Core reset pipeline
+   :header-rows: 1
+
+   * - stage
+     - place
+     - edge at which it asserts
+   * - synchronizer, first flop
+     - south band, centre
+     - 1
+   * - synchronizer, second flop, ports closed
+     - south band, centre
+     - 2
+   * - centre stage
+     - south band, centre
+     - 3
+   * - quarter stage
+     - bands at the quarter points
+     - 4
+   * - station stage
+     - bands above and below each bank
+     - 5
+   * - bank ``rst_n`` register, and the last stage of each top unit
+     - inside each bank, and beside each top unit
+     - 6
+   * - every core flop in reset
+     -
+     - 7
+
+Edges are counted from the pin's fall. Add one edge when the fall comes too
+close to edge 1 for the first flop to capture it. The depth is four stages
+after the synchronizer. Two hops of about 350 um and 260 um reach the station
+over the farthest bank, because each hop is kept to about 400 um (see
+Floorplan), and the centre stage before them puts the internal reset one
+cycle behind the port gate. The release travels the same pipeline, and the port gate opens from a matched
+chain, so the ports open in the cycle in which every flop behind them runs. A
+transfer in that first cycle is taken normally. The bound in Interface leaves
+room for more stages if the layout needs them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - core reset
+     - Empties the cache (every line invalid, no write-back), every queue and
+       table, resets the AXI manager and returns every register to its reset
+       value. Lookups in flight are never answered. The ring node answers every
+       request with status 01 while it sees the core in reset, and answers its
+       access in flight, if it has one, the same way.
+   * - ring reset
+     - Loses the frame in the ring node and the access in flight. It never
+       changes a core register, although a write whose request had already
+       crossed may still be performed with its own data. The core domain goes
+       on.
+
+Each domain's reset state crosses into the other domain through a synchronizer
+and cancels that domain's half of the register crossing. After either reset the
+ring side starts a new access only when it sees the acknowledge low.
+
+A reset pin must be held low for 40 ns (Interface). The slowest synchronizer
+that must see either reset runs on ``ring_clk`` at 10 ns. A low level of 20 ns
+plus setup always spans one ring edge that samples it cleanly, whatever its
+phase. The 40 ns doubles that, and it is far longer than the seven core
+cycles that the core reset pipeline needs.
+
+Registers and the crossing
+--------------------------
+
+The registers are listed in Interface. They live in the core domain, in the
+register block at the west end of the north band. The ring node only forwards
+frames and carries one access at a time across, as a four-phase request and
+acknowledge through ``emc_sync`` synchronizers. The address, write flag and
+write data are held stable from the request until the acknowledge rises, and
+the read data from the acknowledge until the request falls, so only the
+request and acknowledge are synchronized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ring cycle
+     - step
+   * - 0
+     - The request frame is taken into the node, which is busy from now on.
+   * - 1
+     - The request rises. The core sees it 2 or 3 core cycles later, performs
+       the access and raises the acknowledge.
+   * - 3 to 4
+     - The ring side sees the acknowledge, builds the response frame and drops
+       the request. The response leaves at the first ring cycle in which no
+       frame arrives.
+   * - 6 to 8
+     - The core has dropped the acknowledge and the ring side has seen it. The
+       node is free.
+
+A commit and a flush are performed as the ``COMMAND`` write arrives in the core
+and then run on their own. Their refusal (rule 6 and rule 7) is decided in the
+core domain and comes back in the response's status. Each bit of a
+``COMMAND`` write is decided on its own, and the response carries status 10
+if either bit was refused. The coefficient pair goes
+from the register block to the input stage, and from there to the banks with
+the same latency as gradient beats, ahead of the first row that uses it.
+
+Port budgets
+------------
+
+The budget is the part of the period that the neighbour takes, outside the
+block. It is counted from the neighbour's clock, which is taken to arrive with
+the block's own nominal insertion (a virtual clock with that source latency),
+so that the block's share of a port path is the period less the budget and
+the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - ``func``, A0
+     - ``func``, B0
+     - ``shift``
+   * - ``req_*``, ``grad_*``
+     - north, west of centre
+     - 450 ps in and out
+     - 450 ps in and out
+     - none
+   * - ``rsp_valid``, ``rsp_data``, ``rsp_tag``, ``rsp_last``
+     - north, east end (B0: east)
+     - 450 ps out
+     - 550 ps out
+     - none
+   * - ``rsp_ready``
+     - north, east end (B0: east)
+     - 450 ps in
+     - 450 ps in
+     - none
+   * - ``axi_*``
+     - south, centre
+     - 400 ps in and out
+     - 500 ps in and out
+     - none
+   * - ``ring_in_*``, ``ring_out_*``
+     - west
+     - 4 ns in and out
+     - 4 ns in and out
+     - none
+   * - ``scan_in``, ``scan_out``
+     - west
+     - none
+     - none
+     - 4 ns in and out
+   * - ``scan_en``
+     - west
+     - constant 0
+     - constant 0
+     - constant 1
+   * - ``core_rst_n``, ``ring_rst_n``
+     - south, centre
+     - asynchronous
+     - asynchronous
+     - asynchronous
+
+In A0 the block's share is 520 ps on the links and 570 ps on the AXI ports.
+In B0 it falls to 420 ps on the response outputs and 470 ps on the AXI ports,
+which is why A0 keeps at least 100 ps of slack on every such path (see B0
+revision). The ring and scan ports get the rest of the 10 ns period, 6 ns
+less the setup uncertainty of their clock.
+
+Floorplan
+---------
+
+The bank outline follows from its macro area and its cell estimate at 52%
+utilization, counted as standard cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - eight ``fakeram_256x128``, 16.72 x 84.0 um
+     - 11,236 um²
+   * - one ``fakeram7_64x256``, 33.25 x 46.8 um
+     - 1,556 um²
+   * - two ``fakeram_32x46``, 6.08 x 11.2 um
+     - 136 um²
+   * - macros
+     - 12,928 um²
+   * - standard cells, about 27,000, with about 7,000 scan flops of
+       0.36 um² (2,550 um²)
+     - 4,500 um²
+   * - macros and cells at 52%
+     - 33,500 um²
+   * - bank outline
+     - 168 x 200 um (33,600 um²)
+
+The height follows from the strip. Eight banks side by side in a 6:1 strip
+with two bands of 12 um give 8 x 33,600 / h = 6 (h + 30), so h is about 197 um,
+rounded to 200 um and a width of 168 um. The macro row fits that width. Four
+pairs of 2 x 16.72 um with a shared channel of 8 um each take 165.8 um.
+
+Note that the buffers that this page names hold about 8,200 bits in a bank
+(four responses of 1,024 bits and two line buffers of 2,048 bits), more than
+the 7,000 flops of the estimate. If the first synthesis confirms that, redo
+the sum above with the synthesized area. At 6,000 um² of cells the outline
+grows to about 182 x 200 um.
+
+In the bank the eight data macros stand in one row across the middle as four
+pairs, ``Wk`` mirrored beside ``Mk``, with their pin edges facing the pair's
+channel. That channel holds the pair's read registers and write multiplexers.
+The pair's buses leave it north and south on M3, and on M5 over the macros.
+The 116 um of height outside the macro row hold the north part (input
+stage, tag macros, tables, control, gradient queue and lanes) and the south
+part (fill and write-back engines and their line buffers). The north part
+must fit the 46.8 um of the queue macro. The link pins are on the bank's north
+edge and the AXI pins on its south edge, all on M5. The bank routes up to M5.
+
+.. list-table:: Strip
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - die height
+     - 230 um
+     - 200 um of bank, two bands of 12 um (44 rows of 0.27 um), 3 um to
+       each edge
+   * - die width
+     - 1,380 um
+     - 6 x 230 um
+   * - banks
+     - 1,344 um
+     - 8 x 168 um
+   * - channels
+     - 4 um
+     - 1,380 - 1,344 = 36 um, for seven channels and two ends of 4 um
+   * - band area
+     - 2 x 16,500 um²
+     - 12 um x 1,372 um each
+
+The channels hold no standard-cell rows, because rows that short beside a
+macro get no tap cells. Every top cell sits in the bands, and the top routes
+its east-west buses over the banks on M6 and M7. The bands are large for the
+top as a whole. The tight spots are local, at the output FIFO in the last
+100 um of the north band and at the AXI pin registers at the south centre.
+The station buffers hold eight beats of response above each bank and eight
+beats of write data below it, about 2,100 bits each, and their flops alone
+fill about 40% of the band over their bank. Over eight stations they come to
+about 33,500 flops, more than the top's estimate of 15,000 cells, so the top's
+figures are corrected from the first synthesis as well.
+
+Every register-to-register wire is kept to about 400 um, so that a repeated
+wire fits in the cycle with its stage's logic. The longest hops follow from
+the bank centres at x = 88 + 172k um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - longest hop
+     - length
+   * - request, input stage (x = 600 to 690 um) to bank 7
+     - input stage to the east request stage at x = 1,000 um
+     - about 400 um
+   * - request, input stage to bank 0
+     - input stage to the west request stage at x = 340 um
+     - about 350 um
+   * - response, bank 0 to the output FIFO at x = 1,290 um
+     - each of three merge hops
+     - about 400 um
+   * - core reset, south centre to bank 0 or 7
+     - centre stage to a quarter stage
+     - about 350 um
+
+Clocks
+------
+
+``core_clk`` enters at the south centre. The top's tree is a balanced binary
+spine to the eight bank clock pins, and the band registers hang on the nearest
+branch with their insertion matched to the banks' arrival. SRAM clock pins are
+balanced with the registers they talk to. ``ring_clk`` has a small tree of its
+own in the ring node at the west end.
+
+The limits are 595 ps of insertion and 100 ps of skew at SS, with the 5% late
+and early derates. The nominal budgets are set so that the derated sums meet
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - bank
+     - top, port to bank pins
+     - nominal sum
+     - at SS with derates
+     - limit
+   * - insertion
+     - 280 ps
+     - 270 ps
+     - 550 ps
+     - 1.05 x 550 = 578 ps
+     - 595 ps
+   * - skew
+     - 25 ps
+     - 15 ps
+     - 40 ps
+     - 1.05 x 550 - 0.95 x 510 = 93 ps
+     - 100 ps
+
+The skew line counts the latest path at full insertion against the earliest at
+550 - 25 - 15 = 510 ps, because the paths to the two end banks share almost
+nothing. A top budget of 300 ps would give 1.05 x 580 = 609 ps, and skew
+budgets of 40 and 30 ps would give 1.05 x 580 - 0.95 x 510 = 124 ps, both over
+their limits. The clock budget script applies these derates over both levels.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared as 1.5% for the bank and
+1.5% for the top, because their drops add. At 0.63 V that is 9.45 mV for each
+level on each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - power
+     - per bank
+   * - ``fakeram_256x128``
+     - 4 mW
+     - 8, 32 mW
+   * - ``fakeram7_64x256``
+     - 4 mW
+     - 1, 4 mW
+   * - ``fakeram_32x46``
+     - 1 mW
+     - 2, 2 mW
+   * - macros of one bank
+     -
+     - 38 mW
+   * - macros of eight banks
+     -
+     - 304 mW
+
+The cells' power comes from the activity of the sustained workload run. The
+bank's grid and power pins end on M5. The top's grid runs on M6 and M7 over
+the banks and is fed where the chip grid reaches its M7 straps (see
+`Integration <integration.html>`_). At most 28% of the cells are SLVT,
+counted over all levels.
+
+Test
+----
+
+Flops are swapped for scan flops after the floorplan and stitched by location
+after a first placement. Clock gates use ``emc_clock_gate``, a wrapper around
+the kit's integrated clock gate, with ``scan_en`` on its test enable, so every
+gated register shifts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - contents
+     - clock
+   * - 0 to 3
+     - chain 0 to 3 of each bank, ``u_bank_0`` to ``u_bank_7`` from west to
+       east
+     - ``core_clk``
+   * - 4
+     - the top's core registers
+     - ``core_clk``
+   * - 5
+     - the ring node's registers
+     - ``ring_clk``
+
+Each bank chain holds about a quarter of the bank's flops, so chains 0 to 3
+are about 8 x 1,750 = 14,000 flops long at the estimate. The synchronizer
+flops go into the chain of the clock that drives them.
+
+B0 revision
+-----------
+
+B0 is an ECO on the A0 routed database for the next stepping. The response
+link moves to the east edge at 550 ps of output delay, and the AXI budget
+tightens to 500 ps each way. The RTL and the latency stay the same. No flop is
+added, the clock tree cells keep their place and size, the macros and the bank
+outlines stay where they are, and at most 10% of each level's cells are added,
+resized or moved. You report B0 as equivalent to the A0 netlist, with its
+clock tree unchanged and the share of cells touched.
+
+A0 is laid out for that change. The response pins and the output FIFO sit at
+the east end of the north edge, within about 100 um of the north-east corner,
+so B0 moves the pins round the corner and rebuffers the wires without a new
+register. The AXI pin registers sit next to their pins, and every response and
+AXI port path keeps at least 100 ps of slack in A0, which is exactly what B0
+takes away.
+
+Budgets to track
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - figure
+     - where it is measured
+   * - bank cells
+     - about 27,000
+     - first synthesis, with ``LANES`` then fixed
+   * - top cells
+     - about 15,000
+     - first synthesis
+   * - SRAMs
+     - 88
+     - netlist count
+   * - clock period
+     - 1.0 ns core, 10 ns ring and shift
+     - sign-off, every mode and corner
+   * - uncertainty
+     - 30 ps setup core, 300 ps ring, 8 ps hold
+     - constraints
+   * - hit latency
+     - 13 cycles
+     - testbench figure ``hit_latency_cycles``
+   * - throughput
+     - one lookup row and one gradient row every 4 cycles
+     - testbench figures ``lookup_row_cycles`` and ``grad_row_cycles``
+   * - insertion and skew
+     - 595 ps and 100 ps, with derates
+     - clock budget script over both levels
+   * - SLVT share
+     - 28%
+     - the project's own script
+   * - utilization
+     - 52% per bank
+     - the project's own script
