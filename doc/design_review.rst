@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who were given only the requirements and the plan. Each finding came
+with a concrete case that fails, and each was fixed in the plan, which is now
+the `Specification <specification.html>`_. The later cases R2-1 to R2-6 were
+found by reading the plan and the requirements, and each is covered as the
+table says.
+
+A finding is high when its case gives wrong data, a lost transfer or a hang,
+and medium when it misses a target or breaks a rule at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A lookup held at the top for lack of a credit is overtaken by a
+       gradient row for the same row that was accepted a cycle later. The
+       lookup returns the update, or half old and half new data.
+     - high
+     - Per bank, both links are forwarded in acceptance order. A lookup credit
+       is a free response entry. A lookup is a pending reader until its last
+       read, and a later row's lane writes to that line wait.
+     - ``test=ordering``, messages model, pipeline model
+   * - DR-2
+     - Two lookups to an uncached row, one cycle apart. The second hits the
+       new way before its fill, or allocates a second copy of the row. A
+       gradient row during the fill is overwritten by it.
+     - high
+     - Every request is checked against the miss table with the in-flight
+       check. Ways have a fill-pending state. A lookup waits for the fill, a
+       gradient row joins it, and allocations are bypassed to later requests.
+     - ``test=ordering``, pipeline model
+   * - DR-3
+     - Holding a whole later row behind a lookup, a queue head waiting for a
+       fill, queue port conflicts and fill writes each cost lane cycles. At a
+       rate with no margin they are never made up, and the gradient link
+       stalls.
+     - medium
+     - Only the later row's writes wait. The lanes pass a row that waits for a
+       fill, read gradient beats one word ahead and have priority at the macro
+       ports. Fill beats are buffered.
+     - ``test=workload`` (``grad_row_cycles``, with repeated rows and
+       lookups to the same rows)
+   * - DR-4
+     - Write-backs of banks 1 and 2 fill the W chain, and bank 0's fetch AR
+       reaches the port before its victim's W.
+     - medium
+     - The arbiter holds a bank's AR until that bank's earlier write bursts
+       have passed ``axi_wlast`` at the port (extended by R2-6).
+     - ``test=axi`` (three banks evicting at once, with a check at the port)
+   * - DR-5
+     - A ``beta`` or ``eta`` write reaches the core in the middle of a row, so
+       one row mixes two coefficients. Separate writes also give rows a pair
+       that was never set.
+     - medium
+     - A shadow pair is committed as one access. Each row carries the epoch of
+       its first beat, and a bank holds two pairs.
+     - ``test=commit``
+   * - DR-6
+     - With toggle handshakes, a reset of one domain leaves the toggles
+       unequal. A ring reset after an odd number of writes starts a flush or
+       overwrites ``beta``, and a core reset blocks the first access.
+     - high
+     - Registers live in the core domain. One access crosses at a time as a
+       four-phase handshake. Each reset is synchronized into the other domain
+       and cancels the access at both ends.
+     - ``test=ring_reset``, ``test=core_reset`` (after odd and even write
+       counts, with a flush crossing)
+   * - DR-7
+     - Behind a plain synchronizer, ``req_ready``, ``grad_ready`` and the AXI
+       valids stay active for three edges after ``core_rst_n`` falls, so the
+       block accepts requests in reset.
+     - high
+     - The synchronizer output closes every valid and ready output of its
+       domain (made register-driven by R2-3).
+     - ``test=core_reset``, ``test=ring_reset``, on the RTL and the netlist
+   * - DR-8
+     - A flush arrives after beat 1 of a gradient row. The link is held, beats
+       2 to 4 never arrive, the bank cannot drain, and the flush never ends.
+     - high
+     - The flush takes effect at a row boundary. A second flush command is
+       refused while one runs.
+     - ``test=flush`` (at each beat offset), messages model
+   * - DR-9
+     - A registered ``rsp_ready`` makes ``rsp_valid`` drop after every beat,
+       so a response takes 8 cycles and the lookup rate halves. The AXI
+       readies slow write-backs the same way.
+     - high
+     - The ready inputs read a FIFO next to their pins directly, and the
+       stations behind it forward against its credits.
+     - ``test=workload`` (``lookup_row_cycles``), sign-off timing of the
+       ready paths
+   * - DR-10
+     - Insertion budgets of 300 + 280 ps give 609 ps with the 5% derate, over
+       595 ps. Skew budgets of 40 + 30 ps give about 124 ps between the end
+       banks.
+     - medium
+     - Nominal budgets of 280 ps and 25 ps in the bank and 270 ps and 15 ps
+       in the top, with the derates in the sum.
+     - clock budget script on both levels, after clock tree synthesis and
+       after routing
+   * - DR-11
+     - One synchronized reset net reaches flops 900 um away with a fan-out of
+       tens of thousands, about 1,000 to 1,050 ps at SS in a 1,000 ps cycle.
+       The release lands in different cycles in different flops.
+     - medium
+     - The reset is pipelined with equal depth to every bank, and the ports
+       open when the release has reached the last stage.
+     - ``test=core_reset`` (access in the first cycle after release at both
+       end banks), flat timing script (no exception on the reset net)
+   * - DR-12
+     - An in-flight table of 18 entries sees only rows in the queue and the
+       lanes. A 19th gradient row waits unseen in the input buffer, and a
+       lookup right behind it returns weights without its update.
+     - medium
+     - A gradient credit is a queue slot, kept until the row's last lane
+       write, so every accepted row is in the table from its first beat.
+     - ``test=ordering`` (twenty rows to one bank, then a lookup to the last)
+   * - R2-1
+     - A second commit follows the first while rows of the old epoch are still
+       queued. It rewrites the pair slot that those rows use, and they are
+       updated with the wrong coefficients.
+     - high
+     - A commit waits with ``COMMIT_BUSY`` until no accepted row carries the
+       previous epoch. A commit while one waits is refused with status 10.
+     - ``test=commit``
+   * - R2-2
+     - A core reset arrives in the middle of a gradient row. The block counts
+       beats from zero again while the tensor cluster sends the rest of the
+       row, so every later row is framed wrongly.
+     - high
+     - The core reset also resets the tensor cluster's link ends and the HBM
+       controller's port. The next gradient beat after reset is a first beat.
+     - ``test=core_reset``
+   * - R2-3
+     - A reset gate that follows the pin asynchronously changes valid and
+       ready outputs between clock edges, so a neighbour samples a partial
+       transfer. ASAP7 also has no scan flop with an asynchronous reset.
+     - high
+     - A two-flop synchronizer for assertion and release, port gates driven
+       from its output register, and the internal reset at least one cycle
+       after the ports close. No flop has an asynchronous reset.
+     - ``test=core_reset``, ``test=ring_reset``
+   * - R2-4
+     - A ring node sends its response in a cycle in which a frame arrives
+       from upstream, and one of the two frames is lost. A second request to a
+       busy node overwrites the first.
+     - medium
+     - The node holds its response until a ring cycle with no incoming frame,
+       and refuses a request while busy with status 10.
+     - ``test=ring``
+   * - R2-5
+     - A miss waits for a way of its set, and later lookups and rows to the
+       same set keep the ways busy, so the miss waits without limit. If the
+       held requests counted as busy, the set would deadlock.
+     - high
+     - The waiting request holds every later request to its set, and held
+       requests are left out of the busy decision, so its wait is bounded.
+     - ``test=starve``, pipeline model
+   * - R2-6
+     - The AR hold of DR-4 looks at ``axi_wlast`` only. W beats may pass the
+       port before their AW, so the fetch's AR passes while the victim's AW
+       still waits in the AW chain.
+     - medium
+     - The top releases a bank's AR only after both the AW handshake and the
+       ``axi_wlast`` handshake of every earlier write burst of that bank.
+     - ``test=axi``
+
+Two figures were corrected without a fault being shown:
+
+* The bank's cell area estimate was raised from 3,800 to 4,500 um², because
+  about 7,000 scan flops take 2,550 um² on their own.
+* The bank outline became about 168 x 200 um. At that width one row of four
+  macro pairs leaves channels of about 8 um, so the pair buses also use M5 over
+  the macros.
