@@ -1,0 +1,27 @@
+Obidos-EMC
+==========
+
+Obidos-EMC is a write-back embedding cache with a fused momentum update for one
+HBM3 pseudo-channel, built in ASAP7 at 1.0 GHz. It holds 1,024 lines in eight
+bank partitions under one top level. These pages describe it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - document
+     - contents
+   * - `Specification <specification.html>`_
+     - The design, its pipeline, ordering rules, resets, floorplan, clocks,
+       power, test and the B0 revision.
+   * - `Interface <interface.html>`_
+     - The top's ports, registers and the outcome wherever requests meet.
+   * - `Bank partition ports <partition.html>`_
+     - The ports and protocols between the top and a bank.
+   * - `Protocol models <protocol_models.html>`_
+     - The model checks of the ordering rules and what they found.
+   * - `Integration notes <integration.html>`_
+     - Pin orders, AXI values, resets, ring controller rules, power feed
+       points and the B0 port changes.
+   * - `Design review <design_review.html>`_
+     - The faults found in the plan, their fixes and the tests that cover
+       them.
