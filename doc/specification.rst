@@ -156,9 +156,9 @@ Units of the top
      - Forwards frames and carries register accesses across to the core
        domain, in the ring domain.
    * - reset synchronizers and pipeline
-     - south band, centre, and the ring node
-     - One synchronizer for each reset pin, the port gates, and the core
-       reset pipeline to every bank.
+     - beside each group of ports, and the ring node
+     - The synchronizers and port gates of both resets, and the core reset
+       pipeline to every bank.
 
 Every station holds as many items of each channel as it grants its bank
 credits (see `Bank partition ports <partition.html>`_). The stations forward
@@ -374,11 +374,19 @@ Resets
 A reset of one domain alone leaves the other domain running. Each reset pin
 enters a two-flop synchronizer (``emc_sync``) for assertion and release alike,
 and no flop in the design has an asynchronous reset, because no ASAP7 scan flop
-has one. The synchronizer's output is a register, and it closes every valid and
-ready output of its domain. An output therefore changes only just after an edge
+has one. The synchronizer's output is a register, and it closes the valid and
+ready outputs of its domain. An output therefore changes only just after an edge
 of its own clock. Behind the synchronizer the reset is pipelined, and every
 flop of the domain enters and leaves reset at the same edge, at least one cycle
 after the ports have closed.
+
+The core ports lie in three groups up to 700 um apart (the links at the north
+centre, the response link at the north-east corner, the AXI port at the south
+centre). A gate fed from one distant register would not fit the port budget,
+so ``core_rst_n`` goes to a synchronizer beside each group, and each group's
+gate closes from its own synchronizer. The one at the south centre also starts
+the reset pipeline. The ring ports all lie beside the ring node, which has
+the one ring synchronizer.
 
 .. list-table:: Core reset pipeline
    :header-rows: 1
@@ -386,37 +394,36 @@ after the ports have closed.
    * - stage
      - place
      - edge at which it asserts
-   * - synchronizer, first flop
-     - south band, centre
+   * - synchronizers, first flop
+     - beside each group of ports
      - 1
-   * - synchronizer, second flop, ports closed
-     - south band, centre
+   * - synchronizers, second flop, ports closed
+     - beside each group of ports
      - 2
-   * - centre stage
-     - south band, centre
-     - 3
    * - quarter stage
-     - bands at the quarter points
-     - 4
+     - south band, near x = 345 um and x = 1,035 um
+     - 3
    * - station stage
      - bands above and below each bank
-     - 5
+     - 4
    * - bank ``rst_n`` register, and the last stage of each top unit
      - inside each bank, and beside each top unit
-     - 6
+     - 5
    * - every core flop in reset
      -
-     - 7
+     - 6
 
 Edges are counted from the pin's fall. Add one edge when the fall comes too
-close to edge 1 for the first flop to capture it. The depth is four stages
+close to edge 1 for a first flop to capture it. The depth is three stages
 after the synchronizer. Two hops of about 350 um and 260 um reach the station
 over the farthest bank, because each hop is kept to about 400 um (see
-Floorplan), and the centre stage before them puts the internal reset one
-cycle behind the port gate. The release travels the same pipeline, and the port gate opens from a matched
-chain, so the ports open in the cycle in which every flop behind them runs. A
-transfer in that first cycle is taken normally. The bound in Interface leaves
-room for more stages if the layout needs them.
+Floorplan), and one more reaches the bank's own register. The release travels
+the same pipeline. A port gate opens only when its own synchronizer has
+released and the release from the pipeline has reached it through a matched
+chain, so the ports open in the cycle in which every flop behind them runs,
+7 edges after the pin rises (8 if a first flop misses it). A transfer in that
+first cycle is taken normally. The bound in Interface leaves room for more
+stages if the layout needs them.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +449,7 @@ ring side starts a new access only when it sees the acknowledge low.
 A reset pin must be held low for 40 ns (Interface). The slowest synchronizer
 that must see either reset runs on ``ring_clk`` at 10 ns. A low level of 20 ns
 plus setup always spans one ring edge that samples it cleanly, whatever its
-phase. The 40 ns doubles that, and it is far longer than the seven core
+phase. The 40 ns doubles that, and it is far longer than the six core
 cycles that the core reset pipeline needs.
 
 Registers and the crossing
@@ -476,11 +483,11 @@ request and acknowledge are synchronized.
 
 A commit and a flush are performed as the ``COMMAND`` write arrives in the core
 and then run on their own. Their refusal (rule 6 and rule 7) is decided in the
-core domain and comes back in the response's status. Each bit of a
-``COMMAND`` write is decided on its own, and the response carries status 10
-if either bit was refused. The coefficient pair goes
-from the register block to the input stage, and from there to the banks with
-the same latency as gradient beats, ahead of the first row that uses it.
+core domain and comes back in the response's status. Each bit of a ``COMMAND``
+write is decided on its own, and the response carries status 10 if either bit
+was refused. The coefficient pair goes from the register block to the input
+stage, and from there to the banks with the same latency as gradient beats,
+ahead of the first row that uses it.
 
 Port budgets
 ------------
@@ -521,8 +528,8 @@ the setup uncertainty.
      - none
    * - ``ring_in_*``, ``ring_out_*``
      - west
-     - 4 ns in and out
-     - 4 ns in and out
+     - 4 ns each way
+     - 4 ns each way
      - none
    * - ``scan_in``, ``scan_out``
      - west
@@ -582,7 +589,7 @@ Note that the buffers that this page names hold about 8,200 bits in a bank
 (four responses of 1,024 bits and two line buffers of 2,048 bits), more than
 the 7,000 flops of the estimate. If the first synthesis confirms that, redo
 the sum above with the synthesized area. At 6,000 um² of cells the outline
-grows to about 182 x 200 um.
+grows to about 182 x 200 um and the strip to about 1,490 um.
 
 In the bank the eight data macros stand in one row across the middle as four
 pairs, ``Wk`` mirrored beside ``Mk``, with their pin edges facing the pair's
@@ -648,7 +655,7 @@ the bank centres at x = 88 + 172k um.
      - each of three merge hops
      - about 400 um
    * - core reset, south centre to bank 0 or 7
-     - centre stage to a quarter stage
+     - synchronizer to a quarter stage
      - about 350 um
 
 Clocks
@@ -703,28 +710,34 @@ level on each rail.
    :header-rows: 1
 
    * - macro
-     - power
+     - power each
      - per bank
+     - power per bank
    * - ``fakeram_256x128``
      - 4 mW
-     - 8, 32 mW
+     - 8
+     - 32 mW
    * - ``fakeram7_64x256``
      - 4 mW
-     - 1, 4 mW
+     - 1
+     - 4 mW
    * - ``fakeram_32x46``
      - 1 mW
-     - 2, 2 mW
-   * - macros of one bank
+     - 2
+     - 2 mW
+   * - all macros of one bank
      -
+     - 11
      - 38 mW
-   * - macros of eight banks
+   * - all macros of eight banks
      -
+     - 88
      - 304 mW
 
 The cells' power comes from the activity of the sustained workload run. The
 bank's grid and power pins end on M5. The top's grid runs on M6 and M7 over
 the banks and is fed where the chip grid reaches its M7 straps (see
-`Integration <integration.html>`_). At most 28% of the cells are SLVT,
+`Integration notes <integration.html>`_). At most 28% of the cells are SLVT,
 counted over all levels.
 
 Test
@@ -753,8 +766,9 @@ gated register shifts.
      - ``ring_clk``
 
 Each bank chain holds about a quarter of the bank's flops, so chains 0 to 3
-are about 8 x 1,750 = 14,000 flops long at the estimate. The synchronizer
-flops go into the chain of the clock that drives them.
+are about 8 x 1,750 = 14,000 flops long at the estimate. Chain 4 carries the
+station buffers, so it is likely to be the longest and to set the shift time.
+The synchronizer flops go into the chain of the clock that drives them.
 
 B0 revision
 -----------
@@ -771,8 +785,8 @@ A0 is laid out for that change. The response pins and the output FIFO sit at
 the east end of the north edge, within about 100 um of the north-east corner,
 so B0 moves the pins round the corner and rebuffers the wires without a new
 register. The AXI pin registers sit next to their pins, and every response and
-AXI port path keeps at least 100 ps of slack in A0, which is exactly what B0
-takes away.
+AXI port path keeps at least 100 ps of slack in A0, which is what B0 takes
+away.
 
 Budgets to track
 ----------------
