@@ -288,8 +288,8 @@ Throughput
 A lane updates one element a cycle, so two lanes take a 64-element row in 32
 cycles. With rows spread evenly, each of the eight banks gets one row in every
 32 cycles, which is one row every 4 cycles for the block. A gradient row is
-four beats and a response is four beats, so both links are busy in every cycle
-at that rate.
+four beats and a response is four beats, so the gradient link and the response
+link are busy in every cycle at that rate.
 
 That rate has no margin. A lane cycle that is lost is never made up, and the
 queue then fills until ``grad_ready`` falls. This is why the lanes have
