@@ -1,0 +1,56 @@
+# Obidos-EMC bank partition
+include = "signoff/emc_bank.limits.toml"
+design = "designs/emc_bank.json"
+
+[files]
+synth = "build/emc_bank/synth.v"
+def = "build/emc_bank/final.def"
+gds = "build/emc_bank/final.gds"
+
+[timing]
+max_slew_ns = 0.25
+max_fanout = 32
+
+# scan chains, shift mode only
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# station links, register to register with the top
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/emc_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/emc_bank.shift.sdc"]
+
+# kit macros with their own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement"

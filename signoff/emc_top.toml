@@ -1,0 +1,108 @@
+# Obidos-EMC top level
+include = "signoff/emc_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/emc_top/synth.v"
+def = "build/emc_top/final.def"
+gds = "build/emc_top/final.gds"
+
+[timing]
+max_slew_ns = 0.25
+max_fanout = 32
+
+# the functional budgets again in the shift mode
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "grad_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# scan chains, shift mode only
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# clocks, resets, and scan in the functional mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/emc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/emc_top.shift.sdc"]
+
+# kit macros inside the banks, with their own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+# the hardened bank partition
+[[macro]]
+name = "emc_bank"
+lef = "build/emc_bank/emc_bank.lef"
+gds = "build/emc_bank/final.gds"
+lib = { slow = "build/emc_bank/emc_bank_slow.lib", typical = "build/emc_bank/emc_bank_typical.lib", fast = "build/emc_bank/emc_bank_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement"
