@@ -11,10 +11,9 @@ gds = "build/emc_bank/final.gds"
 max_slew_ns = 0.25
 max_fanout = 32
 
-# scan chains, shift mode only
+# scan chains, at the shift rate
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"

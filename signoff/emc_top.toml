@@ -58,16 +58,15 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# scan chains, shift mode only
+# scan chains, at the shift rate
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# clocks, resets, and scan in the functional mode
+# clocks and resets
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
@@ -97,9 +96,9 @@ model = ["tb/models/fakeram7_64x256.v"]
 # the hardened bank partition
 [[macro]]
 name = "emc_bank"
-lef = "build/emc_bank/emc_bank.lef"
+lef = "build/emc_bank/abstract/emc_bank.lef"
 gds = "build/emc_bank/final.gds"
-lib = { slow = "build/emc_bank/emc_bank_slow.lib", typical = "build/emc_bank/emc_bank_typical.lib", fast = "build/emc_bank/emc_bank_fast.lib" }
+lib = { slow = "build/emc_bank/abstract/emc_bank_ss.lib", typical = "build/emc_bank/abstract/emc_bank_tt.lib", fast = "build/emc_bank/abstract/emc_bank_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
