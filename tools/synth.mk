@@ -31,7 +31,7 @@ synth-%: $(SYNTH_DIR)/%/synth.v
 	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/$*/results.txt | sed 's/^/$*: /'
 
 # netlist of one level
-$(SYNTH_DIR)/%/synth.v: tools/synth.tcl $(RTL) constraints/%.func.sdc constraints/%.common.sdc
+$(SYNTH_DIR)/%/synth.v: tools/synth.tcl $(RTL) constraints/%.func.sdc constraints/%.sdc
 	@mkdir -p $(@D)
 	@echo "synthesis: $* into $(@D)"
 	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_LEF="$(SYNTH_LEF)" \
