@@ -1,0 +1,87 @@
+// Small FIFO
+
+module emc_fifo
+  import emc_pkg::*;
+#(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 2,
+  parameter bit GATED = 1'b1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic [WIDTH-1:0] head_data,
+  output logic             empty,
+  output logic             full
+);
+
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+
+  logic [DEPTH-1:0] write_slot;
+  logic [DEPTH-1:0] read_slot;
+  logic [COUNT_W-1:0] count;
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+
+  assign empty = (count == '0);
+  assign full = (count == COUNT_W'(DEPTH));
+
+  // advance the one-hot pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_slot <= DEPTH'(1);
+      read_slot <= DEPTH'(1);
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_slot <= (DEPTH > 1) ? {write_slot[DEPTH-2:0], write_slot[DEPTH-1]} : write_slot;
+      end
+      if (pop) begin
+        read_slot <= (DEPTH > 1) ? {read_slot[DEPTH-2:0], read_slot[DEPTH-1]} : read_slot;
+      end
+      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+    end
+  end
+
+  // store entries
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic [WIDTH-1:0] value;
+
+    assign entry[k] = value;
+
+    if (GATED) begin : g_gated
+      logic entry_clk;
+
+      emc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push && write_slot[k]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= push_data;
+      end
+    end else begin : g_plain
+      always_ff @(posedge clk) begin
+        if (push && write_slot[k]) begin
+          value <= push_data;
+        end
+      end
+    end
+  end
+
+  // select the head
+  always_comb begin
+    head_data = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      head_data |= read_slot[k] ? entry[k] : '0;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (!full || pop));
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> !empty);
+
+endmodule
