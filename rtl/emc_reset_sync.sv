@@ -1,0 +1,25 @@
+// Reset synchronizer
+
+module emc_reset_sync
+  import emc_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_pin_n,
+  output logic port_enable,
+  output logic rst_n
+);
+
+  // sample the pin for assertion and release alike
+  emc_sync #(.STAGES(2)) u_sync (
+    .clk (clk),
+    .d   (rst_pin_n),
+    .q   (port_enable)
+  );
+
+  // The internal reset follows one edge after the port gate, so every port
+  // is closed before any logic behind it is reset.
+  always_ff @(posedge clk) begin
+    rst_n <= port_enable;
+  end
+
+endmodule
