@@ -1,0 +1,143 @@
+// Relay station for four banks
+
+module emc_relay
+  import emc_pkg::*;
+#(
+  parameter int PORTS = 4
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+
+  // dispatch from the input stage
+  input  logic [PORTS-1:0]             in_lk_valid,
+  input  logic [BANK_ROW_W-1:0]        in_lk_row,
+  input  logic [REQ_TAG_W-1:0]         in_lk_tag,
+  input  logic [PORTS-1:0]             in_gb_valid,
+  input  logic                         in_gb_first,
+  input  logic                         in_gb_last,
+  input  logic [BANK_ROW_W-1:0]        in_gb_row,
+  input  logic                         in_gb_epoch,
+  input  logic [BEAT_W-1:0]            in_gb_data,
+  input  logic                         in_cfg_valid,
+  input  logic                         in_cfg_slot,
+  input  logic                         in_flush_start,
+
+  // dispatch to the stations
+  output logic [PORTS-1:0]             lk_valid,
+  output logic [BANK_ROW_W-1:0]        lk_row,
+  output logic [REQ_TAG_W-1:0]         lk_tag,
+  output logic [PORTS-1:0]             gb_valid,
+  output logic                         gb_first,
+  output logic                         gb_last,
+  output logic [BANK_ROW_W-1:0]        gb_row,
+  output logic                         gb_epoch,
+  output logic [BEAT_W-1:0]            gb_data,
+  output logic                         cfg_valid,
+  output logic                         cfg_slot,
+  output logic                         flush_start,
+
+  // returns from the stations
+  input  logic [PORTS-1:0]             in_lk_credit,
+  input  logic [PORTS-1:0]             in_gb_credit,
+  input  logic [PORTS-1:0][1:0]        in_epoch_busy,
+  input  logic [PORTS-1:0]             in_flush_done,
+  input  logic [PORTS-1:0]             in_ev_hit,
+  input  logic [PORTS-1:0]             in_ev_miss,
+  input  logic [PORTS-1:0]             in_ev_writeback,
+  input  logic [PORTS-1:0]             in_ev_axi_error,
+
+  // returns to the input stage and the registers
+  output logic [PORTS-1:0]             lk_credit,
+  output logic [PORTS-1:0]             gb_credit,
+  output logic [1:0]                   epoch_busy,
+  output logic                         flush_done,
+  output logic [$clog2(PORTS+1)-1:0]   hits,
+  output logic [$clog2(PORTS+1)-1:0]   misses,
+  output logic [$clog2(PORTS+1)-1:0]   writebacks,
+  output logic [$clog2(PORTS+1)-1:0]   axi_errors
+);
+
+  localparam int SUM_W = $clog2(PORTS + 1);
+
+  // register the dispatch
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lk_valid <= '0;
+      gb_valid <= '0;
+      cfg_valid <= 1'b0;
+      flush_start <= 1'b0;
+    end else begin
+      lk_valid <= in_lk_valid;
+      gb_valid <= in_gb_valid;
+      cfg_valid <= in_cfg_valid;
+      flush_start <= in_flush_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lk_row <= in_lk_row;
+    lk_tag <= in_lk_tag;
+    gb_first <= in_gb_first;
+    gb_last <= in_gb_last;
+    gb_row <= in_gb_row;
+    gb_epoch <= in_gb_epoch;
+    cfg_slot <= in_cfg_slot;
+  end
+
+  // load the beat bus only when it carries something here
+  logic data_clk;
+
+  emc_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      ((|in_gb_valid) || in_cfg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    gb_data <= in_gb_data;
+  end
+
+  // sum the events
+  function automatic logic [SUM_W-1:0] ones(input logic [PORTS-1:0] bits);
+    ones = '0;
+    for (int k = 0; k < PORTS; k++) begin
+      ones += SUM_W'(bits[k]);
+    end
+  endfunction
+
+  // merge the epoch flags
+  logic [1:0] busy_any;
+
+  always_comb begin
+    busy_any = '0;
+    for (int k = 0; k < PORTS; k++) begin
+      busy_any |= in_epoch_busy[k];
+    end
+  end
+
+  // register the returns
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lk_credit <= '0;
+      gb_credit <= '0;
+      epoch_busy <= '0;
+      flush_done <= 1'b0;
+      hits <= '0;
+      misses <= '0;
+      writebacks <= '0;
+      axi_errors <= '0;
+    end else begin
+      lk_credit <= in_lk_credit;
+      gb_credit <= in_gb_credit;
+      epoch_busy <= busy_any;
+      flush_done <= &in_flush_done;
+      hits <= ones(in_ev_hit);
+      misses <= ones(in_ev_miss);
+      writebacks <= ones(in_ev_writeback);
+      axi_errors <= ones(in_ev_axi_error);
+    end
+  end
+
+endmodule
