@@ -1,0 +1,97 @@
+// Response output FIFO
+
+module emc_rsp_fifo
+  import emc_pkg::*;
+#(
+  parameter int DEPTH = 5,
+  parameter int BEAT_BITS = BEAT_W + REQ_TAG_W + 1
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   port_enable,
+
+  // the chain from the last merge stage
+  input  logic                   in_valid,
+  input  logic [BEAT_BITS-1:0]   in_beat,
+  output logic                   in_credit,
+
+  // response link
+  output logic                   rsp_valid,
+  input  logic                   rsp_ready,
+  output logic [BEAT_W-1:0]      rsp_data,
+  output logic [REQ_TAG_W-1:0]   rsp_tag,
+  output logic                   rsp_last
+);
+
+  logic open;
+  logic head_valid;
+  logic [BEAT_BITS-1:0] head_beat;
+  logic take;
+  logic load;
+  logic fifo_empty;
+  logic fifo_full;
+  logic [BEAT_BITS-1:0] fifo_head;
+  logic next_valid;
+  logic push;
+  logic pop;
+
+  // port gate
+  always_ff @(posedge clk) begin
+    open <= rst_n;
+  end
+
+  assign rsp_valid = head_valid && port_enable && open;
+  assign take = rsp_valid && rsp_ready;
+
+  // rsp_ready reloads the head register directly
+  assign load = !head_valid || take;
+  assign next_valid = !fifo_empty || in_valid;
+  assign pop = load && !fifo_empty;
+  assign push = in_valid && !(load && fifo_empty);
+
+  emc_fifo #(
+    .WIDTH (BEAT_BITS),
+    .DEPTH (DEPTH)
+  ) u_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (push),
+    .push_data (in_beat),
+    .pop       (pop),
+    .head_data (fifo_head),
+    .empty     (fifo_empty),
+    .full      (fifo_full)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      in_credit <= 1'b0;
+    end else begin
+      if (load) begin
+        head_valid <= next_valid;
+      end
+      in_credit <= load && next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      head_beat <= fifo_empty ? in_beat : fifo_head;
+    end
+  end
+
+  assign rsp_data = head_beat[BEAT_W-1:0];
+  assign rsp_tag = head_beat[BEAT_W +: REQ_TAG_W];
+  assign rsp_last = head_beat[BEAT_BITS-1];
+
+  // properties of the response link
+  closed_gate: assert property (@(posedge clk) !(port_enable && open) |-> !rsp_valid);
+  beats_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1)
+    (rsp_valid && !rsp_ready) |=> (rsp_valid && $stable(head_beat)));
+  beats_contiguous: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1)
+    (take && !rsp_last) |=> (rsp_valid && $stable(rsp_tag)));
+
+endmodule
