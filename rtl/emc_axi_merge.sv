@@ -1,0 +1,360 @@
+// AXI merge stage for four banks
+
+module emc_axi_merge
+  import emc_pkg::*;
+#(
+  parameter int FIRST_BANK = 0,
+  parameter int PORTS = 4,
+  parameter int AW_OUT_CREDITS = 2,
+  parameter int W_OUT_CREDITS = 3,
+  parameter int AR_OUT_CREDITS = 2,
+  parameter int ORDER_DEPTH = 4
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+
+  // bank requests
+  input  logic [PORTS-1:0]                  aw_valid,
+  input  logic [PORTS-1:0][BANK_ROW_W-1:0]  aw_row,
+  output logic [PORTS-1:0]                  aw_credit,
+  input  logic [PORTS-1:0]                  w_valid,
+  input  logic [PORTS-1:0][BEAT_W-1:0]      w_data,
+  input  logic [PORTS-1:0]                  w_last,
+  output logic [PORTS-1:0]                  w_credit,
+  input  logic [PORTS-1:0]                  ar_valid,
+  input  logic [PORTS-1:0][BANK_ROW_W-1:0]  ar_row,
+  output logic [PORTS-1:0]                  ar_credit,
+
+  // read data and write responses to the banks
+  output logic [PORTS-1:0]                  r_valid,
+  output logic [BEAT_W-1:0]                 r_data,
+  output logic [1:0]                        r_resp,
+  output logic                              r_last,
+  output logic [PORTS-1:0]                  b_valid,
+  output logic [1:0]                        b_resp,
+
+  // chains to the AXI port
+  output logic                              aw_out_valid,
+  output logic [BANK_ROW_W+2:0]             aw_out,
+  input  logic                              aw_out_credit,
+  output logic                              w_out_valid,
+  output logic [BEAT_W:0]                   w_out,
+  input  logic                              w_out_credit,
+  output logic                              ar_out_valid,
+  output logic [BANK_ROW_W+2:0]             ar_out,
+  input  logic                              ar_out_credit,
+
+  // from the AXI port
+  input  logic [PORTS-1:0]                  write_done,
+  input  logic                              in_r_valid,
+  input  logic [2:0]                        in_r_bank,
+  input  logic [BEAT_W-1:0]                 in_r_data,
+  input  logic [1:0]                        in_r_resp,
+  input  logic                              in_r_last,
+  input  logic                              in_b_valid,
+  input  logic [2:0]                        in_b_bank,
+  input  logic [1:0]                        in_b_resp
+);
+
+  localparam int PORT_W = (PORTS > 1) ? $clog2(PORTS) : 1;
+  localparam int OUTSTANDING_W = 4;
+
+  // queue each bank's write addresses and data
+  logic [PORTS-1:0]                 aw_empty;
+  logic [PORTS-1:0][BANK_ROW_W-1:0] aw_head;
+  logic [PORTS-1:0]                 aw_pop;
+  logic [PORTS-1:0]                 w_empty;
+  logic [PORTS-1:0][BEAT_W:0]       w_head;
+  logic [PORTS-1:0]                 w_pop;
+
+  for (genvar k = 0; k < PORTS; k++) begin : g_write
+    logic aw_full;
+    logic w_full;
+
+    emc_fifo #(
+      .WIDTH (BANK_ROW_W),
+      .DEPTH (STATION_AW_CREDITS)
+    ) u_aw_fifo (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .push      (aw_valid[k]),
+      .push_data (aw_row[k]),
+      .pop       (aw_pop[k]),
+      .head_data (aw_head[k]),
+      .empty     (aw_empty[k]),
+      .full      (aw_full)
+    );
+
+    emc_fifo #(
+      .WIDTH (BEAT_W + 1),
+      .DEPTH (STATION_W_CREDITS)
+    ) u_w_fifo (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .push      (w_valid[k]),
+      .push_data ({w_last[k], w_data[k]}),
+      .pop       (w_pop[k]),
+      .head_data (w_head[k]),
+      .empty     (w_empty[k]),
+      .full      (w_full)
+    );
+  end
+
+  // Count the write bursts of each bank that have entered here and are not
+  // yet complete at the port. A read address waits for those that came
+  // before it.
+  logic [PORTS-1:0][OUTSTANDING_W-1:0] outstanding;
+  logic [PORTS-1:0][OUTSTANDING_W-1:0] outstanding_next;
+
+  always_comb begin
+    for (int k = 0; k < PORTS; k++) begin
+      outstanding_next[k] = outstanding[k] + OUTSTANDING_W'(aw_valid[k]) - OUTSTANDING_W'(write_done[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding_next;
+    end
+  end
+
+  // queue read addresses with their wait counts
+  localparam int AR_DEPTH = STATION_AR_CREDITS;
+
+  logic [PORTS-1:0]                 ar_ready;
+  logic [PORTS-1:0][BANK_ROW_W-1:0] ar_head;
+  logic [PORTS-1:0]                 ar_pop;
+
+  for (genvar k = 0; k < PORTS; k++) begin : g_read
+    logic [AR_DEPTH-1:0]                    entry_valid;
+    logic [AR_DEPTH-1:0][BANK_ROW_W-1:0]    entry_row;
+    logic [AR_DEPTH-1:0][OUTSTANDING_W-1:0] entry_wait;
+    logic [AR_DEPTH-1:0]                    shift_valid;
+    logic [AR_DEPTH-1:0][BANK_ROW_W-1:0]    shift_row;
+    logic [AR_DEPTH-1:0][OUTSTANDING_W-1:0] shift_wait;
+    logic [AR_DEPTH-1:0]                    append;
+
+    // shift towards the head on a pop and count down the waits
+    always_comb begin
+      for (int e = 0; e < AR_DEPTH; e++) begin
+        if (ar_pop[k]) begin
+          shift_valid[e] = (e + 1 < AR_DEPTH) ? entry_valid[(e + 1) % AR_DEPTH] : 1'b0;
+          shift_row[e] = entry_row[(e + 1) % AR_DEPTH];
+          shift_wait[e] = entry_wait[(e + 1) % AR_DEPTH];
+        end else begin
+          shift_valid[e] = entry_valid[e];
+          shift_row[e] = entry_row[e];
+          shift_wait[e] = entry_wait[e];
+        end
+        if (write_done[k] && shift_wait[e] != '0) begin
+          shift_wait[e] = shift_wait[e] - 1'b1;
+        end
+      end
+    end
+
+    // append behind the last valid entry
+    always_comb begin
+      for (int e = 0; e < AR_DEPTH; e++) begin
+        append[e] = ar_valid[k] && !shift_valid[e] && (e == 0 || shift_valid[(e + AR_DEPTH - 1) % AR_DEPTH]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid <= '0;
+      end else begin
+        entry_valid <= shift_valid | append;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < AR_DEPTH; e++) begin
+        entry_row[e] <= append[e] ? ar_row[k] : shift_row[e];
+        entry_wait[e] <= append[e] ? outstanding_next[k] : shift_wait[e];
+      end
+    end
+
+    assign ar_ready[k] = entry_valid[0] && entry_wait[0] == '0;
+    assign ar_head[k] = entry_row[0];
+
+    read_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ar_valid[k] |-> !(&shift_valid));
+    outstanding_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&outstanding_next[k]));
+  end
+
+  // pick write addresses round robin
+  logic [PORTS-1:0] aw_pick;
+  logic             aw_send;
+  logic [$clog2(AW_OUT_CREDITS+1)-1:0] aw_credits;
+  logic             order_full;
+  logic             order_empty;
+  logic [PORT_W-1:0] order_head;
+  logic             order_pop;
+  logic [PORT_W-1:0] aw_port;
+
+  emc_arbiter #(
+    .REQUESTS (PORTS)
+  ) u_aw_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (~aw_empty),
+    .advance (aw_send),
+    .grant   (aw_pick)
+  );
+
+  assign aw_send = (|(~aw_empty)) && aw_credits != '0 && !order_full;
+  assign aw_pop = aw_send ? aw_pick : '0;
+
+  always_comb begin
+    aw_port = '0;
+    for (int k = 0; k < PORTS; k++) begin
+      if (aw_pick[k]) begin
+        aw_port = PORT_W'(k);
+      end
+    end
+  end
+
+  // W beats follow the order of the write addresses sent on
+  emc_fifo #(
+    .WIDTH (PORT_W),
+    .DEPTH (ORDER_DEPTH),
+    .GATED (1'b0)
+  ) u_order (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (aw_send),
+    .push_data (aw_port),
+    .pop       (order_pop),
+    .head_data (order_head),
+    .empty     (order_empty),
+    .full      (order_full)
+  );
+
+  logic w_send;
+  logic [$clog2(W_OUT_CREDITS+1)-1:0] w_credits;
+
+  assign w_send = !order_empty && !w_empty[order_head] && w_credits != '0;
+  assign order_pop = w_send && w_head[order_head][BEAT_W];
+
+  always_comb begin
+    w_pop = '0;
+    w_pop[order_head] = w_send;
+  end
+
+  // pick read addresses round robin among those released
+  logic [PORTS-1:0] ar_pick;
+  logic             ar_send;
+  logic [$clog2(AR_OUT_CREDITS+1)-1:0] ar_credits;
+  logic [PORT_W-1:0] ar_port;
+
+  emc_arbiter #(
+    .REQUESTS (PORTS)
+  ) u_ar_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (ar_ready),
+    .advance (ar_send),
+    .grant   (ar_pick)
+  );
+
+  assign ar_send = (|ar_ready) && ar_credits != '0;
+  assign ar_pop = ar_send ? ar_pick : '0;
+
+  always_comb begin
+    ar_port = '0;
+    for (int k = 0; k < PORTS; k++) begin
+      if (ar_pick[k]) begin
+        ar_port = PORT_W'(k);
+      end
+    end
+  end
+
+  // register the chains and count their credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_out_valid <= 1'b0;
+      w_out_valid <= 1'b0;
+      ar_out_valid <= 1'b0;
+      aw_credits <= ($clog2(AW_OUT_CREDITS+1))'(AW_OUT_CREDITS);
+      w_credits <= ($clog2(W_OUT_CREDITS+1))'(W_OUT_CREDITS);
+      ar_credits <= ($clog2(AR_OUT_CREDITS+1))'(AR_OUT_CREDITS);
+      aw_credit <= '0;
+      w_credit <= '0;
+      ar_credit <= '0;
+    end else begin
+      aw_out_valid <= aw_send;
+      w_out_valid <= w_send;
+      ar_out_valid <= ar_send;
+      aw_credits <= aw_credits - ($clog2(AW_OUT_CREDITS+1))'(aw_send) + ($clog2(AW_OUT_CREDITS+1))'(aw_out_credit);
+      w_credits <= w_credits - ($clog2(W_OUT_CREDITS+1))'(w_send) + ($clog2(W_OUT_CREDITS+1))'(w_out_credit);
+      ar_credits <= ar_credits - ($clog2(AR_OUT_CREDITS+1))'(ar_send) + ($clog2(AR_OUT_CREDITS+1))'(ar_out_credit);
+      aw_credit <= aw_pop;
+      w_credit <= w_pop;
+      ar_credit <= ar_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    aw_out <= {aw_head[aw_port], 3'(FIRST_BANK + int'(aw_port))};
+    w_out <= w_head[order_head];
+    ar_out <= {ar_head[ar_port], 3'(FIRST_BANK + int'(ar_port))};
+  end
+
+  // relay read data and write responses to the bank of their ID
+  logic             r_here;
+  logic             b_here;
+  logic             r_valid_q;
+  logic [PORT_W-1:0] r_port;
+  logic             b_valid_q;
+  logic [PORT_W-1:0] b_port;
+  logic             r_clk;
+
+  assign r_here = in_r_valid && (in_r_bank >> PORT_W) == 3'(FIRST_BANK >> PORT_W);
+  assign b_here = in_b_valid && (in_b_bank >> PORT_W) == 3'(FIRST_BANK >> PORT_W);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_valid_q <= 1'b0;
+      b_valid_q <= 1'b0;
+    end else begin
+      r_valid_q <= r_here;
+      b_valid_q <= b_here;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r_port <= in_r_bank[PORT_W-1:0];
+    r_resp <= in_r_resp;
+    r_last <= in_r_last;
+    b_port <= in_b_bank[PORT_W-1:0];
+    b_resp <= in_b_resp;
+  end
+
+  emc_clock_gate u_r_gate (
+    .clk         (clk),
+    .enable      (r_here),
+    .test_enable (scan_en),
+    .gated_clk   (r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
+    r_data <= in_r_data;
+  end
+
+  always_comb begin
+    r_valid = '0;
+    b_valid = '0;
+    r_valid[r_port] = r_valid_q;
+    b_valid[b_port] = b_valid_q;
+  end
+
+  // properties of the write order
+  read_after_writes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ar_send |-> ar_ready[ar_port]);
+
+endmodule
