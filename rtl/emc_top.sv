@@ -79,4 +79,662 @@ module emc_top
   output logic [RING_FRAME_W-1:0]   ring_out_frame
 );
 
+  localparam int RSP_BEAT_W = BEAT_W + REQ_TAG_W + 1;
+
+  // Depths of the FIFOs between stages. Each covers its credit loop (two
+  // cycles) plus the four beats that a stage must see free before it starts
+  // a response.
+  localparam int RSP_CHAIN_DEPTH = 5;
+  localparam int RSP_OUT_DEPTH = 5;
+  localparam int AW_CHAIN_DEPTH = 2;
+  localparam int W_CHAIN_DEPTH = 3;
+  localparam int AR_CHAIN_DEPTH = 2;
+
+  // reset units, each beside its top unit
+  localparam int UNIT_INPUT = 8;
+  localparam int UNIT_REGS = 9;
+  localparam int UNIT_RELAY_WEST = 10;
+  localparam int UNIT_RELAY_EAST = 11;
+  localparam int UNIT_MERGE_1 = 12;
+  localparam int UNIT_MERGE_2 = 13;
+  localparam int UNIT_MERGE_3 = 14;
+  localparam int UNIT_RSP_OUT = 15;
+  localparam int UNIT_AXI_WEST = 16;
+  localparam int UNIT_AXI_EAST = 17;
+  localparam int UNIT_AXI_PORT = 18;
+  localparam int UNITS = 19;
+
+  // bank whose station stage feeds each unit (units 0 to 7 are the stations)
+  localparam logic [3*UNITS-1:0] UNIT_BANK = {
+    3'd3, 3'd6, 3'd1, 3'd7, 3'd5, 3'd3, 3'd2, 3'd5, 3'd1, 3'd3, 3'd3,
+    3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0
+  };
+
+  // Each group of core ports has its own synchronizer beside its pins, so
+  // its gate closes from a register close by. The one by the AXI port also
+  // starts the reset pipeline.
+  logic link_port_enable;
+  logic rsp_port_enable;
+  logic axi_port_enable;
+  logic [BANKS-1:0] bank_rst_n;
+  logic [UNITS-1:0] unit_rst_n;
+
+  emc_sync #(.STAGES(2)) u_link_reset_sync (
+    .clk (core_clk),
+    .d   (core_rst_n),
+    .q   (link_port_enable)
+  );
+
+  emc_sync #(.STAGES(2)) u_rsp_reset_sync (
+    .clk (core_clk),
+    .d   (core_rst_n),
+    .q   (rsp_port_enable)
+  );
+
+  emc_sync #(.STAGES(2)) u_axi_reset_sync (
+    .clk (core_clk),
+    .d   (core_rst_n),
+    .q   (axi_port_enable)
+  );
+
+  emc_reset_tree #(
+    .UNITS     (UNITS),
+    .UNIT_BANK (UNIT_BANK)
+  ) u_core_reset_tree (
+    .clk        (core_clk),
+    .sync_rst_n (axi_port_enable),
+    .bank_rst_n (bank_rst_n),
+    .unit_rst_n (unit_rst_n)
+  );
+
+  // ring reset
+  logic ring_port_enable;
+  logic ring_root_rst_n;
+
+  emc_reset_sync u_ring_reset (
+    .clk         (ring_clk),
+    .rst_pin_n   (ring_rst_n),
+    .port_enable (ring_port_enable),
+    .rst_n       (ring_root_rst_n)
+  );
+
+  // input stage
+  logic [BANKS-1:0]      disp_lk_valid;
+  logic [BANK_ROW_W-1:0] disp_lk_row;
+  logic [REQ_TAG_W-1:0]  disp_lk_tag;
+  logic [BANKS-1:0]      disp_gb_valid;
+  logic                  disp_gb_first;
+  logic                  disp_gb_last;
+  logic [BANK_ROW_W-1:0] disp_gb_row;
+  logic                  disp_gb_epoch;
+  logic [BEAT_W-1:0]     disp_gb_data;
+  logic                  disp_cfg_valid;
+  logic                  disp_cfg_slot;
+  logic                  disp_flush_start;
+  logic [BANKS-1:0]      ret_lk_credit;
+  logic [BANKS-1:0]      ret_gb_credit;
+  logic [1:0][1:0]       ret_epoch_busy;
+  logic [1:0]            ret_flush_done;
+  logic [1:0][2:0]       ret_hits;
+  logic [1:0][2:0]       ret_misses;
+  logic [1:0][2:0]       ret_writebacks;
+  logic [1:0][2:0]       ret_axi_errors;
+  logic                  commit_request;
+  logic [31:0]           pair_beta;
+  logic [31:0]           pair_eta;
+  logic                  commit_done;
+  logic                  flush_request;
+  logic                  flush_busy;
+  logic                  epoch;
+  logic                  lookup_accepted;
+  logic                  row_accepted;
+  logic                  framing_error;
+
+  emc_input_stage u_input (
+    .clk             (core_clk),
+    .rst_n           (unit_rst_n[UNIT_INPUT]),
+    .scan_en         (scan_en),
+    .port_enable     (link_port_enable),
+    .req_valid       (req_valid),
+    .req_ready       (req_ready),
+    .req_index       (req_index),
+    .req_tag         (req_tag),
+    .grad_valid      (grad_valid),
+    .grad_ready      (grad_ready),
+    .grad_index      (grad_index),
+    .grad_data       (grad_data),
+    .grad_last       (grad_last),
+    .lk_valid        (disp_lk_valid),
+    .lk_row          (disp_lk_row),
+    .lk_tag          (disp_lk_tag),
+    .gb_valid        (disp_gb_valid),
+    .gb_first        (disp_gb_first),
+    .gb_last         (disp_gb_last),
+    .gb_row          (disp_gb_row),
+    .gb_epoch        (disp_gb_epoch),
+    .gb_data         (disp_gb_data),
+    .cfg_valid       (disp_cfg_valid),
+    .cfg_slot        (disp_cfg_slot),
+    .flush_start     (disp_flush_start),
+    .lk_credit       (ret_lk_credit),
+    .gb_credit       (ret_gb_credit),
+    .epoch_busy      (ret_epoch_busy[0] | ret_epoch_busy[1]),
+    .flush_done      (&ret_flush_done),
+    .commit_request  (commit_request),
+    .pair_beta       (pair_beta),
+    .pair_eta        (pair_eta),
+    .commit_done     (commit_done),
+    .flush_request   (flush_request),
+    .flush_busy      (flush_busy),
+    .epoch           (epoch),
+    .lookup_accepted (lookup_accepted),
+    .row_accepted    (row_accepted),
+    .framing_error   (framing_error)
+  );
+
+  // register ring and core registers
+  logic                   ring_request;
+  logic                   ring_write;
+  logic [RING_ADDR_W-1:0] ring_address;
+  logic [31:0]            ring_wdata;
+  logic                   ring_ack;
+  logic [31:0]            ring_rdata;
+  logic [1:0]             ring_status;
+  logic                   core_ready;
+
+  emc_ring_node u_ring_node (
+    .clk            (ring_clk),
+    .rst_n          (ring_root_rst_n),
+    .port_enable    (ring_port_enable),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_frame (ring_out_frame),
+    .request        (ring_request),
+    .write          (ring_write),
+    .address        (ring_address),
+    .wdata          (ring_wdata),
+    .ack            (ring_ack),
+    .rdata          (ring_rdata),
+    .status         (ring_status),
+    .core_ready     (core_ready)
+  );
+
+  emc_regs u_regs (
+    .clk             (core_clk),
+    .rst_n           (unit_rst_n[UNIT_REGS]),
+    .ring_request    (ring_request),
+    .ring_write      (ring_write),
+    .ring_address    (ring_address),
+    .ring_wdata      (ring_wdata),
+    .ring_rst_n      (ring_root_rst_n),
+    .ring_ack        (ring_ack),
+    .ring_rdata      (ring_rdata),
+    .ring_status     (ring_status),
+    .core_ready      (core_ready),
+    .commit_request  (commit_request),
+    .pair_beta       (pair_beta),
+    .pair_eta        (pair_eta),
+    .commit_done     (commit_done),
+    .flush_request   (flush_request),
+    .flush_busy      (flush_busy),
+    .epoch           (epoch),
+    .lookup_accepted (lookup_accepted),
+    .row_accepted    (row_accepted),
+    .framing_error   (framing_error),
+    .hits            (ret_hits),
+    .misses          (ret_misses),
+    .writebacks      (ret_writebacks),
+    .axi_errors      (ret_axi_errors)
+  );
+
+  // relays for the west and east halves
+  localparam int HALF = BANKS / 2;
+
+  logic [BANKS-1:0]            st_lk_valid;
+  logic [1:0][BANK_ROW_W-1:0]  st_lk_row;
+  logic [1:0][REQ_TAG_W-1:0]   st_lk_tag;
+  logic [BANKS-1:0]            st_gb_valid;
+  logic [1:0]                  st_gb_first;
+  logic [1:0]                  st_gb_last;
+  logic [1:0][BANK_ROW_W-1:0]  st_gb_row;
+  logic [1:0]                  st_gb_epoch;
+  logic [1:0][BEAT_W-1:0]      st_gb_data;
+  logic [1:0]                  st_cfg_valid;
+  logic [1:0]                  st_cfg_slot;
+  logic [1:0]                  st_flush_start;
+  logic [BANKS-1:0]            st_lk_credit;
+  logic [BANKS-1:0]            st_gb_credit;
+  logic [BANKS-1:0][1:0]       st_epoch_busy;
+  logic [BANKS-1:0]            st_flush_done;
+  logic [BANKS-1:0]            st_ev_hit;
+  logic [BANKS-1:0]            st_ev_miss;
+  logic [BANKS-1:0]            st_ev_writeback;
+  logic [BANKS-1:0]            st_ev_axi_error;
+
+  for (genvar h = 0; h < 2; h++) begin : g_relay
+    emc_relay #(
+      .PORTS (HALF)
+    ) u_relay (
+      .clk             (core_clk),
+      .rst_n           (unit_rst_n[h == 0 ? UNIT_RELAY_WEST : UNIT_RELAY_EAST]),
+      .scan_en         (scan_en),
+      .in_lk_valid     (disp_lk_valid[h*HALF +: HALF]),
+      .in_lk_row       (disp_lk_row),
+      .in_lk_tag       (disp_lk_tag),
+      .in_gb_valid     (disp_gb_valid[h*HALF +: HALF]),
+      .in_gb_first     (disp_gb_first),
+      .in_gb_last      (disp_gb_last),
+      .in_gb_row       (disp_gb_row),
+      .in_gb_epoch     (disp_gb_epoch),
+      .in_gb_data      (disp_gb_data),
+      .in_cfg_valid    (disp_cfg_valid),
+      .in_cfg_slot     (disp_cfg_slot),
+      .in_flush_start  (disp_flush_start),
+      .lk_valid        (st_lk_valid[h*HALF +: HALF]),
+      .lk_row          (st_lk_row[h]),
+      .lk_tag          (st_lk_tag[h]),
+      .gb_valid        (st_gb_valid[h*HALF +: HALF]),
+      .gb_first        (st_gb_first[h]),
+      .gb_last         (st_gb_last[h]),
+      .gb_row          (st_gb_row[h]),
+      .gb_epoch        (st_gb_epoch[h]),
+      .gb_data         (st_gb_data[h]),
+      .cfg_valid       (st_cfg_valid[h]),
+      .cfg_slot        (st_cfg_slot[h]),
+      .flush_start     (st_flush_start[h]),
+      .in_lk_credit    (st_lk_credit[h*HALF +: HALF]),
+      .in_gb_credit    (st_gb_credit[h*HALF +: HALF]),
+      .in_epoch_busy   (st_epoch_busy[h*HALF +: HALF]),
+      .in_flush_done   (st_flush_done[h*HALF +: HALF]),
+      .in_ev_hit       (st_ev_hit[h*HALF +: HALF]),
+      .in_ev_miss      (st_ev_miss[h*HALF +: HALF]),
+      .in_ev_writeback (st_ev_writeback[h*HALF +: HALF]),
+      .in_ev_axi_error (st_ev_axi_error[h*HALF +: HALF]),
+      .lk_credit       (ret_lk_credit[h*HALF +: HALF]),
+      .gb_credit       (ret_gb_credit[h*HALF +: HALF]),
+      .epoch_busy      (ret_epoch_busy[h]),
+      .flush_done      (ret_flush_done[h]),
+      .hits            (ret_hits[h]),
+      .misses          (ret_misses[h]),
+      .writebacks      (ret_writebacks[h]),
+      .axi_errors      (ret_axi_errors[h])
+    );
+  end
+
+  // bank side signals
+  logic [BANKS-1:0]                  bank_rsp_valid;
+  logic [BANKS-1:0][RSP_BEAT_W-1:0]  bank_rsp_beat;
+  logic [BANKS-1:0]                  bank_rsp_credit;
+  logic [BANKS-1:0]                  bank_aw_valid;
+  logic [BANKS-1:0][BANK_ROW_W-1:0]  bank_aw_row;
+  logic [BANKS-1:0]                  bank_aw_credit;
+  logic [BANKS-1:0]                  bank_w_valid;
+  logic [BANKS-1:0][BEAT_W-1:0]      bank_w_data;
+  logic [BANKS-1:0]                  bank_w_last;
+  logic [BANKS-1:0]                  bank_w_credit;
+  logic [BANKS-1:0]                  bank_ar_valid;
+  logic [BANKS-1:0][BANK_ROW_W-1:0]  bank_ar_row;
+  logic [BANKS-1:0]                  bank_ar_credit;
+  logic [BANKS-1:0]                  bank_r_valid;
+  logic [1:0][BEAT_W-1:0]            bank_r_data;
+  logic [1:0][1:0]                   bank_r_resp;
+  logic [1:0]                        bank_r_last;
+  logic [BANKS-1:0]                  bank_b_valid;
+  logic [1:0][1:0]                   bank_b_resp;
+  logic [BANKS:0][BANK_CHAINS-1:0]   bank_scan;
+
+  assign bank_scan[0] = scan_in[BANK_CHAINS-1:0];
+
+  // stations and banks, west to east
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    localparam int H = b / HALF;
+
+    logic                  lk_valid;
+    logic [BANK_ROW_W-1:0] lk_row;
+    logic [REQ_TAG_W-1:0]  lk_tag;
+    logic                  lk_credit;
+    logic                  gb_valid;
+    logic                  gb_first;
+    logic                  gb_last;
+    logic [BANK_ROW_W-1:0] gb_row;
+    logic                  gb_epoch;
+    logic [BEAT_W-1:0]     gb_data;
+    logic                  gb_credit;
+    logic                  cfg_pair_valid;
+    logic                  cfg_pair_slot;
+    logic [31:0]           cfg_beta;
+    logic [31:0]           cfg_eta;
+    logic                  flush_start;
+    logic                  flush_done;
+    logic [1:0]            epoch_busy;
+    logic                  ev_hit;
+    logic                  ev_miss;
+    logic                  ev_writeback;
+    logic                  ev_axi_error;
+    logic                  beat_last;
+    logic [REQ_TAG_W-1:0]  beat_tag;
+    logic [BEAT_W-1:0]     beat_data;
+
+    emc_station u_station (
+      .clk               (core_clk),
+      .rst_n             (unit_rst_n[b]),
+      .scan_en           (scan_en),
+      .in_lk_valid       (st_lk_valid[b]),
+      .in_lk_row         (st_lk_row[H]),
+      .in_lk_tag         (st_lk_tag[H]),
+      .in_gb_valid       (st_gb_valid[b]),
+      .in_gb_first       (st_gb_first[H]),
+      .in_gb_last        (st_gb_last[H]),
+      .in_gb_row         (st_gb_row[H]),
+      .in_gb_epoch       (st_gb_epoch[H]),
+      .in_gb_data        (st_gb_data[H]),
+      .in_cfg_valid      (st_cfg_valid[H]),
+      .in_cfg_slot       (st_cfg_slot[H]),
+      .in_flush_start    (st_flush_start[H]),
+      .lk_valid          (lk_valid),
+      .lk_row            (lk_row),
+      .lk_tag            (lk_tag),
+      .gb_valid          (gb_valid),
+      .gb_first          (gb_first),
+      .gb_last           (gb_last),
+      .gb_row            (gb_row),
+      .gb_epoch          (gb_epoch),
+      .gb_data           (gb_data),
+      .cfg_pair_valid    (cfg_pair_valid),
+      .cfg_pair_slot     (cfg_pair_slot),
+      .cfg_beta          (cfg_beta),
+      .cfg_eta           (cfg_eta),
+      .flush_start       (flush_start),
+      .bank_lk_credit    (lk_credit),
+      .bank_gb_credit    (gb_credit),
+      .bank_epoch_busy   (epoch_busy),
+      .bank_flush_done   (flush_done),
+      .bank_ev_hit       (ev_hit),
+      .bank_ev_miss      (ev_miss),
+      .bank_ev_writeback (ev_writeback),
+      .bank_ev_axi_error (ev_axi_error),
+      .lk_credit         (st_lk_credit[b]),
+      .gb_credit         (st_gb_credit[b]),
+      .epoch_busy        (st_epoch_busy[b]),
+      .flush_done        (st_flush_done[b]),
+      .ev_hit            (st_ev_hit[b]),
+      .ev_miss           (st_ev_miss[b]),
+      .ev_writeback      (st_ev_writeback[b]),
+      .ev_axi_error      (st_ev_axi_error[b])
+    );
+
+    emc_bank u_bank (
+      .core_clk       (core_clk),
+      .rst_n          (bank_rst_n[b]),
+      .scan_en        (scan_en),
+      .scan_in        (bank_scan[b]),
+      .scan_out       (bank_scan[b+1]),
+      .lk_valid       (lk_valid),
+      .lk_row         (lk_row),
+      .lk_tag         (lk_tag),
+      .lk_credit      (lk_credit),
+      .gb_valid       (gb_valid),
+      .gb_first       (gb_first),
+      .gb_last        (gb_last),
+      .gb_row         (gb_row),
+      .gb_epoch       (gb_epoch),
+      .gb_data        (gb_data),
+      .gb_credit      (gb_credit),
+      .cfg_pair_valid (cfg_pair_valid),
+      .cfg_pair_slot  (cfg_pair_slot),
+      .cfg_beta       (cfg_beta),
+      .cfg_eta        (cfg_eta),
+      .flush_start    (flush_start),
+      .flush_done     (flush_done),
+      .epoch_busy     (epoch_busy),
+      .ev_hit         (ev_hit),
+      .ev_miss        (ev_miss),
+      .ev_writeback   (ev_writeback),
+      .ev_axi_error   (ev_axi_error),
+      .rsp_valid      (bank_rsp_valid[b]),
+      .rsp_data       (beat_data),
+      .rsp_tag        (beat_tag),
+      .rsp_last       (beat_last),
+      .rsp_credit     (bank_rsp_credit[b]),
+      .aw_valid       (bank_aw_valid[b]),
+      .aw_row         (bank_aw_row[b]),
+      .aw_credit      (bank_aw_credit[b]),
+      .w_valid        (bank_w_valid[b]),
+      .w_data         (bank_w_data[b]),
+      .w_last         (bank_w_last[b]),
+      .w_credit       (bank_w_credit[b]),
+      .ar_valid       (bank_ar_valid[b]),
+      .ar_row         (bank_ar_row[b]),
+      .ar_credit      (bank_ar_credit[b]),
+      .r_valid        (bank_r_valid[b]),
+      .r_data         (bank_r_data[H]),
+      .r_resp         (bank_r_resp[H]),
+      .r_last         (bank_r_last[H]),
+      .b_valid        (bank_b_valid[b]),
+      .b_resp         (bank_b_resp[H])
+    );
+
+    assign bank_rsp_beat[b] = {beat_last, beat_tag, beat_data};
+  end
+
+  // scan chains through the banks, and the top chains stitched after placement
+  assign scan_out[BANK_CHAINS-1:0] = bank_scan[BANKS];
+  assign scan_out[TOP_CHAINS-1:BANK_CHAINS] = scan_in[TOP_CHAINS-1:BANK_CHAINS];
+
+  // Merge responses eastwards in stages of about 300 um: banks 0 to 2, then
+  // 3 and 4, then 5 to 7, then the output FIFO at the north-east corner.
+  logic                  merge_1_valid;
+  logic [RSP_BEAT_W-1:0] merge_1_beat;
+  logic                  merge_1_credit;
+  logic                  merge_2_valid;
+  logic [RSP_BEAT_W-1:0] merge_2_beat;
+  logic                  merge_2_credit;
+  logic                  merge_3_valid;
+  logic [RSP_BEAT_W-1:0] merge_3_beat;
+  logic                  merge_3_credit;
+  logic                  unused_chain_credit;
+
+  emc_rsp_merge #(
+    .BANK_INPUTS (3),
+    .CHAIN_INPUT (1'b0),
+    .CHAIN_DEPTH (1),
+    .OUT_CREDITS (RSP_CHAIN_DEPTH)
+  ) u_rsp_merge_1 (
+    .clk          (core_clk),
+    .rst_n        (unit_rst_n[UNIT_MERGE_1]),
+    .scan_en      (scan_en),
+    .bank_valid   (bank_rsp_valid[2:0]),
+    .bank_beat    (bank_rsp_beat[2:0]),
+    .bank_credit  (bank_rsp_credit[2:0]),
+    .chain_valid  (1'b0),
+    .chain_beat   ('0),
+    .chain_credit (unused_chain_credit),
+    .out_valid    (merge_1_valid),
+    .out_beat     (merge_1_beat),
+    .out_credit   (merge_1_credit)
+  );
+
+  emc_rsp_merge #(
+    .BANK_INPUTS (2),
+    .CHAIN_INPUT (1'b1),
+    .CHAIN_DEPTH (RSP_CHAIN_DEPTH),
+    .OUT_CREDITS (RSP_CHAIN_DEPTH)
+  ) u_rsp_merge_2 (
+    .clk          (core_clk),
+    .rst_n        (unit_rst_n[UNIT_MERGE_2]),
+    .scan_en      (scan_en),
+    .bank_valid   (bank_rsp_valid[4:3]),
+    .bank_beat    (bank_rsp_beat[4:3]),
+    .bank_credit  (bank_rsp_credit[4:3]),
+    .chain_valid  (merge_1_valid),
+    .chain_beat   (merge_1_beat),
+    .chain_credit (merge_1_credit),
+    .out_valid    (merge_2_valid),
+    .out_beat     (merge_2_beat),
+    .out_credit   (merge_2_credit)
+  );
+
+  emc_rsp_merge #(
+    .BANK_INPUTS (3),
+    .CHAIN_INPUT (1'b1),
+    .CHAIN_DEPTH (RSP_CHAIN_DEPTH),
+    .OUT_CREDITS (RSP_OUT_DEPTH)
+  ) u_rsp_merge_3 (
+    .clk          (core_clk),
+    .rst_n        (unit_rst_n[UNIT_MERGE_3]),
+    .scan_en      (scan_en),
+    .bank_valid   (bank_rsp_valid[7:5]),
+    .bank_beat    (bank_rsp_beat[7:5]),
+    .bank_credit  (bank_rsp_credit[7:5]),
+    .chain_valid  (merge_2_valid),
+    .chain_beat   (merge_2_beat),
+    .chain_credit (merge_2_credit),
+    .out_valid    (merge_3_valid),
+    .out_beat     (merge_3_beat),
+    .out_credit   (merge_3_credit)
+  );
+
+  emc_rsp_fifo #(
+    .DEPTH (RSP_OUT_DEPTH)
+  ) u_rsp_out (
+    .clk         (core_clk),
+    .rst_n       (unit_rst_n[UNIT_RSP_OUT]),
+    .scan_en     (scan_en),
+    .port_enable (rsp_port_enable),
+    .in_valid    (merge_3_valid),
+    .in_beat     (merge_3_beat),
+    .in_credit   (merge_3_credit),
+    .rsp_valid   (rsp_valid),
+    .rsp_ready   (rsp_ready),
+    .rsp_data    (rsp_data),
+    .rsp_tag     (rsp_tag),
+    .rsp_last    (rsp_last)
+  );
+
+  // AXI merge for the west and east halves
+  logic [1:0]                  chain_aw_valid;
+  logic [1:0][BANK_ROW_W+2:0]  chain_aw;
+  logic [1:0]                  chain_aw_credit;
+  logic [1:0]                  chain_w_valid;
+  logic [1:0][BEAT_W:0]        chain_w;
+  logic [1:0]                  chain_w_credit;
+  logic [1:0]                  chain_ar_valid;
+  logic [1:0][BANK_ROW_W+2:0]  chain_ar;
+  logic [1:0]                  chain_ar_credit;
+  logic [BANKS-1:0]            write_done;
+  logic                        port_r_valid;
+  logic [2:0]                  port_r_bank;
+  logic [BEAT_W-1:0]           port_r_data;
+  logic [1:0]                  port_r_resp;
+  logic                        port_r_last;
+  logic                        port_b_valid;
+  logic [2:0]                  port_b_bank;
+  logic [1:0]                  port_b_resp;
+
+  for (genvar h = 0; h < 2; h++) begin : g_axi_merge
+    emc_axi_merge #(
+      .FIRST_BANK     (h * HALF),
+      .PORTS          (HALF),
+      .AW_OUT_CREDITS (AW_CHAIN_DEPTH),
+      .W_OUT_CREDITS  (W_CHAIN_DEPTH),
+      .AR_OUT_CREDITS (AR_CHAIN_DEPTH)
+    ) u_axi_merge (
+      .clk           (core_clk),
+      .rst_n         (unit_rst_n[h == 0 ? UNIT_AXI_WEST : UNIT_AXI_EAST]),
+      .scan_en       (scan_en),
+      .aw_valid      (bank_aw_valid[h*HALF +: HALF]),
+      .aw_row        (bank_aw_row[h*HALF +: HALF]),
+      .aw_credit     (bank_aw_credit[h*HALF +: HALF]),
+      .w_valid       (bank_w_valid[h*HALF +: HALF]),
+      .w_data        (bank_w_data[h*HALF +: HALF]),
+      .w_last        (bank_w_last[h*HALF +: HALF]),
+      .w_credit      (bank_w_credit[h*HALF +: HALF]),
+      .ar_valid      (bank_ar_valid[h*HALF +: HALF]),
+      .ar_row        (bank_ar_row[h*HALF +: HALF]),
+      .ar_credit     (bank_ar_credit[h*HALF +: HALF]),
+      .r_valid       (bank_r_valid[h*HALF +: HALF]),
+      .r_data        (bank_r_data[h]),
+      .r_resp        (bank_r_resp[h]),
+      .r_last        (bank_r_last[h]),
+      .b_valid       (bank_b_valid[h*HALF +: HALF]),
+      .b_resp        (bank_b_resp[h]),
+      .aw_out_valid  (chain_aw_valid[h]),
+      .aw_out        (chain_aw[h]),
+      .aw_out_credit (chain_aw_credit[h]),
+      .w_out_valid   (chain_w_valid[h]),
+      .w_out         (chain_w[h]),
+      .w_out_credit  (chain_w_credit[h]),
+      .ar_out_valid  (chain_ar_valid[h]),
+      .ar_out        (chain_ar[h]),
+      .ar_out_credit (chain_ar_credit[h]),
+      .write_done    (write_done[h*HALF +: HALF]),
+      .in_r_valid    (port_r_valid),
+      .in_r_bank     (port_r_bank),
+      .in_r_data     (port_r_data),
+      .in_r_resp     (port_r_resp),
+      .in_r_last     (port_r_last),
+      .in_b_valid    (port_b_valid),
+      .in_b_bank     (port_b_bank),
+      .in_b_resp     (port_b_resp)
+    );
+  end
+
+  emc_axi_port #(
+    .AW_DEPTH (AW_CHAIN_DEPTH),
+    .W_DEPTH  (W_CHAIN_DEPTH),
+    .AR_DEPTH (AR_CHAIN_DEPTH)
+  ) u_axi_port (
+    .clk          (core_clk),
+    .rst_n        (unit_rst_n[UNIT_AXI_PORT]),
+    .scan_en      (scan_en),
+    .port_enable  (axi_port_enable),
+    .aw_in_valid  (chain_aw_valid),
+    .aw_in        (chain_aw),
+    .aw_in_credit (chain_aw_credit),
+    .w_in_valid   (chain_w_valid),
+    .w_in         (chain_w),
+    .w_in_credit  (chain_w_credit),
+    .ar_in_valid  (chain_ar_valid),
+    .ar_in        (chain_ar),
+    .ar_in_credit (chain_ar_credit),
+    .write_done   (write_done),
+    .r_valid      (port_r_valid),
+    .r_bank       (port_r_bank),
+    .r_data       (port_r_data),
+    .r_resp       (port_r_resp),
+    .r_last       (port_r_last),
+    .b_valid      (port_b_valid),
+    .b_bank       (port_b_bank),
+    .b_resp       (port_b_resp),
+    .axi_awvalid  (axi_awvalid),
+    .axi_awready  (axi_awready),
+    .axi_awid     (axi_awid),
+    .axi_awaddr   (axi_awaddr),
+    .axi_awlen    (axi_awlen),
+    .axi_awsize   (axi_awsize),
+    .axi_awburst  (axi_awburst),
+    .axi_wvalid   (axi_wvalid),
+    .axi_wready   (axi_wready),
+    .axi_wdata    (axi_wdata),
+    .axi_wlast    (axi_wlast),
+    .axi_bvalid   (axi_bvalid),
+    .axi_bready   (axi_bready),
+    .axi_bid      (axi_bid),
+    .axi_bresp    (axi_bresp),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_arid     (axi_arid),
+    .axi_araddr   (axi_araddr),
+    .axi_arlen    (axi_arlen),
+    .axi_arsize   (axi_arsize),
+    .axi_arburst  (axi_arburst),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .axi_rid      (axi_rid),
+    .axi_rdata    (axi_rdata),
+    .axi_rresp    (axi_rresp),
+    .axi_rlast    (axi_rlast)
+  );
+
 endmodule
