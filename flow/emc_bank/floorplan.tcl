@@ -1,0 +1,90 @@
+# Bank floorplan
+
+source flow/emc_bank/settings.tcl
+source flow/lib/stage.tcl
+source flow/lib/floorplan.tcl
+stage_open 1_setup
+
+# Size the die and make the rows
+set core_llx $core_margin
+set core_lly $core_margin
+set core_urx [expr {$core_margin + $core_width}]
+set core_ury [expr {$core_margin + $core_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_urx + $core_margin}] [expr {$core_ury + $core_margin}]] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $kit_dir/openRoad/make_tracks.tcl
+set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+
+# Find the data macros and pair them by index
+set data_macros [instances_of $data_master]
+if {[llength $data_macros] != 8} {
+  stage_fail "expected 8 $data_master macros, found [llength $data_macros]"
+}
+foreach inst $data_macros {
+  set name [$inst getName]
+  if {[regexp $weight_pattern $name -> index]} {
+    set weight($index) $inst
+  } elseif {[regexp $momentum_pattern $name -> index]} {
+    set momentum($index) $inst
+  } else {
+    stage_fail "$name is neither a weight nor a momentum macro"
+  }
+}
+if {[lsort [array names weight]] ne {0 1 2 3} || [lsort [array names momentum]] ne {0 1 2 3}} {
+  stage_fail "data macros do not form pairs 0 to 3"
+}
+
+# Place the pairs west to east, Wk mirrored so its pins face east
+set macro_width [expr {[[$weight(0) getMaster] getWidth] / $dbu}]
+set macro_height [expr {[[$weight(0) getMaster] getHeight] / $dbu}]
+set pair_width [expr {2 * $macro_width + $pair_channel}]
+set pair_gap [expr {($core_width - 4 * $pair_width) / 3.0}]
+set row_y [snap_macro_y [expr {$core_lly + ($core_height - $macro_height) / 2.0 + $data_row_offset}]]
+for {set k 0} {$k < 4} {incr k} {
+  set pair_x [expr {$core_llx + $k * ($pair_width + $pair_gap)}]
+  if {$k == 3} {
+    set pair_x [expr {$core_urx - $pair_width}]
+  }
+  set pair_x [snap_site_x $pair_x]
+  place_fixed_macro $weight($k) $pair_x $row_y MY
+  place_fixed_macro $momentum($k) [expr {$pair_x + $macro_width + $pair_channel}] $row_y R0
+}
+set row_top [expr {$row_y + $macro_height}]
+puts [format "floorplan: pair width %.3f, gap between pairs %.3f" $pair_width $pair_gap]
+
+# Put the tag macros back to back above M1, pins facing outwards
+set tags [instances_of $tag_master]
+if {[llength $tags] != 2} {
+  stage_fail "expected 2 $tag_master macros, found [llength $tags]"
+}
+set tag_width [expr {[[[lindex $tags 0] getMaster] getWidth] / $dbu}]
+set m1_centre [expr {([[$momentum(1) getBBox] xMin] + [[$momentum(1) getBBox] xMax]) / 2.0 / $dbu}]
+set tag_y [snap_macro_y [expr {$row_top + 2 * $macro_halo}]]
+place_fixed_macro [lindex $tags 0] [snap_site_x [expr {$m1_centre - $tag_width}]] $tag_y R0
+place_fixed_macro [lindex $tags 1] [expr {[[[lindex $tags 0] getBBox] xMax] / $dbu}] $tag_y MY
+
+# Put the gradient queue against the east edge, pins facing west
+set queues [instances_of $queue_master]
+if {[llength $queues] != 1} {
+  stage_fail "expected 1 $queue_master macro, found [llength $queues]"
+}
+set queue [lindex $queues 0]
+set queue_width [expr {[[$queue getMaster] getWidth] / $dbu}]
+place_fixed_macro $queue [snap_site_x [expr {$core_urx - $queue_width}]] [snap_macro_y [expr {$row_top + 2 * $macro_halo}]] R0
+check_macros
+
+# Place the pins by interface
+constrain_pin_groups $pin_groups
+set die [[ord::get_db_block] getDieArea]
+place_pin -pin_name $clock_port -layer $pin_layer(vertical) \
+  -location [list [expr {[$die xMax] / 2.0 / $dbu}] 0] -force_to_die_boundary
+place_pins -hor_layers $pin_layer(horizontal) -ver_layers $pin_layer(vertical)
+check_pins
+
+# Cut the rows round the macros and place the taps
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+add_missing_taps $tap_master $tap_reach
+
+stage_save 2_floorplan

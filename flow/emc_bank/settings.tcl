@@ -1,0 +1,87 @@
+# Bank partition settings
+
+# setup
+set design emc_bank
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(FLOW_BUILD)
+set netlist $::env(FLOW_NETLIST)
+set sdc_file $::env(FLOW_SDC)
+set vt_list {RVT LVT SLVT}
+set macro_masters {fakeram_256x128 fakeram_32x46 fakeram7_64x256}
+set corners {ss ff}
+set block_lefs {}
+array set block_libs {ss {} ff {}}
+
+# Keep repair to the cells the kit's router handles well, and away from
+# SLVT, whose share of all cells is capped at 28%.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL SDFL* DFFL* DFFASR* DHL* DLL* ICG*}
+
+# floorplan
+set site asap7sc7p5t
+set core_width 174.96
+set core_height 199.80
+set core_margin 1.08
+set max_layer M5
+
+# The eight data macros stand as four pairs across the middle, weight macro
+# mirrored so that both pin edges face the pair channel.
+set data_master fakeram_256x128
+set weight_pattern {pair_(\d+)\.u_weight\.}
+set momentum_pattern {pair_(\d+)\.u_momentum\.}
+set pair_channel 8.0
+set data_row_offset 0.0
+set tag_master fakeram_32x46
+set queue_master fakeram7_64x256
+set macro_halo 1.08
+
+# pins, by prefix of the port name
+set pin_layer(vertical) M5
+set pin_layer(horizontal) M4
+set pin_groups {
+  north 0.00 0.40 {rsp_*}
+  north 0.40 0.62 {lk_* cfg_* flush_* epoch_* ev_* rst_n}
+  north 0.62 1.00 {gb_*}
+  south 0.00 0.50 {aw_* w_*}
+  south 0.50 1.00 {ar_* r_* b_*}
+  west  0.40 0.60 {scan_en scan_in*}
+  east  0.40 0.60 {scan_out*}
+}
+set clock_port core_clk
+set clock_pin_side south
+
+# Taps every 50 um in each row, staggered by 25 um between rows. Every
+# site must lie within 27 um of a tap in its own row, 3 um inside the
+# kit's 30 um.
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_reach 27.0
+
+# power grid
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+
+# scan
+set scan_master_map {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk}
+set sync_first_stage {sync_stage\S*0\]?$}
+
+# placement
+set place_density 0.60
+set place_seed 1
+
+# repair
+set setup_margin 0.0
+set scan_enable_fanout 32

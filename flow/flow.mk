@@ -1,0 +1,110 @@
+# Layout flow through placement
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ifndef pnr_run
+include $(FLOW_ROOT)/tools/pnr.mk
+endif
+
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+SYNTH_DIR ?= build/synth
+NETLIST_emc_bank ?= $(SYNTH_DIR)/emc_bank/synth.v
+NETLIST_emc_top ?= $(SYNTH_DIR)/emc_top/synth.v
+SDC_emc_bank ?= constraints/emc_bank.func.sdc
+SDC_emc_top ?= constraints/emc_top.func.sdc
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+
+FLOW_BLOCKS := emc_bank emc_top
+FLOW_LIBRARY := $(sort $(wildcard $(FLOW_ROOT)/flow/lib/*.tcl))
+
+# What the checks and the equivalence proof read: the bank through global
+# placement, its DEF and its netlist
+BANK_PLACE_TARGET := global-emc_bank
+FLOORPLAN_CHECK_TARGET := check-floorplan
+PLACED_DEF_emc_bank := $(BUILD)/emc_bank/4_global.def
+PLACED_NETLIST_emc_bank := $(BUILD)/emc_bank/4_global.v
+
+# Stage table: name, previous stage, script
+FLOW_STAGES := \
+  1_setup:-:setup \
+  2_floorplan:1_setup:floorplan \
+  3_pdn:2_floorplan:pdn \
+  4_global:3_pdn:place \
+  5_place:4_global:repair
+
+.PHONY: FORCE
+FORCE:
+
+# A stage runs again when the sum of its inputs' content changes, not their
+# dates. Its sum holds the previous stage's sum, so a change runs on down.
+define stage_rules
+$(BUILD)/$(1)/$(2).sum: FORCE $(if $(filter -,$(3)),$(NETLIST_$(1)) $(SETUP_INPUTS_$(1)),| $(BUILD)/$(1)/$(3).odb)
+	@mkdir -p $$(@D)/logs
+	@{ $(if $(filter -,$(3)),sha256sum $(NETLIST_$(1)) $(SETUP_INPUTS_$(1));,cat $(BUILD)/$(1)/$(3).sum;) \
+	  sha256sum flow/$(1)/$(4).tcl flow/$(1)/settings.tcl $(FLOW_LIBRARY) tools/pnr.mk $(wildcard constraints/$(1).*.sdc); \
+	  echo $(NETLIST_$(1)) $(SDC_$(1)); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) $(2) has new inputs"; fi
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
+	@echo "flow: $(1) $(2) running, log in $(BUILD)/$(1)/logs/$(2).log"
+	@rm -f $$@
+	@FLOW_BUILD=$(BUILD)/$(1) FLOW_NETLIST=$(NETLIST_$(1)) FLOW_SDC=$(SDC_$(1)) \
+	  $$(call pnr_run,flow/$(1)/$(4).tcl,$(BUILD)/$(1)/logs/$(2).log) > /dev/null 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "flow: FAIL $(1) $(2)"; exit 1; }
+	@$$(call pnr_log_check,$(BUILD)/$(1)/logs/$(2).log)
+	@test -f $$@ || { echo "flow: FAIL $(1) $(2) wrote no database"; exit 1; }
+	@grep -E '^(stage|setup|floorplan|macro|pins|taps|grid|scan|timing|view):' $(BUILD)/$(1)/logs/$(2).log || true
+	@echo "flow: $(1) $(2) done"
+
+$(word 2,$(subst _, ,$(2)))-$(1): $(BUILD)/$(1)/$(2).odb
+.PHONY: $(word 2,$(subst _, ,$(2)))-$(1)
+endef
+
+$(foreach block,$(FLOW_BLOCKS),$(foreach stage,$(FLOW_STAGES),$(eval $(call stage_rules,$(block),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage)))))))
+
+# Bank abstract for the top: the LEF, and a timing view for each corner,
+# each written in a session of its own without the driving cells
+BANK_ABSTRACT := $(BUILD)/emc_bank/abstract
+SETUP_INPUTS_emc_top := $(BANK_ABSTRACT)/emc_bank.lef $(BANK_ABSTRACT)/emc_bank_ss.lib $(BANK_ABSTRACT)/emc_bank_ff.lib
+
+define bank_view
+	@mkdir -p $(BANK_ABSTRACT)
+	@echo "flow: emc_bank view $(notdir $@)"
+	@FLOW_BUILD=$(BUILD)/emc_bank FLOW_NETLIST=$(NETLIST_emc_bank) FLOW_SDC=$(SDC_emc_bank) SDC_FOR_VIEWS=1 \
+	  FLOW_VIEW=$(notdir $@) $(call pnr_run,flow/emc_bank/abstract.tcl,$(BUILD)/emc_bank/logs/6_$(notdir $@).log) \
+	  > /dev/null 2>&1 || { tail -n 30 $(BUILD)/emc_bank/logs/6_$(notdir $@).log; echo "flow: FAIL view $(notdir $@)"; exit 1; }
+	@$(call pnr_log_check,$(BUILD)/emc_bank/logs/6_$(notdir $@).log)
+	@test -f $@ || { echo "flow: FAIL no view $(notdir $@)"; exit 1; }
+endef
+
+$(BANK_ABSTRACT)/emc_bank.lef: $(BUILD)/emc_bank/5_place.odb flow/emc_bank/abstract.tcl
+	$(bank_view)
+
+$(BANK_ABSTRACT)/emc_bank_%.lib: $(BUILD)/emc_bank/5_place.odb flow/emc_bank/abstract.tcl
+	$(bank_view)
+
+abstract-emc_bank: $(SETUP_INPUTS_emc_top)
+.PHONY: abstract-emc_bank
+
+# Pictures of each placed level
+doc/%_placed.png: $(BUILD)/%/5_place.odb scripts/layout_picture.tcl
+	@echo "flow: picture of $*"
+	@QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD)/$* FLOW_DEF=$(BUILD)/$*/5_place.def FLOW_IMAGE=$@ FLOW_BLOCK=$* \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*/logs/picture.log; exit 1; }
+	@test -f $@ || { echo "flow: FAIL no picture of $*"; exit 1; }
+
+pictures: doc/emc_bank_placed.png doc/emc_top_placed.png
+.PHONY: pictures
+
+# Floorplan and scan targets: the bank at the stage that CI reaches, each
+# level at its last stage
+check-floorplan: $(BUILD)/emc_bank/4_global.odb
+	@FLOW_BUILD=$(BUILD)/emc_bank FLOW_BLOCK=emc_bank FLOW_DEF=$(BUILD)/emc_bank/4_global.def \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-%: $(BUILD)/%/5_place.odb
+	@FLOW_BUILD=$(BUILD)/$* FLOW_BLOCK=$* FLOW_DEF=$(BUILD)/$*/5_place.def \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+.PHONY: check-floorplan

@@ -1,0 +1,77 @@
+# Stage reports
+
+# Write the slow corner's setup paths and the figures of the run table.
+proc report_placed_timing {name} {
+  set file $::build_dir/reports/$name.timing.rpt
+  file mkdir [file dirname $file]
+  set wns [worst_slack -max -corner ss]
+  set tns [total_negative_slack -max -corner ss]
+  set hold [worst_slack -min -corner ff]
+  set area [rsz::design_area]
+  set core [[[ord::get_db_block] getCoreArea] area]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  tee -file $file -quiet {report_checks -path_delay max -corner ss -group_path_count 20 \
+    -endpoint_path_count 1 -fields {slew cap input_pins fanout} -digits 1}
+  tee -file $file -append -quiet {report_checks -path_delay min -corner ff -group_path_count 5 -digits 1}
+  tee -file $file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set area_um2 [expr {$area * 1e12}]
+  set core_um2 [expr {$core / double($dbu) / $dbu}]
+  puts [format "timing: %s WNS %.1f ps, TNS %.1f ps, hold %.1f ps, area %.0f um2 with macros, utilization %.1f%%" \
+    $name $wns $tns $hold $area_um2 [expr {100.0 * $area_um2 / $core_um2}]]
+  puts "timing: paths in $file"
+}
+
+# Fail when a net still drives more loads than the limit.
+proc check_fanout {net_name limit} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > $limit} {
+    stage_fail "$net_name drives $loads loads directly, over $limit"
+  }
+  puts "timing: $net_name drives $loads loads directly"
+}
+
+# Fail unless every endpoint and port is timed. Ports and endpoints that the
+# constraints bound by a path delay alone, as the scan ports in the
+# functional mode, count as timed, because a path with a required time ends
+# there.
+proc check_constraints {} {
+  tee -variable report -quiet {check_setup -verbose}
+  set kind ""
+  set untimed 0
+  foreach line [split $report "\n"] {
+    if {[regexp {^Warning: There (are|is) \d+ (.*)\.$} $line -> verb text]} {
+      set kind $text
+      puts "timing: check_setup: [string trim $line]"
+      continue
+    }
+    if {![regexp {^\s+(\S+)$} $line -> name] || $kind eq ""} {
+      continue
+    }
+    if {[string match "*unconstrained endpoints*" $kind]} {
+      set bound [find_timing_paths -to [get_pins -quiet $name] -path_delay max]
+      if {[llength $bound] == 0} {
+        set bound [find_timing_paths -to [get_ports -quiet $name] -path_delay max]
+      }
+    } elseif {[string match "*set_input_delay*" $kind]} {
+      set bound [find_timing_paths -from [get_ports $name] -path_delay max]
+    } elseif {[string match "*set_output_delay*" $kind]} {
+      set bound [find_timing_paths -to [get_ports $name] -path_delay max]
+    } else {
+      set bound {}
+    }
+    if {[llength $bound] == 0} {
+      puts "timing: untimed: $name ($kind)"
+      incr untimed
+    }
+  }
+  if {$untimed > 0} {
+    stage_fail "$untimed endpoints or ports are untimed"
+  }
+  puts "timing: every endpoint and port is timed"
+}

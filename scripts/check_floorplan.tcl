@@ -1,0 +1,298 @@
+# Floorplan and scan check
+
+set block_name $::env(FLOW_BLOCK)
+set ::env(FLOW_NETLIST) ""
+set ::env(FLOW_SDC) ""
+source flow/$block_name/settings.tcl
+source flow/lib/stage.tcl
+source flow/lib/scan.tcl
+
+# Targets of the specification and the plan
+set planned_layer [dict get {emc_bank M5 emc_top M7} $block_name]
+set planned_utilization [dict get {emc_bank 52.0 emc_top {}} $block_name]
+set utilization_tolerance 3.0
+set chain_balance 1
+set max_channel 12.0
+
+set failures 0
+proc verdict {name ok detail} {
+  puts [format "check: %-12s %s  %s" $name [expr {$ok ? "pass" : "FAIL"}] $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+# Return the edge that a macro's pins face. The kit's macros have their
+# pins on the west edge of the master.
+proc pin_edge {inst} {
+  return [dict get {R0 west MX west MY east R180 east} [$inst getOrient]]
+}
+
+# Return the faults of the macro plan: data pairs mirrored round their
+# channels at the bank, banks in order with narrow channels at the top.
+proc check_macro_plan {macros} {
+  global block_name dbu die pair_channel max_channel weight_pattern momentum_pattern
+  set faults {}
+  if {$block_name eq "emc_bank"} {
+    set row_y {}
+    set pairs {}
+    foreach inst $macros {
+      if {[regexp $weight_pattern [$inst getName] -> k]} {
+        set weight($k) $inst
+      } elseif {[regexp $momentum_pattern [$inst getName] -> k]} {
+        set momentum($k) $inst
+      }
+    }
+    for {set k 0} {$k < 4} {incr k} {
+      if {![info exists weight($k)] || ![info exists momentum($k)]} {
+        lappend faults "pair $k incomplete"
+        continue
+      }
+      set w [$weight($k) getBBox]
+      set m [$momentum($k) getBBox]
+      set channel [expr {([$m xMin] - [$w xMax]) / $dbu}]
+      if {[pin_edge $weight($k)] ne "east" || [pin_edge $momentum($k)] ne "west"} {
+        lappend faults "pair $k pins do not face its channel"
+      }
+      if {abs($channel - $pair_channel) > 0.5 || $channel > $max_channel} {
+        lappend faults [format "pair %d channel %.2f um" $k $channel]
+      }
+      lappend row_y [$w yMin] [$m yMin]
+      lappend pairs [list [$w xMin] [$m xMax]]
+    }
+    if {[llength [lsort -unique $row_y]] != 1} {
+      lappend faults "data macros not in one row"
+    }
+    for {set k 1} {$k < [llength $pairs]} {incr k} {
+      set gap [expr {([lindex $pairs $k 0] - [lindex $pairs [expr {$k - 1}] 1]) / $dbu}]
+      if {$gap < 0 || $gap > $max_channel} {
+        lappend faults [format "gap %.2f um before pair %d" $gap $k]
+      }
+    }
+    foreach inst $macros {
+      if {![regexp "$weight_pattern|$momentum_pattern" [$inst getName]] && [llength $row_y] > 0
+          && [[$inst getBBox] yMin] < [lindex $row_y 0]} {
+        lappend faults "[$inst getName] is not in the north part"
+      }
+    }
+  } else {
+    set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
+    set k 0
+    foreach inst $banks {
+      if {[$inst getName] ne "u_bank_$k"} {
+        lappend faults "[$inst getName] stands where u_bank_$k belongs"
+      }
+      if {$k > 0} {
+        set gap [expr {([[$inst getBBox] xMin] - [[lindex $banks [expr {$k - 1}]] getBBox] xMax]) / $dbu}]
+        if {$gap > $max_channel} {
+          lappend faults [format "channel %.2f um west of %s" $gap [$inst getName]]
+        }
+      }
+      set north [expr {([$die yMax] - [[$inst getBBox] yMax]) / $dbu}]
+      set south [expr {([[$inst getBBox] yMin] - [$die yMin]) / $dbu}]
+      if {$north > $max_channel || $south > $max_channel} {
+        lappend faults [format "bands of %.2f and %.2f um by %s" $north $south [$inst getName]]
+      }
+      incr k
+    }
+  }
+  return $faults
+}
+
+# Follow chain index from its scan_in port, through buffers, the scan flops
+# and the chains of any bank, to its scan_out port. Return the count of this
+# level's flops, their clocks and the last flop, or a count of -1 where the
+# chain ends or branches.
+proc trace_chain {index} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set length 0
+  set clocks {}
+  set last ""
+  while {$length <= [llength [$block getInsts]]} {
+    set hops [scan_hops $net $index]
+    if {[llength $hops] != 1} {
+      break
+    }
+    lassign [lindex $hops 0] kind inst pin
+    if {$kind eq "out"} {
+      return [list $length [lsort -unique $clocks] $last]
+    } elseif {$kind eq "flop"} {
+      incr length
+      set last [$inst getName]
+      lappend clocks [clock_source [$inst findITerm CLK]]
+      set net [[$inst findITerm QN] getNet]
+    } else {
+      set net [[$inst findITerm "scan_out\[$pin\]"] getNet]
+    }
+  }
+  return [list -1 [lsort -unique $clocks] $last]
+}
+
+# Return the scan inputs, bank chain inputs and scan_out ports that a net
+# reaches, directly or through buffers and inverters.
+proc scan_hops {net index} {
+  set hops {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$index\]"} {
+        lappend hops [list out NULL ""]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {$pin eq "SI"} {
+        lappend hops [list flop $inst SI]
+      } elseif {[regexp {^scan_in\[(\d+)\]$} $pin -> bank_chain]} {
+        lappend hops [list bank $inst $bank_chain]
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $hops
+}
+
+# Read the views and the layout
+puts "check: $block_name from $::env(FLOW_DEF)"
+read_kit_views
+read_def $::env(FLOW_DEF)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Check utilization against the target
+set core_area [expr {[$core area] / $dbu / $dbu}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+if {$planned_utilization ne ""} {
+  verdict utilization [expr {abs($utilization - $planned_utilization) <= $utilization_tolerance}] \
+    [format "%.1f%% of %.0f um2, target %.0f%% within %.0f points" $utilization $core_area $planned_utilization $utilization_tolerance]
+} else {
+  puts [format "check: utilization %.1f%% of %.0f um2, no target at this level" $utilization $core_area]
+}
+
+# Check that no cell stands in a macro's keep-out
+set intruders 0
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      incr intruders
+    }
+  }
+}
+verdict keep-outs [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
+
+# Check each pin group's edge and stretch
+set misplaced 0
+set checked 0
+foreach {edge start end patterns} $pin_groups {
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} {
+        continue
+      }
+      incr checked
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      switch $edge {
+        north {set on_edge [expr {[$box yMax] == [$die yMax]}]; set along [expr {([$box xMin] + [$box xMax]) / 2.0 / [$die dx]}]}
+        south {set on_edge [expr {[$box yMin] == [$die yMin]}]; set along [expr {([$box xMin] + [$box xMax]) / 2.0 / [$die dx]}]}
+        west  {set on_edge [expr {[$box xMin] == [$die xMin]}]; set along [expr {([$box yMin] + [$box yMax]) / 2.0 / [$die dy]}]}
+        east  {set on_edge [expr {[$box xMax] == [$die xMax]}]; set along [expr {([$box yMin] + [$box yMax]) / 2.0 / [$die dy]}]}
+      }
+      if {!$on_edge || $along < $start - 0.01 || $along > $end + 0.01} {
+        incr misplaced
+        puts "check: pin [$bterm getName] lies off its $edge stretch"
+      }
+    }
+  }
+}
+verdict pins [expr {$misplaced == 0 && $checked > 0}] "$checked pins, $misplaced off their stretch"
+
+# Check macro orientation and channels
+set faults [check_macro_plan $macros]
+verdict macros [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [join $faults "; "] : "[llength $macros] macros as planned"}]
+
+# Trace each chain from scan_in to scan_out
+set lengths {}
+set chain_faults {}
+foreach {index clock} $scan_chains {
+  lassign [trace_chain $index] length clocks last_name
+  lappend lengths $length
+  if {$length < 0} {
+    lappend chain_faults "chain $index does not reach scan_out"
+  } elseif {[llength $clocks] > 1 || ($length > 0 && $clocks ne $clock)} {
+    lappend chain_faults "chain $index has clocks $clocks"
+  } elseif {$length > 0 && [regexp $sync_first_stage $last_name]} {
+    lappend chain_faults "chain $index ends on $last_name"
+  }
+  puts "check: chain $index on [join $clocks ,], $length flops"
+}
+set valid [lsearch -all -inline -not -exact $lengths -1]
+if {[llength $valid] > 0 && [tcl::mathfunc::max {*}$valid] - [tcl::mathfunc::min {*}$valid] > $chain_balance} {
+  lappend chain_faults "lengths $lengths differ by more than $chain_balance"
+}
+verdict chains [expr {[llength $chain_faults] == 0}] [expr {[llength $chain_faults] ? [join $chain_faults "; "] : "[llength $lengths] chains, lengths $lengths"}]
+
+# Check that pins and wires stay at or below the top routing layer
+set top_level [[[ord::get_db_tech] findLayer $max_layer] getRoutingLevel]
+set high 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        incr high
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getRoutingLevel] > $top_level} {
+        incr high
+      }
+    }
+  }
+}
+verdict layers [expr {$max_layer eq $planned_layer && $high == 0}] "top layer $max_layer (planned $planned_layer), $high shapes above it"
+
+if {$failures > 0} {
+  puts "check: FAIL ($failures checks failed)"
+  exit 1
+}
+puts "check: PASS"
