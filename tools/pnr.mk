@@ -1,0 +1,16 @@
+# Router command lines
+
+PNR_THREADS ?= 4
+PNR_TOOL ?= laypnr
+
+# Run a flow script: $(call pnr_run,SCRIPT,LOG)
+pnr_run = $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit -log $(2) $(1)
+
+# Messages that fail a stage: constraints that match nothing, and errors
+PNR_LOG_FAULTS = \[WARNING STA-[0-9]+\] .*(not found|does nothing)|\[ERROR 
+
+# Fail when a stage log holds one of the messages above: $(call pnr_log_check,LOG)
+pnr_log_check = if grep -E '$(PNR_LOG_FAULTS)' $(1); then echo "flow: FAIL $(1) holds the messages above"; exit 1; fi
+
+# Version line for the run records
+pnr_version = $(PNR_TOOL) -version
