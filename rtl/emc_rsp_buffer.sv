@@ -1,0 +1,266 @@
+// Lookup entries and response output
+
+module emc_rsp_buffer
+  import emc_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+
+  // a lookup that entered the bank, with the rows it must wait for
+  input  logic                        new_valid,
+  input  logic [1:0]                  new_entry,
+  input  logic [BANK_ROW_W-1:0]       new_row,
+  input  logic [REQ_TAG_W-1:0]        new_tag,
+  input  logic [QUEUE_ROWS-1:0]       new_wait_rows,
+  output logic [1:0]                  free_entry,
+
+  // resolution from the tag pipeline
+  input  logic                        resolve_valid,
+  input  logic [1:0]                  resolve_entry,
+  input  logic [6:0]                  resolve_line,
+  input  logic                        resolve_wait_fill,
+  input  logic [1:0]                  resolve_fill,
+
+  // events that release waiting lookups
+  input  logic [QUEUE_ROWS-1:0]       slot_done,
+  input  logic                        fill_done,
+  input  logic [1:0]                  fill_done_entry,
+
+  // state seen by the other units
+  output logic [BANK_ROW_W-1:0]       entry_row [RSP_ENTRIES],
+  output logic [RSP_ENTRIES-1:0]      reader_pending,
+  output logic [RSP_ENTRIES-1:0]      reader_on_line,
+  output logic [6:0]                  reader_line [RSP_ENTRIES],
+  output logic [RSP_ENTRIES-1:0]      reader_done,
+
+  // weight reads
+  output logic                        read_request,
+  output logic [7:0]                  read_address,
+  input  logic                        read_grant,
+  input  logic [WORD_W-1:0]           weight_data [4],
+
+  // response link
+  output logic                        rsp_valid,
+  output logic [BEAT_W-1:0]           rsp_data,
+  output logic [REQ_TAG_W-1:0]        rsp_tag,
+  output logic                        rsp_last,
+  input  logic                        rsp_credit,
+  output logic                        lk_credit
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    SECOND_READ,
+    STREAM
+  } state_t;
+
+  state_t                        state;
+  logic [1:0]                    current;
+  logic [1:0]                    beat;
+  logic [3:0]                    credits;
+  logic [QUEUE_ROWS-1:0]         wait_rows [RSP_ENTRIES];
+  logic [REQ_TAG_W-1:0]          entry_tag [RSP_ENTRIES];
+  logic [RSP_ENTRIES-1:0]        resolved;
+  logic [RSP_ENTRIES-1:0]        wait_fill;
+  logic [1:0]                    fill_entry [RSP_ENTRIES];
+  logic [RSP_ENTRIES-1:0]        read_started;
+  logic [RSP_ENTRIES-1:0]        ready;
+  logic [RSP_ENTRIES-1:0]        entry_valid;
+  logic                          pick_valid;
+  logic [1:0]                    pick;
+  logic                          first_taken;
+  logic                          second_taken;
+  logic [2*BEAT_W-1:0]           first_pair;
+  logic [2*BEAT_W-1:0]           second_pair;
+  logic                          first_clock;
+  logic                          second_clock;
+  logic                          data_clock;
+  logic                          finish;
+
+  // entry state
+  for (genvar e = 0; e < RSP_ENTRIES; e++) begin : g_entry
+    logic arrive;
+    logic resolve;
+
+    assign arrive = new_valid && new_entry == 2'(e);
+    assign resolve = resolve_valid && resolve_entry == 2'(e);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid[e] <= 1'b0;
+        resolved[e] <= 1'b0;
+        wait_fill[e] <= 1'b0;
+        read_started[e] <= 1'b0;
+        wait_rows[e] <= '0;
+      end else begin
+        if (arrive) begin
+          entry_valid[e] <= 1'b1;
+          resolved[e] <= 1'b0;
+          wait_fill[e] <= 1'b0;
+          read_started[e] <= 1'b0;
+          wait_rows[e] <= new_wait_rows;
+        end else begin
+          wait_rows[e] <= wait_rows[e] & ~slot_done;
+          if (finish && current == 2'(e))
+            entry_valid[e] <= 1'b0;
+          if (resolve) begin
+            resolved[e] <= 1'b1;
+            wait_fill[e] <= resolve_wait_fill && !(fill_done && fill_done_entry == resolve_fill);
+          end else if (fill_done && fill_entry[e] == fill_done_entry) begin
+            wait_fill[e] <= 1'b0;
+          end
+          if (read_grant && state == IDLE && pick == 2'(e))
+            read_started[e] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (arrive) begin
+        entry_row[e] <= new_row;
+        entry_tag[e] <= new_tag;
+      end
+      if (resolve) begin
+        reader_line[e] <= resolve_line;
+        fill_entry[e] <= resolve_fill;
+      end
+    end
+
+    assign ready[e] = entry_valid[e] && resolved[e] && !wait_fill[e] && wait_rows[e] == '0 && !read_started[e];
+
+    // a lookup reads until its second weight read is granted
+    assign reader_pending[e] = entry_valid[e] && !(read_started[e] && !(state == SECOND_READ && current == 2'(e)));
+    assign reader_on_line[e] = reader_pending[e] && resolved[e];
+    assign reader_done[e] = state == SECOND_READ && current == 2'(e) && read_grant;
+  end
+
+  // choose the next free entry for the station's next lookup
+  always_comb begin
+    free_entry = '0;
+    for (int e = RSP_ENTRIES - 1; e >= 0; e--)
+      if (!entry_valid[e] && !(new_valid && new_entry == 2'(e)))
+        free_entry = 2'(e);
+  end
+
+  // pick a lookup that may read now
+  always_comb begin
+    pick_valid = 1'b0;
+    pick = '0;
+    for (int e = RSP_ENTRIES - 1; e >= 0; e--)
+      if (ready[e]) begin
+        pick_valid = 1'b1;
+        pick = 2'(e);
+      end
+  end
+
+  // two weight reads, then four beats back to back
+  always_comb begin
+    read_request = 1'b0;
+    read_address = {reader_line[pick], 1'b0};
+    if (state == IDLE) begin
+      read_request = pick_valid && credits >= 4'd4;
+    end else if (state == SECOND_READ) begin
+      read_request = 1'b1;
+      read_address = {reader_line[current], 1'b1};
+    end
+  end
+
+  assign finish = state == STREAM && beat == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      current <= '0;
+      beat <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (read_request && read_grant) begin
+            state <= SECOND_READ;
+            current <= pick;
+          end
+        end
+        SECOND_READ: begin
+          if (read_grant) begin
+            state <= STREAM;
+            beat <= '0;
+          end
+        end
+        default: begin
+          beat <= beat + 2'd1;
+          if (beat == 2'd3)
+            state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // catch the read data in the cycle after each read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_taken <= 1'b0;
+      second_taken <= 1'b0;
+    end else begin
+      first_taken <= state == IDLE && read_request && read_grant;
+      second_taken <= state == SECOND_READ && read_grant;
+    end
+  end
+
+  emc_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_taken),
+    .test_enable (scan_en),
+    .gated_clk   (first_clock)
+  );
+
+  emc_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_taken),
+    .test_enable (scan_en),
+    .gated_clk   (second_clock)
+  );
+
+  always_ff @(posedge first_clock)
+    first_pair <= {weight_data[3], weight_data[2], weight_data[1], weight_data[0]};
+
+  always_ff @(posedge second_clock)
+    second_pair <= {weight_data[3], weight_data[2], weight_data[1], weight_data[0]};
+
+  // response register
+  emc_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (state == STREAM),
+    .test_enable (scan_en),
+    .gated_clk   (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    case (beat)
+      2'd0: rsp_data <= first_pair[BEAT_W-1:0];
+      2'd1: rsp_data <= first_pair[2*BEAT_W-1:BEAT_W];
+      2'd2: rsp_data <= second_pair[BEAT_W-1:0];
+      default: rsp_data <= second_pair[2*BEAT_W-1:BEAT_W];
+    endcase
+    rsp_tag <= entry_tag[current];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      rsp_last <= 1'b0;
+      lk_credit <= 1'b0;
+      credits <= 4'(STATION_RSP_CREDITS);
+    end else begin
+      rsp_valid <= state == STREAM;
+      rsp_last <= finish;
+      lk_credit <= finish;
+      credits <= credits + 4'(rsp_credit) - 4'(state == STREAM);
+    end
+  end
+
+  // a response starts with room for all four beats at the station
+  start_with_credits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) state == SECOND_READ && read_grant |-> credits >= 4'd4);
+  credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= 4'(STATION_RSP_CREDITS));
+
+endmodule
