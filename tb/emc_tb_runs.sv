@@ -1,0 +1,1457 @@
+// Testbench runs
+
+package emc_tb_runs;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import emc_pkg::*;
+  import emc_ref_model::*;
+  import emc_tb_pkg::*;
+
+  class bench_runs;
+
+    // Lane cycles that one gradient row needs in its bank, since every lane
+    // updates one element a cycle
+    localparam int ROW_CYCLES = 64 / LANES;
+    localparam longint LANE_DRAIN = longint'((QUEUE_ROWS + 4) * ROW_CYCLES);
+    localparam longint RUN_CYCLES = 100000;
+    localparam longint SETTLE_LIMIT = 20000;
+    localparam int RING_LIMIT = 400;
+    localparam longint HIT_LATENCY_LIMIT = 13;
+    localparam real ROW_CYCLES_GOAL = 4.0;
+
+    random_stream stream;
+    bit settled_pair;
+    bit background_on;
+    bit finished;
+    longint core_release_first;
+    index_t background_rows[$];
+    int background_special;
+
+    function new();
+      stream = new(seed, 6);
+      settled_pair = 1;
+      background_on = 0;
+      finished = 0;
+      core_release_first = 0;
+      background_special = 0;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // run control
+
+    task finish_run();
+      if (finished) begin
+        return;
+      end
+      finished = 1;
+      $display("FIGURE cycles %0d", core_edge);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+      end
+      $finish;
+    endtask
+
+    task watchdog();
+      #(real'(RUN_CYCLES) * period_ns);
+      fail($sformatf("watchdog: run %s still going after %0d core cycles", test_name, RUN_CYCLES));
+      finish_run();
+    endtask
+
+    task cycles(int count);
+      repeat (count) @(core_tick);
+    endtask
+
+    task ring_cycles(int count);
+      repeat (count) @(ring_tick);
+    endtask
+
+    // ------------------------------------------------------------------
+    // resets
+
+    task core_reset_assert();
+      @(core_tick);
+      #(period_ns * 0.3);
+      core_reset_n = 0;
+      model.reset();
+      coefficients.reset();
+      settled_pair = 1;
+      clear_core_activity();
+    endtask
+
+    task core_reset_release();
+      @(core_tick);
+      #(period_ns * 0.3);
+      core_reset_n = 1;
+      core_release_first = core_edge + 1;
+    endtask
+
+    task ring_reset_assert();
+      @(ring_tick);
+      #(ring_period_ns * 0.4);
+      ring_reset_n = 0;
+    endtask
+
+    // Return the first ring edge that sees the release
+    task ring_reset_release(output longint first_edge);
+      @(ring_tick);
+      #(ring_period_ns * 0.4);
+      ring_reset_n = 1;
+      first_edge = ring_edge + 1;
+    endtask
+
+    // Hold both resets from time 0, then release the ring and the core
+    task start_up();
+      longint first_edge;
+      ring_cycles(8);
+      ring_reset_release(first_edge);
+      cycles(5);
+      core_reset_release();
+      cycles(40);
+      ring_cycles(3);
+      note($sformatf("run %s: out of reset", test_name));
+    endtask
+
+    // ------------------------------------------------------------------
+    // traffic
+
+    function int lookup(index_t row, int gap = 0, int after_grad = -1);
+      lookup_item item;
+      item = new();
+      item.id = item_count++;
+      item.row = row;
+      item.gap = gap;
+      item.after_grad = after_grad;
+      lookup_queue.push_back(item);
+      return item.id;
+    endfunction
+
+    function int gradient(index_t row, int gap_max = 0, int after_lookup = -1,
+                                    logic [3:0] last_bits = 4'b1000, int special = 0);
+      grad_item item;
+      item = new();
+      item.id = item_count++;
+      item.row = row;
+      item.data = gradient_row(stream, special);
+      foreach (item.gap[b]) begin
+        item.gap[b] = stream.range(0, gap_max);
+      end
+      item.last_bits = last_bits;
+      item.after_lookup = after_lookup;
+      grad_queue.push_back(item);
+      return item.id;
+    endfunction
+
+    function bit links_idle();
+      return !req_driver_busy && !grad_driver_busy && (model.outstanding_lookups() == 0);
+    endfunction
+
+    function bit memory_idle(longint quiet);
+      return (reads_open == 0) && (writes_open == 0) && (core_edge - last_axi_edge > quiet);
+    endfunction
+
+    // Wait until every lookup is answered and the AXI port is quiet; with
+    // drain, also until the lanes must have finished every queued row
+    task settle(bit drain = 0);
+      longint limit;
+      limit = core_edge + SETTLE_LIMIT;
+      forever begin
+        @(core_tick);
+        if (links_idle() && memory_idle(40)
+            && (!drain || (grad_row_edges.size() == 0) || (core_edge - grad_row_edges[$] > LANE_DRAIN))) begin
+          return;
+        end
+        if (core_edge > limit) begin
+          fail($sformatf("traffic did not settle: %0d lookups owed, lookup queue %0d, gradient queue %0d, %0d reads and %0d writes open",
+                         model.outstanding_lookups(), lookup_queue.size(), grad_queue.size(), reads_open, writes_open));
+          return;
+        end
+      end
+    endtask
+
+    // Random lookups and gradient rows over the background rows
+    task background(int lookup_gap, int grad_gap);
+      while (background_on) begin
+        if ((lookup_queue.size() < 2) && (background_rows.size() > 0)) begin
+          void'(lookup(background_rows[stream.range(0, background_rows.size() - 1)], stream.range(0, lookup_gap)));
+        end
+        if ((grad_queue.size() < 2) && (background_rows.size() > 0)) begin
+          void'(gradient(background_rows[stream.range(0, background_rows.size() - 1)], grad_gap, -1, 4'b1000,
+                         background_special));
+        end
+        @(core_tick);
+      end
+    endtask
+
+    // ------------------------------------------------------------------
+    // register ring
+
+    function ring_request ring_send(bit write, logic [4:0] address, logic [31:0] data,
+                                              bit to_busy_node = 0, logic [6:0] hops = 0);
+      ring_request request;
+      request = new();
+      request.request = frame(hops, 1'b0, write, STATUS_DONE, address, data);
+      request.to_busy_node = to_busy_node;
+      ring_queue.push_back(request);
+      return request;
+    endfunction
+
+    task ring_wait(ring_request request);
+      int waited;
+      waited = 0;
+      while (!request.done) begin
+        @(ring_tick);
+        waited++;
+        if (waited > RING_LIMIT) begin
+          fail($sformatf("ring request %h never completed", request.request));
+          request.lost = 1;
+          request.done = 1;
+        end
+      end
+    endtask
+
+    // Keep the pair model in step with what a read showed
+    function void observe_read(logic [4:0] address, logic [31:0] value);
+      string message;
+      message = "";
+      case (address)
+        REG_BETA_NEXT: message = coefficients.shadow_read(1, value);
+        REG_ETA_NEXT: message = coefficients.shadow_read(0, value);
+        REG_BETA: message = coefficients.current_read(1, value, settled_pair);
+        REG_ETA: message = coefficients.current_read(0, value, settled_pair);
+        REG_STATUS: begin
+          message = coefficients.status_read(value[1], value[4]);
+          if (!value[1] && (coefficients.answered_count == coefficients.sent_count)) begin
+            settled_pair = 1;
+          end
+        end
+        default: message = "";
+      endcase
+      if (message != "") begin
+        fail(message);
+      end
+    endfunction
+
+    // Read a register; a not-ready answer is retried when asked for
+    task read_register(logic [4:0] address, output logic [31:0] value, input bit retry = 0);
+      ring_request request;
+      for (int attempt = 0; attempt < 30; attempt++) begin
+        request = ring_send(0, address, 0);
+        ring_wait(request);
+        if (!(retry && !request.lost && (request.status == STATUS_NOT_READY))) begin
+          break;
+        end
+        ring_cycles(2);
+      end
+      value = request.data;
+      if (request.lost || (request.status != STATUS_DONE)) begin
+        fail($sformatf("read of register %h answered with status %b%s", address, request.status,
+                       request.lost ? " (lost)" : ""));
+        value = 'x;
+        return;
+      end
+      observe_read(address, value);
+    endtask
+
+    task expect_register(logic [4:0] address, logic [31:0] expected, string label);
+      logic [31:0] value;
+      read_register(address, value, 1);
+      if (value !== expected) begin
+        fail($sformatf("%s: register %h reads %h, expected %h", label, address, value, expected));
+      end
+    endtask
+
+    // Start a write, registering a commit or a shadow value with the model
+    function ring_request write_start(logic [4:0] address, logic [31:0] value, output int commit_id);
+      commit_id = -1;
+      if ((address == REG_COMMAND) && value[0]) begin
+        if (!coefficients.shadow_known()) begin
+          fail("a commit was sent while the shadow pair was unknown");
+        end
+        commit_id = coefficients.commit_sent();
+        if (commit_id < 0) begin
+          fail("the run commits more pairs than the model keeps");
+        end
+        settled_pair = 0;
+      end
+      return ring_send(1, address, value);
+    endfunction
+
+    function void write_end(ring_request request, int commit_id);
+      string message;
+      logic [4:0] address;
+      logic [31:0] value;
+      address = request.request[36:32];
+      value = request.request[31:0];
+      if ((address == REG_BETA_NEXT) || (address == REG_ETA_NEXT)) begin
+        if (request.lost || (request.status == STATUS_DONE)) begin
+          coefficients.shadow_written(address == REG_BETA_NEXT, value, request.lost);
+        end
+      end
+      if (commit_id >= 0) begin
+        if (request.lost) begin
+          coefficients.commit_lost(commit_id);
+        end else if (coefficients.commit_answered(commit_id, request.status)) begin
+          message = model.strike_pair(commit_id);
+          if (message != "") begin
+            fail(message);
+          end
+        end
+      end
+    endfunction
+
+    task write_register(logic [4:0] address, logic [31:0] value, output logic [1:0] status);
+      ring_request request;
+      int commit_id;
+      request = write_start(address, value, commit_id);
+      ring_wait(request);
+      write_end(request, commit_id);
+      status = request.lost ? 2'bxx : request.status;
+    endtask
+
+    task write_expect(logic [4:0] address, logic [31:0] value, logic [1:0] expected, string label);
+      logic [1:0] status;
+      write_register(address, value, status);
+      if (status !== expected) begin
+        fail($sformatf("%s: write of %h to register %h answered with status %b, expected %b", label, value,
+                       address, status, expected));
+      end
+    endtask
+
+    // Poll STATUS until the given bits are 0
+    task wait_status_clear(logic [31:0] mask, string label, int polls = 200);
+      logic [31:0] value;
+      for (int poll = 0; poll < polls; poll++) begin
+        read_register(REG_STATUS, value, 1);
+        if ((value & mask) == 0) begin
+          return;
+        end
+      end
+      fail($sformatf("%s: STATUS bits %h still set after %0d reads", label, mask, polls));
+    endtask
+
+    task set_pair(logic [31:0] beta, logic [31:0] eta);
+      write_expect(REG_BETA_NEXT, beta, STATUS_DONE, "shadow beta");
+      write_expect(REG_ETA_NEXT, eta, STATUS_DONE, "shadow eta");
+    endtask
+
+    task commit_and_wait(string label);
+      write_expect(REG_COMMAND, 32'h1, STATUS_DONE, label);
+      wait_status_clear(32'h2, label);
+    endtask
+
+    function logic [31:0] random_coefficient(logic [31:0] base);
+      return {base[31:16], 16'(stream.next())};
+    endfunction
+
+    // ------------------------------------------------------------------
+    // flush and memory
+
+    // Flush, wait for it, then compare memory with the model. Rows updated
+    // after the command was sent may hold any later version.
+    task flush_and_check(string label);
+      int snapshot[index_t];
+      int strict;
+      int loose;
+      string message;
+      foreach (model.rows[row]) begin
+        snapshot[row] = model.rows[row].accepted();
+      end
+      write_expect(REG_COMMAND, 32'h2, STATUS_DONE, {label, ": flush"});
+      wait_status_clear(32'h1, {label, ": flush"});
+      settle(0);
+      strict = 0;
+      loose = 0;
+      foreach (model.rows[row]) begin
+        if (snapshot.exists(row) && (snapshot[row] == model.rows[row].accepted())) begin
+          message = model.check_memory(row, -1);
+          strict++;
+        end else begin
+          message = model.check_memory(row, snapshot.exists(row) ? snapshot[row] : 0);
+          loose++;
+        end
+        if (message != "") begin
+          fail({label, ": ", message});
+        end
+      end
+      note($sformatf("%s: memory matches the model after the flush (%0d rows exactly, %0d rows from their version at the command)",
+                     label, strict, loose));
+    endtask
+
+    // Compare the counters with what the ports showed
+    task check_counters(string label);
+      logic [31:0] value;
+      settle(1);
+      expect_register(REG_LOOKUPS, 32'(lookups_accepted), {label, ": LOOKUPS"});
+      expect_register(REG_GRAD_ROWS, 32'(grad_rows_accepted), {label, ": GRAD_ROWS"});
+      expect_register(REG_MISSES, 32'(ar_count), {label, ": MISSES"});
+      expect_register(REG_WRITEBACKS, 32'(aw_count), {label, ": WRITEBACKS"});
+      expect_register(REG_AXI_ERRORS, 32'(error_bursts), {label, ": AXI_ERRORS"});
+      read_register(REG_HITS, value, 1);
+      if (value > 32'(lookups_accepted - certain_misses)) begin
+        fail($sformatf("%s: HITS is %0d, but %0d of %0d lookups were first touches of their row", label, value,
+                       certain_misses, lookups_accepted));
+      end
+      note($sformatf("%s: counters agree (%0d lookups, %0d hits, %0d fetches, %0d write-backs, %0d gradient rows)",
+                     label, lookups_accepted, value, ar_count, aw_count, grad_rows_accepted));
+    endtask
+
+    // Fill one set of some banks with dirty lines
+    task make_dirty(index_t rows[$]);
+      foreach (rows[i]) begin
+        void'(gradient(rows[i]));
+      end
+      settle(1);
+    endtask
+
+    // ------------------------------------------------------------------
+    // runs
+
+    // Sustained hits on 64 rows, eight per bank, one gradient row and one
+    // lookup offered every cycle the block takes them
+    task run_workload();
+      index_t rows[64];
+      index_t warm[$];
+      logic [31:0] lookups_before;
+      logic [31:0] hits_before;
+      logic [31:0] lookups_after;
+      logic [31:0] hits_after;
+      int fetches_before;
+      int grad_base;
+      int response_base;
+      real grad_figure;
+      real lookup_figure;
+      for (int i = 0; i < 64; i++) begin
+        rows[i] = row_of(i % 8, i / 8, 100 + i);
+        warm.push_back(rows[i]);
+      end
+
+      // warm up: fetch and dirty every row
+      foreach (rows[i]) begin
+        void'(lookup(rows[i]));
+      end
+      settle(0);
+      make_dirty(warm);
+      read_register(REG_LOOKUPS, lookups_before, 1);
+      read_register(REG_HITS, hits_before, 1);
+      fetches_before = ar_count;
+      note("workload: warm-up done, steady traffic starts");
+
+      // steady state
+      grad_base = grad_row_edges.size();
+      response_base = response_edges.size();
+      for (int k = 0; k < 600; k++) begin
+        void'(gradient(rows[k % 64]));
+        void'(lookup(rows[(k % 2 == 0) ? (k + 61) % 64 : (k + 1) % 64]));
+      end
+      settle(0);
+
+      // figures over rows 100 to 500 of the steady phase
+      if ((grad_row_edges.size() < grad_base + 501) || (response_edges.size() < response_base + 501)) begin
+        fail("workload: fewer rows or responses than offered");
+      end else begin
+        grad_figure = real'(grad_row_edges[grad_base + 500] - grad_row_edges[grad_base + 100]) / 400.0;
+        lookup_figure = real'(response_edges[response_base + 500] - response_edges[response_base + 100]) / 400.0;
+        $display("FIGURE lookup_row_cycles %0.2f", lookup_figure);
+        $display("FIGURE grad_row_cycles %0.2f", grad_figure);
+        if (lookup_figure > ROW_CYCLES_GOAL) begin
+          fail($sformatf("workload: %0.2f cycles per lookup row, the specification asks for 4", lookup_figure));
+        end
+        if (grad_figure > ROW_CYCLES_GOAL) begin
+          fail($sformatf("workload: %0.2f cycles per gradient row, the specification asks for 4", grad_figure));
+        end
+      end
+
+      // every steady lookup hit and nothing was fetched
+      read_register(REG_LOOKUPS, lookups_after, 1);
+      read_register(REG_HITS, hits_after, 1);
+      if ((hits_after - hits_before) != (lookups_after - lookups_before)) begin
+        fail($sformatf("workload: %0d hits for %0d lookups to resident rows", hits_after - hits_before,
+                       lookups_after - lookups_before));
+      end
+      if (ar_count != fetches_before) begin
+        fail($sformatf("workload: %0d fetches during the steady phase", ar_count - fetches_before));
+      end
+      flush_and_check("workload");
+    endtask
+
+    // One uncontended hit in every bank
+    task run_latency();
+      index_t rows[8];
+      int ids[8];
+      int tag;
+      longint latency;
+      longint worst;
+      logic [31:0] hits_before;
+      logic [31:0] hits_after;
+      foreach (rows[b]) begin
+        rows[b] = row_of(b, 9, 300 + b);
+        void'(lookup(rows[b]));
+      end
+      settle(0);
+      read_register(REG_HITS, hits_before, 1);
+      worst = 0;
+      foreach (rows[b]) begin
+        cycles(50);
+        ids[b] = lookup(rows[b]);
+        settle(0);
+        tag = lookup_tag[ids[b]];
+        latency = tag_first_beat_edge[tag] - tag_accept_edge[tag];
+        note($sformatf("latency: bank %0d first beat at edge %0d after acceptance", b, latency));
+        if (latency > worst) begin
+          worst = latency;
+        end
+      end
+      $display("FIGURE hit_latency_cycles %0d", worst);
+      if (worst > HIT_LATENCY_LIMIT) begin
+        fail($sformatf("latency: a hit took %0d cycles to its first beat, the specification allows %0d", worst,
+                       HIT_LATENCY_LIMIT));
+      end
+      read_register(REG_HITS, hits_after, 1);
+      if (hits_after - hits_before != 8) begin
+        fail($sformatf("latency: HITS rose by %0d for 8 hits", hits_after - hits_before));
+      end
+    endtask
+
+    // Core reset alone in mid-traffic, then accesses from the first cycle
+    task run_reset_core();
+      index_t rows[$];
+      ring_request request;
+      int first_lookup;
+      int first_grad;
+      int waited;
+      logic [31:0] value;
+      for (int b = 0; b < 8; b++) begin
+        rows.push_back(row_of(b, 1, 200));
+        rows.push_back(row_of(b, 2, 201));
+      end
+      for (int j = 0; j < 6; j++) begin
+        rows.push_back(row_of(2, 4, 220 + j));
+      end
+      read_latency_min = 40;
+      read_latency_max = 80;
+      write_latency_min = 30;
+      write_latency_max = 60;
+      rsp_mode = RSP_RANDOM;
+      rsp_ready_percent = 70;
+
+      // an odd number of register writes before the reset
+      set_pair(32'h3F70_0000, 32'h3C00_0000);
+      write_expect(REG_BETA_NEXT, 32'h3F60_0000, STATUS_DONE, "reset_core");
+
+      // traffic with gaps inside rows until rows, reads and responses are all in flight
+      background_rows = rows;
+      background_on = 1;
+      fork
+        background(3, 3);
+      join_none
+      cycles(600);
+      waited = 0;
+      while (!((grad_beat_index > 0) && (reads_open > 0) && (model.outstanding_lookups() > 0)) && (waited < 4000)) begin
+        @(core_tick);
+        waited++;
+      end
+      if (waited >= 4000) begin
+        fail("reset_core: never saw a half-sent row with reads and responses in flight");
+      end
+      note($sformatf("reset_core: reset with beat %0d of a row sent, %0d reads and %0d lookups in flight",
+                     grad_beat_index, reads_open, model.outstanding_lookups()));
+      background_on = 0;
+      core_reset_assert();
+
+      // the ring goes on during the reset and answers not ready
+      ring_pass_percent = 40;
+      ring_cycles(4);
+      request = ring_send(0, REG_STATUS, 0);
+      ring_wait(request);
+      if ((request.status != STATUS_NOT_READY) || !request.at_once) begin
+        fail($sformatf("reset_core: STATUS read during the reset answered with status %b (%s)", request.status,
+                       request.at_once ? "at once" : "later"));
+      end
+      request = ring_send(1, REG_BETA_NEXT, 32'h1234_5678);
+      ring_wait(request);
+      if (request.status != STATUS_NOT_READY) begin
+        fail($sformatf("reset_core: write during the reset answered with status %b", request.status));
+      end
+      request = ring_send(0, REG_LOOKUPS, 0, 0, 7'd5);
+      ring_wait(request);
+      ring_pass_percent = 0;
+
+      // offer the first accesses, at both end banks, before the release
+      first_lookup = lookup(row_of(0, 1, 200));
+      first_grad = gradient(row_of(7, 1, 200));
+      void'(lookup(row_of(7, 1, 200)));
+      void'(gradient(row_of(0, 1, 200)));
+      cycles(160);
+      core_reset_release();
+
+      // both are taken as soon as the ports open
+      waited = 0;
+      while (!(lookup_accept_edge.exists(first_lookup) && grad_accept_edge.exists(first_grad)) && (waited < 60)) begin
+        @(core_tick);
+        waited++;
+      end
+      if (!lookup_accept_edge.exists(first_lookup) || (lookup_accept_edge[first_lookup] > core_release_first + 24)) begin
+        fail("reset_core: the first lookup was not taken within 24 cycles of the release");
+      end
+      if (!grad_accept_edge.exists(first_grad) || (grad_accept_edge[first_grad] > core_release_first + 24)) begin
+        fail("reset_core: the first gradient beat was not taken within 24 cycles of the release");
+      end else begin
+        note($sformatf("reset_core: first lookup at edge %0d and first gradient beat at edge %0d after the release",
+                       lookup_accept_edge[first_lookup] - core_release_first + 1,
+                       grad_accept_edge[first_grad] - core_release_first + 1));
+      end
+      settle(0);
+
+      // registers are back at their reset values and no flush started
+      expect_register(REG_BETA_NEXT, BETA_RESET, "reset_core");
+      expect_register(REG_ETA_NEXT, ETA_RESET, "reset_core");
+      expect_register(REG_BETA, BETA_RESET, "reset_core");
+      expect_register(REG_ETA, ETA_RESET, "reset_core");
+      expect_register(REG_STATUS, 32'h0, "reset_core");
+      expect_register(REG_COMMAND, 32'h0, "reset_core");
+
+      // lines dirty before the reset come back as memory holds them
+      foreach (rows[i]) begin
+        void'(lookup(rows[i]));
+      end
+      settle(1);
+      if (aw_count != 0) begin
+        fail($sformatf("reset_core: %0d write-backs after the reset without any eviction of a dirty line", aw_count));
+      end
+      check_counters("reset_core");
+      read_register(REG_STATUS, value, 1);
+      flush_and_check("reset_core");
+    endtask
+
+    // Ring reset with nothing, a flush, a commit and a shadow write in flight
+    task ring_reset_pulse(string label, ring_request first);
+      longint first_edge;
+      int answered;
+      answered = responses_done;
+      ring_reset_assert();
+      ring_cycles(5);
+      if (first != null) begin
+        ring_queue.push_back(first);
+      end
+      ring_reset_release(first_edge);
+      if (responses_done == answered) begin
+        fail($sformatf("%s: no lookup was answered during the ring reset", label));
+      end
+      if (first != null) begin
+        ring_wait(first);
+        if (first.lost || (first.status != STATUS_DONE) || (first.sent_edge != first_edge + 2)) begin
+          fail($sformatf("%s: the access in the first ring cycle after the reset was sent at ring edge %0d (expected %0d) and answered with status %b%s",
+                         label, first.sent_edge - first_edge + 1, 3, first.status, first.lost ? " (lost)" : ""));
+        end else begin
+          observe_read(first.request[36:32], first.data);
+        end
+      end
+    endtask
+
+    task run_reset_ring();
+      index_t rows[$];
+      ring_request first;
+      ring_request request;
+      logic [31:0] value;
+      int commit_id;
+      int writebacks;
+      for (int b = 0; b < 8; b++) begin
+        rows.push_back(row_of(b, 3, 400));
+        rows.push_back(row_of(b, 3, 401));
+      end
+      foreach (rows[i]) begin
+        void'(lookup(rows[i]));
+      end
+      settle(0);
+      make_dirty(rows);
+      background_rows = rows;
+      background_on = 1;
+      fork
+        background(6, 0);
+      join_none
+
+      // an odd and then an even number of writes, nothing in flight
+      for (int count = 3; count <= 4; count++) begin
+        writebacks = aw_count;
+        for (int i = 0; i < count; i++) begin
+          write_expect((i % 2 == 0) ? REG_BETA_NEXT : REG_ETA_NEXT, random_coefficient(32'h3F40_0000), STATUS_DONE,
+                       "reset_ring");
+        end
+        first = new();
+        first.request = frame(0, 0, 0, STATUS_DONE, REG_BETA_NEXT, 0);
+        ring_reset_pulse($sformatf("reset_ring after %0d writes", count), first);
+        expect_register(REG_ETA_NEXT, coefficients.shadow.eta, "reset_ring");
+        read_register(REG_BETA, value, 1);
+        read_register(REG_ETA, value, 1);
+        read_register(REG_STATUS, value, 1);
+        if (value[1:0] != 2'b00) begin
+          fail($sformatf("reset_ring: STATUS is %h after a ring reset with nothing in flight", value));
+        end
+        cycles(200);
+        if (aw_count != writebacks) begin
+          fail($sformatf("reset_ring: %0d write-backs after a ring reset with no flush sent", aw_count - writebacks));
+        end
+      end
+
+      // a flush command in flight
+      for (int k = 1; k <= 5; k += 2) begin
+        request = ring_send(1, REG_COMMAND, 32'h2);
+        while (!request.sent) begin
+          @(ring_tick);
+        end
+        ring_cycles(k);
+        ring_reset_pulse($sformatf("reset_ring, flush in flight %0d", k), null);
+        ring_wait(request);
+        note($sformatf("reset_ring: flush in flight %0d ring cycles, %s", k,
+                       request.lost ? "lost" : $sformatf("answered %b", request.status)));
+        wait_status_clear(32'h1, "reset_ring");
+      end
+
+      // a commit in flight
+      for (int k = 1; k <= 5; k += 2) begin
+        set_pair(random_coefficient(32'h3F50_0000), random_coefficient(32'h3C10_0000));
+        request = write_start(REG_COMMAND, 32'h1, commit_id);
+        while (!request.sent) begin
+          @(ring_tick);
+        end
+        ring_cycles(k);
+        ring_reset_pulse($sformatf("reset_ring, commit in flight %0d", k), null);
+        ring_wait(request);
+        write_end(request, commit_id);
+        wait_status_clear(32'h2, "reset_ring");
+        read_register(REG_BETA, value, 1);
+        read_register(REG_ETA, value, 1);
+      end
+
+      // a shadow write in flight
+      request = write_start(REG_BETA_NEXT, 32'h3F11_1111, commit_id);
+      while (!request.sent) begin
+        @(ring_tick);
+      end
+      ring_cycles(2);
+      ring_reset_pulse("reset_ring, shadow write in flight", null);
+      ring_wait(request);
+      write_end(request, commit_id);
+      read_register(REG_BETA_NEXT, value, 1);
+
+      background_on = 0;
+      settle(1);
+      foreach (rows[i]) begin
+        void'(lookup(rows[i]));
+      end
+      settle(0);
+      flush_and_check("reset_ring");
+    endtask
+
+    // Ordering cases of the design review
+    task run_ordering();
+      index_t near[8];
+      index_t filler[8][6];
+      index_t cold;
+      index_t many[$];
+      int first;
+      int second;
+      int grad;
+      int last;
+      int same_edge;
+      int pairs;
+      for (int b = 0; b < 8; b++) begin
+        near[b] = row_of(b, 3, 40 + b);
+        void'(lookup(near[b]));
+        for (int j = 0; j < 6; j++) begin
+          filler[b][j] = row_of(b, 4 + j, 60 + j);
+          void'(lookup(filler[b][j]));
+        end
+      end
+      settle(0);
+
+      // a lookup held for lack of credit, then a gradient row for its row
+      for (int b = 0; b < 8; b++) begin
+        rsp_mode = RSP_HOLD;
+        for (int j = 0; j < 5; j++) begin
+          void'(lookup(filler[b][j]));
+        end
+        first = lookup(near[b]);
+        void'(gradient(near[b], 0, first));
+        cycles(60);
+        rsp_mode = RSP_ALWAYS;
+        settle(0);
+
+        // and the reverse order
+        rsp_mode = RSP_HOLD;
+        for (int j = 0; j < 5; j++) begin
+          void'(lookup(filler[b][j]));
+        end
+        grad = gradient(near[b]);
+        void'(lookup(near[b], 0, grad));
+        cycles(60);
+        rsp_mode = RSP_ALWAYS;
+        settle(0);
+      end
+      note("ordering: held lookups and gradient rows at every bank done");
+
+      // two lookups and a gradient row back to back on an uncached row
+      for (int b = 0; b < 8; b++) begin
+        cold = row_of(b, 20 + (b % 2), 500 + b);
+        first = lookup(cold);
+        second = lookup(cold);
+        void'(gradient(cold, 0, (b % 2 == 0) ? second : first));
+        settle(0);
+        void'(lookup(cold));
+        settle(1);
+        if (!row_fetches.exists(cold) || (row_fetches[cold] != 1)) begin
+          fail($sformatf("ordering: row %h was fetched %0d times for two lookups and a gradient row", cold,
+                         row_fetches.exists(cold) ? row_fetches[cold] : 0));
+        end
+      end
+      note("ordering: lookups and gradient rows on uncached rows done");
+
+      // twenty gradient rows to one bank, then a lookup of the last row
+      for (int j = 0; j < 20; j++) begin
+        many.push_back(row_of(5, 21 + j % 10, 600 + j / 10));
+        void'(lookup(many[j]));
+      end
+      settle(0);
+      for (int j = 0; j < 20; j++) begin
+        last = gradient(many[j]);
+      end
+      void'(lookup(many[19], 0, last));
+      settle(0);
+      for (int j = 0; j < 20; j++) begin
+        last = gradient(near[5]);
+      end
+      void'(lookup(near[5], 0, last));
+      settle(0);
+      note("ordering: twenty gradient rows to one bank done");
+
+      // lookups and first beats for one row at the same edge
+      same_edge = 0;
+      pairs = 0;
+      for (int round = 0; round < 3; round++) begin
+        for (int b = 0; b < 8; b++) begin
+          cycles(10);
+          first = lookup((round == 2) ? row_of(b, 30, 800 + b) : near[b]);
+          grad = gradient((round == 2) ? row_of(b, 30, 800 + b) : near[b]);
+          settle(0);
+          pairs++;
+          if (lookup_accept_edge[first] == grad_accept_edge[grad]) begin
+            same_edge++;
+          end
+        end
+      end
+      note($sformatf("ordering: %0d of %0d lookup and gradient pairs taken at the same edge", same_edge, pairs));
+      if (same_edge < pairs / 2) begin
+        fail($sformatf("ordering: only %0d lookups met their gradient row at the same edge", same_edge));
+      end
+      settle(1);
+      flush_and_check("ordering");
+    endtask
+
+    // Write-backs and fetches at the AXI port
+    task run_axi();
+      index_t victims[$];
+      index_t fetch[3];
+      index_t held[$];
+      index_t evicted;
+      index_t cold;
+      int banks[3];
+      int found;
+      logic [31:0] value;
+      banks = '{1, 2, 0};
+
+      // three banks evict a dirty line at once, bank 0 behind the other two
+      for (int round = 0; round < 2; round++) begin
+        victims.delete();
+        for (int i = 0; i < 3; i++) begin
+          for (int j = 0; j < 4; j++) begin
+            victims.push_back(row_of(banks[i], 6, 700 + 4 * round + j));
+          end
+        end
+        make_dirty(victims);
+        aw_after_w = (round == 0);
+        w_ready_percent = (round == 0) ? 100 : 30;
+        aw_ready_percent = (round == 0) ? 100 : 50;
+        for (int i = 0; i < 3; i++) begin
+          expect_victim_set[banks[i]] = 6;
+          expect_victim_edge[banks[i]] = core_edge;
+          fetch[i] = row_of(banks[i], 6, 720 + round);
+          void'(lookup(fetch[i]));
+        end
+        settle(1);
+        for (int i = 0; i < 3; i++) begin
+          if (expect_victim_set[banks[i]] >= 0) begin
+            fail($sformatf("axi: bank %0d fetched no line into its full dirty set", banks[i]));
+            expect_victim_set[banks[i]] = -1;
+          end
+        end
+      end
+      aw_after_w = 0;
+      w_ready_percent = 100;
+      aw_ready_percent = 100;
+      note($sformatf("axi: %0d fetches checked behind their victims", victim_checks));
+
+      // fetch a row whose write-back still waits for its response
+      write_latency_min = 150;
+      write_latency_max = 200;
+      for (int j = 0; j < 4; j++) begin
+        held.push_back(row_of(3, 9, 740 + j));
+      end
+      make_dirty(held);
+      void'(lookup(row_of(3, 9, 750)));
+      found = 0;
+      for (int waited = 0; (waited < 400) && (found == 0); waited++) begin
+        @(core_tick);
+        foreach (held[j]) begin
+          if (row_writebacks.exists(held[j])) begin
+            evicted = held[j];
+            found = 1;
+          end
+        end
+      end
+      if (found == 0) begin
+        fail("axi: no dirty line was written back for a fetch into a full set");
+      end else begin
+        first_lookup_of_evicted(evicted);
+      end
+      settle(1);
+      write_latency_min = 6;
+      write_latency_max = 12;
+
+      // error responses on a fetch and on a write-back
+      r_error_percent = 100;
+      cold = row_of(4, 11, 760);
+      void'(lookup(cold));
+      settle(0);
+      r_error_percent = 0;
+      for (int j = 0; j < 5; j++) begin
+        void'(gradient(row_of(6, 12, 770 + j)));
+        if (j == 3) begin
+          b_error_percent = 100;
+        end
+      end
+      settle(1);
+      b_error_percent = 0;
+      if (error_bursts < 2) begin
+        fail($sformatf("axi: only %0d error responses were delivered", error_bursts));
+      end
+      expect_register(REG_AXI_ERRORS, 32'(error_bursts), "axi");
+      read_register(REG_STATUS, value, 1);
+      if (!value[2]) begin
+        fail("axi: STATUS.AXI_ERROR is 0 after error responses");
+      end
+      write_expect(REG_STATUS, 32'h4, STATUS_DONE, "axi: clear AXI_ERROR");
+      read_register(REG_STATUS, value, 1);
+      if (value[2]) begin
+        fail("axi: STATUS.AXI_ERROR stays 1 after a write of 1");
+      end
+      expect_register(REG_AXI_ERRORS, 32'(error_bursts), "axi: counter after the clear");
+
+      // read data of several banks, interleaved and back-pressured
+      read_latency_min = 5;
+      read_latency_max = 40;
+      r_gap_percent = 30;
+      ar_ready_percent = 60;
+      for (int b = 0; b < 8; b++) begin
+        for (int j = 0; j < 3; j++) begin
+          void'(lookup(row_of(b, 14 + j, 780)));
+          void'(gradient(row_of(b, 14 + j, 780)));
+        end
+      end
+      settle(1);
+      if (interleaved_beats == 0) begin
+        fail("axi: read data of different IDs never interleaved");
+      end
+      note($sformatf("axi: %0d read beats interleaved with another burst", interleaved_beats));
+      r_gap_percent = 0;
+      ar_ready_percent = 100;
+      check_counters("axi");
+      flush_and_check("axi");
+    endtask
+
+    // Look up every row of the set at once, so the evicted one is fetched
+    // again while its write response is still owed
+    task first_lookup_of_evicted(index_t evicted);
+      int id;
+      id = lookup(evicted);
+      for (int j = 0; j < 3; j++) begin
+        void'(lookup(row_of(3, 9, 740 + j)));
+      end
+      settle(0);
+      if (!row_b_edge.exists(evicted) || !lookup_accept_edge.exists(id) || (lookup_accept_edge[id] >= row_b_edge[evicted])) begin
+        fail($sformatf("axi: the lookup of written-back row %h did not arrive before its write response", evicted));
+      end else begin
+        note($sformatf("axi: row %h looked up %0d cycles before its write response", evicted,
+                       row_b_edge[evicted] - lookup_accept_edge[id]));
+      end
+    endtask
+
+    // Flush at each beat offset of back-to-back gradient rows
+    task run_flush();
+      index_t rows[$];
+      index_t probe;
+      ring_request command;
+      ring_request second;
+      ring_request status_read;
+      int commit_id;
+      int snapshot[index_t];
+      int probe_id;
+      longint open_write;
+      logic [31:0] value;
+      string message;
+      for (int b = 0; b < 8; b++) begin
+        for (int j = 0; j < 3; j++) begin
+          rows.push_back(row_of(b, 10 + j, 850 + j));
+        end
+      end
+      foreach (rows[i]) begin
+        void'(lookup(rows[i]));
+      end
+      settle(0);
+      write_latency_min = 20;
+      write_latency_max = 40;
+
+      for (int trial = 0; trial < 5; trial++) begin
+        make_dirty(rows);
+
+        // back-to-back rows, the command sent at a different beat each trial
+        @(ring_tick);
+        cycles(trial % 4);
+        for (int k = 0; k < 40; k++) begin
+          void'(gradient(rows[k % rows.size()], (trial == 4) ? 2 : 0));
+        end
+        cycles(12);
+        snapshot.delete();
+        foreach (model.rows[row]) begin
+          snapshot[row] = model.rows[row].accepted();
+        end
+        command = write_start(REG_COMMAND, 32'h2, commit_id);
+
+        // lookups go on during the flush, to resident and new rows
+        for (int k = 0; k < 10; k++) begin
+          void'(lookup(rows[stream.range(0, rows.size() - 1)], 3));
+        end
+        void'(lookup(row_of(trial, 25, 870 + trial)));
+        ring_wait(command);
+        grad_queue.delete();
+        if (command.status != STATUS_DONE) begin
+          fail($sformatf("flush: command answered with status %b", command.status));
+        end
+
+        // a second command is refused while a write-back of the first is owed
+        open_write = oldest_open_write;
+        second = write_start(REG_COMMAND, 32'h2, commit_id);
+        ring_wait(second);
+        if ((open_write >= 0) && (oldest_open_write >= 0) && (oldest_open_write <= open_write)) begin
+          if (second.status != STATUS_REFUSED) begin
+            fail($sformatf("flush: a second flush while the first runs answered with status %b", second.status));
+          end
+        end else begin
+          note("flush: no write-back open across the second command, its answer is not judged");
+        end
+
+        // a row offered now is taken only after the flush
+        probe = row_of(trial % 8, 26, 880 + trial);
+        probe_id = gradient(probe);
+        for (int poll = 0; poll < 200; poll++) begin
+          status_read = ring_send(0, REG_STATUS, 0);
+          ring_wait(status_read);
+          if (status_read.data[0] && grad_accept_edge.exists(probe_id)
+              && (grad_accept_edge[probe_id] < status_read.sent_core_edge)) begin
+            fail("flush: a gradient row was taken while the flush was busy");
+          end
+          if ((status_read.status == STATUS_DONE) && !status_read.data[0]) begin
+            break;
+          end
+        end
+        settle(0);
+        foreach (model.rows[row]) begin
+          if (snapshot.exists(row) && (snapshot[row] == model.rows[row].accepted())) begin
+            message = model.check_memory(row, -1);
+          end else begin
+            message = model.check_memory(row, snapshot.exists(row) ? snapshot[row] : 0);
+          end
+          if (message != "") begin
+            fail($sformatf("flush trial %0d: %s", trial, message));
+          end
+        end
+        note($sformatf("flush: trial %0d done, memory matches the model", trial));
+      end
+      flush_and_check("flush");
+    endtask
+
+    // Commits during sustained traffic and behind a full queue
+    task run_commit();
+      index_t rows[$];
+      index_t queued[4];
+      ring_request first;
+      ring_request second;
+      ring_request third;
+      int first_id;
+      int second_id;
+      int third_id;
+      int rows_before;
+      longint first_edge;
+      longint bound;
+      logic [31:0] value;
+      int accepted_before;
+      for (int b = 0; b < 8; b++) begin
+        for (int j = 0; j < 4; j++) begin
+          rows.push_back(row_of(b, 16 + j, 900 + j));
+        end
+      end
+      foreach (rows[i]) begin
+        void'(lookup(rows[i]));
+      end
+      settle(0);
+
+      // commits while rows stream in
+      background_rows = rows;
+      background_on = 1;
+      fork
+        background(2, 0);
+      join_none
+      for (int round = 0; round < 3; round++) begin
+        cycles(300);
+        set_pair(random_coefficient(32'h3F40_0000), random_coefficient(32'h3C00_0000));
+        commit_and_wait($sformatf("commit %0d", round));
+        read_register(REG_BETA, value, 1);
+        read_register(REG_ETA, value, 1);
+      end
+      cycles(300);
+      background_on = 0;
+      settle(1);
+      foreach (rows[i]) begin
+        void'(lookup(rows[i]));
+      end
+      settle(0);
+      flush_and_check("commit during traffic");
+
+      // a full queue of one bank, then three quick commits
+      for (int j = 0; j < 4; j++) begin
+        queued[j] = row_of(3, 20 + j, 950);
+        void'(lookup(queued[j]));
+      end
+      settle(1);
+      accepted_before = grad_rows_accepted;
+      for (int k = 0; k < 40; k++) begin
+        void'(gradient(queued[k % 4]));
+      end
+      while (grad_rows_accepted < accepted_before + QUEUE_ROWS + 1) begin
+        @(core_tick);
+      end
+      first_edge = grad_row_edges[accepted_before];
+      set_pair(32'h3F4C_CCCD, 32'h3C40_0000);
+      first = write_start(REG_COMMAND, 32'h1, first_id);
+      while (!first.sent) begin
+        @(ring_tick);
+      end
+      rows_before = 0;
+      for (int i = accepted_before; i < grad_row_edges.size(); i++) begin
+        if (grad_row_edges[i] <= first.sent_core_edge) begin
+          rows_before++;
+        end
+      end
+      ring_wait(first);
+      write_end(first, first_id);
+      set_pair(32'h3F59_999A, 32'h3C80_0000);
+      second = write_start(REG_COMMAND, 32'h1, second_id);
+      ring_wait(second);
+      write_end(second, second_id);
+      third = write_start(REG_COMMAND, 32'h1, third_id);
+      ring_wait(third);
+      write_end(third, third_id);
+      bound = first_edge + longint'(rows_before * ROW_CYCLES);
+      note($sformatf("commit: quick commits answered %b %b %b, old rows last at least to edge %0d, third answer at edge %0d",
+                     first.status, second.status, third.status, bound, third.done_core_edge));
+      if ((first.status != STATUS_DONE) || (second.status != STATUS_DONE)) begin
+        fail("commit: the first two commits were not both performed");
+      end
+      if (third.done_core_edge >= bound) begin
+        fail("commit: the queue drained before the third commit, the case was not reached");
+      end else if (third.status != STATUS_REFUSED) begin
+        fail($sformatf("commit: a commit while COMMIT_BUSY answered with status %b", third.status));
+      end
+      read_register(REG_STATUS, value, 1);
+      wait_status_clear(32'h2, "commit behind a full queue");
+      read_register(REG_BETA, value, 1);
+      read_register(REG_ETA, value, 1);
+      settle(1);
+      foreach (queued[j]) begin
+        void'(lookup(queued[j]));
+      end
+      settle(0);
+      flush_and_check("commit behind a full queue");
+    endtask
+
+    // Every register, unknown addresses and a busy node
+    task run_ring();
+      logic [31:0] value;
+      logic [31:0] written;
+      ring_request request;
+      ring_request refused;
+      ring_request passing;
+      logic [4:0] unknown[6];
+      int held;
+      ring_pass_percent = 30;
+
+      // reset values
+      expect_register(REG_BETA_NEXT, BETA_RESET, "ring");
+      expect_register(REG_ETA_NEXT, ETA_RESET, "ring");
+      expect_register(REG_BETA, BETA_RESET, "ring");
+      expect_register(REG_ETA, ETA_RESET, "ring");
+      expect_register(REG_COMMAND, 32'h0, "ring");
+      expect_register(REG_STATUS, 32'h0, "ring");
+      for (int address = int'(REG_LOOKUPS); address <= int'(REG_AXI_ERRORS); address++) begin
+        expect_register(5'(address), 32'h0, "ring");
+      end
+
+      // shadow pair read and write
+      for (int round = 0; round < 2; round++) begin
+        written = stream.next();
+        write_expect(REG_BETA_NEXT, written, STATUS_DONE, "ring");
+        expect_register(REG_BETA_NEXT, written, "ring");
+        written = stream.next();
+        write_expect(REG_ETA_NEXT, written, STATUS_DONE, "ring");
+        expect_register(REG_ETA_NEXT, written, "ring");
+      end
+
+      // traffic, a framing fault and an error response
+      r_error_percent = 100;
+      void'(lookup(row_of(1, 2, 1100)));
+      settle(0);
+      r_error_percent = 0;
+      for (int j = 0; j < 6; j++) begin
+        void'(lookup(row_of(j, 3, 1101)));
+        void'(gradient(row_of(j, 3, 1101), 1, -1, (j == 2) ? 4'b0100 : 4'b1000));
+      end
+      void'(lookup(row_of(2, 3, 1101)));
+      settle(1);
+
+      // read-only registers ignore writes
+      write_expect(REG_BETA, 32'h1111_1111, STATUS_DONE, "ring: BETA");
+      write_expect(REG_ETA, 32'h2222_2222, STATUS_DONE, "ring: ETA");
+      expect_register(REG_BETA, BETA_RESET, "ring: BETA after a write");
+      expect_register(REG_ETA, ETA_RESET, "ring: ETA after a write");
+      for (int address = int'(REG_LOOKUPS); address <= int'(REG_AXI_ERRORS); address++) begin
+        write_expect(5'(address), 32'hFFFF_0000, STATUS_DONE, "ring: counter");
+      end
+      check_counters("ring");
+
+      // STATUS clears bits 2 and 3 on a write of 1, and nothing else
+      expect_register(REG_STATUS, 32'hC, "ring: sticky bits");
+      write_expect(REG_STATUS, 32'h13, STATUS_DONE, "ring: STATUS");
+      expect_register(REG_STATUS, 32'hC, "ring: STATUS after a write to other bits");
+      write_expect(REG_STATUS, 32'h4, STATUS_DONE, "ring: STATUS");
+      expect_register(REG_STATUS, 32'h8, "ring: STATUS after clearing AXI_ERROR");
+      write_expect(REG_STATUS, 32'h8, STATUS_DONE, "ring: STATUS");
+      expect_register(REG_STATUS, 32'h0, "ring: STATUS after clearing FRAMING");
+      write_expect(REG_COMMAND, 32'h0, STATUS_DONE, "ring: COMMAND");
+      expect_register(REG_COMMAND, 32'h0, "ring: COMMAND");
+
+      // unknown addresses
+      unknown = '{5'h06, 5'h07, 5'h0E, 5'h0F, 5'h10, 5'h1F};
+      foreach (unknown[i]) begin
+        for (int write = 0; write < 2; write++) begin
+          request = ring_send(write[0], unknown[i], 32'h5A5A_0000 + i);
+          ring_wait(request);
+          if ((request.status != STATUS_NO_REGISTER) || !request.at_once) begin
+            fail($sformatf("ring: %s of address %h answered with status %b%s", (write == 1) ? "write" : "read", unknown[i],
+                           request.status, request.at_once ? "" : " later"));
+          end
+        end
+      end
+
+      // a request to a busy node is refused at once, and the node's own
+      // response waits for a free cycle
+      ring_pass_percent = 0;
+      ring_cycles(4);
+      held = ring_held_responses;
+      request = ring_send(0, REG_LOOKUPS, 0);
+      refused = ring_send(1, REG_BETA_NEXT, 32'h0BAD_0000, 1);
+      ring_wait(refused);
+      ring_pass_percent = 100;
+      ring_cycles(30);
+      ring_pass_percent = 0;
+      ring_wait(request);
+      if ((refused.status != STATUS_REFUSED) || !refused.at_once) begin
+        fail($sformatf("ring: request to a busy node answered with status %b", refused.status));
+      end
+      if (request.status != STATUS_DONE) begin
+        fail($sformatf("ring: the busy node's own access answered with status %b", request.status));
+      end
+      if (ring_held_responses == held) begin
+        fail("ring: the node's response never had to wait for a free cycle");
+      end
+      expect_register(REG_BETA_NEXT, coefficients.shadow.beta, "ring: refused write");
+
+      // frames for other nodes pass with one hop fewer
+      for (int hops = 1; hops < 128; hops *= 3) begin
+        passing = ring_send(0, REG_STATUS, 32'hCAFE_0000, 0, 7'(hops));
+        ring_wait(passing);
+      end
+      note($sformatf("ring: %0d frames passed through the node", ring_passed));
+      flush_and_check("ring");
+    endtask
+
+    // Four rows keep one set busy while a fifth waits for a way
+    task run_starve();
+      index_t busy[4];
+      index_t waiting;
+      int id;
+      int ahead;
+      int accepted_before;
+      longint accepted;
+      longint bound;
+      bit seen;
+      for (int j = 0; j < 4; j++) begin
+        busy[j] = row_of(4, 17, 1000 + j);
+        void'(lookup(busy[j]));
+      end
+      settle(0);
+      read_latency_min = 20;
+      read_latency_max = 30;
+
+      for (int round = 0; round < 2; round++) begin
+        waiting = row_of(4, 17, 1010 + round);
+        accepted_before = grad_rows_accepted;
+        for (int k = 0; k < 80; k++) begin
+          void'(gradient(busy[k % 4]));
+        end
+        while (grad_rows_accepted < accepted_before + 20) begin
+          @(core_tick);
+        end
+        if (round == 0) begin
+          id = lookup(waiting);
+        end else begin
+          id = gradient(waiting);
+        end
+        seen = 0;
+        while (!seen) begin
+          @(core_tick);
+          seen = (round == 0) ? lookup_accept_edge.exists(id) : grad_accept_edge.exists(id);
+        end
+        accepted = (round == 0) ? lookup_accept_edge[id] : grad_accept_edge[id];
+        ahead = 0;
+        foreach (grad_row_edges[i]) begin
+          if ((i >= accepted_before) && (grad_row_edges[i] < accepted)) begin
+            ahead++;
+          end
+        end
+
+        // every row ahead finishes, then a victim write, a fetch and the response
+        bound = accepted + longint'(ahead * ROW_CYCLES) + longint'(read_latency_max) + 200;
+        seen = 0;
+        while (!seen && (core_edge < bound)) begin
+          @(core_tick);
+          seen = (round == 0) ? !tag_busy[lookup_tag[id]] : row_fetches.exists(waiting);
+        end
+        if (!seen) begin
+          fail($sformatf("starve: the %s of row %h, with %0d rows ahead, was not %s within %0d cycles",
+                         (round == 0) ? "lookup" : "gradient row", waiting, ahead,
+                         (round == 0) ? "answered" : "fetched", bound - accepted));
+        end else begin
+          note($sformatf("starve: %s of row %h served after %0d cycles, bound %0d",
+                         (round == 0) ? "lookup" : "gradient row", waiting, core_edge - accepted, bound - accepted));
+        end
+        settle(1);
+      end
+      flush_and_check("starve");
+    endtask
+
+    // Mixed random traffic over a few crowded sets
+    task run_random();
+      index_t rows[$];
+      logic [31:0] value;
+      int banks[3];
+      banks = '{0, 3, 6};
+      foreach (banks[i]) begin
+        for (int set = 2; set <= 5; set += 3) begin
+          for (int j = 0; j < 6; j++) begin
+            rows.push_back(row_of(banks[i], set, 1200 + j));
+          end
+        end
+      end
+      for (int b = 1; b < 8; b += 2) begin
+        rows.push_back(row_of(b, 7, 1210));
+        rows.push_back(row_of(b, 8, 1211));
+      end
+      ring_pass_percent = 20;
+      aw_ready_percent = 70;
+      w_ready_percent = 80;
+      ar_ready_percent = 70;
+      read_latency_min = 5;
+      read_latency_max = 60;
+      write_latency_min = 3;
+      write_latency_max = 50;
+      r_gap_percent = 20;
+      b_error_percent = 2;
+      r_error_percent = 2;
+
+      for (int phase = 0; phase < 6; phase++) begin
+        rsp_mode = phase % 5;
+        rsp_ready_percent = 60;
+        aw_after_w = (phase == 3);
+        for (int k = 0; k < 60; k++) begin
+          void'(lookup(rows[stream.range(0, rows.size() - 1)], stream.range(0, 3)));
+          void'(gradient(rows[stream.range(0, rows.size() - 1)], stream.range(0, 2), -1, 4'b1000, 3));
+        end
+        if (phase == 2) begin
+          set_pair(random_coefficient(32'h3F40_0000), random_coefficient(32'h3C00_0000));
+          write_expect(REG_COMMAND, 32'h1, STATUS_DONE, "random: commit");
+        end
+        if (phase == 4) begin
+          write_expect(REG_COMMAND, 32'h2, STATUS_DONE, "random: flush");
+        end
+        read_register(REG_STATUS, value, 1);
+        settle(0);
+      end
+      rsp_mode = RSP_ALWAYS;
+      aw_after_w = 0;
+      b_error_percent = 0;
+      r_error_percent = 0;
+      wait_status_clear(32'h3, "random");
+      settle(1);
+      foreach (rows[i]) begin
+        void'(lookup(rows[i]));
+      end
+      check_counters("random");
+      flush_and_check("random");
+    endtask
+
+    // ----------------------------------------------------------------
+    // main
+
+    task run();
+      note($sformatf("run %s, seed %0d, core period %0.3f ns, ring period %0.3f ns", test_name, seed, period_ns,
+                     ring_period_ns));
+      fork
+        watchdog();
+      join_none
+      start_up();
+      case (test_name)
+        "workload": run_workload();
+        "latency": run_latency();
+        "reset_core": run_reset_core();
+        "reset_ring": run_reset_ring();
+        "ordering": run_ordering();
+        "axi": run_axi();
+        "flush": run_flush();
+        "commit": run_commit();
+        "ring": run_ring();
+        "starve": run_starve();
+        "random": run_random();
+        default: fail($sformatf("unknown run '%s'", test_name));
+      endcase
+      if (model.outstanding_lookups() != 0) begin
+        fail($sformatf("%0d lookups never answered", model.outstanding_lookups()));
+      end
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
