@@ -176,12 +176,9 @@ module emc_fill_wb
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wb_state == WB_IDLE) begin
-      wb_line <= victim_valid ? victim_line : walk_line;
-      aw_row_next <= victim_valid ? victim_row : walk_row;
-    end
-  end
+  // the job's row and line hold still until its last read
+  assign wb_line = wb_victim ? victim_line : walk_line;
+  assign aw_row_next = wb_victim ? victim_row : walk_row;
 
   // each read needs a W credit that no read in flight holds
   assign read_request = wb_state == WB_DATA && w_credits > 4'(read_taken);
