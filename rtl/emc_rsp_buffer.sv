@@ -116,11 +116,26 @@ module emc_rsp_buffer
       end
     end
 
+    logic                  arrive_clock;
+    logic [BANK_ROW_W-1:0] row;
+    logic [REQ_TAG_W-1:0]  tag;
+
+    emc_clock_gate u_arrive_gate (
+      .clk         (clk),
+      .enable      (arrive),
+      .test_enable (scan_en),
+      .gated_clk   (arrive_clock)
+    );
+
+    always_ff @(posedge arrive_clock) begin
+      row <= new_row;
+      tag <= new_tag;
+    end
+
+    assign entry_row[e] = row;
+    assign entry_tag[e] = tag;
+
     always_ff @(posedge clk) begin
-      if (arrive) begin
-        entry_row[e] <= new_row;
-        entry_tag[e] <= new_tag;
-      end
       if (resolve) begin
         reader_line[e] <= resolve_line;
         fill_entry[e] <= resolve_fill;
