@@ -99,7 +99,7 @@ module emc_rsp_buffer
           resolved[e] <= 1'b0;
           wait_fill[e] <= 1'b0;
           read_started[e] <= 1'b0;
-          wait_rows[e] <= new_wait_rows;
+          wait_rows[e] <= new_wait_rows & ~slot_done;
         end else begin
           wait_rows[e] <= wait_rows[e] & ~slot_done;
           if (finish && current == 2'(e))
