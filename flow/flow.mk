@@ -10,8 +10,8 @@ BUILD ?= build
 SYNTH_DIR ?= build/synth
 NETLIST_emc_bank ?= $(SYNTH_DIR)/emc_bank/synth.v
 NETLIST_emc_top ?= $(SYNTH_DIR)/emc_top/synth.v
-SDC_emc_bank ?= constraints/emc_bank.func.sdc
-SDC_emc_top ?= constraints/emc_top.func.sdc
+SDC_emc_bank ?= constraints/emc_bank.sdc
+SDC_emc_top ?= constraints/emc_top.sdc
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 
@@ -42,7 +42,7 @@ define stage_rules
 $(BUILD)/$(1)/$(2).sum: FORCE $(if $(filter -,$(3)),$(NETLIST_$(1)) $(SETUP_INPUTS_$(1)),| $(BUILD)/$(1)/$(3).odb)
 	@mkdir -p $$(@D)/logs
 	@{ $(if $(filter -,$(3)),sha256sum $(NETLIST_$(1)) $(SETUP_INPUTS_$(1));,cat $(BUILD)/$(1)/$(3).sum;) \
-	  sha256sum flow/$(1)/$(4).tcl flow/$(1)/settings.tcl $(FLOW_LIBRARY) tools/pnr.mk $(wildcard constraints/$(1).*.sdc); \
+	  sha256sum flow/$(1)/$(4).tcl flow/$(1)/settings.tcl $(FLOW_LIBRARY) tools/pnr.mk $(SDC_$(1)) $(wildcard constraints/$(1)*.sdc); \
 	  echo $(NETLIST_$(1)) $(SDC_$(1)); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) $(2) has new inputs"; fi
 
@@ -68,20 +68,24 @@ $(foreach block,$(FLOW_BLOCKS),$(foreach stage,$(FLOW_STAGES),$(eval $(call stag
 BANK_ABSTRACT := $(BUILD)/emc_bank/abstract
 SETUP_INPUTS_emc_top := $(BANK_ABSTRACT)/emc_bank.lef $(BANK_ABSTRACT)/emc_bank_ss.lib $(BANK_ABSTRACT)/emc_bank_ff.lib
 
+$(BANK_ABSTRACT)/emc_bank.sdc: $(SDC_emc_bank)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
 define bank_view
 	@mkdir -p $(BANK_ABSTRACT)
 	@echo "flow: emc_bank view $(notdir $@)"
-	@FLOW_BUILD=$(BUILD)/emc_bank FLOW_NETLIST=$(NETLIST_emc_bank) FLOW_SDC=$(SDC_emc_bank) SDC_FOR_VIEWS=1 \
+	@FLOW_BUILD=$(BUILD)/emc_bank FLOW_NETLIST=$(NETLIST_emc_bank) FLOW_SDC=$(BANK_ABSTRACT)/emc_bank.sdc \
 	  FLOW_VIEW=$(notdir $@) $(call pnr_run,flow/emc_bank/abstract.tcl,$(BUILD)/emc_bank/logs/6_$(notdir $@).log) \
 	  > /dev/null 2>&1 || { tail -n 30 $(BUILD)/emc_bank/logs/6_$(notdir $@).log; echo "flow: FAIL view $(notdir $@)"; exit 1; }
 	@$(call pnr_log_check,$(BUILD)/emc_bank/logs/6_$(notdir $@).log)
 	@test -f $@ || { echo "flow: FAIL no view $(notdir $@)"; exit 1; }
 endef
 
-$(BANK_ABSTRACT)/emc_bank.lef: $(BUILD)/emc_bank/5_place.odb flow/emc_bank/abstract.tcl
+$(BANK_ABSTRACT)/emc_bank.lef: $(BUILD)/emc_bank/5_place.odb flow/emc_bank/abstract.tcl $(BANK_ABSTRACT)/emc_bank.sdc
 	$(bank_view)
 
-$(BANK_ABSTRACT)/emc_bank_%.lib: $(BUILD)/emc_bank/5_place.odb flow/emc_bank/abstract.tcl
+$(BANK_ABSTRACT)/emc_bank_%.lib: $(BUILD)/emc_bank/5_place.odb flow/emc_bank/abstract.tcl $(BANK_ABSTRACT)/emc_bank.sdc
 	$(bank_view)
 
 abstract-emc_bank: $(SETUP_INPUTS_emc_top)

@@ -6,6 +6,7 @@ set ::env(FLOW_SDC) ""
 source flow/$block_name/settings.tcl
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
+source flow/lib/floorplan.tcl
 
 # Targets of the specification and the plan
 set planned_layer [dict get {emc_bank M5 emc_top M7} $block_name]
@@ -221,6 +222,7 @@ verdict keep-outs [expr {$intruders == 0}] "$intruders cells within $macro_halo 
 set misplaced 0
 set checked 0
 foreach {edge start end patterns} $pin_groups {
+  lassign [pin_stretch $edge $start $end] from to
   foreach pattern $patterns {
     foreach bterm [$block getBTerms] {
       if {![string match $pattern [$bterm getName]]} {
@@ -229,12 +231,17 @@ foreach {edge start end patterns} $pin_groups {
       incr checked
       set box [[lindex [$bterm getBPins] 0] getBBox]
       switch $edge {
-        north {set on_edge [expr {[$box yMax] == [$die yMax]}]; set along [expr {([$box xMin] + [$box xMax]) / 2.0 / [$die dx]}]}
-        south {set on_edge [expr {[$box yMin] == [$die yMin]}]; set along [expr {([$box xMin] + [$box xMax]) / 2.0 / [$die dx]}]}
-        west  {set on_edge [expr {[$box xMin] == [$die xMin]}]; set along [expr {([$box yMin] + [$box yMax]) / 2.0 / [$die dy]}]}
-        east  {set on_edge [expr {[$box xMax] == [$die xMax]}]; set along [expr {([$box yMin] + [$box yMax]) / 2.0 / [$die dy]}]}
+        north {set on_edge [expr {[$box yMax] == [$die yMax]}]}
+        south {set on_edge [expr {[$box yMin] == [$die yMin]}]}
+        west  {set on_edge [expr {[$box xMin] == [$die xMin]}]}
+        east  {set on_edge [expr {[$box xMax] == [$die xMax]}]}
       }
-      if {!$on_edge || $along < $start - 0.01 || $along > $end + 0.01} {
+      if {$edge in {north south}} {
+        set along [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      } else {
+        set along [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      }
+      if {!$on_edge || $along < $from - 0.5 || $along > $to + 0.5} {
         incr misplaced
         puts "check: pin [$bterm getName] lies off its $edge stretch"
       }

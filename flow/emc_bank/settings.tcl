@@ -76,7 +76,7 @@ set scan_master_map {
   DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
 set scan_chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk}
-set sync_first_stage {sync_stage\S*0\]?$}
+set sync_first_stage {sync_stage\[0\]}
 
 # placement
 set place_density 0.60

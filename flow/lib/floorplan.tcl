@@ -89,14 +89,27 @@ proc check_macros {} {
   puts "macro: [llength $macros] macros fixed, inside the core, no overlap"
 }
 
-# Put the ports that match each group's patterns on a stretch of one edge.
-# A group is: edge, start and end as shares of the edge, patterns.
-proc constrain_pin_groups {groups} {
+# Return the largest multiple of pitch at or below a value in microns.
+proc grid_floor {value pitch} {
+  return [expr {floor($value / $pitch + 1e-9) * $pitch}]
+}
+
+# Return the stretch of an edge in microns from its west or south end. A
+# bound is a share of the edge, or when negative a distance back from the
+# far end.
+proc pin_stretch {edge start end} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
-  set width [expr {[$die dx] / double($dbu)}]
-  set height [expr {[$die dy] / double($dbu)}]
+  set length [expr {($edge in {north south} ? [$die dx] : [$die dy]) / double($dbu)}]
+  set from [expr {$start < 0 ? $length + $start : $start * $length}]
+  set to [expr {$end < 0 ? $length + $end : $end * $length}]
+  return [list $from $to]
+}
+
+# Put the ports that match each group's patterns on a stretch of one edge.
+# A group is: edge, start and end of the stretch, patterns.
+proc constrain_pin_groups {groups} {
   foreach {edge start end patterns} $groups {
     set names {}
     foreach pattern $patterns {
@@ -109,8 +122,8 @@ proc constrain_pin_groups {groups} {
       }
     }
     set side [dict get {north top south bottom west left east right} $edge]
-    set length [expr {$edge in {north south} ? $width : $height}]
-    set region [format "%s:%.3f-%.3f" $side [expr {$start * $length}] [expr {$end * $length}]]
+    lassign [pin_stretch $edge $start $end] from to
+    set region [format "%s:%.3f-%.3f" $side $from $to]
     set_io_pin_constraint -pin_names $names -region $region
     puts "pins: [llength $names] ports of $patterns on $region"
   }

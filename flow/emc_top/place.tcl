@@ -1,0 +1,22 @@
+# Top global placement and scan
+
+source flow/emc_top/settings.tcl
+source flow/lib/stage.tcl
+source flow/lib/scan.tcl
+source flow/lib/report.tcl
+stage_open 3_pdn
+
+# Swap the flops to scan flops
+scan_swap $scan_master_map scan_en
+global_connect
+
+# Place for wire length, then stitch the chains by that placement
+global_placement -density $place_density -random_seed $place_seed
+scan_stitch $scan_chains [dict values $scan_master_map] $sync_first_stage
+
+# Hold the constraints to their endpoints before the layout goes further
+estimate_parasitics -placement
+check_constraints
+report_design_area
+
+stage_save 4_global

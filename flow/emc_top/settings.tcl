@@ -1,0 +1,84 @@
+# Top level settings
+
+# setup
+set design emc_top
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(FLOW_BUILD)
+set netlist $::env(FLOW_NETLIST)
+set sdc_file $::env(FLOW_SDC)
+set vt_list {RVT LVT SLVT}
+set macro_masters {fakeram_256x128 fakeram_32x46 fakeram7_64x256}
+set corners {ss ff}
+set bank_views [file join [file dirname $build_dir] emc_bank abstract]
+set block_lefs [list $bank_views/emc_bank.lef]
+array set block_libs [list ss $bank_views/emc_bank_ss.lib ff $bank_views/emc_bank_ff.lib]
+
+# Keep repair to the cells the kit's router handles well, and away from
+# SLVT, whose share of all cells is capped at 28%.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL SDFL* DFFL* DFFASR* DHL* DLL* ICG*}
+
+# floorplan
+set site asap7sc7p5t
+set core_margin 1.08
+set max_layer M7
+set bank_master emc_bank
+set bank_pattern {g_bank\\?\[(\d+)\\?\]\.u_bank}
+set band_height 12.0
+set bank_channel 12.0
+set ring_strip 12.0
+set macro_halo 1.08
+
+# pins, by prefix of the port name; a negative bound counts back from the
+# far end of the edge in microns
+set pin_layer(vertical) M7
+set pin_layer(horizontal) M6
+set pin_groups {
+  north 0.20 0.48 {req_* grad_*}
+  north -100.0 1.00 {rsp_*}
+  south 0.30 0.70 {axi_*}
+  south 0.48 0.52 {core_rst_n}
+  west  0.50 0.95 {ring_*}
+  west  0.05 0.45 {scan_*}
+}
+set clock_port core_clk
+set clock_pin_side south
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_reach 27.0
+
+# power grid
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+set upper_strap_width 0.544
+set upper_strap_spacing 0.096
+set upper_strap_pitch 10.8
+set upper_cut_pitch {0.34 0.08}
+
+# scan
+set scan_master_map {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_chains {4 core_clk 5 ring_clk}
+set bank_chains {0 1 2 3}
+set sync_first_stage {sync_stage\[0\]}
+
+# placement
+set place_density 0.60
+set place_seed 1
+
+# repair
+set setup_margin 0.0
+set scan_enable_fanout 32
