@@ -67,6 +67,9 @@ define run_eqcheck
 	sed -e "s|@TOP@|$(1)|g" \
 	  -e "s|@LIBS@|$(call yaml_list,$(LAYOUT_LIBERTY))|" \
 	  -e "s|@CLOCKS@|$(call yaml_list,core_clk $(if $(filter emc_top,$(1)),ring_clk))|" \
+	  -e "s|@RESETS@|$(if $(filter emc_top,$(1)),core_rst_n: 0$(comma) ring_rst_n: 0,rst_n: 0)|" \
+	  -e "s|@RESET_CYCLES@|$(if $(filter emc_top,$(1)),16,4)|" \
+	  -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(SYNTH_DIR)/$(1)/ref/ref.found && echo dont_care || echo free)|" \
 	  -e "s|@CONTROL_RULE@|$(if $(filter emc_top,$(1)),off,on)|" \
 	  -e "s|@WALL@|$(EQCHECK_WALL_S)|" tools/eqcheck.yaml.in > $(SYNTH_DIR)/$(1)/$(3)/job.yaml
 	cd "$$(realpath $(SYNTH_DIR)/$(1)/$(3))" && eqcheck --config job.yaml > run.log 2>&1; \
