@@ -134,55 +134,70 @@ module emc_axi_merge
     logic [AR_DEPTH-1:0]                    entry_valid;
     logic [AR_DEPTH-1:0][BANK_ROW_W-1:0]    entry_row;
     logic [AR_DEPTH-1:0][OUTSTANDING_W-1:0] entry_wait;
-    logic [AR_DEPTH-1:0]                    shift_valid;
-    logic [AR_DEPTH-1:0][BANK_ROW_W-1:0]    shift_row;
-    logic [AR_DEPTH-1:0][OUTSTANDING_W-1:0] shift_wait;
-    logic [AR_DEPTH-1:0]                    append;
+    logic [AR_DEPTH-1:0]                    write_slot;
+    logic [AR_DEPTH-1:0]                    read_slot;
+    logic [AR_DEPTH-1:0]                    valid_next;
+    logic [AR_DEPTH-1:0][OUTSTANDING_W-1:0] wait_next;
+    logic                                   released;
 
-    // shift towards the head on a pop and count down the waits
+    // Entries stay in place and the pointers move, so a pop never reaches
+    // the row registers.
     always_comb begin
       for (int e = 0; e < AR_DEPTH; e++) begin
-        if (ar_pop[k]) begin
-          shift_valid[e] = (e + 1 < AR_DEPTH) ? entry_valid[(e + 1) % AR_DEPTH] : 1'b0;
-          shift_row[e] = entry_row[(e + 1) % AR_DEPTH];
-          shift_wait[e] = entry_wait[(e + 1) % AR_DEPTH];
-        end else begin
-          shift_valid[e] = entry_valid[e];
-          shift_row[e] = entry_row[e];
-          shift_wait[e] = entry_wait[e];
+        valid_next[e] = (entry_valid[e] && !(ar_pop[k] && read_slot[e])) || (ar_valid[k] && write_slot[e]);
+        wait_next[e] = entry_wait[e];
+        if (write_done[k] && wait_next[e] != '0) begin
+          wait_next[e] = wait_next[e] - 1'b1;
         end
-        if (write_done[k] && shift_wait[e] != '0) begin
-          shift_wait[e] = shift_wait[e] - 1'b1;
+        if (ar_valid[k] && write_slot[e]) begin
+          wait_next[e] = outstanding_next[k];
         end
-      end
-    end
-
-    // append behind the last valid entry
-    always_comb begin
-      for (int e = 0; e < AR_DEPTH; e++) begin
-        append[e] = ar_valid[k] && !shift_valid[e] && (e == 0 || shift_valid[(e + AR_DEPTH - 1) % AR_DEPTH]);
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry_valid <= '0;
+        write_slot <= AR_DEPTH'(1);
+        read_slot <= AR_DEPTH'(1);
+        released <= 1'b0;
       end else begin
-        entry_valid <= shift_valid | append;
+        entry_valid <= valid_next;
+        if (ar_valid[k]) begin
+          write_slot <= (AR_DEPTH > 1) ? {write_slot[AR_DEPTH-2:0], write_slot[AR_DEPTH-1]} : write_slot;
+        end
+        if (ar_pop[k]) begin
+          read_slot <= (AR_DEPTH > 1) ? {read_slot[AR_DEPTH-2:0], read_slot[AR_DEPTH-1]} : read_slot;
+        end
+        released <= 1'b0;
+        for (int e = 0; e < AR_DEPTH; e++) begin
+          if (((ar_pop[k] && AR_DEPTH > 1) ? read_slot[(e + AR_DEPTH - 1) % AR_DEPTH] : read_slot[e])
+              && valid_next[e] && wait_next[e] == '0) begin
+            released <= 1'b1;
+          end
+        end
       end
     end
 
     always_ff @(posedge clk) begin
+      entry_wait <= wait_next;
       for (int e = 0; e < AR_DEPTH; e++) begin
-        entry_row[e] <= append[e] ? ar_row[k] : shift_row[e];
-        entry_wait[e] <= append[e] ? outstanding_next[k] : shift_wait[e];
+        if (ar_valid[k] && write_slot[e]) begin
+          entry_row[e] <= ar_row[k];
+        end
       end
     end
 
-    assign ar_ready[k] = entry_valid[0] && entry_wait[0] == '0;
-    assign ar_head[k] = entry_row[0];
+    always_comb begin
+      ar_head[k] = '0;
+      for (int e = 0; e < AR_DEPTH; e++) begin
+        ar_head[k] |= read_slot[e] ? entry_row[e] : '0;
+      end
+    end
 
-    read_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ar_valid[k] |-> !(&shift_valid));
+    assign ar_ready[k] = released;
+
+    read_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ar_valid[k] |-> !(&entry_valid) || ar_pop[k]);
     outstanding_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&outstanding_next[k]));
   end
 

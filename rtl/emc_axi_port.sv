@@ -181,6 +181,7 @@ module emc_axi_port
   ) u_aw_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (aw_send),
     .push_data  (aw_head[aw_side]),
     .room       (aw_room),
@@ -235,6 +236,7 @@ module emc_axi_port
   ) u_w_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (w_send),
     .push_data  ({order_head[2:0], w_head[w_side]}),
     .room       (w_room),
@@ -276,6 +278,7 @@ module emc_axi_port
   ) u_ar_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (ar_send),
     .push_data  (ar_head[ar_side]),
     .room       (ar_room),
@@ -307,14 +310,24 @@ module emc_axi_port
 
   // A write burst is complete once both its address and its last beat have
   // been taken. Per bank the balance of the two counts tells which came last.
+  // The handshakes are registered first, to keep the ready inputs short.
+  logic        aw_taken;
   logic [2:0]  aw_bank;
+  logic        last_taken;
   logic [2:0]  w_bank;
-  logic        w_last_take;
   logic [BANKS-1:0][BALANCE_W-1:0] balance;
 
-  assign aw_bank = aw_entry[2:0];
-  assign w_bank = w_entry[BEAT_W+3:BEAT_W+1];
-  assign w_last_take = w_take && axi_wlast;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_taken <= 1'b0;
+      last_taken <= 1'b0;
+    end else begin
+      aw_taken <= aw_take;
+      last_taken <= w_take && axi_wlast;
+    end
+    aw_bank <= aw_entry[2:0];
+    w_bank <= w_entry[BEAT_W+3:BEAT_W+1];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -324,8 +337,8 @@ module emc_axi_port
       for (int b = 0; b < BANKS; b++) begin
         logic address_here;
         logic last_here;
-        address_here = aw_take && aw_bank == 3'(b);
-        last_here = w_last_take && w_bank == 3'(b);
+        address_here = aw_taken && aw_bank == 3'(b);
+        last_here = last_taken && w_bank == 3'(b);
         write_done[b] <= (address_here && last_here)
                       || (address_here && balance[b][BALANCE_W-1])
                       || (last_here && !balance[b][BALANCE_W-1] && balance[b] != '0);
@@ -361,6 +374,6 @@ module emc_axi_port
   closed_gate: assert property (@(posedge clk)
     !gate |-> !(axi_awvalid || axi_wvalid || axi_arvalid || axi_rready || axi_bready));
   balance_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    aw_take |-> balance[aw_bank] != BALANCE_W'(2 ** (BALANCE_W - 1) - 1));
+    aw_taken |-> balance[aw_bank] != BALANCE_W'(2 ** (BALANCE_W - 1) - 1));
 
 endmodule

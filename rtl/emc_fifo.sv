@@ -41,7 +41,12 @@ module emc_fifo
       if (pop) begin
         read_slot <= (DEPTH > 1) ? {read_slot[DEPTH-2:0], read_slot[DEPTH-1]} : read_slot;
       end
-      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+      // select the count late, since push and pop can come from a port
+      case ({push, pop})
+        2'b10:   count <= count + 1'b1;
+        2'b01:   count <= count - 1'b1;
+        default: count <= count;
+      endcase
     end
   end
 

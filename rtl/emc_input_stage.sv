@@ -106,7 +106,7 @@ module emc_input_stage
   logic [BANKS-1:0][2:0]  lk_credits;
   logic [BANKS-1:0][4:0]  gb_credits;
   logic                   init_pending;
-  logic                   commit_sent;
+  logic                   row_epoch;
   logic [1:0][WAIT_W-1:0] epoch_timer;
   flush_state_t           flush_state;
   logic [WAIT_W-1:0]      flush_timer;
@@ -193,7 +193,7 @@ module emc_input_stage
   assign prev_queued = (gpin_valid && gpin_first && gpin_epoch == prev_epoch)
                     || (gq_valid && gq_first && gq_epoch == prev_epoch);
   assign prev_clear = !prev_queued && epoch_timer[prev_epoch] == '0 && !epoch_busy[prev_epoch];
-  assign commit_go = commit_request && !commit_sent && prev_clear && !init_pending;
+  assign commit_go = commit_request && prev_clear && !init_pending;
   assign cfg_go = init_pending || commit_go;
 
   // Decide the gradient beat first: a lookup may leave in the same cycle as
@@ -290,7 +290,10 @@ module emc_input_stage
       gpin_index <= grad_index;
       gpin_first <= beat_count == '0;
       gpin_last <= beat_count == 2'd3;
-      gpin_epoch <= epoch_q;
+      gpin_epoch <= (beat_count == '0) ? epoch_q : row_epoch;
+    end
+    if (grad_accept && beat_count == '0) begin
+      row_epoch <= epoch_q;
     end
     gpin_wait <= gpin_wait_next;
     gq_wait <= gq_wait_next;
@@ -342,22 +345,18 @@ module emc_input_stage
     end
   end
 
-  // switch the epoch at a row boundary
-  logic epoch_switch;
-
-  assign epoch_switch = (commit_sent || commit_go) && beat_count_next == '0;
-  assign commit_done = epoch_switch;
+  // Switch the epoch in the cycle that sends the pair. Every row keeps the
+  // epoch of its first beat, so the switch falls between two rows.
+  assign commit_done = commit_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_pending <= 1'b1;
-      commit_sent <= 1'b0;
       epoch_q <= 1'b0;
       epoch_timer <= '0;
     end else begin
       init_pending <= 1'b0;
-      commit_sent <= (commit_sent || commit_go) && !epoch_switch;
-      if (epoch_switch) begin
+      if (commit_go) begin
         epoch_q <= prev_epoch;
       end
       for (int e = 0; e < 2; e++) begin

@@ -7,6 +7,7 @@ module emc_port_queue
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             room,
@@ -36,13 +37,31 @@ module emc_port_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!head_valid || take) begin
-      head_data <= tail_valid ? tail_data : push_data;
-    end
-    if (push) begin
-      tail_data <= push_data;
-    end
+  // Gate the data registers' clocks, so the ready input drives one clock
+  // gate and not the select of every head bit.
+  logic head_clk;
+  logic tail_clk;
+
+  emc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (!head_valid || take),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  emc_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= tail_valid ? tail_data : push_data;
+  end
+
+  always_ff @(posedge tail_clk) begin
+    tail_data <= push_data;
   end
 
   no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> room);

@@ -69,11 +69,13 @@ module emc_regs
   );
 
   // After either reset, a request level that is already high is ignored
-  // until it has been seen low, so a stale access is never performed.
+  // until it has been seen low, so a stale access is never performed. An
+  // access also waits out a counter carry, so a read sees both halves agree.
   logic armed;
   logic perform;
+  logic [5:0] carry;
 
-  assign perform = request_seen && armed && ring_alive && !ring_ack;
+  assign perform = request_seen && armed && ring_alive && !ring_ack && carry == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,14 +181,15 @@ module emc_regs
   end
 
   // add the halves, then count
+  localparam int COUNTERS = 6;
+  localparam int HALF_W = 16;
+
   logic [3:0] hit_sum;
   logic [3:0] miss_sum;
-  logic [31:0] lookups;
-  logic [31:0] hit_count;
-  logic [31:0] miss_count;
-  logic [31:0] grad_rows;
-  logic [31:0] writeback_count;
-  logic [31:0] axi_error_count;
+  logic [COUNTERS-1:0][3:0] increment;
+  logic [COUNTERS-1:0][HALF_W-1:0] count_low;
+  logic [COUNTERS-1:0][HALF_W-1:0] count_high;
+  logic [COUNTERS-1:0][31:0] count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -201,21 +204,30 @@ module emc_regs
     end
   end
 
+  assign increment[0] = 4'(lookup_accepted);
+  assign increment[1] = hit_sum;
+  assign increment[2] = miss_sum;
+  assign increment[3] = 4'(row_accepted);
+  assign increment[4] = event_sum[0];
+  assign increment[5] = event_sum[1];
+
+  // The upper half takes the carry one cycle later, to keep the adders short.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lookups <= '0;
-      hit_count <= '0;
-      miss_count <= '0;
-      grad_rows <= '0;
-      writeback_count <= '0;
-      axi_error_count <= '0;
-    end else begin
-      lookups <= lookups + 32'(lookup_accepted);
-      hit_count <= hit_count + 32'(hit_sum);
-      miss_count <= miss_count + 32'(miss_sum);
-      grad_rows <= grad_rows + 32'(row_accepted);
-      writeback_count <= writeback_count + 32'(event_sum[0]);
-      axi_error_count <= axi_error_count + 32'(event_sum[1]);
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (!rst_n) begin
+        count_low[k] <= '0;
+        count_high[k] <= '0;
+        carry[k] <= 1'b0;
+      end else begin
+        {carry[k], count_low[k]} <= {1'b0, count_low[k]} + (HALF_W+1)'(increment[k]);
+        count_high[k] <= count_high[k] + HALF_W'(carry[k]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < COUNTERS; k++) begin
+      count[k] = {count_high[k], count_low[k]};
     end
   end
 
@@ -229,12 +241,12 @@ module emc_regs
       ADDR_BETA:       read_value = beta;
       ADDR_ETA:        read_value = eta;
       ADDR_STATUS:     read_value = {27'd0, epoch, framing, axi_error, commit_request, flush_busy};
-      ADDR_LOOKUPS:    read_value = lookups;
-      ADDR_HITS:       read_value = hit_count;
-      ADDR_MISSES:     read_value = miss_count;
-      ADDR_GRAD_ROWS:  read_value = grad_rows;
-      ADDR_WRITEBACKS: read_value = writeback_count;
-      ADDR_AXI_ERRORS: read_value = axi_error_count;
+      ADDR_LOOKUPS:    read_value = count[0];
+      ADDR_HITS:       read_value = count[1];
+      ADDR_MISSES:     read_value = count[2];
+      ADDR_GRAD_ROWS:  read_value = count[3];
+      ADDR_WRITEBACKS: read_value = count[4];
+      ADDR_AXI_ERRORS: read_value = count[5];
       default:         read_value = '0;
     endcase
   end

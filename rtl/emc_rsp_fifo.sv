@@ -77,10 +77,19 @@ module emc_rsp_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      head_beat <= fifo_empty ? in_beat : fifo_head;
-    end
+  // Gate the head register's clock with the load, so rsp_ready drives one
+  // clock gate and not the select of every head bit.
+  logic head_clk;
+
+  emc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_beat <= fifo_empty ? in_beat : fifo_head;
   end
 
   assign rsp_data = head_beat[BEAT_W-1:0];
