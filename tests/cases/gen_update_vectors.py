@@ -53,6 +53,20 @@ COVERAGE_MINIMUM = {
     "bf16_w.tie": 20,
     "bf16_w.overflow": 3,
     "bf16_w.double_rounding": 5,
+    "beta_m.tie_visible.high": 20,
+    "beta_m.tie_visible.low": 20,
+    "beta_m.inexact_visible": 50,
+    "eta_m.tie_visible.high": 20,
+    "eta_m.tie_visible.low": 20,
+    "eta_m.inexact_visible": 50,
+    "add_g.tie_visible.up": 20,
+    "add_g.tie_visible.same": 20,
+    "add_g.tie_visible.down": 20,
+    "add_g.inexact_visible": 50,
+    "sub_w.tie_visible.up": 20,
+    "sub_w.tie_visible.same": 20,
+    "sub_w.tie_visible.down": 20,
+    "sub_w.inexact_visible": 50,
     "input.subnormal": 50,
     "input.nan": 50,
     "input.inf": 50,
@@ -152,9 +166,20 @@ def to_bf16(value):
     return (sign | rounded) >> 16
 
 
-def update(weight, momentum, gradient, beta, eta):
-    momentum_next = add(mul(f32_from_bits(beta), flush(widen(momentum))), flush(widen(gradient)))
-    weight_next = sub(flush(widen(weight)), mul(f32_from_bits(eta), momentum_next))
+def update(weight, momentum, gradient, beta, eta, override=None):
+    """Return {w', m'} in BF16; override = (step, value) replaces one binary32 step."""
+    steps = {}
+
+    def step(name, value):
+        if override is not None and override[0] == name:
+            value = override[1]
+        steps[name] = value
+        return value
+
+    beta_m = step("beta_m", mul(f32_from_bits(beta), flush(widen(momentum))))
+    momentum_next = step("add_g", add(beta_m, flush(widen(gradient))))
+    eta_m = step("eta_m", mul(f32_from_bits(eta), momentum_next))
+    weight_next = step("sub_w", sub(flush(widen(weight)), eta_m))
     return to_bf16(weight_next), to_bf16(momentum_next)
 
 
@@ -177,7 +202,23 @@ def round_exact(value, bits=24):
     return (rounded if value > 0 else -rounded), tie, rest != 0
 
 
-def classify_operation(name, a, b, result, kind, events):
+def other_neighbour(value, rounded):
+    """The binary32 neighbour of an inexact exact value that rounding did not pick."""
+    magnitude = abs(value)
+    exponent = magnitude.numerator.bit_length() - magnitude.denominator.bit_length()
+    if magnitude < Fraction(2) ** exponent:
+        exponent -= 1
+    unit = Fraction(2) ** (exponent - 23)
+    low = (magnitude // unit) * unit
+    other = low + unit if abs(rounded) == low else low
+    if other >= Fraction(2) ** 128:
+        return F32(math.copysign(math.inf, value))
+    if other < Fraction(2) ** -126:
+        return F32(math.copysign(0.0, value))
+    return F32(float(other) if value > 0 else -float(other))
+
+
+def classify_operation(name, a, b, result, kind, vector, events):
     """Record the rounding events of one operation and check its result."""
     a = flush(a)
     b = flush(b)
@@ -211,6 +252,24 @@ def classify_operation(name, a, b, result, kind, events):
     if abs(value) < Fraction(2) ** -126:
         events[name + ".up_to_min_normal"] += 1
     assert exact(result) == rounded, (name, a, b, result, rounded)
+
+    # a wrong rounding decision that the BF16 results would show
+    if inexact:
+        operands = tuple(int(x) for x in vector[:5])
+        if update(*operands, override=(name, other_neighbour(value, rounded))) != tuple(vector[5:]):
+            visible = name + (".tie_visible" if tie else ".inexact_visible")
+            events[visible] += 1
+
+            # products of significands from 2 up, and below 2
+            if kind == "mul":
+                half = Fraction(2) ** (math.frexp(float(a))[1] + math.frexp(float(b))[1] - 1)
+                events[visible + (".high" if abs(value) >= half else ".low")] += 1
+
+            # sums that carry, keep or lose the larger exponent
+            if kind != "mul" and a != 0 and b != 0:
+                larger = max(math.frexp(float(a))[1], math.frexp(float(b))[1])
+                place = math.frexp(float(rounded))[1]
+                events[visible + (".up" if place > larger else ".same" if place == larger else ".down")] += 1
 
     # large exponent differences and cancellation in the adds
     if kind != "mul" and a != 0 and b != 0:
@@ -255,13 +314,13 @@ def classify(vector, events):
     # replay the steps
     m32 = flush(inputs32[1])
     beta_m = mul(inputs32[3], m32)
-    classify_operation("beta_m", inputs32[3], m32, beta_m, "mul", events)
+    classify_operation("beta_m", inputs32[3], m32, beta_m, "mul", vector, events)
     momentum_next = add(beta_m, flush(inputs32[2]))
-    classify_operation("add_g", beta_m, inputs32[2], momentum_next, "add", events)
+    classify_operation("add_g", beta_m, inputs32[2], momentum_next, "add", vector, events)
     eta_m = mul(inputs32[4], momentum_next)
-    classify_operation("eta_m", inputs32[4], momentum_next, eta_m, "mul", events)
+    classify_operation("eta_m", inputs32[4], momentum_next, eta_m, "mul", vector, events)
     weight_next = sub(flush(inputs32[0]), eta_m)
-    classify_operation("sub_w", inputs32[0], eta_m, weight_next, "sub", events)
+    classify_operation("sub_w", inputs32[0], eta_m, weight_next, "sub", vector, events)
     classify_bf16("bf16_m", momentum_next, momentum_out, events)
     classify_bf16("bf16_w", weight_next, weight_out, events)
 
@@ -567,6 +626,92 @@ def double_rounding(rng):
     return cases
 
 
+def trailing_zeros(value):
+    return (value & -value).bit_length() - 1
+
+
+def exposed(operands, eta=0x3F800000):
+    """Set w to the BF16 truncation of eta * m', so that w' shows the low bits of the product."""
+    weight, momentum, gradient, beta, _ = operands
+    momentum_next = add(mul(f32_from_bits(beta), flush(widen(momentum))), flush(widen(gradient)))
+    product = mul(f32_from_bits(eta), momentum_next)
+    return (f32_bits(product) >> 16, momentum, gradient, beta, eta)
+
+
+def beta_product(draw, tie):
+    """beta * m, with a tie placed by trailing zeros or not, and g = 0."""
+    fraction = draw.getrandbits(7)
+    zeros = max(draw.choice([6, 7]) - trailing_zeros(128 | fraction), 0) if tie else 0
+    significand = ((1 << (23 - zeros)) | draw.getrandbits(23 - zeros) | 1) << zeros
+    momentum = bf16(draw.getrandbits(1), draw.randint(110, 140), fraction)
+    beta = fp32(draw.getrandbits(1), draw.randint(115, 130), significand - 2 ** 23)
+    return exposed((0, momentum, 0x0000, beta, 0))
+
+
+def eta_product(draw, tie):
+    """eta * m' with m' = beta, with a tie placed by trailing zeros or not."""
+    zeros_first = draw.randint(0, 16) if tie else 0
+    first = ((1 << (23 - zeros_first)) | draw.getrandbits(23 - zeros_first) | 1) << zeros_first
+    zeros = min(max(draw.choice([22, 23]) - zeros_first, 0), 23) if tie else 0
+    second = ((1 << (23 - zeros)) | draw.getrandbits(23 - zeros) | 1) << zeros
+    beta = fp32(draw.getrandbits(1), draw.randint(115, 135), first - 2 ** 23)
+    eta = fp32(draw.getrandbits(1), draw.randint(115, 135), second - 2 ** 23)
+    return exposed((0, 0x3F80, 0x0000, beta, 0), eta)
+
+
+def momentum_sum(draw, tie, place):
+    """beta * 1.0 + g, where the sum carries, keeps or loses the exponent of g."""
+    exponent = draw.randint(110, 135)
+    sign = draw.getrandbits(1)
+    if place == "up":
+        spread = draw.randint(1, 3)
+        dropped = spread + 1
+        gradient = bf16(sign, exponent + spread, 0x60 | draw.getrandbits(5))
+        beta_sign = sign
+    elif place == "down":
+        spread = draw.randint(2, 4)
+        dropped = spread - 1
+        gradient = bf16(sign, exponent + spread, draw.getrandbits(2))
+        beta_sign = sign ^ 1
+    else:
+        spread = draw.randint(1, 12)
+        dropped = spread
+        gradient = bf16(sign, exponent + spread, draw.getrandbits(7))
+        beta_sign = draw.getrandbits(1)
+    significand = 2 ** 23 | draw.getrandbits(23)
+    if tie:
+        significand = significand >> dropped << dropped | (1 << (dropped - 1))
+    beta = fp32(beta_sign, exponent, significand - 2 ** 23)
+    return exposed((0, 0x3F80, gradient, beta, 0))
+
+
+def weight_difference(draw, tie, place):
+    """w - eta * 1.0 near a binary32 value R that sits on a BF16 tie.
+
+    The exact difference is half a unit from R for a tie, or less for an
+    inexact rounding, so that the other neighbour of R rounds differently.
+    """
+    sign = draw.getrandbits(1)
+    exponent = draw.randint(110, 140)
+    if place == "up":
+        result = fp32(sign, exponent + 1, (draw.randint(0, 3) << 16) | 0x8000)
+        weight = bf16(sign, exponent, 127 - draw.randint(0, 2))
+    elif place == "down":
+        result = fp32(sign, exponent - 1, ((127 - draw.randint(0, 3)) << 16) | 0x8000)
+        weight = bf16(sign, exponent, draw.randint(0, 2))
+    else:
+        result = fp32(sign, exponent, (draw.getrandbits(7) << 16) | 0x8000)
+        weight = ((result >> 16) + draw.randint(-2, 3)) & 0xFFFF
+    value = exact(f32_from_bits(result))
+    unit = Fraction(2) ** (math.frexp(float(f32_from_bits(result)))[1] - 24)
+    offset = Fraction(1, 2) if tie else Fraction(draw.choice([1, 3, 5, 7]), 16)
+    difference = exact(widen(weight)) - (value + draw.choice([-1, 1]) * offset * unit)
+    eta = F32(float(difference))
+    if difference == 0 or exact(eta) != difference:
+        return (weight, 0x0000, 0x3F80, 0x3F800000, 0x3F800000)
+    return (weight, 0x0000, 0x3F80, 0x3F800000, f32_bits(eta))
+
+
 def build_directed(rng):
     groups = []
     groups.append(("special operands", specials()))
@@ -600,12 +745,28 @@ def build_directed(rng):
         return (0x3F80, bf16(0, 127, draw.randint(0, 2)), bf16(draw.getrandbits(1), draw.randint(90, 100), draw.getrandbits(7)),
                 beta, 0x3C23D70A)
 
-    for name, build, event in (("ties in beta * m", tie_operands, "beta_m.tie"),
-                               ("ties in beta * m + g", near_exponents, "add_g.tie"),
-                               ("ties in eta * m'", short_momentum, "eta_m.tie"),
-                               ("ties in w - eta * m'", near_exponents, "sub_w.tie"),
-                               ("double rounding of m'", momentum_double_rounding, "bf16_m.double_rounding")):
-        groups.append((name, search(rng, build, lambda operands, events, e=event: events[e] > 0, 30)))
+    visible = [("beta * m", "beta_m", lambda draw, tie, place: beta_product(draw, tie), ("high", "low")),
+               ("eta * m'", "eta_m", lambda draw, tie, place: eta_product(draw, tie), ("high", "low")),
+               ("beta * m + g", "add_g", momentum_sum, ("up", "same", "down")),
+               ("w - eta * m'", "sub_w", weight_difference, ("up", "same", "down"))]
+    for text, step, build, places in visible:
+        for place in places:
+            groups.append((f"visible ties in {text}, {place}",
+                           search(rng, lambda draw, b=build, p=place: b(draw, True, p),
+                                  lambda operands, events, e=f"{step}.tie_visible.{place}": events[e] > 0,
+                                  30, attempts=20000)))
+        groups.append((f"visible inexact rounding in {text}",
+                       search(rng, lambda draw, b=build, c=places: b(draw, False, draw.choice(c)),
+                              lambda operands, events, e=f"{step}.inexact_visible": events[e] > 0,
+                              60, attempts=20000)))
+
+    drawn = [("ties in beta * m", tie_operands, "beta_m.tie"),
+             ("ties in beta * m + g", near_exponents, "add_g.tie"),
+             ("ties in eta * m'", short_momentum, "eta_m.tie"),
+             ("ties in w - eta * m'", near_exponents, "sub_w.tie"),
+             ("double rounding of m'", momentum_double_rounding, "bf16_m.double_rounding")]
+    for name, build, event in drawn:
+        groups.append((name, search(rng, build, lambda operands, events, e=event: events[e] > 0, 30, attempts=20000)))
     return groups
 
 
