@@ -339,8 +339,17 @@ module emc_input_stage
         lk_credits[b] <= 3'(RSP_ENTRIES);
         gb_credits[b] <= 5'(QUEUE_ROWS);
       end else begin
-        lk_credits[b] <= lk_credits[b] - 3'(l_go && lc_bank == BANK_W'(b)) + 3'(lk_credit[b]);
-        gb_credits[b] <= gb_credits[b] - 5'(g_first_go && gc_bank == BANK_W'(b)) + 5'(gb_credit[b]);
+        // select the count late, after the dispatch decision
+        case ({l_go && lc_bank == BANK_W'(b), lk_credit[b]})
+          2'b10:   lk_credits[b] <= lk_credits[b] - 1'b1;
+          2'b01:   lk_credits[b] <= lk_credits[b] + 1'b1;
+          default: lk_credits[b] <= lk_credits[b];
+        endcase
+        case ({g_first_go && gc_bank == BANK_W'(b), gb_credit[b]})
+          2'b10:   gb_credits[b] <= gb_credits[b] - 1'b1;
+          2'b01:   gb_credits[b] <= gb_credits[b] + 1'b1;
+          default: gb_credits[b] <= gb_credits[b];
+        endcase
       end
     end
   end
