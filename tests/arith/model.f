@@ -1,0 +1,2 @@
+../../model/emc_arith_pkg.sv
+tb_arith_model.sv
