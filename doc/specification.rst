@@ -134,19 +134,26 @@ Units of the top
      - north band, near x = 340 um and x = 1,000 um
      - One register stage for each half of the strip.
    * - bus stations
-     - above and below each bank
-     - Register the request, gradient and reset paths into the bank. Hold the
-       bank's response, AW, W and AR items against the credits they grant,
-       and merge them towards the pins.
-   * - response merge and output FIFO
+     - north band, over each bank
+     - Register the request, gradient, coefficient and flush paths into the
+       bank, and its credits, events and status on the way back.
+   * - response merge stages
+     - north band, over banks 0 to 2, 3 and 4, and 5 to 7
+     - Queue each bank's response beats against the credits they grant, and
+       merge them eastwards into one chain.
+   * - output FIFO
      - north band, east end
-     - Merge the stations' responses and hold eight beats next to the
-       response pins. ``rsp_ready`` reads the FIFO directly.
-   * - AXI arbiter
+     - Holds eight beats next to the response pins. ``rsp_ready`` reads it
+       directly.
+   * - AXI merges
+     - south band, one for each half
+     - Queue each bank's AW, W and AR items against the credits they grant,
+       and merge them towards the port.
+   * - AXI port
      - south band, centre
-     - Merge AW, W and AR from the stations, keep the order at the port, and
-       return R and B to the bank that the ID names. The AXI ready inputs read
-       small FIFOs next to their pins directly.
+     - Keeps the order at the port, and returns R and B to the bank that the
+       ID names. The AXI ready inputs read small FIFOs next to their pins
+       directly.
    * - register block
      - north band, west end
      - The registers, commit and flush control, and the counters, in the core
@@ -160,10 +167,10 @@ Units of the top
      - The synchronizers and port gates of both resets, and the core reset
        pipeline to every bank.
 
-Every station holds as many items of each channel as it grants its bank
-credits (see `Bank partition ports <partition.html>`_). The stations forward
-only against the credits of the stage ahead, so nothing between a station and
-the pins ever stalls with data on a wire.
+Every queue for a bank holds as many items of its channel as it grants the
+bank credits (see `Bank partition ports <partition.html>`_). Each stage
+forwards only against the credits of the stage ahead, so nothing between a
+bank and the pins ever stalls with data on a wire.
 
 Units of the bank
 -----------------
@@ -261,13 +268,13 @@ below is that of bank 0, the farthest from the response pins.
      - bank response register
      - bank response register to the output register, 4 cycles
    * - 9
-     - station above bank 0
+     - merge stage of banks 0 to 2
      -
    * - 10
-     - merge stage near x = 490 um
+     - merge stage of banks 3 and 4
      -
    * - 11
-     - merge stage near x = 890 um
+     - merge stage of banks 5 to 7
      -
    * - 12
      - output FIFO register
@@ -312,30 +319,40 @@ the ports is in Interface, under Where requests meet.
    beat for the same row accepted at the same edge are ordered gradient first.
 2. The top's input stage is the ordering point. For each bank, lookups and
    gradient rows are forwarded in acceptance order. A request held for lack of
-   a credit holds the later requests of the other link to the same bank. Both
-   paths from the input stage to every bank have the same fixed latency and
-   never stall.
+   a credit holds the later requests of the other link to the same bank. Only
+   lookups and first beats take part in this order. The later beats of an
+   accepted row need no credit and pass a lookup that waits for one, because
+   holding them deadlocks. Both paths from the input stage to every bank have
+   the same fixed latency and never stall.
 3. In a bank, a lookup is a pending reader of its line from its check until its
-   second weight read. It waits for exactly the in-flight rows and the fill
-   that it matched. The lane writes of a later gradient row to that line wait
-   until the reader is done, while the lanes go on with other words and rows.
-   No write to a line falls between the two reads of one lookup.
+   second weight read. It waits for the in-flight rows of its row that were
+   checked before it and for the fill of its way. A gradient row waits for
+   the earlier rows of its line and for the lookups of its row that were
+   checked before it. Both lists are taken at the check and only shrink. The
+   lanes go on with other words and rows meanwhile, and no write to a line
+   falls between the two reads of one lookup.
 4. Every request is compared with the miss table. A lookup that matches a
    pending fill waits for it, and a gradient row that matches one joins it and
-   is applied after the fill. A miss allocates a way that is not fill-pending
-   and has no in-flight row or pending reader. When every way of the set is
-   busy, the request waits in the bank's input buffer and holds every later
-   request to the same set until it has a way. Those held requests are left
-   out when the bank decides whether a way is busy, to avoid a deadlock, so
-   the wait ends once the rows and reads ahead of it finish.
+   is applied after the fill. A way is busy while it is filling, or while a
+   checked gradient row or a lookup that has not finished its reads names its
+   row, and a miss allocates a way that is not busy. When every way of the
+   set is busy, the request waits in the bank's input buffer and holds every
+   later request to the same set until it has a way. Those held requests do
+   not make a way busy, to avoid a deadlock, so the wait ends once the rows
+   and reads ahead of it finish.
 5. A dirty victim is read into the write-back buffer first, and its dirty bit
-   clears when that read commits. Its AW and W items leave the bank before the
-   AR of the fetch. The top releases a bank's AR to the port only after both
-   the AW handshake and the ``axi_wlast`` handshake of every write burst that
-   the bank issued before that AR have completed at the port. A fetch of a row
-   whose write-back has no write response yet waits for it.
-6. A flush command takes effect at a gradient row boundary. The top then holds
-   the gradient link, every bank drains its queue and lanes, walks every set
+   clears when that read commits. The bank issues a fetch's AR only when its
+   write-back buffer is empty, that is, when the AW and every W beat of each
+   victim have left the bank. The top releases a bank's AR to the port only
+   after both the AW handshake and the ``axi_wlast`` handshake of every write
+   burst that the bank issued before that AR have completed at the port. It
+   counts the handshakes still owed, and bursts issued after the AR never
+   hold it. A fetch of a row whose write-back has no write response yet waits
+   for it.
+6. A flush command takes effect at a gradient row boundary. It reaches the
+   banks through the same ordered path as the requests, after the last beat
+   of the last row accepted before it. The top then holds the gradient link,
+   every bank drains its queue and lanes, walks every set
    and way and writes back each dirty line. Lookups continue. The flush is
    done when every bank has walked and every write-back has its write
    response. A flush command while one runs is refused.
@@ -363,10 +380,43 @@ epoch.
 Protocol model results
 ----------------------
 
-The rules above are model-checked, at the smallest size at which requests
-collide, by a messages model and a pipeline model. Their results, what each
-model leaves out, and the decisions taken while writing them are in
-`Protocol models <protocol_models.html>`_.
+The rules above are model-checked at the smallest size at which requests
+collide. The models, their runs, their injected faults and what they leave
+out are described in `Protocol models <protocol_models.html>`_. That page
+covers the messages model. The pipeline model is not on it yet.
+
+The messages model checks data, ownership, order at the AXI port,
+coefficients and deadlock in three runs (ordering, flush and commit) of one
+to 1.4 million states each. Every fault it injects is caught. Its decisions
+are folded into rules 2 to 7 above. Three counterexamples came out of it, and
+each is a testbench case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - outcome under the old rule
+     - rule now
+     - testbench run
+   * - The last beat of a gradient row is held behind a lookup that waits
+       for a credit, while earlier lookups of that row wait in the bank for
+       the row.
+     - deadlock
+     - 2
+     - ``test=ordering``
+   * - A lookup is forwarded while an earlier gradient row for its row still
+       waits at the top.
+     - the lookup returns the row without the update
+     - 2
+     - ``test=ordering``
+   * - A flush command arrives after the first beat of a row and holds the
+       gradient link at once.
+     - the row never completes and the flush never ends
+     - 6
+     - ``test=flush``
+
+Resets, port gating, the register ring, AXI error responses and interleaved
+read data are outside the model and are covered by the testbench alone.
 
 Resets
 ------
@@ -404,7 +454,7 @@ the one ring synchronizer.
      - south band, near x = 345 um and x = 1,035 um
      - 3
    * - station stage
-     - bands above and below each bank
+     - north band, over each bank
      - 4
    * - bank ``rst_n`` register, and the last stage of each top unit
      - inside each bank, and beside each top unit
@@ -415,7 +465,7 @@ the one ring synchronizer.
 
 Edges are counted from the pin's fall. Add one edge when the fall comes too
 close to edge 1 for a first flop to capture it. The depth is three stages
-after the synchronizer. Two hops of about 350 um and 260 um reach the station
+after the synchronizer. Two hops of about 360 um and 270 um reach the station
 over the farthest bank, because each hop is kept to about 400 um (see
 Floorplan), and one more reaches the bank's own register. The release travels
 the same pipeline. A port gate opens only when its own synchronizer has
@@ -541,8 +591,13 @@ the setup uncertainty.
      - constant 0
      - constant 0
      - constant 1
-   * - ``core_rst_n``, ``ring_rst_n``
+   * - ``core_rst_n``
      - south, centre
+     - asynchronous
+     - asynchronous
+     - asynchronous
+   * - ``ring_rst_n``
+     - west
      - asynchronous
      - asynchronous
      - asynchronous
@@ -580,83 +635,78 @@ utilization, counted as standard cells, taps and macros over the core.
    * - bank outline
      - 168 x 200 um (33,600 um²)
 
-The height follows from the strip. Eight banks side by side in a 6:1 strip
-with two bands of 12 um give 8 x 33,600 / h = 6 (h + 30), so h is about 197 um,
-rounded to 200 um and a width of 168 um. The macro row fits that width. Four
-pairs of 2 x 16.72 um with a shared channel of 8 um each take 165.8 um.
-
-Note that the buffers that this page names hold about 8,200 bits in a bank
-(four responses of 1,024 bits and two line buffers of 2,048 bits), more than
-the 7,000 flops of the estimate. If the first synthesis confirms that, redo
-the sum above with the synthesized area. At 6,000 um² of cells the outline
-grows to about 182 x 200 um and the strip to about 1,490 um.
+The width is set by the macro row. Four pairs of 2 x 16.72 um with a shared
+channel of 8 um each take 165.8 um, so a bank is at least about 168 um wide.
+The height then follows from the area at 52%, which gives 200 um at the
+estimate above.
 
 In the bank the eight data macros stand in one row across the middle as four
 pairs, ``Wk`` mirrored beside ``Mk``, with their pin edges facing the pair's
 channel. That channel holds the pair's read registers and write multiplexers.
 The pair's buses leave it north and south on M3, and on M5 over the macros.
-The 116 um of height outside the macro row hold the north part (input
-stage, tag macros, tables, control, gradient queue and lanes) and the south
-part (fill and write-back engines and their line buffers). The north part
-must fit the 46.8 um of the queue macro. The link pins are on the bank's north
-edge and the AXI pins on its south edge, all on M5. The bank routes up to M5.
+The height outside the macro row holds the north part (input stage, tag
+macros, tables, control, gradient queue and lanes) and the south part (fill
+and write-back engines and their line buffers). The north part must fit the
+46.8 um of the queue macro. The link pins are on the bank's north edge and the
+AXI pins on its south edge, all on M5. The bank routes up to M5.
+
+The banks stand side by side between a north and a south band of about 12 um,
+with channels of 12 um between them and a strip of 12 um at the west end for
+the ring node. A strip of banks w wide and h tall is therefore 8w + 108 um
+long and h + 24 um high.
 
 .. list-table:: Strip
    :header-rows: 1
 
-   * - item
-     - figure
-     - derivation
-   * - die height
-     - 230 um
-     - 200 um of bank, two bands of 12 um (44 rows of 0.27 um), 3 um to
-       each edge
-   * - die width
-     - 1,380 um
-     - 6 x 230 um
-   * - banks
-     - 1,344 um
-     - 8 x 168 um
-   * - channels
-     - 4 um
-     - 1,380 - 1,344 = 36 um, for seven channels and two ends of 4 um
-   * - band area
-     - 2 x 16,500 um²
-     - 12 um x 1,372 um each
+   * - bank cells
+     - bank outline
+     - strip
+     - ratio
+   * - 4,500 um² (estimate above)
+     - 168 x 200 um
+     - 1,452 x 224 um
+     - 6.5:1
+   * - 6,100 um²
+     - 168 x 218 um
+     - 1,452 x 242 um
+     - 6.0:1
 
-The channels hold no standard-cell rows, because rows that short beside a
-macro get no tap cells. Every top cell sits in the bands, and the top routes
-its east-west buses over the banks on M6 and M7. The bands are large for the
-top as a whole. The tight spots are local, at the output FIFO in the last
-100 um of the north band and at the AXI pin registers at the south centre.
-The station buffers hold eight beats of response above each bank and eight
-beats of write data below it, about 2,100 bits each, and their flops alone
-fill about 40% of the band over their bank. Over eight stations they come to
-about 33,500 flops, more than the top's estimate of 15,000 cells, so the top's
-figures are corrected from the first synthesis as well.
+The strip meets 6:1 at 52% when a bank carries about 6,100 um² of cells. Note
+that the buffers that this page names hold about 8,200 bits in a bank (four
+responses of 1,024 bits and two line buffers of 2,048 bits), more than the
+7,000 flops of the estimate, which points to the higher figure. The outline is
+therefore set from the first synthesis. The width stays that of the macro row,
+the height gives 52%, and the strip is checked against 6:1.
+
+Every top cell sits in the bands and the ring strip, and the top routes its
+east-west buses over the banks on M6 and M7. The tight spots are local, at
+the output FIFO in the last 100 um of the north band and at the AXI pin
+registers at the south centre. The response merge stages and the AXI merges
+hold up to eight beats for each bank, about 2,100 bits of response and 2,100
+bits of write data per bank, and their flops alone take about 40% of a band
+over the length of one bank. Over eight banks they come to about 33,500
+flops, more than the top's estimate of 15,000 cells, so the top's figures are
+corrected from the first synthesis as well.
 
 Every register-to-register wire is kept to about 400 um, so that a repeated
-wire fits in the cycle with its stage's logic. The longest hops follow from
-the bank centres at x = 88 + 172k um.
+wire fits in the cycle with its stage's logic. On a strip of about 1,450 um
+the longest paths are these.
 
 .. list-table::
    :header-rows: 1
 
    * - path
-     - longest hop
-     - length
-   * - request, input stage (x = 600 to 690 um) to bank 7
-     - input stage to the east request stage at x = 1,000 um
-     - about 400 um
-   * - request, input stage to bank 0
-     - input stage to the west request stage at x = 340 um
-     - about 350 um
-   * - response, bank 0 to the output FIFO at x = 1,290 um
-     - each of three merge hops
-     - about 400 um
-   * - core reset, south centre to bank 0 or 7
-     - synchronizer to a quarter stage
-     - about 350 um
+     - distance
+     - register hops
+   * - request, input stage to the station over bank 0 or bank 7
+     - about 700 um
+     - 2, through a request stage
+   * - response, bank 0 to the output FIFO
+     - about 1,300 um
+     - 4, through three merge stages
+   * - core reset, south centre to the station over bank 0 or bank 7
+     - about 650 um
+     - 2, through a quarter stage
 
 Clocks
 ------
@@ -767,7 +817,7 @@ gated register shifts.
 
 Each bank chain holds about a quarter of the bank's flops, so chains 0 to 3
 are about 8 x 1,750 = 14,000 flops long at the estimate. Chain 4 carries the
-station buffers, so it is likely to be the longest and to set the shift time.
+merge queues, so it is likely to be the longest and to set the shift time.
 The synchronizer flops go into the chain of the clock that drives them.
 
 B0 revision
