@@ -28,7 +28,7 @@ and medium when it misses a target or breaks a rule at the ports.
      - Per bank, both links are forwarded in acceptance order. A lookup credit
        is a free response entry. A lookup is a pending reader until its last
        read, and a later row's lane writes to that line wait.
-     - ``test=ordering``, messages model, pipeline model
+     - ``test=ordering``, messages model
    * - DR-2
      - Two lookups to an uncached row, one cycle apart. The second hits the
        new way before its fill, or allocates a second copy of the row. A
@@ -37,7 +37,7 @@ and medium when it misses a target or breaks a rule at the ports.
      - Every request is checked against the miss table with the in-flight
        check. Ways have a fill-pending state. A lookup waits for the fill, a
        gradient row joins it, and allocations are bypassed to later requests.
-     - ``test=ordering``, pipeline model
+     - ``test=ordering``, messages model
    * - DR-3
      - Holding a whole later row behind a lookup, a queue head waiting for a
        fill, queue port conflicts and fill writes each cost lane cycles. At a
@@ -55,7 +55,8 @@ and medium when it misses a target or breaks a rule at the ports.
      - medium
      - The arbiter holds a bank's AR until that bank's earlier write bursts
        have passed ``axi_wlast`` at the port (extended by R2-6).
-     - ``test=axi`` (three banks evicting at once, with a check at the port)
+     - ``test=axi`` (three banks evicting at once, with a check at the
+       port), messages model
    * - DR-5
      - A ``beta`` or ``eta`` write reaches the core in the middle of a row, so
        one row mixes two coefficients. Separate writes also give rows a pair
@@ -63,7 +64,7 @@ and medium when it misses a target or breaks a rule at the ports.
      - medium
      - A shadow pair is committed as one access. Each row carries the epoch of
        its first beat, and a bank holds two pairs.
-     - ``test=commit``
+     - ``test=commit``, messages model
    * - DR-6
      - With toggle handshakes, a reset of one domain leaves the toggles
        unequal. A ring reset after an odd number of writes starts a flush or
@@ -131,7 +132,7 @@ and medium when it misses a target or breaks a rule at the ports.
      - high
      - A commit waits with ``COMMIT_BUSY`` until no accepted row carries the
        previous epoch. A commit while one waits is refused with status 10.
-     - ``test=commit``
+     - ``test=commit``, messages model
    * - R2-2
      - A core reset arrives in the middle of a gradient row. The block counts
        beats from zero again while the tensor cluster sends the rest of the
@@ -164,7 +165,7 @@ and medium when it misses a target or breaks a rule at the ports.
      - high
      - The waiting request holds every later request to its set, and held
        requests are left out of the busy decision, so its wait is bounded.
-     - ``test=starve``, pipeline model
+     - ``test=starve``, messages model
    * - R2-6
      - The AR hold of DR-4 looks at ``axi_wlast`` only. W beats may pass the
        port before their AW, so the fetch's AR passes while the victim's AW
@@ -172,7 +173,7 @@ and medium when it misses a target or breaks a rule at the ports.
      - medium
      - The top releases a bank's AR only after both the AW handshake and the
        ``axi_wlast`` handshake of every earlier write burst of that bank.
-     - ``test=axi``
+     - ``test=axi``, messages model
 
 Two figures were corrected without a fault being shown:
 
