@@ -2,8 +2,8 @@ Integration notes
 =================
 
 Obidos-EMC is placed once for each of the chip's 128 HBM3 pseudo-channels, as
-a strip of about 1,380 x 230 um between the tensor cluster to the north and the
-HBM controller to the south. Its core clock is that channel controller's clock,
+a 6:1 strip between the tensor cluster to the north and the HBM controller to
+the south. Its core clock is that channel controller's clock,
 and its register ring is chained through all 128 instances. The ports and
 their protocols are specified in `Interface <interface.html>`_, and the
 floorplan and budgets in the `Specification <specification.html>`_. This page
@@ -41,16 +41,16 @@ come before its buses.
        ``axi_awid``, ``axi_awaddr``, ``axi_awlen``, ``axi_awsize``,
        ``axi_awburst``), the W channel (``axi_wvalid``, ``axi_wready``,
        ``axi_wlast``, ``axi_wdata``), the B channel (``axi_bvalid``,
-       ``axi_bready``, ``axi_bid``, ``axi_bresp``), then ``core_clk``,
-       ``core_rst_n`` and ``ring_rst_n`` at the middle of the edge, then the
+       ``axi_bready``, ``axi_bid``, ``axi_bresp``), then ``core_clk`` and
+       ``core_rst_n`` at the middle of the edge, then the
        AR channel in the order of AW, and the R channel (``axi_rvalid``,
        ``axi_rready``, ``axi_rlast``, ``axi_rid``, ``axi_rresp``,
        ``axi_rdata``).
    * - west
      - ring and test
      - From north to south: ``ring_in_valid``, ``ring_in_frame``,
-       ``ring_clk``, ``ring_out_valid``, ``ring_out_frame``, ``scan_en``,
-       ``scan_in``, ``scan_out``.
+       ``ring_clk``, ``ring_rst_n``, ``ring_out_valid``, ``ring_out_frame``,
+       then in the southern half ``scan_en``, ``scan_in``, ``scan_out``.
    * - east (B0)
      - tensor cluster
      - From north to south, starting at the north-east corner: ``rsp_valid``,
@@ -58,7 +58,8 @@ come before its buses.
 
 The south rule puts 325 pins west of the clock and 323 east of it, so the
 clock enters at the middle of the edge, where the top's clock tree starts.
-Pin coordinates and layers come with the block's abstract.
+``ring_rst_n`` is on the west edge because its synchronizer is in the ring
+node. Pin coordinates and layers come with the block's abstract.
 
 AXI values without a port
 -------------------------
