@@ -17,6 +17,10 @@ bank partitions under one top level. These pages describe it.
      - The top's ports, registers and the outcome wherever requests meet.
    * - `Bank partition ports <partition.html>`_
      - The ports and protocols between the top and a bank.
+   * - `Update arithmetic <arithmetic.html>`_
+     - The binary32 and BF16 arithmetic of the update lanes.
+   * - `Constraints <constraints.html>`_
+     - The timing constraints of each level and mode.
    * - `Protocol models <protocol_models.html>`_
      - The model checks of the ordering rules and what they found.
    * - `Integration notes <integration.html>`_
