@@ -352,10 +352,10 @@ the ports is in Interface, under Where requests meet.
 6. A flush command takes effect at a gradient row boundary. It reaches the
    banks through the same ordered path as the requests, after the last beat
    of the last row accepted before it. The top then holds the gradient link,
-   every bank drains its queue and lanes, walks every set
-   and way and writes back each dirty line. Lookups continue. The flush is
-   done when every bank has walked and every write-back has its write
-   response. A flush command while one runs is refused.
+   every bank drains its queue and lanes, walks every set and way and writes
+   back each dirty line. Lookups continue. The flush is done when every bank
+   has walked and every write-back has its write response. A flush command
+   while one runs is refused.
 7. A commit takes the shadow pair and waits, with ``STATUS.COMMIT_BUSY`` set,
    until no accepted gradient row still carries the previous epoch. Only then
    is that epoch's pair slot rewritten and the new epoch made current, at a
@@ -387,9 +387,10 @@ covers the messages model. The pipeline model is not on it yet.
 
 The messages model checks data, ownership, order at the AXI port,
 coefficients and deadlock in three runs (ordering, flush and commit) of one
-to 1.4 million states each. Every fault it injects is caught. Its decisions
-are folded into rules 2 to 7 above. Three counterexamples came out of it, and
-each is a testbench case.
+to 1.4 million states each. Each fault that it injects is listed there with
+the error that catches it. Its decisions are folded into rules 2 to 7 above.
+Three counterexamples came out of it, and each belongs to the testbench run
+named below.
 
 .. list-table::
    :header-rows: 1
