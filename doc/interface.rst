@@ -32,8 +32,9 @@ Clocks and resets
      - Ring reset, active low, asynchronous to ``ring_clk``.
 
 Each reset must be held low for at least 40 ns. Both are sampled by
-two-flop synchronizers, so an assertion is seen at the second rising edge
-of the reset's own clock at the latest, and a release likewise.
+two-flop synchronizers, so an assertion is seen at the third rising edge
+of the reset's own clock at the latest (the second, unless the first stage
+just misses the change), and a release likewise.
 
 Lookup requests
 ---------------
@@ -189,7 +190,7 @@ each beat laid out as ``grad_data``.
        received.
 
 Signals that the design never varies have no port: AxLOCK is normal, AxCACHE
-is 0011 (normal, non-cacheable, bufferable), AxPROT is 000, AxQOS is 0, and
+is 0011 (normal, non-cacheable, bufferable), AxPROT is 000, AxQOS and AxREGION are 0, and
 WSTRB is all ones.
 
 ``axi_bready`` and ``axi_rready`` are 1 except in reset: every bank has room
@@ -314,7 +315,8 @@ All registers live in the core clock domain and are 32 bits wide.
      - write
      - 0
      - Bit 0 ``COMMIT``: make the shadow pair current. Bit 1 ``FLUSH``: write
-       back every dirty line. Reads as 0.
+       back every dirty line. Reads as 0. Each bit is taken or refused on its
+       own; the response has status 10 if either was refused.
    * - 0x05
      - ``STATUS``
      - read, write 1 to clear bits 2 and 3
@@ -407,7 +409,9 @@ Where requests meet
        once the rows ahead of it finish.
    * - Gradient rows to one bank beyond its 16 queue rows
      - ``grad_ready`` falls. A request held at the top for lack of room in a
-       bank holds the later requests of the other link to that bank.
+       bank holds the later lookups and gradient first beats of the other link
+       to that bank. The remaining beats of a row already started are never
+       held.
    * - Write-back and fetch of one bank
      - Victim first, as under AXI4 manager.
    * - Write-back and fetch of one row
@@ -426,7 +430,7 @@ Resets
 
 A reset of one domain alone leaves the other running.
 
-Core reset: within two ``core_clk`` edges of ``core_rst_n`` falling, every
+Core reset: within three ``core_clk`` edges of ``core_rst_n`` falling, every
 valid and ready output of the core domain (``req_ready``, ``grad_ready``,
 ``rsp_valid``, the AXI valids and readies) is 0, and changes only just after
 a ``core_clk`` edge. Transfers at those first edges are taken by logic not yet
@@ -438,9 +442,10 @@ port must be reset by the same ``core_rst_n``: they drop outstanding tags and
 partial rows, and restart with a first beat. The ports open again 24
 ``core_clk`` cycles after ``core_rst_n`` rises at the latest, and a transfer
 in the first cycle in which a ready is 1 is taken normally. A ring request
-during a core reset is answered with status 01.
+during a core reset is answered with status 01, and so is an access that
+was in flight when the core reset began.
 
-Ring reset: ``ring_out_valid`` is 0 from the second ``ring_clk`` edge after
+Ring reset: ``ring_out_valid`` is 0 from the third ``ring_clk`` edge after
 ``ring_rst_n`` falls until the node is out of reset. The frame in the node and
 the access in flight are lost. The reset itself never changes a core
 register; a write whose request had already crossed may still be performed,
