@@ -282,7 +282,9 @@ module emc_fill_wb
   logic [2:0] burst_beat;
   logic       burst_error;
 
-  assign ar_send = fetch_valid && !fetch_blocked && !burst_open && ar_credits != '0;
+  // A fetch goes only with no write-back in the engine, so every AW and W
+  // beat that the bank owes has left before the AR.
+  assign ar_send = fetch_valid && !fetch_blocked && !burst_open && ar_credits != '0 && wb_state == WB_IDLE;
   assign fetch_taken = ar_send;
 
   always_ff @(posedge clk) begin
