@@ -33,6 +33,8 @@ module emc_rsp_buffer
   output logic [RSP_ENTRIES-1:0]      reader_on_line,
   output logic [6:0]                  reader_line [RSP_ENTRIES],
   output logic [RSP_ENTRIES-1:0]      reader_done,
+  output logic                        between_reads,
+  output logic [6:0]                  between_line,
 
   // weight reads
   output logic                        read_request,
@@ -182,6 +184,8 @@ module emc_rsp_buffer
   end
 
   assign finish = state == STREAM && beat == 2'd3;
+  assign between_reads = state == SECOND_READ;
+  assign between_line = reader_line[current];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
