@@ -3,7 +3,7 @@ include = "signoff/emc_bank.limits.toml"
 design = "designs/emc_bank.json"
 
 [files]
-synth = "build/emc_bank/synth.v"
+synth = "build/synth/emc_bank/synth.v"
 def = "build/emc_bank/final.def"
 gds = "build/emc_bank/final.gds"
 

@@ -3,7 +3,7 @@ include = "signoff/emc_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/emc_top/synth.v"
+synth = "build/synth/emc_top/synth.v"
 def = "build/emc_top/final.def"
 gds = "build/emc_top/final.gds"
 
