@@ -67,45 +67,44 @@ module emc_input_stage
     FLUSH_WAIT
   } flush_state_t;
 
-  logic open;
-  logic req_ready_q;
-  logic grad_ready_q;
-  logic req_accept;
-  logic grad_accept;
+  logic                   open;
+  logic                   req_ready_q;
+  logic                   grad_ready_q;
+  logic                   req_accept;
+  logic                   grad_accept;
 
   // lookup queue: pin register and one entry behind it
-  logic                   lpin_valid;
-  logic                   lpin_fresh;
-  logic [ROW_W-1:0]       lpin_index;
-  logic [REQ_TAG_W-1:0]   lpin_tag;
-  logic [1:0]             lpin_wait;
-  logic                   lq_valid;
-  logic [ROW_W-1:0]       lq_index;
-  logic [REQ_TAG_W-1:0]   lq_tag;
-  logic [1:0]             lq_wait;
+  logic                   lookup_pin_valid;
+  logic                   lookup_pin_fresh;
+  logic [ROW_W-1:0]       lookup_pin_index;
+  logic [REQ_TAG_W-1:0]   lookup_pin_tag;
+  logic [1:0]             lookup_pin_wait;
+  logic                   lookup_entry_valid;
+  logic [ROW_W-1:0]       lookup_entry_index;
+  logic [REQ_TAG_W-1:0]   lookup_entry_tag;
+  logic [1:0]             lookup_entry_wait;
 
   // gradient queue: pin register and one entry behind it
-  logic                   gpin_valid;
-  logic                   gpin_fresh;
-  logic [ROW_W-1:0]       gpin_index;
-  logic                   gpin_first;
-  logic                   gpin_last;
-  logic                   gpin_epoch;
-  logic [1:0]             gpin_wait;
-  logic [BEAT_W-1:0]      gpin_data;
-  logic                   gq_valid;
-  logic [ROW_W-1:0]       gq_index;
-  logic                   gq_first;
-  logic                   gq_last;
-  logic                   gq_epoch;
-  logic [1:0]             gq_wait;
-  logic [BEAT_W-1:0]      gq_data;
+  logic                   grad_pin_valid;
+  logic                   grad_pin_fresh;
+  logic [ROW_W-1:0]       grad_pin_index;
+  logic                   grad_pin_first;
+  logic                   grad_pin_last;
+  logic                   grad_pin_epoch;
+  logic [1:0]             grad_pin_wait;
+  logic [BEAT_W-1:0]      grad_pin_data;
+  logic                   grad_entry_valid;
+  logic [ROW_W-1:0]       grad_entry_index;
+  logic                   grad_entry_first;
+  logic                   grad_entry_last;
+  logic                   grad_entry_epoch;
+  logic [1:0]             grad_entry_wait;
+  logic [BEAT_W-1:0]      grad_entry_data;
 
   logic [1:0]             beat_count;
   logic                   epoch_q;
   logic [BANKS-1:0][2:0]  lk_credits;
   logic [BANKS-1:0][4:0]  gb_credits;
-  logic                   init_pending;
   logic                   row_epoch;
   logic [1:0][WAIT_W-1:0] epoch_timer;
   flush_state_t           flush_state;
@@ -122,214 +121,214 @@ module emc_input_stage
   assign grad_accept = grad_valid && grad_ready;
 
   // count matching entries of the other link
-  logic [BANK_W-1:0] lpin_bank;
-  logic [BANK_W-1:0] lq_bank;
-  logic [BANK_W-1:0] gpin_bank;
-  logic [BANK_W-1:0] gq_bank;
+  logic [BANK_W-1:0]      lookup_pin_bank;
+  logic [BANK_W-1:0]      lookup_entry_bank;
+  logic [BANK_W-1:0]      grad_pin_bank;
+  logic [BANK_W-1:0]      grad_entry_bank;
 
-  assign lpin_bank = lpin_index[BANK_W-1:0];
-  assign lq_bank = lq_index[BANK_W-1:0];
-  assign gpin_bank = gpin_index[BANK_W-1:0];
-  assign gq_bank = gq_index[BANK_W-1:0];
+  assign lookup_pin_bank = lookup_pin_index[BANK_W-1:0];
+  assign lookup_entry_bank = lookup_entry_index[BANK_W-1:0];
+  assign grad_pin_bank = grad_pin_index[BANK_W-1:0];
+  assign grad_entry_bank = grad_entry_index[BANK_W-1:0];
 
   // A fresh pin entry was accepted at the last edge, so every gradient row
   // still queued is older or of the same edge, and every lookup queued before
   // it (not the fresh lookup pin) is older.
-  logic [1:0] lpin_wait_now;
-  logic [1:0] gpin_wait_now;
+  logic [1:0]             lookup_pin_wait_now;
+  logic [1:0]             grad_pin_wait_now;
 
   always_comb begin
-    lpin_wait_now = lpin_wait;
-    if (lpin_fresh) begin
-      lpin_wait_now = 2'(gpin_valid && gpin_first && gpin_bank == lpin_bank)
-                    + 2'(gq_valid && gq_first && gq_bank == lpin_bank);
+    lookup_pin_wait_now = lookup_pin_wait;
+    if (lookup_pin_fresh) begin
+      lookup_pin_wait_now = 2'(grad_pin_valid && grad_pin_first && grad_pin_bank == lookup_pin_bank)
+                          + 2'(grad_entry_valid && grad_entry_first && grad_entry_bank == lookup_pin_bank);
     end
-    gpin_wait_now = gpin_wait;
-    if (gpin_fresh) begin
-      gpin_wait_now = '0;
-      if (gpin_first) begin
-        gpin_wait_now = 2'(lq_valid && lq_bank == gpin_bank)
-                      + 2'(lpin_valid && !lpin_fresh && lpin_bank == gpin_bank);
+    grad_pin_wait_now = grad_pin_wait;
+    if (grad_pin_fresh) begin
+      grad_pin_wait_now = '0;
+      if (grad_pin_first) begin
+        grad_pin_wait_now = 2'(lookup_entry_valid && lookup_entry_bank == grad_pin_bank)
+                          + 2'(lookup_pin_valid && !lookup_pin_fresh && lookup_pin_bank == grad_pin_bank);
       end
     end
   end
 
   // pick the candidates
-  logic                 lc_valid;
-  logic [ROW_W-1:0]     lc_index;
-  logic [REQ_TAG_W-1:0] lc_tag;
-  logic [1:0]           lc_wait;
-  logic [BANK_W-1:0]    lc_bank;
-  logic                 gc_valid;
-  logic [ROW_W-1:0]     gc_index;
-  logic                 gc_first;
-  logic                 gc_last;
-  logic                 gc_epoch;
-  logic [1:0]           gc_wait;
-  logic [BANK_W-1:0]    gc_bank;
+  logic                   lookup_head_valid;
+  logic [ROW_W-1:0]       lookup_head_index;
+  logic [REQ_TAG_W-1:0]   lookup_head_tag;
+  logic [1:0]             lookup_head_wait;
+  logic [BANK_W-1:0]      lookup_head_bank;
+  logic                   grad_head_valid;
+  logic [ROW_W-1:0]       grad_head_index;
+  logic                   grad_head_first;
+  logic                   grad_head_last;
+  logic                   grad_head_epoch;
+  logic [1:0]             grad_head_wait;
+  logic [BANK_W-1:0]      grad_head_bank;
 
-  assign lc_valid = lq_valid || lpin_valid;
-  assign lc_index = lq_valid ? lq_index : lpin_index;
-  assign lc_tag = lq_valid ? lq_tag : lpin_tag;
-  assign lc_wait = lq_valid ? lq_wait : lpin_wait_now;
-  assign lc_bank = lc_index[BANK_W-1:0];
+  assign lookup_head_valid = lookup_entry_valid || lookup_pin_valid;
+  assign lookup_head_index = lookup_entry_valid ? lookup_entry_index : lookup_pin_index;
+  assign lookup_head_tag = lookup_entry_valid ? lookup_entry_tag : lookup_pin_tag;
+  assign lookup_head_wait = lookup_entry_valid ? lookup_entry_wait : lookup_pin_wait_now;
+  assign lookup_head_bank = lookup_head_index[BANK_W-1:0];
 
-  assign gc_valid = gq_valid || gpin_valid;
-  assign gc_index = gq_valid ? gq_index : gpin_index;
-  assign gc_first = gq_valid ? gq_first : gpin_first;
-  assign gc_last = gq_valid ? gq_last : gpin_last;
-  assign gc_epoch = gq_valid ? gq_epoch : gpin_epoch;
-  assign gc_wait = gq_valid ? gq_wait : gpin_wait_now;
-  assign gc_bank = gc_index[BANK_W-1:0];
+  assign grad_head_valid = grad_entry_valid || grad_pin_valid;
+  assign grad_head_index = grad_entry_valid ? grad_entry_index : grad_pin_index;
+  assign grad_head_first = grad_entry_valid ? grad_entry_first : grad_pin_first;
+  assign grad_head_last = grad_entry_valid ? grad_entry_last : grad_pin_last;
+  assign grad_head_epoch = grad_entry_valid ? grad_entry_epoch : grad_pin_epoch;
+  assign grad_head_wait = grad_entry_valid ? grad_entry_wait : grad_pin_wait_now;
+  assign grad_head_bank = grad_head_index[BANK_W-1:0];
 
   // wait for the old epoch to leave
-  logic prev_epoch;
-  logic prev_queued;
-  logic prev_clear;
-  logic commit_go;
-  logic cfg_go;
+  logic                   prev_epoch;
+  logic                   prev_queued;
+  logic                   prev_clear;
+  logic                   commit_go;
+  logic                   cfg_go;
 
   assign prev_epoch = !epoch_q;
-  assign prev_queued = (gpin_valid && gpin_first && gpin_epoch == prev_epoch)
-                    || (gq_valid && gq_first && gq_epoch == prev_epoch);
+  assign prev_queued = (grad_pin_valid && grad_pin_first && grad_pin_epoch == prev_epoch)
+                    || (grad_entry_valid && grad_entry_first && grad_entry_epoch == prev_epoch);
   assign prev_clear = !prev_queued && epoch_timer[prev_epoch] == '0 && !epoch_busy[prev_epoch];
-  assign commit_go = commit_request && prev_clear && !init_pending;
-  assign cfg_go = init_pending || commit_go;
+  assign commit_go = commit_request && prev_clear;
+  assign cfg_go = commit_go;
 
   // Decide the gradient beat first: a lookup may leave in the same cycle as
   // an older first beat to its bank, because the bank orders gradient first.
-  logic g_go;
-  logic g_first_go;
-  logic l_go;
+  logic                   grad_go;
+  logic                   first_go;
+  logic                   lookup_go;
 
-  assign g_go = gc_valid && !cfg_go
-             && (!gc_first || (gb_credits[gc_bank] != '0 && gc_wait == '0));
-  assign g_first_go = g_go && gc_first;
-  assign l_go = lc_valid && lk_credits[lc_bank] != '0
-             && (lc_wait == '0 || (lc_wait == 2'd1 && g_first_go && gc_bank == lc_bank));
+  assign grad_go = grad_head_valid && !cfg_go
+             && (!grad_head_first || (gb_credits[grad_head_bank] != '0 && grad_head_wait == '0));
+  assign first_go = grad_go && grad_head_first;
+  assign lookup_go = lookup_head_valid && lk_credits[lookup_head_bank] != '0
+             && (lookup_head_wait == '0 || (lookup_head_wait == 2'd1 && first_go && grad_head_bank == lookup_head_bank));
 
   // count down the waits
-  logic [1:0] lpin_wait_next;
-  logic [1:0] lq_wait_next;
-  logic [1:0] gpin_wait_next;
-  logic [1:0] gq_wait_next;
+  logic [1:0]             lookup_pin_wait_next;
+  logic [1:0]             lookup_entry_wait_next;
+  logic [1:0]             grad_pin_wait_next;
+  logic [1:0]             grad_entry_wait_next;
 
-  assign lpin_wait_next = lpin_wait_now
-                        - 2'(g_first_go && gc_bank == lpin_bank && lpin_wait_now != '0);
-  assign lq_wait_next = lq_wait
-                      - 2'(g_first_go && gc_bank == lq_bank && lq_wait != '0);
-  assign gpin_wait_next = gpin_wait_now
-                        - 2'(l_go && lc_bank == gpin_bank && gpin_wait_now != '0);
-  assign gq_wait_next = gq_wait
-                      - 2'(l_go && lc_bank == gq_bank && gq_wait != '0);
+  assign lookup_pin_wait_next = lookup_pin_wait_now
+                        - 2'(first_go && grad_head_bank == lookup_pin_bank && lookup_pin_wait_now != '0);
+  assign lookup_entry_wait_next = lookup_entry_wait
+                      - 2'(first_go && grad_head_bank == lookup_entry_bank && lookup_entry_wait != '0);
+  assign grad_pin_wait_next = grad_pin_wait_now
+                        - 2'(lookup_go && lookup_head_bank == grad_pin_bank && grad_pin_wait_now != '0);
+  assign grad_entry_wait_next = grad_entry_wait
+                      - 2'(lookup_go && lookup_head_bank == grad_entry_bank && grad_entry_wait != '0);
 
   // move the lookup queue
-  logic lpin_moves;
-  logic lpin_valid_next;
-  logic lq_valid_next;
+  logic                   lookup_pin_moves;
+  logic                   lookup_pin_valid_next;
+  logic                   lookup_entry_valid_next;
 
-  assign lpin_moves = lpin_valid && (!lq_valid || l_go);
-  assign lpin_valid_next = req_accept || (lpin_valid && !lpin_moves);
-  assign lq_valid_next = lq_valid ? (!l_go || lpin_valid) : (lpin_valid && !l_go);
+  assign lookup_pin_moves = lookup_pin_valid && (!lookup_entry_valid || lookup_go);
+  assign lookup_pin_valid_next = req_accept || (lookup_pin_valid && !lookup_pin_moves);
+  assign lookup_entry_valid_next = lookup_entry_valid ? (!lookup_go || lookup_pin_valid) : (lookup_pin_valid && !lookup_go);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lpin_valid <= 1'b0;
-      lpin_fresh <= 1'b0;
-      lq_valid <= 1'b0;
+      lookup_pin_valid <= 1'b0;
+      lookup_pin_fresh <= 1'b0;
+      lookup_entry_valid <= 1'b0;
     end else begin
-      lpin_valid <= lpin_valid_next;
-      lpin_fresh <= req_accept;
-      lq_valid <= lq_valid_next;
+      lookup_pin_valid <= lookup_pin_valid_next;
+      lookup_pin_fresh <= req_accept;
+      lookup_entry_valid <= lookup_entry_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (req_accept) begin
-      lpin_index <= req_index;
-      lpin_tag <= req_tag;
+      lookup_pin_index <= req_index;
+      lookup_pin_tag <= req_tag;
     end
-    lpin_wait <= lpin_wait_next;
-    lq_wait <= lq_wait_next;
-    if (lpin_moves && lq_valid_next) begin
-      lq_index <= lpin_index;
-      lq_tag <= lpin_tag;
-      lq_wait <= lpin_wait_next;
+    lookup_pin_wait <= lookup_pin_wait_next;
+    lookup_entry_wait <= lookup_entry_wait_next;
+    if (lookup_pin_moves && lookup_entry_valid_next) begin
+      lookup_entry_index <= lookup_pin_index;
+      lookup_entry_tag <= lookup_pin_tag;
+      lookup_entry_wait <= lookup_pin_wait_next;
     end
   end
 
   // move the gradient queue
-  logic gpin_moves;
-  logic gpin_valid_next;
-  logic gq_valid_next;
-  logic gq_load;
-  logic [1:0] beat_count_next;
+  logic                   grad_pin_moves;
+  logic                   grad_pin_valid_next;
+  logic                   grad_entry_valid_next;
+  logic                   grad_entry_load;
+  logic [1:0]             beat_count_next;
 
-  assign gpin_moves = gpin_valid && (!gq_valid || g_go);
-  assign gpin_valid_next = grad_accept || (gpin_valid && !gpin_moves);
-  assign gq_valid_next = gq_valid ? (!g_go || gpin_valid) : (gpin_valid && !g_go);
-  assign gq_load = gpin_moves && gq_valid_next;
+  assign grad_pin_moves = grad_pin_valid && (!grad_entry_valid || grad_go);
+  assign grad_pin_valid_next = grad_accept || (grad_pin_valid && !grad_pin_moves);
+  assign grad_entry_valid_next = grad_entry_valid ? (!grad_go || grad_pin_valid) : (grad_pin_valid && !grad_go);
+  assign grad_entry_load = grad_pin_moves && grad_entry_valid_next;
   assign beat_count_next = beat_count + 2'(grad_accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      gpin_valid <= 1'b0;
-      gpin_fresh <= 1'b0;
-      gq_valid <= 1'b0;
+      grad_pin_valid <= 1'b0;
+      grad_pin_fresh <= 1'b0;
+      grad_entry_valid <= 1'b0;
       beat_count <= '0;
     end else begin
-      gpin_valid <= gpin_valid_next;
-      gpin_fresh <= grad_accept;
-      gq_valid <= gq_valid_next;
+      grad_pin_valid <= grad_pin_valid_next;
+      grad_pin_fresh <= grad_accept;
+      grad_entry_valid <= grad_entry_valid_next;
       beat_count <= beat_count_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (grad_accept) begin
-      gpin_index <= grad_index;
-      gpin_first <= beat_count == '0;
-      gpin_last <= beat_count == 2'd3;
-      gpin_epoch <= (beat_count == '0) ? epoch_q : row_epoch;
+      grad_pin_index <= grad_index;
+      grad_pin_first <= beat_count == '0;
+      grad_pin_last <= beat_count == 2'd3;
+      grad_pin_epoch <= (beat_count == '0) ? epoch_q : row_epoch;
     end
     if (grad_accept && beat_count == '0) begin
       row_epoch <= epoch_q;
     end
-    gpin_wait <= gpin_wait_next;
-    gq_wait <= gq_wait_next;
-    if (gq_load) begin
-      gq_index <= gpin_index;
-      gq_first <= gpin_first;
-      gq_last <= gpin_last;
-      gq_epoch <= gpin_epoch;
-      gq_wait <= gpin_wait_next;
+    grad_pin_wait <= grad_pin_wait_next;
+    grad_entry_wait <= grad_entry_wait_next;
+    if (grad_entry_load) begin
+      grad_entry_index <= grad_pin_index;
+      grad_entry_first <= grad_pin_first;
+      grad_entry_last <= grad_pin_last;
+      grad_entry_epoch <= grad_pin_epoch;
+      grad_entry_wait <= grad_pin_wait_next;
     end
   end
 
   // hold the beat data under clock gates
-  logic gpin_clk;
-  logic gq_clk;
+  logic                   grad_pin_clk;
+  logic                   grad_entry_clk;
 
-  emc_clock_gate u_gpin_gate (
+  emc_clock_gate u_grad_pin_gate (
     .clk         (clk),
     .enable      (grad_accept),
     .test_enable (scan_en),
-    .gated_clk   (gpin_clk)
+    .gated_clk   (grad_pin_clk)
   );
 
-  emc_clock_gate u_gq_gate (
+  emc_clock_gate u_grad_entry_gate (
     .clk         (clk),
-    .enable      (gq_load),
+    .enable      (grad_entry_load),
     .test_enable (scan_en),
-    .gated_clk   (gq_clk)
+    .gated_clk   (grad_entry_clk)
   );
 
-  always_ff @(posedge gpin_clk) begin
-    gpin_data <= grad_data;
+  always_ff @(posedge grad_pin_clk) begin
+    grad_pin_data <= grad_data;
   end
 
-  always_ff @(posedge gq_clk) begin
-    gq_data <= gpin_data;
+  always_ff @(posedge grad_entry_clk) begin
+    grad_entry_data <= grad_pin_data;
   end
 
   // keep the credits
@@ -340,12 +339,12 @@ module emc_input_stage
         gb_credits[b] <= 5'(QUEUE_ROWS);
       end else begin
         // select the count late, after the dispatch decision
-        case ({l_go && lc_bank == BANK_W'(b), lk_credit[b]})
+        case ({lookup_go && lookup_head_bank == BANK_W'(b), lk_credit[b]})
           2'b10:   lk_credits[b] <= lk_credits[b] - 1'b1;
           2'b01:   lk_credits[b] <= lk_credits[b] + 1'b1;
           default: lk_credits[b] <= lk_credits[b];
         endcase
-        case ({g_first_go && gc_bank == BANK_W'(b), gb_credit[b]})
+        case ({first_go && grad_head_bank == BANK_W'(b), gb_credit[b]})
           2'b10:   gb_credits[b] <= gb_credits[b] - 1'b1;
           2'b01:   gb_credits[b] <= gb_credits[b] + 1'b1;
           default: gb_credits[b] <= gb_credits[b];
@@ -360,16 +359,14 @@ module emc_input_stage
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      init_pending <= 1'b1;
       epoch_q <= 1'b0;
       epoch_timer <= '0;
     end else begin
-      init_pending <= 1'b0;
       if (commit_go) begin
         epoch_q <= prev_epoch;
       end
       for (int e = 0; e < 2; e++) begin
-        if (g_first_go && gc_epoch == 1'(e)) begin
+        if (first_go && grad_head_epoch == 1'(e)) begin
           epoch_timer[e] <= WAIT_W'(RETURN_WAIT);
         end else if (epoch_timer[e] != '0) begin
           epoch_timer[e] <= epoch_timer[e] - 1'b1;
@@ -381,12 +378,12 @@ module emc_input_stage
   assign epoch = epoch_q;
 
   // run the flush
-  flush_state_t flush_state_next;
-  logic flush_go;
-  logic grad_hold_next;
+  flush_state_t           flush_state_next;
+  logic                   flush_go;
+  logic                   grad_hold_next;
 
   assign flush_go = flush_state == FLUSH_HOLD && beat_count == '0 && !grad_ready_q
-                 && !gpin_valid && !gq_valid;
+                 && !grad_pin_valid && !grad_entry_valid;
 
   always_comb begin
     flush_state_next = flush_state;
@@ -435,8 +432,8 @@ module emc_input_stage
       req_ready_q <= 1'b0;
       grad_ready_q <= 1'b0;
     end else begin
-      req_ready_q <= !(lpin_valid_next && lq_valid_next);
-      grad_ready_q <= !(gpin_valid_next && gq_valid_next) && !grad_hold_next;
+      req_ready_q <= !(lookup_pin_valid_next && lookup_entry_valid_next);
+      grad_ready_q <= !(grad_pin_valid_next && grad_entry_valid_next) && !grad_hold_next;
     end
   end
 
@@ -444,18 +441,18 @@ module emc_input_stage
   always_comb begin
     lk_valid = '0;
     gb_valid = '0;
-    lk_valid[lc_bank] = l_go;
-    gb_valid[gc_bank] = g_go;
+    lk_valid[lookup_head_bank] = lookup_go;
+    gb_valid[grad_head_bank] = grad_go;
   end
 
-  assign lk_row = lc_index[ROW_W-1:BANK_W];
-  assign lk_tag = lc_tag;
-  assign gb_first = gc_first;
-  assign gb_last = gc_last;
-  assign gb_row = gc_index[ROW_W-1:BANK_W];
-  assign gb_epoch = gc_epoch;
+  assign lk_row = lookup_head_index[ROW_W-1:BANK_W];
+  assign lk_tag = lookup_head_tag;
+  assign gb_first = grad_head_first;
+  assign gb_last = grad_head_last;
+  assign gb_row = grad_head_index[ROW_W-1:BANK_W];
+  assign gb_epoch = grad_head_epoch;
   assign cfg_valid = cfg_go;
-  assign cfg_slot = init_pending ? 1'b0 : prev_epoch;
+  assign cfg_slot = prev_epoch;
 
   // The pair rides on the beat bus in a cycle that carries no beat.
   always_comb begin
@@ -463,10 +460,10 @@ module emc_input_stage
       gb_data = '0;
       gb_data[31:0] = pair_beta;
       gb_data[63:32] = pair_eta;
-    end else if (gq_valid) begin
-      gb_data = gq_data;
+    end else if (grad_entry_valid) begin
+      gb_data = grad_entry_data;
     end else begin
-      gb_data = gpin_data;
+      gb_data = grad_pin_data;
     end
   end
 
@@ -486,13 +483,13 @@ module emc_input_stage
   // properties of the ordering point
   closed_gate_req: assert property (@(posedge clk) !(port_enable && open) |-> !req_ready);
   closed_gate_grad: assert property (@(posedge clk) !(port_enable && open) |-> !grad_ready);
-  lookup_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) req_accept |-> lpin_moves || !lpin_valid);
-  grad_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grad_accept |-> gpin_moves || !gpin_valid);
+  lookup_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) req_accept |-> lookup_pin_moves || !lookup_pin_valid);
+  grad_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grad_accept |-> grad_pin_moves || !grad_pin_valid);
   lookup_after_older_rows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    l_go |-> lc_wait == '0 || (lc_wait == 2'd1 && g_first_go && gc_bank == lc_bank));
+    lookup_go |-> lookup_head_wait == '0 || (lookup_head_wait == 2'd1 && first_go && grad_head_bank == lookup_head_bank));
   row_after_older_lookups: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    g_first_go |-> gc_wait == '0);
-  lookup_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) l_go |-> lk_credits[lc_bank] != '0);
-  row_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) g_first_go |-> gb_credits[gc_bank] != '0);
+    first_go |-> grad_head_wait == '0);
+  lookup_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lookup_go |-> lk_credits[lookup_head_bank] != '0);
+  row_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) first_go |-> gb_credits[grad_head_bank] != '0);
 
 endmodule
