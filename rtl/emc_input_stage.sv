@@ -55,8 +55,8 @@ module emc_input_stage
 );
 
   // Cycles from the dispatch of a first beat or flush_start until the bank's
-  // answer (epoch_busy, flush_done) is seen here: three registers out, up to
-  // ten cycles in the bank, three registers back.
+  // answer (epoch_busy, flush_done) is seen here. That covers three registers
+  // out, up to ten cycles in the bank and three registers back.
   localparam int RETURN_WAIT = 16;
   localparam int WAIT_W = $clog2(RETURN_WAIT + 1);
   localparam int BANK_W = $clog2(BANKS);
@@ -73,7 +73,7 @@ module emc_input_stage
   logic                   req_accept;
   logic                   grad_accept;
 
-  // lookup queue: pin register and one entry behind it
+  // lookup pin register and queue entry
   logic                   lookup_pin_valid;
   logic                   lookup_pin_fresh;
   logic [ROW_W-1:0]       lookup_pin_index;
@@ -84,7 +84,7 @@ module emc_input_stage
   logic [REQ_TAG_W-1:0]   lookup_entry_tag;
   logic [1:0]             lookup_entry_wait;
 
-  // gradient queue: pin register and one entry behind it
+  // gradient pin register and queue entry
   logic                   grad_pin_valid;
   logic                   grad_pin_fresh;
   logic [ROW_W-1:0]       grad_pin_index;
