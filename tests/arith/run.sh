@@ -39,7 +39,7 @@ simulate() {
   local list="$2"
   shift 2
   rm -rf "$build/$top"
-  verilator --binary --timing -j 4 -Wno-INITIALDLY --Mdir "$build/$top" --top-module "$top" \
+  verilator --binary --timing -j 4 --Mdir "$build/$top" --top-module "$top" \
     -F "$here/$list" || return 1
 
   # the run must end on its own PASS line, not only exit 0
