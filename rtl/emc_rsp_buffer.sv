@@ -51,39 +51,49 @@ module emc_rsp_buffer
   output logic                        lk_credit
 );
 
-  typedef enum logic [1:0] {
-    IDLE,
-    SECOND_READ,
-    STREAM
-  } state_t;
+  logic [RSP_ENTRIES-1:0]  entry_valid;
+  logic [RSP_ENTRIES-1:0]  resolved;
+  logic [RSP_ENTRIES-1:0]  wait_fill;
+  logic [1:0]              fill_entry [RSP_ENTRIES];
+  logic [QUEUE_ROWS-1:0]   wait_rows [RSP_ENTRIES];
+  logic [RSP_ENTRIES-1:0]  read_started;
+  logic [RSP_ENTRIES-1:0]  read_done;
+  logic [REQ_TAG_W-1:0]    entry_tag [RSP_ENTRIES];
+  logic [RSP_ENTRIES-1:0]  ready;
+  logic [RSP_ENTRIES-1:0]  sendable;
 
-  state_t                        state;
-  logic [1:0]                    current;
-  logic [1:0]                    beat;
-  logic [3:0]                    credits;
-  logic [QUEUE_ROWS-1:0]         wait_rows [RSP_ENTRIES];
-  logic [REQ_TAG_W-1:0]          entry_tag [RSP_ENTRIES];
-  logic [RSP_ENTRIES-1:0]        resolved;
-  logic [RSP_ENTRIES-1:0]        wait_fill;
-  logic [1:0]                    fill_entry [RSP_ENTRIES];
-  logic [RSP_ENTRIES-1:0]        read_started;
-  logic [RSP_ENTRIES-1:0]        ready;
-  logic [RSP_ENTRIES-1:0]        entry_valid;
-  logic                          pick_valid;
-  logic [1:0]                    pick;
-  logic                          first_taken;
-  logic                          second_taken;
-  logic [2*BEAT_W-1:0]           first_pair;
-  logic [2*BEAT_W-1:0]           second_pair;
-  logic                          first_clock;
-  logic                          second_clock;
-  logic                          data_clock;
-  logic                          finish;
+  logic                    reading;
+  logic [1:0]              read_entry;
+  logic                    pick_valid;
+  logic [1:0]              pick;
+  logic                    first_start;
+  logic                    first_taken;
+  logic                    second_taken;
+  logic [1:0]              taken_entry;
 
-  // entry state
+  logic                    streaming;
+  logic [1:0]              out_entry;
+  logic [1:0]              beat;
+  logic [3:0]              credits;
+  logic                    send_valid;
+  logic [1:0]              send;
+  logic                    start;
+  logic                    finish;
+  logic [1:0]              beat_entry;
+
+  logic [2*BEAT_W-1:0]     first_pair [RSP_ENTRIES];
+  logic [2*BEAT_W-1:0]     second_pair [RSP_ENTRIES];
+  logic                    data_clock;
+
+  // ---------------------------------------------------------------
+  // entries
+
   for (genvar e = 0; e < RSP_ENTRIES; e++) begin : g_entry
-    logic arrive;
-    logic resolve;
+    logic                  arrive;
+    logic                  resolve;
+    logic                  arrive_clock;
+    logic [BANK_ROW_W-1:0] row;
+    logic [REQ_TAG_W-1:0]  tag;
 
     assign arrive = new_valid && new_entry == 2'(e);
     assign resolve = resolve_valid && resolve_entry == 2'(e);
@@ -94,6 +104,7 @@ module emc_rsp_buffer
         resolved[e] <= 1'b0;
         wait_fill[e] <= 1'b0;
         read_started[e] <= 1'b0;
+        read_done[e] <= 1'b0;
         wait_rows[e] <= '0;
       end else begin
         if (arrive) begin
@@ -101,10 +112,11 @@ module emc_rsp_buffer
           resolved[e] <= 1'b0;
           wait_fill[e] <= 1'b0;
           read_started[e] <= 1'b0;
+          read_done[e] <= 1'b0;
           wait_rows[e] <= new_wait_rows & ~slot_done;
         end else begin
           wait_rows[e] <= wait_rows[e] & ~slot_done;
-          if (finish && current == 2'(e))
+          if (finish && out_entry == 2'(e))
             entry_valid[e] <= 1'b0;
           if (resolve) begin
             resolved[e] <= 1'b1;
@@ -112,15 +124,13 @@ module emc_rsp_buffer
           end else if (fill_done && fill_entry[e] == fill_done_entry) begin
             wait_fill[e] <= 1'b0;
           end
-          if (read_grant && state == IDLE && pick == 2'(e))
+          if (first_start && pick == 2'(e))
             read_started[e] <= 1'b1;
+          if (reader_done[e])
+            read_done[e] <= 1'b1;
         end
       end
     end
-
-    logic                  arrive_clock;
-    logic [BANK_ROW_W-1:0] row;
-    logic [REQ_TAG_W-1:0]  tag;
 
     emc_clock_gate u_arrive_gate (
       .clk         (clk),
@@ -145,11 +155,12 @@ module emc_rsp_buffer
     end
 
     assign ready[e] = entry_valid[e] && resolved[e] && !wait_fill[e] && wait_rows[e] == '0 && !read_started[e];
+    assign sendable[e] = entry_valid[e] && read_done[e] && !(streaming && out_entry == 2'(e));
 
     // a lookup reads until its second weight read is granted
-    assign reader_pending[e] = entry_valid[e] && !(read_started[e] && !(state == SECOND_READ && current == 2'(e)));
+    assign reader_pending[e] = entry_valid[e] && !read_done[e];
     assign reader_on_line[e] = reader_pending[e] && resolved[e];
-    assign reader_done[e] = state == SECOND_READ && current == 2'(e) && read_grant;
+    assign reader_done[e] = reading && read_entry == 2'(e) && read_grant;
   end
 
   // choose the next free entry for the station's next lookup
@@ -160,7 +171,11 @@ module emc_rsp_buffer
         free_entry = 2'(e);
   end
 
-  // pick a lookup that may read now
+  // ---------------------------------------------------------------
+  // Weight reads, as soon as a lookup may read. Each entry holds its own
+  // response, so a reader never waits for the link and never holds back the
+  // lanes' writes to its line for longer than its two reads.
+
   always_comb begin
     pick_valid = 1'b0;
     pick = '0;
@@ -171,97 +186,112 @@ module emc_rsp_buffer
       end
   end
 
-  // two weight reads, then four beats back to back
-  always_comb begin
-    read_request = 1'b0;
-    read_address = {reader_line[pick], 1'b0};
-    if (state == IDLE) begin
-      read_request = pick_valid && credits >= 4'd4;
-    end else if (state == SECOND_READ) begin
-      read_request = 1'b1;
-      read_address = {reader_line[current], 1'b1};
-    end
-  end
-
-  assign finish = state == STREAM && beat == 2'd3;
-  assign between_reads = state == SECOND_READ;
-  assign between_line = reader_line[current];
+  assign read_request = reading || pick_valid;
+  assign read_address = reading ? {reader_line[read_entry], 1'b1} : {reader_line[pick], 1'b0};
+  assign first_start = !reading && read_request && read_grant;
+  assign between_reads = reading;
+  assign between_line = reader_line[read_entry];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
-      current <= '0;
-      beat <= '0;
-    end else begin
-      case (state)
-        IDLE: begin
-          if (read_request && read_grant) begin
-            state <= SECOND_READ;
-            current <= pick;
-          end
-        end
-        SECOND_READ: begin
-          if (read_grant) begin
-            state <= STREAM;
-            beat <= '0;
-          end
-        end
-        default: begin
-          beat <= beat + 2'd1;
-          if (beat == 2'd3)
-            state <= IDLE;
-        end
-      endcase
-    end
-  end
-
-  // catch the read data in the cycle after each read
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+      reading <= 1'b0;
       first_taken <= 1'b0;
       second_taken <= 1'b0;
     end else begin
-      first_taken <= state == IDLE && read_request && read_grant;
-      second_taken <= state == SECOND_READ && read_grant;
+      if (first_start)
+        reading <= 1'b1;
+      else if (reading && read_grant)
+        reading <= 1'b0;
+      first_taken <= first_start;
+      second_taken <= reading && read_grant;
     end
+    if (first_start)
+      read_entry <= pick;
+    taken_entry <= first_start ? pick : read_entry;
   end
 
-  emc_clock_gate u_first_gate (
-    .clk         (clk),
-    .enable      (first_taken),
-    .test_enable (scan_en),
-    .gated_clk   (first_clock)
-  );
+  // catch the read data in the cycle after each read
+  for (genvar s = 0; s < RSP_ENTRIES; s++) begin : g_data
+    logic first_clock;
+    logic second_clock;
+    logic [2*BEAT_W-1:0] first_data;
+    logic [2*BEAT_W-1:0] second_data;
 
-  emc_clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (second_taken),
-    .test_enable (scan_en),
-    .gated_clk   (second_clock)
-  );
+    emc_clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (first_taken && taken_entry == 2'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (first_clock)
+    );
 
-  always_ff @(posedge first_clock)
-    first_pair <= {weight_data[3], weight_data[2], weight_data[1], weight_data[0]};
+    emc_clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (second_taken && taken_entry == 2'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (second_clock)
+    );
 
-  always_ff @(posedge second_clock)
-    second_pair <= {weight_data[3], weight_data[2], weight_data[1], weight_data[0]};
+    always_ff @(posedge first_clock)
+      first_data <= {weight_data[3], weight_data[2], weight_data[1], weight_data[0]};
 
-  // response register
+    always_ff @(posedge second_clock)
+      second_data <= {weight_data[3], weight_data[2], weight_data[1], weight_data[0]};
+
+    assign first_pair[s] = first_data;
+    assign second_pair[s] = second_data;
+  end
+
+  // ---------------------------------------------------------------
+  // responses, four beats back to back once the station has room
+
+  always_comb begin
+    send_valid = 1'b0;
+    send = '0;
+    for (int e = RSP_ENTRIES - 1; e >= 0; e--)
+      if (sendable[e]) begin
+        send_valid = 1'b1;
+        send = 2'(e);
+      end
+  end
+
+  // the first beat leaves in the cycle that the response starts
+  assign start = !streaming && send_valid && credits >= 4'd4;
+  assign finish = streaming && beat == 2'd3;
+  assign beat_entry = start ? send : out_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      streaming <= 1'b0;
+      beat <= '0;
+    end else begin
+      if (start) begin
+        streaming <= 1'b1;
+        beat <= 2'd1;
+      end else if (streaming) begin
+        beat <= beat + 2'd1;
+        if (beat == 2'd3)
+          streaming <= 1'b0;
+      end
+    end
+    if (start)
+      out_entry <= send;
+  end
+
   emc_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (state == STREAM),
+    .enable      (start || streaming),
     .test_enable (scan_en),
     .gated_clk   (data_clock)
   );
 
   always_ff @(posedge data_clock) begin
-    case (beat)
-      2'd0: rsp_data <= first_pair[BEAT_W-1:0];
-      2'd1: rsp_data <= first_pair[2*BEAT_W-1:BEAT_W];
-      2'd2: rsp_data <= second_pair[BEAT_W-1:0];
-      default: rsp_data <= second_pair[2*BEAT_W-1:BEAT_W];
+    case (start ? 2'd0 : beat)
+      2'd0: rsp_data <= first_pair[beat_entry][BEAT_W-1:0];
+      2'd1: rsp_data <= first_pair[beat_entry][2*BEAT_W-1:BEAT_W];
+      2'd2: rsp_data <= second_pair[beat_entry][BEAT_W-1:0];
+      default: rsp_data <= second_pair[beat_entry][2*BEAT_W-1:BEAT_W];
     endcase
-    rsp_tag <= entry_tag[current];
+    rsp_tag <= entry_tag[beat_entry];
   end
 
   always_ff @(posedge clk) begin
@@ -271,15 +301,15 @@ module emc_rsp_buffer
       lk_credit <= 1'b0;
       credits <= 4'(STATION_RSP_CREDITS);
     end else begin
-      rsp_valid <= state == STREAM;
+      rsp_valid <= start || streaming;
       rsp_last <= finish;
       lk_credit <= finish;
-      credits <= credits + 4'(rsp_credit) - 4'(state == STREAM);
+      credits <= credits + 4'(rsp_credit) - 4'(start || streaming);
     end
   end
 
   // a response starts with room for all four beats at the station
-  start_with_credits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) state == SECOND_READ && read_grant |-> credits >= 4'd4);
+  start_with_credits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> credits >= 4'd4);
   credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= 4'(STATION_RSP_CREDITS));
 
 endmodule
