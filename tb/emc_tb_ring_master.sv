@@ -157,7 +157,10 @@ module emc_tb_ring_master
         if (!node_frame[39]) begin
           expected[31:0] = seen[31:0];
         end
-        if ((seen !== expected) || !((status == STATUS_DONE) || (core_reset_during && (status == STATUS_NOT_READY)))) begin
+        // a command the core refuses comes back with status 10
+        if ((seen !== expected) || !((status == STATUS_DONE) || (core_reset_during && (status == STATUS_NOT_READY))
+                                     || (node_frame[39] && (node_frame[36:32] == REG_COMMAND)
+                                         && (status == STATUS_REFUSED)))) begin
           fail($sformatf("response %h to request %h", seen, node_frame));
         end
         if (free_cycles > 0) begin

@@ -146,7 +146,8 @@ package emc_tb_runs;
     endfunction
 
     function bit links_idle();
-      return !req_driver_busy && !grad_driver_busy && (model.outstanding_lookups() == 0);
+      return (lookup_queue.size() == 0) && (grad_queue.size() == 0) && !req_driver_busy && !grad_driver_busy
+             && (model.outstanding_lookups() == 0);
     endfunction
 
     function bit memory_idle(longint quiet);
@@ -158,6 +159,7 @@ package emc_tb_runs;
     task settle(bit drain = 0);
       longint limit;
       limit = core_edge + SETTLE_LIMIT;
+      @(core_tick);
       forever begin
         @(core_tick);
         if (links_idle() && memory_idle(40)
@@ -631,7 +633,9 @@ package emc_tb_runs;
     task ring_reset_pulse(string label, ring_request first);
       longint first_edge;
       int answered;
+      int taken;
       answered = responses_done;
+      taken = lookups_accepted;
       ring_reset_assert();
       ring_cycles(5);
       if (first != null) begin
@@ -639,9 +643,12 @@ package emc_tb_runs;
       end
       ring_reset_release(first_edge);
       if (responses_done == answered) begin
-        fail($sformatf("%s: no lookup was answered during the ring reset", label));
+        fail($sformatf("%s: no lookup was answered during the ring reset (%0d taken, %0d owed)", label,
+                       lookups_accepted - taken, model.outstanding_lookups()));
       end
-      if (first != null) begin
+      if (first == null) begin
+        ring_cycles(3);
+      end else begin
         ring_wait(first);
         if (first.lost || (first.status != STATUS_DONE) || (first.sent_edge != first_edge + 2)) begin
           fail($sformatf("%s: the access in the first ring cycle after the reset was sent at ring edge %0d (expected %0d) and answered with status %b%s",
@@ -999,7 +1006,7 @@ package emc_tb_runs;
       int commit_id;
       int snapshot[index_t];
       int probe_id;
-      longint open_write;
+      int owed;
       logic [31:0] value;
       string message;
       for (int b = 0; b < 8; b++) begin
@@ -1011,10 +1018,9 @@ package emc_tb_runs;
         void'(lookup(rows[i]));
       end
       settle(0);
-      write_latency_min = 20;
-      write_latency_max = 40;
-
       for (int trial = 0; trial < 5; trial++) begin
+        write_latency_min = 20;
+        write_latency_max = 40;
         make_dirty(rows);
 
         // back-to-back rows, the command sent at a different beat each trial
@@ -1028,6 +1034,9 @@ package emc_tb_runs;
         foreach (model.rows[row]) begin
           snapshot[row] = model.rows[row].accepted();
         end
+        // write responses are slow, so the flush outlasts the second command
+        write_latency_min = 300;
+        write_latency_max = 400;
         command = write_start(REG_COMMAND, 32'h2, commit_id);
 
         // lookups go on during the flush, to resident and new rows
@@ -1041,16 +1050,23 @@ package emc_tb_runs;
           fail($sformatf("flush: command answered with status %b", command.status));
         end
 
-        // a second command is refused while a write-back of the first is owed
-        open_write = oldest_open_write;
+        // a second command is refused while a line that was dirty before
+        // the first still waits for the response to its write-back
         second = write_start(REG_COMMAND, 32'h2, commit_id);
         ring_wait(second);
-        if ((open_write >= 0) && (oldest_open_write >= 0) && (oldest_open_write <= open_write)) begin
-          if (second.status != STATUS_REFUSED) begin
-            fail($sformatf("flush: a second flush while the first runs answered with status %b", second.status));
+        owed = 0;
+        foreach (rows[i]) begin
+          if (!row_b_edge.exists(rows[i])) begin
+            owed++;
+          end else if (row_b_edge[rows[i]] < command.sent_core_edge) begin
+            owed++;
           end
-        end else begin
-          note("flush: no write-back open across the second command, its answer is not judged");
+        end
+        if (owed == 0) begin
+          fail("flush: every dirty line was written back before the second command, so its answer could not be judged");
+        end else if (second.status != STATUS_REFUSED) begin
+          fail($sformatf("flush: a second flush while %0d dirty lines wait answered with status %b", owed,
+                         second.status));
         end
 
         // a row offered now is taken only after the flush
@@ -1392,7 +1408,7 @@ package emc_tb_runs;
       r_error_percent = 2;
 
       for (int phase = 0; phase < 6; phase++) begin
-        rsp_mode = phase % 5;
+        rsp_mode = (phase % 4 == 2) ? RSP_BURSTS : phase % 4;
         rsp_ready_percent = 60;
         aw_after_w = (phase == 3);
         for (int k = 0; k < 60; k++) begin
