@@ -434,6 +434,10 @@ module tb_bank;
       void'(unanswered.pop_front());
       b_valid <= 1'b1;
       b_resp <= 2'b00;
+      if (error_rate != 0 && $urandom_range(0, 99) < error_rate) begin
+        b_resp <= 2'b11;
+        errors_sent++;
+      end
     end
   end
 
