@@ -519,7 +519,7 @@ package emc_tb_runs;
     endtask
 
     // Core reset alone in mid-traffic, then accesses from the first cycle
-    task run_reset_core();
+    task run_core_reset();
       index_t rows[$];
       ring_request request;
       int first_lookup;
@@ -542,7 +542,7 @@ package emc_tb_runs;
 
       // an odd number of register writes before the reset
       set_pair(32'h3F70_0000, 32'h3C00_0000);
-      write_expect(REG_BETA_NEXT, 32'h3F60_0000, STATUS_DONE, "reset_core");
+      write_expect(REG_BETA_NEXT, 32'h3F60_0000, STATUS_DONE, "core_reset");
 
       // traffic with gaps inside rows until rows, reads and responses are all in flight
       background_rows = rows;
@@ -557,9 +557,9 @@ package emc_tb_runs;
         waited++;
       end
       if (waited >= 4000) begin
-        fail("reset_core: never saw a half-sent row with reads and responses in flight");
+        fail("core_reset: never saw a half-sent row with reads and responses in flight");
       end
-      note($sformatf("reset_core: reset with beat %0d of a row sent, %0d reads and %0d lookups in flight",
+      note($sformatf("core_reset: reset with beat %0d of a row sent, %0d reads and %0d lookups in flight",
                      grad_beat_index, reads_open, model.outstanding_lookups()));
       background_on = 0;
       core_reset_assert();
@@ -570,13 +570,13 @@ package emc_tb_runs;
       request = ring_send(0, REG_STATUS, 0);
       ring_wait(request);
       if ((request.status != STATUS_NOT_READY) || !request.at_once) begin
-        fail($sformatf("reset_core: STATUS read during the reset answered with status %b (%s)", request.status,
+        fail($sformatf("core_reset: STATUS read during the reset answered with status %b (%s)", request.status,
                        request.at_once ? "at once" : "later"));
       end
       request = ring_send(1, REG_BETA_NEXT, 32'h1234_5678);
       ring_wait(request);
       if (request.status != STATUS_NOT_READY) begin
-        fail($sformatf("reset_core: write during the reset answered with status %b", request.status));
+        fail($sformatf("core_reset: write during the reset answered with status %b", request.status));
       end
       request = ring_send(0, REG_LOOKUPS, 0, 0, 7'd5);
       ring_wait(request);
@@ -597,24 +597,24 @@ package emc_tb_runs;
         waited++;
       end
       if (!lookup_accept_edge.exists(first_lookup) || (lookup_accept_edge[first_lookup] > core_release_first + 24)) begin
-        fail("reset_core: the first lookup was not taken within 24 cycles of the release");
+        fail("core_reset: the first lookup was not taken within 24 cycles of the release");
       end
       if (!grad_accept_edge.exists(first_grad) || (grad_accept_edge[first_grad] > core_release_first + 24)) begin
-        fail("reset_core: the first gradient beat was not taken within 24 cycles of the release");
+        fail("core_reset: the first gradient beat was not taken within 24 cycles of the release");
       end else begin
-        note($sformatf("reset_core: first lookup at edge %0d and first gradient beat at edge %0d after the release",
+        note($sformatf("core_reset: first lookup at edge %0d and first gradient beat at edge %0d after the release",
                        lookup_accept_edge[first_lookup] - core_release_first + 1,
                        grad_accept_edge[first_grad] - core_release_first + 1));
       end
       settle(0);
 
       // registers are back at their reset values and no flush started
-      expect_register(REG_BETA_NEXT, BETA_RESET, "reset_core");
-      expect_register(REG_ETA_NEXT, ETA_RESET, "reset_core");
-      expect_register(REG_BETA, BETA_RESET, "reset_core");
-      expect_register(REG_ETA, ETA_RESET, "reset_core");
-      expect_register(REG_STATUS, 32'h0, "reset_core");
-      expect_register(REG_COMMAND, 32'h0, "reset_core");
+      expect_register(REG_BETA_NEXT, BETA_RESET, "core_reset");
+      expect_register(REG_ETA_NEXT, ETA_RESET, "core_reset");
+      expect_register(REG_BETA, BETA_RESET, "core_reset");
+      expect_register(REG_ETA, ETA_RESET, "core_reset");
+      expect_register(REG_STATUS, 32'h0, "core_reset");
+      expect_register(REG_COMMAND, 32'h0, "core_reset");
 
       // lines dirty before the reset come back as memory holds them
       foreach (rows[i]) begin
@@ -622,11 +622,42 @@ package emc_tb_runs;
       end
       settle(1);
       if (aw_count != 0) begin
-        fail($sformatf("reset_core: %0d write-backs after the reset without any eviction of a dirty line", aw_count));
+        fail($sformatf("core_reset: %0d write-backs after the reset without any eviction of a dirty line", aw_count));
       end
-      check_counters("reset_core");
-      read_register(REG_STATUS, value, 1);
-      flush_and_check("reset_core");
+      check_counters("core_reset");
+
+      // an even number of writes, then a reset while a flush command crosses
+      make_dirty(rows);
+      set_pair(32'h3F70_0000, 32'h3C00_0000);
+      set_pair(32'h3F68_0000, 32'h3C08_0000);
+      request = ring_send(1, REG_COMMAND, 32'h2);
+      while (!request.sent) begin
+        @(ring_tick);
+      end
+      ring_cycles(1);
+      core_reset_assert();
+      ring_wait(request);
+      note($sformatf("core_reset: flush command crossing at the reset answered with status %b%s", request.status,
+                     request.lost ? " (lost)" : ""));
+      first_lookup = lookup(row_of(7, 2, 201));
+      first_grad = gradient(row_of(0, 2, 201));
+      cycles(200);
+      core_reset_release();
+      cycles(30);
+      if (!lookup_accept_edge.exists(first_lookup) || (lookup_accept_edge[first_lookup] > core_release_first + 24)
+          || !grad_accept_edge.exists(first_grad) || (grad_accept_edge[first_grad] > core_release_first + 24)) begin
+        fail("core_reset: after the reset with a flush crossing, the first lookup or gradient beat waited");
+      end
+      settle(0);
+      expect_register(REG_STATUS, 32'h0, "core_reset after a flush crossing");
+      expect_register(REG_BETA_NEXT, BETA_RESET, "core_reset after a flush crossing");
+      expect_register(REG_ETA_NEXT, ETA_RESET, "core_reset after a flush crossing");
+      foreach (rows[i]) begin
+        void'(lookup(rows[i]));
+      end
+      settle(1);
+      check_counters("core_reset after a flush crossing");
+      flush_and_check("core_reset");
     endtask
 
     // Ring reset with nothing, a flush, a commit and a shadow write in flight
@@ -659,7 +690,7 @@ package emc_tb_runs;
       end
     endtask
 
-    task run_reset_ring();
+    task run_ring_reset();
       index_t rows[$];
       ring_request first;
       ring_request request;
@@ -686,21 +717,21 @@ package emc_tb_runs;
         writebacks = aw_count;
         for (int i = 0; i < count; i++) begin
           write_expect((i % 2 == 0) ? REG_BETA_NEXT : REG_ETA_NEXT, random_coefficient(32'h3F40_0000), STATUS_DONE,
-                       "reset_ring");
+                       "ring_reset");
         end
         first = new();
         first.request = frame(0, 0, 0, STATUS_DONE, REG_BETA_NEXT, 0);
-        ring_reset_pulse($sformatf("reset_ring after %0d writes", count), first);
-        expect_register(REG_ETA_NEXT, coefficients.shadow.eta, "reset_ring");
+        ring_reset_pulse($sformatf("ring_reset after %0d writes", count), first);
+        expect_register(REG_ETA_NEXT, coefficients.shadow.eta, "ring_reset");
         read_register(REG_BETA, value, 1);
         read_register(REG_ETA, value, 1);
         read_register(REG_STATUS, value, 1);
         if (value[1:0] != 2'b00) begin
-          fail($sformatf("reset_ring: STATUS is %h after a ring reset with nothing in flight", value));
+          fail($sformatf("ring_reset: STATUS is %h after a ring reset with nothing in flight", value));
         end
         cycles(200);
         if (aw_count != writebacks) begin
-          fail($sformatf("reset_ring: %0d write-backs after a ring reset with no flush sent", aw_count - writebacks));
+          fail($sformatf("ring_reset: %0d write-backs after a ring reset with no flush sent", aw_count - writebacks));
         end
       end
 
@@ -711,11 +742,11 @@ package emc_tb_runs;
           @(ring_tick);
         end
         ring_cycles(k);
-        ring_reset_pulse($sformatf("reset_ring, flush in flight %0d", k), null);
+        ring_reset_pulse($sformatf("ring_reset, flush in flight %0d", k), null);
         ring_wait(request);
-        note($sformatf("reset_ring: flush in flight %0d ring cycles, %s", k,
+        note($sformatf("ring_reset: flush in flight %0d ring cycles, %s", k,
                        request.lost ? "lost" : $sformatf("answered %b", request.status)));
-        wait_status_clear(32'h1, "reset_ring");
+        wait_status_clear(32'h1, "ring_reset");
       end
 
       // a commit in flight
@@ -726,10 +757,10 @@ package emc_tb_runs;
           @(ring_tick);
         end
         ring_cycles(k);
-        ring_reset_pulse($sformatf("reset_ring, commit in flight %0d", k), null);
+        ring_reset_pulse($sformatf("ring_reset, commit in flight %0d", k), null);
         ring_wait(request);
         write_end(request, commit_id);
-        wait_status_clear(32'h2, "reset_ring");
+        wait_status_clear(32'h2, "ring_reset");
         read_register(REG_BETA, value, 1);
         read_register(REG_ETA, value, 1);
       end
@@ -740,7 +771,7 @@ package emc_tb_runs;
         @(ring_tick);
       end
       ring_cycles(2);
-      ring_reset_pulse("reset_ring, shadow write in flight", null);
+      ring_reset_pulse("ring_reset, shadow write in flight", null);
       ring_wait(request);
       write_end(request, commit_id);
       read_register(REG_BETA_NEXT, value, 1);
@@ -751,7 +782,7 @@ package emc_tb_runs;
         void'(lookup(rows[i]));
       end
       settle(0);
-      flush_and_check("reset_ring");
+      flush_and_check("ring_reset");
     endtask
 
     // Ordering cases of the design review
@@ -834,6 +865,28 @@ package emc_tb_runs;
       void'(lookup(near[5], 0, last));
       settle(0);
       note("ordering: twenty gradient rows to one bank done");
+
+      // later beats of a row behind lookups that wait for it (protocol
+      // model counterexample 1)
+      for (int b = 2; b < 8; b += 4) begin
+        grad = gradient(near[b]);
+        grad_queue[grad_queue.size() - 1].gap[1] = 40;
+        for (int j = 0; j < 8; j++) begin
+          void'(lookup(near[b], 0, grad));
+        end
+        settle(0);
+      end
+
+      // lookups on both sides of a row held at the top for queue room
+      // (protocol model counterexample 2)
+      for (int j = 0; j < 20; j++) begin
+        last = gradient(filler[1][j % 6]);
+      end
+      first = lookup(near[1], 0, last);
+      grad = gradient(near[1], 0, first);
+      void'(lookup(near[1], 0, grad));
+      settle(0);
+      note("ordering: protocol model counterexamples 1 and 2 done");
 
       // lookups and first beats for one row at the same edge
       same_edge = 0;
@@ -1096,7 +1149,17 @@ package emc_tb_runs;
         end
         note($sformatf("flush: trial %0d done, memory matches the model", trial));
       end
-      flush_and_check("flush");
+      // a flush command while a row waits for its later beats (protocol
+      // model counterexample 3)
+      write_latency_min = 20;
+      write_latency_max = 40;
+      make_dirty(rows);
+      probe_id = gradient(rows[0]);
+      grad_queue[grad_queue.size() - 1].gap[1] = 300;
+      while (!grad_accept_edge.exists(probe_id)) begin
+        @(core_tick);
+      end
+      flush_and_check("flush in the middle of a row");
     endtask
 
     // Commits during sustained traffic and behind a full queue
@@ -1451,8 +1514,8 @@ package emc_tb_runs;
       case (test_name)
         "workload": run_workload();
         "latency": run_latency();
-        "reset_core": run_reset_core();
-        "reset_ring": run_reset_ring();
+        "core_reset": run_core_reset();
+        "ring_reset": run_ring_reset();
         "ordering": run_ordering();
         "axi": run_axi();
         "flush": run_flush();

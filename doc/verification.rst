@@ -1,0 +1,337 @@
+Verification
+============
+
+The top-level testbench (``emc_tb``) places the block once, as ``dut``, and
+plays all of its neighbours: the tensor cluster on the request, gradient and
+response links, the HBM controller behind the AXI4 port, and the ring
+controller, which is the ring's master with the block as node 0. It was
+written from `Interface <interface.html>`_ and the port list of ``emc_top``
+alone and looks at nothing inside the block. A reference model predicts every
+lookup response, every line written back and every register read, and the
+bench checks each protocol rule at the ports as the traffic passes.
+
+Running the testbench
+---------------------
+
+You need Verilator 5 and the ASAP7 platform of OpenROAD-flow-scripts, whose
+cell models supply the kit's clock gate cell. From the top of the repository,
+run::
+
+   tests/bench/run.sh
+
+It builds the bench in ``build/tb/``, runs every run with ``+period_ns=1``
+added last, prints one line per run with its figures and exits non-zero if any
+run fails or if the runs take more than 40 s together. Each run's log is left
+beside the build. To repeat one run, give its plusargs to the built binary::
+
+   build/tb/obj/Vemc_tb +test=ordering +seed=2 +period_ns=1
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - meaning
+     - default
+   * - ``+test=NAME``
+     - the run (see Runs)
+     - none, which fails
+   * - ``+seed=N``
+     - seed of every random stream in the bench
+     - 1
+   * - ``+period_ns=P``
+     - ``core_clk`` period
+     - 1
+   * - ``+ring_period_ns=P``
+     - ``ring_clk`` period
+     - 10
+
+A run passes when its last line is ``BENCH PASS``. Each failed check prints a
+line that starts with ``ERROR`` and gives the time, the run and what was
+expected against what was seen, and the run then ends with ``BENCH FAIL``. A
+watchdog ends every run after 100,000 core cycles. The bench uses no DPI,
+writes no files and overrides no parameter, so the same runs serve on the
+synthesized and routed netlists.
+
+Testbench
+---------
+
+Every agent drives its inputs and samples the block's outputs on the falling
+edge of its clock, so the transfers at each rising edge are known half a cycle
+before it. The valid and ready outputs are stable between edges (checked
+below), so this is the value that the edge sees. Outputs are judged only from
+the third edge after the first reset, because a netlist run starts from a
+random state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - part
+     - file
+     - role and checks
+   * - request driver
+     - ``tb/emc_tb_req_driver.sv``
+     - Offers lookups with gaps and unique tags, holds each until it is taken
+       and drives noise while idle.
+   * - gradient driver
+     - ``tb/emc_tb_grad_driver.sv``
+     - Offers four-beat rows with gaps between beats, optionally with a wrong
+       ``grad_last``. A core reset drops the row in hand, so the next beat is
+       a first beat.
+   * - response monitor
+     - ``tb/emc_tb_rsp_monitor.sv``
+     - Drives ``rsp_ready`` always high, at random, held low, only while
+       ``rsp_valid`` is high, or in bursts. Checks that a response is four
+       contiguous beats of one tag, ``rsp_last`` on the fourth only, and that
+       ``rsp_valid`` stays high and the tag stays put once a beat is offered.
+       Hands each whole response to the model.
+   * - AXI memory
+     - ``tb/emc_tb_axi_memory.sv``
+     - Holds every row (initial contents from the row index), with its own
+       random readiness on AW, W and AR, ``axi_awready`` held low until the W
+       burst has passed, read and write latency, gaps and interleaving of read
+       data of different IDs, and injected SLVERR and DECERR. Checks the
+       burst fields (ID ``{0, bank}``, address ``row * 256``, length 7, size 5,
+       INCR), ``axi_wlast`` on the eighth beat, valid and payload held until
+       the handshake, one read outstanding per ID, no fetch of a row before
+       the write response of its write-back, and, where a run has filled a set
+       with dirty lines, the victim's AW and last W handshakes before the
+       fetch's AR. Every line written is checked by the model.
+   * - ring master
+     - ``tb/emc_tb_ring_master.sv``
+     - Sends one request at a time, or a second one on purpose, and fills free
+       cycles with frames for other nodes. Checks that a passing request
+       leaves with ``hops`` one lower and a response unchanged, two node edges
+       after it was taken, that the node's own response leaves only in a cycle
+       whose slot is free, that answers given at once are 10, 01 or 11 for the
+       same frame, that a request to a busy node is refused at once, and that
+       ``ring_out_valid`` is 0 through a ring reset.
+   * - port checks
+     - ``tb/emc_tb_port_check.sv``
+     - Checks that every valid and ready output changes only at an edge of
+       its own clock, that all of them are 0 from the third edge after
+       ``core_rst_n`` falls until it rises, and that the ports open within 24
+       edges of the release.
+   * - runs
+     - ``tb/emc_tb_runs.sv``
+     - The run sequences, the register accesses and the flush, counter and
+       reset checks.
+   * - reference model
+     - ``model/emc_ref_model.sv``
+     - Line contents under the ordering rules, the memory image and the
+       coefficient pairs.
+
+Reference model
+---------------
+
+The model keeps, for every row touched since the last core reset, the list of
+gradient rows accepted for it in acceptance order and the values the row takes
+after each prefix of that list. A row's starting value is what memory holds
+when the row is first touched. Updates use ``update`` of the arithmetic
+reference package, element by element, as `Update arithmetic
+<arithmetic.html>`_ defines.
+
+* A lookup accepted at edge ``n`` must return the weights after exactly the
+  gradient rows whose first beat was accepted at edge ``n`` or earlier, so a
+  first beat and a lookup at the same edge are ordered gradient first. A
+  response that needs a row whose fourth beat has not yet been accepted is an
+  error.
+* A line written back must equal the row after some whole prefix of its
+  updates, no shorter than the last line written, and a line with no update
+  since it was fetched or last written must not be written at all.
+* After a flush, memory holds the latest value of every row that had no update
+  after the command was sent. A row updated after the command was sent may
+  hold any value from the one at the command on.
+* After a core reset the model forgets every row and lookup, and rows start
+  again from memory, which keeps what was written before the reset.
+
+Memory starts with a fixed function of the row index. Weights have exponents
+118 to 133 and momentum 112 to 127, and gradient elements have exponents 110 to
+125, so updates stay in the normal range. The random run also sends zeros,
+subnormals, infinities and NaNs.
+
+Where the interface leaves the coefficient pair open, a row accepted between a
+commit being sent and a later ``STATUS`` read that shows ``COMMIT_BUSY`` 0 may
+use either pair, whole. The model then keeps every value the row can take and
+drops the ones that a lookup, a write-back or a memory compare rules out. A
+commit answered with status 10 or 01 is struck from every row. A commit lost to
+a ring reset stays open until ``BETA`` and ``ETA`` show which pair is current.
+
+Counters are compared with the ports once traffic has settled: ``LOOKUPS`` and
+``GRAD_ROWS`` with the accepted transfers, ``MISSES`` with the AR handshakes,
+``WRITEBACKS`` with the AW handshakes and ``AXI_ERRORS`` with the bursts that
+ended with an error response. ``HITS`` may not exceed the lookups less those
+that were the first touch of their row.
+
+Workload
+--------
+
+The workload run measures the throughput that Interface states and gives the
+activity for power.
+
+* It uses 64 rows, eight in each bank, each in a set of its own, so no line is
+  ever evicted.
+* Warm-up fetches every row with a lookup and then dirties it with one
+  gradient row.
+* The steady phase offers 600 gradient rows and 600 lookups as fast as the
+  block takes them, with ``rsp_ready`` held at 1 and no gaps. Gradient row
+  ``k`` goes to row ``k mod 64``, so consecutive rows go to consecutive banks
+  and each row is updated every 64 rows. Lookup ``k`` goes to row
+  ``(k + 61) mod 64`` for even ``k``, the row updated three rows earlier and
+  still in its lanes, and to row ``(k + 1) mod 64`` for odd ``k``, the row
+  whose next update is just behind it.
+* The figures are taken over rows 100 to 500 of the steady phase:
+  ``FIGURE lookup_row_cycles`` is the number of cycles between the completion
+  of the 100th and the 500th response divided by 400, and
+  ``FIGURE grad_row_cycles`` the same for the acceptance of gradient rows.
+  Each must be at most 4.00.
+* Every steady lookup must be a hit and no line may be fetched. A flush then
+  writes every row back, and memory must equal the model.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 30 18
+
+   * - run
+     - what it does
+     - what it checks
+     - covers
+   * - ``workload``
+     - The workload above.
+     - Both figures at most 4.00, every lookup a hit, no fetch, memory after
+       the flush.
+     - DR-3, DR-9
+   * - ``latency``
+     - One lookup to a resident row in each bank in turn, with the links
+       idle and ``rsp_ready`` at 1.
+     - ``FIGURE hit_latency_cycles``, the worst edge of the first beat
+       counted from the acceptance edge, at most 13. ``HITS`` rises by 8.
+     - hit latency
+   * - ``core_reset``
+     - After three register writes and with traffic in flight, asserts
+       ``core_rst_n`` between edges while a row is half sent, reads are
+       outstanding and responses are owed. During the reset the ring passes
+       frames and is asked twice. The first lookup and gradient row, to both
+       end banks, are offered from before the release. A second reset
+       follows four writes, with a flush command crossing.
+     - No transfer and every valid and ready 0 from the third edge, no change
+       between edges, status 01 at once during the reset, the first accesses
+       taken within 24 edges, registers at their reset values, no flush
+       after the reset, every line back to memory's value, no write-back of a
+       line dirtied before the reset, counters, memory after a flush.
+     - DR-6, DR-7, DR-11, R2-2, R2-3
+   * - ``ring_reset``
+     - With core traffic running, resets the ring after three and after four
+       register writes with nothing in flight, then with a flush command, a
+       commit and a shadow write in flight, at 1, 3 and 5 ring cycles after
+       the request was sent.
+     - ``ring_out_valid`` 0 through the reset, a read sent in the first ring
+       cycle after the reset ends is answered, no register changes except by
+       the write in flight, no write-back without a flush, lookups answered
+       during the reset, the pair in force either the old or the new one,
+       memory after a flush.
+     - DR-6, DR-7, R2-3
+   * - ``ordering``
+     - At every bank, with ``rsp_ready`` held low and the response entries
+       full, a lookup and then a gradient row for its row, and the reverse.
+       Two lookups and a gradient row back to back to an uncached row, with
+       the row at the edge after the second lookup or at the same edge. Twenty
+       gradient rows to one bank and a lookup of the last, once to twenty rows
+       and once to one row. Lookups and first beats for one row offered
+       together. The protocol models' counterexamples 1 and 2.
+     - Every response against the model, one fetch for the uncached row, at
+       least half the pairs taken at the same edge, no deadlock, memory after a
+       flush.
+     - DR-1, DR-2, DR-12, counterexamples 1 and 2
+   * - ``axi``
+     - Banks 1, 2 and 0 each fetch into a set of four dirty lines, first with
+       ``axi_awready`` held low until W has passed, then with random W and AW
+       readiness. A dirty line is evicted with write responses delayed by 150
+       to 200 cycles and looked up again at once. A fetch and a write-back end
+       with error responses. Reads of all banks interleave with gaps.
+     - Victim AW and last W before the fetch's AR, no fetch before the write
+       response of its row, the lookup arriving before that response,
+       ``AXI_ERRORS`` and ``STATUS.AXI_ERROR`` and its clearing, interleaving
+       seen, counters, memory after a flush.
+     - DR-4, R2-6, AXI rules
+   * - ``flush``
+     - Five trials, each with 24 dirty lines and back-to-back gradient rows,
+       the command sent at a different beat offset (0 to 3, and with gaps).
+       Lookups to resident and new rows during the flush, a second command,
+       and a gradient row offered after the answer. Then a flush while a row
+       waits 300 cycles for its second beat.
+     - The row in progress completes, no gradient row taken while
+       ``FLUSH_BUSY`` reads 1, the second command refused while a line that
+       was dirty before the first still waits for its write response, memory
+       after each flush.
+     - DR-8, counterexample 3
+   * - ``commit``
+     - Three commits during sustained traffic. Then one bank's queue is
+       filled and three commits follow each other.
+     - Every row uses one pair whole, the first two quick commits performed,
+       the third refused with status 10 while the old rows must still be in
+       the lanes, memory after each flush.
+     - DR-5, R2-1
+   * - ``ring``
+     - Reads and writes every register, the unknown addresses 06, 07, 0E, 0F,
+       10 and 1F, a request to a busy node, and frames for other nodes
+       throughout.
+     - Reset values, shadow pair read back, read-only registers and counters
+       unchanged by writes, ``COMMAND`` reads 0, ``STATUS`` bits 2 and 3
+       cleared by a write of 1 and nothing else, ``FRAMING`` set by a wrong
+       ``grad_last``, status 11 and 10 at once, the node's response held
+       until a free cycle, counters.
+     - R2-4, registers
+   * - ``starve``
+     - Rows A to D fill one set with gradient rows arriving continually. After
+       20 rows, a lookup to row E of the same set, and in a second round a
+       gradient row to row F.
+     - E answered, and F fetched, within the bound below.
+     - R2-5
+   * - ``random``
+     - Six phases of random lookups and gradient rows over 44 rows, most in
+       crowded sets, with random readiness and latency on every AXI channel,
+       each ``rsp_ready`` pattern, error responses, special values, a commit,
+       a flush and frames for other nodes.
+     - Everything above that applies, counters, memory after a flush.
+     - all rules together
+
+Bounds
+------
+
+The bench holds the block to these bounds, all from Interface unless a reason
+is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bound
+   * - hit latency
+     - first beat at edge 13
+   * - ports after a core reset
+     - every valid and ready 0 from the third edge after the fall, ready again
+       by edge 24 counted from the first edge that sees the release
+   * - ring node
+     - a passing frame leaves after the second node edge, because a frame is
+       registered at the node's input and again at its output; the node's own
+       response within 40 free ring cycles
+   * - ring reset
+     - a request taken at the third ring edge after the release is served,
+       because the release is seen at the second
+   * - starving request
+     - answered (or fetched) within ``N * 64 / LANES + 30 + 200`` cycles of
+       its acceptance, where ``N`` is the number of gradient rows accepted for
+       its bank since the set filled, 64 / ``LANES`` the lane cycles of one
+       row, 30 the longest read latency of the run and 200 cycles for the
+       victim's write, the pipelines and the response
+   * - third quick commit
+     - refused if its answer comes before ``t + N * 64 / LANES``, where ``t``
+       is the edge of the first of the ``N`` rows accepted before the first
+       commit was sent, because the lanes cannot finish those rows sooner
+   * - second flush
+     - refused if a line that was dirty before the first command has not yet
+       had the write response of a write-back started after it
