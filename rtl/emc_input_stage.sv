@@ -425,15 +425,37 @@ module emc_input_stage
   assign flush_busy = flush_state != FLUSH_IDLE;
   assign flush_start = flush_go;
 
-  // Ready stays up while one queue entry is free after this edge, so a beat
-  // taken at the next edge always finds room.
+  // Take a lookup or a first beat only when every bank has a credit for it
+  // beyond those that the queued requests will use, so that nothing accepted
+  // waits for a credit. A request that did would hold the other link.
+  logic [BANKS-1:0] lookup_spare;
+  logic [BANKS-1:0] row_spare;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [2:0] lookups_owed;
+      logic [2:0] rows_owed;
+      lookups_owed = 3'(lookup_pin_valid && lookup_pin_bank == BANK_W'(b))
+                   + 3'(lookup_entry_valid && lookup_entry_bank == BANK_W'(b))
+                   + 3'(req_accept);
+      rows_owed = 3'(grad_pin_valid && grad_pin_first && grad_pin_bank == BANK_W'(b))
+                + 3'(grad_entry_valid && grad_entry_first && grad_entry_bank == BANK_W'(b))
+                + 3'(grad_accept && beat_count == '0);
+      lookup_spare[b] = lk_credits[b] > lookups_owed;
+      row_spare[b] = gb_credits[b] > 5'(rows_owed);
+    end
+  end
+
+  // Ready also needs one queue entry free after this edge, so a beat taken
+  // at the next edge always finds room.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_ready_q <= 1'b0;
       grad_ready_q <= 1'b0;
     end else begin
-      req_ready_q <= !(lookup_pin_valid_next && lookup_entry_valid_next);
-      grad_ready_q <= !(grad_pin_valid_next && grad_entry_valid_next) && !grad_hold_next;
+      req_ready_q <= !(lookup_pin_valid_next && lookup_entry_valid_next) && (&lookup_spare);
+      grad_ready_q <= !(grad_pin_valid_next && grad_entry_valid_next) && !grad_hold_next
+                   && (beat_count_next != '0 || (&row_spare));
     end
   end
 

@@ -16,10 +16,15 @@ module emc_reset_sync
     .q   (port_enable)
   );
 
-  // The internal reset follows one edge after the port gate, so every port
-  // is closed before any logic behind it is reset.
+  // The internal reset asserts one edge after the port gate, so every port
+  // is closed before any logic behind it is reset, and releases with it, so
+  // the first frame after the release is taken.
+  logic held_rst_n;
+
   always_ff @(posedge clk) begin
-    rst_n <= port_enable;
+    held_rst_n <= port_enable;
   end
+
+  assign rst_n = held_rst_n || port_enable;
 
 endmodule
