@@ -22,8 +22,8 @@ of five minutes each. The target fails if rumur is missing, if a verifier
 finds an error, a deadlock or an unprovable liveness property, or if a run
 times out. Logs and error traces are left in ``build/model/``.
 
-Every check in the models is also seen to fail. The constant ``FAULT`` selects
-one injected fault (listed under Faults), and ::
+The constant ``FAULT`` in each model selects one injected fault (listed under
+Faults), which shows that the checks catch it, and ::
 
    make model-faults
 
@@ -106,11 +106,51 @@ three configurations.
      - 2
      - 2
      - 0
-     - 1
-     - 1,022,673
-     - 29 s
+     - 2
+     - 2,049,967
+     - 73 s
 
 Run times are with four threads and include the liveness proof.
+
+Two commits are needed to catch a pair that is overwritten under a row, so
+the commit configuration sends two.
+
+Pipeline model
+--------------
+
+The pipeline model (``model/murphi/emc_pipeline.m``) follows one bank cycle by
+cycle. One rule is one clock cycle, and its parameters are that cycle's inputs:
+a lookup, a gradient beat (first or last), the arrival of a fill for one miss
+table entry, and whether waiting responses leave. A request is registered in
+the entry stage, and in the next cycle the check stage compares it with the
+tags, the in-flight table (the queue slots) and the miss table. A gradient row
+and a lookup that enter in the same cycle are checked in that order in one
+cycle, and the lookup sees the gradient's slot and allocation. The check sees
+an allocation of the previous cycle through the bypass. The check allocates at
+most one way a cycle.
+
+A request that finds no way it may allocate goes into the input buffer. While
+the buffer holds a request, every later request goes in behind it unchecked,
+and the head of the buffer is checked again every cycle. The update lanes
+write one half of a row a cycle, choosing any row that may go on, so they pass
+a row that waits for a fill or for a reader. A lookup reads its row in two
+cycles, one half each. Memory is abstract: a victim is written to memory when
+the way is allocated, and a fill arrives in any later cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lookups
+     - gradient rows
+     - states
+     - run time
+   * - 3
+     - 2
+     - 73,028
+     - 54 s
+
+With four lookups and three gradient rows the liveness proof does not finish
+within five minutes, so that size is not run.
 
 Decisions
 ---------
@@ -140,11 +180,19 @@ specification. The models follow them, and the RTL must do the same.
    a waiting request do not make a way busy.
 #. A commit takes effect at a gradient row boundary, once no row of the other
    epoch is in the top's input stage or in the bank's queue.
+#. A gradient row is in the in-flight table from its first beat, but it is
+   compared only with requests checked after it. A row that is held unchecked
+   in the input buffer is later than every request ahead of it.
+#. The bank checks at most one allocation a cycle. A second miss in the same
+   cycle waits in the input buffer and is checked again in the next cycle.
+#. The head of the input buffer is checked again in every cycle, before the
+   check stage. Requests in the check stage go behind it even when the head
+   leaves the buffer in that cycle.
 
 Counterexamples
 ---------------
 
-Each counterexample below was found by the checker and is a testbench case.
+Each counterexample below is a testbench case.
 
 #. Last beat held behind a lookup (deadlock). With two response entries, the
    first beat of G(R) is accepted, then L1(R), the last beat of G(R), L2(R) and
@@ -160,47 +208,100 @@ Each counterexample below was found by the checker and is a testbench case.
    gradient link, the last beat never arrives, the queue never drains and the
    flush never ends. Fault 3 keeps this rule.
 
+#. Stale tag read (DR-2, pipeline). G(R) enters for an uncached row, and
+   L(R) enters one cycle later. G allocates a way in the cycle in which L's
+   tag read is taken. Without the bypass of that allocation, L misses and
+   allocates a second way for R. Pipeline fault 1 removes the bypass.
+#. Same-cycle gradient (pipeline). G1(R) is accepted and completes its beats.
+   L(R) and the first beat of G2(R) enter in the same cycle, so G2 is ordered
+   first. If the lookup's check does not see G2's slot, L reads R without G2's
+   update. Pipeline fault 2 removes that bypass.
+#. Held rows counted as busy (later review case, pipeline). Rows R1 and R2
+   fill both ways. L(R0) misses and waits for a way, and G(R1) and G(R2)
+   arrive behind it. If their slots make the ways busy, neither way frees and
+   the bank deadlocks. Pipeline fault 3 counts held rows.
+#. Request checked past a waiting one (pipeline). L(R0) waits for a way and a
+   later request to a present row is checked and becomes a reader of its way,
+   which can keep that way busy for as long as such requests arrive. Pipeline
+   fault 4 removes the set hold.
+
+Counterexample 1 comes from the ordering rule as the architecture plan states
+it. The others were produced by the checker from the injected faults below,
+which reproduce the cases of the design review.
+
 Faults
 ------
 
 .. list-table::
    :header-rows: 1
 
-   * - ``FAULT``
+   * - model
+     - ``FAULT``
      - injected fault
      - caught as
-   * - 1
+   * - messages
+     - 1
      - later beats of a row held behind a lookup waiting for credit
      - deadlock
-   * - 2
+   * - messages
+     - 2
      - lookups and gradient rows forwarded to the bank independently
      - wrong lookup data
-   * - 3
+   * - messages
+     - 3
      - flush takes effect in the middle of a row
      - deadlock
-   * - 4
+   * - messages
+     - 4
      - commit does not wait for the rows of the old epoch
      - changed pair
-   * - 5
+   * - messages
+     - 5
      - a filling way does not match a request for its row
      - two copies of a row
-   * - 6
+   * - messages
+     - 6
      - held requests make a way busy
      - deadlock
-   * - 7
+   * - messages
+     - 7
      - a gradient row does not wait for earlier lookups of its row
      - wrong lookup data
-   * - 9
+   * - messages
+     - 9
      - a fetch does not wait for the write response of its row
      - wrong lookup data
-   * - 10
+   * - messages
+     - 10
      - the top releases an AR before the earlier WLAST
      - order error at the port
-   * - 11
+   * - messages
+     - 11
      - the flush skips its walk
      - memory not up to date
-   * - 12
+   * - messages
+     - 12
      - a dirty victim is dropped
+     - wrong lookup data
+   * - pipeline
+     - 1
+     - no bypass of the previous cycle's allocation
+     - two copies of a row
+   * - pipeline
+     - 2
+     - a lookup does not see a gradient row of its own cycle
+     - wrong lookup data
+   * - pipeline
+     - 3
+     - held requests make a way busy
+     - liveness
+   * - pipeline
+     - 4
+     - no hold of later requests behind a waiting one
+     - wait not bounded
+   * - pipeline
+     - 5
+     - a gradient row does not wait for earlier lookups of its row
      - wrong lookup data
 
 What the models leave out
@@ -217,4 +318,11 @@ What the models leave out
 * Response back-pressure appears only as a delay before a response leaves.
 * Credit return has no latency.
 * The environment sends at most three lookups, two gradient rows, one flush
-  and one commit in one run.
+  and two commits in one run of the message model, and three lookups and two
+  gradient rows in the pipeline model.
+* Three checks of the message model have not been seen to fail, because no
+  fault reaches them: a clean line equals memory, a miss entry owns a filling
+  way, and a write-back carries a whole line.
+* The pipeline model has no flush, no coefficients, no write-back timing and
+  no conflicts at the macro ports. The lanes write a whole half of a row in
+  one cycle, and the model does not measure lane cycles lost.

@@ -135,11 +135,6 @@ var
 
 -- helpers
 
-function slotRow(s: SlotId): Row;
-begin
-  return slot[s].row;
-end;
-
 function holdsRow(w: Way; r: Row): boolean;
 begin
   return line[w].state != INVALID & line[w].row = r;
@@ -192,15 +187,6 @@ begin
   return exists m: MissId do
            miss[m].state = M_AR_STATION | miss[m].state = M_AR_PORT
          endexists;
-end;
-
-procedure popInput();
-begin
-  for i: 0..INQ-2 do
-    inq[i] := inq[i+1];
-  end;
-  undefine inq[INQ-1];
-  inCount := inCount - 1;
 end;
 
 procedure popBuffer();

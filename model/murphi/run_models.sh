@@ -1,9 +1,6 @@
 #!/usr/bin/env bash
 # Protocol model runner
-#
-# Usage: run_models.sh BUILD_DIR [faults]
-# Without "faults" every configuration must finish with no error. With it,
-# every injected fault must be caught by at least one configuration.
+# usage: run_models.sh BUILD_DIR [faults]
 
 set -u
 
@@ -17,13 +14,13 @@ limit=300
 configs=(
   "emc_messages LOOKUPS=3 GRADIENTS=2 FLUSHES=0 COMMITS=0"
   "emc_messages LOOKUPS=2 GRADIENTS=2 FLUSHES=1 COMMITS=0"
-  "emc_messages LOOKUPS=2 GRADIENTS=2 FLUSHES=0 COMMITS=1"
-#  "emc_pipeline"
+  "emc_messages LOOKUPS=2 GRADIENTS=2 FLUSHES=0 COMMITS=2"
+  "emc_pipeline LOOKUPS=3 GRADIENTS=2"
 )
 
-# faults that each model must catch
+# faults that each model must catch in at least one configuration
 faults_emc_messages="1 2 3 4 5 6 7 9 10 11 12"
-faults_emc_pipeline=""
+faults_emc_pipeline="1 2 3 4 5"
 
 if ! command -v rumur >/dev/null; then
   echo "FAIL: rumur is not installed (apt-get install rumur)"
@@ -73,7 +70,7 @@ run_one() {
   fi
   local reason
   reason=$(sed -n '/error trace for the error:/{n;n;p;q}' "$build/$name.log" | sed 's/^[[:space:]]*//')
-  [ -n "$reason" ] || reason=$(grep -m1 -iE 'error|liveness|failed' "$build/$name.log" | sed 's/^[[:space:]]*//')
+  [ -n "$reason" ] || reason=$(grep -m1 -iE 'violated|error|failed' "$build/$name.log" | sed 's/^[[:space:]]*//')
   echo "ERROR: $name, ${seconds} s: ${reason:-exit status $status}"
   return 1
 }
