@@ -235,9 +235,9 @@ module tb_bank;
   int ar_owed [$];
 
   always @(posedge clk) begin
-    if (lk_credit)
+    if (rst_n && lk_credit)
       lookup_credits++;
-    if (gb_credit)
+    if (rst_n && gb_credit)
       grad_credits++;
   end
 
