@@ -270,7 +270,7 @@ Faults
    * - messages
      - 9
      - a fetch does not wait for the write response of its row
-     - wrong lookup data
+     - clean line differs from memory
    * - messages
      - 10
      - the top releases an AR before the earlier WLAST
@@ -320,9 +320,9 @@ What the models leave out
 * The environment sends at most three lookups, two gradient rows, one flush
   and two commits in one run of the message model, and three lookups and two
   gradient rows in the pipeline model.
-* Three checks of the message model have not been seen to fail, because no
-  fault reaches them: a clean line equals memory, a miss entry owns a filling
-  way, and a write-back carries a whole line.
+* Three checks have not been seen to fail, because no injected fault reaches
+  them: a miss entry owns a filling way, a write-back carries a whole line, and
+  a line never holds more updates than were accepted.
 * The pipeline model has no flush, no coefficients, no write-back timing and
   no conflicts at the macro ports. The lanes write a whole half of a row in
   one cycle, and the model does not measure lane cycles lost.
