@@ -33,7 +33,8 @@ gaps. ``gb_row`` and ``gb_epoch`` are valid with every beat. The top sends a
 first beat only when it holds a gradient credit for the bank. The bank starts
 with ``QUEUE_ROWS`` (16) credits at the top, one per queue slot, and returns
 one by a pulse of ``gb_credit`` when the lanes have written the last word of
-a row. A lookup and a gradient beat in the same cycle are ordered gradient
+a row. Only a first beat needs a credit: the later beats of a row that has
+started are never held, whatever lookup waits ahead of them at the top. A lookup and a gradient beat in the same cycle are ordered gradient
 first. In every other case the cycle of arrival is the acceptance order,
 because both paths from the top's input stage to every bank have the same
 fixed latency and never stall.
@@ -47,10 +48,13 @@ any bank, and the write reaches the bank with the same latency as gradient
 beats, ahead of the first row that uses it. A row of epoch ``e`` uses pair
 ``e`` for all its elements. ``epoch_busy[e]`` is 1 while the bank holds any
 queued or active row of epoch ``e``, from the cycle its first beat arrives.
+Rows between the top's input stage and the bank are not covered by it, so the
+top counts those itself before it rewrites a pair slot.
 
-``flush_start`` is a one-cycle pulse that arrives at a gradient row boundary,
-after which no gradient beat arrives until ``flush_done`` has been seen at the
-top. The bank finishes every queued row, writes back each dirty line by a walk
+``flush_start`` is a one-cycle pulse that travels with the gradient beats, at
+the same latency, so it reaches the bank after the last beat of the final row
+and never inside a row. No gradient beat arrives after it until ``flush_done``
+has been seen at the top. The bank finishes every queued row, writes back each dirty line by a walk
 over every set and way, waits for the write response of every write-back it
 issued, and then holds ``flush_done`` at 1 until the next ``flush_start``.
 ``flush_done`` is 0 from reset until the first flush completes, and the top
