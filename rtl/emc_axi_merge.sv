@@ -69,9 +69,6 @@ module emc_axi_merge
   logic [PORTS-1:0]                 w_pop;
 
   for (genvar k = 0; k < PORTS; k++) begin : g_write
-    logic aw_full;
-    logic w_full;
-
     emc_fifo #(
       .WIDTH (BANK_ROW_W),
       .DEPTH (STATION_AW_CREDITS)
@@ -84,7 +81,7 @@ module emc_axi_merge
       .pop       (aw_pop[k]),
       .head_data (aw_head[k]),
       .empty     (aw_empty[k]),
-      .full      (aw_full)
+      .full      ()
     );
 
     emc_fifo #(
@@ -99,7 +96,7 @@ module emc_axi_merge
       .pop       (w_pop[k]),
       .head_data (w_head[k]),
       .empty     (w_empty[k]),
-      .full      (w_full)
+      .full      ()
     );
   end
 

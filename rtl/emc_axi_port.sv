@@ -99,10 +99,6 @@ module emc_axi_port
   logic [1:0]              ar_pop;
 
   for (genvar s = 0; s < 2; s++) begin : g_side
-    logic aw_full;
-    logic w_full;
-    logic ar_full;
-
     emc_fifo #(
       .WIDTH (ADDR_W),
       .DEPTH (AW_DEPTH)
@@ -115,7 +111,7 @@ module emc_axi_port
       .pop       (aw_pop[s]),
       .head_data (aw_head[s]),
       .empty     (aw_empty[s]),
-      .full      (aw_full)
+      .full      ()
     );
 
     emc_fifo #(
@@ -130,7 +126,7 @@ module emc_axi_port
       .pop       (w_pop[s]),
       .head_data (w_head[s]),
       .empty     (w_empty[s]),
-      .full      (w_full)
+      .full      ()
     );
 
     emc_fifo #(
@@ -145,7 +141,7 @@ module emc_axi_port
       .pop       (ar_pop[s]),
       .head_data (ar_head[s]),
       .empty     (ar_empty[s]),
-      .full      (ar_full)
+      .full      ()
     );
   end
 

@@ -380,7 +380,6 @@ module emc_input_stage
   // run the flush
   flush_state_t           flush_state_next;
   logic                   flush_go;
-  logic                   grad_hold_next;
 
   assign flush_go = flush_state == FLUSH_HOLD && beat_count == '0 && !grad_ready_q
                  && !grad_pin_valid && !grad_entry_valid;
@@ -406,7 +405,6 @@ module emc_input_stage
     endcase
   end
 
-  assign grad_hold_next = flush_state_next != FLUSH_IDLE && beat_count_next == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -427,8 +425,13 @@ module emc_input_stage
 
   // Take a lookup or a first beat only when every bank has a credit for it
   // beyond those that the queued requests will use, so that nothing accepted
-  // waits for a credit. A request that did would hold the other link.
+  // waits for a credit. A request that did would hold the other link. Both
+  // outcomes of this edge's handshake are worked out from registers, and the
+  // handshake picks one last, because it comes from the pins. The gradient
+  // link closes for a flush and opens for a first beat only at a row
+  // boundary.
   logic [BANKS-1:0] lookup_spare;
+  logic [BANKS-1:0] lookup_spare_taken;
   logic [BANKS-1:0] row_spare;
 
   always_comb begin
@@ -436,26 +439,44 @@ module emc_input_stage
       logic [2:0] lookups_owed;
       logic [2:0] rows_owed;
       lookups_owed = 3'(lookup_pin_valid && lookup_pin_bank == BANK_W'(b))
-                   + 3'(lookup_entry_valid && lookup_entry_bank == BANK_W'(b))
-                   + 3'(req_accept);
+                   + 3'(lookup_entry_valid && lookup_entry_bank == BANK_W'(b));
       rows_owed = 3'(grad_pin_valid && grad_pin_first && grad_pin_bank == BANK_W'(b))
-                + 3'(grad_entry_valid && grad_entry_first && grad_entry_bank == BANK_W'(b))
-                + 3'(grad_accept && beat_count == '0);
+                + 3'(grad_entry_valid && grad_entry_first && grad_entry_bank == BANK_W'(b));
       lookup_spare[b] = lk_credits[b] > lookups_owed;
+      lookup_spare_taken[b] = lk_credits[b] > lookups_owed + 3'd1;
       row_spare[b] = gb_credits[b] > 5'(rows_owed);
     end
   end
 
   // Ready also needs one queue entry free after this edge, so a beat taken
   // at the next edge always finds room.
+  logic lookup_room_idle;
+  logic lookup_room_taken;
+  logic grad_room_idle;
+  logic grad_room_taken;
+  logic flush_holds;
+
+  assign lookup_room_idle = !(lookup_pin_valid && !lookup_pin_moves && lookup_entry_valid_next);
+  assign lookup_room_taken = !lookup_entry_valid_next;
+  assign grad_room_idle = !(grad_pin_valid && !grad_pin_moves && grad_entry_valid_next);
+  assign grad_room_taken = !grad_entry_valid_next;
+  assign flush_holds = flush_state_next != FLUSH_IDLE;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_ready_q <= 1'b0;
       grad_ready_q <= 1'b0;
     end else begin
-      req_ready_q <= !(lookup_pin_valid_next && lookup_entry_valid_next) && (&lookup_spare);
-      grad_ready_q <= !(grad_pin_valid_next && grad_entry_valid_next) && !grad_hold_next
-                   && (beat_count_next != '0 || (&row_spare));
+      if (req_accept) begin
+        req_ready_q <= lookup_room_taken && (&lookup_spare_taken);
+      end else begin
+        req_ready_q <= lookup_room_idle && (&lookup_spare);
+      end
+      if (grad_accept) begin
+        grad_ready_q <= grad_room_taken && (beat_count != 2'd3 || (!flush_holds && (&row_spare)));
+      end else begin
+        grad_ready_q <= grad_room_idle && (beat_count != '0 || (!flush_holds && (&row_spare)));
+      end
     end
   end
 

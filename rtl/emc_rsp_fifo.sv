@@ -30,7 +30,6 @@ module emc_rsp_fifo
   logic take;
   logic load;
   logic fifo_empty;
-  logic fifo_full;
   logic [BEAT_BITS-1:0] fifo_head;
   logic next_valid;
   logic push;
@@ -62,7 +61,7 @@ module emc_rsp_fifo
     .pop       (pop),
     .head_data (fifo_head),
     .empty     (fifo_empty),
-    .full      (fifo_full)
+    .full      ()
   );
 
   always_ff @(posedge clk) begin

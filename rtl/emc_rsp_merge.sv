@@ -59,8 +59,6 @@ module emc_rsp_merge
   // queue each input, bypassed when empty
   for (genvar i = 0; i < INPUTS; i++) begin : g_input
     localparam int DEPTH = (CHAIN_INPUT && i == 0) ? CHAIN_DEPTH : STATION_RSP_CREDITS;
-    logic full;
-
     emc_fifo #(
       .WIDTH (BEAT_BITS),
       .DEPTH (DEPTH)
@@ -73,7 +71,7 @@ module emc_rsp_merge
       .pop       (pop[i]),
       .head_data (fifo_head[i]),
       .empty     (fifo_empty[i]),
-      .full      (full)
+      .full      ()
     );
 
     assign avail[i] = !fifo_empty[i] || in_valid[i];
