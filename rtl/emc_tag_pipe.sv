@@ -6,15 +6,17 @@ module emc_tag_pipe
   input  logic                        clk,
   input  logic                        rst_n,
 
-  // a lookup at the station port
+  // a lookup and a first beat at the station port
   input  logic                        port_lookup,
   input  logic [SET_W-1:0]            port_lookup_set,
+  input  logic                        port_first,
 
   // requests in the input registers, with the entry or slot they are given
   input  logic                        lookup_in_valid,
   input  logic [BANK_ROW_W-1:0]       lookup_in_row,
   input  logic [1:0]                  lookup_in_entry,
   input  logic                        first_in_valid,
+  input  logic [BANK_ROW_W-1:0]       first_in_row,
   input  logic [3:0]                  first_in_slot,
 
   // rows of waiting requests
@@ -111,6 +113,9 @@ module emc_tag_pipe
   logic                tag_write_high;
   logic [2*TAG_W-1:0]  tag_write_data;
   logic                take_arrival;
+  logic                take_first;
+  logic                take_pending;
+  logic                pending_lookup;
   logic                take_lookup;
   logic                take_internal;
   logic                take_retry;
@@ -147,26 +152,46 @@ module emc_tag_pipe
   // ---------------------------------------------------------------
   // pipeline entry
 
-  // A lookup at the port reads the tags at once, unless a tag write or an
-  // older request holds the macros. The older requests enter from the
-  // arrival queue or the waiting list, which are fed from the input
-  // registers, so no port signal decides what leaves them.
-  assign head = arrival_count != '0 ? arrival[0] : waiter[waiter_head];
-  assign head_row = head.row ? slot_row[head.id] : entry_row[head.id[1:0]];
-  assign internal_valid = arrival_count != '0 || (waiter_valid[waiter_head] && armed && !retry_busy);
+  // Requests are checked in the order they entered, a first beat before a
+  // lookup of the same edge. A lookup at the port reads the tags at once
+  // when nothing older waits and no tag write holds the macros. The older
+  // requests enter from the arrival queue, the gradient input register or
+  // the waiting list, so no port signal decides what leaves them.
+  always_comb begin
+    if (arrival_count != '0) begin
+      head = arrival[0];
+      head_row = head.row ? slot_row[head.id] : entry_row[head.id[1:0]];
+    end else if (first_in_valid) begin
+      head = '{row: 1'b1, id: first_in_slot};
+      head_row = first_in_row;
+    end else if (pending_lookup) begin
+      head = '{row: 1'b0, id: {2'b00, lookup_in_entry}};
+      head_row = lookup_in_row;
+    end else begin
+      head = waiter[waiter_head];
+      head_row = head.row ? slot_row[head.id] : entry_row[head.id[1:0]];
+    end
+  end
+
+  // a lookup that could not go straight waits in its input register
+  assign pending_lookup = lookup_in_valid && !s0_straight;
+  assign internal_valid = arrival_count != '0 || first_in_valid || pending_lookup
+                          || (waiter_valid[waiter_head] && armed && !retry_busy);
 
   assign take_internal = internal_valid && !tag_write;
-  assign take_lookup = port_lookup && !tag_write && !internal_valid;
+  assign take_lookup = port_lookup && !port_first && !tag_write && !internal_valid;
   assign take_arrival = take_internal && arrival_count != '0;
-  assign take_retry = take_internal && arrival_count == '0;
+  assign take_first = take_internal && arrival_count == '0 && first_in_valid;
+  assign take_pending = take_internal && arrival_count == '0 && !first_in_valid && pending_lookup;
+  assign take_retry = take_internal && arrival_count == '0 && !first_in_valid && !pending_lookup;
   assign enter_valid = take_lookup || take_internal;
 
   // the walk reads a set's tags in a cycle that nothing else wants
   assign walk_tag_grant = walk_tag_request && !tag_write && !port_lookup && !internal_valid;
 
   assign arrival_pop = take_arrival;
-  assign arrival_push_first = first_in_valid;
-  assign arrival_push_lookup = lookup_in_valid && !s0_straight;
+  assign arrival_push_first = first_in_valid && !take_first;
+  assign arrival_push_lookup = pending_lookup && !take_pending;
 
   // arrival queue, kept in order
   always_ff @(posedge clk) begin
