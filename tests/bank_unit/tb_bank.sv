@@ -273,6 +273,7 @@ module tb_bank;
   half_t       rsp_collect;
   int          lookup_edge [int];
   int          first_beat_edge [int];
+  int          answered_edge [int];
 
   always @(posedge clk) begin
     if (rst_n && rsp_valid) begin
@@ -306,6 +307,7 @@ module tb_bank;
           errors++;
         end
         expected.delete(number);
+        answered_edge[number] = cycle;
         responses++;
       end
     end else if (rst_n && rsp_beat != 0) begin
@@ -681,25 +683,41 @@ module tb_bank;
     end
   endtask
 
-  // a set whose ways are all held by queued rows, then requests for rows
-  // that are not cached, with later requests to the same set behind them
+  // A set whose ways are all held by queued rows, then a lookup for a row
+  // that is not cached, which must wait for a way. A lookup for the row whose
+  // way frees first, and gradient rows for present rows, go in behind it:
+  // they must wait too, and must not keep the ways busy. The waiting lookup
+  // then takes that way, so the lookup behind it misses and is answered
+  // later.
   task automatic full_cases();
     for (int i = 0; i < 4; i++) begin
       int set;
+      int waiting;
+      int behind;
       set = 12 + i;
       $display("tb_bank: full case %0d, set %0d", i, set);
       for (int w = 0; w < 4; w++)
         lookup(row_of(900 + w, set));
       settle();
-      for (int w = 0; w < 3 + i % 2; w++)
+      for (int w = 0; w < 4; w++)
         grad(row_of(900 + w, set));
+      waiting = lookups_sent;
       lookup(row_of(950 + i, set));
-      grad(row_of(960 + i, set));
-      lookup(row_of(960 + i, set));
+      behind = lookups_sent;
       lookup(row_of(900, set));
-      grad(row_of(970 + i, set));
-      lookup(row_of(950 + i, set));
+      grad(row_of(901, set));
+      grad(row_of(902, set));
+      if (i % 2 == 1) begin
+        grad(row_of(960 + i, set));
+        lookup(row_of(960 + i, set));
+      end
       settle();
+
+      // the lookup behind the waiting one resolves only after it
+      if (answered_edge[behind] < answered_edge[waiting]) begin
+        $error("a lookup to a present row passed a lookup that waited for a way in its set");
+        errors++;
+      end
     end
   endtask
 
