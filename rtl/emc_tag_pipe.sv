@@ -179,15 +179,15 @@ module emc_tag_pipe
                           || (waiter_valid[waiter_head] && armed && !retry_busy);
 
   assign take_internal = internal_valid && !tag_write;
-  assign take_lookup = port_lookup && !port_first && !tag_write && !internal_valid;
+  assign take_lookup = port_lookup && !port_first && !tag_write && !internal_valid && !walk_tag_request;
   assign take_arrival = take_internal && arrival_count != '0;
   assign take_first = take_internal && arrival_count == '0 && first_in_valid;
   assign take_pending = take_internal && arrival_count == '0 && !first_in_valid && pending_lookup;
   assign take_retry = take_internal && arrival_count == '0 && !first_in_valid && !pending_lookup;
   assign enter_valid = take_lookup || take_internal;
 
-  // the walk reads a set's tags in a cycle that nothing else wants
-  assign walk_tag_grant = walk_tag_request && !tag_write && !port_lookup && !internal_valid;
+  // the walk reads a set's tags before a lookup at the port, which then waits
+  assign walk_tag_grant = walk_tag_request && !tag_write && !internal_valid;
 
   assign arrival_pop = take_arrival;
   assign arrival_push_first = first_in_valid && !take_first;
@@ -221,10 +221,10 @@ module emc_tag_pipe
       tag_address = tag_write_set;
     else if (internal_valid)
       tag_address = head_row[SET_W-1:0];
-    else if (port_lookup)
-      tag_address = port_lookup_set;
-    else
+    else if (walk_tag_request)
       tag_address = walk_tag_set;
+    else
+      tag_address = port_lookup_set;
   end
 
   emc_sram_32x46 u_tags_low (
