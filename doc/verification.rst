@@ -146,9 +146,11 @@ reference package, element by element, as `Update arithmetic
   again from memory, which keeps what was written before the reset.
 
 Memory starts with a fixed function of the row index. Weights have exponents
-118 to 133 and momentum 112 to 127, and gradient elements have exponents 110 to
-125, so updates stay in the normal range. The random run also sends zeros,
-subnormals, infinities and NaNs.
+112 to 119, momentum 118 to 125 and gradient elements 116 to 123, so that
+``eta * m'`` moves the weights by more than their rounding step. With larger
+weights most updates would round away in BF16, and a lookup could not show a
+missed update or the wrong pair. The random run also sends zeros, subnormals,
+infinities and NaNs.
 
 Where the interface leaves the coefficient pair open, a row accepted between a
 commit being sent and a later ``STATUS`` read that shows ``COMMIT_BUSY`` 0 may

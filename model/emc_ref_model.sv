@@ -41,15 +41,16 @@ package emc_ref_model;
   endfunction
 
   // Return what memory holds for a row that was never written. Weights have
-  // exponents 118 to 133 and momentum 112 to 127, so updates stay normal.
+  // exponents 112 to 119 and momentum 118 to 125, so that eta * m is large
+  // enough to move a weight and a lookup shows which pair a row used.
   function automatic line_t initial_line(input index_t row);
     line_t line;
     logic [31:0] hash;
     logic [7:0] exponent;
     for (int e = 0; e < 128; e++) begin
       hash = mix32(mix32({1'b0, row}) + 32'(e));
-      exponent = (e < 64) ? 8'd118 : 8'd112;
-      exponent = exponent + 8'(hash[3:0]);
+      exponent = (e < 64) ? 8'd112 : 8'd118;
+      exponent = exponent + 8'(hash[2:0]);
       line[16*e +: 16] = {hash[31], exponent, hash[10:4]};
     end
     return line;
@@ -675,7 +676,7 @@ package emc_ref_model;
         end
       end
       if (earliest < 0) begin
-        return $sformatf("write-back of row %h match_count no version from %0d to %0d: %s", row, h.written,
+        return $sformatf("write-back of row %h matches no version from %0d to %0d: %s", row, h.written,
                          h.materialized(), describe_difference(first_alive(h.at(h.materialized())), line, 128));
       end
       if (match_count == 1) begin

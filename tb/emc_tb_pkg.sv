@@ -90,7 +90,7 @@ package emc_tb_pkg;
         default: return {bits[15], 8'hFF, 7'(bits[6:0] | 7'd1)};
       endcase
     end
-    return {bits[15], 8'd110 + 8'(bits[11:8]), bits[6:0]};
+    return {bits[15], 8'd116 + 8'(bits[10:8]), bits[6:0]};
   endfunction
 
   function automatic row_t gradient_row(random_stream stream, int special_percent);

@@ -709,7 +709,7 @@ package emc_tb_runs;
       background_rows = rows;
       background_on = 1;
       fork
-        background(6, 0);
+        background(3, 3);
       join_none
 
       // an odd and then an even number of writes, nothing in flight
@@ -1191,7 +1191,7 @@ package emc_tb_runs;
       background_rows = rows;
       background_on = 1;
       fork
-        background(2, 0);
+        background(2, 1);
       join_none
       for (int round = 0; round < 3; round++) begin
         cycles(300);

@@ -28,12 +28,26 @@ if [ ! -f "$kit_cells" ]; then
 fi
 command -v verilator > /dev/null || { echo "bench: verilator not found"; exit 1; }
 
+# With --faults, the top is renamed and wrapped in a shim that injects one
+# fault a run, and each check must then fail.
+faults=0
+if [ "${1:-}" = "--faults" ]; then
+  faults=1
+  build=build/tb/faults
+fi
+
 # compile, package first
+mkdir -p "$build"
 rtl=(rtl/emc_pkg.sv)
 for file in rtl/*.sv; do
-  [ "$file" = rtl/emc_pkg.sv ] || rtl+=("$file")
+  [ "$file" = rtl/emc_pkg.sv ] && continue
+  if [ $faults -eq 1 ] && [ "$file" = rtl/emc_top.sv ]; then
+    sed 's/^module emc_top\b/module emc_top_real/' "$file" > "$build/emc_top_real.sv"
+    rtl+=("$build/emc_top_real.sv" tb/faults/emc_fault_top.sv)
+  else
+    rtl+=("$file")
+  fi
 done
-mkdir -p "$build"
 echo "bench: building in $build"
 if ! verilator --binary --timing -j "$threads" --top-module emc_tb --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Mdir "$build/obj" \
@@ -41,6 +55,60 @@ if ! verilator --binary --timing -j "$threads" --top-module emc_tb --timescale 1
   tail -30 "$build/build.log"
   echo "bench: build failed"
   exit 1
+fi
+
+# each fault, the run that meets it and the message that must appear
+if [ $faults -eq 1 ]; then
+  cases=(
+    "1 latency lookup tag"
+    "2 latency rsp_valid fell"
+    "3 latency rsp_last is"
+    "4 latency changed between core_clk edges"
+    "5 core_reset req_ready is 1 at edge"
+    "6 core_reset ports not open"
+    "7 axi read address"
+    "8 axi before its victim"
+    "9 axi before the response to its write-back"
+    "10 ring came out as"
+    "11 ring_reset ring_out_valid is not 0"
+    "12 axi write-back of row"
+    "13 flush a second flush"
+    "13 commit a commit while COMMIT_BUSY"
+    "14 latency did not settle"
+    "15 ordering lookup tag"
+    "16 axi AXI_ERRORS"
+    "17 axi axi_awvalid or its payload changed"
+    "18 workload cycles per gradient row"
+    "19 latency a hit took"
+    "20 ring LOOKUPS"
+    "21 ring sticky bits"
+    "22 workload cycles per lookup row"
+    "23 ordering changed its tag"
+    "24 ring not refused at once"
+    "28 axi axi_wlast is"
+    "29 axi write address"
+    "30 flush has had no update"
+    "30 flush is not version"
+    "31 commit BETA reads"
+    "32 latency no outstanding lookup carries\\|lookup tag"
+  )
+  caught=0
+  missed=0
+  for entry in "${cases[@]}"; do
+    read -r fault run text <<< "$entry"
+    log="$build/fault_${fault}_${run}.log"
+    timeout 120 "$build/obj/Vemc_tb" "+test=$run" "+fault=$fault" +period_ns=1 > "$log" 2>&1
+    if grep -q "^ERROR.*$text" "$log" && ! grep -v '^- ' "$log" | tail -1 | grep -q 'BENCH PASS'; then
+      printf 'bench: fault %-3s %-11s caught: %s\n' "$fault" "$run" "$(grep -m1 "^ERROR.*$text" "$log" | cut -c1-110)"
+      caught=$((caught + 1))
+    else
+      printf 'bench: fault %-3s %-11s MISSED, no error with "%s" (log %s)\n' "$fault" "$run" "$text" "$log"
+      missed=$((missed + 1))
+    fi
+  done
+  echo "bench: $caught faults caught, $missed missed"
+  [ $missed -eq 0 ]
+  exit
 fi
 
 # run each entry as sign-off does, with the clock period last
