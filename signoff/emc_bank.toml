@@ -53,3 +53,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# scan chains in the functional mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+reason = "scan_in moves only in the shift mode; in the functional mode scan_en holds every chain, so nothing is taken from it"

@@ -105,3 +105,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_axi_reset_sync.sync_stage", "u_link_reset_sync.sync_stage", "u_rsp_reset_sync.sync_stage"]
+reason = "the core reset pin is sampled for assertion and release alike by a two-flop synchronizer beside each group of core ports"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.sync_stage"]
+reason = "the ring reset pin is sampled for assertion and release alike by the ring node's two-flop synchronizer"
+
+# each domain's reset state, seen by the other domain
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.core_ready", "u_ring_reset.held_rst_n", "u_ring_reset.u_sync.sync_stage[1]"]
+reason = "each domain's reset state crosses through a two-flop synchronizer and cancels the other domain's half of the register access"
+
+# register access between the ring node and the core registers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ring_ack", "u_ring_node.request"]
+reason = "the four-phase request and acknowledge of a register access, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.address", "u_ring_node.wdata", "u_ring_node.write"]
+reason = "held stable from the request until the acknowledge, and taken by the core once the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ring_rdata", "u_regs.ring_status"]
+to = ["u_ring_node.answer"]
+reason = "held stable from the acknowledge until the request falls, and taken by the ring node once the synchronized acknowledge rises"
+
+# scan chains in the functional mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+reason = "scan_in moves only in the shift mode; in the functional mode scan_en holds every chain, so nothing is taken from it"
