@@ -94,12 +94,12 @@ minimum delay of every budget is 0.
      - ``ring_clk``
      - 4,000 ps
      - 4,000 ps
-   * - scan chains 0 to 4, ``shift`` only
+   * - scan chains 0 to 4, ``shift`` and ``layout``
      - ``scan_in[4:0]``, ``scan_out[4:0]``
      - ``core_clk``
      - 4,000 ps
      - 4,000 ps
-   * - scan chain 5, ``shift`` only
+   * - scan chain 5, ``shift`` and ``layout``
      - ``scan_in[5]``, ``scan_out[5]``
      - ``ring_clk``
      - 4,000 ps
