@@ -337,3 +337,146 @@ is given.
    * - second flush
      - refused if a line that was dirty before the first command has not yet
        had the write response of a write-back started after it
+
+Checks seen to fail
+-------------------
+
+Every check of the bench has been seen to fail on a design that breaks its
+rule. A shim (``tb/faults/emc_fault_top.sv``) stands in the place of
+``emc_top``, wraps the real top under another name and injects the fault that
+``+fault=N`` selects. Run::
+
+   tests/bench/run.sh --faults
+
+It builds the shim in ``build/tb/faults/``, runs each fault in the run that
+meets it and fails unless every run reports an error with the expected text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 50 32
+
+   * - fault
+     - run
+     - injected fault
+     - caught by
+   * - 1
+     - ``latency``
+     - one bit of one response beat flipped
+     - the model's lookup check
+   * - 2
+     - ``latency``
+     - ``rsp_valid`` low for one cycle inside a response
+     - contiguous beats
+   * - 3
+     - ``latency``
+     - ``rsp_last`` on beat 2
+     - ``rsp_last`` on the fourth beat only
+   * - 4
+     - ``latency``
+     - ``req_ready`` moves 0.3 ns after the edge
+     - outputs change only at an edge
+   * - 5
+     - ``core_reset``
+     - ``req_ready`` high through the core reset
+     - outputs 0 from the third edge
+   * - 6
+     - ``core_reset``
+     - ``req_ready`` low for 40 cycles after the release
+     - ports open within 24 edges
+   * - 7
+     - ``axi``
+     - an address bit below the line set on every read
+     - burst fields
+   * - 8
+     - ``axi``
+     - write addresses reach memory 300 cycles after the top sent them
+     - victim AW before the fetch's AR
+   * - 9
+     - ``axi``
+     - the top gets a write response at its last W beat, memory's is dropped
+     - no fetch before its row's write response
+   * - 10
+     - ``ring``
+     - one bit of a passing frame flipped
+     - passing frames
+   * - 11
+     - ``ring_reset``
+     - ``ring_out_valid`` high through the ring reset
+     - ``ring_out_valid`` 0 through the reset
+   * - 12
+     - ``axi``
+     - one bit of one write-back beat flipped
+     - the model's write-back check
+   * - 13
+     - ``flush``, ``commit``
+     - a ``COMMAND`` answer of 10 turned into 00
+     - second flush and third commit refused
+   * - 14
+     - ``latency``
+     - one response swallowed
+     - every lookup answered (settling)
+   * - 15
+     - ``ordering``
+     - gradient beats reach the top 40 cycles after they were taken
+     - the model's lookup check
+   * - 16
+     - ``axi``
+     - read error responses turned into OKAY
+     - ``AXI_ERRORS``
+   * - 17
+     - ``axi``
+     - ``axi_awvalid`` dropped before its handshake
+     - valid held to the handshake
+   * - 18
+     - ``workload``
+     - one gradient beat in four refused
+     - ``grad_row_cycles``
+   * - 19
+     - ``latency``
+     - each response's first beat hidden for a cycle
+     - hit latency
+   * - 20
+     - ``ring``
+     - ``LOOKUPS`` read one too high
+     - counters
+   * - 21
+     - ``ring``
+     - ``STATUS.FRAMING`` read as 0
+     - ``STATUS`` bits
+   * - 22
+     - ``workload``
+     - four idle cycles before each response
+     - ``lookup_row_cycles``
+   * - 23
+     - ``ordering``
+     - ``rsp_tag`` changes while a beat waits
+     - tag held while offered
+   * - 24
+     - ``ring``
+     - the refusal of a request to a busy node dropped
+     - refusal at once
+   * - 28
+     - ``axi``
+     - ``axi_wlast`` on the seventh beat
+     - ``axi_wlast`` on the eighth beat only
+   * - 29
+     - ``axi``
+     - write ID with bit 3 set
+     - burst fields
+   * - 30
+     - ``flush``
+     - the first write-back sent to another row
+     - write-back of a clean line, memory after the flush
+   * - 31
+     - ``commit``
+     - one bit of a ``BETA`` read flipped
+     - pair in force
+   * - 32
+     - ``latency``
+     - one response with another tag
+     - tag of an outstanding lookup
+
+The guards that a run reached its case (the second flush and the third commit
+judged, interleaving seen, a lookup arriving before its row's write response,
+half the pairs taken at the same edge) fail as errors too, so a run that stops
+reaching its case fails rather than passes without it.
