@@ -66,12 +66,9 @@ module emc_lane_ctrl
   logic [1:0]        issue_index;
   logic              collision;
   logic              issue_q;
-  logic [3:0]        issue_slot_q;
-  logic [6:0]        issue_line_q;
-  logic              issue_epoch_q;
   logic [STEP_W-1:0] issue_step_q;
 
-  // word that lane 0 takes in a step
+  // word that a lane takes in a step
   function automatic logic [2:0] word_of(input logic [STEP_W-1:0] step, input int lane);
     return 3'((int'(step) / 2) * (2 * LANES_P) + 2 * lane + int'(step) % 2);
   endfunction
@@ -113,9 +110,6 @@ module emc_lane_ctrl
       row_slot <= issue_slot;
       row_line <= issue_line;
       row_epoch <= issue_epoch;
-      issue_slot_q <= issue_slot;
-      issue_line_q <= issue_line;
-      issue_epoch_q <= issue_epoch;
       issue_step_q <= issue_step;
     end
   end
@@ -164,9 +158,9 @@ module emc_lane_ctrl
     // step of this lane
     if (l == 0) begin : g_first
       assign stage_valid[0] = issue_q;
-      assign stage_slot[0] = issue_slot_q;
-      assign stage_line[0] = issue_line_q;
-      assign stage_epoch[0] = issue_epoch_q;
+      assign stage_slot[0] = row_slot;
+      assign stage_line[0] = row_line;
+      assign stage_epoch[0] = row_epoch;
       assign stage_step[0] = issue_step_q;
     end else begin : g_later
       always_ff @(posedge clk) begin
