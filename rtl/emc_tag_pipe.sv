@@ -146,7 +146,6 @@ module emc_tag_pipe
   logic [WAYS-1:0]     s1_tag_match;
   logic [3:0]          s1_miss_match;
   logic                s1_same_row;
-  logic                last_alloc;
   logic [1:0]          last_alloc_entry;
 
   // ---------------------------------------------------------------
@@ -330,10 +329,11 @@ module emc_tag_pipe
         hit_way = 2'(w);
   end
 
-  // a fill allocated one cycle ago is not yet in the stage 0 compare
+  // A fill allocated one cycle ago is not yet in the stage 0 compare. Its
+  // tag write is under way in this cycle.
   always_comb begin
     matched = s1_miss_match;
-    if (s1_same_row && last_alloc)
+    if (s1_same_row && tag_write)
       matched[last_alloc_entry] = 1'b1;
     matched = matched & miss_active;
     matched_entry = '0;
@@ -433,13 +433,10 @@ module emc_tag_pipe
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       tag_write <= 1'b0;
-      last_alloc <= 1'b0;
-    end else begin
+    else
       tag_write <= alloc;
-      last_alloc <= alloc;
-    end
     last_alloc_entry <= alloc_entry;
     tag_write_set <= set;
     tag_write_high <= victim[1];
@@ -460,14 +457,14 @@ module emc_tag_pipe
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       ev_hit <= 1'b0;
-      ev_miss <= 1'b0;
-    end else begin
+    else
       ev_hit <= resolve && !alloc && matched == '0 && !s1_request.row;
-      ev_miss <= alloc;
-    end
   end
+
+  // every allocation writes its tag in the next cycle
+  assign ev_miss = tag_write;
 
   // ---------------------------------------------------------------
   // way state
