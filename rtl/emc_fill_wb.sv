@@ -228,16 +228,16 @@ module emc_fill_wb
       aw_valid <= 1'b0;
       w_valid <= 1'b0;
       w_last <= 1'b0;
-      ev_writeback <= 1'b0;
     end else begin
       aw_valid <= aw_send;
       w_valid <= w_send;
       w_last <= read_taken_last;
-      ev_writeback <= aw_send;
     end
     if (aw_send)
       aw_row <= aw_row_next;
   end
+
+  assign ev_writeback = aw_valid;
 
   // ---------------------------------------------------------------
   // write-backs still waiting for their response

@@ -298,15 +298,16 @@ module emc_rsp_buffer
     if (!rst_n) begin
       rsp_valid <= 1'b0;
       rsp_last <= 1'b0;
-      lk_credit <= 1'b0;
       credits <= 4'(STATION_RSP_CREDITS);
     end else begin
       rsp_valid <= start || streaming;
       rsp_last <= finish;
-      lk_credit <= finish;
       credits <= credits + 4'(rsp_credit) - 4'(start || streaming);
     end
   end
+
+  // the entry frees as its last beat leaves
+  assign lk_credit = rsp_last;
 
   // a response starts with room for all four beats at the station
   start_with_credits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> credits >= 4'd4);
