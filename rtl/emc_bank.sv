@@ -159,7 +159,6 @@ module emc_bank
   logic [BANK_ROW_W-1:0]   slot_row [QUEUE_ROWS];
   logic [QUEUE_ROWS-1:0]   slot_on_line;
   logic [6:0]              slot_line [QUEUE_ROWS];
-  logic [QUEUE_ROWS-1:0]   slot_epoch;
   logic [QUEUE_ROWS-1:0]   slot_done;
   logic                    next_valid;
   logic [3:0]              next_slot;
@@ -213,7 +212,10 @@ module emc_bank
   logic                    engine_idle;
   logic                    start;
   logic [3:0]              start_slot;
-  logic [6:0]              start_line;
+  logic [6:0]              next_line;
+  logic                    next_epoch;
+  logic                    dirtied;
+  logic [6:0]              dirtied_line;
   logic                    done;
   logic [3:0]              done_slot;
   logic [6:0]              probe_line;
@@ -284,10 +286,11 @@ module emc_bank
     .slot_row          (slot_row),
     .slot_on_line      (slot_on_line),
     .slot_line         (slot_line),
-    .slot_epoch        (slot_epoch),
     .slot_done         (slot_done),
     .next_valid        (next_valid),
     .next_slot         (next_slot),
+    .next_line         (next_line),
+    .next_epoch        (next_epoch),
     .empty             (queue_empty),
     .gb_credit         (gb_credit),
     .epoch_busy        (epoch_busy)
@@ -403,8 +406,8 @@ module emc_bank
     .wake               (wake),
     .fill_done          (fill_done),
     .fill_done_line     (fill_done_line),
-    .dirty_set          (start),
-    .dirty_set_line     (start_line),
+    .dirty_set          (dirtied),
+    .dirty_set_line     (dirtied_line),
     .dirty_clear        (dirty_clear),
     .dirty_clear_line   (dirty_clear_line),
     .probe_line         (probe_line),
@@ -529,11 +532,12 @@ module emc_bank
     .scan_en        (scan_en),
     .next_valid     (next_valid),
     .next_slot      (next_slot),
-    .slot_line      (slot_line),
-    .slot_epoch     (slot_epoch),
+    .next_line      (next_line),
+    .next_epoch     (next_epoch),
     .start          (start),
     .start_slot     (start_slot),
-    .start_line     (start_line),
+    .dirtied        (dirtied),
+    .dirtied_line   (dirtied_line),
     .done           (done),
     .done_slot      (done_slot),
     .beta           (beta),

@@ -12,11 +12,12 @@ module emc_lane_ctrl
   // rows the lanes may start, oldest first
   input  logic                  next_valid,
   input  logic [3:0]            next_slot,
-  input  logic [6:0]            slot_line [QUEUE_ROWS],
-  input  logic [QUEUE_ROWS-1:0] slot_epoch,
+  input  logic [6:0]            next_line,
+  input  logic                  next_epoch,
   output logic                  start,
   output logic [3:0]            start_slot,
-  output logic [6:0]            start_line,
+  output logic                  dirtied,
+  output logic [6:0]            dirtied_line,
   output logic                  done,
   output logic [3:0]            done_slot,
 
@@ -76,8 +77,8 @@ module emc_lane_ctrl
   always_comb begin
     issue_new = !row_active;
     issue_slot = row_active ? row_slot : next_slot;
-    issue_line = row_active ? row_line : slot_line[next_slot];
-    issue_epoch = row_active ? row_epoch : slot_epoch[next_slot];
+    issue_line = row_active ? row_line : next_line;
+    issue_epoch = row_active ? row_epoch : next_epoch;
     issue_step = row_active ? row_step : '0;
     issue_index = 2'(word_of(issue_step, 0));
   end
@@ -88,7 +89,16 @@ module emc_lane_ctrl
 
   assign start = issue && issue_new;
   assign start_slot = next_slot;
-  assign start_line = slot_line[next_slot];
+
+  // mark the line dirty one cycle after its row starts, which no victim
+  // choice can see since the row holds the line
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      dirtied <= 1'b0;
+    else
+      dirtied <= start;
+    dirtied_line <= next_line;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -38,10 +38,11 @@ module emc_slot_table
   output logic [BANK_ROW_W-1:0]       slot_row [QUEUE_ROWS],
   output logic [QUEUE_ROWS-1:0]       slot_on_line,
   output logic [6:0]                  slot_line [QUEUE_ROWS],
-  output logic [QUEUE_ROWS-1:0]       slot_epoch,
   output logic [QUEUE_ROWS-1:0]       slot_done,
   output logic                        next_valid,
   output logic [3:0]                  next_slot,
+  output logic [6:0]                  next_line,
+  output logic                        next_epoch,
   output logic                        empty,
 
   output logic                        gb_credit,
@@ -57,6 +58,10 @@ module emc_slot_table
   logic [QUEUE_ROWS*(QUEUE_ROWS-1)/2-1:0] later;
   logic [QUEUE_ROWS-1:0]  older [QUEUE_ROWS];
   logic [QUEUE_ROWS-1:0]  ready;
+  logic [QUEUE_ROWS-1:0]  slot_epoch;
+  logic [QUEUE_ROWS-1:0]  candidates;
+  logic                   oldest_valid;
+  logic [3:0]             oldest_slot;
   logic [QUEUE_ROWS-1:0]  arriving;
 
   for (genvar q = 0; q < QUEUE_ROWS; q++) begin : g_slot
@@ -165,15 +170,31 @@ module emc_slot_table
           older[i][j] = 1'b0;
   end
 
-  // oldest row that the lanes may start
+  // Pick the oldest row that the lanes may start one cycle ahead, leaving
+  // out a row that starts in this cycle. A row stays ready until it starts,
+  // and a later row of a line is ready only with the earlier one, so the
+  // pick never puts a later row of a line first.
   always_comb begin
-    next_valid = 1'b0;
-    next_slot = '0;
+    candidates = ready;
+    if (start)
+      candidates[start_slot] = 1'b0;
+    oldest_valid = 1'b0;
+    oldest_slot = '0;
     for (int q = 0; q < QUEUE_ROWS; q++)
-      if (ready[q] && (older[q] & ready) == '0) begin
-        next_valid = 1'b1;
-        next_slot = 4'(q);
+      if (candidates[q] && (older[q] & candidates) == '0) begin
+        oldest_valid = 1'b1;
+        oldest_slot = 4'(q);
       end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      next_valid <= 1'b0;
+    else
+      next_valid <= oldest_valid;
+    next_slot <= oldest_slot;
+    next_line <= slot_line[oldest_slot];
+    next_epoch <= slot_epoch[oldest_slot];
   end
 
   assign empty = slot_valid == '0 && !first_valid;
