@@ -94,9 +94,9 @@ random state.
        burst fields (ID ``{0, bank}``, address ``row * 256``, length 7, size 5,
        INCR), ``axi_wlast`` on the eighth beat, valid and payload held until
        the handshake, one read outstanding per ID, no fetch of a row before
-       the write response of its write-back, and, where a run has filled a set
-       with dirty lines, the victim's AW and last W handshakes before the
-       fetch's AR. Every line written is checked by the model.
+       the write response of its write-back, and the AW and last W handshakes
+       of a bank's write-back before any later AR of that bank (see below).
+       Every line written is checked by the model.
    * - ring master
      - ``tb/emc_tb_ring_master.sv``
      - Sends one request at a time, or a second one on purpose, and fills free
@@ -158,6 +158,15 @@ use either pair, whole. The model then keeps every value the row can take and
 drops the ones that a lookup, a write-back or a memory compare rules out. A
 commit answered with status 10 or 01 is struck from every row. A commit lost to
 a ring reset stays open until ``BETA`` and ``ETA`` show which pair is current.
+
+A fetch cannot be matched to its victim at the port, so the order of
+write-backs and fetches is checked in two ways. Because a bank issues its next
+AR only after the last beat of its previous read, a write burst of that bank
+seen at the port before that beat was issued before the AR, and its AW and last
+W handshakes must both come before the AR's handshake. This holds for every
+write-back outside a flush (a flush's write-backs are not victims, and
+Interface does not order them). Where a run has filled a set with dirty lines,
+the fetch into that set must also follow a complete write-back of that set.
 
 Counters are compared with the ports once traffic has settled: ``LOOKUPS`` and
 ``GRAD_ROWS`` with the accepted transfers, ``MISSES`` with the AR handshakes,
@@ -388,9 +397,9 @@ meets it and fails unless every run reports an error with the expected text.
      - an address bit below the line set on every read
      - burst fields
    * - 8
-     - ``axi``
+     - ``axi``, ``random``
      - write addresses reach memory 300 cycles after the top sent them
-     - victim AW before the fetch's AR
+     - victim AW before the fetch's AR, in the filled set and in general
    * - 9
      - ``axi``
      - the top gets a write response at its last W beat, memory's is dropped

@@ -68,6 +68,15 @@ module emc_tb_axi_memory
     bit answered;
   endclass
 
+  // A fetch's address, with the end of the bank's read before it. The bank
+  // issues an AR only after the previous burst's last beat, so a write seen
+  // at the port before that beat was issued before this AR.
+  class fetch_record;
+    longint cycle;
+    longint previous_end;
+    bit in_flush;
+  endclass
+
   class read_burst;
     logic [AXI_ID_W-1:0] id;
     index_t row;
@@ -84,6 +93,8 @@ module emc_tb_axi_memory
   read_burst reads[16];
   longint last_ar_edge[index_t];
   longint victim_edge[int];
+  fetch_record fetches[8][$];
+  longint read_end[8];
 
   // handshakes computed for the coming edge
   bit aw_taken;
@@ -111,6 +122,9 @@ module emc_tb_axi_memory
     w_next = 0;
     foreach (reads[i]) begin
       reads[i] = null;
+    end
+    foreach (read_end[b]) begin
+      read_end[b] = -1;
     end
     r_burst = null;
     b_burst = null;
@@ -156,6 +170,10 @@ module emc_tb_axi_memory
     end
     last_ar_edge.delete();
     victim_edge.delete();
+    foreach (fetches[b]) begin
+      fetches[b].delete();
+      read_end[b] = -1;
+    end
     r_burst = null;
     b_burst = null;
     r_last_id = -1;
@@ -184,12 +202,23 @@ module emc_tb_axi_memory
   // Write a burst that has its address and all its data
   function automatic void commit(write_burst burst, longint cycle);
     string message;
+    longint first;
     if (!burst.addressed || (burst.beats != LINE_BEATS) || burst.committed) begin
       return;
     end
     message = model.check_writeback(burst.row, burst.data);
     if (message != "") begin
       fail(message);
+    end
+
+    // every fetch issued after this write must come after its AW and last beat
+    first = (burst.first_w_edge < burst.aw_edge) ? burst.first_w_edge : burst.aw_edge;
+    foreach (fetches[burst.id[2:0]][i]) begin
+      if ((fetches[burst.id[2:0]][i].cycle <= cycle) && (fetches[burst.id[2:0]][i].previous_end > first)
+          && !fetches[burst.id[2:0]][i].in_flush) begin
+        fail($sformatf("bank %0d fetch at edge %0d passed the write-back of row %h, seen at the port from edge %0d and complete at edge %0d",
+                       burst.id[2:0], fetches[burst.id[2:0]][i].cycle, burst.row, first, cycle));
+      end
     end
     memory.write(burst.row, burst.data);
     burst.committed = 1;
@@ -203,6 +232,7 @@ module emc_tb_axi_memory
     string message;
     write_burst burst;
     read_burst read;
+    fetch_record fetch;
     int choices[$];
     int pick;
     index_t row;
@@ -221,6 +251,7 @@ module emc_tb_axi_memory
         r_burst.next_beat++;
         r_burst.ready_edge = cycle + (stream.chance(r_gap_percent) ? longint'(stream.range(1, 3)) : 0);
         if (r_burst.next_beat == LINE_BEATS) begin
+          read_end[r_burst.id[2:0]] = cycle - 1;
           if (r_burst.resp[1]) begin
             error_bursts++;
           end
@@ -356,6 +387,15 @@ module emc_tb_axi_memory
           end
           victim_checks++;
           expect_victim_set[int'(axi_arid[2:0])] = -1;
+        end
+
+        fetch = new();
+        fetch.cycle = cycle;
+        fetch.previous_end = read_end[axi_arid[2:0]];
+        fetch.in_flush = flush_running;
+        fetches[axi_arid[2:0]].push_back(fetch);
+        if (fetches[axi_arid[2:0]].size() > 8) begin
+          void'(fetches[axi_arid[2:0]].pop_front());
         end
 
         read = new();

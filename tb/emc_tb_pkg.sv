@@ -172,6 +172,7 @@ package emc_tb_pkg;
   bit r_interleave = 1;
   int b_error_percent = 0;
   int r_error_percent = 0;
+  bit flush_running = 0;
   int expect_victim_set[8] = '{default: -1};
   longint expect_victim_edge[8] = '{default: 0};
 
@@ -271,6 +272,7 @@ package emc_tb_pkg;
     foreach (expect_victim_set[b]) begin
       expect_victim_set[b] = -1;
     end
+    flush_running = 0;
   endfunction
 
 endpackage

@@ -225,6 +225,9 @@ package emc_tb_runs;
         REG_BETA: message = coefficients.current_read(1, value, settled_pair);
         REG_ETA: message = coefficients.current_read(0, value, settled_pair);
         REG_STATUS: begin
+          if (!value[0]) begin
+            flush_running = 0;
+          end
           message = coefficients.status_read(value[1], value[4]);
           if (!value[1] && (coefficients.answered_count == coefficients.sent_count)) begin
             settled_pair = 1;
@@ -269,6 +272,9 @@ package emc_tb_runs;
     // Start a write, registering a commit or a shadow value with the model
     function ring_request write_start(logic [4:0] address, logic [31:0] value, output int commit_id);
       commit_id = -1;
+      if ((address == REG_COMMAND) && value[1]) begin
+        flush_running = 1;
+      end
       if ((address == REG_COMMAND) && value[0]) begin
         if (!coefficients.shadow_known()) begin
           fail("a commit was sent while the shadow pair was unknown");
@@ -630,6 +636,7 @@ package emc_tb_runs;
       make_dirty(rows);
       set_pair(32'h3F70_0000, 32'h3C00_0000);
       set_pair(32'h3F68_0000, 32'h3C08_0000);
+      flush_running = 1;
       request = ring_send(1, REG_COMMAND, 32'h2);
       while (!request.sent) begin
         @(ring_tick);
@@ -737,7 +744,8 @@ package emc_tb_runs;
 
       // a flush command in flight
       for (int k = 1; k <= 5; k += 2) begin
-        request = ring_send(1, REG_COMMAND, 32'h2);
+        flush_running = 1;
+      request = ring_send(1, REG_COMMAND, 32'h2);
         while (!request.sent) begin
           @(ring_tick);
         end
@@ -1133,6 +1141,7 @@ package emc_tb_runs;
             fail("flush: a gradient row was taken while the flush was busy");
           end
           if ((status_read.status == STATUS_DONE) && !status_read.data[0]) begin
+            flush_running = 0;
             break;
           end
         end

@@ -68,6 +68,7 @@ if [ $faults -eq 1 ]; then
     "6 core_reset ports not open"
     "7 axi read address"
     "8 axi before its victim"
+    "8 random passed the write-back"
     "9 axi before the response to its write-back"
     "10 ring came out as"
     "11 ring_reset ring_out_valid is not 0"
