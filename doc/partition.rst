@@ -74,7 +74,7 @@ Responses
 
 ``rsp_valid``, ``rsp_data``, ``rsp_tag``, ``rsp_last``: four beats of one
 lookup in consecutive cycles. The bank starts a response only when it holds
-four response credits. It starts with ``STATION_RSP_CREDITS`` (8) and gets one
+four response credits. It starts with ``STATION_RSP_CREDITS`` (4) and gets one
 back by a pulse of ``rsp_credit`` for each beat the station passes on.
 
 AXI requests

@@ -35,9 +35,9 @@ package emc_pkg;
   localparam int RSP_ENTRIES = 4;
 
   // credits that a station grants its bank at reset
-  localparam int STATION_RSP_CREDITS = 8;
+  localparam int STATION_RSP_CREDITS = 4;
   localparam int STATION_AW_CREDITS = 2;
-  localparam int STATION_W_CREDITS = 8;
+  localparam int STATION_W_CREDITS = 2;
   localparam int STATION_AR_CREDITS = 2;
 
   // register ring
