@@ -85,8 +85,8 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=reset_core",
-      "+test=reset_ring",
+      "+test=core_reset",
+      "+test=ring_reset",
       "+test=ordering",
       "+test=axi",
       "+test=flush",
