@@ -16,6 +16,7 @@ foreach liberty $::env(SYNTH_LIBERTY) {
 foreach lef $::env(SYNTH_LEF) {
   read_lef $lef
 }
+puts "synthesis: $level, [llength $::env(SYNTH_LIBERTY)] Liberty files"
 
 # Bar DFFHQx4, because it has no scan twin and the flops are swapped to scan
 # flops after the floorplan. Bar the scan flops, clock gates, latches and
@@ -41,6 +42,7 @@ set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
+puts "synthesis: [llength $clock_gates] clock gates kept"
 
 # constraints of the functional mode
 read_sdc -read_dir /opt/signoff [file join constraints $level.func.sdc]
@@ -51,3 +53,4 @@ report_results > [file join $out results.txt]
 report_cell_usage > [file join $out cells.txt]
 report_checks -path_count 20 > [file join $out paths.txt]
 write_netlist [file join $out synth.v]
+puts "synthesis: [file join $out synth.v] written"
