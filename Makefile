@@ -29,9 +29,11 @@ FLOORPLAN_CHECK_TARGET ?= check-emc_bank
 PLACED_DEF_emc_bank ?= build/emc_bank/5_place.def
 PLACED_NETLIST_emc_bank ?= build/emc_bank/5_place.v
 
-# sources and testbench at each level
+# Sources and testbench at each level. Mutants join once the testbench
+# passes, and coverage at RTL freeze.
+DESIGN_CHECKS ?= lock,design,bench
 $(addprefix signoff-design-,$(LEVELS)): signoff-design-%:
-	$(SIGNOFF) signoff/$*.toml --only lock,design,bench
+	$(SIGNOFF) signoff/$*.toml --only $(DESIGN_CHECKS)
 
 # constraints before routing: the bank on its placed layout, the top on its
 # synthesized netlist
