@@ -62,7 +62,7 @@ Top-level ports
 ---------------
 
 Every budget counts from the mean clock arrival at the registers of its clock,
-as the sign-off helper ``at_mean_arrival`` gives it. Every input is driven by
+as the sign-off procedure ``at_mean_arrival`` gives it. Every input is driven by
 ``BUFx4_ASAP7_75t_R``, clocks included, and every output sees 4 fF. The
 minimum delay of every budget is 0.
 
