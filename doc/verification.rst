@@ -110,8 +110,9 @@ random state.
      - ``tb/emc_tb_port_check.sv``
      - Checks that every valid and ready output changes only at an edge of
        its own clock, that all of them are 0 from the third edge after
-       ``core_rst_n`` falls until it rises, and that the ports open within 24
-       edges of the release.
+       ``core_rst_n`` falls until it rises, that the ports open within 24
+       edges of the release, and that ``axi_bready`` and ``axi_rready`` stay
+       1 from then on.
    * - runs
      - ``tb/emc_tb_runs.sv``
      - The run sequences, the register accesses and the flush, counter and
@@ -464,6 +465,10 @@ meets it and fails unless every run reports an error with the expected text.
      - ``ring``
      - the refusal of a request to a busy node dropped
      - refusal at once
+   * - 25
+     - ``axi``
+     - ``axi_rready`` low for a while outside reset
+     - response readies 1 outside reset
    * - 28
      - ``axi``
      - ``axi_wlast`` on the seventh beat

@@ -30,6 +30,7 @@ module emc_tb_port_check
   longint release_edge;
   bit [5:0] open_seen;
   bit [7:0] closed_fault;
+  bit ready_fault;
   logic [7:0] outputs;
 
   initial begin
@@ -40,6 +41,7 @@ module emc_tb_port_check
     release_edge = -1;
     open_seen = '1;
     closed_fault = '0;
+    ready_fault = 0;
   end
 
   assign outputs = {req_ready, grad_ready, rsp_valid, axi_awvalid, axi_wvalid, axi_arvalid, axi_bready, axi_rready};
@@ -87,6 +89,7 @@ module emc_tb_port_check
         in_reset = 1;
         fall_edge = cycle;
         closed_fault = '0;
+        ready_fault = 0;
       end
 
       // every valid and ready output is 0 after the second edge, so no
@@ -105,6 +108,12 @@ module emc_tb_port_check
         in_reset = 0;
         release_edge = cycle;
         open_seen = '0;
+      end
+
+      // the AXI response readies stay 1 outside reset
+      if ((open_seen == '1) && ((axi_bready !== 1'b1) || (axi_rready !== 1'b1)) && !ready_fault) begin
+        fail($sformatf("axi_bready is %b and axi_rready is %b outside reset", axi_bready, axi_rready));
+        ready_fault = 1;
       end
 
       // the ports open again within 24 cycles of the release

@@ -98,6 +98,7 @@ module emc_top
   logic [1:0]              d_bresp;
   logic [AXI_ADDR_W-1:0]   d_araddr;
   logic [1:0]              d_rresp;
+  logic                    d_rready;
   logic                    d_ring_out_valid;
   logic [RING_FRAME_W-1:0] d_ring_out_frame;
 
@@ -146,7 +147,7 @@ module emc_top
     .axi_arsize     (axi_arsize),
     .axi_arburst    (axi_arburst),
     .axi_rvalid     (axi_rvalid),
-    .axi_rready     (axi_rready),
+    .axi_rready     (d_rready),
     .axi_rid        (axi_rid),
     .axi_rdata      (axi_rdata),
     .axi_rresp      (d_rresp),
@@ -407,6 +408,10 @@ module emc_top
 
   // read address and data
   always_comb begin
+    axi_rready = d_rready;
+    if ((fault == 25) && (aw_bursts == 2)) begin
+      axi_rready = 1'b0;
+    end
     axi_araddr = d_araddr;
     if ((fault == 7) && (aw_bursts > 0)) begin
       axi_araddr[3] = 1'b1;

@@ -86,6 +86,7 @@ if [ $faults -eq 1 ]; then
     "22 workload cycles per lookup row"
     "23 ordering changed its tag"
     "24 ring not refused at once"
+    "25 axi outside reset"
     "28 axi axi_wlast is"
     "29 axi write address"
     "30 flush has had no update"
