@@ -469,6 +469,14 @@ meets it and fails unless every run reports an error with the expected text.
      - ``axi``
      - ``axi_rready`` low for a while outside reset
      - response readies 1 outside reset
+   * - 26
+     - ``commit``
+     - ``STATUS.EPOCH`` read inverted
+     - epoch after the commits performed
+   * - 27
+     - ``ring``
+     - a response frame out of an idle node
+     - frames only for an access in flight
    * - 28
      - ``axi``
      - ``axi_wlast`` on the seventh beat
@@ -489,6 +497,14 @@ meets it and fails unless every run reports an error with the expected text.
      - ``latency``
      - one response with another tag
      - tag of an outstanding lookup
+   * - 33
+     - ``ring``
+     - the address of the node's response to an ``ETA`` read changed
+     - response matches its request
+   * - 34
+     - ``ring``
+     - ``HITS`` read 1000 too high
+     - ``HITS`` below the lookups that could hit
 
 The guards that a run reached its case (the second flush and the third commit
 judged, interleaving seen, a lookup arriving before its row's write response,

@@ -170,6 +170,7 @@ module emc_top
   int aw_bursts;
   int w_beats;
   int ring_frames;
+  int ring_cycle;
   logic [1:0] quarter;
   bit delayed_ready;
 
@@ -200,6 +201,7 @@ module emc_top
 
   always @(posedge ring_clk) begin
     ring_in_reset <= !ring_rst_n;
+    ring_cycle <= ring_cycle + 1;
     if (d_ring_out_valid && !d_ring_out_frame[40]) begin
       ring_frames <= ring_frames + 1;
     end
@@ -217,6 +219,7 @@ module emc_top
     aw_bursts = 0;
     w_beats = 0;
     ring_frames = 0;
+    ring_cycle = 0;
     quarter = 0;
   end
 
@@ -446,6 +449,20 @@ module emc_top
     end
     if ((fault == 24) && d_ring_out_frame[40] && (d_ring_out_frame[38:37] == 2'b10)) begin
       ring_out_valid = 1'b0;
+    end
+    if ((fault == 26) && d_ring_out_frame[40] && !d_ring_out_frame[39] && (d_ring_out_frame[36:32] == 5'h05)) begin
+      ring_out_frame[4] = !d_ring_out_frame[4];
+    end
+    if ((fault == 27) && !d_ring_out_valid && (ring_cycle == 200)) begin
+      ring_out_valid = 1'b1;
+      ring_out_frame = {7'd0, 1'b1, 40'h00_0000_0000};
+    end
+    if ((fault == 33) && d_ring_out_valid && d_ring_out_frame[40] && (d_ring_out_frame[47:41] == 7'd0)
+        && (d_ring_out_frame[36:32] == 5'h03)) begin
+      ring_out_frame[32] = 1'b0;
+    end
+    if ((fault == 34) && d_ring_out_frame[40] && !d_ring_out_frame[39] && (d_ring_out_frame[36:32] == 5'h09)) begin
+      ring_out_frame[31:0] = d_ring_out_frame[31:0] + 32'd1000;
     end
   end
 

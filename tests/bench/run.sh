@@ -87,12 +87,16 @@ if [ $faults -eq 1 ]; then
     "23 ordering changed its tag"
     "24 ring not refused at once"
     "25 axi outside reset"
+    "26 commit STATUS.EPOCH"
+    "27 ring with no access in flight"
+    "33 ring response 01"
     "28 axi axi_wlast is"
     "29 axi write address"
     "30 flush has had no update"
     "30 flush is not version"
     "31 commit BETA reads"
     "32 latency no outstanding lookup carries\\|lookup tag"
+    "34 ring HITS is"
   )
   caught=0
   missed=0
