@@ -197,14 +197,15 @@ module emc_input_stage
 
   // Decide the gradient beat first: a lookup may leave in the same cycle as
   // an older first beat to its bank, because the bank orders gradient first.
+  // No credit is tested here, because a request is only accepted with a
+  // credit of its bank to spare (see the ready registers below).
   logic                   grad_go;
   logic                   first_go;
   logic                   lookup_go;
 
-  assign grad_go = grad_head_valid && !cfg_go
-             && (!grad_head_first || (gb_credits[grad_head_bank] != '0 && grad_head_wait == '0));
+  assign grad_go = grad_head_valid && !cfg_go && (!grad_head_first || grad_head_wait == '0);
   assign first_go = grad_go && grad_head_first;
-  assign lookup_go = lookup_head_valid && lk_credits[lookup_head_bank] != '0
+  assign lookup_go = lookup_head_valid
              && (lookup_head_wait == '0 || (lookup_head_wait == 2'd1 && first_go && grad_head_bank == lookup_head_bank));
 
   // count down the waits
@@ -331,6 +332,22 @@ module emc_input_stage
     grad_entry_data <= grad_pin_data;
   end
 
+  // Count a dispatched request against its bank one cycle later, which
+  // keeps the credit counters off the dispatch decision. Meanwhile the
+  // request still counts as owed.
+  logic [BANKS-1:0] lookup_sent;
+  logic [BANKS-1:0] row_sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_sent <= '0;
+      row_sent <= '0;
+    end else begin
+      lookup_sent <= lk_valid;
+      row_sent <= gb_valid & {BANKS{grad_head_first}};
+    end
+  end
+
   // keep the credits
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
@@ -338,13 +355,12 @@ module emc_input_stage
         lk_credits[b] <= 3'(RSP_ENTRIES);
         gb_credits[b] <= 5'(QUEUE_ROWS);
       end else begin
-        // select the count late, after the dispatch decision
-        case ({lookup_go && lookup_head_bank == BANK_W'(b), lk_credit[b]})
+        case ({lookup_sent[b], lk_credit[b]})
           2'b10:   lk_credits[b] <= lk_credits[b] - 1'b1;
           2'b01:   lk_credits[b] <= lk_credits[b] + 1'b1;
           default: lk_credits[b] <= lk_credits[b];
         endcase
-        case ({first_go && grad_head_bank == BANK_W'(b), gb_credit[b]})
+        case ({row_sent[b], gb_credit[b]})
           2'b10:   gb_credits[b] <= gb_credits[b] - 1'b1;
           2'b01:   gb_credits[b] <= gb_credits[b] + 1'b1;
           default: gb_credits[b] <= gb_credits[b];
@@ -439,9 +455,11 @@ module emc_input_stage
       logic [2:0] lookups_owed;
       logic [2:0] rows_owed;
       lookups_owed = 3'(lookup_pin_valid && lookup_pin_bank == BANK_W'(b))
-                   + 3'(lookup_entry_valid && lookup_entry_bank == BANK_W'(b));
+                   + 3'(lookup_entry_valid && lookup_entry_bank == BANK_W'(b))
+                   + 3'(lookup_sent[b]);
       rows_owed = 3'(grad_pin_valid && grad_pin_first && grad_pin_bank == BANK_W'(b))
-                + 3'(grad_entry_valid && grad_entry_first && grad_entry_bank == BANK_W'(b));
+                + 3'(grad_entry_valid && grad_entry_first && grad_entry_bank == BANK_W'(b))
+                + 3'(row_sent[b]);
       lookup_spare[b] = lk_credits[b] > lookups_owed;
       lookup_spare_taken[b] = lk_credits[b] > lookups_owed + 3'd1;
       row_spare[b] = gb_credits[b] > 5'(rows_owed);
@@ -532,7 +550,9 @@ module emc_input_stage
     lookup_go |-> lookup_head_wait == '0 || (lookup_head_wait == 2'd1 && first_go && grad_head_bank == lookup_head_bank));
   row_after_older_lookups: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     first_go |-> grad_head_wait == '0);
-  lookup_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lookup_go |-> lk_credits[lookup_head_bank] != '0);
-  row_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) first_go |-> gb_credits[grad_head_bank] != '0);
+  lookup_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    lookup_head_valid |-> lk_credits[lookup_head_bank] > 3'(lookup_sent[lookup_head_bank]));
+  row_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (grad_head_valid && grad_head_first) |-> gb_credits[grad_head_bank] > 5'(row_sent[grad_head_bank]));
 
 endmodule
