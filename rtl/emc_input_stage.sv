@@ -55,8 +55,9 @@ module emc_input_stage
 );
 
   // Cycles from the dispatch of a first beat or flush_start until the bank's
-  // answer (epoch_busy, flush_done) is seen here. That covers three registers
-  // out, up to ten cycles in the bank and three registers back.
+  // answer (epoch_busy, flush_done) is seen here. That covers the relay and
+  // the bank's input register out, up to ten cycles in the bank and the relay
+  // back, with room to spare.
   localparam int RETURN_WAIT = 16;
   localparam int WAIT_W = $clog2(RETURN_WAIT + 1);
   localparam int BANK_W = $clog2(BANKS);

@@ -1,4 +1,4 @@
-// Relay station for four banks
+// Request relay for four banks
 
 module emc_relay
   import emc_pkg::*;
@@ -23,7 +23,7 @@ module emc_relay
   input  logic                         in_cfg_slot,
   input  logic                         in_flush_start,
 
-  // dispatch to the stations
+  // dispatch to the banks
   output logic [PORTS-1:0]             lk_valid,
   output logic [BANK_ROW_W-1:0]        lk_row,
   output logic [REQ_TAG_W-1:0]         lk_tag,
@@ -37,7 +37,7 @@ module emc_relay
   output logic                         cfg_slot,
   output logic                         flush_start,
 
-  // returns from the stations
+  // returns from the banks
   input  logic [PORTS-1:0]             in_lk_credit,
   input  logic [PORTS-1:0]             in_gb_credit,
   input  logic [PORTS-1:0][1:0]        in_epoch_busy,

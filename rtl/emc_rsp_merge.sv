@@ -13,10 +13,10 @@ module emc_rsp_merge
   input  logic                                  rst_n,
   input  logic                                  scan_en,
 
-  // banks that join here
-  input  logic [BANK_INPUTS-1:0]                bank_valid,
-  input  logic [BANK_INPUTS-1:0][BEAT_BITS-1:0] bank_beat,
-  output logic [BANK_INPUTS-1:0]                bank_credit,
+  // stations of the banks that join here
+  input  logic [BANK_INPUTS-1:0]                station_valid,
+  input  logic [BANK_INPUTS-1:0][BEAT_BITS-1:0] station_beat,
+  output logic [BANK_INPUTS-1:0]                station_pass,
 
   // the chain from the west
   input  logic                                  chain_valid,
@@ -34,48 +34,44 @@ module emc_rsp_merge
   localparam int INPUTS = BANK_INPUTS + FIRST_BANK;
   localparam int CREDIT_W = $clog2(OUT_CREDITS + 1);
 
-  logic [INPUTS-1:0]                in_valid;
-  logic [INPUTS-1:0][BEAT_BITS-1:0] in_beat;
-  logic [INPUTS-1:0]                fifo_empty;
-  logic [INPUTS-1:0][BEAT_BITS-1:0] fifo_head;
-  logic [INPUTS-1:0]                push;
-  logic [INPUTS-1:0]                pop;
   logic [INPUTS-1:0]                avail;
   logic [INPUTS-1:0][BEAT_BITS-1:0] head;
   logic [INPUTS-1:0]                grant;
   logic [INPUTS-1:0]                passed;
 
-  // gather the inputs
+  // queue the chain, bypassed when empty
   if (CHAIN_INPUT) begin : g_chain
-    assign in_valid[0] = chain_valid;
-    assign in_beat[0] = chain_beat;
-  end
+    logic                 chain_empty;
+    logic [BEAT_BITS-1:0] chain_head;
+    logic                 chain_push;
+    logic                 chain_pop;
 
-  for (genvar i = 0; i < BANK_INPUTS; i++) begin : g_bank
-    assign in_valid[FIRST_BANK+i] = bank_valid[i];
-    assign in_beat[FIRST_BANK+i] = bank_beat[i];
-  end
+    assign chain_push = chain_valid && !(passed[0] && chain_empty);
+    assign chain_pop = passed[0] && !chain_empty;
 
-  // queue each input, bypassed when empty
-  for (genvar i = 0; i < INPUTS; i++) begin : g_input
-    localparam int DEPTH = (CHAIN_INPUT && i == 0) ? CHAIN_DEPTH : STATION_RSP_CREDITS;
     emc_fifo #(
       .WIDTH (BEAT_BITS),
-      .DEPTH (DEPTH)
+      .DEPTH (CHAIN_DEPTH)
     ) u_fifo (
       .clk       (clk),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
-      .push      (push[i]),
-      .push_data (in_beat[i]),
-      .pop       (pop[i]),
-      .head_data (fifo_head[i]),
-      .empty     (fifo_empty[i]),
+      .push      (chain_push),
+      .push_data (chain_beat),
+      .pop       (chain_pop),
+      .head_data (chain_head),
+      .empty     (chain_empty),
       .full      ()
     );
 
-    assign avail[i] = !fifo_empty[i] || in_valid[i];
-    assign head[i] = fifo_empty[i] ? in_beat[i] : fifo_head[i];
+    assign avail[0] = !chain_empty || chain_valid;
+    assign head[0] = chain_empty ? chain_beat : chain_head;
+  end
+
+  for (genvar i = 0; i < BANK_INPUTS; i++) begin : g_station
+    assign avail[FIRST_BANK+i] = station_valid[i];
+    assign head[FIRST_BANK+i] = station_beat[i];
+    assign station_pass[i] = passed[FIRST_BANK+i];
   end
 
   // Start a response only with room for all its beats downstream, so that
@@ -112,8 +108,6 @@ module emc_rsp_merge
   end
 
   assign passed = grant & avail;
-  assign pop = passed & ~fifo_empty;
-  assign push = in_valid & ~(passed & fifo_empty);
 
   // hold the arbiter for a whole response
   always_ff @(posedge clk) begin
@@ -136,25 +130,17 @@ module emc_rsp_merge
     out_beat <= beat;
   end
 
-  // return a credit for every beat passed on
-  logic [INPUTS-1:0] passed_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      passed_q <= '0;
-    end else begin
-      passed_q <= passed;
-    end
-  end
-
+  // return a chain credit for every chain beat passed on
   if (CHAIN_INPUT) begin : g_chain_credit
-    assign chain_credit = passed_q[0];
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        chain_credit <= 1'b0;
+      end else begin
+        chain_credit <= passed[0];
+      end
+    end
   end else begin : g_no_chain_credit
     assign chain_credit = 1'b0;
-  end
-
-  for (genvar i = 0; i < BANK_INPUTS; i++) begin : g_bank_credit
-    assign bank_credit[i] = passed_q[FIRST_BANK+i];
   end
 
   // beats of a response stay together

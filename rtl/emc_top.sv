@@ -288,29 +288,29 @@ module emc_top
     .axi_errors      (ret_axi_errors)
   );
 
-  // relays for the west and east halves
+  // Relays for the west and east halves drive their four banks directly.
   localparam int HALF = BANKS / 2;
 
-  logic [BANKS-1:0]            st_lk_valid;
-  logic [1:0][BANK_ROW_W-1:0]  st_lk_row;
-  logic [1:0][REQ_TAG_W-1:0]   st_lk_tag;
-  logic [BANKS-1:0]            st_gb_valid;
-  logic [1:0]                  st_gb_first;
-  logic [1:0]                  st_gb_last;
-  logic [1:0][BANK_ROW_W-1:0]  st_gb_row;
-  logic [1:0]                  st_gb_epoch;
-  logic [1:0][BEAT_W-1:0]      st_gb_data;
-  logic [1:0]                  st_cfg_valid;
-  logic [1:0]                  st_cfg_slot;
-  logic [1:0]                  st_flush_start;
-  logic [BANKS-1:0]            st_lk_credit;
-  logic [BANKS-1:0]            st_gb_credit;
-  logic [BANKS-1:0][1:0]       st_epoch_busy;
-  logic [BANKS-1:0]            st_flush_done;
-  logic [BANKS-1:0]            st_ev_hit;
-  logic [BANKS-1:0]            st_ev_miss;
-  logic [BANKS-1:0]            st_ev_writeback;
-  logic [BANKS-1:0]            st_ev_axi_error;
+  logic [BANKS-1:0]            relay_lk_valid;
+  logic [1:0][BANK_ROW_W-1:0]  relay_lk_row;
+  logic [1:0][REQ_TAG_W-1:0]   relay_lk_tag;
+  logic [BANKS-1:0]            relay_gb_valid;
+  logic [1:0]                  relay_gb_first;
+  logic [1:0]                  relay_gb_last;
+  logic [1:0][BANK_ROW_W-1:0]  relay_gb_row;
+  logic [1:0]                  relay_gb_epoch;
+  logic [1:0][BEAT_W-1:0]      relay_gb_data;
+  logic [1:0]                  relay_cfg_valid;
+  logic [1:0]                  relay_cfg_slot;
+  logic [1:0]                  relay_flush_start;
+  logic [BANKS-1:0]            bank_lk_credit;
+  logic [BANKS-1:0]            bank_gb_credit;
+  logic [BANKS-1:0][1:0]       bank_epoch_busy;
+  logic [BANKS-1:0]            bank_flush_done;
+  logic [BANKS-1:0]            bank_ev_hit;
+  logic [BANKS-1:0]            bank_ev_miss;
+  logic [BANKS-1:0]            bank_ev_writeback;
+  logic [BANKS-1:0]            bank_ev_axi_error;
 
   for (genvar h = 0; h < 2; h++) begin : g_relay
     emc_relay #(
@@ -331,26 +331,26 @@ module emc_top
       .in_cfg_valid    (disp_cfg_valid),
       .in_cfg_slot     (disp_cfg_slot),
       .in_flush_start  (disp_flush_start),
-      .lk_valid        (st_lk_valid[h*HALF +: HALF]),
-      .lk_row          (st_lk_row[h]),
-      .lk_tag          (st_lk_tag[h]),
-      .gb_valid        (st_gb_valid[h*HALF +: HALF]),
-      .gb_first        (st_gb_first[h]),
-      .gb_last         (st_gb_last[h]),
-      .gb_row          (st_gb_row[h]),
-      .gb_epoch        (st_gb_epoch[h]),
-      .gb_data         (st_gb_data[h]),
-      .cfg_valid       (st_cfg_valid[h]),
-      .cfg_slot        (st_cfg_slot[h]),
-      .flush_start     (st_flush_start[h]),
-      .in_lk_credit    (st_lk_credit[h*HALF +: HALF]),
-      .in_gb_credit    (st_gb_credit[h*HALF +: HALF]),
-      .in_epoch_busy   (st_epoch_busy[h*HALF +: HALF]),
-      .in_flush_done   (st_flush_done[h*HALF +: HALF]),
-      .in_ev_hit       (st_ev_hit[h*HALF +: HALF]),
-      .in_ev_miss      (st_ev_miss[h*HALF +: HALF]),
-      .in_ev_writeback (st_ev_writeback[h*HALF +: HALF]),
-      .in_ev_axi_error (st_ev_axi_error[h*HALF +: HALF]),
+      .lk_valid        (relay_lk_valid[h*HALF +: HALF]),
+      .lk_row          (relay_lk_row[h]),
+      .lk_tag          (relay_lk_tag[h]),
+      .gb_valid        (relay_gb_valid[h*HALF +: HALF]),
+      .gb_first        (relay_gb_first[h]),
+      .gb_last         (relay_gb_last[h]),
+      .gb_row          (relay_gb_row[h]),
+      .gb_epoch        (relay_gb_epoch[h]),
+      .gb_data         (relay_gb_data[h]),
+      .cfg_valid       (relay_cfg_valid[h]),
+      .cfg_slot        (relay_cfg_slot[h]),
+      .flush_start     (relay_flush_start[h]),
+      .in_lk_credit    (bank_lk_credit[h*HALF +: HALF]),
+      .in_gb_credit    (bank_gb_credit[h*HALF +: HALF]),
+      .in_epoch_busy   (bank_epoch_busy[h*HALF +: HALF]),
+      .in_flush_done   (bank_flush_done[h*HALF +: HALF]),
+      .in_ev_hit       (bank_ev_hit[h*HALF +: HALF]),
+      .in_ev_miss      (bank_ev_miss[h*HALF +: HALF]),
+      .in_ev_writeback (bank_ev_writeback[h*HALF +: HALF]),
+      .in_ev_axi_error (bank_ev_axi_error[h*HALF +: HALF]),
       .lk_credit       (ret_lk_credit[h*HALF +: HALF]),
       .gb_credit       (ret_gb_credit[h*HALF +: HALF]),
       .epoch_busy      (ret_epoch_busy[h]),
@@ -364,7 +364,6 @@ module emc_top
 
   // bank side signals
   logic [BANKS-1:0]                  bank_rsp_valid;
-  logic [BANKS-1:0][RSP_BEAT_W-1:0]  bank_rsp_beat;
   logic [BANKS-1:0]                  bank_rsp_credit;
   logic [BANKS-1:0]                  bank_aw_valid;
   logic [BANKS-1:0][BANK_ROW_W-1:0]  bank_aw_row;
@@ -386,83 +385,17 @@ module emc_top
 
   assign bank_scan[0] = scan_in[BANK_CHAINS-1:0];
 
-  // stations and banks, west to east
+  // banks, west to east, each with its response station
+  logic [BANKS-1:0]                  station_valid;
+  logic [BANKS-1:0][RSP_BEAT_W-1:0]  station_beat;
+  logic [BANKS-1:0]                  station_pass;
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     localparam int H = b / HALF;
 
-    logic                  lk_valid;
-    logic [BANK_ROW_W-1:0] lk_row;
-    logic [REQ_TAG_W-1:0]  lk_tag;
-    logic                  lk_credit;
-    logic                  gb_valid;
-    logic                  gb_first;
-    logic                  gb_last;
-    logic [BANK_ROW_W-1:0] gb_row;
-    logic                  gb_epoch;
-    logic [BEAT_W-1:0]     gb_data;
-    logic                  gb_credit;
-    logic                  cfg_pair_valid;
-    logic                  cfg_pair_slot;
-    logic [31:0]           cfg_beta;
-    logic [31:0]           cfg_eta;
-    logic                  flush_start;
-    logic                  flush_done;
-    logic [1:0]            epoch_busy;
-    logic                  ev_hit;
-    logic                  ev_miss;
-    logic                  ev_writeback;
-    logic                  ev_axi_error;
     logic                  beat_last;
     logic [REQ_TAG_W-1:0]  beat_tag;
     logic [BEAT_W-1:0]     beat_data;
-
-    emc_station u_station (
-      .clk               (core_clk),
-      .rst_n             (unit_rst_n[b]),
-      .scan_en           (scan_en),
-      .in_lk_valid       (st_lk_valid[b]),
-      .in_lk_row         (st_lk_row[H]),
-      .in_lk_tag         (st_lk_tag[H]),
-      .in_gb_valid       (st_gb_valid[b]),
-      .in_gb_first       (st_gb_first[H]),
-      .in_gb_last        (st_gb_last[H]),
-      .in_gb_row         (st_gb_row[H]),
-      .in_gb_epoch       (st_gb_epoch[H]),
-      .in_gb_data        (st_gb_data[H]),
-      .in_cfg_valid      (st_cfg_valid[H]),
-      .in_cfg_slot       (st_cfg_slot[H]),
-      .in_flush_start    (st_flush_start[H]),
-      .lk_valid          (lk_valid),
-      .lk_row            (lk_row),
-      .lk_tag            (lk_tag),
-      .gb_valid          (gb_valid),
-      .gb_first          (gb_first),
-      .gb_last           (gb_last),
-      .gb_row            (gb_row),
-      .gb_epoch          (gb_epoch),
-      .gb_data           (gb_data),
-      .cfg_pair_valid    (cfg_pair_valid),
-      .cfg_pair_slot     (cfg_pair_slot),
-      .cfg_beta          (cfg_beta),
-      .cfg_eta           (cfg_eta),
-      .flush_start       (flush_start),
-      .bank_lk_credit    (lk_credit),
-      .bank_gb_credit    (gb_credit),
-      .bank_epoch_busy   (epoch_busy),
-      .bank_flush_done   (flush_done),
-      .bank_ev_hit       (ev_hit),
-      .bank_ev_miss      (ev_miss),
-      .bank_ev_writeback (ev_writeback),
-      .bank_ev_axi_error (ev_axi_error),
-      .lk_credit         (st_lk_credit[b]),
-      .gb_credit         (st_gb_credit[b]),
-      .epoch_busy        (st_epoch_busy[b]),
-      .flush_done        (st_flush_done[b]),
-      .ev_hit            (st_ev_hit[b]),
-      .ev_miss           (st_ev_miss[b]),
-      .ev_writeback      (st_ev_writeback[b]),
-      .ev_axi_error      (st_ev_axi_error[b])
-    );
 
     emc_bank u_bank (
       .core_clk       (core_clk),
@@ -470,28 +403,28 @@ module emc_top
       .scan_en        (scan_en),
       .scan_in        (bank_scan[b]),
       .scan_out       (bank_scan[b+1]),
-      .lk_valid       (lk_valid),
-      .lk_row         (lk_row),
-      .lk_tag         (lk_tag),
-      .lk_credit      (lk_credit),
-      .gb_valid       (gb_valid),
-      .gb_first       (gb_first),
-      .gb_last        (gb_last),
-      .gb_row         (gb_row),
-      .gb_epoch       (gb_epoch),
-      .gb_data        (gb_data),
-      .gb_credit      (gb_credit),
-      .cfg_pair_valid (cfg_pair_valid),
-      .cfg_pair_slot  (cfg_pair_slot),
-      .cfg_beta       (cfg_beta),
-      .cfg_eta        (cfg_eta),
-      .flush_start    (flush_start),
-      .flush_done     (flush_done),
-      .epoch_busy     (epoch_busy),
-      .ev_hit         (ev_hit),
-      .ev_miss        (ev_miss),
-      .ev_writeback   (ev_writeback),
-      .ev_axi_error   (ev_axi_error),
+      .lk_valid       (relay_lk_valid[b]),
+      .lk_row         (relay_lk_row[H]),
+      .lk_tag         (relay_lk_tag[H]),
+      .lk_credit      (bank_lk_credit[b]),
+      .gb_valid       (relay_gb_valid[b]),
+      .gb_first       (relay_gb_first[H]),
+      .gb_last        (relay_gb_last[H]),
+      .gb_row         (relay_gb_row[H]),
+      .gb_epoch       (relay_gb_epoch[H]),
+      .gb_data        (relay_gb_data[H]),
+      .gb_credit      (bank_gb_credit[b]),
+      .cfg_pair_valid (relay_cfg_valid[H]),
+      .cfg_pair_slot  (relay_cfg_slot[H]),
+      .cfg_beta       (relay_gb_data[H][31:0]),
+      .cfg_eta        (relay_gb_data[H][63:32]),
+      .flush_start    (relay_flush_start[H]),
+      .flush_done     (bank_flush_done[b]),
+      .epoch_busy     (bank_epoch_busy[b]),
+      .ev_hit         (bank_ev_hit[b]),
+      .ev_miss        (bank_ev_miss[b]),
+      .ev_writeback   (bank_ev_writeback[b]),
+      .ev_axi_error   (bank_ev_axi_error[b]),
       .rsp_valid      (bank_rsp_valid[b]),
       .rsp_data       (beat_data),
       .rsp_tag        (beat_tag),
@@ -515,7 +448,17 @@ module emc_top
       .b_resp         (bank_b_resp[H])
     );
 
-    assign bank_rsp_beat[b] = {beat_last, beat_tag, beat_data};
+    emc_station u_station (
+      .clk         (core_clk),
+      .rst_n       (unit_rst_n[b]),
+      .scan_en     (scan_en),
+      .bank_valid  (bank_rsp_valid[b]),
+      .bank_beat   ({beat_last, beat_tag, beat_data}),
+      .bank_credit (bank_rsp_credit[b]),
+      .valid       (station_valid[b]),
+      .beat        (station_beat[b]),
+      .pass        (station_pass[b])
+    );
   end
 
   // scan chains through the banks, and the top chains stitched after placement
@@ -541,18 +484,18 @@ module emc_top
     .CHAIN_DEPTH (1),
     .OUT_CREDITS (RSP_CHAIN_DEPTH)
   ) u_rsp_merge_1 (
-    .clk          (core_clk),
-    .rst_n        (unit_rst_n[UNIT_MERGE_1]),
-    .scan_en      (scan_en),
-    .bank_valid   (bank_rsp_valid[2:0]),
-    .bank_beat    (bank_rsp_beat[2:0]),
-    .bank_credit  (bank_rsp_credit[2:0]),
-    .chain_valid  (1'b0),
-    .chain_beat   ('0),
-    .chain_credit (unused_chain_credit),
-    .out_valid    (merge_1_valid),
-    .out_beat     (merge_1_beat),
-    .out_credit   (merge_1_credit)
+    .clk           (core_clk),
+    .rst_n         (unit_rst_n[UNIT_MERGE_1]),
+    .scan_en       (scan_en),
+    .station_valid (station_valid[2:0]),
+    .station_beat  (station_beat[2:0]),
+    .station_pass  (station_pass[2:0]),
+    .chain_valid   (1'b0),
+    .chain_beat    ('0),
+    .chain_credit  (unused_chain_credit),
+    .out_valid     (merge_1_valid),
+    .out_beat      (merge_1_beat),
+    .out_credit    (merge_1_credit)
   );
 
   emc_rsp_merge #(
@@ -561,18 +504,18 @@ module emc_top
     .CHAIN_DEPTH (RSP_CHAIN_DEPTH),
     .OUT_CREDITS (RSP_CHAIN_DEPTH)
   ) u_rsp_merge_2 (
-    .clk          (core_clk),
-    .rst_n        (unit_rst_n[UNIT_MERGE_2]),
-    .scan_en      (scan_en),
-    .bank_valid   (bank_rsp_valid[4:3]),
-    .bank_beat    (bank_rsp_beat[4:3]),
-    .bank_credit  (bank_rsp_credit[4:3]),
-    .chain_valid  (merge_1_valid),
-    .chain_beat   (merge_1_beat),
-    .chain_credit (merge_1_credit),
-    .out_valid    (merge_2_valid),
-    .out_beat     (merge_2_beat),
-    .out_credit   (merge_2_credit)
+    .clk           (core_clk),
+    .rst_n         (unit_rst_n[UNIT_MERGE_2]),
+    .scan_en       (scan_en),
+    .station_valid (station_valid[4:3]),
+    .station_beat  (station_beat[4:3]),
+    .station_pass  (station_pass[4:3]),
+    .chain_valid   (merge_1_valid),
+    .chain_beat    (merge_1_beat),
+    .chain_credit  (merge_1_credit),
+    .out_valid     (merge_2_valid),
+    .out_beat      (merge_2_beat),
+    .out_credit    (merge_2_credit)
   );
 
   emc_rsp_merge #(
@@ -581,18 +524,18 @@ module emc_top
     .CHAIN_DEPTH (RSP_CHAIN_DEPTH),
     .OUT_CREDITS (RSP_OUT_DEPTH)
   ) u_rsp_merge_3 (
-    .clk          (core_clk),
-    .rst_n        (unit_rst_n[UNIT_MERGE_3]),
-    .scan_en      (scan_en),
-    .bank_valid   (bank_rsp_valid[7:5]),
-    .bank_beat    (bank_rsp_beat[7:5]),
-    .bank_credit  (bank_rsp_credit[7:5]),
-    .chain_valid  (merge_2_valid),
-    .chain_beat   (merge_2_beat),
-    .chain_credit (merge_2_credit),
-    .out_valid    (merge_3_valid),
-    .out_beat     (merge_3_beat),
-    .out_credit   (merge_3_credit)
+    .clk           (core_clk),
+    .rst_n         (unit_rst_n[UNIT_MERGE_3]),
+    .scan_en       (scan_en),
+    .station_valid (station_valid[7:5]),
+    .station_beat  (station_beat[7:5]),
+    .station_pass  (station_pass[7:5]),
+    .chain_valid   (merge_2_valid),
+    .chain_beat    (merge_2_beat),
+    .chain_credit  (merge_2_credit),
+    .out_valid     (merge_3_valid),
+    .out_beat      (merge_3_beat),
+    .out_credit    (merge_3_credit)
   );
 
   emc_rsp_fifo #(
