@@ -32,7 +32,7 @@ proc pin_edge {inst} {
 # Return the faults of the macro plan: data pairs mirrored round their
 # channels at the bank, banks in order with narrow channels at the top.
 proc check_macro_plan {macros} {
-  global block_name dbu die pair_channel max_channel weight_pattern momentum_pattern
+  global block_name dbu die pair_channel max_channel weight_pattern momentum_pattern bank_pattern
   set faults {}
   if {$block_name eq "emc_bank"} {
     set row_y {}
@@ -80,11 +80,11 @@ proc check_macro_plan {macros} {
     set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
     set k 0
     foreach inst $banks {
-      if {[$inst getName] ne "u_bank_$k"} {
-        lappend faults "[$inst getName] stands where u_bank_$k belongs"
+      if {![regexp $bank_pattern [$inst getName] -> index] || $index != $k} {
+        lappend faults "[$inst getName] stands where bank $k belongs"
       }
       if {$k > 0} {
-        set gap [expr {([[$inst getBBox] xMin] - [[lindex $banks [expr {$k - 1}]] getBBox] xMax]) / $dbu}]
+        set gap [expr {([[$inst getBBox] xMin] - [[[lindex $banks [expr {$k - 1}]] getBBox] xMax]) / $dbu}]
         if {$gap > $max_channel} {
           lappend faults [format "channel %.2f um west of %s" $gap [$inst getName]]
         }
@@ -102,32 +102,35 @@ proc check_macro_plan {macros} {
 
 # Follow chain index from its scan_in port, through buffers, the scan flops
 # and the chains of any bank, to its scan_out port. Return the count of this
-# level's flops, their clocks and the last flop, or a count of -1 where the
-# chain ends or branches.
+# level's flops, their clocks, the last flop and the count of banks passed,
+# or a flop count of -1 where the chain ends or branches.
 proc trace_chain {index} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set length 0
   set clocks {}
   set last ""
-  while {$length <= [llength [$block getInsts]]} {
+  set banks 0
+  set limit [llength [$block getInsts]]
+  while {$length + $banks <= $limit} {
     set hops [scan_hops $net $index]
     if {[llength $hops] != 1} {
       break
     }
     lassign [lindex $hops 0] kind inst pin
     if {$kind eq "out"} {
-      return [list $length [lsort -unique $clocks] $last]
+      return [list $length [lsort -unique $clocks] $last $banks]
     } elseif {$kind eq "flop"} {
       incr length
       set last [$inst getName]
       lappend clocks [clock_source [$inst findITerm CLK]]
       set net [[$inst findITerm QN] getNet]
     } else {
+      incr banks
       set net [[$inst findITerm "scan_out\[$pin\]"] getNet]
     }
   }
-  return [list -1 [lsort -unique $clocks] $last]
+  return [list -1 [lsort -unique $clocks] $last $banks]
 }
 
 # Return the scan inputs, bank chain inputs and scan_out ports that a net
@@ -218,37 +221,47 @@ foreach inst [$block getInsts] {
 }
 verdict keep-outs [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
 
-# Check each pin group's edge and stretch
+# Check each pin group's edge, stretch and order
 set misplaced 0
 set checked 0
-foreach {edge start end patterns} $pin_groups {
+set out_of_order 0
+foreach {edge start end order patterns} $pin_groups {
   lassign [pin_stretch $edge $start $end] from to
-  foreach pattern $patterns {
-    foreach bterm [$block getBTerms] {
-      if {![string match $pattern [$bterm getName]]} {
-        continue
-      }
-      incr checked
-      set box [[lindex [$bterm getBPins] 0] getBBox]
-      switch $edge {
-        north {set on_edge [expr {[$box yMax] == [$die yMax]}]}
-        south {set on_edge [expr {[$box yMin] == [$die yMin]}]}
-        west  {set on_edge [expr {[$box xMin] == [$die xMin]}]}
-        east  {set on_edge [expr {[$box xMax] == [$die xMax]}]}
-      }
-      if {$edge in {north south}} {
-        set along [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      } else {
-        set along [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      }
-      if {!$on_edge || $along < $from - 0.5 || $along > $to + 0.5} {
-        incr misplaced
-        puts "check: pin [$bterm getName] lies off its $edge stretch"
-      }
+  set previous -1
+  foreach name [group_port_names $order $patterns] {
+    set bterm [$block findBTerm $name]
+    incr checked
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    switch $edge {
+      north {set on_edge [expr {[$box yMax] == [$die yMax]}]}
+      south {set on_edge [expr {[$box yMin] == [$die yMin]}]}
+      west  {set on_edge [expr {[$box xMin] == [$die xMin]}]}
+      east  {set on_edge [expr {[$box xMax] == [$die xMax]}]}
     }
+    if {$edge in {north south}} {
+      set along [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    } else {
+      set along [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    if {!$on_edge || $along < $from - 0.5 || $along > $to + 0.5} {
+      incr misplaced
+      puts "check: pin [$bterm getName] lies off its $edge stretch"
+    }
+    if {$order ne "free" && $along <= $previous} {
+      incr out_of_order
+      puts "check: pin [$bterm getName] is out of order"
+    }
+    set previous $along
   }
 }
-verdict pins [expr {$misplaced == 0 && $checked > 0}] "$checked pins, $misplaced off their stretch"
+set clock_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set clock_off [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2.0 - [$die xMax] / 2.0) / $dbu}]
+if {[$clock_box yMin] != [$die yMin] || $clock_off > 1.0} {
+  incr misplaced
+  puts [format "check: pin %s lies %.1f um off the middle of the south edge" $clock_port $clock_off]
+}
+verdict pins [expr {$misplaced == 0 && $out_of_order == 0 && $checked > 0}] \
+  "$checked pins, $misplaced off their stretch, $out_of_order out of order"
 
 # Check macro orientation and channels
 set faults [check_macro_plan $macros]
@@ -258,8 +271,8 @@ verdict macros [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [join 
 set lengths {}
 set chain_faults {}
 foreach {index clock} $scan_chains {
-  lassign [trace_chain $index] length clocks last_name
-  lappend lengths $length
+  lassign [trace_chain $index] length clocks last_name banks
+  dict lappend lengths $clock $length
   if {$length < 0} {
     lappend chain_faults "chain $index does not reach scan_out"
   } elseif {[llength $clocks] > 1 || ($length > 0 && $clocks ne $clock)} {
@@ -269,11 +282,21 @@ foreach {index clock} $scan_chains {
   }
   puts "check: chain $index on [join $clocks ,], $length flops"
 }
-set valid [lsearch -all -inline -not -exact $lengths -1]
-if {[llength $valid] > 0 && [tcl::mathfunc::max {*}$valid] - [tcl::mathfunc::min {*}$valid] > $chain_balance} {
-  lappend chain_faults "lengths $lengths differ by more than $chain_balance"
+dict for {clock counts} $lengths {
+  if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > $chain_balance} {
+    lappend chain_faults "lengths $counts on $clock differ by more than $chain_balance"
+  }
 }
-verdict chains [expr {[llength $chain_faults] == 0}] [expr {[llength $chain_faults] ? [join $chain_faults "; "] : "[llength $lengths] chains, lengths $lengths"}]
+if {[info exists bank_chains]} {
+  foreach index $bank_chains {
+    lassign [trace_chain $index] length clocks last banks
+    if {$length != 0 || $banks != 8} {
+      lappend chain_faults "chain $index passes $banks banks and $length top flops"
+    }
+    puts "check: chain $index through $banks banks, $length top flops"
+  }
+}
+verdict chains [expr {[llength $chain_faults] == 0}] [expr {[llength $chain_faults] ? [join $chain_faults "; "] : "lengths by clock $lengths"}]
 
 # Check that pins and wires stay at or below the top routing layer
 set top_level [[[ord::get_db_tech] findLayer $max_layer] getRoutingLevel]

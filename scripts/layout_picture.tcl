@@ -11,17 +11,15 @@ puts "picture: reading $::env(FLOW_DEF)"
 read_kit_views
 read_def $::env(FLOW_DEF)
 
-# Show cells and macros, hide the grid and the routing layers
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible false
-
-# Write the picture at a width of about 1,400 pixels
+# Write the picture at about 1,200 pixels along the longer side, with cells
+# and macros but without the supply grid and the taps
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set resolution [expr {max([$die dx], [$die dy]) / double($dbu) / 1400.0}]
-save_image -resolution $resolution $::env(FLOW_IMAGE)
+set resolution [expr {max([$die dx], [$die dy]) / double($dbu) / 1200.0}]
+save_image -resolution $resolution \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  -display_option {Misc/Instances/Names false} \
+  $::env(FLOW_IMAGE)
 puts "picture: wrote $::env(FLOW_IMAGE)"

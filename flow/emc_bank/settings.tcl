@@ -18,36 +18,36 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL SDFL* DFFL* DFFASR* DHL* DLL* ICG*}
 
 # floorplan
 set site asap7sc7p5t
-set core_width 174.96
-set core_height 199.80
+set core_width 172.26
+set core_height 225.18
 set core_margin 1.08
 set max_layer M5
 
 # The eight data macros stand as four pairs across the middle, weight macro
 # mirrored so that both pin edges face the pair channel.
 set data_master fakeram_256x128
-set weight_pattern {pair_(\d+)\.u_weight\.}
-set momentum_pattern {pair_(\d+)\.u_momentum\.}
+set weight_pattern {g_macro\\?\[(\d+)\\?\]\.u_weight\.}
+set momentum_pattern {g_macro\\?\[(\d+)\\?\]\.u_momentum\.}
 set pair_channel 8.0
-set data_row_offset 0.0
+set data_row_offset -10.0
 set tag_master fakeram_32x46
 set queue_master fakeram7_64x256
 set macro_halo 1.08
 
-# pins, by prefix of the port name
+# pins, by prefix of the port name; the top's stations sit above each bank,
+# so the order along an edge is left to the pin placer
 set pin_layer(vertical) M5
 set pin_layer(horizontal) M4
 set pin_groups {
-  north 0.00 0.40 {rsp_*}
-  north 0.40 0.62 {lk_* cfg_* flush_* epoch_* ev_* rst_n}
-  north 0.62 1.00 {gb_*}
-  south 0.00 0.50 {aw_* w_*}
-  south 0.50 1.00 {ar_* r_* b_*}
-  west  0.40 0.60 {scan_en scan_in*}
-  east  0.40 0.60 {scan_out*}
+  north 0.00 0.40 free {rsp_*}
+  north 0.40 0.62 free {lk_* cfg_* flush_* epoch_* ev_* rst_n}
+  north 0.62 1.00 free {gb_*}
+  south 0.00 0.50 free {aw_* w_*}
+  south 0.50 1.00 free {ar_* r_* b_*}
+  west  0.40 0.60 free {scan_en scan_in*}
+  east  0.40 0.60 free {scan_out*}
 }
 set clock_port core_clk
-set clock_pin_side south
 
 # Taps every 50 um in each row, staggered by 25 um between rows. Every
 # site must lie within 27 um of a tap in its own row, 3 um inside the

@@ -28,8 +28,9 @@ set dbu 1000.0
 set bank_width [expr {[[$bank(0) getMaster] getWidth] / $dbu}]
 set bank_height [expr {[[$bank(0) getMaster] getHeight] / $dbu}]
 set bank_y [grid_floor $band_height 2.16]
-set bank_step [expr {$bank_width + $bank_channel}]
-set last_x [grid_floor [expr {$ring_strip + 7 * $bank_step}] 0.432]
+set bank_step [grid_floor [expr {$bank_width + $bank_channel}] 0.432]
+set first_x [grid_floor $ring_strip 0.432]
+set last_x [expr {$first_x + 7 * $bank_step}]
 set die_width [grid_floor [expr {$last_x + $bank_width + $band_height}] 0.432]
 set die_height [expr {2 * $bank_y + $bank_height}]
 initialize_floorplan -site $site \
@@ -41,7 +42,7 @@ puts [format "floorplan: die %.3f x %.3f um, banks at y %.3f" $die_width $die_he
 
 # Place the banks west to east, the ring node's strip at the west end
 for {set k 0} {$k < 8} {incr k} {
-  place_fixed_macro $bank($k) [grid_floor [expr {$ring_strip + $k * $bank_step}] 0.432] $bank_y R0
+  place_fixed_macro $bank($k) [expr {$first_x + $k * $bank_step}] $bank_y R0
 }
 check_macros
 

@@ -14,6 +14,10 @@ global_connect
 global_placement -density $place_density -random_seed $place_seed
 scan_stitch $scan_chains [dict values $scan_master_map] $sync_first_stage
 
+# Legalize, so that the DEF read by the early checks is a legal placement
+detailed_placement
+check_placement
+
 # Hold the constraints to their endpoints before the layout goes further
 estimate_parasitics -placement
 check_constraints

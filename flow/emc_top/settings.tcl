@@ -28,20 +28,33 @@ set bank_channel 12.0
 set ring_strip 12.0
 set macro_halo 1.08
 
-# pins, by prefix of the port name; a negative bound counts back from the
-# far end of the edge in microns
+# Pins in the order agreed with the neighbours, listed along each edge from
+# its west or south end; west edge groups are listed north to south and
+# reversed. A negative bound counts back from the far end in microns.
 set pin_layer(vertical) M7
 set pin_layer(horizontal) M6
 set pin_groups {
-  north 0.20 0.48 {req_* grad_*}
-  north -100.0 1.00 {rsp_*}
-  south 0.30 0.70 {axi_*}
-  south 0.48 0.52 {core_rst_n}
-  west  0.50 0.95 {ring_*}
-  west  0.05 0.45 {scan_*}
+  north 0.20 0.50 ascending {
+    req_valid req_ready req_tag* req_index*
+    grad_valid grad_ready grad_last grad_index* grad_data*
+  }
+  north -100.0 1.00 ascending {rsp_valid rsp_ready rsp_last rsp_tag* rsp_data*}
+  south 0.30 0.497 ascending {
+    axi_awvalid axi_awready axi_awid* axi_awaddr* axi_awlen* axi_awsize* axi_awburst*
+    axi_wvalid axi_wready axi_wlast axi_wdata*
+    axi_bvalid axi_bready axi_bid* axi_bresp*
+  }
+  south 0.501 0.503 ascending {core_rst_n}
+  south 0.503 0.70 ascending {
+    axi_arvalid axi_arready axi_arid* axi_araddr* axi_arlen* axi_arsize* axi_arburst*
+    axi_rvalid axi_rready axi_rlast axi_rid* axi_rresp* axi_rdata*
+  }
+  west 0.50 0.95 descending {
+    ring_in_valid ring_in_frame* ring_clk ring_rst_n ring_out_valid ring_out_frame*
+  }
+  west 0.05 0.45 descending {scan_en scan_in* scan_out*}
 }
 set clock_port core_clk
-set clock_pin_side south
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R

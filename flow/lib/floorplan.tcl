@@ -107,25 +107,48 @@ proc pin_stretch {edge start end} {
   return [list $from $to]
 }
 
-# Put the ports that match each group's patterns on a stretch of one edge.
-# A group is: edge, start and end of the stretch, patterns.
-proc constrain_pin_groups {groups} {
-  foreach {edge start end patterns} $groups {
-    set names {}
-    foreach pattern $patterns {
-      set ports [get_ports -quiet $pattern]
-      if {[llength $ports] == 0} {
-        stage_fail "pin group $pattern matches no port"
-      }
-      foreach port $ports {
-        lappend names [get_full_name $port]
-      }
+# Return the port names that a group's patterns match, in pattern order and
+# each bus from bit 0 up. A descending group is returned reversed, so that
+# the list always runs along the edge from its west or south end.
+proc group_port_names {order patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set ports [get_ports -quiet $pattern]
+    if {[llength $ports] == 0} {
+      stage_fail "pin group $pattern matches no port"
     }
+    set bits {}
+    foreach port $ports {
+      set name [get_full_name $port]
+      set bit 0
+      regexp {\[(\d+)\]$} $name -> bit
+      lappend bits [list $bit $name]
+    }
+    foreach pair [lsort -integer -index 0 $bits] {
+      lappend names [lindex $pair 1]
+    }
+  }
+  if {$order eq "descending"} {
+    set names [lreverse $names]
+  }
+  return $names
+}
+
+# Put the ports of each group on a stretch of one edge. A group is: edge,
+# start and end of the stretch, order (free, ascending or descending along
+# the edge), patterns. An ordered group keeps the order of its patterns.
+proc constrain_pin_groups {groups} {
+  foreach {edge start end order patterns} $groups {
+    set names [group_port_names $order $patterns]
     set side [dict get {north top south bottom west left east right} $edge]
     lassign [pin_stretch $edge $start $end] from to
     set region [format "%s:%.3f-%.3f" $side $from $to]
-    set_io_pin_constraint -pin_names $names -region $region
-    puts "pins: [llength $names] ports of $patterns on $region"
+    if {$order eq "free"} {
+      set_io_pin_constraint -pin_names $names -region $region
+    } else {
+      set_io_pin_constraint -pin_names $names -region $region -group -order
+    }
+    puts "pins: [llength $names] ports of $patterns on $region, $order"
   }
 }
 

@@ -86,27 +86,50 @@ proc clock_source {iterm} {
   return ""
 }
 
-# Order flops by repeated nearest neighbour from a start point.
+# Order flops by repeated nearest neighbour from a start point. The flops
+# are kept in square bins, and the search widens ring by ring until no
+# closer flop can lie further out.
 proc nearest_neighbour_order {flops x y} {
+  set bin [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set bins [dict create]
+  foreach flop $flops {
+    lassign $flop name fx fy
+    dict lappend bins "[expr {$fx / $bin}],[expr {$fy / $bin}]" $flop
+  }
+  set die [[ord::get_db_block] getDieArea]
+  set rings [expr {2 + max([$die dx], [$die dy]) / $bin}]
   set order {}
-  set remaining $flops
-  while {[llength $remaining] > 0} {
-    set best 0
+  for {set left [llength $flops]} {$left > 0} {incr left -1} {
+    set cx [expr {$x / $bin}]
+    set cy [expr {$y / $bin}]
+    set best {}
     set best_distance -1
-    set index 0
-    foreach flop $remaining {
-      lassign $flop name fx fy
-      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
+    for {set ring 0} {$ring <= $rings} {incr ring} {
+      for {set ix [expr {$cx - $ring}]} {$ix <= $cx + $ring} {incr ix} {
+        set step [expr {abs($ix - $cx) == $ring ? 1 : 2 * $ring}]
+        for {set iy [expr {$cy - $ring}]} {$iy <= $cy + $ring} {incr iy $step} {
+          if {![dict exists $bins "$ix,$iy"]} {
+            continue
+          }
+          foreach flop [dict get $bins "$ix,$iy"] {
+            set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+              set best $flop
+              set best_distance $distance
+              set best_key "$ix,$iy"
+            }
+          }
+        }
       }
-      incr index
+      if {$best_distance >= 0 && $best_distance <= $ring * $bin} {
+        break
+      }
     }
-    set flop [lindex $remaining $best]
-    lappend order $flop
-    set remaining [lreplace $remaining $best $best]
-    lassign $flop name x y
+    set members [dict get $bins $best_key]
+    set index [lsearch -exact $members $best]
+    dict set bins $best_key [lreplace $members $index $index]
+    lappend order $best
+    lassign $best name x y
   }
   return $order
 }

@@ -1,0 +1,337 @@
+Floorplan
+=========
+
+The block is laid out in two levels. The bank partition ``emc_bank`` is
+placed once and its abstract is used eight times by the top level
+``emc_top``, which sets the banks side by side in a strip between the tensor
+cluster (north) and the HBM controller (south). Both levels go through the
+same flow stages, and this page gives the sizes, the pin plan, the supply grid
+and the clock and scan structure that the flow builds. The figures below are
+those of the first synthesis of both levels. When the netlists change much,
+derive the outline again in the same way.
+
+Bank
+----
+
+Outline
+~~~~~~~
+
+The width of the bank is set by its row of data macros, and the height gives
+52% utilization, counted as standard cells, taps and macros over the core.
+Utilization is counted after the timing repair of placement, because that is
+the layout that you carry into the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - macros (eight ``fakeram_256x128``, one ``fakeram7_64x256``, two
+       ``fakeram_32x46``)
+     - 12,928 um²
+   * - cells of the synthesized netlist (38,433 cells, 10,448 flops)
+     - 5,978 um²
+   * - netlist as read, macros and cells
+     - 18,906 um²
+   * - after the scan swap (10,448 flops, 0.073 um² more each) and 3,750 taps
+     - 19,817 um²
+   * - after the buffers and sizing of the placement repair
+     - 20,168 um²
+   * - core at 52%
+     - 38,785 um²
+
+Four pairs of 2 x 16.72 um macros with an 8 um channel each take 165.76 um.
+Three gaps of 2.17 um between the pairs give a core width of 172.26 um. The
+core height is then 225.18 um (834 rows), and the core area 38,790 um².
+With a margin of 1.08 um the die is 174.42 x 227.34 um. The first placement
+measured 52.0%.
+
+Macros
+~~~~~~
+
+The flow finds the macros by their master and instance names, so the
+hierarchy may change without a change to the scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - place
+     - orientation
+   * - weight macro ``Wk`` (``u_macros.g_macro[k].u_weight``)
+     - pair ``k`` from the west, in one row across the core, 10 um below its
+       middle
+     - MY, pins facing east into the pair channel
+   * - momentum macro ``Mk`` (``u_macros.g_macro[k].u_momentum``)
+     - 8 um east of ``Wk``
+     - R0, pins facing west into the pair channel
+   * - tag macros (``u_tags``)
+     - back to back just above ``M1``
+     - R0 and MY, pins facing out
+   * - gradient queue (``u_queue``)
+     - against the east edge, just above the macro row
+     - R0, pins facing west
+
+Each pair channel keeps 5.84 um of rows for the pair's read registers and
+write multiplexers. The gaps between pairs are narrower than two keep-outs,
+so they hold no rows and serve as routing channels on M2 to M4. The macro
+row sits 10 um below the middle because the north part holds most of the
+logic (lanes, tables, queue and input stage), while the south part holds the
+fill and write-back engine alone.
+
+Every macro has a keep-out of 1.08 um, where the rows are cut. Macros are
+placed on a row boundary that also puts their M4 pins on the M4 tracks
+(every 2.16 um in y).
+
+Taps are placed every 25 um in each row, offset by half that in alternate
+rows, with a tap at each end of every row piece. Every site must then lie
+within 27 um of a tap in its own row, 3 um inside the kit's 30 um. The
+flow adds a tap wherever a short row beside a macro falls outside that reach.
+
+Pins
+~~~~
+
+The stations of the top sit above each bank, so the order along an edge is
+left to the pin placer. Pins on the north and south edges are on M5, those on
+the west and east edges on M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stretch (share of the edge, from west)
+     - ports
+   * - north
+     - 0 to 0.40
+     - ``rsp_*``
+   * - north
+     - 0.40 to 0.62
+     - ``lk_*``, ``cfg_*``, ``flush_*``, ``epoch_*``, ``ev_*``, ``rst_n``
+   * - north
+     - 0.62 to 1
+     - ``gb_*``, above the gradient queue
+   * - south
+     - 0 to 0.50
+     - ``aw_*``, ``w_*``
+   * - south
+     - middle
+     - ``core_clk``
+   * - south
+     - 0.50 to 1
+     - ``ar_*``, ``r_*``, ``b_*``
+   * - west
+     - 0.40 to 0.60 (from south)
+     - ``scan_en``, ``scan_in``
+   * - east
+     - 0.40 to 0.60 (from south)
+     - ``scan_out``
+
+Top level
+---------
+
+Outline
+~~~~~~~
+
+The banks stand west to east, ``g_bank[0].u_bank`` at the west end, with
+channels of at most 12 um between them, a strip of 12 um at the west end for
+the ring node and 12 um at the east end. Bands of 10.8 um run along the north
+and south edges, the largest height under 12 um that keeps the banks on the
+top's row and track grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - bank outline
+     - 174.42 x 227.34 um
+   * - die, 8 banks plus 108 um, on a 0.432 um grid
+     - 1,502.93 x 248.94 um
+   * - ratio
+     - 6.0:1
+   * - top cells at placement
+     - about 26,800 um²
+   * - rows outside the banks
+     - about 57,000 um²
+
+The banks are placed on a 0.432 um grid in x and a 2.16 um grid in y, where
+the top's sites, rows and M5 tracks meet, so the banks' own pins and grid
+stay on the top's tracks. The top's cells take about 47% of the rows outside
+the banks, which is why the channels between the banks have rows too.
+The specification keeps every top cell in the bands and the ring strip, but
+the first synthesis of the top has 90,326 cells and 48,888 flops, six times
+its estimate, and the bands alone would be 76% full before repair.
+
+Pins
+~~~~
+
+The pins follow the order agreed with the neighbours (see the integration
+notes, Pin order), each bus from bit 0 in the direction of the list. The
+north and south pins are on M7, the west pins on M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stretch (from west or south)
+     - ports, in order
+   * - north
+     - 0.20 to 0.50 of the edge
+     - ``req_valid``, ``req_ready``, ``req_tag``, ``req_index``,
+       ``grad_valid``, ``grad_ready``, ``grad_last``, ``grad_index``,
+       ``grad_data``
+   * - north
+     - last 100 um before the north-east corner
+     - ``rsp_valid``, ``rsp_ready``, ``rsp_last``, ``rsp_tag``, ``rsp_data``
+   * - south
+     - 0.30 to 0.497
+     - the AW, W and B channels
+   * - south
+     - middle
+     - ``core_clk``, then ``core_rst_n``
+   * - south
+     - 0.503 to 0.70
+     - the AR and R channels
+   * - west
+     - 0.95 down to 0.50
+     - ``ring_in_valid``, ``ring_in_frame``, ``ring_clk``, ``ring_rst_n``,
+       ``ring_out_valid``, ``ring_out_frame``, north to south
+   * - west
+     - 0.45 down to 0.05
+     - ``scan_en``, ``scan_in``, ``scan_out``, north to south
+
+The response pins sit in the last 100 um of the north edge so that the B0
+revision can move them to the east edge by rebuffering, without a new
+register.
+
+Supply grid
+-----------
+
+The bank's grid ends on M5, and its M5 straps are the bank's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - shapes
+   * - bank
+     - M1, M2
+     - rails of 0.018 um along the rows
+   * - bank
+     - M5
+     - straps of 0.12 um, a VDD and VSS pair every 5.4 um, over the macros
+       too; the supply pins of the bank
+   * - top
+     - M1, M2
+     - rails of 0.018 um along the top's rows
+   * - top
+     - M5
+     - straps of 0.12 um every 5.4 um, in the top's rows only
+   * - top
+     - M6, M7
+     - straps of 0.544 um, a pair every 10.8 um, over the whole die; the M7
+       straps are the block's supply pins, where the chip grid feeds it
+
+The macros' M4 supply pins are reached by vias from the bank's M5 straps, and
+the banks' M5 pins by vias from the top's M6 straps. The vias between M6 and
+M7 are spaced at 0.34 um to keep the kit's via spacing. Each stage that adds
+cells joins their supply pins again, and the grid stage fails unless both
+nets are connected throughout and every macro has vias on both supplies.
+The static drop (1.5% per rail at each level, with 4 mW for each 256x128 or
+64x256 macro and 1 mW for each 32x46) is judged at sign-off and has not been
+run yet.
+
+Clocks
+------
+
+``core_clk`` enters each bank at the middle of its south edge, and the top
+at the middle of its south edge. The top's tree is a balanced spine along the
+south band to the eight bank clock pins, and the band registers hang on its
+nearest branch. The insertion and skew budgets of the specification are 280 ps
+and 25 ps inside the bank and 270 ps and 15 ps from the top's clock pin to the
+bank pins. ``ring_clk`` enters on the west edge and drives only the ring node
+at the west end.
+
+Scan
+----
+
+After the grid, every flop is swapped for the scan flop of the same size and
+flavour (``DFFHQNx1`` to ``SDFHx1`` and so on) and its test enable is tied to
+``scan_en``. The design has no asynchronous reset, and the kit has no scan
+flop with one. After the first global placement the flops are stitched by
+location: the flops of one clock are split into bands of equal count, one per
+chain, and each band is ordered by nearest neighbour from its ``scan_in`` pin.
+No chain ends on the first stage of a synchronizer. The scan flop has only an
+inverted output, so every chain inverts at each flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops
+   * - bank
+     - 0 to 3, ``core_clk``
+     - 2,612 each
+   * - top
+     - 0 to 3
+     - no top flops; each runs through the eight banks, west to east
+   * - top
+     - 4, ``core_clk``
+     - every core register of the top
+   * - top
+     - 5, ``ring_clk``
+     - every ring register of the top
+
+Placement repair buffers ``scan_en`` into a tree of at most 32 loads a net.
+
+Running the flow
+----------------
+
+The flow runs from the repository's root with ``make``. A stage runs again
+when the content of its inputs changes (its scripts, the settings, the
+netlist, the constraints or the stage before it), not when only their dates
+change. Each stage saves a database, a DEF and a netlist under
+``build/emc_bank/`` or ``build/emc_top/`` and its log under ``logs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``setup-BLOCK``
+     - netlist read and linked, macro count checked
+   * - ``floorplan-BLOCK``
+     - die, rows, macros, pins, tracks and taps
+   * - ``pdn-BLOCK``
+     - supply grid
+   * - ``global-BLOCK``
+     - scan swap, global placement, stitching and legalization; fails on an
+       untimed endpoint or port
+   * - ``place-BLOCK``
+     - timing-driven placement, repair, detailed placement and the timing
+       report at the slow corner
+   * - ``abstract-emc_bank``
+     - the bank's LEF and a timing view for each corner
+   * - ``check-floorplan``, ``check-floorplan-BLOCK``
+     - the floorplan and scan check, on the bank after global placement or on
+       either level after placement
+   * - ``pictures``
+     - ``doc/emc_bank_placed.png`` and ``doc/emc_top_placed.png``
+
+A stage fails on a constraint that matches nothing, on an error of the
+router, on a macro that is not fixed inside the core or that overlaps
+another, and on a supply pin that the grid does not reach. You can give
+another netlist with ``NETLIST_BLOCK=path`` and another build folder with
+``BUILD=path``.
+
+The check (``scripts/check_floorplan.tcl``) reads a placed DEF and the
+flow's settings and prints one line for each target: utilization (52% within
+3 points at the bank), keep-outs, pin edges, stretches and order, macro
+orientation and channels, chains (count, one clock each, no chain ending on
+a synchronizer's first stage, lengths within one flop), and the top routing
+layer (M5 at the bank, M7 at the top). It ends with PASS or FAIL and exits
+with 0 or 1.
+
+The runs and their results are listed in ``runs/``.
