@@ -351,8 +351,8 @@ is given.
 Checks seen to fail
 -------------------
 
-Every check of the bench has been seen to fail on a design that breaks its
-rule. A shim (``tb/faults/emc_fault_top.sv``) stands in the place of
+The checks of the bench are seen to fail on a design that breaks their rules.
+A shim (``tb/faults/emc_fault_top.sv``) stands in the place of
 ``emc_top``, wraps the real top under another name and injects the fault that
 ``+fault=N`` selects. Run::
 
@@ -443,7 +443,7 @@ meets it and fails unless every run reports an error with the expected text.
      - ``grad_row_cycles``
    * - 19
      - ``latency``
-     - each response's first beat hidden for a cycle
+     - each response's first beat hidden for three cycles
      - hit latency
    * - 20
      - ``ring``
@@ -477,6 +477,30 @@ meets it and fails unless every run reports an error with the expected text.
      - ``ring``
      - a response frame out of an idle node
      - frames only for an access in flight
+   * - 35
+     - ``axi``
+     - ``axi_arvalid`` dropped before its handshake
+     - valid held to the handshake
+   * - 36
+     - ``axi``
+     - ``axi_wdata`` changed while its beat waits
+     - payload held to the handshake
+   * - 37
+     - ``axi``
+     - ``STATUS.AXI_ERROR`` read as 0
+     - error latched
+   * - 38
+     - ``axi``
+     - ``STATUS.AXI_ERROR`` read as 1
+     - error cleared by a write of 1
+   * - 39
+     - ``ring``
+     - ``ring_out_valid`` moves 2 ns after the edge
+     - outputs change only at an edge
+   * - 43
+     - ``starve``
+     - responses held back from 1,000 cycles on
+     - the starving request's bound
    * - 28
      - ``axi``
      - ``axi_wlast`` on the seventh beat
@@ -509,4 +533,9 @@ meets it and fails unless every run reports an error with the expected text.
 The guards that a run reached its case (the second flush and the third commit
 judged, interleaving seen, a lookup arriving before its row's write response,
 half the pairs taken at the same edge) fail as errors too, so a run that stops
-reaching its case fails rather than passes without it.
+reaching its case fails rather than passes without it. Some checks have not
+yet been seen to fail on an injected fault: a second read of one ID, two
+fetches of one row for two lookups and a gradient row, a response that needs
+an update whose beats have not all arrived, a fetch that passes a write-back
+whose W came before its AW, and the register and counter checks of the reset
+runs other than those above.

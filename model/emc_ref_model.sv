@@ -28,6 +28,14 @@ package emc_ref_model;
     bit alive;
   } candidate_t;
 
+  // Pick one of two strings; a conditional on two literals pads the shorter
+  function automatic string choose(input bit condition, input string when_true, input string when_false);
+    if (condition) begin
+      return when_true;
+    end
+    return when_false;
+  endfunction
+
   // Hash for the initial memory image
   function automatic logic [31:0] mix32(input logic [31:0] value);
     logic [31:0] x;
@@ -73,7 +81,7 @@ package emc_ref_model;
     for (int e = 0; e < elements; e++) begin
       if (expected[16*e +: 16] !== seen[16*e +: 16]) begin
         return $sformatf("%s element %0d is %h, expected %h",
-                         (e < 64) ? "weight" : "momentum", e % 64,
+                         choose(e < 64, "weight", "momentum"), e % 64,
                          seen[16*e +: 16], expected[16*e +: 16]);
       end
     end
@@ -205,7 +213,7 @@ package emc_ref_model;
       end
       if (matching == '0) begin
         return $sformatf("%s reads %h, which is no pair that can be current",
-                         is_beta ? "BETA" : "ETA", value);
+                         choose(is_beta, "BETA", "ETA"), value);
       end
       if (settled) begin
         possible = matching;
@@ -259,7 +267,7 @@ package emc_ref_model;
       other = is_beta ? shadow_other.beta : shadow_other.eta;
       unsure_now = is_beta ? beta_unsure : eta_unsure;
       if ((value != known) && !(unsure_now && (value == other))) begin
-        return $sformatf("%s reads %h, expected %h", is_beta ? "BETA_NEXT" : "ETA_NEXT", value, known);
+        return $sformatf("%s reads %h, expected %h", choose(is_beta, "BETA_NEXT", "ETA_NEXT"), value, known);
       end
       if (is_beta) begin
         shadow.beta = value;
@@ -604,7 +612,7 @@ package emc_ref_model;
           end
         end
       end
-      return (names == "") ? "" : {", it equals version", names};
+      return choose(names == "", "", {", it equals version", names});
     endfunction
 
     // Check the weights returned for a lookup

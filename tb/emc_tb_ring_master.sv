@@ -119,7 +119,7 @@ module emc_tb_ring_master
       // passing frame
       expected = last_frame[40] ? last_frame : {last_frame[47:41] - 7'd1, last_frame[40:0]};
       if (!out_valid || (seen !== expected)) begin
-        fail($sformatf("ring frame %h came out as %s%h, expected %h", last_frame, out_valid ? "" : "no frame ",
+        fail($sformatf("ring frame %h came out as %s%h, expected %h", last_frame, choose(out_valid, "", "no frame "),
                        seen, expected));
       end else begin
         ring_passed++;

@@ -254,7 +254,7 @@ package emc_tb_runs;
       value = request.data;
       if (request.lost || (request.status != STATUS_DONE)) begin
         fail($sformatf("read of register %h answered with status %b%s", address, request.status,
-                       request.lost ? " (lost)" : ""));
+                       choose(request.lost, " (lost)", "")));
         value = 'x;
         return;
       end
@@ -577,7 +577,7 @@ package emc_tb_runs;
       ring_wait(request);
       if ((request.status != STATUS_NOT_READY) || !request.at_once) begin
         fail($sformatf("core_reset: STATUS read during the reset answered with status %b (%s)", request.status,
-                       request.at_once ? "at once" : "later"));
+                       choose(request.at_once, "at once", "later")));
       end
       request = ring_send(1, REG_BETA_NEXT, 32'h1234_5678);
       ring_wait(request);
@@ -645,7 +645,7 @@ package emc_tb_runs;
       core_reset_assert();
       ring_wait(request);
       note($sformatf("core_reset: flush command crossing at the reset answered with status %b%s", request.status,
-                     request.lost ? " (lost)" : ""));
+                     choose(request.lost, " (lost)", "")));
       first_lookup = lookup(row_of(7, 2, 201));
       first_grad = gradient(row_of(0, 2, 201));
       cycles(200);
@@ -690,7 +690,7 @@ package emc_tb_runs;
         ring_wait(first);
         if (first.lost || (first.status != STATUS_DONE) || (first.sent_edge != first_edge + 2)) begin
           fail($sformatf("%s: the access in the first ring cycle after the reset was sent at ring edge %0d (expected %0d) and answered with status %b%s",
-                         label, first.sent_edge - first_edge + 1, 3, first.status, first.lost ? " (lost)" : ""));
+                         label, first.sent_edge - first_edge + 1, 3, first.status, choose(first.lost, " (lost)", "")));
         end else begin
           observe_read(first.request[36:32], first.data);
         end
@@ -753,7 +753,7 @@ package emc_tb_runs;
         ring_reset_pulse($sformatf("ring_reset, flush in flight %0d", k), null);
         ring_wait(request);
         note($sformatf("ring_reset: flush in flight %0d ring cycles, %s", k,
-                       request.lost ? "lost" : $sformatf("answered %b", request.status)));
+                       choose(request.lost, "lost", $sformatf("answered %b", request.status))));
         wait_status_clear(32'h1, "ring_reset");
       end
 
@@ -1347,8 +1347,8 @@ package emc_tb_runs;
           request = ring_send(write[0], unknown[i], 32'h5A5A_0000 + i);
           ring_wait(request);
           if ((request.status != STATUS_NO_REGISTER) || !request.at_once) begin
-            fail($sformatf("ring: %s of address %h answered with status %b%s", (write == 1) ? "write" : "read", unknown[i],
-                           request.status, request.at_once ? "" : " later"));
+            fail($sformatf("ring: %s of address %h answered with status %b%s", choose(write == 1, "write", "read"), unknown[i],
+                           request.status, choose(request.at_once, "", " later")));
           end
         end
       end
@@ -1439,11 +1439,11 @@ package emc_tb_runs;
         end
         if (!seen) begin
           fail($sformatf("starve: the %s of row %h, with %0d rows ahead, was not %s within %0d cycles",
-                         (round == 0) ? "lookup" : "gradient row", waiting, ahead,
-                         (round == 0) ? "answered" : "fetched", bound - accepted));
+                         choose(round == 0, "lookup", "gradient row"), waiting, ahead,
+                         choose(round == 0, "answered", "fetched"), bound - accepted));
         end else begin
           note($sformatf("starve: %s of row %h served after %0d cycles, bound %0d",
-                         (round == 0) ? "lookup" : "gradient row", waiting, core_edge - accepted, bound - accepted));
+                         choose(round == 0, "lookup", "gradient row"), waiting, core_edge - accepted, bound - accepted));
         end
         settle(1);
       end

@@ -139,8 +139,8 @@ module emc_top
     .axi_bready     (d_bready),
     .axi_bid        (d_bid),
     .axi_bresp      (d_bresp),
-    .axi_arvalid    (axi_arvalid),
-    .axi_arready    (axi_arready),
+    .axi_arvalid    (d_arvalid),
+    .axi_arready    (d_arready),
     .axi_arid       (axi_arid),
     .axi_araddr     (d_araddr),
     .axi_arlen      (axi_arlen),
@@ -161,7 +161,7 @@ module emc_top
   // counts and flags, all registered so that outputs move only at edges
   int responses;
   int beat;
-  bit offer_seen;
+  int offer_wait;
   bit stalled;
   int rsp_gap;
   bit in_reset;
@@ -181,7 +181,7 @@ module emc_top
         responses <= responses + 1;
       end
     end
-    offer_seen <= d_rsp_valid && (beat == 0) && !d_rsp_ready;
+    offer_wait <= (d_rsp_valid && (beat == 0) && !d_rsp_ready) ? offer_wait + 1 : 0;
     stalled <= d_rsp_valid && !d_rsp_ready;
     if (d_rsp_valid && d_rsp_ready && (beat == 3)) begin
       rsp_gap <= 0;
@@ -210,7 +210,7 @@ module emc_top
   initial begin
     responses = 0;
     beat = 0;
-    offer_seen = 0;
+    offer_wait = 0;
     stalled = 0;
     rsp_gap = 0;
     in_reset = 0;
@@ -223,9 +223,15 @@ module emc_top
     quarter = 0;
   end
 
-  // a ready output that moves after the edge
+  // a ready output and a ring valid that move after the edge
+  logic late_ring_valid;
+
   always @(d_req_ready) begin
     delayed_ready <= #0.3 d_req_ready;
+  end
+
+  always @(d_ring_out_valid) begin
+    late_ring_valid <= #2 d_ring_out_valid;
   end
 
   // lookup links
@@ -242,21 +248,25 @@ module emc_top
     end
   end
 
-  // responses: fault 19 hides the first cycle of each response, fault 14
-  // swallows the third response
+  // responses: fault 19 hides the first three cycles of each response,
+  // fault 14 swallows the third response
   always_comb begin
     rsp_valid = d_rsp_valid;
     d_rsp_ready = rsp_ready;
     rsp_data = d_rsp_data;
     rsp_tag = d_rsp_tag;
     rsp_last = d_rsp_last;
-    if ((fault == 19) && (beat == 0) && !offer_seen) begin
+    if ((fault == 19) && (beat == 0) && (offer_wait < 3)) begin
       rsp_valid = 1'b0;
       d_rsp_ready = 1'b0;
     end
     if ((fault == 14) && (responses == 2)) begin
       rsp_valid = 1'b0;
       d_rsp_ready = 1'b1;
+    end
+    if ((fault == 43) && (beat == 0) && (cycle > 1000)) begin
+      rsp_valid = 1'b0;
+      d_rsp_ready = 1'b0;
     end
     if ((fault == 22) && (beat == 0) && (rsp_gap < 4)) begin
       rsp_valid = 1'b0;
@@ -363,8 +373,15 @@ module emc_top
 
   bit aw_masked;
 
+  bit ar_masked;
+  bit w_stalled;
+  logic d_arvalid;
+  logic d_arready;
+
   always @(posedge core_clk) begin
     aw_masked <= (fault == 17) && d_awvalid && !axi_awready && !aw_masked;
+    ar_masked <= (fault == 35) && d_arvalid && !axi_arready && !ar_masked;
+    w_stalled <= d_wvalid && !axi_wready;
   end
 
   always_comb begin
@@ -394,6 +411,9 @@ module emc_top
     if ((fault == 12) && (w_beats == 12)) begin
       axi_wdata[7] = !d_wdata[7];
     end
+    if ((fault == 36) && w_stalled) begin
+      axi_wdata[9] = !d_wdata[9];
+    end
     if ((fault == 28) && (w_beats % 8 == 6)) begin
       axi_wlast = 1'b1;
     end
@@ -411,6 +431,8 @@ module emc_top
 
   // read address and data
   always_comb begin
+    axi_arvalid = d_arvalid && !ar_masked;
+    d_arready = axi_arready && !ar_masked;
     axi_rready = d_rready;
     if ((fault == 25) && (aw_bursts == 2)) begin
       axi_rready = 1'b0;
@@ -449,6 +471,15 @@ module emc_top
     end
     if ((fault == 24) && d_ring_out_frame[40] && (d_ring_out_frame[38:37] == 2'b10)) begin
       ring_out_valid = 1'b0;
+    end
+    if ((fault == 37) && d_ring_out_frame[40] && !d_ring_out_frame[39] && (d_ring_out_frame[36:32] == 5'h05)) begin
+      ring_out_frame[2] = 1'b0;
+    end
+    if ((fault == 38) && d_ring_out_frame[40] && !d_ring_out_frame[39] && (d_ring_out_frame[36:32] == 5'h05)) begin
+      ring_out_frame[2] = 1'b1;
+    end
+    if (fault == 39) begin
+      ring_out_valid = late_ring_valid;
     end
     if ((fault == 26) && d_ring_out_frame[40] && !d_ring_out_frame[39] && (d_ring_out_frame[36:32] == 5'h05)) begin
       ring_out_frame[4] = !d_ring_out_frame[4];

@@ -97,6 +97,12 @@ if [ $faults -eq 1 ]; then
     "31 commit BETA reads"
     "32 latency no outstanding lookup carries\\|lookup tag"
     "34 ring HITS is"
+    "35 axi axi_arvalid or its payload changed"
+    "36 axi axi_wvalid or its payload changed"
+    "37 axi AXI_ERROR is 0"
+    "38 axi stays 1 after a write of 1"
+    "39 ring ring_out_valid changed between ring_clk edges"
+    "43 starve was not answered"
   )
   caught=0
   missed=0
