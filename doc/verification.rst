@@ -336,8 +336,8 @@ is given.
        because the release is seen at the second
    * - starving request
      - answered (or fetched) within ``N * 64 / LANES + 30 + 200`` cycles of
-       its acceptance, where ``N`` is the number of gradient rows accepted for
-       its bank since the set filled, 64 / ``LANES`` the lane cycles of one
+       its acceptance, where ``N`` is the number of gradient rows accepted
+       before it since the round began, 64 / ``LANES`` the lane cycles of one
        row, 30 the longest read latency of the run and 200 cycles for the
        victim's write, the pipelines and the response
    * - third quick commit
