@@ -1,4 +1,4 @@
-// Testbench shared state
+// Testbench common state
 
 package emc_tb_pkg;
 
