@@ -144,7 +144,8 @@ Lookup responses
 
 A response is four beats of one lookup, beats 0 to 3 in order, never
 interleaved with another response. Once its first beat is offered,
-``rsp_valid`` stays 1 until the fourth beat has been taken. Responses may
+``rsp_valid`` stays 1 until the fourth beat has been taken, and
+``rsp_data``, ``rsp_tag`` and ``rsp_last`` hold while a beat waits. Responses may
 return in any order, across banks and within a bank, and are matched by tag.
 
 Hit latency: when a lookup hits, the link is idle, no gradient row or fill is
@@ -185,13 +186,15 @@ each beat laid out as ``grad_data``.
    * - ``axi_wlast``, ``axi_rlast``
      - On the eighth beat.
    * - ``axi_bresp``, ``axi_rresp``
-     - OKAY or EXOKAY count as success. SLVERR and DECERR are counted in
-       ``AXI_ERRORS`` and set ``STATUS.AXI_ERROR``; the data is used as
+     - OKAY or EXOKAY count as success. A write burst whose response, or a
+       read burst any of whose beats, is SLVERR or DECERR counts once in
+       ``AXI_ERRORS`` and sets ``STATUS.AXI_ERROR``; the data is used as
        received.
 
 Signals that the design never varies have no port: AxLOCK is normal, AxCACHE
 is 0011 (normal, non-cacheable, bufferable), AxPROT is 000, AxQOS and AxREGION are 0, and
-WSTRB is all ones.
+WSTRB is all ones. A clean line is never written back. R and B beats whose
+ID has bit 3 set are taken and dropped.
 
 ``axi_bready`` and ``axi_rready`` are 1 except in reset: every bank has room
 reserved for the data of each read it issues. Read data of different IDs may
@@ -200,10 +203,10 @@ as AXI4 requires.
 
 Ordering at the AXI port:
 
-* a write-back of a victim line is issued before the fetch that replaces it:
-  its ``axi_awvalid`` handshake and its ``axi_wlast`` handshake both complete
-  before the ``axi_arvalid`` handshake of the fetch, and before any read
-  address of the same bank that was issued after it,
+* every write burst of a bank, a victim's or a flush's, completes its
+  ``axi_awvalid`` handshake and its ``axi_wlast`` handshake before the
+  ``axi_arvalid`` handshake of any read that the same bank issued after it,
+  so a victim is written before the fetch that replaces it,
 * a fetch of a row whose write-back has not yet received its write response
   waits for that response,
 * at most one read burst per bank is outstanding, so read data of one ID
@@ -213,7 +216,8 @@ Register ring
 -------------
 
 The ring connects the 128 instances in series. Each node takes one frame per
-``ring_clk`` cycle and passes it on one cycle later.
+``ring_clk`` cycle: a frame on ``ring_in`` at edge t is on ``ring_out`` from
+just after edge t+1.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +274,8 @@ status. The response leaves in the first ring cycle in which no frame arrives
 to be passed on; no passing frame is ever dropped or delayed for it. A request
 that arrives while the node has an access in flight is answered at once with
 status 10, as is any request while the core is in reset (status 01) or to an
-address that is not in the table (status 11).
+address that is not in the table (status 11). The response to a write
+carries its write data, whatever its status.
 
 The ring controller must keep at most one request for each node in flight and
 should keep only one frame on the whole ring, sending the next after the
@@ -323,7 +328,7 @@ All registers live in the core clock domain and are 32 bits wide.
      - 0
      - Bit 0 ``FLUSH_BUSY``, bit 1 ``COMMIT_BUSY``, bit 2 ``AXI_ERROR``
        (sticky), bit 3 ``FRAMING`` (sticky), bit 4 ``EPOCH`` (the current
-       pair's epoch).
+       pair's epoch, 0 after reset, inverted by every commit performed).
    * - 0x08
      - ``LOOKUPS``
      - read
@@ -446,7 +451,8 @@ during a core reset is answered with status 01, and so is an access that
 was in flight when the core reset began.
 
 Ring reset: ``ring_out_valid`` is 0 from the third ``ring_clk`` edge after
-``ring_rst_n`` falls until the node is out of reset. The frame in the node and
+``ring_rst_n`` falls until the node is out of reset, and a frame at the third
+``ring_clk`` edge after ``ring_rst_n`` rises is taken normally. The frame in the node and
 the access in flight are lost. The reset itself never changes a core
 register; a write whose request had already crossed may still be performed,
 with its own data. The core clock domain goes on.
