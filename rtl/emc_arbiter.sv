@@ -8,7 +8,7 @@ module emc_arbiter
   input  logic                clk,
   input  logic                rst_n,
   input  logic [REQUESTS-1:0] request,
-  input  logic                advance,
+  input  logic [REQUESTS-1:0] winner,
   output logic [REQUESTS-1:0] grant
 );
 
@@ -35,11 +35,12 @@ module emc_arbiter
     end
   end
 
-  // move the pointer past the winner
+  // move the pointer past the winner, which the user names, since it may
+  // have picked it in an earlier cycle
   always_comb begin
     next_pointer = pointer;
     for (int i = 0; i < REQUESTS; i++) begin
-      if (grant[i]) begin
+      if (winner[i]) begin
         next_pointer = (i == REQUESTS - 1) ? '0 : POINTER_W'(i + 1);
       end
     end
@@ -48,9 +49,11 @@ module emc_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= '0;
-    end else if (advance) begin
+    end else begin
       pointer <= next_pointer;
     end
   end
+
+  one_winner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(winner));
 
 endmodule

@@ -214,7 +214,7 @@ module emc_axi_merge
     .clk     (clk),
     .rst_n   (rst_n),
     .request (~aw_empty),
-    .advance (aw_send),
+    .winner  (aw_pop),
     .grant   (aw_pick)
   );
 
@@ -270,7 +270,7 @@ module emc_axi_merge
     .clk     (clk),
     .rst_n   (rst_n),
     .request (ar_ready),
-    .advance (ar_send),
+    .winner  (ar_pop),
     .grant   (ar_pick)
   );
 

@@ -164,7 +164,7 @@ module emc_axi_port
     .clk     (clk),
     .rst_n   (rst_n),
     .request (~aw_empty),
-    .advance (aw_send),
+    .winner  (aw_pop),
     .grant   (aw_pick)
   );
 
@@ -261,7 +261,7 @@ module emc_axi_port
     .clk     (clk),
     .rst_n   (rst_n),
     .request (~ar_empty),
-    .advance (ar_send),
+    .winner  (ar_pop),
     .grant   (ar_pick)
   );
 

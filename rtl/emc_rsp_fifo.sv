@@ -4,7 +4,7 @@ module emc_rsp_fifo
   import emc_pkg::*;
 #(
   parameter int DEPTH = 5,
-  parameter int BEAT_BITS = BEAT_W + REQ_TAG_W + 1
+  parameter int BEAT_BITS = BEAT_W + REQ_TAG_W
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -93,7 +93,23 @@ module emc_rsp_fifo
 
   assign rsp_data = head_beat[BEAT_W-1:0];
   assign rsp_tag = head_beat[BEAT_W +: REQ_TAG_W];
-  assign rsp_last = head_beat[BEAT_BITS-1];
+
+  // Responses arrive whole and in a row, so every fourth beat loaded is a
+  // last.
+  logic [1:0] loaded_count;
+  logic       head_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loaded_count <= '0;
+      head_last <= 1'b0;
+    end else if (load && next_valid) begin
+      loaded_count <= loaded_count + 2'd1;
+      head_last <= loaded_count == 2'(ROW_BEATS - 1);
+    end
+  end
+
+  assign rsp_last = head_last;
 
   // properties of the response link
   closed_gate: assert property (@(posedge clk) !(port_enable && open) |-> !rsp_valid);

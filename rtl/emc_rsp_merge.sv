@@ -7,7 +7,7 @@ module emc_rsp_merge
   parameter bit CHAIN_INPUT = 1'b1,
   parameter int CHAIN_DEPTH = 5,
   parameter int OUT_CREDITS = 5,
-  parameter int BEAT_BITS = BEAT_W + REQ_TAG_W + 1
+  parameter int BEAT_BITS = BEAT_W + REQ_TAG_W
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
@@ -15,6 +15,7 @@ module emc_rsp_merge
 
   // stations of the banks that join here
   input  logic [BANK_INPUTS-1:0]                station_valid,
+  input  logic [BANK_INPUTS-1:0]                station_arriving,
   input  logic [BANK_INPUTS-1:0][BEAT_BITS-1:0] station_beat,
   output logic [BANK_INPUTS-1:0]                station_pass,
 
@@ -29,7 +30,8 @@ module emc_rsp_merge
   input  logic                                  out_credit
 );
 
-  // A beat is {last, tag, data}. Input 0 is the chain when there is one.
+  // A beat is {tag, data}, and every response is four beats in a row, so
+  // the stage counts them. Input 0 is the chain when there is one.
   localparam int FIRST_BANK = CHAIN_INPUT ? 1 : 0;
   localparam int INPUTS = BANK_INPUTS + FIRST_BANK;
   localparam int CREDIT_W = $clog2(OUT_CREDITS + 1);
@@ -37,7 +39,6 @@ module emc_rsp_merge
   logic [INPUTS-1:0]                avail;
   logic [INPUTS-1:0][BEAT_BITS-1:0] head;
   logic [INPUTS-1:0]                grant;
-  logic [INPUTS-1:0]                passed;
 
   // queue the chain, bypassed when empty
   if (CHAIN_INPUT) begin : g_chain
@@ -46,8 +47,8 @@ module emc_rsp_merge
     logic                 chain_push;
     logic                 chain_pop;
 
-    assign chain_push = chain_valid && !(passed[0] && chain_empty);
-    assign chain_pop = passed[0] && !chain_empty;
+    assign chain_push = chain_valid && !(grant[0] && chain_empty);
+    assign chain_pop = grant[0] && !chain_empty;
 
     emc_fifo #(
       .WIDTH (BEAT_BITS),
@@ -66,63 +67,116 @@ module emc_rsp_merge
 
     assign avail[0] = !chain_empty || chain_valid;
     assign head[0] = chain_empty ? chain_beat : chain_head;
+
+    // return a chain credit for every chain beat passed on
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        chain_credit <= 1'b0;
+      end else begin
+        chain_credit <= grant[0];
+      end
+    end
+  end else begin : g_no_chain
+    assign chain_credit = 1'b0;
   end
 
   for (genvar i = 0; i < BANK_INPUTS; i++) begin : g_station
     assign avail[FIRST_BANK+i] = station_valid[i];
     assign head[FIRST_BANK+i] = station_beat[i];
-    assign station_pass[i] = passed[FIRST_BANK+i];
+    assign station_pass[i] = grant[FIRST_BANK+i];
   end
 
-  // Start a response only with room for all its beats downstream, so that
-  // its beats leave in consecutive cycles at every stage.
-  logic                  locked;
-  logic [INPUTS-1:0]     lock_grant;
-  logic [CREDIT_W-1:0]   credits;
-  logic                  start_ok;
-  logic [INPUTS-1:0]     pick;
-  logic                  send;
-  logic [BEAT_BITS-1:0]  beat;
+  // Pick the next response a cycle ahead and keep the input that may send
+  // next in the candidate register, so the data select comes straight from
+  // registers. The pick goes round robin over the inputs that hold a beat
+  // now, but for the candidate while its beats may be leaving. Every other
+  // input then holds the first beat of a response, because a response once
+  // started leaves whole. With nothing picked, a station whose first beat
+  // arrives now is the candidate, and else the chain, whose beat then goes
+  // through as it arrives. Both keep the hit latency.
+  localparam logic [INPUTS-1:0] IDLE_CANDIDATE = CHAIN_INPUT ? INPUTS'(1) : '0;
 
-  assign start_ok = (credits + CREDIT_W'(out_credit)) >= CREDIT_W'(ROW_BEATS);
+  logic [INPUTS-1:0]      pick_next;
+  logic [BANK_INPUTS-1:0] first_arriving;
+  logic [INPUTS-1:0]      arriving_next;
+  logic                   picked;
+  logic [INPUTS-1:0]      candidate;
+  logic                   locked;
+  logic                   next_locked;
+  logic [1:0]             beat_count;
+  logic                   start_ok;
+  logic                   send;
+  logic                   start;
 
-  // pick round robin at response boundaries
   emc_arbiter #(
     .REQUESTS (INPUTS)
   ) u_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (avail),
-    .advance (send && !locked),
-    .grant   (pick)
+    .request (avail & ~(candidate & {INPUTS{locked || start_ok}})),
+    .winner  (start ? candidate : '0),
+    .grant   (pick_next)
   );
 
-  assign grant = locked ? lock_grant : (start_ok ? pick : '0);
-  assign send = |(grant & avail);
+  assign first_arriving = station_arriving & ~(station_arriving - 1'b1);
+  assign arriving_next = INPUTS'(first_arriving) << FIRST_BANK;
+
+  assign send = locked || (start_ok && (picked || (|(IDLE_CANDIDATE & candidate & avail))));
+  assign start = send && !locked;
+  assign grant = send ? candidate : '0;
+  assign next_locked = send ? beat_count != 2'(ROW_BEATS - 1) : locked;
+
+  // Start a response only with room for all its beats downstream, so that
+  // its beats leave in consecutive cycles at every stage. The two flags
+  // tell whether the credits after this cycle reach four, or three, which a
+  // credit returned then makes four.
+  logic [CREDIT_W-1:0] credits;
+  logic [CREDIT_W-1:0] next_credits;
+  logic                credits_full;
+  logic                credits_short;
+
+  assign next_credits = credits - CREDIT_W'(send) + CREDIT_W'(out_credit);
+  assign start_ok = credits_full || (credits_short && out_credit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      picked <= 1'b0;
+      candidate <= IDLE_CANDIDATE;
+      locked <= 1'b0;
+      beat_count <= '0;
+      credits <= CREDIT_W'(OUT_CREDITS);
+      credits_full <= 1'b1;
+      credits_short <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      picked <= (|pick_next) || (|first_arriving);
+      if (!next_locked) begin
+        if (|pick_next) begin
+          candidate <= pick_next;
+        end else if (|first_arriving) begin
+          candidate <= arriving_next;
+        end else begin
+          candidate <= IDLE_CANDIDATE;
+        end
+      end
+      locked <= next_locked;
+      if (send) begin
+        beat_count <= beat_count + 2'd1;
+      end
+      credits <= next_credits;
+      credits_full <= next_credits >= CREDIT_W'(ROW_BEATS);
+      credits_short <= next_credits == CREDIT_W'(ROW_BEATS - 1);
+      out_valid <= send;
+    end
+  end
+
+  // pass the candidate's beat on
+  logic [BEAT_BITS-1:0] beat;
 
   always_comb begin
     beat = '0;
     for (int i = 0; i < INPUTS; i++) begin
-      beat |= grant[i] ? head[i] : '0;
-    end
-  end
-
-  assign passed = grant & avail;
-
-  // hold the arbiter for a whole response
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      locked <= 1'b0;
-      lock_grant <= '0;
-      credits <= CREDIT_W'(OUT_CREDITS);
-      out_valid <= 1'b0;
-    end else begin
-      if (send) begin
-        locked <= !beat[BEAT_BITS-1];
-        lock_grant <= grant;
-      end
-      credits <= credits - CREDIT_W'(send) + CREDIT_W'(out_credit);
-      out_valid <= send;
+      beat |= candidate[i] ? head[i] : '0;
     end
   end
 
@@ -130,21 +184,9 @@ module emc_rsp_merge
     out_beat <= beat;
   end
 
-  // return a chain credit for every chain beat passed on
-  if (CHAIN_INPUT) begin : g_chain_credit
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        chain_credit <= 1'b0;
-      end else begin
-        chain_credit <= passed[0];
-      end
-    end
-  end else begin : g_no_chain_credit
-    assign chain_credit = 1'b0;
-  end
-
   // beats of a response stay together
-  locked_input_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) locked |-> send);
+  granted_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & ~avail) == '0);
+  one_candidate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> $onehot(candidate));
   credit_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> (credits != '0 || out_credit));
 
 endmodule

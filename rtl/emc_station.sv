@@ -3,59 +3,110 @@
 module emc_station
   import emc_pkg::*;
 #(
-  parameter int BEAT_BITS = BEAT_W + REQ_TAG_W + 1
+  parameter int BEAT_BITS = BEAT_W + REQ_TAG_W
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
 
-  // beats from the bank, {last, tag, data}
+  // beats from the bank
   input  logic                 bank_valid,
-  input  logic [BEAT_BITS-1:0] bank_beat,
+  input  logic [BEAT_W-1:0]    bank_data,
+  input  logic [REQ_TAG_W-1:0] bank_tag,
+  input  logic                 bank_last,
   output logic                 bank_credit,
 
-  // head beat to the merge stage
+  // head beat to the merge stage, {tag, data}
   output logic                 valid,
+  output logic                 arriving,
   output logic [BEAT_BITS-1:0] beat,
   input  logic                 pass
 );
 
-  logic                 fifo_empty;
-  logic [BEAT_BITS-1:0] fifo_head;
-  logic                 push;
-  logic                 pop;
+  // The bank starts a response only with four credits, that is once every
+  // beat of the one before has been passed on. Beat k of every response
+  // therefore lands in entry k, and one tag register serves all four.
+  logic [ROW_BEATS-1:0]             write_slot;
+  logic [ROW_BEATS-1:0]             read_slot;
+  logic [ROW_BEATS-1:0]             filled;
+  logic [ROW_BEATS-1:0][BEAT_W-1:0] entry;
+  logic [REQ_TAG_W-1:0]             tag;
 
-  // queue the beats the bank may send on its credits, bypassed when empty
-  assign push = bank_valid && !(pass && fifo_empty);
-  assign pop = pass && !fifo_empty;
+  // move the slots
+  logic [ROW_BEATS-1:0] next_write_slot;
+  logic [ROW_BEATS-1:0] next_read_slot;
+  logic [ROW_BEATS-1:0] next_filled;
 
-  emc_fifo #(
-    .WIDTH (BEAT_BITS),
-    .DEPTH (STATION_RSP_CREDITS)
-  ) u_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (push),
-    .push_data (bank_beat),
-    .pop       (pop),
-    .head_data (fifo_head),
-    .empty     (fifo_empty),
-    .full      ()
-  );
+  assign next_write_slot = bank_valid ? {write_slot[ROW_BEATS-2:0], write_slot[ROW_BEATS-1]} : write_slot;
+  assign next_read_slot = pass ? {read_slot[ROW_BEATS-2:0], read_slot[ROW_BEATS-1]} : read_slot;
+  assign next_filled = (filled & ~(pass ? read_slot : '0)) | (bank_valid ? write_slot : '0);
 
-  assign valid = !fifo_empty || bank_valid;
-  assign beat = fifo_empty ? bank_beat : fifo_head;
-
-  // return a credit for every beat passed on
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      write_slot <= ROW_BEATS'(1);
+      read_slot <= ROW_BEATS'(1);
+      filled <= '0;
       bank_credit <= 1'b0;
     end else begin
+      write_slot <= next_write_slot;
+      read_slot <= next_read_slot;
+      filled <= next_filled;
       bank_credit <= pass;
     end
   end
 
+  // store each beat under its own clock gate, the tag with the first
+  for (genvar k = 0; k < ROW_BEATS; k++) begin : g_entry
+    logic entry_clk;
+
+    emc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bank_valid && write_slot[k]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[k] <= bank_data;
+    end
+  end
+
+  logic tag_clk;
+
+  emc_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (bank_valid && write_slot[0]),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    tag <= bank_tag;
+  end
+
+  // select the head
+  logic [BEAT_W-1:0] head_data;
+
+  always_comb begin
+    head_data = '0;
+    for (int k = 0; k < ROW_BEATS; k++) begin
+      head_data |= read_slot[k] ? entry[k] : '0;
+    end
+  end
+
+  // A first beat that arrives is told apart, so the merge stage can pick it
+  // without the bank's rsp_valid reaching its arbiter.
+  assign valid = |(filled & read_slot);
+  assign arriving = bank_valid && write_slot[0];
+  assign beat = {tag, head_data};
+
+  // properties of the bank's responses
+  beat_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    bank_valid |-> bank_last == write_slot[ROW_BEATS-1]);
+  entry_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    bank_valid |-> !(|(filled & write_slot)));
+  one_tag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (bank_valid && !write_slot[0]) |-> bank_tag == tag);
   pass_available: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pass |-> valid);
 
 endmodule

@@ -79,7 +79,7 @@ module emc_top
   output logic [RING_FRAME_W-1:0]   ring_out_frame
 );
 
-  localparam int RSP_BEAT_W = BEAT_W + REQ_TAG_W + 1;
+  localparam int RSP_BEAT_W = BEAT_W + REQ_TAG_W;
 
   // Depths of the FIFOs between stages. Each covers its credit loop (two
   // cycles) plus the four beats that a stage must see free before it starts
@@ -387,6 +387,7 @@ module emc_top
 
   // banks, west to east, each with its response station
   logic [BANKS-1:0]                  station_valid;
+  logic [BANKS-1:0]                  station_arriving;
   logic [BANKS-1:0][RSP_BEAT_W-1:0]  station_beat;
   logic [BANKS-1:0]                  station_pass;
 
@@ -453,9 +454,12 @@ module emc_top
       .rst_n       (unit_rst_n[b]),
       .scan_en     (scan_en),
       .bank_valid  (bank_rsp_valid[b]),
-      .bank_beat   ({beat_last, beat_tag, beat_data}),
+      .bank_data   (beat_data),
+      .bank_tag    (beat_tag),
+      .bank_last   (beat_last),
       .bank_credit (bank_rsp_credit[b]),
       .valid       (station_valid[b]),
+      .arriving    (station_arriving[b]),
       .beat        (station_beat[b]),
       .pass        (station_pass[b])
     );
@@ -484,18 +488,19 @@ module emc_top
     .CHAIN_DEPTH (1),
     .OUT_CREDITS (RSP_CHAIN_DEPTH)
   ) u_rsp_merge_1 (
-    .clk           (core_clk),
-    .rst_n         (unit_rst_n[UNIT_MERGE_1]),
-    .scan_en       (scan_en),
-    .station_valid (station_valid[2:0]),
-    .station_beat  (station_beat[2:0]),
-    .station_pass  (station_pass[2:0]),
-    .chain_valid   (1'b0),
-    .chain_beat    ('0),
-    .chain_credit  (unused_chain_credit),
-    .out_valid     (merge_1_valid),
-    .out_beat      (merge_1_beat),
-    .out_credit    (merge_1_credit)
+    .clk              (core_clk),
+    .rst_n            (unit_rst_n[UNIT_MERGE_1]),
+    .scan_en          (scan_en),
+    .station_valid    (station_valid[2:0]),
+    .station_arriving (station_arriving[2:0]),
+    .station_beat     (station_beat[2:0]),
+    .station_pass     (station_pass[2:0]),
+    .chain_valid      (1'b0),
+    .chain_beat       ('0),
+    .chain_credit     (unused_chain_credit),
+    .out_valid        (merge_1_valid),
+    .out_beat         (merge_1_beat),
+    .out_credit       (merge_1_credit)
   );
 
   emc_rsp_merge #(
@@ -504,18 +509,19 @@ module emc_top
     .CHAIN_DEPTH (RSP_CHAIN_DEPTH),
     .OUT_CREDITS (RSP_CHAIN_DEPTH)
   ) u_rsp_merge_2 (
-    .clk           (core_clk),
-    .rst_n         (unit_rst_n[UNIT_MERGE_2]),
-    .scan_en       (scan_en),
-    .station_valid (station_valid[4:3]),
-    .station_beat  (station_beat[4:3]),
-    .station_pass  (station_pass[4:3]),
-    .chain_valid   (merge_1_valid),
-    .chain_beat    (merge_1_beat),
-    .chain_credit  (merge_1_credit),
-    .out_valid     (merge_2_valid),
-    .out_beat      (merge_2_beat),
-    .out_credit    (merge_2_credit)
+    .clk              (core_clk),
+    .rst_n            (unit_rst_n[UNIT_MERGE_2]),
+    .scan_en          (scan_en),
+    .station_valid    (station_valid[4:3]),
+    .station_arriving (station_arriving[4:3]),
+    .station_beat     (station_beat[4:3]),
+    .station_pass     (station_pass[4:3]),
+    .chain_valid      (merge_1_valid),
+    .chain_beat       (merge_1_beat),
+    .chain_credit     (merge_1_credit),
+    .out_valid        (merge_2_valid),
+    .out_beat         (merge_2_beat),
+    .out_credit       (merge_2_credit)
   );
 
   emc_rsp_merge #(
@@ -524,18 +530,19 @@ module emc_top
     .CHAIN_DEPTH (RSP_CHAIN_DEPTH),
     .OUT_CREDITS (RSP_OUT_DEPTH)
   ) u_rsp_merge_3 (
-    .clk           (core_clk),
-    .rst_n         (unit_rst_n[UNIT_MERGE_3]),
-    .scan_en       (scan_en),
-    .station_valid (station_valid[7:5]),
-    .station_beat  (station_beat[7:5]),
-    .station_pass  (station_pass[7:5]),
-    .chain_valid   (merge_2_valid),
-    .chain_beat    (merge_2_beat),
-    .chain_credit  (merge_2_credit),
-    .out_valid     (merge_3_valid),
-    .out_beat      (merge_3_beat),
-    .out_credit    (merge_3_credit)
+    .clk              (core_clk),
+    .rst_n            (unit_rst_n[UNIT_MERGE_3]),
+    .scan_en          (scan_en),
+    .station_valid    (station_valid[7:5]),
+    .station_arriving (station_arriving[7:5]),
+    .station_beat     (station_beat[7:5]),
+    .station_pass     (station_pass[7:5]),
+    .chain_valid      (merge_2_valid),
+    .chain_beat       (merge_2_beat),
+    .chain_credit     (merge_2_credit),
+    .out_valid        (merge_3_valid),
+    .out_beat         (merge_3_beat),
+    .out_credit       (merge_3_credit)
   );
 
   emc_rsp_fifo #(
