@@ -11,15 +11,18 @@ puts "picture: reading $::env(FLOW_DEF)"
 read_kit_views
 read_def $::env(FLOW_DEF)
 
-# Write the picture at about 1,200 pixels along the longer side, with cells
-# and macros but without the supply grid and the taps
+# Write the picture at a set width in pixels, with the macros and a
+# map of the cells' density, which shows where the cells stand at a scale
+# where single cells are too small to draw
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set resolution [expr {max([$die dx], [$die dy]) / double($dbu) / 1200.0}]
+set width [dict get {emc_bank 600 emc_top 2400} $block]
+set resolution [expr {[$die dx] / double($dbu) / $width}]
 save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
   -display_option {Misc/Instances/Names false} \
+  -display_option {{Heat Maps/Placement density} true} \
   $::env(FLOW_IMAGE)
 puts "picture: wrote $::env(FLOW_IMAGE)"

@@ -14,7 +14,16 @@ initialize_floorplan -site $site \
   -die_area [list 0 0 [expr {$core_urx + $core_margin}] [expr {$core_ury + $core_margin}]] \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]
 source $kit_dir/openRoad/make_tracks.tcl
+
+# Take the core as the rows made it, a whole number of sites and rows
 set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set core [[ord::get_db_block] getCoreArea]
+set core_llx [expr {[$core xMin] / $dbu}]
+set core_lly [expr {[$core yMin] / $dbu}]
+set core_urx [expr {[$core xMax] / $dbu}]
+set core_ury [expr {[$core yMax] / $dbu}]
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
 
 # Find the data macros and pair them by index
 set data_macros [instances_of $data_master]
