@@ -120,81 +120,52 @@ module emc_axi_merge
     end
   end
 
-  // queue read addresses with their wait counts
-  localparam int AR_DEPTH = STATION_AR_CREDITS;
-
+  // Each bank issues its next read address only after the data of the one
+  // before has arrived, so one entry a bank holds it, with the number of
+  // earlier write bursts it still waits for.
   logic [PORTS-1:0]                 ar_ready;
   logic [PORTS-1:0][BANK_ROW_W-1:0] ar_head;
   logic [PORTS-1:0]                 ar_pop;
 
   for (genvar k = 0; k < PORTS; k++) begin : g_read
-    logic [AR_DEPTH-1:0]                    entry_valid;
-    logic [AR_DEPTH-1:0][BANK_ROW_W-1:0]    entry_row;
-    logic [AR_DEPTH-1:0][OUTSTANDING_W-1:0] entry_wait;
-    logic [AR_DEPTH-1:0]                    write_slot;
-    logic [AR_DEPTH-1:0]                    read_slot;
-    logic [AR_DEPTH-1:0]                    valid_next;
-    logic [AR_DEPTH-1:0][OUTSTANDING_W-1:0] wait_next;
-    logic                                   released;
+    logic                     entry_valid;
+    logic                     valid_next;
+    logic [OUTSTANDING_W-1:0] entry_wait;
+    logic [OUTSTANDING_W-1:0] wait_next;
+    logic                     released;
 
-    // Entries stay in place and the pointers move, so a pop never reaches
-    // the row registers.
+    assign valid_next = (entry_valid && !ar_pop[k]) || ar_valid[k];
+
     always_comb begin
-      for (int e = 0; e < AR_DEPTH; e++) begin
-        valid_next[e] = (entry_valid[e] && !(ar_pop[k] && read_slot[e])) || (ar_valid[k] && write_slot[e]);
-        wait_next[e] = entry_wait[e];
-        if (write_done[k] && wait_next[e] != '0) begin
-          wait_next[e] = wait_next[e] - 1'b1;
-        end
-        if (ar_valid[k] && write_slot[e]) begin
-          wait_next[e] = outstanding_next[k];
-        end
+      wait_next = entry_wait;
+      if (write_done[k] && wait_next != '0) begin
+        wait_next = wait_next - 1'b1;
+      end
+      if (ar_valid[k]) begin
+        wait_next = outstanding_next[k];
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        entry_valid <= '0;
-        write_slot <= AR_DEPTH'(1);
-        read_slot <= AR_DEPTH'(1);
+        entry_valid <= 1'b0;
         released <= 1'b0;
       end else begin
         entry_valid <= valid_next;
-        if (ar_valid[k]) begin
-          write_slot <= (AR_DEPTH > 1) ? {write_slot[AR_DEPTH-2:0], write_slot[AR_DEPTH-1]} : write_slot;
-        end
-        if (ar_pop[k]) begin
-          read_slot <= (AR_DEPTH > 1) ? {read_slot[AR_DEPTH-2:0], read_slot[AR_DEPTH-1]} : read_slot;
-        end
-        released <= 1'b0;
-        for (int e = 0; e < AR_DEPTH; e++) begin
-          if (((ar_pop[k] && AR_DEPTH > 1) ? read_slot[(e + AR_DEPTH - 1) % AR_DEPTH] : read_slot[e])
-              && valid_next[e] && wait_next[e] == '0) begin
-            released <= 1'b1;
-          end
-        end
+        released <= valid_next && wait_next == '0;
       end
     end
 
     always_ff @(posedge clk) begin
       entry_wait <= wait_next;
-      for (int e = 0; e < AR_DEPTH; e++) begin
-        if (ar_valid[k] && write_slot[e]) begin
-          entry_row[e] <= ar_row[k];
-        end
-      end
-    end
-
-    always_comb begin
-      ar_head[k] = '0;
-      for (int e = 0; e < AR_DEPTH; e++) begin
-        ar_head[k] |= read_slot[e] ? entry_row[e] : '0;
+      if (ar_valid[k]) begin
+        ar_head[k] <= ar_row[k];
       end
     end
 
     assign ar_ready[k] = released;
 
-    read_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ar_valid[k] |-> !(&entry_valid) || ar_pop[k]);
+    one_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ar_valid[k] |-> !entry_valid);
     outstanding_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&outstanding_next[k]));
   end
 
@@ -218,7 +189,7 @@ module emc_axi_merge
     .grant   (aw_pick)
   );
 
-  assign aw_send = (|(~aw_empty)) && aw_credits != '0 && !order_full;
+  assign aw_send = (|(~aw_empty)) && (aw_credits != '0 || aw_out_credit) && !order_full;
   assign aw_pop = aw_send ? aw_pick : '0;
 
   always_comb begin
@@ -250,7 +221,7 @@ module emc_axi_merge
   logic w_send;
   logic [$clog2(W_OUT_CREDITS+1)-1:0] w_credits;
 
-  assign w_send = !order_empty && !w_empty[order_head] && w_credits != '0;
+  assign w_send = !order_empty && !w_empty[order_head] && (w_credits != '0 || w_out_credit);
   assign order_pop = w_send && w_head[order_head][BEAT_W];
 
   always_comb begin
@@ -274,7 +245,7 @@ module emc_axi_merge
     .grant   (ar_pick)
   );
 
-  assign ar_send = (|ar_ready) && ar_credits != '0;
+  assign ar_send = (|ar_ready) && (ar_credits != '0 || ar_out_credit);
   assign ar_pop = ar_send ? ar_pick : '0;
 
   always_comb begin
@@ -286,7 +257,21 @@ module emc_axi_merge
     end
   end
 
-  // register the chains and count their credits
+  // select the picked rows by the one-hot grants
+  logic [BANK_ROW_W-1:0] aw_row_picked;
+  logic [BANK_ROW_W-1:0] ar_row_picked;
+
+  always_comb begin
+    aw_row_picked = '0;
+    ar_row_picked = '0;
+    for (int k = 0; k < PORTS; k++) begin
+      aw_row_picked |= aw_pick[k] ? aw_head[k] : '0;
+      ar_row_picked |= ar_pick[k] ? ar_head[k] : '0;
+    end
+  end
+
+  // Register the chains and count their credits. A credit that returns in
+  // a cycle may be spent in that cycle, so two cover the loop to the port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_out_valid <= 1'b0;
@@ -312,9 +297,9 @@ module emc_axi_merge
   end
 
   always_ff @(posedge clk) begin
-    aw_out <= {aw_head[aw_port], 3'(FIRST_BANK + int'(aw_port))};
+    aw_out <= {aw_row_picked, 3'(FIRST_BANK + int'(aw_port))};
     w_out <= w_head[order_head];
-    ar_out <= {ar_head[ar_port], 3'(FIRST_BANK + int'(ar_port))};
+    ar_out <= {ar_row_picked, 3'(FIRST_BANK + int'(ar_port))};
   end
 
   // relay read data and write responses to the bank of their ID

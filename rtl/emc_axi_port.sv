@@ -3,9 +3,7 @@
 module emc_axi_port
   import emc_pkg::*;
 #(
-  parameter int AW_DEPTH = 2,
-  parameter int W_DEPTH = 3,
-  parameter int AR_DEPTH = 2,
+  parameter int DEPTH = 2,
   parameter int ORDER_DEPTH = 4
 ) (
   input  logic                       clk,
@@ -87,103 +85,50 @@ module emc_axi_port
 
   assign gate = port_enable && open;
 
-  // queue the chains
-  logic [1:0]              aw_empty;
-  logic [1:0][ADDR_W-1:0]  aw_head;
-  logic [1:0]              aw_pop;
-  logic [1:0]              w_empty;
-  logic [1:0][BEAT_W:0]    w_head;
-  logic [1:0]              w_pop;
-  logic [1:0]              ar_empty;
-  logic [1:0][ADDR_W-1:0]  ar_head;
-  logic [1:0]              ar_pop;
-
-  for (genvar s = 0; s < 2; s++) begin : g_side
-    emc_fifo #(
-      .WIDTH (ADDR_W),
-      .DEPTH (AW_DEPTH)
-    ) u_aw_fifo (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .push      (aw_in_valid[s]),
-      .push_data (aw_in[s]),
-      .pop       (aw_pop[s]),
-      .head_data (aw_head[s]),
-      .empty     (aw_empty[s]),
-      .full      ()
-    );
-
-    emc_fifo #(
-      .WIDTH (BEAT_W + 1),
-      .DEPTH (W_DEPTH)
-    ) u_w_fifo (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .push      (w_in_valid[s]),
-      .push_data (w_in[s]),
-      .pop       (w_pop[s]),
-      .head_data (w_head[s]),
-      .empty     (w_empty[s]),
-      .full      ()
-    );
-
-    emc_fifo #(
-      .WIDTH (ADDR_W),
-      .DEPTH (AR_DEPTH)
-    ) u_ar_fifo (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .push      (ar_in_valid[s]),
-      .push_data (ar_in[s]),
-      .pop       (ar_pop[s]),
-      .head_data (ar_head[s]),
-      .empty     (ar_empty[s]),
-      .full      ()
-    );
-  end
-
-  // pick write addresses between the two sides
-  logic [1:0]       aw_pick;
-  logic             aw_room;
-  logic             aw_send;
-  logic             aw_side;
-  logic             aw_valid;
-  logic             aw_take;
-  logic [ADDR_W-1:0] aw_entry;
-  logic             order_full;
-  logic             order_empty;
-  logic [3:0]       order_head;
-  logic             order_pop;
+  // write addresses, picked round robin between the sides while the order
+  // queue has room
+  logic [1:0]             aw_ready;
+  logic [1:0][ADDR_W-1:0] aw_side_data;
+  logic [1:0]             aw_rotation;
+  logic [1:0]             aw_pick;
+  logic [1:0]             aw_loaded;
+  logic                   aw_valid;
+  logic                   aw_take;
+  logic [ADDR_W-1:0]      aw_entry;
+  logic                   order_full;
+  logic                   order_empty;
+  logic [3:0]             order_head;
+  logic                   order_pop;
 
   emc_arbiter #(
     .REQUESTS (2)
   ) u_aw_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (~aw_empty),
-    .winner  (aw_pop),
-    .grant   (aw_pick)
+    .request (aw_ready),
+    .winner  (aw_loaded),
+    .grant   (aw_rotation)
   );
 
-  assign aw_send = (|(~aw_empty)) && aw_room && !order_full;
-  assign aw_side = aw_pick[1];
-  assign aw_pop = aw_send ? aw_pick : '0;
+  assign aw_pick = order_full ? '0 : aw_rotation;
 
   emc_port_queue #(
-    .WIDTH (ADDR_W)
+    .WIDTH (ADDR_W),
+    .DEPTH (DEPTH)
   ) u_aw_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .push       (aw_send),
-    .push_data  (aw_head[aw_side]),
-    .room       (aw_room),
-    .take       (aw_take),
+    .in_valid   (aw_in_valid),
+    .in_data    (aw_in),
+    .in_credit  (aw_in_credit),
+    .side_ready (aw_ready),
+    .side_data  (aw_side_data),
+    .side_pick  (aw_pick),
+    .loaded     (aw_loaded),
     .head_valid (aw_valid),
-    .head_data  (aw_entry)
+    .head_data  (aw_entry),
+    .take       (aw_take)
   );
 
   assign axi_awvalid = aw_valid && gate;
@@ -194,7 +139,7 @@ module emc_axi_port
   assign axi_awsize = 3'(AXI_SIZE);
   assign axi_awburst = 2'(AXI_BURST_INCR);
 
-  // W beats follow the write addresses in the order they were queued
+  // W beats follow the write addresses in the order they were loaded
   emc_fifo #(
     .WIDTH (4),
     .DEPTH (ORDER_DEPTH),
@@ -203,84 +148,92 @@ module emc_axi_port
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .push      (aw_send),
-    .push_data ({aw_side, aw_head[aw_side][2:0]}),
+    .push      (|aw_loaded),
+    .push_data ({aw_loaded[1], aw_loaded[1] ? aw_side_data[1][2:0] : aw_side_data[0][2:0]}),
     .pop       (order_pop),
     .head_data (order_head),
     .empty     (order_empty),
     .full      (order_full)
   );
 
-  logic             w_side;
-  logic             w_room;
-  logic             w_send;
-  logic             w_valid;
-  logic             w_take;
-  logic [BEAT_W+3:0] w_entry;
+  logic [1:0]             w_ready;
+  logic [1:0][BEAT_W:0]   w_side_data;
+  logic [1:0]             w_pick;
+  logic [1:0]             w_loaded;
+  logic                   w_valid;
+  logic                   w_take;
+  logic [BEAT_W:0]        w_entry;
+  logic [2:0]             w_entry_bank;
 
-  assign w_side = order_head[3];
-  assign w_send = !order_empty && !w_empty[w_side] && w_room;
-  assign order_pop = w_send && w_head[w_side][BEAT_W];
-
-  always_comb begin
-    w_pop = '0;
-    w_pop[w_side] = w_send;
-  end
+  assign w_pick = order_empty ? '0 : {order_head[3], !order_head[3]};
+  assign order_pop = |(w_loaded & {w_side_data[1][BEAT_W], w_side_data[0][BEAT_W]});
 
   emc_port_queue #(
-    .WIDTH (BEAT_W + 4)
+    .WIDTH (BEAT_W + 1),
+    .DEPTH (DEPTH)
   ) u_w_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .push       (w_send),
-    .push_data  ({order_head[2:0], w_head[w_side]}),
-    .room       (w_room),
-    .take       (w_take),
+    .in_valid   (w_in_valid),
+    .in_data    (w_in),
+    .in_credit  (w_in_credit),
+    .side_ready (w_ready),
+    .side_data  (w_side_data),
+    .side_pick  (w_pick),
+    .loaded     (w_loaded),
     .head_valid (w_valid),
-    .head_data  (w_entry)
+    .head_data  (w_entry),
+    .take       (w_take)
   );
+
+  // keep the bank of the beat at the pins for the write balance below
+  always_ff @(posedge clk) begin
+    if (|w_loaded) begin
+      w_entry_bank <= order_head[2:0];
+    end
+  end
 
   assign axi_wvalid = w_valid && gate;
   assign w_take = axi_wvalid && axi_wready;
   assign axi_wdata = w_entry[BEAT_W-1:0];
   assign axi_wlast = w_entry[BEAT_W];
 
-  // pick read addresses between the two sides
-  logic [1:0]        ar_pick;
-  logic              ar_room;
-  logic              ar_send;
-  logic              ar_side;
-  logic              ar_valid;
-  logic              ar_take;
-  logic [ADDR_W-1:0] ar_entry;
+  // read addresses, picked round robin between the sides
+  logic [1:0]             ar_ready;
+  logic [1:0]             ar_pick;
+  logic [1:0]             ar_loaded;
+  logic                   ar_valid;
+  logic                   ar_take;
+  logic [ADDR_W-1:0]      ar_entry;
 
   emc_arbiter #(
     .REQUESTS (2)
   ) u_ar_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (~ar_empty),
-    .winner  (ar_pop),
+    .request (ar_ready),
+    .winner  (ar_loaded),
     .grant   (ar_pick)
   );
 
-  assign ar_send = (|(~ar_empty)) && ar_room;
-  assign ar_side = ar_pick[1];
-  assign ar_pop = ar_send ? ar_pick : '0;
-
   emc_port_queue #(
-    .WIDTH (ADDR_W)
+    .WIDTH (ADDR_W),
+    .DEPTH (DEPTH)
   ) u_ar_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .push       (ar_send),
-    .push_data  (ar_head[ar_side]),
-    .room       (ar_room),
-    .take       (ar_take),
+    .in_valid   (ar_in_valid),
+    .in_data    (ar_in),
+    .in_credit  (ar_in_credit),
+    .side_ready (ar_ready),
+    .side_data  (),
+    .side_pick  (ar_pick),
+    .loaded     (ar_loaded),
     .head_valid (ar_valid),
-    .head_data  (ar_entry)
+    .head_data  (ar_entry),
+    .take       (ar_take)
   );
 
   assign axi_arvalid = ar_valid && gate;
@@ -290,19 +243,6 @@ module emc_axi_port
   assign axi_arlen = 8'(AXI_LEN);
   assign axi_arsize = 3'(AXI_SIZE);
   assign axi_arburst = 2'(AXI_BURST_INCR);
-
-  // return the chain credits
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aw_in_credit <= '0;
-      w_in_credit <= '0;
-      ar_in_credit <= '0;
-    end else begin
-      aw_in_credit <= aw_pop;
-      w_in_credit <= w_pop;
-      ar_in_credit <= ar_pop;
-    end
-  end
 
   // A write burst is complete once both its address and its last beat have
   // been taken. Per bank the balance of the two counts tells which came last.
@@ -322,7 +262,7 @@ module emc_axi_port
       last_taken <= w_take && axi_wlast;
     end
     aw_bank <= aw_entry[2:0];
-    w_bank <= w_entry[BEAT_W+3:BEAT_W+1];
+    w_bank <= w_entry_bank;
   end
 
   always_ff @(posedge clk) begin

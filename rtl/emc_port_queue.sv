@@ -1,70 +1,90 @@
-// Two-entry output queue
+// AXI port queue of one channel
 
 module emc_port_queue
   import emc_pkg::*;
 #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 2
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic             push,
-  input  logic [WIDTH-1:0] push_data,
-  output logic             room,
-  input  logic             take,
-  output logic             head_valid,
-  output logic [WIDTH-1:0] head_data
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // chains from the west and east merge stages
+  input  logic [1:0]            in_valid,
+  input  logic [1:0][WIDTH-1:0] in_data,
+  output logic [1:0]            in_credit,
+
+  // the side to load from next, chosen by the user from side_ready
+  output logic [1:0]            side_ready,
+  output logic [1:0][WIDTH-1:0] side_data,
+  input  logic [1:0]            side_pick,
+  output logic [1:0]            loaded,
+
+  // head register at the pins
+  output logic                  head_valid,
+  output logic [WIDTH-1:0]      head_data,
+  input  logic                  take
 );
 
-  logic             tail_valid;
-  logic [WIDTH-1:0] tail_data;
+  // The ready input reaches only the load, which gates the head's clock,
+  // moves the side queues and returns their credits.
+  logic load;
 
-  // Room comes from registers only, so the ready input never reaches the
-  // logic that fills the queue.
-  assign room = !tail_valid;
+  assign load = !head_valid || take;
+  assign loaded = load ? (side_pick & side_ready) : '0;
+
+  // queue each side, bypassed when empty
+  for (genvar s = 0; s < 2; s++) begin : g_side
+    logic             fifo_empty;
+    logic [WIDTH-1:0] fifo_head;
+
+    emc_fifo #(
+      .WIDTH (WIDTH),
+      .DEPTH (DEPTH)
+    ) u_fifo (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .push      (in_valid[s] && !(loaded[s] && fifo_empty)),
+      .push_data (in_data[s]),
+      .pop       (loaded[s] && !fifo_empty),
+      .head_data (fifo_head),
+      .empty     (fifo_empty),
+      .full      ()
+    );
+
+    assign side_ready[s] = !fifo_empty || in_valid[s];
+    assign side_data[s] = fifo_empty ? in_data[s] : fifo_head;
+  end
+
+  // load the head
+  logic head_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      tail_valid <= 1'b0;
+      in_credit <= '0;
     end else begin
-      if (!head_valid || take) begin
-        head_valid <= tail_valid || push;
-        tail_valid <= 1'b0;
-      end else if (push) begin
-        tail_valid <= 1'b1;
+      if (load) begin
+        head_valid <= |loaded;
       end
+      in_credit <= loaded;
     end
   end
 
-  // Gate the data registers' clocks, so the ready input drives one clock
-  // gate and not the select of every head bit.
-  logic head_clk;
-  logic tail_clk;
-
   emc_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (!head_valid || take),
+    .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
-  emc_clock_gate u_tail_gate (
-    .clk         (clk),
-    .enable      (push),
-    .test_enable (scan_en),
-    .gated_clk   (tail_clk)
-  );
-
   always_ff @(posedge head_clk) begin
-    head_data <= tail_valid ? tail_data : push_data;
+    head_data <= side_pick[1] ? side_data[1] : side_data[0];
   end
 
-  always_ff @(posedge tail_clk) begin
-    tail_data <= push_data;
-  end
-
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> room);
+  one_side: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(side_pick));
   no_empty_take: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> head_valid);
 
 endmodule

@@ -81,14 +81,13 @@ module emc_top
 
   localparam int RSP_BEAT_W = BEAT_W + REQ_TAG_W;
 
-  // Depths of the FIFOs between stages. Each covers its credit loop (two
-  // cycles) plus the four beats that a stage must see free before it starts
-  // a response.
+  // Depths of the FIFOs between stages. A response queue covers its credit
+  // loop (two cycles) plus the four beats that a stage must see free before
+  // it starts a response. An AXI queue at the port is bypassed into its
+  // head, so two entries cover the loop.
   localparam int RSP_CHAIN_DEPTH = 5;
   localparam int RSP_OUT_DEPTH = 5;
-  localparam int AW_CHAIN_DEPTH = 2;
-  localparam int W_CHAIN_DEPTH = 3;
-  localparam int AR_CHAIN_DEPTH = 2;
+  localparam int AXI_CHAIN_DEPTH = 2;
 
   // reset units, each beside its top unit
   localparam int UNIT_INPUT = 8;
@@ -586,9 +585,9 @@ module emc_top
     emc_axi_merge #(
       .FIRST_BANK     (h * HALF),
       .PORTS          (HALF),
-      .AW_OUT_CREDITS (AW_CHAIN_DEPTH),
-      .W_OUT_CREDITS  (W_CHAIN_DEPTH),
-      .AR_OUT_CREDITS (AR_CHAIN_DEPTH)
+      .AW_OUT_CREDITS (AXI_CHAIN_DEPTH),
+      .W_OUT_CREDITS  (AXI_CHAIN_DEPTH),
+      .AR_OUT_CREDITS (AXI_CHAIN_DEPTH)
     ) u_axi_merge (
       .clk           (core_clk),
       .rst_n         (unit_rst_n[h == 0 ? UNIT_AXI_WEST : UNIT_AXI_EAST]),
@@ -631,9 +630,7 @@ module emc_top
   end
 
   emc_axi_port #(
-    .AW_DEPTH (AW_CHAIN_DEPTH),
-    .W_DEPTH  (W_CHAIN_DEPTH),
-    .AR_DEPTH (AR_CHAIN_DEPTH)
+    .DEPTH (AXI_CHAIN_DEPTH)
   ) u_axi_port (
     .clk          (core_clk),
     .rst_n        (unit_rst_n[UNIT_AXI_PORT]),
