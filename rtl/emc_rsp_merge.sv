@@ -7,6 +7,7 @@ module emc_rsp_merge
   parameter bit CHAIN_INPUT = 1'b1,
   parameter int CHAIN_DEPTH = 5,
   parameter int OUT_CREDITS = 5,
+  parameter int OUT_STAGES = 1,
   parameter int BEAT_BITS = BEAT_W + REQ_TAG_W
 ) (
   input  logic                                  clk,
@@ -37,6 +38,7 @@ module emc_rsp_merge
   localparam int CREDIT_W = $clog2(OUT_CREDITS + 1);
 
   logic [INPUTS-1:0]                avail;
+  logic                             stage_credit;
   logic [INPUTS-1:0][BEAT_BITS-1:0] head;
   logic [INPUTS-1:0]                grant;
 
@@ -135,8 +137,8 @@ module emc_rsp_merge
   logic                credits_full;
   logic                credits_short;
 
-  assign next_credits = credits - CREDIT_W'(send) + CREDIT_W'(out_credit);
-  assign start_ok = credits_full || (credits_short && out_credit);
+  assign next_credits = credits - CREDIT_W'(send) + CREDIT_W'(stage_credit);
+  assign start_ok = credits_full || (credits_short && stage_credit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,7 +149,6 @@ module emc_rsp_merge
       credits <= CREDIT_W'(OUT_CREDITS);
       credits_full <= 1'b1;
       credits_short <= 1'b0;
-      out_valid <= 1'b0;
     end else begin
       picked <= (|pick_next) || (|first_arriving);
       if (!next_locked) begin
@@ -166,7 +167,6 @@ module emc_rsp_merge
       credits <= next_credits;
       credits_full <= next_credits >= CREDIT_W'(ROW_BEATS);
       credits_short <= next_credits == CREDIT_W'(ROW_BEATS - 1);
-      out_valid <= send;
     end
   end
 
@@ -180,13 +180,47 @@ module emc_rsp_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    out_beat <= beat;
+  // Drive the chain to the next stage through OUT_STAGES registers: none
+  // where this stage writes straight into the output FIFO, and two where
+  // the next stage is far, with the credits coming back through one as well.
+  if (OUT_STAGES == 0) begin : g_direct
+    assign out_valid = send;
+    assign out_beat = beat;
+    assign stage_credit = out_credit;
+  end else begin : g_registered
+    logic                 stage_valid;
+    logic [BEAT_BITS-1:0] stage_beat;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_valid <= 1'b0;
+      end else begin
+        stage_valid <= send;
+      end
+      stage_beat <= beat;
+    end
+
+    if (OUT_STAGES == 1) begin : g_one
+      assign out_valid = stage_valid;
+      assign out_beat = stage_beat;
+      assign stage_credit = out_credit;
+    end else begin : g_two
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          out_valid <= 1'b0;
+          stage_credit <= 1'b0;
+        end else begin
+          out_valid <= stage_valid;
+          stage_credit <= out_credit;
+        end
+        out_beat <= stage_beat;
+      end
+    end
   end
 
   // beats of a response stay together
   granted_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & ~avail) == '0);
   one_candidate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> $onehot(candidate));
-  credit_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> (credits != '0 || out_credit));
+  credit_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> (credits != '0 || stage_credit));
 
 endmodule

@@ -81,12 +81,15 @@ module emc_top
 
   localparam int RSP_BEAT_W = BEAT_W + REQ_TAG_W;
 
-  // Depths of the FIFOs between stages. A response queue covers its credit
-  // loop (two cycles) plus the four beats that a stage must see free before
-  // it starts a response. An AXI queue at the port is bypassed into its
-  // head, so two entries cover the loop.
-  localparam int RSP_CHAIN_DEPTH = 5;
-  localparam int RSP_OUT_DEPTH = 5;
+  // Depths of the queues between stages. A stage starts a response only
+  // with four beats free ahead. The east stage writes straight into the
+  // output FIFO, whose credits come back in one cycle, so four entries
+  // behind its head give a response every four cycles. The west stage's
+  // credits take four cycles to return through the halfway registers, so
+  // the east stage's chain queue needs seven for that rate. An AXI queue at
+  // the port is bypassed into its head, so two entries cover its loop.
+  localparam int RSP_CHAIN_DEPTH = 7;
+  localparam int RSP_OUT_DEPTH = 4;
   localparam int AXI_CHAIN_DEPTH = 2;
 
   // reset units, each beside its top unit
@@ -94,18 +97,17 @@ module emc_top
   localparam int UNIT_REGS = 9;
   localparam int UNIT_RELAY_WEST = 10;
   localparam int UNIT_RELAY_EAST = 11;
-  localparam int UNIT_MERGE_1 = 12;
-  localparam int UNIT_MERGE_2 = 13;
-  localparam int UNIT_MERGE_3 = 14;
-  localparam int UNIT_RSP_OUT = 15;
-  localparam int UNIT_AXI_WEST = 16;
-  localparam int UNIT_AXI_EAST = 17;
-  localparam int UNIT_AXI_PORT = 18;
-  localparam int UNITS = 19;
+  localparam int UNIT_MERGE_WEST = 12;
+  localparam int UNIT_MERGE_EAST = 13;
+  localparam int UNIT_RSP_OUT = 14;
+  localparam int UNIT_AXI_WEST = 15;
+  localparam int UNIT_AXI_EAST = 16;
+  localparam int UNIT_AXI_PORT = 17;
+  localparam int UNITS = 18;
 
   // bank whose station stage feeds each unit (units 0 to 7 are the stations)
   localparam logic [3*UNITS-1:0] UNIT_BANK = {
-    3'd3, 3'd6, 3'd1, 3'd7, 3'd5, 3'd3, 3'd2, 3'd5, 3'd1, 3'd3, 3'd3,
+    3'd3, 3'd6, 3'd1, 3'd7, 3'd5, 3'd2, 3'd5, 3'd1, 3'd3, 3'd3,
     3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0
   };
 
@@ -468,80 +470,61 @@ module emc_top
   assign scan_out[BANK_CHAINS-1:0] = bank_scan[BANKS];
   assign scan_out[TOP_CHAINS-1:BANK_CHAINS] = scan_in[TOP_CHAINS-1:BANK_CHAINS];
 
-  // Merge responses eastwards in stages of about 300 um: banks 0 to 2, then
-  // 3 and 4, then 5 to 7, then the output FIFO at the north-east corner.
-  logic                  merge_1_valid;
-  logic [RSP_BEAT_W-1:0] merge_1_beat;
-  logic                  merge_1_credit;
-  logic                  merge_2_valid;
-  logic [RSP_BEAT_W-1:0] merge_2_beat;
-  logic                  merge_2_credit;
-  logic                  merge_3_valid;
-  logic [RSP_BEAT_W-1:0] merge_3_beat;
-  logic                  merge_3_credit;
+  // Merge responses eastwards in two stages, banks 0 to 3 and then banks 4
+  // to 7 with the chain, about 740 um apart. The west stage drives the chain
+  // through a second register halfway, and the east one writes into the
+  // output FIFO at the north-east corner, about 380 um on, so no wire is
+  // much longer than 380 um.
+  logic                  merge_west_valid;
+  logic [RSP_BEAT_W-1:0] merge_west_beat;
+  logic                  merge_west_credit;
+  logic                  merge_east_valid;
+  logic [RSP_BEAT_W-1:0] merge_east_beat;
+  logic                  merge_east_credit;
   logic                  unused_chain_credit;
 
   emc_rsp_merge #(
-    .BANK_INPUTS (3),
+    .BANK_INPUTS (HALF),
     .CHAIN_INPUT (1'b0),
     .CHAIN_DEPTH (1),
-    .OUT_CREDITS (RSP_CHAIN_DEPTH)
-  ) u_rsp_merge_1 (
+    .OUT_CREDITS (RSP_CHAIN_DEPTH),
+    .OUT_STAGES  (2)
+  ) u_rsp_merge_west (
     .clk              (core_clk),
-    .rst_n            (unit_rst_n[UNIT_MERGE_1]),
+    .rst_n            (unit_rst_n[UNIT_MERGE_WEST]),
     .scan_en          (scan_en),
-    .station_valid    (station_valid[2:0]),
-    .station_arriving (station_arriving[2:0]),
-    .station_beat     (station_beat[2:0]),
-    .station_pass     (station_pass[2:0]),
+    .station_valid    (station_valid[HALF-1:0]),
+    .station_arriving (station_arriving[HALF-1:0]),
+    .station_beat     (station_beat[HALF-1:0]),
+    .station_pass     (station_pass[HALF-1:0]),
     .chain_valid      (1'b0),
     .chain_beat       ('0),
     .chain_credit     (unused_chain_credit),
-    .out_valid        (merge_1_valid),
-    .out_beat         (merge_1_beat),
-    .out_credit       (merge_1_credit)
+    .out_valid        (merge_west_valid),
+    .out_beat         (merge_west_beat),
+    .out_credit       (merge_west_credit)
   );
 
   emc_rsp_merge #(
-    .BANK_INPUTS (2),
+    .BANK_INPUTS (HALF),
     .CHAIN_INPUT (1'b1),
     .CHAIN_DEPTH (RSP_CHAIN_DEPTH),
-    .OUT_CREDITS (RSP_CHAIN_DEPTH)
-  ) u_rsp_merge_2 (
+    .OUT_CREDITS (RSP_OUT_DEPTH),
+    .OUT_STAGES  (0)
+  ) u_rsp_merge_east (
     .clk              (core_clk),
-    .rst_n            (unit_rst_n[UNIT_MERGE_2]),
+    .rst_n            (unit_rst_n[UNIT_MERGE_EAST]),
     .scan_en          (scan_en),
-    .station_valid    (station_valid[4:3]),
-    .station_arriving (station_arriving[4:3]),
-    .station_beat     (station_beat[4:3]),
-    .station_pass     (station_pass[4:3]),
-    .chain_valid      (merge_1_valid),
-    .chain_beat       (merge_1_beat),
-    .chain_credit     (merge_1_credit),
-    .out_valid        (merge_2_valid),
-    .out_beat         (merge_2_beat),
-    .out_credit       (merge_2_credit)
-  );
-
-  emc_rsp_merge #(
-    .BANK_INPUTS (3),
-    .CHAIN_INPUT (1'b1),
-    .CHAIN_DEPTH (RSP_CHAIN_DEPTH),
-    .OUT_CREDITS (RSP_OUT_DEPTH)
-  ) u_rsp_merge_3 (
-    .clk              (core_clk),
-    .rst_n            (unit_rst_n[UNIT_MERGE_3]),
-    .scan_en          (scan_en),
-    .station_valid    (station_valid[7:5]),
-    .station_arriving (station_arriving[7:5]),
-    .station_beat     (station_beat[7:5]),
-    .station_pass     (station_pass[7:5]),
-    .chain_valid      (merge_2_valid),
-    .chain_beat       (merge_2_beat),
-    .chain_credit     (merge_2_credit),
-    .out_valid        (merge_3_valid),
-    .out_beat         (merge_3_beat),
-    .out_credit       (merge_3_credit)
+    .station_valid    (station_valid[BANKS-1:HALF]),
+    .station_arriving (station_arriving[BANKS-1:HALF]),
+    .station_beat     (station_beat[BANKS-1:HALF]),
+    .station_pass     (station_pass[BANKS-1:HALF]),
+    .chain_valid      (merge_west_valid),
+    .chain_beat       (merge_west_beat),
+    .chain_credit     (merge_west_credit),
+    .out_valid        (merge_east_valid),
+    .out_beat         (merge_east_beat),
+    .out_credit       (merge_east_credit)
   );
 
   emc_rsp_fifo #(
@@ -551,9 +534,9 @@ module emc_top
     .rst_n       (unit_rst_n[UNIT_RSP_OUT]),
     .scan_en     (scan_en),
     .port_enable (rsp_port_enable),
-    .in_valid    (merge_3_valid),
-    .in_beat     (merge_3_beat),
-    .in_credit   (merge_3_credit),
+    .in_valid    (merge_east_valid),
+    .in_beat     (merge_east_beat),
+    .in_credit   (merge_east_credit),
     .rsp_valid   (rsp_valid),
     .rsp_ready   (rsp_ready),
     .rsp_data    (rsp_data),
