@@ -296,11 +296,22 @@ module emc_axi_merge
     end
   end
 
+  // The chain registers, and the read data below, are held inverted. The
+  // kit's flops have only an inverting output, so the port's queues and the
+  // banks then take every bit without an inverter.
+  logic [BANK_ROW_W+2:0] aw_out_n;
+  logic [BEAT_W:0]       w_out_n;
+  logic [BANK_ROW_W+2:0] ar_out_n;
+
   always_ff @(posedge clk) begin
-    aw_out <= {aw_row_picked, 3'(FIRST_BANK + int'(aw_port))};
-    w_out <= w_head[order_head];
-    ar_out <= {ar_row_picked, 3'(FIRST_BANK + int'(ar_port))};
+    aw_out_n <= ~{aw_row_picked, 3'(FIRST_BANK + int'(aw_port))};
+    w_out_n <= ~w_head[order_head];
+    ar_out_n <= ~{ar_row_picked, 3'(FIRST_BANK + int'(ar_port))};
   end
+
+  assign aw_out = ~aw_out_n;
+  assign w_out = ~w_out_n;
+  assign ar_out = ~ar_out_n;
 
   // relay read data and write responses to the bank of their ID
   logic             r_here;
@@ -339,9 +350,13 @@ module emc_axi_merge
     .gated_clk   (r_clk)
   );
 
+  logic [BEAT_W-1:0] r_data_n;
+
   always_ff @(posedge r_clk) begin
-    r_data <= in_r_data;
+    r_data_n <= ~in_r_data;
   end
+
+  assign r_data = ~r_data_n;
 
   always_comb begin
     r_valid = '0;

@@ -80,9 +80,15 @@ module emc_port_queue
     .gated_clk   (head_clk)
   );
 
+  // The head is held inverted. The kit's flops have only an inverting
+  // output, so the pins then take every bit without an inverter.
+  logic [WIDTH-1:0] head_data_n;
+
   always_ff @(posedge head_clk) begin
-    head_data <= side_pick[1] ? side_data[1] : side_data[0];
+    head_data_n <= ~(side_pick[1] ? side_data[1] : side_data[0]);
   end
+
+  assign head_data = ~head_data_n;
 
   one_side: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(side_pick));
   no_empty_take: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> head_valid);

@@ -75,15 +75,27 @@ module emc_relay
     end
   end
 
+  // The rows, the tag and the beat bus are held inverted. The kit's flops
+  // have only an inverting output, so the banks then take every bit without
+  // an inverter, and the input stage's selects give the inverse as cheaply.
+  logic [BANK_ROW_W-1:0] lk_row_n;
+  logic [REQ_TAG_W-1:0]  lk_tag_n;
+  logic [BANK_ROW_W-1:0] gb_row_n;
+  logic [BEAT_W-1:0]     gb_data_n;
+
   always_ff @(posedge clk) begin
-    lk_row <= in_lk_row;
-    lk_tag <= in_lk_tag;
+    lk_row_n <= ~in_lk_row;
+    lk_tag_n <= ~in_lk_tag;
     gb_first <= in_gb_first;
     gb_last <= in_gb_last;
-    gb_row <= in_gb_row;
+    gb_row_n <= ~in_gb_row;
     gb_epoch <= in_gb_epoch;
     cfg_slot <= in_cfg_slot;
   end
+
+  assign lk_row = ~lk_row_n;
+  assign lk_tag = ~lk_tag_n;
+  assign gb_row = ~gb_row_n;
 
   // load the beat bus only when it carries something here
   logic data_clk;
@@ -96,8 +108,10 @@ module emc_relay
   );
 
   always_ff @(posedge data_clk) begin
-    gb_data <= in_gb_data;
+    gb_data_n <= ~in_gb_data;
   end
+
+  assign gb_data = ~gb_data_n;
 
   // sum the events
   function automatic logic [SUM_W-1:0] ones(input logic [PORTS-1:0] bits);

@@ -87,9 +87,15 @@ module emc_rsp_fifo
     .gated_clk   (head_clk)
   );
 
+  // The head is held inverted. The kit's flops have only an inverting
+  // output, so the pins then take every bit without an inverter.
+  logic [BEAT_BITS-1:0] head_beat_n;
+
   always_ff @(posedge head_clk) begin
-    head_beat <= fifo_empty ? in_beat : fifo_head;
+    head_beat_n <= ~(fifo_empty ? in_beat : fifo_head);
   end
+
+  assign head_beat = ~head_beat_n;
 
   assign rsp_data = head_beat[BEAT_W-1:0];
   assign rsp_tag = head_beat[BEAT_W +: REQ_TAG_W];

@@ -188,8 +188,11 @@ module emc_rsp_merge
     assign out_beat = beat;
     assign stage_credit = out_credit;
   end else begin : g_registered
+    // The first beat register is held inverted. The kit's flops have only an
+    // inverting output, and the select above gives the inverse as cheaply,
+    // so a copy into a second register needs no inverter.
     logic                 stage_valid;
-    logic [BEAT_BITS-1:0] stage_beat;
+    logic [BEAT_BITS-1:0] stage_beat_n;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -197,12 +200,12 @@ module emc_rsp_merge
       end else begin
         stage_valid <= send;
       end
-      stage_beat <= beat;
+      stage_beat_n <= ~beat;
     end
 
     if (OUT_STAGES == 1) begin : g_one
       assign out_valid = stage_valid;
-      assign out_beat = stage_beat;
+      assign out_beat = ~stage_beat_n;
       assign stage_credit = out_credit;
     end else begin : g_two
       always_ff @(posedge clk) begin
@@ -213,7 +216,7 @@ module emc_rsp_merge
           out_valid <= stage_valid;
           stage_credit <= out_credit;
         end
-        out_beat <= stage_beat;
+        out_beat <= ~stage_beat_n;
       end
     end
   end
