@@ -158,9 +158,20 @@ module emc_axi_merge
 
     always_ff @(posedge clk) begin
       entry_wait <= wait_next;
-      if (ar_valid[k]) begin
-        ar_head[k] <= ar_row[k];
-      end
+    end
+
+    // hold the row under a clock gate
+    logic row_clk;
+
+    emc_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (ar_valid[k]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      ar_head[k] <= ar_row[k];
     end
 
     assign ar_ready[k] = released;

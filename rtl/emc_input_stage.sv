@@ -245,18 +245,45 @@ module emc_input_stage
     end
   end
 
+  logic                   lookup_entry_load;
+
+  assign lookup_entry_load = lookup_pin_moves && lookup_entry_valid_next;
+
   always_ff @(posedge clk) begin
-    if (req_accept) begin
-      lookup_pin_index <= req_index;
-      lookup_pin_tag <= req_tag;
-    end
     lookup_pin_wait <= lookup_pin_wait_next;
-    lookup_entry_wait <= lookup_entry_wait_next;
-    if (lookup_pin_moves && lookup_entry_valid_next) begin
-      lookup_entry_index <= lookup_pin_index;
-      lookup_entry_tag <= lookup_pin_tag;
+    if (lookup_entry_load) begin
       lookup_entry_wait <= lookup_pin_wait_next;
+    end else begin
+      lookup_entry_wait <= lookup_entry_wait_next;
     end
+  end
+
+  // hold the lookup under clock gates
+  logic                   lookup_pin_clk;
+  logic                   lookup_entry_clk;
+
+  emc_clock_gate u_lookup_pin_gate (
+    .clk         (clk),
+    .enable      (req_accept),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_pin_clk)
+  );
+
+  emc_clock_gate u_lookup_entry_gate (
+    .clk         (clk),
+    .enable      (lookup_entry_load),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_entry_clk)
+  );
+
+  always_ff @(posedge lookup_pin_clk) begin
+    lookup_pin_index <= req_index;
+    lookup_pin_tag <= req_tag;
+  end
+
+  always_ff @(posedge lookup_entry_clk) begin
+    lookup_entry_index <= lookup_pin_index;
+    lookup_entry_tag <= lookup_pin_tag;
   end
 
   // move the gradient queue
@@ -287,27 +314,18 @@ module emc_input_stage
   end
 
   always_ff @(posedge clk) begin
-    if (grad_accept) begin
-      grad_pin_index <= grad_index;
-      grad_pin_first <= beat_count == '0;
-      grad_pin_last <= beat_count == 2'd3;
-      grad_pin_epoch <= (beat_count == '0) ? epoch_q : row_epoch;
-    end
     if (grad_accept && beat_count == '0) begin
       row_epoch <= epoch_q;
     end
     grad_pin_wait <= grad_pin_wait_next;
-    grad_entry_wait <= grad_entry_wait_next;
     if (grad_entry_load) begin
-      grad_entry_index <= grad_pin_index;
-      grad_entry_first <= grad_pin_first;
-      grad_entry_last <= grad_pin_last;
-      grad_entry_epoch <= grad_pin_epoch;
       grad_entry_wait <= grad_pin_wait_next;
+    end else begin
+      grad_entry_wait <= grad_entry_wait_next;
     end
   end
 
-  // hold the beat data under clock gates
+  // hold the beats under clock gates
   logic                   grad_pin_clk;
   logic                   grad_entry_clk;
 
@@ -326,10 +344,18 @@ module emc_input_stage
   );
 
   always_ff @(posedge grad_pin_clk) begin
+    grad_pin_index <= grad_index;
+    grad_pin_first <= beat_count == '0;
+    grad_pin_last <= beat_count == 2'd3;
+    grad_pin_epoch <= (beat_count == '0) ? epoch_q : row_epoch;
     grad_pin_data <= grad_data;
   end
 
   always_ff @(posedge grad_entry_clk) begin
+    grad_entry_index <= grad_pin_index;
+    grad_entry_first <= grad_pin_first;
+    grad_entry_last <= grad_pin_last;
+    grad_entry_epoch <= grad_pin_epoch;
     grad_entry_data <= grad_pin_data;
   end
 

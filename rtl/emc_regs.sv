@@ -5,6 +5,7 @@ module emc_regs
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // access from the ring node, held stable while it crosses
   input  logic                    ring_request,
@@ -124,34 +125,66 @@ module emc_regs
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beta_next <= BETA_RESET;
-      eta_next <= ETA_RESET;
-      beta <= BETA_RESET;
-      eta <= ETA_RESET;
       commit_request <= 1'b0;
       flush_request <= 1'b0;
     end else begin
-      if (write_beta_next) begin
-        beta_next <= ring_wdata;
-      end
-      if (write_eta_next) begin
-        eta_next <= ring_wdata;
-      end
-      if (commit_done) begin
-        beta <= commit_beta;
-        eta <= commit_eta;
-      end
       commit_request <= commit_accept || (commit_request && !commit_done);
       flush_request <= write_command && ring_wdata[1] && !flush_busy;
     end
   end
 
+  // Hold each pair under a clock gate, which also opens in reset for the
+  // registers that have a reset value.
+  logic beta_next_clk;
+  logic eta_next_clk;
+  logic pair_clk;
+  logic commit_clk;
+
+  emc_clock_gate u_beta_next_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_beta_next),
+    .test_enable (scan_en),
+    .gated_clk   (beta_next_clk)
+  );
+
+  emc_clock_gate u_eta_next_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_eta_next),
+    .test_enable (scan_en),
+    .gated_clk   (eta_next_clk)
+  );
+
+  emc_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (!rst_n || commit_done),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  emc_clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (commit_accept),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  always_ff @(posedge beta_next_clk) begin
+    beta_next <= rst_n ? ring_wdata : BETA_RESET;
+  end
+
+  always_ff @(posedge eta_next_clk) begin
+    eta_next <= rst_n ? ring_wdata : ETA_RESET;
+  end
+
+  always_ff @(posedge pair_clk) begin
+    beta <= rst_n ? commit_beta : BETA_RESET;
+    eta <= rst_n ? commit_eta : ETA_RESET;
+  end
+
   // take the shadow pair when the commit is written
-  always_ff @(posedge clk) begin
-    if (commit_accept) begin
-      commit_beta <= beta_next;
-      commit_eta <= eta_next;
-    end
+  always_ff @(posedge commit_clk) begin
+    commit_beta <= beta_next;
+    commit_eta <= eta_next;
   end
 
   assign pair_beta = commit_request ? commit_beta : beta;
@@ -252,11 +285,18 @@ module emc_regs
   end
 
   // The answer is held stable while the acknowledge is high.
-  always_ff @(posedge clk) begin
-    if (perform) begin
-      ring_rdata <= read_value;
-      ring_status <= (commit_refused || flush_refused) ? 2'b10 : 2'b00;
-    end
+  logic answer_clk;
+
+  emc_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (perform),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    ring_rdata <= read_value;
+    ring_status <= (commit_refused || flush_refused) ? 2'b10 : 2'b00;
   end
 
   answer_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -5,6 +5,7 @@ module emc_ring_node
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      port_enable,
 
   // ring
@@ -142,15 +143,34 @@ module emc_ring_node
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      write <= in_write;
-      address <= in_address;
-      wdata <= in_data;
-    end
-    if (request && !core_alive) begin
+  // hold the access and its answer under clock gates
+  logic access_clk;
+  logic answer_clk;
+
+  emc_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  emc_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (request && (!core_alive || ack_seen)),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    write <= in_write;
+    address <= in_address;
+    wdata <= in_data;
+  end
+
+  always_ff @(posedge answer_clk) begin
+    if (!core_alive) begin
       answer <= {7'd0, 1'b1, write, STATUS_NOT_READY, address, wdata};
-    end else if (request && ack_seen) begin
+    end else begin
       answer <= {7'd0, 1'b1, write, status, address, write ? wdata : rdata};
     end
   end

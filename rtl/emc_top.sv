@@ -246,6 +246,7 @@ module emc_top
   emc_ring_node u_ring_node (
     .clk            (ring_clk),
     .rst_n          (ring_root_rst_n),
+    .scan_en        (scan_en),
     .port_enable    (ring_port_enable),
     .ring_in_valid  (ring_in_valid),
     .ring_in_frame  (ring_in_frame),
@@ -264,6 +265,7 @@ module emc_top
   emc_regs u_regs (
     .clk             (core_clk),
     .rst_n           (unit_rst_n[UNIT_REGS]),
+    .scan_en         (scan_en),
     .ring_request    (ring_request),
     .ring_write      (ring_write),
     .ring_address    (ring_address),
