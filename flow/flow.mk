@@ -25,6 +25,10 @@ FLOORPLAN_CHECK_TARGET := check-floorplan
 PLACED_DEF_emc_bank := $(BUILD)/emc_bank/4_global.def
 PLACED_NETLIST_emc_bank := $(BUILD)/emc_bank/4_global.v
 
+# The bank's abstract views are inputs of the top's first stage
+BANK_ABSTRACT := $(BUILD)/emc_bank/abstract
+SETUP_INPUTS_emc_top := $(BANK_ABSTRACT)/emc_bank.lef $(BANK_ABSTRACT)/emc_bank_ss.lib $(BANK_ABSTRACT)/emc_bank_ff.lib
+
 # Stage table: name, previous stage, script
 FLOW_STAGES := \
   1_setup:-:setup \
@@ -65,8 +69,6 @@ $(foreach block,$(FLOW_BLOCKS),$(foreach stage,$(FLOW_STAGES),$(eval $(call stag
 
 # Bank abstract for the top: the LEF, and a timing view for each corner,
 # each written in a session of its own without the driving cells
-BANK_ABSTRACT := $(BUILD)/emc_bank/abstract
-SETUP_INPUTS_emc_top := $(BANK_ABSTRACT)/emc_bank.lef $(BANK_ABSTRACT)/emc_bank_ss.lib $(BANK_ABSTRACT)/emc_bank_ff.lib
 
 $(BANK_ABSTRACT)/emc_bank.sdc: $(SDC_emc_bank)
 	@mkdir -p $(@D)

@@ -19,7 +19,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL SDFL* DFFL* DFFASR* DHL* DLL* ICG*}
 # floorplan
 set site asap7sc7p5t
 set core_width 172.26
-set core_height 225.18
+set core_height 240.84
 set core_margin 1.08
 set max_layer M5
 

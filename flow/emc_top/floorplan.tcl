@@ -24,7 +24,7 @@ if {[lsort -integer [array names bank]] ne {0 1 2 3 4 5 6 7}} {
 # 1.08 um offset meet the 0.048 um M4 and M5 tracks every 2.16 um in y, and
 # sites of 0.054 um meet the M5 tracks every 0.432 um in x, so the banks'
 # own pins and rows stay on the top's grid.
-set dbu 1000.0
+set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set bank_width [expr {[[$bank(0) getMaster] getWidth] / $dbu}]
 set bank_height [expr {[[$bank(0) getMaster] getHeight] / $dbu}]
 set bank_y [grid_floor $band_height 2.16]
@@ -37,7 +37,6 @@ initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $kit_dir/openRoad/make_tracks.tcl
-set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
 puts [format "floorplan: die %.3f x %.3f um, banks at y %.3f" $die_width $die_height $bank_y]
 
 # Place the banks west to east, the ring node's strip at the west end

@@ -1,4 +1,4 @@
-# Floorplan helpers
+# Floorplan procedures
 
 # Return the instances of one master, sorted by name.
 proc instances_of {master} {
