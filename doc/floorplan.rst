@@ -7,7 +7,7 @@ placed once and its abstract is used eight times by the top level
 cluster (north) and the HBM controller (south). Both levels go through the
 same flow stages, and this page gives the sizes, the pin plan, the supply grid
 and the clock and scan structure that the flow builds. The figures below are
-those of the first synthesis of both levels. When the netlists change much,
+those of the synthesis of both levels at RTL commit ``eb4d8ad``. When the netlists change much,
 derive the outline again in the same way.
 
 Bank
@@ -29,21 +29,21 @@ the layout that you carry into the clock tree.
    * - macros (eight ``fakeram_256x128``, one ``fakeram7_64x256``, two
        ``fakeram_32x46``)
      - 12,928 um²
-   * - cells of the synthesized netlist (38,433 cells, 10,448 flops)
-     - 5,978 um²
+   * - cells of the synthesized netlist (43,528 cells, 13,533 flops)
+     - 7,110 um²
    * - netlist as read, macros and cells
-     - 18,906 um²
-   * - after the scan swap (10,448 flops, 0.073 um² more each) and 3,750 taps
-     - 19,817 um²
+     - 20,038 um²
+   * - after the scan swap (0.073 um² more a flop) and about 3,900 taps
+     - 21,174 um²
    * - after the buffers and sizing of the placement repair
-     - 20,168 um²
+     - 21,579 um²
    * - core at 52%
-     - 38,785 um²
+     - 41,498 um²
 
 Four pairs of 2 x 16.72 um macros with an 8 um channel each take 165.76 um.
 Three gaps of 2.17 um between the pairs give a core width of 172.26 um. The
-core height is then 225.18 um (834 rows), and the core area 38,790 um².
-With a margin of 1.08 um the die is 174.42 x 227.34 um. The first placement
+core height is then 240.84 um (892 rows), and the core area 41,487 um².
+With a margin of 1.08 um the die is 174.42 x 243.00 um. The placement
 measured 52.0%.
 
 Macros
@@ -144,23 +144,29 @@ top's row and track grid.
    * - item
      - figure
    * - bank outline
-     - 174.42 x 227.34 um
+     - 174.42 x 243.00 um
    * - die, 8 banks plus 108 um, on a 0.432 um grid
-     - 1,502.93 x 248.94 um
+     - 1,501.20 x 264.60 um
    * - ratio
-     - 6.0:1
+     - 5.7:1
    * - top cells at placement
-     - about 26,800 um²
+     - about 15,100 um²
    * - rows outside the banks
-     - about 57,000 um²
+     - about 58,100 um²
 
 The banks are placed on a 0.432 um grid in x and a 2.16 um grid in y, where
 the top's sites, rows and M5 tracks meet, so the banks' own pins and grid
-stay on the top's tracks. The top's cells take about 47% of the rows outside
-the banks, which is why the channels between the banks have rows too.
-The specification keeps every top cell in the bands and the ring strip, but
-the first synthesis of the top has 90,326 cells and 48,888 flops, six times
-its estimate, and the bands alone would be 76% full before repair.
+stay on the top's tracks. The strip comes to 5.7:1, short of 6:1, because
+the bank's cells grew to 7,110 um² from the 6,100 um² at which a bank of the
+macro row's width gives 6:1.
+
+The top's cells take about 26% of the rows outside the banks, and the
+channels between the banks have rows too. The specification keeps every top
+cell in the bands and the end strips, where they would take about 43%. With
+the channels closed to cells, the worst path between ``core_clk`` registers
+at placement fell from -161 ps to -694 ps, because the relays and the
+response merge could no longer sit between the banks that they serve (see
+the runs, top placement).
 
 Pins
 ~~~~
