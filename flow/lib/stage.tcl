@@ -55,11 +55,12 @@ proc stage_open {previous} {
   puts "stage: opened [expr {$previous eq {} ? $::netlist : $previous}]"
 }
 
-# Save the database and a DEF of the stage. The database is written under
-# a temporary name first, so a stage cut short leaves no finished output.
+# Save the database, a DEF and a netlist of the stage. The netlist leaves
+# out the taps, which have no function. The database is written under a
+# temporary name first, so a stage cut short leaves no finished output.
 proc stage_save {name} {
   write_def $::build_dir/$name.def
-  write_verilog $::build_dir/$name.v
+  write_verilog -remove_cells [list $::tap_master] $::build_dir/$name.v
   write_db $::build_dir/$name.odb.part
   file rename -force $::build_dir/$name.odb.part $::build_dir/$name.odb
   puts "stage: saved $name"
