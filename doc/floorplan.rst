@@ -259,6 +259,12 @@ and 25 ps inside the bank and 270 ps and 15 ps from the top's clock pin to the
 bank pins. ``ring_clk`` enters on the west edge and drives only the ring node
 at the west end.
 
+The bank's clock tree stage estimates the tree's wires on M5, bounds the
+skew at 25 ps, reads the constraints again behind the tree and repairs setup
+and then hold at the fast corner. Its first tree does not yet meet the
+bank's budgets (see the runs, first clock tree of the bank). The top's tree
+waits for a bank abstract that carries the bank's own tree.
+
 Scan
 ----
 
@@ -318,6 +324,8 @@ change. Each stage saves a database, a DEF and a netlist under
    * - ``place-BLOCK``
      - timing-driven placement, repair, detailed placement and the timing
        report at the slow corner
+   * - ``cts-emc_bank``
+     - the bank's clock tree, setup and hold repair
    * - ``abstract-emc_bank``
      - the bank's LEF and a timing view for each corner
    * - ``check-floorplan``, ``check-floorplan-BLOCK``

@@ -29,13 +29,16 @@ PLACED_NETLIST_emc_bank := $(BUILD)/emc_bank/4_global.v
 BANK_ABSTRACT := $(BUILD)/emc_bank/abstract
 SETUP_INPUTS_emc_top := $(BANK_ABSTRACT)/emc_bank.lef $(BANK_ABSTRACT)/emc_bank_ss.lib $(BANK_ABSTRACT)/emc_bank_ff.lib
 
-# Stage table: name, previous stage, script
+# Stage table: name, previous stage, script. The bank goes on to its clock
+# tree; the top's tree waits for a bank abstract with its own tree.
 FLOW_STAGES := \
   1_setup:-:setup \
   2_floorplan:1_setup:floorplan \
   3_pdn:2_floorplan:pdn \
   4_global:3_pdn:place \
   5_place:4_global:repair
+FLOW_STAGES_emc_bank := $(FLOW_STAGES) 6_cts:5_place:cts
+FLOW_STAGES_emc_top := $(FLOW_STAGES)
 
 .PHONY: FORCE
 FORCE:
@@ -65,7 +68,7 @@ $(word 2,$(subst _, ,$(2)))-$(1): $(BUILD)/$(1)/$(2).odb
 .PHONY: $(word 2,$(subst _, ,$(2)))-$(1)
 endef
 
-$(foreach block,$(FLOW_BLOCKS),$(foreach stage,$(FLOW_STAGES),$(eval $(call stage_rules,$(block),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage)))))))
+$(foreach block,$(FLOW_BLOCKS),$(foreach stage,$(FLOW_STAGES_$(block)),$(eval $(call stage_rules,$(block),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage)))))))
 
 # Bank abstract for the top: the LEF, and a timing view for each corner,
 # each written in a session of its own without the driving cells

@@ -3,11 +3,9 @@ Runs
 
 Every run below was made with the layout flow of this repository on netlists
 that the project's synthesis target wrote from the RTL commit named in the
-table, in a build folder of the flow's own. The flow had not yet reached the
-clock tree, so every slack is after placement, with estimated wires and ideal
-clocks, setup at the slow corner with the constraints' derates and
-uncertainty, hold at the fast corner. Hold with ideal clocks says little
-before the tree. Overflow is that of a trial global route where one was made,
+table, in a build folder of the flow's own. Slacks are with estimated wires, setup at the slow corner with the
+constraints' derates and uncertainty, hold at the fast corner. Up to
+placement the clocks are ideal, and hold says little there. Overflow is that of a trial global route where one was made,
 and no run has been routed in detail, so no DRC count exists yet. Area counts
 cells, taps and macros, the banks at the top as macros.
 
@@ -157,6 +155,29 @@ cells, taps and macros, the banks at the top as macros.
      - not routed
      - 354,078, 90.0%
      - `top_placement.rst`
+
+   * - 6
+     - bank
+     - ``eb4d8ad``
+     - clock tree; insertion and skew over budget
+     - +24.6
+     - 0
+     - +5.3
+     - not routed
+     - not routed
+     - 22,390, 54.0%
+     - `bank_clock_tree.rst`
+   * - 6a
+     - bank, RVT tree
+     - ``eb4d8ad``
+     - clock tree; insertion and skew over budget
+     - +15.1
+     - 0
+     - +5.0
+     - not routed
+     - not routed
+     - 22,501, 54.2%
+     - `bank_clock_tree.rst`
 
 The top's WNS is set by the scan enable's paths into the ring clock's flops,
 which the constraints bound by one core period (see `top_placement.rst`);

@@ -75,3 +75,16 @@ proc check_constraints {} {
   }
   puts "timing: every endpoint and port is timed"
 }
+
+# Report the clock's insertion and skew at its sinks against the level's
+# budgets.
+proc report_clock_budget {clock latency_budget skew_budget} {
+  puts "timing: $clock budgets: insertion $latency_budget ps, skew $skew_budget ps"
+  tee -variable latency -quiet {report_clock_latency -clocks core_clk}
+  tee -variable skew -quiet {report_clock_skew -setup -clocks core_clk}
+  foreach line [split "$latency\n$skew" "\n"] {
+    if {[string trim $line] ne ""} {
+      puts "timing: $line"
+    }
+  }
+}

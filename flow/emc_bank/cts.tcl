@@ -1,0 +1,34 @@
+# Bank clock tree
+
+source flow/emc_bank/settings.tcl
+source flow/lib/stage.tcl
+source flow/lib/report.tcl
+stage_open 5_place
+
+# Estimate the tree's wires on the layer of its trunks. The kit's default
+# clock wire is far more resistive than M5.
+set_wire_rc -clock -layer $clock_layer
+
+# Build the tree with its skew bounded, so that it spends no skew on slack
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+global_connect
+
+# Read the constraints again behind the tree, so that the port budgets
+# count from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_budget core_clk $clock_max_latency $clock_max_skew
+
+# Repair setup, then hold at the fast corner, and legalize
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_placed_timing 6_cts
+report_clock_budget core_clk $clock_max_latency $clock_max_skew
+
+stage_save 6_cts
