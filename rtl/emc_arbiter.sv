@@ -12,45 +12,28 @@ module emc_arbiter
   output logic [REQUESTS-1:0] grant
 );
 
-  localparam int POINTER_W = (REQUESTS > 1) ? $clog2(REQUESTS) : 1;
+  // requests above the last winner go first
+  logic [REQUESTS-1:0] mask;
+  logic [REQUESTS-1:0] masked;
 
-  logic [POINTER_W-1:0] pointer;
-  logic [POINTER_W-1:0] next_pointer;
+  assign masked = request & mask;
 
-  // pick the first request from the pointer on
+  // pick the lowest request in front, or else the lowest of all
   always_comb begin
-    logic found;
-    int k;
-    grant = '0;
-    found = 1'b0;
-    for (int step = 0; step < REQUESTS; step++) begin
-      k = int'(pointer) + step;
-      if (k >= REQUESTS) begin
-        k = k - REQUESTS;
-      end
-      if (request[k] && !found) begin
-        grant[k] = 1'b1;
-        found = 1'b1;
-      end
+    if (|masked) begin
+      grant = masked & ~(masked - 1'b1);
+    end else begin
+      grant = request & ~(request - 1'b1);
     end
   end
 
-  // move the pointer past the winner, which the user names, since it may
-  // have picked it in an earlier cycle
-  always_comb begin
-    next_pointer = pointer;
-    for (int i = 0; i < REQUESTS; i++) begin
-      if (winner[i]) begin
-        next_pointer = (i == REQUESTS - 1) ? '0 : POINTER_W'(i + 1);
-      end
-    end
-  end
-
+  // Move past the winner, which the user names, since it may have picked
+  // it in an earlier cycle. Past the highest request none is in front.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= '0;
-    end else begin
-      pointer <= next_pointer;
+      mask <= '1;
+    end else if (|winner) begin
+      mask <= ~((winner << 1) - 1'b1);
     end
   end
 

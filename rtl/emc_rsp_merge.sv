@@ -7,7 +7,7 @@ module emc_rsp_merge
   parameter bit CHAIN_INPUT = 1'b1,
   parameter int CHAIN_DEPTH = 5,
   parameter int OUT_CREDITS = 5,
-  parameter int OUT_STAGES = 1,
+  parameter bit CREDIT_AT_ONCE = 1'b1,
   parameter int BEAT_BITS = BEAT_W + REQ_TAG_W
 ) (
   input  logic                                  clk,
@@ -16,7 +16,6 @@ module emc_rsp_merge
 
   // stations of the banks that join here
   input  logic [BANK_INPUTS-1:0]                station_valid,
-  input  logic [BANK_INPUTS-1:0]                station_arriving,
   input  logic [BANK_INPUTS-1:0][BEAT_BITS-1:0] station_beat,
   output logic [BANK_INPUTS-1:0]                station_pass,
 
@@ -38,7 +37,6 @@ module emc_rsp_merge
   localparam int CREDIT_W = $clog2(OUT_CREDITS + 1);
 
   logic [INPUTS-1:0]                avail;
-  logic                             stage_credit;
   logic [INPUTS-1:0][BEAT_BITS-1:0] head;
   logic [INPUTS-1:0]                grant;
 
@@ -89,26 +87,24 @@ module emc_rsp_merge
   end
 
   // Pick the next response a cycle ahead and keep the input that may send
-  // next in the candidate register, so the data select comes straight from
-  // registers. The pick goes round robin over the inputs that hold a beat
-  // now, but for the candidate while its beats may be leaving. Every other
+  // next in the candidate register, so the select of the data comes
+  // straight from registers and no station signal reaches it in the cycle
+  // it is sent. The pick goes round robin over the inputs that hold a beat
+  // now, but for the candidate while its beats may be leaving; every other
   // input then holds the first beat of a response, because a response once
-  // started leaves whole. With nothing picked, a station whose first beat
-  // arrives now is the candidate, and else the chain, whose beat then goes
-  // through as it arrives. Both keep the hit latency.
+  // started leaves whole. With nothing picked the candidate is the chain,
+  // whose beat then goes through as it arrives, which keeps the hit latency.
   localparam logic [INPUTS-1:0] IDLE_CANDIDATE = CHAIN_INPUT ? INPUTS'(1) : '0;
 
-  logic [INPUTS-1:0]      pick_next;
-  logic [BANK_INPUTS-1:0] first_arriving;
-  logic [INPUTS-1:0]      arriving_next;
-  logic                   picked;
-  logic [INPUTS-1:0]      candidate;
-  logic                   locked;
-  logic                   next_locked;
-  logic [1:0]             beat_count;
-  logic                   start_ok;
-  logic                   send;
-  logic                   start;
+  logic [INPUTS-1:0] pick_next;
+  logic              picked;
+  logic [INPUTS-1:0] candidate;
+  logic              locked;
+  logic              next_locked;
+  logic [1:0]        beat_count;
+  logic              start_ok;
+  logic              send;
+  logic              start;
 
   emc_arbiter #(
     .REQUESTS (INPUTS)
@@ -120,9 +116,6 @@ module emc_rsp_merge
     .grant   (pick_next)
   );
 
-  assign first_arriving = station_arriving & ~(station_arriving - 1'b1);
-  assign arriving_next = INPUTS'(first_arriving) << FIRST_BANK;
-
   assign send = locked || (start_ok && (picked || (|(IDLE_CANDIDATE & candidate & avail))));
   assign start = send && !locked;
   assign grant = send ? candidate : '0;
@@ -131,14 +124,16 @@ module emc_rsp_merge
   // Start a response only with room for all its beats downstream, so that
   // its beats leave in consecutive cycles at every stage. The two flags
   // tell whether the credits after this cycle reach four, or three, which a
-  // credit returned then makes four.
+  // credit returned then makes four. A stage whose stations are far away
+  // counts a returned credit only from the next cycle, so that the credit's
+  // wire and the stations' wires never fall in one cycle.
   logic [CREDIT_W-1:0] credits;
   logic [CREDIT_W-1:0] next_credits;
   logic                credits_full;
   logic                credits_short;
 
-  assign next_credits = credits - CREDIT_W'(send) + CREDIT_W'(stage_credit);
-  assign start_ok = credits_full || (credits_short && stage_credit);
+  assign next_credits = credits - CREDIT_W'(send) + CREDIT_W'(out_credit);
+  assign start_ok = credits_full || (CREDIT_AT_ONCE && credits_short && out_credit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,15 +145,9 @@ module emc_rsp_merge
       credits_full <= 1'b1;
       credits_short <= 1'b0;
     end else begin
-      picked <= (|pick_next) || (|first_arriving);
+      picked <= |pick_next;
       if (!next_locked) begin
-        if (|pick_next) begin
-          candidate <= pick_next;
-        end else if (|first_arriving) begin
-          candidate <= arriving_next;
-        end else begin
-          candidate <= IDLE_CANDIDATE;
-        end
+        candidate <= (|pick_next) ? pick_next : IDLE_CANDIDATE;
       end
       locked <= next_locked;
       if (send) begin
@@ -180,50 +169,18 @@ module emc_rsp_merge
     end
   end
 
-  // Drive the chain to the next stage through OUT_STAGES registers: none
-  // where this stage writes straight into the output FIFO, and two where
-  // the next stage is far, with the credits coming back through one as well.
-  if (OUT_STAGES == 0) begin : g_direct
-    assign out_valid = send;
-    assign out_beat = beat;
-    assign stage_credit = out_credit;
-  end else begin : g_registered
-    // The first beat register is held inverted. The kit's flops have only an
-    // inverting output, and the select above gives the inverse as cheaply,
-    // so a copy into a second register needs no inverter.
-    logic                 stage_valid;
-    logic [BEAT_BITS-1:0] stage_beat_n;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        stage_valid <= 1'b0;
-      end else begin
-        stage_valid <= send;
-      end
-      stage_beat_n <= ~beat;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= send;
     end
-
-    if (OUT_STAGES == 1) begin : g_one
-      assign out_valid = stage_valid;
-      assign out_beat = ~stage_beat_n;
-      assign stage_credit = out_credit;
-    end else begin : g_two
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          out_valid <= 1'b0;
-          stage_credit <= 1'b0;
-        end else begin
-          out_valid <= stage_valid;
-          stage_credit <= out_credit;
-        end
-        out_beat <= ~stage_beat_n;
-      end
-    end
+    out_beat <= beat;
   end
 
   // beats of a response stay together
   granted_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & ~avail) == '0);
   one_candidate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> $onehot(candidate));
-  credit_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> (credits != '0 || stage_credit));
+  credit_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> (credits != '0 || (CREDIT_AT_ONCE && out_credit)));
 
 endmodule

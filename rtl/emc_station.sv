@@ -18,7 +18,6 @@ module emc_station
 
   // head beat to the merge stage, {tag, data}
   output logic                 valid,
-  output logic                 arriving,
   output logic [BEAT_BITS-1:0] beat,
   input  logic                 pass
 );
@@ -33,14 +32,6 @@ module emc_station
   logic [REQ_TAG_W-1:0]             tag;
 
   // move the slots
-  logic [ROW_BEATS-1:0] next_write_slot;
-  logic [ROW_BEATS-1:0] next_read_slot;
-  logic [ROW_BEATS-1:0] next_filled;
-
-  assign next_write_slot = bank_valid ? {write_slot[ROW_BEATS-2:0], write_slot[ROW_BEATS-1]} : write_slot;
-  assign next_read_slot = pass ? {read_slot[ROW_BEATS-2:0], read_slot[ROW_BEATS-1]} : read_slot;
-  assign next_filled = (filled & ~(pass ? read_slot : '0)) | (bank_valid ? write_slot : '0);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_slot <= ROW_BEATS'(1);
@@ -48,9 +39,13 @@ module emc_station
       filled <= '0;
       bank_credit <= 1'b0;
     end else begin
-      write_slot <= next_write_slot;
-      read_slot <= next_read_slot;
-      filled <= next_filled;
+      if (bank_valid) begin
+        write_slot <= {write_slot[ROW_BEATS-2:0], write_slot[ROW_BEATS-1]};
+      end
+      if (pass) begin
+        read_slot <= {read_slot[ROW_BEATS-2:0], read_slot[ROW_BEATS-1]};
+      end
+      filled <= (filled & ~(pass ? read_slot : '0)) | (bank_valid ? write_slot : '0);
       bank_credit <= pass;
     end
   end
@@ -94,10 +89,7 @@ module emc_station
     end
   end
 
-  // A first beat that arrives is told apart, so the merge stage can pick it
-  // without the bank's rsp_valid reaching its arbiter.
   assign valid = |(filled & read_slot);
-  assign arriving = bank_valid && write_slot[0];
   assign beat = {tag, head_data};
 
   // properties of the bank's responses

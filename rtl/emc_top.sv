@@ -82,14 +82,13 @@ module emc_top
   localparam int RSP_BEAT_W = BEAT_W + REQ_TAG_W;
 
   // Depths of the queues between stages. A stage starts a response only
-  // with four beats free ahead. The east stage writes straight into the
-  // output FIFO, whose credits come back in one cycle, so four entries
-  // behind its head give a response every four cycles. The west stage's
-  // credits take four cycles to return through the halfway registers, so
-  // the east stage's chain queue needs seven for that rate. An AXI queue at
-  // the port is bypassed into its head, so two entries cover its loop.
-  localparam int RSP_CHAIN_DEPTH = 7;
-  localparam int RSP_OUT_DEPTH = 4;
+  // with four beats free ahead. The output FIFO's five cover that and its
+  // two-cycle credit loop, for a response every four cycles. The west stage
+  // counts its returned credits a cycle later, so the east stage's chain
+  // queue needs six for that rate. An AXI queue at the port is bypassed into
+  // its head, so two entries cover its loop.
+  localparam int RSP_CHAIN_DEPTH = 6;
+  localparam int RSP_OUT_DEPTH = 5;
   localparam int AXI_CHAIN_DEPTH = 2;
 
   // reset units, each beside its top unit
@@ -107,7 +106,7 @@ module emc_top
 
   // bank whose station stage feeds each unit (units 0 to 7 are the stations)
   localparam logic [3*UNITS-1:0] UNIT_BANK = {
-    3'd3, 3'd6, 3'd1, 3'd7, 3'd5, 3'd2, 3'd5, 3'd1, 3'd3, 3'd3,
+    3'd3, 3'd6, 3'd1, 3'd7, 3'd5, 3'd3, 3'd5, 3'd1, 3'd3, 3'd3,
     3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0
   };
 
@@ -390,7 +389,6 @@ module emc_top
 
   // banks, west to east, each with its response station
   logic [BANKS-1:0]                  station_valid;
-  logic [BANKS-1:0]                  station_arriving;
   logic [BANKS-1:0][RSP_BEAT_W-1:0]  station_beat;
   logic [BANKS-1:0]                  station_pass;
 
@@ -462,7 +460,6 @@ module emc_top
       .bank_last   (beat_last),
       .bank_credit (bank_rsp_credit[b]),
       .valid       (station_valid[b]),
-      .arriving    (station_arriving[b]),
       .beat        (station_beat[b]),
       .pass        (station_pass[b])
     );
@@ -472,11 +469,12 @@ module emc_top
   assign scan_out[BANK_CHAINS-1:0] = bank_scan[BANKS];
   assign scan_out[TOP_CHAINS-1:BANK_CHAINS] = scan_in[TOP_CHAINS-1:BANK_CHAINS];
 
-  // Merge responses eastwards in two stages, banks 0 to 3 and then banks 4
-  // to 7 with the chain, about 740 um apart. The west stage drives the chain
-  // through a second register halfway, and the east one writes into the
-  // output FIFO at the north-east corner, about 380 um on, so no wire is
-  // much longer than 380 um.
+  // Merge responses eastwards in two stages, near x = 700 um and 1,070 um.
+  // The west stations stand halfway between their banks and the west stage,
+  // and the east ones beside the east stage, so that every wire between
+  // registers stays under about 380 um: from a bank to its station, from a
+  // station to its stage, from stage to stage, and on to the output FIFO at
+  // the north-east corner.
   logic                  merge_west_valid;
   logic [RSP_BEAT_W-1:0] merge_west_beat;
   logic                  merge_west_credit;
@@ -486,47 +484,45 @@ module emc_top
   logic                  unused_chain_credit;
 
   emc_rsp_merge #(
-    .BANK_INPUTS (HALF),
-    .CHAIN_INPUT (1'b0),
-    .CHAIN_DEPTH (1),
-    .OUT_CREDITS (RSP_CHAIN_DEPTH),
-    .OUT_STAGES  (2)
+    .BANK_INPUTS    (HALF),
+    .CHAIN_INPUT    (1'b0),
+    .CHAIN_DEPTH    (1),
+    .OUT_CREDITS    (RSP_CHAIN_DEPTH),
+    .CREDIT_AT_ONCE (1'b0)
   ) u_rsp_merge_west (
-    .clk              (core_clk),
-    .rst_n            (unit_rst_n[UNIT_MERGE_WEST]),
-    .scan_en          (scan_en),
-    .station_valid    (station_valid[HALF-1:0]),
-    .station_arriving (station_arriving[HALF-1:0]),
-    .station_beat     (station_beat[HALF-1:0]),
-    .station_pass     (station_pass[HALF-1:0]),
-    .chain_valid      (1'b0),
-    .chain_beat       ('0),
-    .chain_credit     (unused_chain_credit),
-    .out_valid        (merge_west_valid),
-    .out_beat         (merge_west_beat),
-    .out_credit       (merge_west_credit)
+    .clk           (core_clk),
+    .rst_n         (unit_rst_n[UNIT_MERGE_WEST]),
+    .scan_en       (scan_en),
+    .station_valid (station_valid[HALF-1:0]),
+    .station_beat  (station_beat[HALF-1:0]),
+    .station_pass  (station_pass[HALF-1:0]),
+    .chain_valid   (1'b0),
+    .chain_beat    ('0),
+    .chain_credit  (unused_chain_credit),
+    .out_valid     (merge_west_valid),
+    .out_beat      (merge_west_beat),
+    .out_credit    (merge_west_credit)
   );
 
   emc_rsp_merge #(
-    .BANK_INPUTS (HALF),
-    .CHAIN_INPUT (1'b1),
-    .CHAIN_DEPTH (RSP_CHAIN_DEPTH),
-    .OUT_CREDITS (RSP_OUT_DEPTH),
-    .OUT_STAGES  (0)
+    .BANK_INPUTS    (HALF),
+    .CHAIN_INPUT    (1'b1),
+    .CHAIN_DEPTH    (RSP_CHAIN_DEPTH),
+    .OUT_CREDITS    (RSP_OUT_DEPTH),
+    .CREDIT_AT_ONCE (1'b1)
   ) u_rsp_merge_east (
-    .clk              (core_clk),
-    .rst_n            (unit_rst_n[UNIT_MERGE_EAST]),
-    .scan_en          (scan_en),
-    .station_valid    (station_valid[BANKS-1:HALF]),
-    .station_arriving (station_arriving[BANKS-1:HALF]),
-    .station_beat     (station_beat[BANKS-1:HALF]),
-    .station_pass     (station_pass[BANKS-1:HALF]),
-    .chain_valid      (merge_west_valid),
-    .chain_beat       (merge_west_beat),
-    .chain_credit     (merge_west_credit),
-    .out_valid        (merge_east_valid),
-    .out_beat         (merge_east_beat),
-    .out_credit       (merge_east_credit)
+    .clk           (core_clk),
+    .rst_n         (unit_rst_n[UNIT_MERGE_EAST]),
+    .scan_en       (scan_en),
+    .station_valid (station_valid[BANKS-1:HALF]),
+    .station_beat  (station_beat[BANKS-1:HALF]),
+    .station_pass  (station_pass[BANKS-1:HALF]),
+    .chain_valid   (merge_west_valid),
+    .chain_beat    (merge_west_beat),
+    .chain_credit  (merge_west_credit),
+    .out_valid     (merge_east_valid),
+    .out_beat      (merge_east_beat),
+    .out_credit    (merge_east_credit)
   );
 
   emc_rsp_fifo #(
