@@ -60,6 +60,10 @@ module emc_axi_merge
   localparam int PORT_W = (PORTS > 1) ? $clog2(PORTS) : 1;
   localparam int OUTSTANDING_W = 4;
 
+  logic [PORTS-1:0]                 aw_pick;
+  logic                             aw_send;
+  logic [PORTS-1:0]                 order_bank;
+
   // queue each bank's write addresses and data
   logic [PORTS-1:0]                 aw_empty;
   logic [PORTS-1:0][BANK_ROW_W-1:0] aw_head;
@@ -73,30 +77,32 @@ module emc_axi_merge
       .WIDTH (BANK_ROW_W),
       .DEPTH (STATION_AW_CREDITS)
     ) u_aw_fifo (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .push      (aw_valid[k]),
-      .push_data (aw_row[k]),
-      .pop       (aw_pop[k]),
-      .head_data (aw_head[k]),
-      .empty     (aw_empty[k]),
-      .full      ()
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .push        (aw_valid[k]),
+      .push_data   (aw_row[k]),
+      .pop         (aw_pop[k]),
+      .head_enable (aw_pick[k]),
+      .head_data   (aw_head[k]),
+      .empty       (aw_empty[k]),
+      .full        ()
     );
 
     emc_fifo #(
       .WIDTH (BEAT_W + 1),
       .DEPTH (STATION_W_CREDITS)
     ) u_w_fifo (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .push      (w_valid[k]),
-      .push_data ({w_last[k], w_data[k]}),
-      .pop       (w_pop[k]),
-      .head_data (w_head[k]),
-      .empty     (w_empty[k]),
-      .full      ()
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .push        (w_valid[k]),
+      .push_data   ({w_last[k], w_data[k]}),
+      .pop         (w_pop[k]),
+      .head_enable (order_bank[k]),
+      .head_data   (w_head[k]),
+      .empty       (w_empty[k]),
+      .full        ()
     );
   end
 
@@ -181,12 +187,9 @@ module emc_axi_merge
   end
 
   // pick write addresses round robin
-  logic [PORTS-1:0] aw_pick;
-  logic             aw_send;
   logic [$clog2(AW_OUT_CREDITS+1)-1:0] aw_credits;
   logic             order_full;
   logic             order_empty;
-  logic [PORT_W-1:0] order_head;
   logic             order_pop;
   logic [PORT_W-1:0] aw_port;
 
@@ -212,33 +215,40 @@ module emc_axi_merge
     end
   end
 
-  // W beats follow the order of the write addresses sent on
+  // W beats follow the order of the write addresses sent on. The order
+  // queue names the bank one-hot, and its heads read as zero when empty, so
+  // the bank's queue head is taken by OR.
   emc_fifo #(
-    .WIDTH (PORT_W),
+    .WIDTH (PORTS),
     .DEPTH (ORDER_DEPTH),
     .GATED (1'b0)
   ) u_order (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (aw_send),
-    .push_data (aw_port),
-    .pop       (order_pop),
-    .head_data (order_head),
-    .empty     (order_empty),
-    .full      (order_full)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (aw_send),
+    .push_data   (aw_pick),
+    .pop         (order_pop),
+    .head_enable (!order_empty),
+    .head_data   (order_bank),
+    .empty       (order_empty),
+    .full        (order_full)
   );
 
-  logic w_send;
+  logic              w_send;
+  logic [BEAT_W:0]   w_beat;
   logic [$clog2(W_OUT_CREDITS+1)-1:0] w_credits;
 
-  assign w_send = !order_empty && !w_empty[order_head] && (w_credits != '0 || w_out_credit);
-  assign order_pop = w_send && w_head[order_head][BEAT_W];
-
   always_comb begin
-    w_pop = '0;
-    w_pop[order_head] = w_send;
+    w_beat = '0;
+    for (int k = 0; k < PORTS; k++) begin
+      w_beat |= w_head[k];
+    end
   end
+
+  assign w_send = (|(order_bank & ~w_empty)) && (w_credits != '0 || w_out_credit);
+  assign order_pop = w_send && w_beat[BEAT_W];
+  assign w_pop = w_send ? order_bank : '0;
 
   // pick read addresses round robin among those released
   logic [PORTS-1:0] ar_pick;
@@ -268,7 +278,7 @@ module emc_axi_merge
     end
   end
 
-  // select the picked rows by the one-hot grants
+  // merge the picked rows; the address queues' heads are gated by the pick
   logic [BANK_ROW_W-1:0] aw_row_picked;
   logic [BANK_ROW_W-1:0] ar_row_picked;
 
@@ -276,7 +286,7 @@ module emc_axi_merge
     aw_row_picked = '0;
     ar_row_picked = '0;
     for (int k = 0; k < PORTS; k++) begin
-      aw_row_picked |= aw_pick[k] ? aw_head[k] : '0;
+      aw_row_picked |= aw_head[k];
       ar_row_picked |= ar_pick[k] ? ar_head[k] : '0;
     end
   end
@@ -316,7 +326,7 @@ module emc_axi_merge
 
   always_ff @(posedge clk) begin
     aw_out_n <= ~{aw_row_picked, 3'(FIRST_BANK + int'(aw_port))};
-    w_out_n <= ~w_head[order_head];
+    w_out_n <= ~w_beat;
     ar_out_n <= ~{ar_row_picked, 3'(FIRST_BANK + int'(ar_port))};
   end
 

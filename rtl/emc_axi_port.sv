@@ -88,7 +88,7 @@ module emc_axi_port
   // write addresses, picked round robin between the sides while the order
   // queue has room
   logic [1:0]             aw_ready;
-  logic [1:0][ADDR_W-1:0] aw_side_data;
+  logic [ADDR_W-1:0]      aw_pick_data;
   logic [1:0]             aw_rotation;
   logic [1:0]             aw_pick;
   logic [1:0]             aw_loaded;
@@ -123,8 +123,8 @@ module emc_axi_port
     .in_data    (aw_in),
     .in_credit  (aw_in_credit),
     .side_ready (aw_ready),
-    .side_data  (aw_side_data),
     .side_pick  (aw_pick),
+    .pick_data  (aw_pick_data),
     .loaded     (aw_loaded),
     .head_valid (aw_valid),
     .head_data  (aw_entry),
@@ -145,19 +145,20 @@ module emc_axi_port
     .DEPTH (ORDER_DEPTH),
     .GATED (1'b0)
   ) u_order (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (|aw_loaded),
-    .push_data ({aw_loaded[1], aw_loaded[1] ? aw_side_data[1][2:0] : aw_side_data[0][2:0]}),
-    .pop       (order_pop),
-    .head_data (order_head),
-    .empty     (order_empty),
-    .full      (order_full)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (|aw_loaded),
+    .push_data   ({aw_loaded[1], aw_pick_data[2:0]}),
+    .pop         (order_pop),
+    .head_enable (1'b1),
+    .head_data   (order_head),
+    .empty       (order_empty),
+    .full        (order_full)
   );
 
   logic [1:0]             w_ready;
-  logic [1:0][BEAT_W:0]   w_side_data;
+  logic [BEAT_W:0]        w_pick_data;
   logic [1:0]             w_pick;
   logic [1:0]             w_loaded;
   logic                   w_valid;
@@ -166,7 +167,7 @@ module emc_axi_port
   logic [2:0]             w_entry_bank;
 
   assign w_pick = order_empty ? '0 : {order_head[3], !order_head[3]};
-  assign order_pop = |(w_loaded & {w_side_data[1][BEAT_W], w_side_data[0][BEAT_W]});
+  assign order_pop = (|w_loaded) && w_pick_data[BEAT_W];
 
   emc_port_queue #(
     .WIDTH (BEAT_W + 1),
@@ -179,8 +180,8 @@ module emc_axi_port
     .in_data    (w_in),
     .in_credit  (w_in_credit),
     .side_ready (w_ready),
-    .side_data  (w_side_data),
     .side_pick  (w_pick),
+    .pick_data  (w_pick_data),
     .loaded     (w_loaded),
     .head_valid (w_valid),
     .head_data  (w_entry),
@@ -228,8 +229,8 @@ module emc_axi_port
     .in_data    (ar_in),
     .in_credit  (ar_in_credit),
     .side_ready (ar_ready),
-    .side_data  (),
     .side_pick  (ar_pick),
+    .pick_data  (),
     .loaded     (ar_loaded),
     .head_valid (ar_valid),
     .head_data  (ar_entry),

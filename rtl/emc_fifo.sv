@@ -13,6 +13,7 @@ module emc_fifo
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
+  input  logic             head_enable,
   output logic [WIDTH-1:0] head_data,
   output logic             empty,
   output logic             full
@@ -78,11 +79,12 @@ module emc_fifo
     end
   end
 
-  // select the head
+  // Select the head. It reads as zero without head_enable, so a user can
+  // merge the heads of several queues by OR.
   always_comb begin
     head_data = '0;
     for (int k = 0; k < DEPTH; k++) begin
-      head_data |= read_slot[k] ? entry[k] : '0;
+      head_data |= (head_enable && read_slot[k]) ? entry[k] : '0;
     end
   end
 

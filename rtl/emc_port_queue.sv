@@ -15,10 +15,11 @@ module emc_port_queue
   input  logic [1:0][WIDTH-1:0] in_data,
   output logic [1:0]            in_credit,
 
-  // the side to load from next, chosen by the user from side_ready
+  // the side to load from next, chosen by the user from side_ready, and
+  // the item it offers
   output logic [1:0]            side_ready,
-  output logic [1:0][WIDTH-1:0] side_data,
   input  logic [1:0]            side_pick,
+  output logic [WIDTH-1:0]      pick_data,
   output logic [1:0]            loaded,
 
   // head register at the pins
@@ -34,7 +35,10 @@ module emc_port_queue
   assign load = !head_valid || take;
   assign loaded = load ? (side_pick & side_ready) : '0;
 
-  // queue each side, bypassed when empty
+  // Queue each side, bypassed when empty. A side's item reads as zero
+  // unless it is picked, so the picked one is taken by OR.
+  logic [1:0][WIDTH-1:0] side_data;
+
   for (genvar s = 0; s < 2; s++) begin : g_side
     logic             fifo_empty;
     logic [WIDTH-1:0] fifo_head;
@@ -43,20 +47,23 @@ module emc_port_queue
       .WIDTH (WIDTH),
       .DEPTH (DEPTH)
     ) u_fifo (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .push      (in_valid[s] && !(loaded[s] && fifo_empty)),
-      .push_data (in_data[s]),
-      .pop       (loaded[s] && !fifo_empty),
-      .head_data (fifo_head),
-      .empty     (fifo_empty),
-      .full      ()
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .push        (in_valid[s] && !(loaded[s] && fifo_empty)),
+      .push_data   (in_data[s]),
+      .pop         (loaded[s] && !fifo_empty),
+      .head_enable (side_pick[s] && !fifo_empty),
+      .head_data   (fifo_head),
+      .empty       (fifo_empty),
+      .full        ()
     );
 
     assign side_ready[s] = !fifo_empty || in_valid[s];
-    assign side_data[s] = fifo_empty ? in_data[s] : fifo_head;
+    assign side_data[s] = fifo_head | ((side_pick[s] && fifo_empty) ? in_data[s] : '0);
   end
+
+  assign pick_data = side_data[0] | side_data[1];
 
   // load the head
   logic head_clk;
@@ -85,7 +92,7 @@ module emc_port_queue
   logic [WIDTH-1:0] head_data_n;
 
   always_ff @(posedge head_clk) begin
-    head_data_n <= ~(side_pick[1] ? side_data[1] : side_data[0]);
+    head_data_n <= ~pick_data;
   end
 
   assign head_data = ~head_data_n;

@@ -53,15 +53,16 @@ module emc_rsp_fifo
     .WIDTH (BEAT_BITS),
     .DEPTH (DEPTH)
   ) u_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (push),
-    .push_data (in_beat),
-    .pop       (pop),
-    .head_data (fifo_head),
-    .empty     (fifo_empty),
-    .full      ()
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (push),
+    .push_data   (in_beat),
+    .pop         (pop),
+    .head_enable (1'b1),
+    .head_data   (fifo_head),
+    .empty       (fifo_empty),
+    .full        ()
   );
 
   always_ff @(posedge clk) begin

@@ -37,7 +37,8 @@ module emc_rsp_merge
   localparam int CREDIT_W = $clog2(OUT_CREDITS + 1);
 
   logic [INPUTS-1:0]                avail;
-  logic [INPUTS-1:0][BEAT_BITS-1:0] head;
+  logic [INPUTS-1:0]                candidate;
+  logic [BEAT_BITS-1:0]             chain_leg;
   logic [INPUTS-1:0]                grant;
 
   // queue the chain, bypassed when empty
@@ -54,19 +55,21 @@ module emc_rsp_merge
       .WIDTH (BEAT_BITS),
       .DEPTH (CHAIN_DEPTH)
     ) u_fifo (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .push      (chain_push),
-      .push_data (chain_beat),
-      .pop       (chain_pop),
-      .head_data (chain_head),
-      .empty     (chain_empty),
-      .full      ()
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .push        (chain_push),
+      .push_data   (chain_beat),
+      .pop         (chain_pop),
+      .head_enable (candidate[0] && !chain_empty),
+      .head_data   (chain_head),
+      .empty       (chain_empty),
+      .full        ()
     );
 
+    // The queue's head reads as zero unless it is the candidate's beat.
     assign avail[0] = !chain_empty || chain_valid;
-    assign head[0] = chain_empty ? chain_beat : chain_head;
+    assign chain_leg = chain_head | ((candidate[0] && chain_empty) ? chain_beat : '0);
 
     // return a chain credit for every chain beat passed on
     always_ff @(posedge clk) begin
@@ -77,12 +80,12 @@ module emc_rsp_merge
       end
     end
   end else begin : g_no_chain
+    assign chain_leg = '0;
     assign chain_credit = 1'b0;
   end
 
   for (genvar i = 0; i < BANK_INPUTS; i++) begin : g_station
     assign avail[FIRST_BANK+i] = station_valid[i];
-    assign head[FIRST_BANK+i] = station_beat[i];
     assign station_pass[i] = grant[FIRST_BANK+i];
   end
 
@@ -98,7 +101,6 @@ module emc_rsp_merge
 
   logic [INPUTS-1:0] pick_next;
   logic              picked;
-  logic [INPUTS-1:0] candidate;
   logic              locked;
   logic              next_locked;
   logic [1:0]        beat_count;
@@ -163,9 +165,9 @@ module emc_rsp_merge
   logic [BEAT_BITS-1:0] beat;
 
   always_comb begin
-    beat = '0;
-    for (int i = 0; i < INPUTS; i++) begin
-      beat |= candidate[i] ? head[i] : '0;
+    beat = chain_leg;
+    for (int i = 0; i < BANK_INPUTS; i++) begin
+      beat |= candidate[FIRST_BANK+i] ? station_beat[i] : '0;
     end
   end
 
