@@ -193,7 +193,22 @@ module emc_input_stage
   assign prev_queued = (grad_pin_valid && grad_pin_first && grad_pin_epoch == prev_epoch)
                     || (grad_entry_valid && grad_entry_first && grad_entry_epoch == prev_epoch);
   assign prev_clear = !prev_queued && epoch_timer[prev_epoch] == '0 && !epoch_busy[prev_epoch];
-  assign commit_go = commit_request && prev_clear;
+
+  // Decide the commit a cycle ahead, so the switch of the beat bus to the
+  // pair and the hold of the gradient beats come from a register. Nothing
+  // it rests on can change meanwhile, because a row taken in between
+  // carries the current epoch, not the previous one.
+  logic                   commit_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_ready <= 1'b0;
+    end else begin
+      commit_ready <= commit_request && prev_clear && !commit_ready;
+    end
+  end
+
+  assign commit_go = commit_ready;
   assign cfg_go = commit_go;
 
   // Decide the gradient beat first: a lookup may leave in the same cycle as
