@@ -156,6 +156,17 @@ cells, taps and macros, the banks at the top as macros.
      - 354,078, 90.0%
      - `top_placement.rst`
 
+   * - 5c
+     - top, output FIFO held in the north-east corner
+     - ``eb4d8ad``
+     - placement
+     - -5,127.3 (core_clk -642.1)
+     - -838,817
+     - -9.1
+     - not routed
+     - not routed
+     - 354,131, 90.0%
+     - `top_placement.rst`
    * - 6
      - bank
      - ``eb4d8ad``

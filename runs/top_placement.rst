@@ -128,6 +128,38 @@ free of cells (run 5b), as the specification plans, put the relays and merge
 stages into the bands only, and the worst path fell to -694 ps, on the
 relays' gradient data into the banks. Neither was kept.
 
+The response output FIFO stood about 450 um west of the response pins in run
+5, which is why ``rsp_valid`` missed its 450 ps output budget by 45 ps. The
+plan keeps that FIFO within about 100 um of the north-east corner. Run 5c
+held the FIFO's and its reset synchronizer's 1,611 registers in a region of
+the last 100 um of the north band and the upper 130 um of the east strip.
+Their logic, which has no names of its own in the netlist, stayed outside,
+and the FIFO's own paths became the worst of the level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - run 5
+     - run 5c
+   * - worst ``core_clk`` path
+     - -161 ps
+     - -642 ps (``u_rsp_out.u_fifo.count[*]`` to ``u_rsp_out.head_beat[*]``)
+   * - ``rsp_*`` outputs
+     - -45 ps
+     - -328 ps
+   * - ``rsp_ready`` input
+     - +48 ps
+     - -148 ps
+   * - AXI outputs and inputs
+     - +225 ps, +326 ps
+     - +232 ps, +361 ps
+
+The region was not kept. Holding the registers alone pulled them away from
+their own logic, which the netlist does not name and a region cannot hold.
+A small output stage by the pins, with the FIFO's storage further west,
+would let the corner hold what the pins need; that is a change of the RTL.
+
 All figures are after placement with estimated wires and ideal clocks. The
 bank's timing views come from its placed database, so every path into or out
 of a bank is an estimate.
