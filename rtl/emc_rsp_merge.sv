@@ -171,14 +171,21 @@ module emc_rsp_merge
     end
   end
 
+  // The beat register is held inverted. The kit's flops have only an
+  // inverting output, and the select above gives the inverse as cheaply, so
+  // the next stage's queue then takes every bit without an inverter.
+  logic [BEAT_BITS-1:0] out_beat_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
       out_valid <= send;
     end
-    out_beat <= beat;
+    out_beat_n <= ~beat;
   end
+
+  assign out_beat = ~out_beat_n;
 
   // beats of a response stay together
   granted_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & ~avail) == '0);
