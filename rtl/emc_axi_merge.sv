@@ -176,9 +176,13 @@ module emc_axi_merge
       .gated_clk   (row_clk)
     );
 
+    logic [BANK_ROW_W-1:0] row;
+
     always_ff @(posedge row_clk) begin
-      ar_head[k] <= ar_row[k];
+      row <= ar_row[k];
     end
+
+    assign ar_head[k] = row;
 
     assign ar_ready[k] = released;
 

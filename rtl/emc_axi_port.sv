@@ -157,7 +157,6 @@ module emc_axi_port
     .full        (order_full)
   );
 
-  logic [1:0]             w_ready;
   logic [BEAT_W:0]        w_pick_data;
   logic [1:0]             w_pick;
   logic [1:0]             w_loaded;
@@ -179,7 +178,7 @@ module emc_axi_port
     .in_valid   (w_in_valid),
     .in_data    (w_in),
     .in_credit  (w_in_credit),
-    .side_ready (w_ready),
+    .side_ready (),
     .side_pick  (w_pick),
     .pick_data  (w_pick_data),
     .loaded     (w_loaded),

@@ -52,7 +52,8 @@ module emc_station
 
   // store each beat under its own clock gate, the tag with the first
   for (genvar k = 0; k < ROW_BEATS; k++) begin : g_entry
-    logic entry_clk;
+    logic              entry_clk;
+    logic [BEAT_W-1:0] value;
 
     emc_clock_gate u_gate (
       .clk         (clk),
@@ -62,8 +63,10 @@ module emc_station
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[k] <= bank_data;
+      value <= bank_data;
     end
+
+    assign entry[k] = value;
   end
 
   logic tag_clk;
@@ -93,6 +96,7 @@ module emc_station
   assign beat = {tag, head_data};
 
   // properties of the bank's responses
+  one_response_of_credits: assert property (@(posedge clk) STATION_RSP_CREDITS == ROW_BEATS);
   beat_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     bank_valid |-> bank_last == write_slot[ROW_BEATS-1]);
   entry_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
