@@ -259,10 +259,12 @@ and 25 ps inside the bank and 270 ps and 15 ps from the top's clock pin to the
 bank pins. ``ring_clk`` enters on the west edge and drives only the ring node
 at the west end.
 
-The bank's clock tree stage estimates the tree's wires on M5, bounds the
-skew at 25 ps, reads the constraints again behind the tree and repairs setup
-and then hold at the fast corner. Its first tree does not yet meet the
-bank's budgets (see the runs, first clock tree of the bank). The top's tree
+The bank's clock tree stage estimates the tree's wires on M5, builds the
+tree from SLVT buffers in clusters of at most 30 sinks, bounds the skew at
+25 ps, reads the constraints again behind the tree and repairs setup and then
+hold at the fast corner. The tree's registers lie 272 to 290 ps from the
+clock pin, 10 ps over the bank's budget (see the runs, first clock tree of
+the bank). The top's tree
 waits for a bank abstract that carries the bank's own tree.
 
 Scan

@@ -168,9 +168,9 @@ cells, taps and macros, the banks at the top as macros.
      - 354,131, 90.0%
      - `top_placement.rst`
    * - 6
-     - bank
+     - bank, LVT tree
      - ``eb4d8ad``
-     - clock tree; insertion and skew over budget
+     - clock tree; insertion over budget
      - +24.6
      - 0
      - +5.3
@@ -178,10 +178,21 @@ cells, taps and macros, the banks at the top as macros.
      - not routed
      - 22,390, 54.0%
      - `bank_clock_tree.rst`
+   * - 6b
+     - bank, SLVT tree
+     - ``eb4d8ad``
+     - clock tree; insertion 10 ps over budget
+     - +18.1
+     - 0
+     - +5.0
+     - not routed
+     - not routed
+     - 22,143, 53.4%
+     - `bank_clock_tree.rst`
    * - 6a
      - bank, RVT tree
      - ``eb4d8ad``
-     - clock tree; insertion and skew over budget
+     - clock tree; insertion over budget
      - +15.1
      - 0
      - +5.0

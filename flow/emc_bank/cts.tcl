@@ -9,8 +9,14 @@ stage_open 5_place
 # clock wire is far more resistive than M5.
 set_wire_rc -clock -layer $clock_layer
 
+# Build the tree from SLVT buffers, which repair may not use. The tree's few
+# hundred cells are a small part of the 28% that SLVT may take, and LVT
+# buffers left the registers about 100 ps later than the budget.
+unset_dont_use [get_lib_cells [concat $clock_buffers $clock_root_buffer]]
+
 # Build the tree with its skew bounded, so that it spends no skew on slack
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 global_connect
 
 # Read the constraints again behind the tree, so that the port budgets

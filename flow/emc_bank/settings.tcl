@@ -89,8 +89,10 @@ set scan_enable_fanout 32
 # clock tree, within the bank's share of the budgets: 280 ps of insertion
 # and 25 ps of skew at SS
 set clock_layer M5
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_cluster_size 30
+set clock_cluster_diameter 50
 set clock_max_skew 25
 set clock_max_latency 280
 set hold_margin 5
