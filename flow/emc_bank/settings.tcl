@@ -12,9 +12,8 @@ set corners {ss ff}
 set block_lefs {}
 array set block_libs {ss {} ff {}}
 
-# Keep repair off the weakest sizes, which crowd the pins and routes as the
-# kit's own flow also bars them, and off SLVT, whose share of all cells is
-# capped at 28%.
+# Keep repair off the weakest sizes, which the kit's own flow also bars to
+# ease routing, and off SLVT, whose share of all cells is capped at 28%.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL SDFL* DFFL* DFFASR* DHL* DLL* ICG*}
 
 # floorplan

@@ -13,9 +13,8 @@ set bank_views [file join [file dirname $build_dir] emc_bank abstract]
 set block_lefs [list $bank_views/emc_bank.lef]
 array set block_libs [list ss $bank_views/emc_bank_ss.lib ff $bank_views/emc_bank_ff.lib]
 
-# Keep repair off the weakest sizes, which crowd the pins and routes as the
-# kit's own flow also bars them, and off SLVT, whose share of all cells is
-# capped at 28%.
+# Keep repair off the weakest sizes, which the kit's own flow also bars to
+# ease routing, and off SLVT, whose share of all cells is capped at 28%.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL SDFL* DFFL* DFFASR* DHL* DLL* ICG*}
 
 # floorplan
