@@ -161,13 +161,31 @@ module emc_rsp_merge
     end
   end
 
-  // pass the candidate's beat on
-  logic [BEAT_BITS-1:0] beat;
+  // Pass the candidate's beat on. Each quarter of the beat takes its select
+  // from its own copy of the candidate register, to keep the fan-out of the
+  // select, and the buffers in front of the data, small.
+  localparam int SLICES = 4;
+  localparam int SLICE_BITS = (BEAT_BITS + SLICES - 1) / SLICES;
+
+  logic [SLICES-1:0][INPUTS-1:0] select;
+  logic [BEAT_BITS-1:0]          beat;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < SLICES; q++) begin
+      if (!rst_n) begin
+        select[q] <= IDLE_CANDIDATE;
+      end else if (!next_locked) begin
+        select[q] <= (|pick_next) ? pick_next : IDLE_CANDIDATE;
+      end
+    end
+  end
 
   always_comb begin
     beat = chain_leg;
-    for (int i = 0; i < BANK_INPUTS; i++) begin
-      beat |= candidate[FIRST_BANK+i] ? station_beat[i] : '0;
+    for (int n = 0; n < BEAT_BITS; n++) begin
+      for (int i = 0; i < BANK_INPUTS; i++) begin
+        beat[n] = beat[n] || (select[n / SLICE_BITS][FIRST_BANK+i] && station_beat[i][n]);
+      end
     end
   end
 
@@ -190,6 +208,7 @@ module emc_rsp_merge
   // beats of a response stay together
   granted_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & ~avail) == '0);
   one_candidate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> $onehot(candidate));
+  select_copies: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) select == {SLICES{candidate}});
   credit_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> (credits != '0 || (CREDIT_AT_ONCE && out_credit)));
 
 endmodule
