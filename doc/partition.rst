@@ -3,17 +3,21 @@ Bank partition ports
 
 ``emc_bank`` is hardened once and placed eight times. It never knows its own
 number: rows on its ports are bank-local (``index[30:3]``, 28 bits), and the
-top adds the bank bits. All ports are synchronous to ``core_clk`` and every
-input and output of the bank is a register on the bank side, except the scan
-ports. Station registers sit on the top side of each link, so every link is
-register to register. Signal names below are the ports of ``rtl/emc_bank.sv``.
+top adds the bank bits. All ports are synchronous to ``core_clk``. Every
+output of the bank comes from a register, and every input goes to a register
+or a macro's own input register through a little logic: ``lk_valid``,
+``lk_row`` and ``gb_first`` steer the tag macros' address and enable, so the
+top must drive them from a register close to the bank's north edge. The other
+side of each link is a register of the top, so every link is register to
+register. Signal names below are the ports of ``rtl/emc_bank.sv``.
 
 Reset
 -----
 
 ``rst_n`` is the core reset after the top's synchronizer and its pipeline, so
 it is synchronous to ``core_clk``. Every bank flop that needs a reset uses it
-synchronously. Each bank sees assertion and release at the same edge.
+synchronously. The bank registers ``rst_n`` once and uses only that copy.
+Each bank sees assertion and release at the same edge.
 
 Lookups
 -------
@@ -43,7 +47,9 @@ Coefficients and flush
 ----------------------
 
 ``cfg_pair_valid`` writes ``cfg_beta`` and ``cfg_eta`` into pair
-``cfg_pair_slot``. The top writes a slot only when no row of that epoch is in
+``cfg_pair_slot``; the bank samples ``cfg_beta`` and ``cfg_eta`` only then.
+Both pairs hold the registers' reset pair (``BETA`` and ``ETA`` reset values)
+after reset. The top writes a slot only when no row of that epoch is in
 any bank, and the write reaches the bank with the same latency as gradient
 beats, ahead of the first row that uses it. A row of epoch ``e`` uses pair
 ``e`` for all its elements. ``epoch_busy[e]`` is 1 while the bank holds any
@@ -74,7 +80,8 @@ Responses
 
 ``rsp_valid``, ``rsp_data``, ``rsp_tag``, ``rsp_last``: four beats of one
 lookup in consecutive cycles. The bank starts a response only when it holds
-four response credits. It starts with ``STATION_RSP_CREDITS`` (4) and gets one
+four response credits, so ``STATION_RSP_CREDITS`` is exactly one response's
+beats (``ROW_BEATS``). It starts with ``STATION_RSP_CREDITS`` (4) and gets one
 back by a pulse of ``rsp_credit`` for each beat the station passes on.
 
 AXI requests
