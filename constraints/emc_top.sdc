@@ -110,12 +110,22 @@ if {$sdc_mode eq "func"} {
 if {$sdc_mode eq "layout"} {
   set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-  set_multicycle_path -setup 10 -from [get_ports scan_en]
-  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks core_clk]
+  set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks core_clk]
   set_multicycle_path -setup 10 -from $core_scan_inputs
   set_multicycle_path -hold 9 -from $core_scan_inputs
   set_multicycle_path -setup 10 -to $core_scan_outputs
   set_multicycle_path -hold 9 -to $core_scan_outputs
+
+  # scan_en also reaches the ring registers, which shift on ring_clk. Those
+  # paths get the same budget on ring_clk, because timed from core_clk they
+  # fall under the one core period bound between the domains. The cross pairs
+  # below exist only because scan_en carries a delay for each clock, so each
+  # domain's registers are timed against their own clock alone.
+  set_input_delay {*}$ring_outside -max $scan_budget -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 }
 
 # The reset pins are asynchronous and reach only the first stage of their

@@ -111,7 +111,10 @@ gives each side of the chain 40% of the shift period, as the ring does. In
 the ``layout`` mode the core chains and ``scan_en`` keep that budget and get
 ten core cycles (one shift period) by multicycle paths, and the reset pins
 get their clocks at a delay of 0 beside their bound, so that the layout flow
-sees no unconstrained endpoint.
+sees no unconstrained endpoint. ``scan_en`` also reaches the ring registers,
+which shift on ``ring_clk``, so in the ``layout`` mode it has the same budget
+on ``ring_clk`` as well, and each domain's registers are timed against their
+own clock.
 
 Bank partition ports
 --------------------
@@ -171,11 +174,18 @@ Exceptions
      - all
      - Their Liberty has a typical view only.
    * - multicycle paths of 10 cycles for setup and 9 for hold, from
-       ``scan_en`` and the core chains' ``scan_in``, and to their
-       ``scan_out``
+       ``scan_en`` to the ``core_clk`` registers, from the core chains'
+       ``scan_in`` and to their ``scan_out``
      - ``layout``
      - The chains shift at the shift rate only, and ``scan_en`` changes
        only between shift and capture.
+   * - false paths from ``core_clk`` through ``scan_en`` to ``ring_clk``,
+       and from ``ring_clk`` through ``scan_en`` to ``core_clk``
+     - ``layout``
+     - ``scan_en`` has an input delay on each clock, and these two pairs
+       exist only because of that. Each register is timed against the delay
+       of its own clock. Otherwise the one core period bound between the
+       domains would hold the 4,000 ps scan budget, which no path can meet.
 
 No clock group or blanket false path is used, and the sign-off modes have no
 multicycle path.
