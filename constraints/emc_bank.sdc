@@ -41,6 +41,11 @@ set_max_fanout 32 [current_design]
 
 # loads and drivers
 set_load 4 [all_outputs]
+
+# Keep the driving cell on one line of its own, with no continuation. The
+# layout flow writes the bank's timing views from a copy of this file without
+# that line, because a view would otherwise count the clock port's driver
+# into every arc.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 # station links, register to register with the top
