@@ -8,9 +8,11 @@ PACKAGE := rtl/emc_pkg.sv
 RTL ?= $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
 
 LEVELS := emc_bank emc_top
-SIGNOFF := signoff run -j 4
+SIGNOFF_JOBS ?= 4
+SIGNOFF = signoff run -j $(SIGNOFF_JOBS)
 
-.PHONY: all ci signoff $(addprefix signoff-design-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
+.PHONY: all ci signoff test-arith test-bank-unit
+.PHONY: $(addprefix signoff-design-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
 
 all: synth
 
@@ -57,23 +59,66 @@ signoff:
 	$(MAKE) signoff-emc_top
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS))
 
-# Every step runs, also after a failure, and the last line counts them.
-CI_STEPS := signoff-design-emc_top signoff-design-emc_bank synth \
-  $(BANK_PLACE_TARGET) equiv-emc_bank early-emc_bank early-emc_top $(FLOORPLAN_CHECK_TARGET)
+# short tests of the project's own, each building in its own folder
+TEST_DIR ?= build/tests
+test-arith:
+	BUILD_DIR=$(abspath $(TEST_DIR))/arith bash tests/arith/run.sh
 
-ci:
-	@mkdir -p build/ci
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
+test-bank-unit:
+	$(MAKE) --no-print-directory -f tests/bank_unit/Makefile BUILD=$(abspath $(TEST_DIR))/bank_unit
+
+# CI runs three groups side by side: the sign-off checks of sources and
+# testbench of each level, and the layout chain with the short tests. The
+# cores are shared out by the sign-off command's job count, and the flow's
+# tools take 4 threads each. The top's mutants take longest (23 minutes with
+# 5 jobs), so the top gets the most. Every step runs, also after a failure,
+# and the last line counts them all.
+CI_DIR ?= build/ci
+CI_GROUPS := top bank flow
+CI_STEPS_top := signoff-design-emc_top
+CI_STEPS_bank := signoff-design-emc_bank
+CI_STEPS_flow := synth $(BANK_PLACE_TARGET) equiv-emc_bank early-emc_bank early-emc_top \
+  $(FLOORPLAN_CHECK_TARGET) test-arith test-bank-unit
+CI_JOBS_top ?= 7
+CI_JOBS_bank ?= 4
+CI_JOBS_flow ?= 4
+CI_EXPECTED := $(foreach group,$(CI_GROUPS),$(addprefix $(group):,$(CI_STEPS_$(group))))
+
+.PHONY: $(addprefix ci-,$(CI_GROUPS))
+$(addprefix ci-,$(CI_GROUPS)): ci-%:
+	@mkdir -p $(CI_DIR)
+	@for step in $(CI_STEPS_$*); do \
+	  echo "ci: $* $$step started"; \
 	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "ci: $$step passed in $$((SECONDS - start)) s"; \
+	  echo "ci: $$step" >> $(CI_DIR)/$*.log; \
+	  if $(MAKE) --no-print-directory SIGNOFF_JOBS=$(CI_JOBS_$*) $$step >> $(CI_DIR)/$*.log 2>&1; then \
+	    echo "$*:$$step passed $$((SECONDS - start))" >> $(CI_DIR)/$*.steps; \
+	    echo "ci: $* $$step passed in $$((SECONDS - start)) s"; \
 	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$step"; \
-	    tail -25 build/ci/$$step.log; echo "ci: $$step FAILED after $$((SECONDS - start)) s"; \
+	    echo "$*:$$step failed $$((SECONDS - start))" >> $(CI_DIR)/$*.steps; \
+	    tail -n 25 $(CI_DIR)/$*.log | sed 's/^/ci: $*   /'; \
+	    echo "ci: $* $$step FAILED after $$((SECONDS - start)) s, log in $(CI_DIR)/$*.log"; \
+	  fi; \
+	done
+
+# A step with no result, from a group that was cut short, counts as failed.
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@start=$$SECONDS; \
+	for group in $(CI_GROUPS); do \
+	  $(MAKE) --no-print-directory ci-$$group & \
+	done; \
+	wait; \
+	passed=0; failed=0; failures=""; \
+	for item in $(CI_EXPECTED); do \
+	  if cat $(CI_DIR)/*.steps 2> /dev/null | grep -q "^$$item passed "; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$item"; \
+	    cat $(CI_DIR)/*.steps 2> /dev/null | grep -q "^$$item failed " || echo "ci: $$item left no result"; \
 	  fi; \
 	done; \
+	echo "ci: the groups took $$((SECONDS - start)) s"; \
 	echo "ci: failed steps:$${failures:- none}"; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
 	test $$failed -eq 0
