@@ -196,4 +196,6 @@ Timing views of the bank
 A partition's timing view written with a driving cell on its clock port counts
 that driver into every arc. The bank's driving cell stands on one line of its
 own (``set_driving_cell``), so that the layout flow can write a copy of the
-constraints without it for the views.
+constraints without it for the views. Keep it on that one line, with no
+continuation, or the copy will not read. Views written from the placed bank,
+whose clock is still ideal, came out the same with and without the line.
