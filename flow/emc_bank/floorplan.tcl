@@ -5,25 +5,7 @@ source flow/lib/stage.tcl
 source flow/lib/floorplan.tcl
 stage_open 1_setup
 
-# Size the die and make the rows
-set core_llx $core_margin
-set core_lly $core_margin
-set core_urx [expr {$core_margin + $core_width}]
-set core_ury [expr {$core_margin + $core_height}]
-initialize_floorplan -site $site \
-  -die_area [list 0 0 [expr {$core_urx + $core_margin}] [expr {$core_ury + $core_margin}]] \
-  -core_area [list $core_llx $core_lly $core_urx $core_ury]
-source $kit_dir/openRoad/make_tracks.tcl
-
-# Take the core as the rows made it, a whole number of sites and rows
 set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set core [[ord::get_db_block] getCoreArea]
-set core_llx [expr {[$core xMin] / $dbu}]
-set core_lly [expr {[$core yMin] / $dbu}]
-set core_urx [expr {[$core xMax] / $dbu}]
-set core_ury [expr {[$core yMax] / $dbu}]
-set core_width [expr {$core_urx - $core_llx}]
-set core_height [expr {$core_ury - $core_lly}]
 
 # Find the data macros and pair them by index
 set data_macros [instances_of $data_master]
@@ -44,23 +26,53 @@ if {[lsort [array names weight]] ne {0 1 2 3} || [lsort [array names momentum]] 
   stage_fail "data macros do not form pairs 0 to 3"
 }
 
-# Place the pairs west to east, Wk mirrored so its pins face east
+# Take the core width from the macro row. Pairs follow each other on the
+# site grid, so the channel of each pair stays exact.
+lassign [site_size $site] site_width row_height
 set macro_width [expr {[[$weight(0) getMaster] getWidth] / $dbu}]
 set macro_height [expr {[[$weight(0) getMaster] getHeight] / $dbu}]
 set pair_width [expr {2 * $macro_width + $pair_channel}]
-set pair_gap [expr {($core_width - 4 * $pair_width) / 3.0}]
+set pair_step [grid_ceil [expr {$pair_width + $pair_gap}] $site_width]
+set core_width [grid_ceil [expr {3 * $pair_step + $pair_width}] $site_width]
+
+# Take the core height from the area that placement will hold: macros,
+# cells with their scan twins, and the allowance for taps and repair
+lassign [netlist_areas $scan_master_map] macro_area cell_area scan_area
+set placed_area [expr {$macro_area + $cell_area * (1 + $placement_allowance) + $scan_area}]
+set core_height [grid_ceil [expr {$placed_area / $target_utilization / $core_width}] $row_height]
+puts [format "floorplan: macros %.0f um2, cells %.0f um2, scan swap %.0f um2, placed about %.0f um2" \
+  $macro_area $cell_area $scan_area $placed_area]
+puts [format "floorplan: core %.3f x %.3f um for %.0f%%" $core_width $core_height [expr {100 * $target_utilization}]]
+
+# Size the die and make the rows
+set core_llx $core_margin
+set core_lly $core_margin
+set core_urx [expr {$core_margin + $core_width}]
+set core_ury [expr {$core_margin + $core_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_urx + $core_margin}] [expr {$core_ury + $core_margin}]] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $kit_dir/openRoad/make_tracks.tcl
+set die [[ord::get_db_block] getDieArea]
+puts [format "floorplan: die %.3f x %.3f um" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}]]
+
+# Take the core as the rows made it, a whole number of sites and rows
+set core [[ord::get_db_block] getCoreArea]
+set core_llx [expr {[$core xMin] / $dbu}]
+set core_lly [expr {[$core yMin] / $dbu}]
+set core_urx [expr {[$core xMax] / $dbu}]
+set core_ury [expr {[$core yMax] / $dbu}]
+set core_height [expr {$core_ury - $core_lly}]
+
+# Place the pairs west to east, Wk mirrored so its pins face east
 set row_y [snap_macro_y [expr {$core_lly + ($core_height - $macro_height) / 2.0 + $data_row_offset}]]
 for {set k 0} {$k < 4} {incr k} {
-  set pair_x [expr {$core_llx + $k * ($pair_width + $pair_gap)}]
-  if {$k == 3} {
-    set pair_x [expr {$core_urx - $pair_width}]
-  }
-  set pair_x [snap_site_x $pair_x]
+  set pair_x [expr {$core_llx + $k * $pair_step}]
   place_fixed_macro $weight($k) $pair_x $row_y MY
   place_fixed_macro $momentum($k) [expr {$pair_x + $macro_width + $pair_channel}] $row_y R0
 }
 set row_top [expr {$row_y + $macro_height}]
-puts [format "floorplan: pair width %.3f, gap between pairs %.3f" $pair_width $pair_gap]
+puts [format "floorplan: pair width %.3f, gap between pairs %.3f" $pair_width [expr {$pair_step - $pair_width}]]
 
 # Put the tag macros back to back above M1, pins facing outwards
 set tags [instances_of $tag_master]
@@ -95,5 +107,15 @@ check_pins
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 add_missing_taps $tap_master $tap_reach
+
+# Keep the pair channels free of cells. Each channel carries about 530
+# nets of its two macros to the north and south parts, which fill its M3
+# and M5 tracks, and cells there drew the lanes' buses across the macros.
+set cleared 0
+for {set k 0} {$k < 4} {incr k} {
+  set channel_x [expr {[[$weight($k) getBBox] xMax] / $dbu}]
+  incr cleared [clear_box $channel_x $row_y [expr {$channel_x + $pair_channel}] $row_top]
+}
+puts "floorplan: pair channels kept free of cells, $cleared row pieces removed"
 
 stage_save 2_floorplan

@@ -18,18 +18,25 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL SDFL* DFFL* DFFASR* DHL* DLL* ICG*}
 
 # floorplan
 set site asap7sc7p5t
-set core_width 172.26
-set core_height 240.84
 set core_margin 1.08
 set max_layer M5
 
+# The core is sized for 52% after placement. Taps and repair buffers added
+# 7.8% to the netlist's cell area in the placement of run 5.
+set target_utilization 0.52
+set placement_allowance 0.078
+
 # The eight data macros stand as four pairs across the middle, weight macro
-# mirrored so that both pin edges face the pair channel.
+# mirrored so that both pin edges face the pair channel. The pairs abut,
+# and a channel of 11 um gives the strip its 6:1. The row stands 10 um north
+# of the middle, because the south part, where the fill and write-back
+# buses meet the AXI pins, was the most crowded in the trial routes.
 set data_master fakeram_256x128
 set weight_pattern {g_macro\\?\[(\d+)\\?\]\.u_weight\.}
 set momentum_pattern {g_macro\\?\[(\d+)\\?\]\.u_momentum\.}
-set pair_channel 8.0
-set data_row_offset -10.0
+set pair_channel 11.0
+set pair_gap 0.0
+set data_row_offset 10.0
 set tag_master fakeram_32x46
 set queue_master fakeram7_64x256
 set macro_halo 1.08
@@ -78,8 +85,9 @@ set scan_master_map {
 set scan_chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk}
 set sync_first_stage {sync_stage\[0\]}
 
-# placement
-set place_density 0.60
+# placement, spread thin so that the parts beside the macro row keep room
+# for the wires that leave the channels
+set place_density 0.45
 set place_seed 1
 
 # repair

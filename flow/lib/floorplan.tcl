@@ -94,6 +94,47 @@ proc grid_floor {value pitch} {
   return [expr {floor($value / $pitch + 1e-9) * $pitch}]
 }
 
+# Return the smallest multiple of pitch at or above a value in microns.
+proc grid_ceil {value pitch} {
+  return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
+}
+
+# Return the width and height of a site in microns.
+proc site_size {site_name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL"} {
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      return [list [expr {[$site getWidth] / double($dbu)}] [expr {[$site getHeight] / double($dbu)}]]
+    }
+  }
+  stage_fail "no site $site_name"
+}
+
+# Return the area in um2 of the netlist's macros, of its cells, and of what
+# the scan swap adds to the cells, each flop taking its scan twin's area.
+proc netlist_areas {master_map} {
+  set db [ord::get_db]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set macro_area 0.0
+  set cell_area 0.0
+  set scan_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[dict exists $master_map [$master getName]]} {
+      set twin [$db findMaster [dict get $master_map [$master getName]]]
+      set scan_area [expr {$scan_area + [$twin getWidth] * [$twin getHeight] / double($dbu) / $dbu - $area}]
+    }
+  }
+  return [list $macro_area $cell_area $scan_area]
+}
+
 # Return the stretch of an edge in microns from its west or south end. A
 # bound is a share of the edge, or when negative a distance back from the
 # far end.
@@ -223,6 +264,43 @@ proc add_missing_taps {master reach} {
     }
   }
   puts "taps: $added added in short rows"
+}
+
+# Keep a box free of cells: remove the rows that lie across it and no
+# wider, with the taps and end caps in them, and block it for placement, so
+# that global placement spreads no cell into it either. Only taps and end
+# caps are placed this early.
+proc clear_box {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]] bx0 by0 bx1 by1
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "NONE" && ![[$inst getMaster] isBlock]} {
+      dict lappend placed [[$inst getBBox] yMin] $inst
+    }
+  }
+  set rows 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < $bx0 || [$row_box xMax] > $bx1 || [$row_box yMax] <= $by0 || [$row_box yMin] >= $by1} {
+      continue
+    }
+    set by0 [expr {min($by0, [$row_box yMin])}]
+    set by1 [expr {max($by1, [$row_box yMax])}]
+    if {[dict exists $placed [$row_box yMin]]} {
+      foreach inst [dict get $placed [$row_box yMin]] {
+        set cell_box [$inst getBBox]
+        if {[$cell_box xMin] >= [$row_box xMin] && [$cell_box xMax] <= [$row_box xMax]} {
+          odb::dbInst_destroy $inst
+        }
+      }
+    }
+    odb::dbRow_destroy $row
+    incr rows
+  }
+  create_blockage -region [list $x0 [expr {$by0 / double($dbu)}] $x1 [expr {$by1 / double($dbu)}]]
+  return $rows
 }
 
 proc add_tap {master row x serial} {
