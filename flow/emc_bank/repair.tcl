@@ -15,8 +15,15 @@ check_fanout scan_en $scan_enable_fanout
 repair_timing -setup -setup_margin $setup_margin
 global_connect
 
-# Legalize and time at the slow corner
+# Legalize, then repair what legalization moved. Repair puts buffers where
+# the wire runs, also over the macros and the cleared channels, and the
+# legalizer moves them by up to 50 um.
 detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+# Time at the slow corner
 check_placement
 estimate_parasitics -placement
 report_placed_timing 5_place
