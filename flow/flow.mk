@@ -96,6 +96,20 @@ $(BANK_ABSTRACT)/emc_bank_%.lib: $(BUILD)/emc_bank/5_place.odb flow/emc_bank/abs
 abstract-emc_bank: $(SETUP_INPUTS_emc_top)
 .PHONY: abstract-emc_bank
 
+# Trial global route of the placed bank: overflow and slack on routed wires
+$(BUILD)/emc_bank/reports/5_place.congestion.rpt: $(BUILD)/emc_bank/5_place.odb flow/emc_bank/route_trial.tcl
+	@echo "flow: emc_bank trial route, log in $(BUILD)/emc_bank/logs/5_route_trial.log"
+	@rm -f $@
+	@FLOW_BUILD=$(BUILD)/emc_bank FLOW_NETLIST=$(NETLIST_emc_bank) FLOW_SDC=$(SDC_emc_bank) \
+	  $(call pnr_run,flow/emc_bank/route_trial.tcl,$(BUILD)/emc_bank/logs/5_route_trial.log) > /dev/null 2>&1 \
+	  || { tail -n 30 $(BUILD)/emc_bank/logs/5_route_trial.log; echo "flow: FAIL emc_bank trial route"; exit 1; }
+	@$(call pnr_log_check,$(BUILD)/emc_bank/logs/5_route_trial.log)
+	@test -f $@ || { echo "flow: FAIL emc_bank trial route wrote no congestion report"; exit 1; }
+	@grep '^route:' $(BUILD)/emc_bank/logs/5_route_trial.log
+
+route-trial-emc_bank: $(BUILD)/emc_bank/reports/5_place.congestion.rpt
+.PHONY: route-trial-emc_bank
+
 # Pictures of each placed level
 doc/%_placed.png: $(BUILD)/%/5_place.odb scripts/layout_picture.tcl
 	@echo "flow: picture of $*"

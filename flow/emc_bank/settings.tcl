@@ -19,6 +19,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL SDFL* DFFL* DFFASR* DHL* DLL* ICG*}
 # floorplan
 set site asap7sc7p5t
 set core_margin 1.08
+set min_layer M2
 set max_layer M5
 
 # The core is sized for 52% after placement. Taps and repair buffers added
@@ -104,3 +105,6 @@ set clock_cluster_diameter 50
 set clock_max_skew 25
 set clock_max_latency 280
 set hold_margin 5
+
+# trial route, which keeps back the kit's own share of each layer
+set route_reserve 0.25

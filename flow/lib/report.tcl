@@ -88,3 +88,29 @@ proc report_clock_budget {clock latency_budget skew_budget} {
     }
   }
 }
+
+# Route the placed design globally, the unbuilt clock net left out, and
+# report the overflow and the slow corner's slack on the routed wires. The
+# report of crowded gcells goes beside the timing reports.
+proc report_trial_route {name clock_net} {
+  set file $::build_dir/reports/$name.congestion.rpt
+  file mkdir [file dirname $file]
+  set skip_fanout [expr {[llength [[[ord::get_db_block] findNet $clock_net] getITerms]] - 1}]
+  tee -variable route_log [list global_route -verbose -allow_congestion -skip_large_fanout_nets $skip_fanout \
+    -congestion_report_file $file]
+  set overflow ""
+  foreach line [split $route_log "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+      set overflow $total
+    }
+  }
+  if {$overflow eq ""} {
+    stage_fail "no congestion total in the global route's report"
+  }
+  estimate_parasitics -global_routing
+  set timing_file $::build_dir/reports/$name.route.timing.rpt
+  tee -file $timing_file -quiet {report_checks -path_delay max -corner ss \
+    -group_path_count 20 -endpoint_path_count 1 -fields {slew cap input_pins fanout} -digits 1}
+  puts [format "route: %s overflow %d, WNS %.1f ps, TNS %.1f ps on routed wires, crowded gcells in %s" \
+    $name $overflow [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] $file]
+}
