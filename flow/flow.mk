@@ -29,6 +29,9 @@ PLACED_NETLIST_emc_bank := $(BUILD)/emc_bank/4_global.v
 BANK_ABSTRACT := $(BUILD)/emc_bank/abstract
 SETUP_INPUTS_emc_top := $(BANK_ABSTRACT)/emc_bank.lef $(BANK_ABSTRACT)/emc_bank_ss.lib $(BANK_ABSTRACT)/emc_bank_ff.lib
 
+# Sign-off of the top also reads a typical view of the bank
+BANK_VIEWS := $(SETUP_INPUTS_emc_top) $(BANK_ABSTRACT)/emc_bank_tt.lib
+
 # Stage table: name, previous stage, script. The bank goes on to its clock
 # tree; the top's tree waits for a bank abstract with its own tree.
 FLOW_STAGES := \
@@ -93,7 +96,7 @@ $(BANK_ABSTRACT)/emc_bank.lef: $(BUILD)/emc_bank/5_place.odb flow/emc_bank/abstr
 $(BANK_ABSTRACT)/emc_bank_%.lib: $(BUILD)/emc_bank/5_place.odb flow/emc_bank/abstract.tcl $(BANK_ABSTRACT)/emc_bank.sdc
 	$(bank_view)
 
-abstract-emc_bank: $(SETUP_INPUTS_emc_top)
+abstract-emc_bank: $(BANK_VIEWS)
 .PHONY: abstract-emc_bank
 
 # Trial global route of the placed bank: overflow and slack on routed wires

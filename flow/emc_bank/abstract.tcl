@@ -6,7 +6,7 @@ set view $::env(FLOW_VIEW)
 set view_dir $build_dir/abstract
 
 # Load one corner only, so the view takes that corner's delays alone
-if {[regexp {_(ss|ff)\.lib$} $view -> corner]} {
+if {[regexp {_(ss|tt|ff)\.lib$} $view -> corner]} {
   set corners [list $corner]
 }
 stage_open 5_place

@@ -10,7 +10,7 @@ set vt_list {RVT LVT SLVT}
 set macro_masters {fakeram_256x128 fakeram_32x46 fakeram7_64x256}
 set corners {ss ff}
 set block_lefs {}
-array set block_libs {ss {} ff {}}
+array set block_libs {ss {} tt {} ff {}}
 
 # Keep repair off the weakest sizes, which the kit's own flow also bars to
 # ease routing, and off SLVT, whose share of all cells is capped at 28%.
