@@ -22,7 +22,7 @@ set site asap7sc7p5t
 set core_margin 1.08
 set max_layer M7
 set bank_master emc_bank
-set bank_pattern {g_bank\\?\[(\d+)\\?\]\.u_bank}
+set bank_pattern {^u_bank_(\d+)$}
 set band_height 12.0
 set bank_channel 12.0
 set ring_strip 12.0
