@@ -14,6 +14,8 @@ set planned_utilization [dict get {emc_bank 52.0 emc_top {}} $block_name]
 set utilization_tolerance 3.0
 set chain_balance 1
 set max_channel 12.0
+set planned_ratio [dict get {emc_bank {} emc_top 6.0} $block_name]
+set ratio_tolerance 0.1
 
 set failures 0
 proc verdict {name ok detail} {
@@ -60,6 +62,10 @@ proc check_macro_plan {macros} {
       }
       lappend row_y [$w yMin] [$m yMin]
       lappend pairs [list [$w xMin] [$m xMax]]
+      set crowd [cells_in_box [$w xMax] [$w yMin] [$m xMin] [$w yMax]]
+      if {$crowd > 0} {
+        lappend faults "$crowd cells in pair channel $k"
+      }
     }
     if {[llength [lsort -unique $row_y]] != 1} {
       lappend faults "data macros not in one row"
@@ -100,6 +106,19 @@ proc check_macro_plan {macros} {
   return $faults
 }
 
+# Return the count of placed cells that overlap a box in database units.
+proc cells_in_box {x0 y0 x1 y1} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "NONE" &&
+        [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Follow chain index from its scan_in port, through buffers, the scan flops
 # and the chains of any bank, to its scan_out port. Return the count of this
 # level's flops, their clocks, the last flop and the count of banks passed,
@@ -134,7 +153,8 @@ proc trace_chain {index} {
 }
 
 # Return the scan inputs, bank chain inputs and scan_out ports that a net
-# reaches, directly or through buffers and inverters.
+# reaches, directly or through buffers and inverters. Repair may size an
+# inverter on a chain up to a clock inverter.
 proc scan_hops {net index} {
   set hops {}
   set nets [list $net]
@@ -159,7 +179,7 @@ proc scan_hops {net index} {
         lappend hops [list flop $inst SI]
       } elseif {[regexp {^scan_in\[(\d+)\]$} $pin -> bank_chain]} {
         lappend hops [list bank $inst $bank_chain]
-      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend nets [$output getNet]
@@ -201,6 +221,16 @@ if {$planned_utilization ne ""} {
     [format "%.1f%% of %.0f um2, target %.0f%% within %.0f points" $utilization $core_area $planned_utilization $utilization_tolerance]
 } else {
   puts [format "check: utilization %.1f%% of %.0f um2, no target at this level" $utilization $core_area]
+}
+
+# Check the die's ratio against the strip's target
+set ratio [expr {double([$die dx]) / [$die dy]}]
+if {$planned_ratio ne ""} {
+  verdict outline [expr {abs($ratio - $planned_ratio) <= $ratio_tolerance}] \
+    [format "die %.3f x %.3f um, %.2f:1, target %.1f:1 within %.1f" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] \
+    $ratio $planned_ratio $ratio_tolerance]
+} else {
+  puts [format "check: outline die %.3f x %.3f um, no ratio target at this level" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}]]
 }
 
 # Check that no cell stands in a macro's keep-out
