@@ -22,7 +22,8 @@ run::
 It builds the bench in ``build/tb/``, runs every run with ``+period_ns=1``
 added last, prints one line per run with its figures and exits non-zero if any
 run fails or if the runs take more than 40 s together. Each run's log is left
-beside the build. To repeat one run, give its plusargs to the built binary::
+beside the build. Set ``BENCH_BUILD`` to another folder to build elsewhere, for
+example from a second checkout. To repeat one run, give its plusargs to the built binary::
 
    build/tb/obj/Vemc_tb +test=ordering +seed=2 +period_ns=1
 

@@ -3,7 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/tb
+# BENCH_BUILD moves the build, for a second checkout or a private copy
+build=${BENCH_BUILD:-build/tb}
 threads=4
 runs=(
   "+test=workload"
@@ -33,7 +34,7 @@ command -v verilator > /dev/null || { echo "bench: verilator not found"; exit 1;
 faults=0
 if [ "${1:-}" = "--faults" ]; then
   faults=1
-  build=build/tb/faults
+  build=$build/faults
 fi
 
 # compile, package first
