@@ -106,7 +106,8 @@ random state.
        after it was taken, that the node's own response leaves only in a cycle
        whose slot is free, that answers given at once are 10, 01 or 11 for the
        same frame, that a request to a busy node is refused at once, and that
-       ``ring_out_valid`` is 0 through a ring reset.
+       ``ring_out_valid`` is 0 through a ring reset. Offers the run's frames
+       during a ring reset when asked.
    * - port checks
      - ``tb/emc_tb_port_check.sv``
      - Checks that every valid and ready output changes only at an edge of
@@ -240,11 +241,14 @@ Runs
      - With core traffic running, resets the ring after three and after four
        register writes with nothing in flight, then with a flush command, a
        commit and a shadow write in flight, at 1, 3 and 5 ring cycles after
-       the request was sent.
+       the request was sent. Last, holds the ring in reset for 24 cycles while
+       the core runs, and sends a write of ``BETA_NEXT``, nine passing frames
+       and a write of ``ETA_NEXT`` from the sixth ring edge of the reset on.
      - ``ring_out_valid`` 0 through the reset, a read sent in the first ring
        cycle after the reset ends is answered, no register changes except by
        the write in flight, no write-back without a flush, lookups answered
        during the reset, the pair in force either the old or the new one,
+       the shadow pair unchanged by the writes sent during the long reset,
        memory after a flush.
      - DR-6, DR-7, R2-3
    * - ``ordering``
@@ -335,6 +339,11 @@ is given.
    * - ring reset
      - a request taken at the third ring edge after the release is served,
        because the release is seen at the second
+   * - frames during a ring reset
+     - none is taken from the sixth ring edge after ``ring_rst_n`` falls until
+       it rises, because the ports close by the third edge and the node's own
+       reset follows, and no port takes a transfer while the logic behind it
+       is in reset
    * - starving request
      - answered (or fetched) within ``N * 64 / LANES + 30 + 200`` cycles of
        its acceptance, where ``N`` is the number of gradient rows accepted
@@ -540,3 +549,25 @@ fetches of one row for two lookups and a gradient row, a response that needs
 an update whose beats have not all arrived, a fetch that passes a write-back
 whose W came before its AW, and the register and counter checks of the reset
 runs other than those above.
+
+Cases for mutants
+-----------------
+
+The sign-off check of mutants changes one bit of the RTL at a time and needs a
+run to fail. The cases below were added where the runs passed on a mutant.
+Each was seen to fail on its mutant, in the mutated design of the sign-off
+check built with the bench, and each checks a rule of Interface rather than
+the mutated logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 36 30
+
+   * - case
+     - run
+     - mutant
+     - seen as
+   * - writes sent during a long ring reset
+     - ``ring_reset``
+     - the ring node's own reset held inactive
+     - ``BETA_NEXT`` takes the write sent in the reset

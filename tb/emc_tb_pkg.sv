@@ -242,6 +242,10 @@ package emc_tb_pkg;
   int ring_held_responses = 0;
   bit ring_node_busy = 0;
 
+  // frames offered while the ring is in reset, one a cycle
+  logic [RING_FRAME_W-1:0] ring_reset_frames[$];
+  int ring_reset_offered = 0;
+
   // reset windows seen by the bench
   bit core_reset_seen = 0;
   longint core_release_edge = -1;

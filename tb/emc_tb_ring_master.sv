@@ -19,6 +19,11 @@ module emc_tb_ring_master
 
   localparam int FREE_CYCLES_LIMIT = 40;
 
+  // The ports close at the third edge of a ring reset and the node's own
+  // reset follows at least one edge later, so frames from the sixth edge on
+  // meet a node in reset.
+  localparam longint RESET_FRAME_EDGE = 5;
+
   random_stream stream;
 
   // The frames offered at the last two edges. The node registers a frame
@@ -211,6 +216,13 @@ module emc_tb_ring_master
       forget_offers();
       ring_in_valid = 0;
       ring_in_frame = 48'(stream.next());
+
+      // offer the run's frames once the node is surely in its reset
+      if ((ring_reset_frames.size() > 0) && (ring_edge + 1 >= fall_edge + RESET_FRAME_EDGE)) begin
+        ring_in_valid = 1;
+        ring_in_frame = ring_reset_frames.pop_front();
+        ring_reset_offered++;
+      end
     end else begin
       if (in_reset) begin
         in_reset = 0;

@@ -704,6 +704,8 @@ package emc_tb_runs;
       logic [31:0] value;
       int commit_id;
       int writebacks;
+      int frames_sent;
+      longint release_edge;
       for (int b = 0; b < 8; b++) begin
         rows.push_back(row_of(b, 3, 400));
         rows.push_back(row_of(b, 3, 401));
@@ -783,6 +785,29 @@ package emc_tb_runs;
       ring_wait(request);
       write_end(request, commit_id);
       read_register(REG_BETA_NEXT, value, 1);
+
+      // shadow writes sent during a long ring reset, while the core runs,
+      // are never taken
+      read_register(REG_ETA_NEXT, value, 1);
+      ring_reset_offered = 0;
+      ring_reset_frames.push_back(frame(0, 0, 1, STATUS_DONE, REG_BETA_NEXT, 32'h3E11_0001));
+      for (int i = 0; i < 9; i++) begin
+        ring_reset_frames.push_back(frame(7'(2 + i), 0, 0, STATUS_DONE, REG_STATUS, 32'h0));
+      end
+      ring_reset_frames.push_back(frame(0, 0, 1, STATUS_DONE, REG_ETA_NEXT, 32'h3E11_0002));
+      frames_sent = ring_reset_frames.size();
+      ring_reset_assert();
+      ring_cycles(24);
+      ring_reset_release(release_edge);
+      ring_cycles(3);
+      if (ring_reset_offered != frames_sent) begin
+        fail($sformatf("ring_reset: %0d of %0d frames were offered during the long reset", ring_reset_offered,
+                       frames_sent));
+      end
+      expect_register(REG_BETA_NEXT, coefficients.shadow.beta, "ring_reset: BETA_NEXT after writes sent in the reset");
+      expect_register(REG_ETA_NEXT, coefficients.shadow.eta, "ring_reset: ETA_NEXT after writes sent in the reset");
+      note($sformatf("ring_reset: %0d frames sent during a ring reset of 24 cycles, shadow pair unchanged",
+                     ring_reset_offered));
 
       background_on = 0;
       settle(1);
