@@ -287,10 +287,13 @@ Runs
      - DR-8, counterexample 3
    * - ``commit``
      - Three commits during sustained traffic. Then one bank's queue is
-       filled and three commits follow each other.
+       filled and three commits follow each other. Last, a pair whose
+       ``eta`` (0x3C400000) ends in 22 zero bits, and one row in each bank
+       whose eight words each hold an element where ``eta * m'`` is an exact
+       tie and the weight is close to that product.
      - Every row uses one pair whole, the first two quick commits performed,
        the third refused with status 10 while the old rows must still be in
-       the lanes, memory after each flush.
+       the lanes, the tie rows against the model, memory after each flush.
      - DR-5, R2-1
    * - ``ring``
      - Reads and writes every register, the unknown addresses 06, 07, 0E, 0F,
@@ -571,3 +574,8 @@ the mutated logic.
      - ``ring_reset``
      - the ring node's own reset held inactive
      - ``BETA_NEXT`` takes the write sent in the reset
+   * - ties in ``eta * m'``
+     - ``commit``
+     - the trailing-zero count of ``eta`` in one lane's ``eta * m'``
+       multiplier, and the tie test at that product's upper rounding place
+     - a weight one BF16 unit off

@@ -1298,6 +1298,54 @@ package emc_tb_runs;
       end
       settle(0);
       flush_and_check("commit behind a full queue");
+      tie_rows();
+    endtask
+
+    // Rows whose eta * m' products fall exactly between two binary32 values.
+    // Each weight lies close to its product, so the subtraction is exact and
+    // the rounding of the tie shows in the BF16 weight. The triples (weight,
+    // momentum, gradient) were chosen for beta 0x3F666666 and eta 0x3C400000,
+    // whose significand ends in 22 zeros.
+    task tie_rows();
+      logic [47:0] triples[6];
+      index_t rows[8];
+      line_t line;
+      int ids[8];
+      int element;
+      logic [31:0] value;
+      triples = '{48'hBB27_BE7B_3B4F, 48'hB9A0_BB23_BCC3, 48'h3A94_3DEC_BBF1, 48'hBA94_BBA6_BDBC,
+                  48'hBA82_BC73_BD92, 48'hBA41_BB26_BD78};
+      set_pair(32'h3F66_6666, 32'h3C40_0000);
+      commit_and_wait("commit of the tie pair");
+      read_register(REG_BETA, value, 1);
+      read_register(REG_ETA, value, 1);
+
+      // one element in every word of a fresh row in each bank
+      for (int b = 0; b < 8; b++) begin
+        rows[b] = row_of(b, 24, 1500 + b);
+        line = memory.read(rows[b]);
+        for (int word = 0; word < 8; word++) begin
+          element = 8 * word + (word + b) % 8;
+          line[16*element +: 16] = triples[(word + b) % 6][47:32];
+          line[1024 + 16*element +: 16] = triples[(word + b) % 6][31:16];
+        end
+        memory.write(rows[b], line);
+        void'(lookup(rows[b]));
+      end
+      settle(0);
+      for (int b = 0; b < 8; b++) begin
+        ids[b] = gradient(rows[b]);
+        for (int word = 0; word < 8; word++) begin
+          element = 8 * word + (word + b) % 8;
+          grad_queue[grad_queue.size() - 1].data[16*element +: 16] = triples[(word + b) % 6][15:0];
+        end
+      end
+      for (int b = 0; b < 8; b++) begin
+        void'(lookup(rows[b], 0, ids[b]));
+      end
+      settle(1);
+      note("commit: rows with ties in eta * m' updated in every bank and word");
+      flush_and_check("commit with ties in eta * m'");
     endtask
 
     // Every register, unknown addresses and a busy node
