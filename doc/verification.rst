@@ -258,9 +258,13 @@ Runs
        the row at the edge after the second lookup or at the same edge. Twenty
        gradient rows to one bank and a lookup of the last, once to twenty rows
        and once to one row. Lookups and first beats for one row offered
-       together. The protocol models' counterexamples 1 and 2.
+       together. The protocol models' counterexamples 1 and 2. Eight
+       gradient rows to resident rows of each bank and a lookup of each just
+       behind, first alone (queue slots 0 to 7) and then behind eight rows that
+       wait for a fill of 3,000 cycles (slots 8 to 15).
      - Every response against the model, one fetch for the uncached row, at
-       least half the pairs taken at the same edge, no deadlock, memory after a
+       least half the pairs taken at the same edge, the slow fill of each bank
+       still open when its lookups are answered, no deadlock, memory after a
        flush.
      - DR-1, DR-2, DR-12, counterexamples 1 and 2
    * - ``axi``
@@ -579,3 +583,7 @@ the mutated logic.
      - the trailing-zero count of ``eta`` in one lane's ``eta * m'``
        multiplier, and the tie test at that product's upper rounding place
      - a weight one BF16 unit off
+   * - lookups behind rows in every queue slot
+     - ``ordering``
+     - one slot's term of a lookup's in-flight check
+     - a lookup that returns its row without the update

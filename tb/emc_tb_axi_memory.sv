@@ -257,6 +257,7 @@ module emc_tb_axi_memory
           end
           reads[r_burst.id] = null;
           reads_open--;
+          bank_reads_open[r_burst.id[2:0]]--;
         end
         r_burst = null;
       end
@@ -407,6 +408,7 @@ module emc_tb_axi_memory
         read.resp = stream.chance(r_error_percent) ? (stream.chance(50) ? RESP_SLVERR : RESP_DECERR) : 2'b00;
         reads[axi_arid] = read;
         reads_open++;
+        bank_reads_open[axi_arid[2:0]]++;
         last_ar_edge[row] = cycle;
         ar_count++;
         last_axi_edge = cycle;

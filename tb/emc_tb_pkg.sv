@@ -185,6 +185,7 @@ package emc_tb_pkg;
   int victim_checks = 0;
   int waited_fetches = 0;
   int reads_open = 0;
+  int bank_reads_open[8] = '{default: 0};
   int writes_open = 0;
   longint oldest_open_write = -1;
   longint last_axi_edge = 0;
@@ -269,6 +270,9 @@ package emc_tb_pkg;
     b_count = 0;
     error_bursts = 0;
     reads_open = 0;
+    foreach (bank_reads_open[b]) begin
+      bank_reads_open[b] = 0;
+    end
     writes_open = 0;
     row_fetches.delete();
     row_writebacks.delete();

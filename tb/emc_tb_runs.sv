@@ -921,6 +921,8 @@ package emc_tb_runs;
       settle(0);
       note("ordering: protocol model counterexamples 1 and 2 done");
 
+      probe_slots();
+
       // lookups and first beats for one row at the same edge
       same_edge = 0;
       pairs = 0;
@@ -942,6 +944,68 @@ package emc_tb_runs;
       end
       settle(1);
       flush_and_check("ordering");
+    endtask
+
+    // Lookups that race gradient rows in every queue slot of every bank.
+    // A bank gives a first beat its lowest free slot, so eight rows sent back
+    // to back take slots 0 to 7, and behind eight rows that wait for a slow
+    // fill they take slots 8 to 15. Each lookup follows its row closely
+    // enough to meet it in the lanes.
+    task probe_slots();
+      index_t probes[8][8];
+      index_t slow[8];
+      int last;
+      for (int b = 0; b < 8; b++) begin
+        slow[b] = row_of(b, 14, 1400);
+        for (int j = 0; j < 8; j++) begin
+          probes[b][j] = row_of(b, 10 + j / 2, 1300 + j % 2);
+          void'(lookup(probes[b][j]));
+        end
+      end
+      settle(0);
+
+      // slots 0 to 7
+      for (int b = 0; b < 8; b++) begin
+        for (int j = 0; j < 8; j++) begin
+          last = gradient(probes[b][j]);
+        end
+        for (int j = 0; j < 8; j++) begin
+          void'(lookup(probes[b][j], 0, last));
+        end
+        settle(0);
+      end
+
+      // slots 8 to 15, behind rows that join one slow fill in each bank
+      read_latency_min = 3000;
+      read_latency_max = 3000;
+      for (int b = 0; b < 8; b++) begin
+        for (int j = 0; j < 8; j++) begin
+          void'(gradient(slow[b]));
+        end
+      end
+      cycles(300);
+      read_latency_min = 12;
+      read_latency_max = 20;
+      for (int b = 0; b < 8; b++) begin
+        for (int j = 0; j < 8; j++) begin
+          last = gradient(probes[b][j]);
+        end
+        for (int j = 0; j < 8; j++) begin
+          void'(lookup(probes[b][j], 0, last));
+        end
+        while (!links_idle()) begin
+          @(core_tick);
+        end
+        if (bank_reads_open[b] != 1) begin
+          fail($sformatf("ordering: the slow fill of bank %0d ended before its probes were answered", b));
+        end
+      end
+      settle(1);
+      foreach (slow[b]) begin
+        void'(lookup(slow[b]));
+      end
+      settle(0);
+      note("ordering: lookups behind rows in every queue slot done");
     endtask
 
     // Write-backs and fetches at the AXI port
