@@ -261,7 +261,9 @@ Runs
        together. The protocol models' counterexamples 1 and 2. Eight
        gradient rows to resident rows of each bank and a lookup of each just
        behind, first alone (queue slots 0 to 7) and then behind eight rows that
-       wait for a fill of 3,000 cycles (slots 8 to 15).
+       wait for a fill of 3,000 cycles (slots 8 to 15). Four lookups offered
+       with the first beats of their rows in each bank, behind 0, 4, 8 and 12
+       rows that wait for a slow fill, each row's third beat 20 cycles late.
      - Every response against the model, one fetch for the uncached row, at
        least half the pairs taken at the same edge, the slow fill of each bank
        still open when its lookups are answered, no deadlock, memory after a
@@ -587,3 +589,9 @@ the mutated logic.
      - ``ordering``
      - one slot's term of a lookup's in-flight check
      - a lookup that returns its row without the update
+   * - pairs at one edge in every queue slot
+     - ``ordering``
+     - the bypass compare of slot 12, and slot 12's loaded flag in the test
+       that lets the lanes start a row
+     - a lookup without the update, and a row updated from a beat that had
+       not arrived

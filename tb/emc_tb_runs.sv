@@ -955,6 +955,10 @@ package emc_tb_runs;
       index_t probes[8][8];
       index_t slow[8];
       int last;
+      int first;
+      int grad;
+      int same_edge;
+      int pairs;
       for (int b = 0; b < 8; b++) begin
         slow[b] = row_of(b, 14, 1400);
         for (int j = 0; j < 8; j++) begin
@@ -1006,6 +1010,56 @@ package emc_tb_runs;
       end
       settle(0);
       note("ordering: lookups behind rows in every queue slot done");
+
+      // A lookup and the first beat of its row at one edge, four pairs in
+      // a row in each bank, behind 0, 4, 8 and 12 rows that wait for a slow
+      // fill, so that the pairs meet the bypass of every slot. The third beat
+      // of each row comes 20 cycles late, and the lanes must wait for it.
+      same_edge = 0;
+      pairs = 0;
+      for (int phase = 0; phase < 4; phase++) begin
+        read_latency_min = 2000;
+        read_latency_max = 2000;
+        for (int b = 0; b < 8; b++) begin
+          for (int k = 0; k < 4 * phase; k++) begin
+            void'(gradient(row_of(b, 15, 1410 + phase)));
+          end
+        end
+        while ((grad_queue.size() > 0) || grad_driver_busy) begin
+          @(core_tick);
+        end
+        read_latency_min = 12;
+        read_latency_max = 20;
+        for (int b = 0; b < 8; b++) begin
+          for (int j = 0; j < 4; j++) begin
+            while (req_driver_busy || grad_driver_busy) begin
+              @(core_tick);
+            end
+            first = lookup(probes[b][j]);
+            grad = gradient(probes[b][j]);
+            grad_queue[grad_queue.size() - 1].gap = '{0, 0, 20, 0};
+            @(core_tick);
+            while (!lookup_accept_edge.exists(first) || !grad_accept_edge.exists(grad)) begin
+              @(core_tick);
+            end
+            pairs++;
+            if (lookup_accept_edge[first] == grad_accept_edge[grad]) begin
+              same_edge++;
+            end
+          end
+          while (model.outstanding_lookups() > 0) begin
+            @(core_tick);
+          end
+          if ((phase > 0) && (bank_reads_open[b] != 1)) begin
+            fail($sformatf("ordering: the slow fill of bank %0d ended before its pairs behind %0d rows", b, 4 * phase));
+          end
+        end
+        settle(1);
+      end
+      note($sformatf("ordering: %0d of %0d pairs in every slot taken at the same edge", same_edge, pairs));
+      if (same_edge < pairs / 2) begin
+        fail($sformatf("ordering: only %0d of %0d pairs in the slots met at the same edge", same_edge, pairs));
+      end
     endtask
 
     // Write-backs and fetches at the AXI port
