@@ -314,8 +314,11 @@ Runs
    * - ``starve``
      - Rows A to D fill one set with gradient rows arriving continually. After
        20 rows, a lookup to row E of the same set, and in a second round a
-       gradient row to row F.
-     - E answered, and F fetched, within the bound below.
+       gradient row to row F. Then, bank by bank, four lookups leave the ways
+       of a set waiting for fills of 120 cycles and 16 gradient rows to a
+       fifth row of the set wait behind them.
+     - E answered, and F fetched, within the bound below, every lookup and
+       memory after a flush against the model.
      - R2-5
    * - ``random``
      - Six phases of random lookups and gradient rows over 44 rows, most in
@@ -595,3 +598,7 @@ the mutated logic.
        that lets the lanes start a row
      - a lookup without the update, and a row updated from a beat that had
        not arrived
+   * - rows held behind a row that waits for a way
+     - ``starve``
+     - a queue slot's check flag set, not cleared, when its row arrives
+     - a lookup that misses the held rows' updates

@@ -1638,7 +1638,46 @@ package emc_tb_runs;
         end
         settle(1);
       end
+      held_rows();
       flush_and_check("starve");
+    endtask
+
+    // Rows held behind a row that waits for a way, in every bank. Four
+    // lookups leave the ways of one set waiting for slow fills, and sixteen
+    // rows to a fifth row of that set then sit fully loaded in every queue
+    // slot before any of them has a way. A bank with a full queue holds the
+    // gradient link, and a bank's fourth lookup the lookup link, so the banks
+    // take their turns.
+    task held_rows();
+      index_t waiting[8];
+      int filling[4];
+      int last[8];
+      read_latency_min = 120;
+      read_latency_max = 120;
+      for (int b = 0; b < 8; b++) begin
+        waiting[b] = row_of(b, 22, 1610);
+        for (int j = 0; j < 4; j++) begin
+          filling[j] = lookup(row_of(b, 22, 1600 + j));
+        end
+        while (!lookup_accept_edge.exists(filling[3])) begin
+          @(core_tick);
+        end
+        cycles(4);
+        for (int k = 0; k < QUEUE_ROWS; k++) begin
+          last[b] = gradient(waiting[b]);
+        end
+        while ((model.outstanding_lookups() > 0) || (grad_queue.size() > 0) || grad_driver_busy) begin
+          @(core_tick);
+        end
+        cycles(200);
+      end
+      for (int b = 0; b < 8; b++) begin
+        void'(lookup(waiting[b], 0, last[b]));
+      end
+      settle(1);
+      read_latency_min = 20;
+      read_latency_max = 30;
+      note("starve: rows held in every slot behind a row that waits for a way done");
     endtask
 
     // Mixed random traffic over a few crowded sets
