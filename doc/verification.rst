@@ -316,7 +316,8 @@ Runs
        20 rows, a lookup to row E of the same set, and in a second round a
        gradient row to row F. Then, bank by bank, four lookups leave the ways
        of a set waiting for fills of 120 cycles and 16 gradient rows to a
-       fifth row of the set wait behind them.
+       fifth row of the set wait behind them. Last, three lookups in each
+       bank to new rows of a set whose ways are busy with rows in the lanes.
      - E answered, and F fetched, within the bound below, every lookup and
        memory after a flush against the model.
      - R2-5
@@ -602,3 +603,7 @@ the mutated logic.
      - ``starve``
      - a queue slot's check flag set, not cleared, when its row arrives
      - a lookup that misses the held rows' updates
+   * - lookups that wait for a way
+     - ``starve``
+     - a response entry's check flag kept set after the lookup arrives
+     - a lookup that returns the line that the entry read before

@@ -1639,6 +1639,7 @@ package emc_tb_runs;
         settle(1);
       end
       held_rows();
+      waiting_lookups();
       flush_and_check("starve");
     endtask
 
@@ -1678,6 +1679,33 @@ package emc_tb_runs;
       read_latency_min = 20;
       read_latency_max = 30;
       note("starve: rows held in every slot behind a row that waits for a way done");
+    endtask
+
+    // Lookups that wait for a way, three in every bank, so that response
+    // entries hold lookups whose check comes long after they arrived. The
+    // four ways of the set are busy with rows in the lanes.
+    task waiting_lookups();
+      index_t busy[8][4];
+      int last[8];
+      for (int b = 0; b < 8; b++) begin
+        for (int j = 0; j < 4; j++) begin
+          busy[b][j] = row_of(b, 23, 1700 + j);
+          void'(lookup(busy[b][j]));
+        end
+      end
+      settle(0);
+      for (int b = 0; b < 8; b++) begin
+        for (int k = 0; k < 8; k++) begin
+          last[b] = gradient(busy[b][k % 4]);
+        end
+      end
+      for (int b = 0; b < 8; b++) begin
+        for (int i = 0; i < 3; i++) begin
+          void'(lookup(row_of(b, 23, 1710 + i), 0, last[b]));
+        end
+      end
+      settle(1);
+      note("starve: lookups waiting for a way in three response entries of every bank done");
     endtask
 
     // Mixed random traffic over a few crowded sets
