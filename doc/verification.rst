@@ -522,7 +522,7 @@ meets it and fails unless every run reports an error with the expected text.
      - outputs change only at an edge
    * - 43
      - ``starve``
-     - responses held back from 1,000 cycles on
+     - responses held back from 800 cycles on
      - the starving request's bound
    * - 28
      - ``axi``

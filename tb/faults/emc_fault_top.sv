@@ -264,7 +264,7 @@ module emc_top
       rsp_valid = 1'b0;
       d_rsp_ready = 1'b1;
     end
-    if ((fault == 43) && (beat == 0) && (cycle > 1000)) begin
+    if ((fault == 43) && (beat == 0) && (cycle > 800)) begin
       rsp_valid = 1'b0;
       d_rsp_ready = 1'b0;
     end
