@@ -607,3 +607,37 @@ the mutated logic.
      - ``starve``
      - a response entry's check flag kept set after the lookup arrives
      - a lookup that returns the line that the entry read before
+
+Mutants left alive
+------------------
+
+Some mutants change no rule that Interface states, and no case is written for
+them.
+
+* The flush walk's step in the wake of requests that wait for a way. A
+  request that fails to find a way is retried at the next release of any
+  other holder of its set, and every holder other than the walk (a queued
+  row, a reader, a fill) wakes it when it lets go. Without the walk's wake
+  the request only waits longer and may take another way.
+* The top bit of a half relay's count of AXI error events in one cycle, which
+  stands for four events. The port delivers at most one read beat and one
+  write response a cycle, and a bank passes on at most one event a cycle, so
+  four banks of one half report in one cycle only after two of them have built
+  up a backlog through error responses to a read and a write in the same
+  cycle.
+* The input stage's flag that marks the gradient pin register as just filled,
+  held at 1. It recounts a first beat's wait only while that beat stays in the
+  pin register, and a first beat stays there only behind a held entry that
+  holds the last beat of the row before. Only a commit holds that entry, for
+  one cycle, and the ready register then lets no beat in behind it.
+* The write-back engine's block of a fetch by a pending write response,
+  widened to every row. The fetch waits for every write response instead of
+  its own row's, which Interface allows.
+* A pseudo-LRU bit, which changes only which way is evicted.
+* The exponent of a lane's sum that carries twice, once in the addition and
+  once in the rounding. That needs a sum within half a unit of the next power
+  of two, which a BF16 operand and a binary32 one never reach, and each sum of
+  the lane (``beta * m + g`` and ``w - eta * m'``) has one BF16 operand.
+
+One mutant is still open: the wait of a single response entry on queue slot 4.
+The lookups in the cases above reach slot 4 only from response entry 0.
