@@ -7,8 +7,9 @@ placed once and its abstract is used eight times by the top level
 cluster (north) and the HBM controller (south). Both levels go through the
 same flow stages, and this page gives the sizes, the pin plan, the supply grid
 and the clock and scan structure that the flow builds. The figures below are
-those of the synthesis of both levels at RTL commit ``eb4d8ad``. When the netlists change much,
-derive the outline again in the same way.
+those of run 7, on the netlists of RTL commit ``2a3a20b``. The flow derives
+the outlines from the netlists each time it runs, so a grown netlist gives a
+taller bank and a lower ratio, which the floorplan check reports.
 
 Bank
 ----
@@ -19,7 +20,9 @@ Outline
 The width of the bank is set by its row of data macros, and the height gives
 52% utilization, counted as standard cells, taps and macros over the core.
 Utilization is counted after the timing repair of placement, because that is
-the layout that you carry into the clock tree.
+the layout that you carry into the clock tree. The floorplan stage finds
+every area below in the netlist and the kit's views and computes the core
+from them.
 
 .. list-table::
    :header-rows: 1
@@ -31,20 +34,48 @@ the layout that you carry into the clock tree.
      - 12,928 um²
    * - cells of the synthesized netlist (43,528 cells, 13,533 flops)
      - 7,110 um²
-   * - netlist as read, macros and cells
-     - 20,038 um²
-   * - after the scan swap (0.073 um² more a flop) and about 3,900 taps
-     - 21,174 um²
-   * - after the buffers and sizing of the placement repair
+   * - scan swap, each flop taking its scan twin's area
+     - 987 um²
+   * - taps and placement repair, 7.8% of the cells as measured in run 5
+     - 555 um²
+   * - cells and macros after placement
      - 21,579 um²
    * - core at 52%
      - 41,498 um²
 
-Four pairs of 2 x 16.72 um macros with an 8 um channel each take 165.76 um.
-Three gaps of 2.17 um between the pairs give a core width of 172.26 um. The
-core height is then 240.84 um (892 rows), and the core area 41,487 um².
-With a margin of 1.08 um the die is 174.42 x 243.00 um. The placement
-measured 52.0%.
+Four pairs of 2 x 16.72 um macros with an 11 um channel each are 44.44 um
+wide. The pairs abut, each starting on the site grid, so the core is
+177.768 um wide. The core height is then 233.55 um (865 rows), and the core
+area 41,518 um². With a margin of 1.08 um the die is 179.93 x 235.71 um. The
+placement of run 7 measured 52.2%.
+
+The pair channel is the one free width in the strip, and it sets the ratio.
+The top adds 108 um to eight bank widths and 21.6 um to the bank height (see
+Top level), so with the core area fixed by the netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair channel
+     - bank die
+     - top die
+     - ratio
+   * - 8 um, pairs 2.17 um apart (run 5)
+     - 174.42 x 243.00 um
+     - 1,501.2 x 264.6 um
+     - 5.7:1
+   * - 11 um, pairs abutting (run 7)
+     - 179.93 x 235.71 um
+     - 1,546.1 x 257.3 um
+     - 6.0:1
+   * - 12 um, pairs abutting (run 7f)
+     - 184.03 x 230.58 um
+     - 1,577.2 x 252.2 um
+     - 6.3:1
+
+At 52% and 12 um channels the strip would be longer than 6:1, and the trial
+routes gave 12 um no gain over 11 um once the channels hold no cells (see the
+runs, routing demand of the bank).
 
 Macros
 ~~~~~~
@@ -59,11 +90,11 @@ hierarchy may change without a change to the scripts.
      - place
      - orientation
    * - weight macro ``Wk`` (``u_macros.g_macro[k].u_weight``)
-     - pair ``k`` from the west, in one row across the core, 10 um below its
-       middle
+     - pair ``k`` from the west, in one row across the core, 10 um north of
+       its middle
      - MY, pins facing east into the pair channel
    * - momentum macro ``Mk`` (``u_macros.g_macro[k].u_momentum``)
-     - 8 um east of ``Wk``
+     - 11 um east of ``Wk``
      - R0, pins facing west into the pair channel
    * - tag macros (``u_tags``)
      - back to back just above ``M1``
@@ -72,12 +103,18 @@ hierarchy may change without a change to the scripts.
      - against the east edge, just above the macro row
      - R0, pins facing west
 
-Each pair channel keeps 5.84 um of rows for the pair's read registers and
-write multiplexers. The gaps between pairs are narrower than two keep-outs,
-so they hold no rows and serve as routing channels on M2 to M4. The macro
-row sits 10 um below the middle because the north part holds most of the
-logic (lanes, tables, queue and input stage), while the south part holds the
-fill and write-back engine alone.
+The pair channels hold no cells. The flow removes their rows and taps and
+blocks them for placement, so each channel carries only its two macros' nets,
+on M3 and M5, and the write multiplexers stand at the channel ends. Cells in
+the channels drew the lanes' and fill buses straight across the macros, where
+M2 to M4 are blocked. The macros also block M4 over their whole area and have
+their pins on M4, so a wire on M5 over a macro cannot reach a pin, and the
+pair buses leave through their own channel only.
+
+The macro row sits 10 um north of the middle. The north part holds the lanes,
+tables, queue and input stage, but the south part is where the fill and
+write-back buses meet the AXI pins, and it was the most crowded part of the
+trial routes with the row at or below the middle.
 
 Every macro has a keep-out of 1.08 um, where the rows are cut. Macros are
 placed on a row boundary that also puts their M4 pins on the M4 tracks
@@ -126,17 +163,35 @@ the west and east edges on M4.
      - 0.40 to 0.60 (from south)
      - ``scan_out``
 
+Placement
+~~~~~~~~~
+
+The bank is placed at a target density of 0.45, below the 0.6 of the first
+runs, so that the parts beside the macro row keep room for the wires that
+leave the channels. Placement repair runs twice, once before and once after
+the first legalization, because the legalizer moves repair's buffers out of
+the macro row by up to 50 um. Run 7 met the slow corner at placement with
+8.2 ps to spare, and its trial route ended with 2,482 of overflow, most of it
+inside the channels (see the runs, routing demand of the bank).
+
+.. figure:: emc_bank_placed.png
+   :width: 50%
+
+   The bank of run 7 after placement, shaded by cell density. The four pair
+   channels in the macro row hold no cells.
+
 Top level
 ---------
 
 Outline
 ~~~~~~~
 
-The banks stand west to east, ``g_bank[0].u_bank`` at the west end, with
-channels of at most 12 um between them, a strip of 12 um at the west end for
-the ring node and 12 um at the east end. Bands of 10.8 um run along the north
-and south edges, the largest height under 12 um that keeps the banks on the
-top's row and track grid.
+The banks stand west to east, ``u_bank_0`` at the west end, with channels
+of at most 12 um between them, a strip of 12 um at the west end for the ring
+node and 12 um at the east end. Bands of 10.8 um run along the north and
+south edges, the largest height under 12 um that keeps the banks on the
+top's row and track grid. The floorplan stage takes the bank's size from its
+abstract and computes the die from it.
 
 .. list-table::
    :header-rows: 1
@@ -144,29 +199,35 @@ top's row and track grid.
    * - item
      - figure
    * - bank outline
-     - 174.42 x 243.00 um
+     - 179.93 x 235.71 um
+   * - step between banks, on a 0.432 um grid
+     - 191.81 um (channels of 11.88 um)
    * - die, 8 banks plus 108 um, on a 0.432 um grid
-     - 1,501.20 x 264.60 um
+     - 1,546.13 x 257.31 um
    * - ratio
-     - 5.7:1
+     - 6.0:1
    * - top cells at placement
-     - about 15,100 um²
-   * - rows outside the banks
-     - about 58,100 um²
+     - about 13,900 um²
+   * - core outside the banks
+     - about 54,700 um²
 
 The banks are placed on a 0.432 um grid in x and a 2.16 um grid in y, where
 the top's sites, rows and M5 tracks meet, so the banks' own pins and grid
-stay on the top's tracks. The strip comes to 5.7:1, short of 6:1, because
-the bank's cells grew to 7,110 um² from the 6,100 um² at which a bank of the
-macro row's width gives 6:1.
+stay on the top's tracks. The floorplan check holds the die to 6:1 within
+0.1.
 
-The top's cells take about 26% of the rows outside the banks, and the
+The top's cells take about 25% of the core outside the banks, and the
 channels between the banks have rows too. The specification keeps every top
-cell in the bands and the end strips, where they would take about 43%. With
-the channels closed to cells, the worst path between ``core_clk`` registers
-at placement fell from -161 ps to -694 ps, because the relays and the
-response merge could no longer sit between the banks that they serve (see
-the runs, top placement).
+cell in the bands and the end strips, where they would take more than a
+third. With the channels closed to cells, the worst path between
+``core_clk`` registers at placement fell from -161 ps to -694 ps in run 5b,
+because the relays and the response merge could no longer sit between the
+banks that they serve (see the runs, top placement).
+
+.. figure:: emc_top_placed.png
+
+   The top of run 7 after placement, shaded by cell density, with the eight
+   bank abstracts drawn full.
 
 Pins
 ~~~~
@@ -262,10 +323,10 @@ at the west end.
 The bank's clock tree stage estimates the tree's wires on M5, builds the
 tree from SLVT buffers in clusters of at most 30 sinks, bounds the skew at
 25 ps, reads the constraints again behind the tree and repairs setup and then
-hold at the fast corner. The tree's registers lie 272 to 290 ps from the
-clock pin, 10 ps over the bank's budget (see the runs, first clock tree of
-the bank). The top's tree
-waits for a bank abstract that carries the bank's own tree.
+hold at the fast corner. In run 7 the tree's registers lie 288 to 304 ps
+from the clock pin, 24 ps over the bank's budget (see the runs, first clock
+tree of the bank). The top's tree waits for a bank abstract that carries the
+bank's own tree.
 
 Scan
 ----
@@ -287,7 +348,7 @@ inverted output, so every chain inverts at each flop.
      - flops
    * - bank
      - 0 to 3, ``core_clk``
-     - 2,612 each
+     - 3,383 or 3,384 each
    * - top
      - 0 to 3
      - no top flops; each runs through the eight banks, west to east
@@ -326,10 +387,14 @@ change. Each stage saves a database, a DEF and a netlist under
    * - ``place-BLOCK``
      - timing-driven placement, repair, detailed placement and the timing
        report at the slow corner
+   * - ``route-trial-emc_bank``
+     - a global route of the placed bank with the kit's 25% of each layer kept
+       back, its overflow, the crowded gcells and the slack on the routed wires
    * - ``cts-emc_bank``
      - the bank's clock tree, setup and hold repair
    * - ``abstract-emc_bank``
-     - the bank's LEF and a timing view for each corner
+     - the bank's LEF and a timing view for each of the slow, typical and fast
+       corners
    * - ``check-floorplan``, ``check-floorplan-BLOCK``
      - the floorplan and scan check, on the bank after global placement or on
        either level after placement
@@ -344,8 +409,9 @@ another netlist with ``NETLIST_BLOCK=path`` and another build folder with
 
 The check (``scripts/check_floorplan.tcl``) reads a placed DEF and the
 flow's settings and prints one line for each target: utilization (52% within
-3 points at the bank), keep-outs, pin edges, stretches and order, macro
-orientation and channels, chains (count, one clock each, no chain ending on
+3 points at the bank), the die's ratio (6:1 within 0.1 at the top),
+keep-outs, pin edges, stretches and order, macro orientation, channels and
+pair channels free of cells, chains (count, one clock each, no chain ending on
 a synchronizer's first stage, lengths within one flop), and the top routing
 layer (M5 at the bank, M7 at the top). It ends with PASS or FAIL and exits
 with 0 or 1.
