@@ -6,7 +6,9 @@ that the project's synthesis target wrote from the RTL commit named in the
 table, in a build folder of the flow's own. Slacks are with estimated wires, setup at the slow corner with the
 constraints' derates and uncertainty, hold at the fast corner. Up to
 placement the clocks are ideal, and hold says little there. Overflow is that of a trial global route where one was made,
-and no run has been routed in detail, so no DRC count exists yet. Area counts
+with every track counted up to run 7a and with the kit's 25% of each layer
+kept back from run 7b on. No run has been routed in detail, so no DRC count
+exists yet. Area counts
 cells, taps and macros, the banks at the top as macros.
 
 .. list-table::
@@ -200,12 +202,117 @@ cells, taps and macros, the banks at the top as macros.
      - not routed
      - 22,501, 54.2%
      - `bank_clock_tree.rst`
+   * - 7a
+     - bank, 11 um pair channels with rows
+     - ``735e898``
+     - trial global route
+     - -324 (placed +56.6)
+     -
+     -
+     - 22,229
+     - not routed
+     - 21,607, 52.0%
+     - `bank_routing.rst`
+   * - 7b
+     - bank, pair channels cleared of cells
+     - ``735e898``
+     - trial global route
+     - -238 (placed +63.9)
+     -
+     -
+     - 17,742
+     - not routed
+     - 21,756, 52.4%
+     - `bank_routing.rst`
+   * - 7c
+     - bank, placement density 0.45
+     - ``735e898``
+     - trial global route
+     - -280 (placed +36.7)
+     -
+     -
+     - 11,505
+     - not routed
+     - 21,736, 52.4%
+     - `bank_routing.rst`
+   * - 7d
+     - bank, macro row 10 um north of the middle
+     - ``735e898``
+     - trial global route
+     - -372 (placed -0.8)
+     -
+     -
+     - 1,815
+     - not routed
+     - 21,653, 52.2%
+     - `bank_routing.rst`
+   * - 7e
+     - bank, repaired again after legalization
+     - ``735e898``
+     - trial global route
+     - -196 (placed +30.6)
+     -
+     -
+     - 1,879
+     - not routed
+     - 21,643, 52.1%
+     - `bank_routing.rst`
+   * - 7f
+     - bank, as 7e with 12 um pair channels
+     - ``735e898``
+     - trial global route
+     - -187 (placed +13.6)
+     -
+     -
+     - 2,270
+     - not routed
+     - 21,636, 52.1%
+     - `bank_routing.rst`
+   * - 7
+     - bank
+     - ``2a3a20b``
+     - trial global route
+     - -229.3 (placed +8.2)
+     - 0 (placed)
+     - -0.1
+     - 2,482
+     - not routed
+     - 21,679, 52.2%
+     - `bank_routing.rst`
+   * - 7
+     - bank
+     - ``2a3a20b``
+     - clock tree; insertion 24 ps over budget
+     - +0.3
+     - 0
+     - +7.3
+     - not routed
+     - not routed
+     - 22,317, 53.8%
+     - `bank_clock_tree.rst`
+   * - 7
+     - top
+     - ``2a3a20b``
+     - placement
+     - -262.0 (core_clk -262.0)
+     - -19,135.6
+     - -8.2
+     - not routed
+     - not routed
+     - 353,195, 89.7%
+     - `top_placement.rst`
 
-The top's WNS is set by the scan enable's paths into the ring clock's flops,
-which the constraints bound by one core period (see `top_placement.rst`);
-the figure in brackets is the worst path between ``core_clk`` registers.
+Up to run 5 the top's WNS was set by the scan enable's paths into the ring
+clock's flops, which the constraints then bound by one core period (see
+`top_placement.rst`); the figure in brackets is the worst path of
+``core_clk``. From run 7 the constraints time those paths on ``ring_clk``,
+and the worst path of the level is a ``core_clk`` path.
 
 The early sign-off run on the bank's DEF after global placement of run 5
 passed its lock, placement (taps), exceptions, constrained and sdc checks.
 The checks of the flow and the floorplan check were each seen to fail on a
 broken input (`flow_checks.rst`).
+
+Runs 7a to 7f were made in a build folder of their own, each from a copy of
+the flow with one setting changed, and are not repeated by the flow as it
+stands. Their netlist is the same as that of runs 7.

@@ -66,3 +66,16 @@ on the scan paths take more than a point of utilization. The next tries are
 the clock pin nearer the middle of the bank's registers, the macros' clock
 pins hung on the register tree, and the scan chains ordered so that
 neighbours in a chain share a leaf buffer.
+
+Run 7 gave the bank of the 6:1 outline (177.77 x 233.55 um core, channels
+free of cells, macro row 10 um north of the middle) the same tree stage. Its
+registers lie 288 to 304 ps from the clock pin, 24 ps over the budget, with
+16 ps of skew by the tree builder::
+
+  [INFO CTS-0901]  Latency 287.8 - 303.8 ps, skew 16.0 ps, largest slew at a register 35.9 ps, wire 36949 um
+  timing: 6_cts WNS 0.3 ps, TNS 0.0 ps, hold 7.3 ps, area 22317 um2 with macros, utilization 53.8%
+
+The macro row now stands north of the middle, so the registers of the north
+part lie further from the clock pin in the middle of the south edge, and the
+tree is 14 ps later than in run 6b. Hold repair added 6,273 buffers. The tree
+was left as it is for now; the tries listed above still stand.

@@ -163,3 +163,42 @@ would let the corner hold what the pins need; that is a change of the RTL.
 All figures are after placement with estimated wires and ideal clocks. The
 bank's timing views come from its placed database, so every path into or out
 of a bank is an estimate.
+
+Run 7 placed the top of RTL commit ``2a3a20b``, in which the banks are named
+``u_bank_0`` to ``u_bank_7`` and the response merge is retimed, around eight
+copies of the bank abstract of run 7 (179.93 x 235.71 um). The die is
+1,546.13 x 257.31 um, 6.01:1. The top has 38,879 cells and 22,569 flops. The
+constraints now time ``scan_en`` into the ring registers on ``ring_clk``, so
+the worst path of the level is a ``core_clk`` path::
+
+  timing: 5_place WNS -262.0 ps, TNS -19135.6 ps, hold -8.2 ps, area 353195 um2 with macros, utilization 89.7%
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - end
+     - worst slack
+   * - ``u_rsp_merge_west.out_beat_n[*]``
+     - ``u_rsp_merge_east.out_beat_n[*]``
+     - -262.0 ps
+   * - ``u_rsp_out.head_beat_n[*]``
+     - ``rsp_data[*]`` (output budget 450 ps)
+     - -209.7 ps
+   * - ``g_relay[1].u_relay.gb_first``, ``gb_data_n[*]``
+     - ``u_bank_7`` link inputs
+     - -172.6 ps
+   * - ``g_station[4].u_station.read_slot[*]``
+     - ``u_rsp_merge_east.out_beat_n[*]``
+     - -171.8 ps
+   * - ``g_axi_merge[0].u_axi_merge.r_last``, ``g_axi_merge[1].u_axi_merge.r_resp[*]``
+     - ``u_bank_0`` and ``u_bank_7`` read data inputs
+     - -157.9 ps
+
+The worst path is wire: the west merge stage's beat register reaches the
+east stage's through a dozen buffers, six of them driving about 30 fF of wire
+each, and those buffers and wires take about 1,000 ps of the path. The two
+stages stand far apart. The response output registers miss their 450 ps
+output budget by up to 210 ps, and the relays and AXI merges still reach
+banks at the far end of their half. All of these belong to the top's
+retiming; no change of the flow was tried on this run.
