@@ -93,14 +93,12 @@ module emc_input_stage
   logic                   grad_pin_last;
   logic                   grad_pin_epoch;
   logic [1:0]             grad_pin_wait;
-  logic [BEAT_W-1:0]      grad_pin_data;
   logic                   grad_entry_valid;
   logic [ROW_W-1:0]       grad_entry_index;
   logic                   grad_entry_first;
   logic                   grad_entry_last;
   logic                   grad_entry_epoch;
   logic [1:0]             grad_entry_wait;
-  logic [BEAT_W-1:0]      grad_entry_data;
 
   logic [1:0]             beat_count;
   logic                   epoch_q;
@@ -363,7 +361,6 @@ module emc_input_stage
     grad_pin_first <= beat_count == '0;
     grad_pin_last <= beat_count == 2'd3;
     grad_pin_epoch <= (beat_count == '0) ? epoch_q : row_epoch;
-    grad_pin_data <= grad_data;
   end
 
   always_ff @(posedge grad_entry_clk) begin
@@ -371,7 +368,39 @@ module emc_input_stage
     grad_entry_first <= grad_pin_first;
     grad_entry_last <= grad_pin_last;
     grad_entry_epoch <= grad_pin_epoch;
-    grad_entry_data <= grad_pin_data;
+  end
+
+  // Hold the beat data in two slots that both load from the pins. The
+  // entry's data stays where it was taken, and the pin entry's lies in the
+  // other slot, so moving the pin entry on turns the slot over instead of
+  // copying 256 bits.
+  logic                   entry_slot;
+  logic                   pin_slot_next;
+  logic [1:0][BEAT_W-1:0] beat_slot;
+
+  assign pin_slot_next = grad_entry_load ? entry_slot : !entry_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_slot <= 1'b0;
+    end else if (grad_entry_load) begin
+      entry_slot <= !entry_slot;
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_beat_slot
+    logic slot_clk;
+
+    emc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (grad_accept && pin_slot_next == 1'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      beat_slot[k] <= grad_data;
+    end
   end
 
   // Count a dispatched request against its bank one cycle later, which
@@ -563,10 +592,8 @@ module emc_input_stage
       gb_data = '0;
       gb_data[31:0] = pair_beta;
       gb_data[63:32] = pair_eta;
-    end else if (grad_entry_valid) begin
-      gb_data = grad_entry_data;
     end else begin
-      gb_data = grad_pin_data;
+      gb_data = beat_slot[grad_entry_valid ? entry_slot : !entry_slot];
     end
   end
 
