@@ -29,16 +29,16 @@ set placement_allowance 0.078
 
 # The eight data macros stand as four pairs across the middle, weight macro
 # mirrored so that both pin edges face the pair channel. A channel of 11 um
-# gives the strip its 6:1. The pairs stand one site apart: abutting on the
-# site grid left slits of 2 nm between macros, which broke the metal spacing
-# rule in a detailed route. The row stands 10 um north of the middle, because
+# gives the strip its 6:1. The pairs stand two sites apart, because a macro
+# counts as wide metal on M1 to M4, and the kit's M4 keeps 72 nm between
+# wide metal and any other. The row stands 10 um north of the middle, because
 # the south part, where the fill and write-back buses meet the AXI pins, was
 # the most crowded in the trial routes.
 set data_master fakeram_256x128
 set weight_pattern {g_macro\\?\[(\d+)\\?\]\.u_weight\.}
 set momentum_pattern {g_macro\\?\[(\d+)\\?\]\.u_momentum\.}
 set pair_channel 11.0
-set pair_gap 0.054
+set pair_gap 0.108
 set data_row_offset 10.0
 set tag_master fakeram_32x46
 set queue_master fakeram7_64x256
