@@ -7,7 +7,7 @@ placed once and its abstract is used eight times by the top level
 cluster (north) and the HBM controller (south). Both levels go through the
 same flow stages, and this page gives the sizes, the pin plan, the supply grid
 and the clock and scan structure that the flow builds. The figures below are
-those of run 7, on the netlists of RTL commit ``2a3a20b``. The flow derives
+those of run 9, on the netlists of RTL commit ``2a3a20b``. The flow derives
 the outlines from the netlists each time it runs, so a grown netlist gives a
 taller bank and a lower ratio, which the floorplan check reports.
 
@@ -44,10 +44,12 @@ from them.
      - 41,498 um²
 
 Four pairs of 2 x 16.72 um macros with an 11 um channel each are 44.44 um
-wide. The pairs abut, each starting on the site grid, so the core is
-177.768 um wide. The core height is then 233.55 um (865 rows), and the core
-area 41,518 um². With a margin of 1.08 um the die is 179.93 x 235.71 um. The
-placement of run 7 measured 52.2%.
+wide. Each pair starts on the site grid two sites after the previous one
+ends, so the core is 178.09 um wide. The macros block M1 to M4 and count as
+wide metal, which the kit's M4 keeps 72 nm from any other metal, so the pairs
+stand 110 nm apart. The core height is then 233.28 um (864 rows), and the
+core area 41,545 um². With a margin of 1.08 um the die is 180.25 x 235.44 um.
+The placement of run 9 measured 52.2%.
 
 The pair channel is the one free width in the strip, and it sets the ratio.
 The top adds 108 um to eight bank widths and 21.6 um to the bank height (see
@@ -64,9 +66,9 @@ Top level), so with the core area fixed by the netlist:
      - 174.42 x 243.00 um
      - 1,501.2 x 264.6 um
      - 5.7:1
-   * - 11 um, pairs abutting (run 7)
-     - 179.93 x 235.71 um
-     - 1,546.1 x 257.3 um
+   * - 11 um, pairs 110 nm apart (run 9)
+     - 180.25 x 235.44 um
+     - 1,549.6 x 257.0 um
      - 6.0:1
    * - 12 um, pairs abutting (run 7f)
      - 184.03 x 230.58 um
@@ -170,14 +172,15 @@ The bank is placed at a target density of 0.45, below the 0.6 of the first
 runs, so that the parts beside the macro row keep room for the wires that
 leave the channels. Placement repair runs twice, once before and once after
 the first legalization, because the legalizer moves repair's buffers out of
-the macro row by up to 50 um. Run 7 met the slow corner at placement with
-8.2 ps to spare, and its trial route ended with 2,482 of overflow, most of it
-inside the channels (see the runs, routing demand of the bank).
+the macro row by up to 50 um. Run 9 met the slow corner at placement with
+44.5 ps to spare, and its trial route ended with 2,422 of overflow, most of
+it inside the channels. A detailed route of the same bank with its clock
+tree ended with no violation (see the runs, routing demand of the bank).
 
 .. figure:: emc_bank_placed.png
    :width: 50%
 
-   The bank of run 7 after placement, shaded by cell density. The four pair
+   The bank of run 9 after placement, shaded by cell density. The four pair
    channels in the macro row hold no cells.
 
 Top level
@@ -199,17 +202,17 @@ abstract and computes the die from it.
    * - item
      - figure
    * - bank outline
-     - 179.93 x 235.71 um
+     - 180.25 x 235.44 um
    * - step between banks, on a 0.432 um grid
-     - 191.81 um (channels of 11.88 um)
+     - 192.24 um (channels of 11.99 um)
    * - die, 8 banks plus 108 um, on a 0.432 um grid
-     - 1,546.13 x 257.31 um
+     - 1,549.58 x 257.04 um
    * - ratio
      - 6.0:1
    * - top cells at placement
      - about 13,900 um²
    * - core outside the banks
-     - about 54,700 um²
+     - about 54,900 um²
 
 The banks are placed on a 0.432 um grid in x and a 2.16 um grid in y, where
 the top's sites, rows and M5 tracks meet, so the banks' own pins and grid
@@ -226,7 +229,7 @@ banks that they serve (see the runs, top placement).
 
 .. figure:: emc_top_placed.png
 
-   The top of run 7 after placement, shaded by cell density, with the eight
+   The top of run 9 after placement, shaded by cell density, with the eight
    bank abstracts drawn full.
 
 Pins
@@ -323,9 +326,9 @@ at the west end.
 The bank's clock tree stage estimates the tree's wires on M5, builds the
 tree from SLVT buffers in clusters of at most 30 sinks, bounds the skew at
 25 ps, reads the constraints again behind the tree and repairs setup and then
-hold at the fast corner. In run 7 the tree's registers lie 288 to 304 ps
-from the clock pin, 24 ps over the bank's budget (see the runs, first clock
-tree of the bank). The top's tree waits for a bank abstract that carries the
+hold at the fast corner. In run 9 the tree's registers lie 293 to 311 ps
+from the clock pin, 31 ps over the bank's budget, with 18 ps of skew (see the
+runs, first clock tree of the bank). The top's tree waits for a bank abstract that carries the
 bank's own tree.
 
 Scan
