@@ -7,8 +7,10 @@ table, in a build folder of the flow's own. Slacks are with estimated wires, set
 constraints' derates and uncertainty, hold at the fast corner. Up to
 placement the clocks are ideal, and hold says little there. Overflow is that of a trial global route where one was made,
 with every track counted up to run 7a and with the kit's 25% of each layer
-kept back from run 7b on. No run has been routed in detail, so no DRC count
-exists yet. Area counts
+kept back from run 7b on. Runs 7g to 9g were routed in detail as trials, from
+the bank's clock tree stage, with no repair after routing; their DRC count is
+the router's own, and their overflow that of the global route under them,
+clock tree included. No layout has been checked by the kit's DRC deck. Area counts
 cells, taps and macros, the banks at the top as macros.
 
 .. list-table::
@@ -301,6 +303,105 @@ cells, taps and macros, the banks at the top as macros.
      - not routed
      - 353,195, 89.7%
      - `top_placement.rst`
+   * - 7g
+     - bank of run 7 with its clock tree
+     - ``2a3a20b``
+     - detailed route
+     - -286.9 after global route
+     -
+     -
+     - 2,393
+     - 12
+     - 22,317, 53.8%
+     - `bank_routing.rst`
+   * - 8
+     - bank, pairs one site apart
+     - ``2a3a20b``
+     - trial global route
+     - -209.4 (placed +53.6)
+     - 0 (placed)
+     - -0.0
+     - 1,473
+     - not routed
+     - 21,690, 52.3%
+     - `bank_routing.rst`
+   * - 8
+     - bank
+     - ``2a3a20b``
+     - clock tree; insertion 7 ps over budget
+     - +5.2
+     - 0
+     - +7.6
+     - not routed
+     - not routed
+     - 22,262, 53.6%
+     - `bank_clock_tree.rst`
+   * - 8g
+     - bank of run 8 with its clock tree
+     - ``2a3a20b``
+     - detailed route
+     - -242.7 after global route
+     -
+     -
+     - 1,326
+     - 3
+     - 22,262, 53.6%
+     - `bank_routing.rst`
+   * - 8
+     - top
+     - ``2a3a20b``
+     - placement
+     - -272.5 (core_clk -272.5)
+     - -17,946.8
+     - -8.5
+     - not routed
+     - not routed
+     - 353,177, 89.7%
+     - `top_placement.rst`
+   * - 9
+     - bank, pairs two sites apart
+     - ``2a3a20b``
+     - trial global route
+     - -189.4 (placed +44.5)
+     - 0 (placed)
+     - -0.1
+     - 2,422
+     - not routed
+     - 21,671, 52.2%
+     - `bank_routing.rst`
+   * - 9
+     - bank
+     - ``2a3a20b``
+     - clock tree; insertion 31 ps over budget
+     - +5.0
+     - 0
+     - +7.3
+     - not routed
+     - not routed
+     - 22,317, 53.7%
+     - `bank_clock_tree.rst`
+   * - 9g
+     - bank of run 9 with its clock tree
+     - ``2a3a20b``
+     - detailed route
+     - -260.4 after global route
+     -
+     -
+     - 2,232
+     - 0
+     - 22,317, 53.7%
+     - `bank_routing.rst`
+   * - 9
+     - top
+     - ``2a3a20b``
+     - placement
+     - -399.6 (core_clk -399.6)
+     - -20,531.4
+     - -8.2
+     - not routed
+     - not routed
+     - 353,369, 89.6%
+     - `top_placement.rst`
 
 Up to run 5 the top's WNS was set by the scan enable's paths into the ring
 clock's flops, which the constraints then bound by one core period (see
@@ -315,4 +416,11 @@ broken input (`flow_checks.rst`).
 
 Runs 7a to 7f were made in a build folder of their own, each from a copy of
 the flow with one setting changed, and are not repeated by the flow as it
-stands. Their netlist is the same as that of runs 7.
+stands. Their netlist is the same as that of runs 7 to 9. The detailed routes
+7g to 9g were made by a script outside the flow, which has no routing stage
+yet. Runs 7 and 8 were replaced by run 9, whose bank and top the flow now
+builds.
+
+The equivalence check proved the bank's netlist after global placement of
+run 9 equal to its RTL, and the early sign-off run on the same DEF passed its
+lock, placement (taps), exceptions, constrained and sdc checks.

@@ -79,3 +79,11 @@ The macro row now stands north of the middle, so the registers of the north
 part lie further from the clock pin in the middle of the south edge, and the
 tree is 14 ps later than in run 6b. Hold repair added 6,273 buffers. The tree
 was left as it is for now; the tries listed above still stand.
+
+Runs 8 and 9 placed the same netlist on outlines 0.16 and 0.32 um wider, with
+the pairs one and two sites apart. Their trees put the registers 259 to
+287 ps (28.0 ps of skew by the tree builder, over its 25 ps bound) and 293 to
+311 ps (18.1 ps) from the pin. The insertion moves by 30 ps between
+placements that differ this little, so the misses of 7 to 31 ps say more
+about the tree builder's spread than about the outline. Run 9 met setup with
+5.0 ps to spare and hold with 7.3 ps, at 53.7%.

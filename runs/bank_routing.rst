@@ -1,11 +1,11 @@
 Routing demand of the bank on the 6:1 outline
 =============================================
 
-Runs 7 and 7a to 7f in the table of ``README.rst``, and the experiments
-between them.
+Runs 7 to 9g in the table of ``README.rst``, and the experiments between
+them.
 
 The bank's netlist is that of RTL commit ``735e898`` (runs 7a to 7f) and
-``2a3a20b`` (run 7), which are the same netlist as that of ``eb4d8ad``:
+``2a3a20b`` (runs 7 to 9g), which are the same netlist as that of ``eb4d8ad``:
 43,528 cells, 13,533 flops. Each run was placed with the flow and given a
 trial global route on M2 to M5 without the unbuilt clock net. Overflow is the
 router's total. Run 7a was routed with every track counted. From run 7b on the
@@ -45,8 +45,8 @@ M3 and M5.
 Fix
 ---
 
-The pair channel was widened to 11 um and the pairs made to abut, which gives
-the strip its 6:1 at 52% (see the floorplan page). Wider channels alone
+The pair channel was widened to 11 um and the pairs moved together, which
+gives the strip its 6:1 at 52% (see the floorplan page). Wider channels alone
 helped little (run 7a): 22,229 with 11 um and 18,329 with 12 um. The channels
 were then cleared: their rows and taps removed, and a placement blockage laid over each,
 so that the write multiplexers stand at the channel ends and only the pins'
@@ -106,7 +106,8 @@ cleared channels. A second repair after legalization (7e) brought every seed
 back to met. Wider channels gained nothing once they hold no cells, so the
 11 um channel stays.
 
-Run 7 is the flow with all of this, on the netlist of ``2a3a20b``::
+Run 7 was the flow with all of this, with the pairs abutting on the site
+grid::
 
   timing: 5_place WNS 8.2 ps, TNS 0.0 ps, hold -0.1 ps, area 21679 um2 with macros, utilization 52.2%
   M2              718892        187560           26.09%             4 /  0 / 243
@@ -115,36 +116,63 @@ Run 7 is the flow with all of this, on the netlist of ``2a3a20b``::
   M5             1050852        366758           34.90%             0 /  3 / 744
   route: 5_place overflow 2482, WNS -229.3 ps, TNS -9466.6 ps on routed wires
 
+Detailed route
+--------------
+
+The bank of run 7 was then given its clock tree and routed in detail on M2 to
+M5 with the same 25% reserve under the global route (run 7g). The router
+closed in about five minutes on four threads but for 12 violations, all of
+the metal spacing rule on M1 to M4 along three lines at x = 45.52, 89.96 and
+134.40 um, the full height of the macro row::
+
+  violation type: Metal Spacing
+    bbox = (45.5200, 86.4000) - (45.5220, 170.4000) on Layer M4
+
+Those are the slits of 2 nm that the site grid left between each momentum
+macro and the next weight macro. With the pairs one site apart (run 8) three
+violations were left, on M4 alone, in slits of 56 nm. A macro blocks the
+whole of M1 to M4 and so counts as wide metal, and the kit's M4 keeps 72 nm
+between wide metal and any other. With the pairs two sites apart, 110 nm,
+the detailed route of run 9 ended with none::
+
+  timing: 5_place WNS 44.5 ps, TNS 0.0 ps, hold -0.1 ps, area 21671 um2 with macros, utilization 52.2%
+  route: 5_place overflow 2422, WNS -189.4 ps, TNS -3320.6 ps on routed wires
+  [INFO DRT-0199]   Number of violations = 0.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - run 5 (before)
-     - run 7 (after)
+     - run 9 (after)
    * - core
      - 172.26 x 240.84 um
-     - 177.77 x 233.55 um
+     - 178.09 x 233.28 um
    * - pair channel
      - 8 um, with rows
      - 11 um, no cells
    * - placed WNS at SS
      - +45.9 ps
-     - +8.2 ps
+     - +44.5 ps
    * - overflow, every track counted
      - 32,628
      - 0 to 5 (runs 7c to 7d)
    * - overflow, 25% kept back
      - not measured
-     - 2,482
+     - 2,422
    * - routed WNS without repair
      - -259.0 ps
-     - -229.3 ps
+     - -189.4 ps
+   * - violations after a detailed route
+     - not routed
+     - 0 (run 9g)
 
 What remains
 ------------
 
-About two thirds of the remaining overflow is vertical, on M3 and M5 inside
-the channels, and most of the rest lies in the south part just below them.
+In run 9 about three fifths of the overflow (1,507 of 2,422) is vertical, on
+M3 and M5 inside the channels, and most of the rest (567) lies in the south
+part just below them.
 Each channel carries the 534 nets of its two macros, and every read data net
 leaves at both ends, north to the lanes and the response buffer and south to
 the write-back buffer. With a quarter of each layer kept back an 11 um
@@ -153,8 +181,10 @@ the rest. It takes fewer nets through each channel mouth (the write-back
 buffer north of the row, or read registers that feed one side only) or a
 different macro arrangement; both are changes of the plan.
 
-Whether the detailed router closes the rest has not been tried: no run has
-been routed in detail, and there is no DRC count. The routed slack of about
--230 ps comes from wires that detour round the full channels, before any
-repair after routing. The macros have typical views only, so every path into
-or out of a macro is an estimate.
+The detailed router closed that overflow (run 9g), so the remaining global
+overflow is a margin that the reserve takes, not a short. The routed layout
+was not timed from extracted wires, and the kit's DRC deck has not been run
+on it. The slack of about -190 to -260 ps on the global routes comes from
+wires that detour round the full channels, before any repair after routing;
+the flow has no routing stage yet to repair it. The macros have typical
+views only, so every path into or out of a macro is an estimate.

@@ -164,41 +164,56 @@ All figures are after placement with estimated wires and ideal clocks. The
 bank's timing views come from its placed database, so every path into or out
 of a bank is an estimate.
 
-Run 7 placed the top of RTL commit ``2a3a20b``, in which the banks are named
-``u_bank_0`` to ``u_bank_7`` and the response merge is retimed, around eight
-copies of the bank abstract of run 7 (179.93 x 235.71 um). The die is
-1,546.13 x 257.31 um, 6.01:1. The top has 38,879 cells and 22,569 flops. The
-constraints now time ``scan_en`` into the ring registers on ``ring_clk``, so
-the worst path of the level is a ``core_clk`` path::
+Runs 7 to 9 placed the top of RTL commit ``2a3a20b``, in which the banks are
+named ``u_bank_0`` to ``u_bank_7`` and the response merge is retimed, around
+eight copies of the bank abstracts of the same runs. The top has 38,879 cells
+and 22,569 flops. The constraints now time ``scan_en`` into the ring
+registers on ``ring_clk``, so the worst path of the level is a ``core_clk``
+path. Run 9, on the bank of 180.25 x 235.44 um, has a die of 1,549.58 x
+257.04 um, 6.03:1::
 
-  timing: 5_place WNS -262.0 ps, TNS -19135.6 ps, hold -8.2 ps, area 353195 um2 with macros, utilization 89.7%
+  timing: 5_place WNS -399.6 ps, TNS -20531.4 ps, hold -8.2 ps, area 353369 um2 with macros, utilization 89.6%
 
 .. list-table::
    :header-rows: 1
 
    * - start
      - end
-     - worst slack
+     - run 7
+     - run 8
+     - run 9
+   * - ``g_station[*].u_station.read_slot[*]``
+     - ``u_rsp_merge_west.out_beat_n[*]`` or ``u_rsp_merge_east.out_beat_n[*]``
+     - -171.8 ps
+     - -146.9 ps
+     - -399.6 ps
    * - ``u_rsp_merge_west.out_beat_n[*]``
      - ``u_rsp_merge_east.out_beat_n[*]``
      - -262.0 ps
+     - -272.5 ps
+     - -299.7 ps
    * - ``u_rsp_out.head_beat_n[*]``
      - ``rsp_data[*]`` (output budget 450 ps)
      - -209.7 ps
+     - not kept
+     - -210.5 ps
    * - ``g_relay[1].u_relay.gb_first``, ``gb_data_n[*]``
      - ``u_bank_7`` link inputs
      - -172.6 ps
-   * - ``g_station[4].u_station.read_slot[*]``
-     - ``u_rsp_merge_east.out_beat_n[*]``
-     - -171.8 ps
-   * - ``g_axi_merge[0].u_axi_merge.r_last``, ``g_axi_merge[1].u_axi_merge.r_resp[*]``
-     - ``u_bank_0`` and ``u_bank_7`` read data inputs
-     - -157.9 ps
+     - -181.1 ps
+     - -184.7 ps
 
-The worst path is wire: the west merge stage's beat register reaches the
-east stage's through a dozen buffers, six of them driving about 30 fF of wire
-each, and those buffers and wires take about 1,000 ps of the path. The two
+The timing report of run 8 was overwritten by run 9 before its output paths
+were noted. The die grew by 3.5 um between runs 8 and 9 and nothing else changed, yet the
+worst path moved by 127 ps, so the top's placement is far from settled on
+these paths. In run 7 the west merge stage's beat register reached the east
+stage's through a dozen buffers, six of them driving about 30 fF of wire
+each, and those buffers and wires took about 1,000 ps of the path: the two
 stages stand far apart. The response output registers miss their 450 ps
-output budget by up to 210 ps, and the relays and AXI merges still reach
-banks at the far end of their half. All of these belong to the top's
-retiming; no change of the flow was tried on this run.
+output budget by about 210 ps in runs 7 and 9, and the relays still reach the
+bank at the far end of their half. These belong to the top's retiming; no
+change of the flow was tried on these runs.
+
+All figures are after placement with estimated wires and ideal clocks, and
+the bank's timing views come from its placed database, so every path into or
+out of a bank is an estimate.
