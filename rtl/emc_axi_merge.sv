@@ -29,8 +29,8 @@ module emc_axi_merge
   // read data and write responses to the banks
   output logic [PORTS-1:0]                  r_valid,
   output logic [BEAT_W-1:0]                 r_data,
-  output logic [1:0]                        r_resp,
-  output logic                              r_last,
+  output logic [PORTS-1:0][1:0]             r_resp,
+  output logic [PORTS-1:0]                  r_last,
   output logic [PORTS-1:0]                  b_valid,
   output logic [1:0]                        b_resp,
 
@@ -338,33 +338,34 @@ module emc_axi_merge
   assign w_out = ~w_out_n;
   assign ar_out = ~ar_out_n;
 
-  // relay read data and write responses to the bank of their ID
-  logic             r_here;
-  logic             b_here;
-  logic             r_valid_q;
-  logic [PORT_W-1:0] r_port;
-  logic             b_valid_q;
-  logic [PORT_W-1:0] b_port;
-  logic             r_clk;
+  // Relay read data and write responses to the bank of their ID. The
+  // bank steers its fill logic with r_valid, r_last and r_resp, and its
+  // write-back logic with b_valid, so each bank gets its own register of
+  // these, which can stand by its pins. The data is shared.
+  logic r_here;
+  logic b_here;
+  logic r_clk;
 
   assign r_here = in_r_valid && (in_r_bank >> PORT_W) == 3'(FIRST_BANK >> PORT_W);
   assign b_here = in_b_valid && (in_b_bank >> PORT_W) == 3'(FIRST_BANK >> PORT_W);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      r_valid_q <= 1'b0;
-      b_valid_q <= 1'b0;
-    end else begin
-      r_valid_q <= r_here;
-      b_valid_q <= b_here;
+    for (int k = 0; k < PORTS; k++) begin
+      if (!rst_n) begin
+        r_valid[k] <= 1'b0;
+        b_valid[k] <= 1'b0;
+      end else begin
+        r_valid[k] <= r_here && in_r_bank[PORT_W-1:0] == PORT_W'(k);
+        b_valid[k] <= b_here && in_b_bank[PORT_W-1:0] == PORT_W'(k);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    r_port <= in_r_bank[PORT_W-1:0];
-    r_resp <= in_r_resp;
-    r_last <= in_r_last;
-    b_port <= in_b_bank[PORT_W-1:0];
+    for (int k = 0; k < PORTS; k++) begin
+      r_resp[k] <= in_r_resp;
+      r_last[k] <= in_r_last;
+    end
     b_resp <= in_b_resp;
   end
 
@@ -382,13 +383,6 @@ module emc_axi_merge
   end
 
   assign r_data = ~r_data_n;
-
-  always_comb begin
-    r_valid = '0;
-    b_valid = '0;
-    r_valid[r_port] = r_valid_q;
-    b_valid[b_port] = b_valid_q;
-  end
 
   // properties of the write order
   read_after_writes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -379,8 +379,8 @@ module emc_top
   logic [BANKS-1:0]                  bank_ar_credit;
   logic [BANKS-1:0]                  bank_r_valid;
   logic [1:0][BEAT_W-1:0]            bank_r_data;
-  logic [1:0][1:0]                   bank_r_resp;
-  logic [1:0]                        bank_r_last;
+  logic [BANKS-1:0][1:0]             bank_r_resp;
+  logic [BANKS-1:0]                  bank_r_last;
   logic [BANKS-1:0]                  bank_b_valid;
   logic [1:0][1:0]                   bank_b_resp;
   logic [BANKS:0][BANK_CHAINS-1:0]   bank_scan;
@@ -488,8 +488,8 @@ module emc_top
     .ar_credit      (bank_ar_credit[1]),
     .r_valid        (bank_r_valid[1]),
     .r_data         (bank_r_data[0]),
-    .r_resp         (bank_r_resp[0]),
-    .r_last         (bank_r_last[0]),
+    .r_resp         (bank_r_resp[1]),
+    .r_last         (bank_r_last[1]),
     .b_valid        (bank_b_valid[1]),
     .b_resp         (bank_b_resp[0])
   );
@@ -539,8 +539,8 @@ module emc_top
     .ar_credit      (bank_ar_credit[2]),
     .r_valid        (bank_r_valid[2]),
     .r_data         (bank_r_data[0]),
-    .r_resp         (bank_r_resp[0]),
-    .r_last         (bank_r_last[0]),
+    .r_resp         (bank_r_resp[2]),
+    .r_last         (bank_r_last[2]),
     .b_valid        (bank_b_valid[2]),
     .b_resp         (bank_b_resp[0])
   );
@@ -590,8 +590,8 @@ module emc_top
     .ar_credit      (bank_ar_credit[3]),
     .r_valid        (bank_r_valid[3]),
     .r_data         (bank_r_data[0]),
-    .r_resp         (bank_r_resp[0]),
-    .r_last         (bank_r_last[0]),
+    .r_resp         (bank_r_resp[3]),
+    .r_last         (bank_r_last[3]),
     .b_valid        (bank_b_valid[3]),
     .b_resp         (bank_b_resp[0])
   );
@@ -641,8 +641,8 @@ module emc_top
     .ar_credit      (bank_ar_credit[4]),
     .r_valid        (bank_r_valid[4]),
     .r_data         (bank_r_data[1]),
-    .r_resp         (bank_r_resp[1]),
-    .r_last         (bank_r_last[1]),
+    .r_resp         (bank_r_resp[4]),
+    .r_last         (bank_r_last[4]),
     .b_valid        (bank_b_valid[4]),
     .b_resp         (bank_b_resp[1])
   );
@@ -692,8 +692,8 @@ module emc_top
     .ar_credit      (bank_ar_credit[5]),
     .r_valid        (bank_r_valid[5]),
     .r_data         (bank_r_data[1]),
-    .r_resp         (bank_r_resp[1]),
-    .r_last         (bank_r_last[1]),
+    .r_resp         (bank_r_resp[5]),
+    .r_last         (bank_r_last[5]),
     .b_valid        (bank_b_valid[5]),
     .b_resp         (bank_b_resp[1])
   );
@@ -743,8 +743,8 @@ module emc_top
     .ar_credit      (bank_ar_credit[6]),
     .r_valid        (bank_r_valid[6]),
     .r_data         (bank_r_data[1]),
-    .r_resp         (bank_r_resp[1]),
-    .r_last         (bank_r_last[1]),
+    .r_resp         (bank_r_resp[6]),
+    .r_last         (bank_r_last[6]),
     .b_valid        (bank_b_valid[6]),
     .b_resp         (bank_b_resp[1])
   );
@@ -794,8 +794,8 @@ module emc_top
     .ar_credit      (bank_ar_credit[7]),
     .r_valid        (bank_r_valid[7]),
     .r_data         (bank_r_data[1]),
-    .r_resp         (bank_r_resp[1]),
-    .r_last         (bank_r_last[1]),
+    .r_resp         (bank_r_resp[7]),
+    .r_last         (bank_r_last[7]),
     .b_valid        (bank_b_valid[7]),
     .b_resp         (bank_b_resp[1])
   );
@@ -941,8 +941,8 @@ module emc_top
       .ar_credit     (bank_ar_credit[h*HALF +: HALF]),
       .r_valid       (bank_r_valid[h*HALF +: HALF]),
       .r_data        (bank_r_data[h]),
-      .r_resp        (bank_r_resp[h]),
-      .r_last        (bank_r_last[h]),
+      .r_resp        (bank_r_resp[h*HALF +: HALF]),
+      .r_last        (bank_r_last[h*HALF +: HALF]),
       .b_valid       (bank_b_valid[h*HALF +: HALF]),
       .b_resp        (bank_b_resp[h]),
       .aw_out_valid  (chain_aw_valid[h]),
