@@ -1,4 +1,4 @@
-// Request relay for four banks
+// Request relay
 
 module emc_relay
   import emc_pkg::*;
@@ -6,7 +6,6 @@ module emc_relay
   parameter int PORTS = 4
 ) (
   input  logic                         clk,
-  input  logic                         rst_n,
   input  logic                         scan_en,
 
   // dispatch from the input stage
@@ -18,12 +17,15 @@ module emc_relay
   input  logic                         in_gb_last,
   input  logic [BANK_ROW_W-1:0]        in_gb_row,
   input  logic                         in_gb_epoch,
-  input  logic [BEAT_W-1:0]            in_gb_data,
   input  logic                         in_cfg_valid,
   input  logic                         in_cfg_slot,
   input  logic                         in_flush_start,
 
-  // dispatch to the banks
+  // beat bus, which also carries the pair, and when it moves
+  input  logic                         in_data_load,
+  input  logic [BEAT_W-1:0]            in_gb_data,
+
+  // request fields to the banks or their stations
   output logic [PORTS-1:0]             lk_valid,
   output logic [BANK_ROW_W-1:0]        lk_row,
   output logic [REQ_TAG_W-1:0]         lk_tag,
@@ -32,12 +34,14 @@ module emc_relay
   output logic                         gb_last,
   output logic [BANK_ROW_W-1:0]        gb_row,
   output logic                         gb_epoch,
-  output logic [BEAT_W-1:0]            gb_data,
   output logic                         cfg_valid,
   output logic                         cfg_slot,
   output logic                         flush_start,
 
-  // returns from the banks
+  // beat bus to the banks
+  output logic [BEAT_W-1:0]            gb_data,
+
+  // returns from the stations
   input  logic [PORTS-1:0]             in_lk_credit,
   input  logic [PORTS-1:0]             in_gb_credit,
   input  logic [PORTS-1:0][1:0]        in_epoch_busy,
@@ -60,58 +64,57 @@ module emc_relay
 
   localparam int SUM_W = $clog2(PORTS + 1);
 
-  // register the dispatch
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lk_valid <= '0;
-      gb_valid <= '0;
-      cfg_valid <= 1'b0;
-      flush_start <= 1'b0;
-    end else begin
-      lk_valid <= in_lk_valid;
-      gb_valid <= in_gb_valid;
-      cfg_valid <= in_cfg_valid;
-      flush_start <= in_flush_start;
-    end
-  end
-
-  // The rows, the tag and the beat bus are held inverted. The kit's flops
-  // have only an inverting output, so the banks then take every bit without
-  // an inverter, and the input stage's selects give the inverse as cheaply.
+  // Register the request fields. None needs a reset, because the input
+  // stage holds the dispatch at zero for as long as the reset lasts. The
+  // rows, the tag and the flags are held inverted, so a bank takes them
+  // without an inverter behind the kit's inverting flops.
   logic [BANK_ROW_W-1:0] lk_row_n;
   logic [REQ_TAG_W-1:0]  lk_tag_n;
+  logic                  gb_first_n;
+  logic                  gb_last_n;
   logic [BANK_ROW_W-1:0] gb_row_n;
-  logic [BEAT_W-1:0]     gb_data_n;
+  logic                  gb_epoch_n;
+  logic                  cfg_slot_n;
 
   always_ff @(posedge clk) begin
+    lk_valid <= in_lk_valid;
+    gb_valid <= in_gb_valid;
+    cfg_valid <= in_cfg_valid;
+    flush_start <= in_flush_start;
     lk_row_n <= ~in_lk_row;
     lk_tag_n <= ~in_lk_tag;
-    gb_first <= in_gb_first;
-    gb_last <= in_gb_last;
+    gb_first_n <= ~in_gb_first;
+    gb_last_n <= ~in_gb_last;
     gb_row_n <= ~in_gb_row;
-    gb_epoch <= in_gb_epoch;
-    cfg_slot <= in_cfg_slot;
+    gb_epoch_n <= ~in_gb_epoch;
+    cfg_slot_n <= ~in_cfg_slot;
   end
 
   assign lk_row = ~lk_row_n;
   assign lk_tag = ~lk_tag_n;
+  assign gb_first = ~gb_first_n;
+  assign gb_last = ~gb_last_n;
   assign gb_row = ~gb_row_n;
+  assign gb_epoch = ~gb_epoch_n;
+  assign cfg_slot = ~cfg_slot_n;
 
-  // load the beat bus only when it carries something here
-  logic data_clk;
+  // Register the beat bus under a clock gate, inverted, so the banks take
+  // every bit without an inverter behind the kit's inverting flops.
+  logic              data_clk;
+  logic [BEAT_W-1:0] data_n;
 
   emc_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      ((|in_gb_valid) || in_cfg_valid),
+    .enable      (in_data_load),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    gb_data_n <= ~in_gb_data;
+    data_n <= ~in_gb_data;
   end
 
-  assign gb_data = ~gb_data_n;
+  assign gb_data = ~data_n;
 
   // sum the events
   function automatic logic [SUM_W-1:0] ones(input logic [PORTS-1:0] bits);
@@ -131,27 +134,17 @@ module emc_relay
     end
   end
 
-  // register the returns
+  // Register the returns. They need no reset of their own, because the
+  // banks and stations hold them at zero for as long as the reset lasts.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lk_credit <= '0;
-      gb_credit <= '0;
-      epoch_busy <= '0;
-      flush_done <= 1'b0;
-      hits <= '0;
-      misses <= '0;
-      writebacks <= '0;
-      axi_errors <= '0;
-    end else begin
-      lk_credit <= in_lk_credit;
-      gb_credit <= in_gb_credit;
-      epoch_busy <= busy_any;
-      flush_done <= &in_flush_done;
-      hits <= ones(in_ev_hit);
-      misses <= ones(in_ev_miss);
-      writebacks <= ones(in_ev_writeback);
-      axi_errors <= ones(in_ev_axi_error);
-    end
+    lk_credit <= in_lk_credit;
+    gb_credit <= in_gb_credit;
+    epoch_busy <= busy_any;
+    flush_done <= &in_flush_done;
+    hits <= ones(in_ev_hit);
+    misses <= ones(in_ev_miss);
+    writebacks <= ones(in_ev_writeback);
+    axi_errors <= ones(in_ev_axi_error);
   end
 
 endmodule

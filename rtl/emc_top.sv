@@ -94,19 +94,17 @@ module emc_top
   // reset units, each beside its top unit
   localparam int UNIT_INPUT = 8;
   localparam int UNIT_REGS = 9;
-  localparam int UNIT_RELAY_WEST = 10;
-  localparam int UNIT_RELAY_EAST = 11;
-  localparam int UNIT_MERGE_WEST = 12;
-  localparam int UNIT_MERGE_EAST = 13;
-  localparam int UNIT_RSP_OUT = 14;
-  localparam int UNIT_AXI_WEST = 15;
-  localparam int UNIT_AXI_EAST = 16;
-  localparam int UNIT_AXI_PORT = 17;
-  localparam int UNITS = 18;
+  localparam int UNIT_MERGE_WEST = 10;
+  localparam int UNIT_MERGE_EAST = 11;
+  localparam int UNIT_RSP_OUT = 12;
+  localparam int UNIT_AXI_WEST = 13;
+  localparam int UNIT_AXI_EAST = 14;
+  localparam int UNIT_AXI_PORT = 15;
+  localparam int UNITS = 16;
 
   // bank whose station stage feeds each unit (units 0 to 7 are the stations)
   localparam logic [3*UNITS-1:0] UNIT_BANK = {
-    3'd3, 3'd6, 3'd1, 3'd7, 3'd5, 3'd3, 3'd5, 3'd1, 3'd3, 3'd3,
+    3'd3, 3'd6, 3'd1, 3'd7, 3'd5, 3'd3, 3'd3, 3'd3,
     3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0
   };
 
@@ -290,8 +288,14 @@ module emc_top
     .axi_errors      (ret_axi_errors)
   );
 
-  // Relays for the west and east halves drive their four banks directly.
-  localparam int HALF = BANKS / 2;
+  // The relay of the banks nearest the input pins drives them straight.
+  // The far banks lie beyond the reach of one cycle from there, so their
+  // relay feeds a station above each bank, which registers the request
+  // fields once more, and their beat bus register follows the near relay's.
+  // Every field of a bank thus arrives in the same cycle, and the far banks'
+  // responses have one stage less to the output.
+  localparam int NEAR_BANKS = 5;
+  localparam int FAR_BANKS = BANKS - NEAR_BANKS;
 
   logic [BANKS-1:0]            relay_lk_valid;
   logic [1:0][BANK_ROW_W-1:0]  relay_lk_row;
@@ -305,68 +309,211 @@ module emc_top
   logic [1:0]                  relay_cfg_valid;
   logic [1:0]                  relay_cfg_slot;
   logic [1:0]                  relay_flush_start;
-  logic [BANKS-1:0]            bank_lk_credit;
-  logic [BANKS-1:0]            bank_gb_credit;
-  logic [BANKS-1:0][1:0]       bank_epoch_busy;
-  logic [BANKS-1:0]            bank_flush_done;
-  logic [BANKS-1:0]            bank_ev_hit;
-  logic [BANKS-1:0]            bank_ev_miss;
-  logic [BANKS-1:0]            bank_ev_writeback;
-  logic [BANKS-1:0]            bank_ev_axi_error;
+  logic [BANKS-1:0]            station_lk_credit;
+  logic [BANKS-1:0]            station_gb_credit;
+  logic [BANKS-1:0][1:0]       station_epoch_busy;
+  logic [BANKS-1:0]            station_flush_done;
+  logic [BANKS-1:0]            station_ev_hit;
+  logic [BANKS-1:0]            station_ev_miss;
+  logic [BANKS-1:0]            station_ev_writeback;
+  logic [BANKS-1:0]            station_ev_axi_error;
+  logic [1:0]                  far_hits;
+  logic [1:0]                  far_misses;
+  logic [1:0]                  far_writebacks;
+  logic [1:0]                  far_axi_errors;
 
-  for (genvar h = 0; h < 2; h++) begin : g_relay
-    emc_relay #(
-      .PORTS (HALF)
-    ) u_relay (
-      .clk             (core_clk),
-      .rst_n           (unit_rst_n[h == 0 ? UNIT_RELAY_WEST : UNIT_RELAY_EAST]),
-      .scan_en         (scan_en),
-      .in_lk_valid     (disp_lk_valid[h*HALF +: HALF]),
-      .in_lk_row       (disp_lk_row),
-      .in_lk_tag       (disp_lk_tag),
-      .in_gb_valid     (disp_gb_valid[h*HALF +: HALF]),
-      .in_gb_first     (disp_gb_first),
-      .in_gb_last      (disp_gb_last),
-      .in_gb_row       (disp_gb_row),
-      .in_gb_epoch     (disp_gb_epoch),
-      .in_gb_data      (disp_gb_data),
-      .in_cfg_valid    (disp_cfg_valid),
-      .in_cfg_slot     (disp_cfg_slot),
-      .in_flush_start  (disp_flush_start),
-      .lk_valid        (relay_lk_valid[h*HALF +: HALF]),
-      .lk_row          (relay_lk_row[h]),
-      .lk_tag          (relay_lk_tag[h]),
-      .gb_valid        (relay_gb_valid[h*HALF +: HALF]),
-      .gb_first        (relay_gb_first[h]),
-      .gb_last         (relay_gb_last[h]),
-      .gb_row          (relay_gb_row[h]),
-      .gb_epoch        (relay_gb_epoch[h]),
-      .gb_data         (relay_gb_data[h]),
-      .cfg_valid       (relay_cfg_valid[h]),
-      .cfg_slot        (relay_cfg_slot[h]),
-      .flush_start     (relay_flush_start[h]),
-      .in_lk_credit    (bank_lk_credit[h*HALF +: HALF]),
-      .in_gb_credit    (bank_gb_credit[h*HALF +: HALF]),
-      .in_epoch_busy   (bank_epoch_busy[h*HALF +: HALF]),
-      .in_flush_done   (bank_flush_done[h*HALF +: HALF]),
-      .in_ev_hit       (bank_ev_hit[h*HALF +: HALF]),
-      .in_ev_miss      (bank_ev_miss[h*HALF +: HALF]),
-      .in_ev_writeback (bank_ev_writeback[h*HALF +: HALF]),
-      .in_ev_axi_error (bank_ev_axi_error[h*HALF +: HALF]),
-      .lk_credit       (ret_lk_credit[h*HALF +: HALF]),
-      .gb_credit       (ret_gb_credit[h*HALF +: HALF]),
-      .epoch_busy      (ret_epoch_busy[h]),
-      .flush_done      (ret_flush_done[h]),
-      .hits            (ret_hits[h]),
-      .misses          (ret_misses[h]),
-      .writebacks      (ret_writebacks[h]),
-      .axi_errors      (ret_axi_errors[h])
+  emc_relay #(
+    .PORTS (NEAR_BANKS)
+  ) u_relay_near (
+    .clk             (core_clk),
+    .scan_en         (scan_en),
+    .in_lk_valid     (disp_lk_valid[NEAR_BANKS-1:0]),
+    .in_lk_row       (disp_lk_row),
+    .in_lk_tag       (disp_lk_tag),
+    .in_gb_valid     (disp_gb_valid[NEAR_BANKS-1:0]),
+    .in_gb_first     (disp_gb_first),
+    .in_gb_last      (disp_gb_last),
+    .in_gb_row       (disp_gb_row),
+    .in_gb_epoch     (disp_gb_epoch),
+    .in_cfg_valid    (disp_cfg_valid),
+    .in_cfg_slot     (disp_cfg_slot),
+    .in_flush_start  (disp_flush_start),
+    .in_data_load    ((|disp_gb_valid) || disp_cfg_valid),
+    .in_gb_data      (disp_gb_data),
+    .lk_valid        (relay_lk_valid[NEAR_BANKS-1:0]),
+    .lk_row          (relay_lk_row[0]),
+    .lk_tag          (relay_lk_tag[0]),
+    .gb_valid        (relay_gb_valid[NEAR_BANKS-1:0]),
+    .gb_first        (relay_gb_first[0]),
+    .gb_last         (relay_gb_last[0]),
+    .gb_row          (relay_gb_row[0]),
+    .gb_epoch        (relay_gb_epoch[0]),
+    .cfg_valid       (relay_cfg_valid[0]),
+    .cfg_slot        (relay_cfg_slot[0]),
+    .flush_start     (relay_flush_start[0]),
+    .gb_data         (relay_gb_data[0]),
+    .in_lk_credit    (station_lk_credit[NEAR_BANKS-1:0]),
+    .in_gb_credit    (station_gb_credit[NEAR_BANKS-1:0]),
+    .in_epoch_busy   (station_epoch_busy[NEAR_BANKS-1:0]),
+    .in_flush_done   (station_flush_done[NEAR_BANKS-1:0]),
+    .in_ev_hit       (station_ev_hit[NEAR_BANKS-1:0]),
+    .in_ev_miss      (station_ev_miss[NEAR_BANKS-1:0]),
+    .in_ev_writeback (station_ev_writeback[NEAR_BANKS-1:0]),
+    .in_ev_axi_error (station_ev_axi_error[NEAR_BANKS-1:0]),
+    .lk_credit       (ret_lk_credit[NEAR_BANKS-1:0]),
+    .gb_credit       (ret_gb_credit[NEAR_BANKS-1:0]),
+    .epoch_busy      (ret_epoch_busy[0]),
+    .flush_done      (ret_flush_done[0]),
+    .hits            (ret_hits[0]),
+    .misses          (ret_misses[0]),
+    .writebacks      (ret_writebacks[0]),
+    .axi_errors      (ret_axi_errors[0])
+  );
+
+  emc_relay #(
+    .PORTS (FAR_BANKS)
+  ) u_relay_far (
+    .clk             (core_clk),
+    .scan_en         (scan_en),
+    .in_lk_valid     (disp_lk_valid[BANKS-1:NEAR_BANKS]),
+    .in_lk_row       (disp_lk_row),
+    .in_lk_tag       (disp_lk_tag),
+    .in_gb_valid     (disp_gb_valid[BANKS-1:NEAR_BANKS]),
+    .in_gb_first     (disp_gb_first),
+    .in_gb_last      (disp_gb_last),
+    .in_gb_row       (disp_gb_row),
+    .in_gb_epoch     (disp_gb_epoch),
+    .in_cfg_valid    (disp_cfg_valid),
+    .in_cfg_slot     (disp_cfg_slot),
+    .in_flush_start  (disp_flush_start),
+    .in_data_load    ((|relay_gb_valid[BANKS-1:NEAR_BANKS]) || relay_cfg_valid[1]),
+    .in_gb_data      (relay_gb_data[0]),
+    .lk_valid        (relay_lk_valid[BANKS-1:NEAR_BANKS]),
+    .lk_row          (relay_lk_row[1]),
+    .lk_tag          (relay_lk_tag[1]),
+    .gb_valid        (relay_gb_valid[BANKS-1:NEAR_BANKS]),
+    .gb_first        (relay_gb_first[1]),
+    .gb_last         (relay_gb_last[1]),
+    .gb_row          (relay_gb_row[1]),
+    .gb_epoch        (relay_gb_epoch[1]),
+    .cfg_valid       (relay_cfg_valid[1]),
+    .cfg_slot        (relay_cfg_slot[1]),
+    .flush_start     (relay_flush_start[1]),
+    .gb_data         (relay_gb_data[1]),
+    .in_lk_credit    (station_lk_credit[BANKS-1:NEAR_BANKS]),
+    .in_gb_credit    (station_gb_credit[BANKS-1:NEAR_BANKS]),
+    .in_epoch_busy   (station_epoch_busy[BANKS-1:NEAR_BANKS]),
+    .in_flush_done   (station_flush_done[BANKS-1:NEAR_BANKS]),
+    .in_ev_hit       (station_ev_hit[BANKS-1:NEAR_BANKS]),
+    .in_ev_miss      (station_ev_miss[BANKS-1:NEAR_BANKS]),
+    .in_ev_writeback (station_ev_writeback[BANKS-1:NEAR_BANKS]),
+    .in_ev_axi_error (station_ev_axi_error[BANKS-1:NEAR_BANKS]),
+    .lk_credit       (ret_lk_credit[BANKS-1:NEAR_BANKS]),
+    .gb_credit       (ret_gb_credit[BANKS-1:NEAR_BANKS]),
+    .epoch_busy      (ret_epoch_busy[1]),
+    .flush_done      (ret_flush_done[1]),
+    .hits            (far_hits),
+    .misses          (far_misses),
+    .writebacks      (far_writebacks),
+    .axi_errors      (far_axi_errors)
+  );
+
+  assign ret_hits[1] = 3'(far_hits);
+  assign ret_misses[1] = 3'(far_misses);
+  assign ret_writebacks[1] = 3'(far_writebacks);
+  assign ret_axi_errors[1] = 3'(far_axi_errors);
+
+  // stations, one above each bank
+  logic [BANKS-1:0]                  bank_lk_valid;
+  logic [BANKS-1:0][BANK_ROW_W-1:0]  bank_lk_row;
+  logic [BANKS-1:0][REQ_TAG_W-1:0]   bank_lk_tag;
+  logic [BANKS-1:0]                  bank_gb_valid;
+  logic [BANKS-1:0]                  bank_gb_first;
+  logic [BANKS-1:0]                  bank_gb_last;
+  logic [BANKS-1:0][BANK_ROW_W-1:0]  bank_gb_row;
+  logic [BANKS-1:0]                  bank_gb_epoch;
+  logic [BANKS-1:0]                  bank_cfg_valid;
+  logic [BANKS-1:0]                  bank_cfg_slot;
+  logic [BANKS-1:0]                  bank_flush_start;
+  logic [BANKS-1:0][BEAT_W-1:0]      bank_gb_data;
+  logic [BANKS-1:0]                  bank_lk_credit;
+  logic [BANKS-1:0]                  bank_gb_credit;
+  logic [BANKS-1:0][1:0]             bank_epoch_busy;
+  logic [BANKS-1:0]                  bank_flush_done;
+  logic [BANKS-1:0]                  bank_ev_hit;
+  logic [BANKS-1:0]                  bank_ev_miss;
+  logic [BANKS-1:0]                  bank_ev_writeback;
+  logic [BANKS-1:0]                  bank_ev_axi_error;
+  logic [BANKS-1:0]                  bank_rsp_valid;
+  logic [BANKS-1:0][BEAT_W-1:0]      bank_rsp_data;
+  logic [BANKS-1:0][REQ_TAG_W-1:0]   bank_rsp_tag;
+  logic [BANKS-1:0]                  bank_rsp_last;
+  logic [BANKS-1:0]                  bank_rsp_credit;
+  logic [BANKS-1:0]                  station_valid;
+  logic [BANKS-1:0][RSP_BEAT_W-1:0]  station_beat;
+  logic [BANKS-1:0]                  station_pass;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_station
+    localparam int G = (b >= NEAR_BANKS) ? 1 : 0;
+
+    assign bank_gb_data[b] = relay_gb_data[G];
+
+    emc_station #(
+      .REQUEST_STAGE (G == 1)
+    ) u_station (
+      .clk               (core_clk),
+      .rst_n             (unit_rst_n[b]),
+      .scan_en           (scan_en),
+      .in_lk_valid       (relay_lk_valid[b]),
+      .in_lk_row         (relay_lk_row[G]),
+      .in_lk_tag         (relay_lk_tag[G]),
+      .in_gb_valid       (relay_gb_valid[b]),
+      .in_gb_first       (relay_gb_first[G]),
+      .in_gb_last        (relay_gb_last[G]),
+      .in_gb_row         (relay_gb_row[G]),
+      .in_gb_epoch       (relay_gb_epoch[G]),
+      .in_cfg_valid      (relay_cfg_valid[G]),
+      .in_cfg_slot       (relay_cfg_slot[G]),
+      .in_flush_start    (relay_flush_start[G]),
+      .lk_valid          (bank_lk_valid[b]),
+      .lk_row            (bank_lk_row[b]),
+      .lk_tag            (bank_lk_tag[b]),
+      .gb_valid          (bank_gb_valid[b]),
+      .gb_first          (bank_gb_first[b]),
+      .gb_last           (bank_gb_last[b]),
+      .gb_row            (bank_gb_row[b]),
+      .gb_epoch          (bank_gb_epoch[b]),
+      .cfg_valid         (bank_cfg_valid[b]),
+      .cfg_slot          (bank_cfg_slot[b]),
+      .flush_start       (bank_flush_start[b]),
+      .bank_lk_credit    (bank_lk_credit[b]),
+      .bank_gb_credit    (bank_gb_credit[b]),
+      .bank_epoch_busy   (bank_epoch_busy[b]),
+      .bank_flush_done   (bank_flush_done[b]),
+      .bank_ev_hit       (bank_ev_hit[b]),
+      .bank_ev_miss      (bank_ev_miss[b]),
+      .bank_ev_writeback (bank_ev_writeback[b]),
+      .bank_ev_axi_error (bank_ev_axi_error[b]),
+      .lk_credit         (station_lk_credit[b]),
+      .gb_credit         (station_gb_credit[b]),
+      .epoch_busy        (station_epoch_busy[b]),
+      .flush_done        (station_flush_done[b]),
+      .ev_hit            (station_ev_hit[b]),
+      .ev_miss           (station_ev_miss[b]),
+      .ev_writeback      (station_ev_writeback[b]),
+      .ev_axi_error      (station_ev_axi_error[b]),
+      .bank_valid        (bank_rsp_valid[b]),
+      .bank_data         (bank_rsp_data[b]),
+      .bank_tag          (bank_rsp_tag[b]),
+      .bank_last         (bank_rsp_last[b]),
+      .bank_credit       (bank_rsp_credit[b]),
+      .valid             (station_valid[b]),
+      .beat              (station_beat[b]),
+      .pass              (station_pass[b])
     );
   end
 
-  // bank side signals
-  logic [BANKS-1:0]                  bank_rsp_valid;
-  logic [BANKS-1:0]                  bank_rsp_credit;
+  // AXI side signals
   logic [BANKS-1:0]                  bank_aw_valid;
   logic [BANKS-1:0][BANK_ROW_W-1:0]  bank_aw_row;
   logic [BANKS-1:0]                  bank_aw_credit;
@@ -388,32 +535,28 @@ module emc_top
   assign bank_scan[0] = scan_in[BANK_CHAINS-1:0];
 
   // banks, west to east
-  logic [BANKS-1:0][BEAT_W-1:0]     bank_rsp_data;
-  logic [BANKS-1:0][REQ_TAG_W-1:0]  bank_rsp_tag;
-  logic [BANKS-1:0]                 bank_rsp_last;
-
   emc_bank u_bank_0 (
     .core_clk       (core_clk),
     .rst_n          (bank_rst_n[0]),
     .scan_en        (scan_en),
     .scan_in        (bank_scan[0]),
     .scan_out       (bank_scan[1]),
-    .lk_valid       (relay_lk_valid[0]),
-    .lk_row         (relay_lk_row[0]),
-    .lk_tag         (relay_lk_tag[0]),
+    .lk_valid       (bank_lk_valid[0]),
+    .lk_row         (bank_lk_row[0]),
+    .lk_tag         (bank_lk_tag[0]),
     .lk_credit      (bank_lk_credit[0]),
-    .gb_valid       (relay_gb_valid[0]),
-    .gb_first       (relay_gb_first[0]),
-    .gb_last        (relay_gb_last[0]),
-    .gb_row         (relay_gb_row[0]),
-    .gb_epoch       (relay_gb_epoch[0]),
-    .gb_data        (relay_gb_data[0]),
+    .gb_valid       (bank_gb_valid[0]),
+    .gb_first       (bank_gb_first[0]),
+    .gb_last        (bank_gb_last[0]),
+    .gb_row         (bank_gb_row[0]),
+    .gb_epoch       (bank_gb_epoch[0]),
+    .gb_data        (bank_gb_data[0]),
     .gb_credit      (bank_gb_credit[0]),
-    .cfg_pair_valid (relay_cfg_valid[0]),
-    .cfg_pair_slot  (relay_cfg_slot[0]),
-    .cfg_beta       (relay_gb_data[0][31:0]),
-    .cfg_eta        (relay_gb_data[0][63:32]),
-    .flush_start    (relay_flush_start[0]),
+    .cfg_pair_valid (bank_cfg_valid[0]),
+    .cfg_pair_slot  (bank_cfg_slot[0]),
+    .cfg_beta       (bank_gb_data[0][31:0]),
+    .cfg_eta        (bank_gb_data[0][63:32]),
+    .flush_start    (bank_flush_start[0]),
     .flush_done     (bank_flush_done[0]),
     .epoch_busy     (bank_epoch_busy[0]),
     .ev_hit         (bank_ev_hit[0]),
@@ -449,22 +592,22 @@ module emc_top
     .scan_en        (scan_en),
     .scan_in        (bank_scan[1]),
     .scan_out       (bank_scan[2]),
-    .lk_valid       (relay_lk_valid[1]),
-    .lk_row         (relay_lk_row[0]),
-    .lk_tag         (relay_lk_tag[0]),
+    .lk_valid       (bank_lk_valid[1]),
+    .lk_row         (bank_lk_row[1]),
+    .lk_tag         (bank_lk_tag[1]),
     .lk_credit      (bank_lk_credit[1]),
-    .gb_valid       (relay_gb_valid[1]),
-    .gb_first       (relay_gb_first[0]),
-    .gb_last        (relay_gb_last[0]),
-    .gb_row         (relay_gb_row[0]),
-    .gb_epoch       (relay_gb_epoch[0]),
-    .gb_data        (relay_gb_data[0]),
+    .gb_valid       (bank_gb_valid[1]),
+    .gb_first       (bank_gb_first[1]),
+    .gb_last        (bank_gb_last[1]),
+    .gb_row         (bank_gb_row[1]),
+    .gb_epoch       (bank_gb_epoch[1]),
+    .gb_data        (bank_gb_data[1]),
     .gb_credit      (bank_gb_credit[1]),
-    .cfg_pair_valid (relay_cfg_valid[0]),
-    .cfg_pair_slot  (relay_cfg_slot[0]),
-    .cfg_beta       (relay_gb_data[0][31:0]),
-    .cfg_eta        (relay_gb_data[0][63:32]),
-    .flush_start    (relay_flush_start[0]),
+    .cfg_pair_valid (bank_cfg_valid[1]),
+    .cfg_pair_slot  (bank_cfg_slot[1]),
+    .cfg_beta       (bank_gb_data[1][31:0]),
+    .cfg_eta        (bank_gb_data[1][63:32]),
+    .flush_start    (bank_flush_start[1]),
     .flush_done     (bank_flush_done[1]),
     .epoch_busy     (bank_epoch_busy[1]),
     .ev_hit         (bank_ev_hit[1]),
@@ -500,22 +643,22 @@ module emc_top
     .scan_en        (scan_en),
     .scan_in        (bank_scan[2]),
     .scan_out       (bank_scan[3]),
-    .lk_valid       (relay_lk_valid[2]),
-    .lk_row         (relay_lk_row[0]),
-    .lk_tag         (relay_lk_tag[0]),
+    .lk_valid       (bank_lk_valid[2]),
+    .lk_row         (bank_lk_row[2]),
+    .lk_tag         (bank_lk_tag[2]),
     .lk_credit      (bank_lk_credit[2]),
-    .gb_valid       (relay_gb_valid[2]),
-    .gb_first       (relay_gb_first[0]),
-    .gb_last        (relay_gb_last[0]),
-    .gb_row         (relay_gb_row[0]),
-    .gb_epoch       (relay_gb_epoch[0]),
-    .gb_data        (relay_gb_data[0]),
+    .gb_valid       (bank_gb_valid[2]),
+    .gb_first       (bank_gb_first[2]),
+    .gb_last        (bank_gb_last[2]),
+    .gb_row         (bank_gb_row[2]),
+    .gb_epoch       (bank_gb_epoch[2]),
+    .gb_data        (bank_gb_data[2]),
     .gb_credit      (bank_gb_credit[2]),
-    .cfg_pair_valid (relay_cfg_valid[0]),
-    .cfg_pair_slot  (relay_cfg_slot[0]),
-    .cfg_beta       (relay_gb_data[0][31:0]),
-    .cfg_eta        (relay_gb_data[0][63:32]),
-    .flush_start    (relay_flush_start[0]),
+    .cfg_pair_valid (bank_cfg_valid[2]),
+    .cfg_pair_slot  (bank_cfg_slot[2]),
+    .cfg_beta       (bank_gb_data[2][31:0]),
+    .cfg_eta        (bank_gb_data[2][63:32]),
+    .flush_start    (bank_flush_start[2]),
     .flush_done     (bank_flush_done[2]),
     .epoch_busy     (bank_epoch_busy[2]),
     .ev_hit         (bank_ev_hit[2]),
@@ -551,22 +694,22 @@ module emc_top
     .scan_en        (scan_en),
     .scan_in        (bank_scan[3]),
     .scan_out       (bank_scan[4]),
-    .lk_valid       (relay_lk_valid[3]),
-    .lk_row         (relay_lk_row[0]),
-    .lk_tag         (relay_lk_tag[0]),
+    .lk_valid       (bank_lk_valid[3]),
+    .lk_row         (bank_lk_row[3]),
+    .lk_tag         (bank_lk_tag[3]),
     .lk_credit      (bank_lk_credit[3]),
-    .gb_valid       (relay_gb_valid[3]),
-    .gb_first       (relay_gb_first[0]),
-    .gb_last        (relay_gb_last[0]),
-    .gb_row         (relay_gb_row[0]),
-    .gb_epoch       (relay_gb_epoch[0]),
-    .gb_data        (relay_gb_data[0]),
+    .gb_valid       (bank_gb_valid[3]),
+    .gb_first       (bank_gb_first[3]),
+    .gb_last        (bank_gb_last[3]),
+    .gb_row         (bank_gb_row[3]),
+    .gb_epoch       (bank_gb_epoch[3]),
+    .gb_data        (bank_gb_data[3]),
     .gb_credit      (bank_gb_credit[3]),
-    .cfg_pair_valid (relay_cfg_valid[0]),
-    .cfg_pair_slot  (relay_cfg_slot[0]),
-    .cfg_beta       (relay_gb_data[0][31:0]),
-    .cfg_eta        (relay_gb_data[0][63:32]),
-    .flush_start    (relay_flush_start[0]),
+    .cfg_pair_valid (bank_cfg_valid[3]),
+    .cfg_pair_slot  (bank_cfg_slot[3]),
+    .cfg_beta       (bank_gb_data[3][31:0]),
+    .cfg_eta        (bank_gb_data[3][63:32]),
+    .flush_start    (bank_flush_start[3]),
     .flush_done     (bank_flush_done[3]),
     .epoch_busy     (bank_epoch_busy[3]),
     .ev_hit         (bank_ev_hit[3]),
@@ -602,22 +745,22 @@ module emc_top
     .scan_en        (scan_en),
     .scan_in        (bank_scan[4]),
     .scan_out       (bank_scan[5]),
-    .lk_valid       (relay_lk_valid[4]),
-    .lk_row         (relay_lk_row[1]),
-    .lk_tag         (relay_lk_tag[1]),
+    .lk_valid       (bank_lk_valid[4]),
+    .lk_row         (bank_lk_row[4]),
+    .lk_tag         (bank_lk_tag[4]),
     .lk_credit      (bank_lk_credit[4]),
-    .gb_valid       (relay_gb_valid[4]),
-    .gb_first       (relay_gb_first[1]),
-    .gb_last        (relay_gb_last[1]),
-    .gb_row         (relay_gb_row[1]),
-    .gb_epoch       (relay_gb_epoch[1]),
-    .gb_data        (relay_gb_data[1]),
+    .gb_valid       (bank_gb_valid[4]),
+    .gb_first       (bank_gb_first[4]),
+    .gb_last        (bank_gb_last[4]),
+    .gb_row         (bank_gb_row[4]),
+    .gb_epoch       (bank_gb_epoch[4]),
+    .gb_data        (bank_gb_data[4]),
     .gb_credit      (bank_gb_credit[4]),
-    .cfg_pair_valid (relay_cfg_valid[1]),
-    .cfg_pair_slot  (relay_cfg_slot[1]),
-    .cfg_beta       (relay_gb_data[1][31:0]),
-    .cfg_eta        (relay_gb_data[1][63:32]),
-    .flush_start    (relay_flush_start[1]),
+    .cfg_pair_valid (bank_cfg_valid[4]),
+    .cfg_pair_slot  (bank_cfg_slot[4]),
+    .cfg_beta       (bank_gb_data[4][31:0]),
+    .cfg_eta        (bank_gb_data[4][63:32]),
+    .flush_start    (bank_flush_start[4]),
     .flush_done     (bank_flush_done[4]),
     .epoch_busy     (bank_epoch_busy[4]),
     .ev_hit         (bank_ev_hit[4]),
@@ -653,22 +796,22 @@ module emc_top
     .scan_en        (scan_en),
     .scan_in        (bank_scan[5]),
     .scan_out       (bank_scan[6]),
-    .lk_valid       (relay_lk_valid[5]),
-    .lk_row         (relay_lk_row[1]),
-    .lk_tag         (relay_lk_tag[1]),
+    .lk_valid       (bank_lk_valid[5]),
+    .lk_row         (bank_lk_row[5]),
+    .lk_tag         (bank_lk_tag[5]),
     .lk_credit      (bank_lk_credit[5]),
-    .gb_valid       (relay_gb_valid[5]),
-    .gb_first       (relay_gb_first[1]),
-    .gb_last        (relay_gb_last[1]),
-    .gb_row         (relay_gb_row[1]),
-    .gb_epoch       (relay_gb_epoch[1]),
-    .gb_data        (relay_gb_data[1]),
+    .gb_valid       (bank_gb_valid[5]),
+    .gb_first       (bank_gb_first[5]),
+    .gb_last        (bank_gb_last[5]),
+    .gb_row         (bank_gb_row[5]),
+    .gb_epoch       (bank_gb_epoch[5]),
+    .gb_data        (bank_gb_data[5]),
     .gb_credit      (bank_gb_credit[5]),
-    .cfg_pair_valid (relay_cfg_valid[1]),
-    .cfg_pair_slot  (relay_cfg_slot[1]),
-    .cfg_beta       (relay_gb_data[1][31:0]),
-    .cfg_eta        (relay_gb_data[1][63:32]),
-    .flush_start    (relay_flush_start[1]),
+    .cfg_pair_valid (bank_cfg_valid[5]),
+    .cfg_pair_slot  (bank_cfg_slot[5]),
+    .cfg_beta       (bank_gb_data[5][31:0]),
+    .cfg_eta        (bank_gb_data[5][63:32]),
+    .flush_start    (bank_flush_start[5]),
     .flush_done     (bank_flush_done[5]),
     .epoch_busy     (bank_epoch_busy[5]),
     .ev_hit         (bank_ev_hit[5]),
@@ -704,22 +847,22 @@ module emc_top
     .scan_en        (scan_en),
     .scan_in        (bank_scan[6]),
     .scan_out       (bank_scan[7]),
-    .lk_valid       (relay_lk_valid[6]),
-    .lk_row         (relay_lk_row[1]),
-    .lk_tag         (relay_lk_tag[1]),
+    .lk_valid       (bank_lk_valid[6]),
+    .lk_row         (bank_lk_row[6]),
+    .lk_tag         (bank_lk_tag[6]),
     .lk_credit      (bank_lk_credit[6]),
-    .gb_valid       (relay_gb_valid[6]),
-    .gb_first       (relay_gb_first[1]),
-    .gb_last        (relay_gb_last[1]),
-    .gb_row         (relay_gb_row[1]),
-    .gb_epoch       (relay_gb_epoch[1]),
-    .gb_data        (relay_gb_data[1]),
+    .gb_valid       (bank_gb_valid[6]),
+    .gb_first       (bank_gb_first[6]),
+    .gb_last        (bank_gb_last[6]),
+    .gb_row         (bank_gb_row[6]),
+    .gb_epoch       (bank_gb_epoch[6]),
+    .gb_data        (bank_gb_data[6]),
     .gb_credit      (bank_gb_credit[6]),
-    .cfg_pair_valid (relay_cfg_valid[1]),
-    .cfg_pair_slot  (relay_cfg_slot[1]),
-    .cfg_beta       (relay_gb_data[1][31:0]),
-    .cfg_eta        (relay_gb_data[1][63:32]),
-    .flush_start    (relay_flush_start[1]),
+    .cfg_pair_valid (bank_cfg_valid[6]),
+    .cfg_pair_slot  (bank_cfg_slot[6]),
+    .cfg_beta       (bank_gb_data[6][31:0]),
+    .cfg_eta        (bank_gb_data[6][63:32]),
+    .flush_start    (bank_flush_start[6]),
     .flush_done     (bank_flush_done[6]),
     .epoch_busy     (bank_epoch_busy[6]),
     .ev_hit         (bank_ev_hit[6]),
@@ -755,22 +898,22 @@ module emc_top
     .scan_en        (scan_en),
     .scan_in        (bank_scan[7]),
     .scan_out       (bank_scan[8]),
-    .lk_valid       (relay_lk_valid[7]),
-    .lk_row         (relay_lk_row[1]),
-    .lk_tag         (relay_lk_tag[1]),
+    .lk_valid       (bank_lk_valid[7]),
+    .lk_row         (bank_lk_row[7]),
+    .lk_tag         (bank_lk_tag[7]),
     .lk_credit      (bank_lk_credit[7]),
-    .gb_valid       (relay_gb_valid[7]),
-    .gb_first       (relay_gb_first[1]),
-    .gb_last        (relay_gb_last[1]),
-    .gb_row         (relay_gb_row[1]),
-    .gb_epoch       (relay_gb_epoch[1]),
-    .gb_data        (relay_gb_data[1]),
+    .gb_valid       (bank_gb_valid[7]),
+    .gb_first       (bank_gb_first[7]),
+    .gb_last        (bank_gb_last[7]),
+    .gb_row         (bank_gb_row[7]),
+    .gb_epoch       (bank_gb_epoch[7]),
+    .gb_data        (bank_gb_data[7]),
     .gb_credit      (bank_gb_credit[7]),
-    .cfg_pair_valid (relay_cfg_valid[1]),
-    .cfg_pair_slot  (relay_cfg_slot[1]),
-    .cfg_beta       (relay_gb_data[1][31:0]),
-    .cfg_eta        (relay_gb_data[1][63:32]),
-    .flush_start    (relay_flush_start[1]),
+    .cfg_pair_valid (bank_cfg_valid[7]),
+    .cfg_pair_slot  (bank_cfg_slot[7]),
+    .cfg_beta       (bank_gb_data[7][31:0]),
+    .cfg_eta        (bank_gb_data[7][63:32]),
+    .flush_start    (bank_flush_start[7]),
     .flush_done     (bank_flush_done[7]),
     .epoch_busy     (bank_epoch_busy[7]),
     .ev_hit         (bank_ev_hit[7]),
@@ -800,27 +943,6 @@ module emc_top
     .b_resp         (bank_b_resp[1])
   );
 
-  // response stations, one above each bank
-  logic [BANKS-1:0]                  station_valid;
-  logic [BANKS-1:0][RSP_BEAT_W-1:0]  station_beat;
-  logic [BANKS-1:0]                  station_pass;
-
-  for (genvar b = 0; b < BANKS; b++) begin : g_station
-    emc_station u_station (
-      .clk         (core_clk),
-      .rst_n       (unit_rst_n[b]),
-      .scan_en     (scan_en),
-      .bank_valid  (bank_rsp_valid[b]),
-      .bank_data   (bank_rsp_data[b]),
-      .bank_tag    (bank_rsp_tag[b]),
-      .bank_last   (bank_rsp_last[b]),
-      .bank_credit (bank_rsp_credit[b]),
-      .valid       (station_valid[b]),
-      .beat        (station_beat[b]),
-      .pass        (station_pass[b])
-    );
-  end
-
   // scan chains through the banks, and the top chains stitched after placement
   assign scan_out[BANK_CHAINS-1:0] = bank_scan[BANKS];
   assign scan_out[TOP_CHAINS-1:BANK_CHAINS] = scan_in[TOP_CHAINS-1:BANK_CHAINS];
@@ -831,6 +953,8 @@ module emc_top
   // registers stays under about 380 um: from a bank to its station, from a
   // station to its stage, from stage to stage, and on to the output FIFO at
   // the north-east corner.
+  localparam int WEST_BANKS = 4;
+
   logic                  merge_west_valid;
   logic [RSP_BEAT_W-1:0] merge_west_beat;
   logic                  merge_west_credit;
@@ -840,7 +964,7 @@ module emc_top
   logic                  unused_chain_credit;
 
   emc_rsp_merge #(
-    .BANK_INPUTS    (HALF),
+    .BANK_INPUTS    (WEST_BANKS),
     .CHAIN_INPUT    (1'b0),
     .CHAIN_DEPTH    (1),
     .OUT_CREDITS    (RSP_CHAIN_DEPTH),
@@ -849,9 +973,9 @@ module emc_top
     .clk           (core_clk),
     .rst_n         (unit_rst_n[UNIT_MERGE_WEST]),
     .scan_en       (scan_en),
-    .station_valid (station_valid[HALF-1:0]),
-    .station_beat  (station_beat[HALF-1:0]),
-    .station_pass  (station_pass[HALF-1:0]),
+    .station_valid (station_valid[WEST_BANKS-1:0]),
+    .station_beat  (station_beat[WEST_BANKS-1:0]),
+    .station_pass  (station_pass[WEST_BANKS-1:0]),
     .chain_valid   (1'b0),
     .chain_beat    ('0),
     .chain_credit  (unused_chain_credit),
@@ -861,7 +985,7 @@ module emc_top
   );
 
   emc_rsp_merge #(
-    .BANK_INPUTS    (HALF),
+    .BANK_INPUTS    (WEST_BANKS),
     .CHAIN_INPUT    (1'b1),
     .CHAIN_DEPTH    (RSP_CHAIN_DEPTH),
     .OUT_CREDITS    (RSP_OUT_DEPTH),
@@ -870,9 +994,9 @@ module emc_top
     .clk           (core_clk),
     .rst_n         (unit_rst_n[UNIT_MERGE_EAST]),
     .scan_en       (scan_en),
-    .station_valid (station_valid[BANKS-1:HALF]),
-    .station_beat  (station_beat[BANKS-1:HALF]),
-    .station_pass  (station_pass[BANKS-1:HALF]),
+    .station_valid (station_valid[BANKS-1:WEST_BANKS]),
+    .station_beat  (station_beat[BANKS-1:WEST_BANKS]),
+    .station_pass  (station_pass[BANKS-1:WEST_BANKS]),
     .chain_valid   (merge_west_valid),
     .chain_beat    (merge_west_beat),
     .chain_credit  (merge_west_credit),
@@ -899,6 +1023,8 @@ module emc_top
   );
 
   // AXI merge for the west and east halves
+  localparam int HALF = BANKS / 2;
+
   logic [1:0]                  chain_aw_valid;
   logic [1:0][BANK_ROW_W+2:0]  chain_aw;
   logic [1:0]                  chain_aw_credit;
