@@ -7,7 +7,9 @@ module emc_rsp_merge
   parameter bit CHAIN_INPUT = 1'b1,
   parameter int CHAIN_DEPTH = 5,
   parameter int OUT_CREDITS = 5,
+  parameter bit CHAIN_BYPASS = 1'b1,
   parameter bit CREDIT_AT_ONCE = 1'b1,
+  parameter bit OUT_REGISTER = 1'b1,
   parameter int BEAT_BITS = BEAT_W + REQ_TAG_W
 ) (
   input  logic                                  clk,
@@ -41,15 +43,30 @@ module emc_rsp_merge
   logic [BEAT_BITS-1:0]             chain_leg;
   logic [INPUTS-1:0]                grant;
 
-  // queue the chain, bypassed when empty
+  // Queue the chain. A queue that is bypassed when empty keeps the latency;
+  // one that is not ends the long wire from the stage before in a register,
+  // with no logic behind it. The queue's head reads as zero unless it is
+  // the candidate's beat.
   if (CHAIN_INPUT) begin : g_chain
     logic                 chain_empty;
     logic [BEAT_BITS-1:0] chain_head;
     logic                 chain_push;
     logic                 chain_pop;
+    logic                 head_enable;
 
-    assign chain_push = chain_valid && !(grant[0] && chain_empty);
-    assign chain_pop = grant[0] && !chain_empty;
+    if (CHAIN_BYPASS) begin : g_bypass
+      assign chain_push = chain_valid && !(grant[0] && chain_empty);
+      assign chain_pop = grant[0] && !chain_empty;
+      assign head_enable = candidate[0] && !chain_empty;
+      assign avail[0] = !chain_empty || chain_valid;
+      assign chain_leg = chain_head | ((candidate[0] && chain_empty) ? chain_beat : '0);
+    end else begin : g_queued
+      assign chain_push = chain_valid;
+      assign chain_pop = grant[0];
+      assign head_enable = candidate[0];
+      assign avail[0] = !chain_empty;
+      assign chain_leg = chain_head;
+    end
 
     emc_fifo #(
       .WIDTH (BEAT_BITS),
@@ -61,15 +78,11 @@ module emc_rsp_merge
       .push        (chain_push),
       .push_data   (chain_beat),
       .pop         (chain_pop),
-      .head_enable (candidate[0] && !chain_empty),
+      .head_enable (head_enable),
       .head_data   (chain_head),
       .empty       (chain_empty),
       .full        ()
     );
-
-    // The queue's head reads as zero unless it is the candidate's beat.
-    assign avail[0] = !chain_empty || chain_valid;
-    assign chain_leg = chain_head | ((candidate[0] && chain_empty) ? chain_beat : '0);
 
     // return a chain credit for every chain beat passed on
     always_ff @(posedge clk) begin
@@ -96,7 +109,8 @@ module emc_rsp_merge
   // now, but for the candidate while its beats may be leaving; every other
   // input then holds the first beat of a response, because a response once
   // started leaves whole. With nothing picked the candidate is the chain,
-  // whose beat then goes through as it arrives, which keeps the hit latency.
+  // whose beat then leaves as soon as it is here, which keeps the hit
+  // latency.
   localparam logic [INPUTS-1:0] IDLE_CANDIDATE = CHAIN_INPUT ? INPUTS'(1) : '0;
 
   logic [INPUTS-1:0] pick_next;
@@ -189,21 +203,28 @@ module emc_rsp_merge
     end
   end
 
-  // The beat register is held inverted. The kit's flops have only an
-  // inverting output, and the select above gives the inverse as cheaply, so
-  // the next stage's queue then takes every bit without an inverter.
-  logic [BEAT_BITS-1:0] out_beat_n;
+  // A stage that writes straight into the output FIFO passes the beat on
+  // in the cycle it is sent. Otherwise the beat register is held inverted:
+  // the kit's flops have only an inverting output, and the select above
+  // gives the inverse as cheaply, so the next stage's queue then takes every
+  // bit without an inverter.
+  if (OUT_REGISTER) begin : g_out_register
+    logic [BEAT_BITS-1:0] out_beat_n;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= send;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_valid <= 1'b0;
+      end else begin
+        out_valid <= send;
+      end
+      out_beat_n <= ~beat;
     end
-    out_beat_n <= ~beat;
-  end
 
-  assign out_beat = ~out_beat_n;
+    assign out_beat = ~out_beat_n;
+  end else begin : g_out_direct
+    assign out_valid = send;
+    assign out_beat = beat;
+  end
 
   // beats of a response stay together
   granted_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & ~avail) == '0);

@@ -83,28 +83,30 @@ module emc_top
 
   // Depths of the queues between stages. A stage starts a response only
   // with four beats free ahead. The output FIFO's five cover that and its
-  // two-cycle credit loop, for a response every four cycles. The west stage
-  // counts its returned credits a cycle later, so the east stage's chain
-  // queue needs six for that rate. An AXI queue at the port is bypassed into
-  // its head, so two entries cover its loop.
-  localparam int RSP_CHAIN_DEPTH = 6;
-  localparam int RSP_OUT_DEPTH = 5;
+  // credit loop, for a response every four cycles. The west stage counts
+  // its returned credits a cycle later, so the east stage's chain queue
+  // needs six for that rate. An AXI queue at the port is bypassed into its
+  // head, so two entries cover its loop.
+  localparam int RSP_WEST_DEPTH = 4;
+  localparam int RSP_MIDDLE_DEPTH = 5;
+  localparam int RSP_OUT_DEPTH = 4;
   localparam int AXI_CHAIN_DEPTH = 2;
 
   // reset units, each beside its top unit
   localparam int UNIT_INPUT = 8;
   localparam int UNIT_REGS = 9;
   localparam int UNIT_MERGE_WEST = 10;
-  localparam int UNIT_MERGE_EAST = 11;
-  localparam int UNIT_RSP_OUT = 12;
-  localparam int UNIT_AXI_WEST = 13;
-  localparam int UNIT_AXI_EAST = 14;
-  localparam int UNIT_AXI_PORT = 15;
-  localparam int UNITS = 16;
+  localparam int UNIT_MERGE_MIDDLE = 11;
+  localparam int UNIT_MERGE_EAST = 12;
+  localparam int UNIT_RSP_OUT = 13;
+  localparam int UNIT_AXI_WEST = 14;
+  localparam int UNIT_AXI_EAST = 15;
+  localparam int UNIT_AXI_PORT = 16;
+  localparam int UNITS = 17;
 
   // bank whose station stage feeds each unit (units 0 to 7 are the stations)
   localparam logic [3*UNITS-1:0] UNIT_BANK = {
-    3'd3, 3'd6, 3'd1, 3'd7, 3'd5, 3'd3, 3'd3, 3'd3,
+    3'd3, 3'd6, 3'd1, 3'd7, 3'd6, 3'd4, 3'd2, 3'd3, 3'd3,
     3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0
   };
 
@@ -947,17 +949,25 @@ module emc_top
   assign scan_out[BANK_CHAINS-1:0] = bank_scan[BANKS];
   assign scan_out[TOP_CHAINS-1:BANK_CHAINS] = scan_in[TOP_CHAINS-1:BANK_CHAINS];
 
-  // Merge responses eastwards in two stages, near x = 700 um and 1,070 um.
-  // The west stations stand halfway between their banks and the west stage,
-  // and the east ones beside the east stage, so that every wire between
-  // registers stays under about 380 um: from a bank to its station, from a
-  // station to its stage, from stage to stage, and on to the output FIFO at
-  // the north-east corner.
+  // Merge responses eastwards in three stages, each among the stations of
+  // the banks it takes. No stage has a beat register of its own: each
+  // writes straight into the next one's chain queue, and the east stage
+  // into the output FIFO in the north-east corner, so every wire between
+  // stages ends in a queue that stands where its beats are used. The west
+  // stage takes banks 0 to 3, the middle stage banks 4 and 5, and the east
+  // stage banks 6 and 7.
   localparam int WEST_BANKS = 4;
+  localparam int MIDDLE_BANKS = 2;
+  localparam int EAST_BANKS = BANKS - WEST_BANKS - MIDDLE_BANKS;
+  localparam int MIDDLE_FIRST = WEST_BANKS;
+  localparam int EAST_FIRST = WEST_BANKS + MIDDLE_BANKS;
 
   logic                  merge_west_valid;
   logic [RSP_BEAT_W-1:0] merge_west_beat;
   logic                  merge_west_credit;
+  logic                  merge_middle_valid;
+  logic [RSP_BEAT_W-1:0] merge_middle_beat;
+  logic                  merge_middle_credit;
   logic                  merge_east_valid;
   logic [RSP_BEAT_W-1:0] merge_east_beat;
   logic                  merge_east_credit;
@@ -967,8 +977,10 @@ module emc_top
     .BANK_INPUTS    (WEST_BANKS),
     .CHAIN_INPUT    (1'b0),
     .CHAIN_DEPTH    (1),
-    .OUT_CREDITS    (RSP_CHAIN_DEPTH),
-    .CREDIT_AT_ONCE (1'b0)
+    .CHAIN_BYPASS   (1'b0),
+    .OUT_CREDITS    (RSP_WEST_DEPTH),
+    .CREDIT_AT_ONCE (1'b0),
+    .OUT_REGISTER   (1'b0)
   ) u_rsp_merge_west (
     .clk           (core_clk),
     .rst_n         (unit_rst_n[UNIT_MERGE_WEST]),
@@ -985,21 +997,46 @@ module emc_top
   );
 
   emc_rsp_merge #(
-    .BANK_INPUTS    (WEST_BANKS),
+    .BANK_INPUTS    (MIDDLE_BANKS),
     .CHAIN_INPUT    (1'b1),
-    .CHAIN_DEPTH    (RSP_CHAIN_DEPTH),
+    .CHAIN_DEPTH    (RSP_WEST_DEPTH),
+    .CHAIN_BYPASS   (1'b0),
+    .OUT_CREDITS    (RSP_MIDDLE_DEPTH),
+    .CREDIT_AT_ONCE (1'b1),
+    .OUT_REGISTER   (1'b0)
+  ) u_rsp_merge_middle (
+    .clk           (core_clk),
+    .rst_n         (unit_rst_n[UNIT_MERGE_MIDDLE]),
+    .scan_en       (scan_en),
+    .station_valid (station_valid[MIDDLE_FIRST +: MIDDLE_BANKS]),
+    .station_beat  (station_beat[MIDDLE_FIRST +: MIDDLE_BANKS]),
+    .station_pass  (station_pass[MIDDLE_FIRST +: MIDDLE_BANKS]),
+    .chain_valid   (merge_west_valid),
+    .chain_beat    (merge_west_beat),
+    .chain_credit  (merge_west_credit),
+    .out_valid     (merge_middle_valid),
+    .out_beat      (merge_middle_beat),
+    .out_credit    (merge_middle_credit)
+  );
+
+  emc_rsp_merge #(
+    .BANK_INPUTS    (EAST_BANKS),
+    .CHAIN_INPUT    (1'b1),
+    .CHAIN_DEPTH    (RSP_MIDDLE_DEPTH),
+    .CHAIN_BYPASS   (1'b0),
     .OUT_CREDITS    (RSP_OUT_DEPTH),
-    .CREDIT_AT_ONCE (1'b1)
+    .CREDIT_AT_ONCE (1'b1),
+    .OUT_REGISTER   (1'b0)
   ) u_rsp_merge_east (
     .clk           (core_clk),
     .rst_n         (unit_rst_n[UNIT_MERGE_EAST]),
     .scan_en       (scan_en),
-    .station_valid (station_valid[BANKS-1:WEST_BANKS]),
-    .station_beat  (station_beat[BANKS-1:WEST_BANKS]),
-    .station_pass  (station_pass[BANKS-1:WEST_BANKS]),
-    .chain_valid   (merge_west_valid),
-    .chain_beat    (merge_west_beat),
-    .chain_credit  (merge_west_credit),
+    .station_valid (station_valid[BANKS-1:EAST_FIRST]),
+    .station_beat  (station_beat[BANKS-1:EAST_FIRST]),
+    .station_pass  (station_pass[BANKS-1:EAST_FIRST]),
+    .chain_valid   (merge_middle_valid),
+    .chain_beat    (merge_middle_beat),
+    .chain_credit  (merge_middle_credit),
     .out_valid     (merge_east_valid),
     .out_beat      (merge_east_beat),
     .out_credit    (merge_east_credit)
