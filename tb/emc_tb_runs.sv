@@ -1004,7 +1004,6 @@ package emc_tb_runs;
           fail($sformatf("ordering: the slow fill of bank %0d ended before its probes were answered", b));
         end
       end
-      settle(1);
       foreach (slow[b]) begin
         void'(lookup(slow[b]));
       end
@@ -1018,8 +1017,8 @@ package emc_tb_runs;
       same_edge = 0;
       pairs = 0;
       for (int phase = 0; phase < 4; phase++) begin
-        read_latency_min = 2000;
-        read_latency_max = 2000;
+        read_latency_min = 1800;
+        read_latency_max = 1800;
         for (int b = 0; b < 8; b++) begin
           for (int k = 0; k < 4 * phase; k++) begin
             void'(gradient(row_of(b, 15, 1410 + phase)));
@@ -1054,7 +1053,10 @@ package emc_tb_runs;
             fail($sformatf("ordering: the slow fill of bank %0d ended before its pairs behind %0d rows", b, 4 * phase));
           end
         end
-        settle(1);
+
+        // let the slow rows of each bank leave the lanes
+        settle(0);
+        cycles(4 * phase * ROW_CYCLES + 100);
       end
       note($sformatf("ordering: %0d of %0d pairs in every slot taken at the same edge", same_edge, pairs));
       if (same_edge < pairs / 2) begin
