@@ -230,12 +230,14 @@ Runs
        outstanding and responses are owed. During the reset the ring passes
        frames and is asked twice. The first lookup and gradient row, to both
        end banks, are offered from before the release. A second reset
-       follows four writes, with a flush command crossing.
+       follows four writes, with a flush command crossing and the four ways of
+       one set in every bank waiting for fills.
      - No transfer and every valid and ready 0 from the third edge, no change
        between edges, status 01 at once during the reset, the first accesses
        taken within 24 edges, registers at their reset values, no flush
        after the reset, every line back to memory's value, no write-back of a
-       line dirtied before the reset, counters, memory after a flush.
+       line dirtied before the reset, lookups to the set whose fills the
+       reset cut off answered, counters, memory after a flush.
      - DR-6, DR-7, DR-11, R2-2, R2-3
    * - ``ring_reset``
      - With core traffic running, resets the ring after three and after four
@@ -569,8 +571,9 @@ Cases for mutants
 The sign-off check of mutants changes one bit of the RTL at a time and needs a
 run to fail. The cases below were added where the runs passed on a mutant.
 Each was seen to fail on its mutant, in the mutated design of the sign-off
-check built with the bench, and each checks a rule of Interface rather than
-the mutated logic.
+check built with the bench, or where the table says so on a change made by
+hand in a copy of the RTL. Each checks a rule of Interface rather than the
+mutated logic.
 
 .. list-table::
    :header-rows: 1
@@ -607,6 +610,10 @@ the mutated logic.
      - ``starve``
      - a response entry's check flag kept set after the lookup arrives
      - a lookup that returns the line that the entry read before
+   * - the four ways of a set filling at a core reset
+     - ``core_reset``
+     - the fill-pending bits left out of the reset (a change made by hand)
+     - lookups to that set never answered
 
 Mutants left alive
 ------------------

@@ -636,6 +636,25 @@ package emc_tb_runs;
       make_dirty(rows);
       set_pair(32'h3F70_0000, 32'h3C00_0000);
       set_pair(32'h3F68_0000, 32'h3C08_0000);
+
+      // three lookups and a gradient row leave every way of one set in each
+      // bank waiting for a fill when the reset comes
+      read_latency_min = 400;
+      read_latency_max = 400;
+      for (int j = 0; j < 3; j++) begin
+        for (int b = 0; b < 8; b++) begin
+          void'(lookup(row_of(b, 28, 1810 + j)));
+        end
+      end
+      for (int b = 0; b < 8; b++) begin
+        void'(gradient(row_of(b, 28, 1813)));
+      end
+      while ((lookup_queue.size() > 0) || req_driver_busy || (grad_queue.size() > 0) || grad_driver_busy) begin
+        @(core_tick);
+      end
+      cycles(10);
+      read_latency_min = 40;
+      read_latency_max = 80;
       flush_running = 1;
       request = ring_send(1, REG_COMMAND, 32'h2);
       while (!request.sent) begin
@@ -661,6 +680,9 @@ package emc_tb_runs;
       expect_register(REG_ETA_NEXT, ETA_RESET, "core_reset after a flush crossing");
       foreach (rows[i]) begin
         void'(lookup(rows[i]));
+      end
+      for (int b = 0; b < 8; b++) begin
+        void'(lookup(row_of(b, 28, 1814)));
       end
       settle(1);
       check_counters("core_reset after a flush crossing");
