@@ -1129,28 +1129,33 @@ package emc_tb_runs;
       aw_ready_percent = 100;
       note($sformatf("axi: %0d fetches checked behind their victims", victim_checks));
 
-      // fetch a row whose write-back still waits for its response
+      // fetch a row whose write-back still waits for its response, in
+      // every bank
       write_latency_min = 150;
       write_latency_max = 200;
-      for (int j = 0; j < 4; j++) begin
-        held.push_back(row_of(3, 9, 740 + j));
-      end
-      make_dirty(held);
-      void'(lookup(row_of(3, 9, 750)));
-      found = 0;
-      for (int waited = 0; (waited < 400) && (found == 0); waited++) begin
-        @(core_tick);
-        foreach (held[j]) begin
-          if (row_writebacks.exists(held[j])) begin
-            evicted = held[j];
-            found = 1;
-          end
+      for (int b = 0; b < 8; b++) begin
+        for (int j = 0; j < 4; j++) begin
+          held.push_back(row_of(b, 9, 740 + j));
         end
       end
-      if (found == 0) begin
-        fail("axi: no dirty line was written back for a fetch into a full set");
-      end else begin
-        first_lookup_of_evicted(evicted);
+      make_dirty(held);
+      for (int b = 0; b < 8; b++) begin
+        void'(lookup(row_of(b, 9, 750)));
+        found = 0;
+        for (int waited = 0; (waited < 400) && (found == 0); waited++) begin
+          @(core_tick);
+          foreach (held[j]) begin
+            if ((bank_of(held[j]) == b) && row_writebacks.exists(held[j])) begin
+              evicted = held[j];
+              found = 1;
+            end
+          end
+        end
+        if (found == 0) begin
+          fail($sformatf("axi: bank %0d wrote back no dirty line for a fetch into a full set", b));
+        end else begin
+          first_lookup_of_evicted(b, evicted);
+        end
       end
       settle(1);
       write_latency_min = 6;
@@ -1209,11 +1214,11 @@ package emc_tb_runs;
 
     // Look up every row of the set at once, so the evicted one is fetched
     // again while its write response is still owed
-    task first_lookup_of_evicted(index_t evicted);
+    task first_lookup_of_evicted(int bank, index_t evicted);
       int id;
       id = lookup(evicted);
       for (int j = 0; j < 3; j++) begin
-        void'(lookup(row_of(3, 9, 740 + j)));
+        void'(lookup(row_of(bank, 9, 740 + j)));
       end
       settle(0);
       if (!row_b_edge.exists(evicted) || !lookup_accept_edge.exists(id) || (lookup_accept_edge[id] >= row_b_edge[evicted])) begin
