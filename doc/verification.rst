@@ -277,7 +277,7 @@ Runs
        readiness. In every bank, a dirty line is evicted with write responses
        delayed by 150 to 200 cycles and looked up again at once. A fetch and a
        write-back end with error responses. Reads of all banks interleave
-       with gaps.
+       with gaps. Hits in every bank while a fill of the same bank is written.
      - Victim AW and last W before the fetch's AR, no fetch before the write
        response of its row, the lookup arriving before that response,
        ``AXI_ERRORS`` and ``STATUS.AXI_ERROR`` and its clearing, interleaving
@@ -619,6 +619,10 @@ mutated logic.
      - ``axi``
      - the row compare that holds a fetch behind its row's write response
      - a fetch before the write response of its row's write-back
+   * - hits while a fill is written
+     - ``axi``
+     - the fill's weight write left out of the lookup's grant
+     - a lookup that returns a word of the fill
 
 Mutants left alive
 ------------------
