@@ -278,10 +278,11 @@ Runs
        delayed by 150 to 200 cycles and looked up again at once. A fetch and a
        write-back end with error responses. Reads of all banks interleave
        with gaps. Hits in every bank while a fill of the same bank is written.
+       A fetch of every bank held at the port by ``axi_arready`` at 0.
      - Victim AW and last W before the fetch's AR, no fetch before the write
        response of its row, the lookup arriving before that response,
        ``AXI_ERRORS`` and ``STATUS.AXI_ERROR`` and its clearing, interleaving
-       seen, counters, memory after a flush.
+       seen, eight fetches after the hold, counters, memory after a flush.
      - DR-4, R2-6, AXI rules
    * - ``flush``
      - Five trials, each with 24 dirty lines and back-to-back gradient rows,
@@ -623,6 +624,10 @@ mutated logic.
      - ``axi``
      - the fill's weight write left out of the lookup's grant
      - a lookup that returns a word of the fill
+   * - fetches held at the port
+     - ``axi``
+     - a pointer bit of a read address queue at the port
+     - a second read of one ID while the first is outstanding
 
 Mutants left alive
 ------------------

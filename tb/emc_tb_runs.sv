@@ -1095,6 +1095,7 @@ package emc_tb_runs;
       index_t cold;
       int banks[3];
       int found;
+      int fetches;
       logic [31:0] value;
       banks = '{1, 2, 0};
 
@@ -1222,6 +1223,20 @@ package emc_tb_runs;
           end
         end
         settle(0);
+      end
+
+      // a fetch of every bank waits at the port while axi_arready is low,
+      // so the port's read address queues fill to the last entry
+      fetches = ar_count;
+      ar_ready_percent = 0;
+      for (int b = 0; b < 8; b++) begin
+        void'(lookup(row_of(b, 18, 790)));
+      end
+      cycles(150);
+      ar_ready_percent = 100;
+      settle(0);
+      if (ar_count - fetches != 8) begin
+        fail($sformatf("axi: %0d fetches after eight held at the port", ar_count - fetches));
       end
       check_counters("axi");
       flush_and_check("axi");
