@@ -297,10 +297,11 @@ Runs
      - DR-8, counterexample 3
    * - ``commit``
      - Three commits during sustained traffic. Then one bank's queue is
-       filled and three commits follow each other. Last, a pair whose
+       filled and three commits follow each other. Then a pair whose
        ``eta`` (0x3C400000) ends in 22 zero bits, and one row in each bank
        whose eight words each hold an element where ``eta * m'`` is an exact
-       tie and the weight is close to that product.
+       tie and the weight is close to that product. Then two rows of each
+       bank, the second 32 to 55 cycles behind the first.
      - Every row uses one pair whole, the first two quick commits performed,
        the third refused with status 10 while the old rows must still be in
        the lanes, the tie rows against the model, memory after each flush.
@@ -628,6 +629,11 @@ mutated logic.
      - ``axi``
      - a pointer bit of a read address queue at the port
      - a second read of one ID while the first is outstanding
+   * - rows spaced 32 to 55 cycles apart
+     - ``commit``
+     - lane 0's notice of its coming write, which keeps a new row's read off
+       that macro
+     - a row updated from a word read in the cycle of a write
 
 Mutants left alive
 ------------------

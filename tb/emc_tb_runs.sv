@@ -1476,6 +1476,42 @@ package emc_tb_runs;
       settle(0);
       flush_and_check("commit behind a full queue");
       tie_rows();
+      spaced_rows();
+    endtask
+
+    // Two rows to different lines of each bank, the second one 32 to 55
+    // cycles behind the first, so that at some spacing the second row reads
+    // a macro in the cycle where the first row's last writes reach it
+    task spaced_rows();
+      index_t first[8];
+      index_t second[8];
+      int id;
+      for (int b = 0; b < 8; b++) begin
+        first[b] = row_of(b, 26, 1520);
+        second[b] = row_of(b, 27, 1521);
+        void'(lookup(first[b]));
+        void'(lookup(second[b]));
+      end
+      settle(0);
+      for (int spacing = 0; spacing < 24; spacing++) begin
+        for (int b = 0; b < 8; b++) begin
+          void'(gradient(first[b]));
+        end
+        for (int b = 0; b < 8; b++) begin
+          id = gradient(second[b]);
+          if (b == 0) begin
+            grad_queue[grad_queue.size() - 1].gap[0] = spacing;
+          end
+        end
+        cycles(140);
+      end
+      for (int b = 0; b < 8; b++) begin
+        void'(lookup(first[b]));
+        void'(lookup(second[b]));
+      end
+      settle(1);
+      note("commit: rows started behind a row in the lanes at 24 spacings done");
+      flush_and_check("commit with spaced rows");
     endtask
 
     // Rows whose eta * m' products fall exactly between two binary32 values.
