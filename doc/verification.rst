@@ -301,7 +301,9 @@ Runs
        ``eta`` (0x3C400000) ends in 22 zero bits, and one row in each bank
        whose eight words each hold an element where ``eta * m'`` is an exact
        tie and the weight is close to that product. Then two rows of each
-       bank, the second 32 to 55 cycles behind the first.
+       bank, the second 32 to 55 cycles behind the first, and two rows with
+       zeros, subnormals, infinities and NaNs in half their elements in every
+       bank.
      - Every row uses one pair whole, the first two quick commits performed,
        the third refused with status 10 while the old rows must still be in
        the lanes, the tie rows against the model, memory after each flush.
@@ -634,6 +636,10 @@ mutated logic.
      - lane 0's notice of its coming write, which keeps a new row's read off
        that macro
      - a row updated from a word read in the cycle of a write
+   * - special values in every bank
+     - ``commit``
+     - the NaN flag of one lane's ``w - eta * m'``
+     - an infinity where the quiet NaN belongs
 
 Mutants left alive
 ------------------

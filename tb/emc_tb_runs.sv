@@ -1477,6 +1477,30 @@ package emc_tb_runs;
       flush_and_check("commit behind a full queue");
       tie_rows();
       spaced_rows();
+      special_rows();
+    endtask
+
+    // Two gradient rows with zeros, subnormals, infinities and NaNs in half
+    // their elements, to one row of each bank
+    task special_rows();
+      index_t rows[8];
+      int id;
+      for (int b = 0; b < 8; b++) begin
+        rows[b] = row_of(b, 25, 1530);
+        void'(lookup(rows[b]));
+      end
+      settle(0);
+      for (int k = 0; k < 2; k++) begin
+        for (int b = 0; b < 8; b++) begin
+          id = gradient(rows[b], 0, -1, 4'b1000, 50);
+        end
+      end
+      for (int b = 0; b < 8; b++) begin
+        void'(lookup(rows[b], 0, id));
+      end
+      settle(1);
+      note("commit: rows with special values in every bank done");
+      flush_and_check("commit with special values");
     endtask
 
     // Two rows to different lines of each bank, the second one 32 to 55
