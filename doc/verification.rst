@@ -289,7 +289,9 @@ Runs
        the command sent at a different beat offset (0 to 3, and with gaps).
        Lookups to resident and new rows during the flush, a second command,
        and a gradient row offered after the answer. Then a flush while a row
-       waits 300 cycles for its second beat.
+       waits 300 cycles for its second beat. Last, five rows in one set of each
+       bank whose stored tags set each of the upper twelve bits, dirtied so
+       that one is evicted and four are written back by the flush walk.
      - The row in progress completes, no gradient row taken while
        ``FLUSH_BUSY`` reads 1, the second command refused while a line that
        was dirty before the first still waits for its write response, memory
@@ -640,6 +642,10 @@ mutated logic.
      - ``commit``
      - the NaN flag of one lane's ``w - eta * m'``
      - an infinity where the quiet NaN belongs
+   * - rows with the upper index bits set
+     - ``flush``
+     - the top bit of the flush walk's write-back row
+     - a write-back to the row without that bit
 
 Mutants left alive
 ------------------

@@ -1262,6 +1262,8 @@ package emc_tb_runs;
     // Flush at each beat offset of back-to-back gradient rows
     task run_flush();
       index_t rows[$];
+      index_t high[$];
+      int high_tags[5];
       index_t probe;
       ring_request command;
       ring_request second;
@@ -1371,6 +1373,30 @@ package emc_tb_runs;
         @(core_tick);
       end
       flush_and_check("flush in the middle of a row");
+
+      // Five rows in one set of each bank whose stored tags set the upper
+      // twelve bits in every pattern below, dirtied in turn, so that the first
+      // is written back as a victim. The other four are dirtied again for the
+      // flush walk to write back.
+      high_tags = '{23'h7F_F800, 23'h55_5000, 23'h2A_A800, 23'h7F_FFFF, 23'h40_0000};
+      high.delete();
+      for (int b = 0; b < 8; b++) begin
+        foreach (high_tags[k]) begin
+          high.push_back(row_of(b, 29, high_tags[k]));
+        end
+      end
+      foreach (high[i]) begin
+        void'(lookup(high[i]));
+        void'(gradient(high[i]));
+      end
+      settle(1);
+      foreach (high[i]) begin
+        if (i % 5 > 0) begin
+          void'(gradient(high[i]));
+        end
+      end
+      settle(1);
+      flush_and_check("flush of rows with high index bits");
     endtask
 
     // Commits during sustained traffic and behind a full queue
