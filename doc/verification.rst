@@ -672,7 +672,17 @@ them.
 * The write-back engine's block of a fetch by a pending write response,
   widened to every row. The fetch waits for every write response instead of
   its own row's, which Interface allows.
-* A pseudo-LRU bit, which changes only which way is evicted.
+* A pseudo-LRU bit, or its reset, which changes only which way is evicted.
+* The fill-pending bits held at 0. A filling way always has a holder as well,
+  the request that allocated it, which keeps it from hits and from being a
+  victim.
+* One fill-pending bit set by the reset. Its set then works with three ways,
+  which costs only fetches.
+* The valid bit in the flush walk's dirty test. A line is dirty only while it
+  is valid, because the reset clears both and only an allocation sets valid.
+* The threshold at which the queue counts as crowded, one entry lower, and a
+  slot's reader bits left out of the reset, which each arriving row sets
+  anew. The first only delays the lanes.
 * The exponent of a lane's sum that carries twice, once in the addition and
   once in the rounding. That needs a sum within half a unit of the next power
   of two, which a BF16 operand and a binary32 one never reach, and each sum of
