@@ -625,9 +625,9 @@ module tb_bank;
       settle();
       rsp_stall = 1;
       answered = responses;
-      lookup(row_of(200 + i, 8));
-      lookup(row_of(300 + i, 9));
-      wait (responses == answered + 2);
+      for (int k = 0; k < STATION_RSP_CREDITS / ROW_BEATS; k++)
+        lookup(row_of(200 + 100 * k + i, 8 + k));
+      wait (responses == answered + STATION_RSP_CREDITS / ROW_BEATS);
       case (i % 3)
         0: begin
           lookup(target);
