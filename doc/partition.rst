@@ -7,7 +7,11 @@ top adds the bank bits. All ports are synchronous to ``core_clk``. Every
 output of the bank comes from a register, and every input goes to a register
 or a macro's own input register through a little logic: ``lk_valid``,
 ``lk_row`` and ``gb_first`` steer the tag macros' address and enable, so the
-top must drive them from a register close to the bank's north edge. The other
+top must drive them from a register close to the bank's north edge. The
+bank's timing views give the others large setup times too (about 350 ps on
+``gb_valid``, ``gb_last``, ``r_valid`` and ``r_last``, 220 to 320 ps on
+``gb_epoch`` and ``b_valid``), so every link input is driven from a register
+of the top with a short wire. The other
 side of each link is a register of the top, so every link is register to
 register. Signal names below are the ports of ``rtl/emc_bank.sv``.
 
@@ -38,10 +42,12 @@ first beat only when it holds a gradient credit for the bank. The bank starts
 with ``QUEUE_ROWS`` (16) credits at the top, one per queue slot, and returns
 one by a pulse of ``gb_credit`` when the lanes have written the last word of
 a row. Only a first beat needs a credit: the later beats of a row that has
-started are never held, whatever lookup waits ahead of them at the top. A lookup and a gradient beat in the same cycle are ordered gradient
-first. In every other case the cycle of arrival is the acceptance order,
-because both paths from the top's input stage to every bank have the same
-fixed latency and never stall.
+started are never held, whatever lookup waits ahead of them at the top. A
+lookup and a gradient beat in the same cycle are ordered gradient first. In
+every other case the cycle of arrival is the acceptance order, because both
+paths from the top's input stage to a bank have the same fixed latency and
+never stall. That latency is 2 cycles for banks 0 to 4 and 3 for banks 5 to
+7.
 
 Coefficients and flush
 ----------------------

@@ -127,24 +127,30 @@ Units of the top
      - job
    * - input stage
      - north band, west of centre
-     - Pin registers and input FIFOs of both links, the gradient beat count,
-       the epoch of each row, lookup and gradient credits for every bank, and
-       the order of forwarding.
-   * - request stages
-     - north band, near x = 340 um and x = 1,000 um
-     - One register stage for each half of the strip.
-   * - bus stations
+     - Pin registers of both links, the gradient beat count, the epoch of
+       each row, lookup and gradient credits for every bank, and the order of
+       forwarding. A lookup or first beat is taken only while every bank has
+       a spare credit of its kind, so no accepted request waits for a credit.
+   * - near relay
+     - north band, over banks 2 to 4
+     - Registers the request, gradient, coefficient and flush fields once and
+       drives banks 0 to 4 directly.
+   * - far relay and far stations
+     - north band, over banks 5 to 7
+     - The far relay registers the same fields, and a station above each of
+       banks 5 to 7 registers them again next to the bank's pins.
+   * - bank stations
      - north band, over each bank
-     - Register the request, gradient, coefficient and flush paths into the
-       bank, and its credits, events and status on the way back.
+     - Register the bank's response beats, credits, events and status on the
+       way back.
    * - response merge stages
-     - north band, over banks 0 to 2, 3 and 4, and 5 to 7
-     - Queue each bank's response beats against the credits they grant, and
-       merge them eastwards into one chain.
+     - north band, over banks 0 to 3, 4 and 5, and 6 and 7
+     - Merge whole responses eastwards. Each stage writes straight into the
+       queue of the next, and the east stage into the output FIFO.
    * - output FIFO
      - north band, east end
-     - Holds eight beats next to the response pins. ``rsp_ready`` reads it
-       directly.
+     - Holds four beats and its head next to the response pins.
+       ``rsp_ready`` reads it directly.
    * - AXI merges
      - south band, one for each half
      - Queue each bank's AW, W and AR items against the credits they grant,
@@ -152,12 +158,13 @@ Units of the top
    * - AXI port
      - south band, centre
      - Keeps the order at the port, and returns R and B to the bank that the
-       ID names. The AXI ready inputs read small FIFOs next to their pins
+       ID names. The AXI ready inputs read small queues next to their pins
        directly.
    * - register block
-     - north band, west end
+     - north band, beside the input stage
      - The registers, commit and flush control, and the counters, in the core
-       domain.
+       domain. It sits by the input stage, because the pair, commit and flush
+       signals between them take one cycle.
    * - ring node
      - west end
      - Forwards frames and carries register accesses across to the core
@@ -167,10 +174,9 @@ Units of the top
      - The synchronizers and port gates of both resets, and the core reset
        pipeline to every bank.
 
-Every queue for a bank holds as many items of its channel as it grants the
-bank credits (see `Bank partition ports <partition.html>`_). Each stage
-forwards only against the credits of the stage ahead, so nothing between a
-bank and the pins ever stalls with data on a wire.
+Each stage forwards only against the credits of the stage ahead, so nothing
+between a bank and the pins ever stalls with data on a wire. A station holds
+exactly one response (four beats), the bank's response credits.
 
 Units of the bank
 -----------------
@@ -231,63 +237,37 @@ Hit path
 --------
 
 A hit returns its first beat 13 cycles after it was accepted. Cycle 0 is the
-edge at which ``req_valid`` and ``req_ready`` are both sampled high. The path
-below is that of bank 0, the farthest from the response pins.
+edge at which ``req_valid`` and ``req_ready`` are both sampled high, and the
+first beat is transferred at edge 13 with ``rsp_ready`` high.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - register that holds the lookup or its first beat
-     - stretch
-   * - 0
-     - pin register of the input stage
-     - pin register to the bank's input register, 3 cycles
-   * - 1
-     - west request stage
-     -
-   * - 2
-     - station above bank 0
-     -
-   * - 3
-     - bank input register
-     - bank input register to the bank's response register, 5 cycles
-   * - 4
-     - tag read data, and the result of the in-flight and miss check
-     -
-   * - 5
-     - hit way
-     -
-   * - 6
-     - first weight read (beats 0 and 1)
-     -
-   * - 7
-     - second weight read (beats 2 and 3)
-     -
-   * - 8
-     - bank response register
-     - bank response register to the output register, 4 cycles
-   * - 9
-     - merge stage of banks 0 to 2
-     -
-   * - 10
-     - merge stage of banks 3 and 4
-     -
-   * - 11
-     - merge stage of banks 5 to 7
-     -
-   * - 12
-     - output FIFO register
-     - output register to the transfer, 1 cycle
-   * - 13
-     - transfer with ``rsp_ready`` high
-     -
+   * - stretch
+     - banks 0 to 4
+     - banks 5 to 7
+   * - pin register (edge 0) to the bank's input register
+     - 2 cycles, through the near relay
+     - 3 cycles, through the far relay and the bank's station
+   * - bank input register to the bank's response register (tag read and
+       check, hit way, two reads of the four weight macros)
+     - 6 cycles
+     - 6 cycles
+   * - bank response register to the transfer, through the station, the
+       merge stages and the output FIFO
+     - 5 cycles
+     - 4 cycles
+   * - total
+     - 13 cycles
+     - 13 cycles
 
-The sum is 3 + 5 + 4 + 1 = 13 cycles, with no cycle to spare. Banks nearer the
-east end join the merge chain further on and return sooner. Every bank's
-request path has the same two stages, its half's request stage and its own
-station, so the request latency is the same for all eight banks, as rule 2
-needs.
+Banks 0 to 4 are near enough to the input pins for one register stage, and
+they gain the cycle back on the longer way to the response pins in the
+north-east corner. Banks 5 to 7 are too far from the input pins for one stage
+and close to the response pins. Within each bank, lookups and gradient beats
+take the same path and the same number of cycles, so the order of rule 2
+holds at every bank. The testbench run ``test=latency`` measures 13 cycles
+at every bank, with no cycle to spare.
 
 Throughput
 ----------
@@ -679,19 +659,17 @@ responses of 1,024 bits and two line buffers of 2,048 bits), more than the
 therefore set from the first synthesis. The width stays that of the macro row,
 the height gives 52%, and the strip is checked against 6:1.
 
-Every top cell sits in the bands and the ring strip, and the top routes its
-east-west buses over the banks on M6 and M7. The tight spots are local, at
-the output FIFO in the last 100 um of the north band and at the AXI pin
-registers at the south centre. The response merge stages and the AXI merges
-hold up to eight beats for each bank, about 2,100 bits of response and 2,100
-bits of write data per bank, and their flops alone take about 40% of a band
-over the length of one bank. Over eight banks they come to about 33,500
-flops, more than the top's estimate of 15,000 cells, so the top's figures are
-corrected from the first synthesis as well.
+The top's cells sit in the bands, the channels between banks and the ring
+strip, and the top routes its east-west buses over the banks on M6 and M7.
+The tight spots are local, at the output FIFO in the last 100 um of the north
+band and at the AXI pin registers at the south centre. The stations hold one
+response of four beats for each bank and the AXI merges two write beats, so
+the top synthesizes to about 39,000 cells, more than its estimate of 15,000
+(see ``runs/size.rst``).
 
-Every register-to-register wire is kept to about 400 um, so that a repeated
-wire fits in the cycle with its stage's logic. On a strip of about 1,450 um
-the longest paths are these.
+Every register-to-register wire is kept to about 400 um where the RTL can
+fix it, so that a repeated wire fits in the cycle with its stage's logic.
+On a strip of about 1,550 um the longest paths are these.
 
 .. list-table::
    :header-rows: 1
@@ -699,15 +677,21 @@ the longest paths are these.
    * - path
      - distance
      - register hops
-   * - request, input stage to the station over bank 0 or bank 7
+   * - request, input stage to bank 0
      - about 700 um
-     - 2, through a request stage
+     - 2, through the near relay
+   * - request, input stage to bank 7
+     - about 900 um
+     - 3, through the far relay and bank 7's station
    * - response, bank 0 to the output FIFO
-     - about 1,300 um
-     - 4, through three merge stages
-   * - core reset, south centre to the station over bank 0 or bank 7
-     - about 650 um
-     - 2, through a quarter stage
+     - about 1,350 um
+     - 5, through its station and three merge stages
+   * - core reset, south centre to bank 0 or bank 7
+     - about 750 um
+     - 3, through the reset pipeline
+
+Placement has not yet held every register where these hops assume, and the
+top misses 1.0 GHz at placement (``runs/top_placement.rst``).
 
 Clocks
 ------
