@@ -402,6 +402,17 @@ cells, taps and macros, the banks at the top as macros.
      - not routed
      - 353,369, 89.6%
      - `top_placement.rst`
+   * - 10
+     - top
+     - ``98860c6``
+     - placement
+     - -261.4 (core_clk -261.4)
+     - -27,700
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - `top_retiming.rst`
 
 Up to run 5 the top's WNS was set by the scan enable's paths into the ring
 clock's flops, which the constraints then bound by one core period (see

@@ -1,0 +1,77 @@
+Top retiming after run 9
+========================
+
+Run 10 in the table of ``README.rst``.
+
+Run 9 placed the top of RTL commit ``2a3a20b`` at -399.6 ps on ``core_clk``.
+Its worst paths went from a station to the west response merge (-400 ps),
+from the west merge to the east merge (-300 ps), to the ``rsp_data`` outputs
+(-210 ps), and from the relay to ``u_bank_7`` (-185 ps). Two RTL changes
+followed, each measured on three placement seeds in a build folder of its own
+with the flow of that time:
+
+* The request path was split. The near relay drives banks 0 to 4 directly,
+  and a far relay feeds a station above each of banks 5 to 7, which registers
+  the request fields next to the bank's pins (``1b12edc``).
+* The response merge became three stages (banks 0 to 3, 4 and 5, 6 and 7),
+  each writing straight into the queue of the next, and the east stage into
+  the output FIFO in the north-east corner (``98860c6``).
+
+The same netlist moved by 100 to 300 ps between placement seeds, more than
+most single changes, so only the two together are counted as a gain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells at synthesis
+     - synthesis slack
+     - placed WNS, seeds 1, 2, 3
+   * - ``ee6f128``
+     - 38,879
+     - +33 ps
+     - -391, -551, -466 ps
+   * - ``1b12edc``
+     - 39,221
+     - -21 ps
+     - -441, -732, -541 ps
+   * - ``98860c6``
+     - 39,901
+     - +35 ps
+     - -298, -367, -245 ps
+
+The flow as committed placed ``98860c6`` at -261.4 ps (seed 1), TNS
+-27.7 ns, against -399.6 ps and -20.5 ns for run 9: fewer paths fail by
+much, more by a little. The worst paths that remain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack
+     - cause
+   * - west merge into the middle queue (307 endpoints)
+     - -261 ps
+     - the station's read select fans out (about 250 ps), then about 300 um
+   * - ``lookup_pin_index`` to ``req_ready_q``
+     - -261 ps
+     - the input stage's control placed at x = 900 um, its pins at 315 to
+       790 um
+   * - near relay to bank 0
+     - -251 to -106 ps
+     - the relay placed at x = 960 um
+   * - bank ``aw_valid`` to the AXI merge
+     - -205 ps
+     -
+   * - ``regs.flush_request``
+     - -190 ps
+     - the register block split between x = 140 and 960 um
+
+Global placement is driven by wire length at a density of 0.6, spills the
+top's logic into the channels and lets registers float along their paths. A
+trial with a timing-driven first placement gave -113 and -209 ps on the same
+netlist, and placement regions for the input stage, the near relay and the
+register block are the next step. The output FIFO's head registers lie
+between x = 1,179 and 1,500 um, so the B0 requirement that they sit within
+about 100 um of the response pins is not met yet. The response pins
+themselves meet their budget in every run.
