@@ -274,10 +274,11 @@ Runs
    * - ``axi``
      - Banks 1, 2 and 0 each fetch into a set of four dirty lines, first with
        ``axi_awready`` held low until W has passed, then with random W and AW
-       readiness. In every bank, a dirty line is evicted with write responses
-       delayed by 150 to 200 cycles and looked up again at once. A fetch and a
-       write-back end with error responses. Reads of all banks interleave
-       with gaps. Hits in every bank while a fill of the same bank is written.
+       readiness. In every bank, the four dirty lines of a set are evicted with
+       write responses delayed by 150 to 200 cycles and looked up again at
+       once. A fetch and a write-back end with error responses. Reads of all
+       banks interleave with gaps. Hits in every bank while a fill of the
+       same bank is written.
        A fetch of every bank held at the port by ``axi_arready`` at 0.
      - Victim AW and last W before the fetch's AR, no fetch before the write
        response of its row, the lookup arriving before that response,
@@ -621,9 +622,10 @@ mutated logic.
      - ``core_reset``
      - the fill-pending bits left out of the reset (a change made by hand)
      - lookups to that set never answered
-   * - a dirty line evicted and looked up again in every bank
+   * - four dirty lines evicted and looked up again in every bank
      - ``axi``
-     - the row compare that holds a fetch behind its row's write response
+     - the row compare of one of the four write-back entries that hold a
+       fetch behind its row's write response
      - a fetch before the write response of its row's write-back
    * - hits while a fill is written
      - ``axi``

@@ -1091,7 +1091,6 @@ package emc_tb_runs;
       index_t victims[$];
       index_t fetch[3];
       index_t held[$];
-      index_t evicted;
       index_t cold;
       int banks[3];
       int found;
@@ -1130,8 +1129,9 @@ package emc_tb_runs;
       aw_ready_percent = 100;
       note($sformatf("axi: %0d fetches checked behind their victims", victim_checks));
 
-      // fetch a row whose write-back still waits for its response, in
-      // every bank
+      // fetch rows whose write-backs still wait for their responses, in
+      // every bank: four new rows evict the four dirty lines of a set, whose
+      // write-backs then fill every entry that the bank keeps for them
       write_latency_min = 150;
       write_latency_max = 200;
       for (int b = 0; b < 8; b++) begin
@@ -1141,21 +1141,21 @@ package emc_tb_runs;
       end
       make_dirty(held);
       for (int b = 0; b < 8; b++) begin
-        void'(lookup(row_of(b, 9, 750)));
+        for (int j = 0; j < 4; j++) begin
+          void'(lookup(row_of(b, 9, 750 + j)));
+        end
         found = 0;
-        for (int waited = 0; (waited < 400) && (found == 0); waited++) begin
+        for (int waited = 0; (waited < 400) && (found < 4); waited++) begin
           @(core_tick);
-          foreach (held[j]) begin
-            if ((bank_of(held[j]) == b) && row_writebacks.exists(held[j])) begin
-              evicted = held[j];
-              found = 1;
-            end
+          found = 0;
+          for (int j = 0; j < 4; j++) begin
+            found += row_writebacks.exists(row_of(b, 9, 740 + j));
           end
         end
-        if (found == 0) begin
-          fail($sformatf("axi: bank %0d wrote back no dirty line for a fetch into a full set", b));
+        if (found < 4) begin
+          fail($sformatf("axi: bank %0d wrote back %0d of four dirty lines for fetches into a full set", b, found));
         end else begin
-          first_lookup_of_evicted(b, evicted);
+          lookups_of_evicted(b);
         end
       end
       settle(1);
@@ -1242,21 +1242,22 @@ package emc_tb_runs;
       flush_and_check("axi");
     endtask
 
-    // Look up every row of the set at once, so the evicted one is fetched
-    // again while its write response is still owed
-    task first_lookup_of_evicted(int bank, index_t evicted);
-      int id;
-      id = lookup(evicted);
-      for (int j = 0; j < 3; j++) begin
-        void'(lookup(row_of(bank, 9, 740 + j)));
+    // Look up the evicted rows at once, so they are fetched again while
+    // their write responses are still owed
+    task lookups_of_evicted(int bank);
+      int ids[4];
+      index_t row;
+      for (int j = 0; j < 4; j++) begin
+        ids[j] = lookup(row_of(bank, 9, 740 + j));
       end
       settle(0);
-      if (!row_b_edge.exists(evicted) || !lookup_accept_edge.exists(id) || (lookup_accept_edge[id] >= row_b_edge[evicted])) begin
-        fail($sformatf("axi: the lookup of written-back row %h did not arrive before its write response", evicted));
-      end else begin
-        note($sformatf("axi: row %h looked up %0d cycles before its write response", evicted,
-                       row_b_edge[evicted] - lookup_accept_edge[id]));
+      for (int j = 0; j < 4; j++) begin
+        row = row_of(bank, 9, 740 + j);
+        if (!row_b_edge.exists(row) || !lookup_accept_edge.exists(ids[j]) || (lookup_accept_edge[ids[j]] >= row_b_edge[row])) begin
+          fail($sformatf("axi: the lookup of written-back row %h did not arrive before its write response", row));
+        end
       end
+      note($sformatf("axi: bank %0d looked up four rows before their write responses", bank));
     endtask
 
     // Flush at each beat offset of back-to-back gradient rows
