@@ -277,8 +277,8 @@ Runs
        readiness. In every bank, the four dirty lines of a set are evicted with
        write responses delayed by 150 to 200 cycles and looked up again at
        once. A fetch and a write-back end with error responses. Reads of all
-       banks interleave with gaps. Hits in every bank while a fill of the
-       same bank is written.
+       banks interleave with gaps. Hits back to back in each bank while a fill
+       of the same bank is written.
        A fetch of every bank held at the port by ``axi_arready`` at 0.
      - Victim AW and last W before the fetch's AR, no fetch before the write
        response of its row, the lookup arriving before that response,

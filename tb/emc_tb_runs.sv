@@ -1210,15 +1210,14 @@ package emc_tb_runs;
       r_gap_percent = 0;
       ar_ready_percent = 100;
 
-      // hits in every bank while a fill of the same bank is written
+      // hits back to back in each bank while a fill of the same bank is
+      // written
       read_latency_min = 12;
       read_latency_max = 20;
       for (int round = 0; round < 3; round++) begin
         for (int b = 0; b < 8; b++) begin
           void'(lookup(row_of(b, 19, 785 + round)));
-        end
-        for (int j = 0; j < 12; j++) begin
-          for (int b = 0; b < 8; b++) begin
+          for (int j = 0; j < 16; j++) begin
             void'(lookup(row_of(b, 14 + j % 3, 780)));
           end
         end
