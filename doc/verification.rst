@@ -690,5 +690,6 @@ them.
   of two, which a BF16 operand and a binary32 one never reach, and each sum of
   the lane (``beta * m + g`` and ``w - eta * m'``) has one BF16 operand.
 
-One mutant is still open: the wait of a single response entry on queue slot 4.
-The lookups in the cases above reach slot 4 only from response entry 0.
+The wait of a response entry on a queue slot is met by the cases above for
+about half of the 64 pairs of entry and slot. The other pairs rest on random
+traffic, which caught the one such mutant drawn so far.
