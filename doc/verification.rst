@@ -682,6 +682,11 @@ them.
   which costs only fetches.
 * The valid bit in the flush walk's dirty test. A line is dirty only while it
   is valid, because the reset clears both and only an allocation sets valid.
+* The queue's empty flag that leaves out a first beat in the bank's input
+  register. Only the flush walk reads it, and no first beat arrives between
+  ``flush_start`` and ``flush_done``.
+* A request bit of a response merge's round-robin mask, which changes only
+  which input goes first.
 * The threshold at which the queue counts as crowded, one entry lower, and a
   slot's reader bits left out of the reset, which each arriving row sets
   anew. The first only delays the lanes.
