@@ -29,3 +29,8 @@ bank partitions under one top level. These pages describe it.
    * - `Design review <design_review.html>`_
      - The faults found in the plan, their fixes and the tests that cover
        them.
+   * - `Floorplan <floorplan.html>`_
+     - Outlines, macro and pin placement, the supply grid, clock and scan
+       structure, with the figures of the last runs.
+   * - `Verification <verification.html>`_
+     - The testbench, its runs and what each covers.
