@@ -36,10 +36,10 @@ banks as abstracts, the top's cells in the bands and channels.
 | uncertainty, port budgets, derates | as specified | in the constraints; `signoff run --early` passes both levels | CI |
 | SLVT share | at most 28% | not measured yet | |
 | static IR drop | 3% per rail | not run yet | |
-| mutants | 26 of 30, 14 of 20 | top 26 of 30 and 17 of 20, bank 27 of 30 and 16 of 20 | CI run on `9feb586` |
+| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, bank 28 of 30 and 16 of 20 | CI run on `970f79d` |
 
-Figures from the testbench come from the RTL of the commit that carries this
-file. Slack figures rest on estimated wires and on typical-only SRAM views,
+Figures from the testbench and the mutants come from the CI run on commit
+`970f79d` (10 steps passed in 12.6 minutes). Slack figures rest on estimated wires and on typical-only SRAM views,
 so they are estimates.
 
 ## What is closed and open
