@@ -133,7 +133,7 @@ var
   arWlastAhead: 0..WRITES;
   arEarlier: 0..WRITES;
 
--- helpers
+-- functions
 
 function holdsRow(w: Way; r: Row): boolean;
 begin
