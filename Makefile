@@ -24,6 +24,10 @@ include tools/synth.mk
 -include flow/flow.mk
 -include model/murphi/model.mk
 
+# the project's own checks of netlists and layouts
+-include tests/gate/gate.mk
+-include scripts/checks.mk
+
 # Targets and results of the layout flow that the checks below use. The
 # flow's own include may name others.
 BANK_PLACE_TARGET ?= emc_bank-place
