@@ -1,0 +1,222 @@
+# Clock budget over both levels
+
+set level $::env(CHECK_LEVEL)
+set check_dir $::env(CHECK_DIR)
+set ::env(FLOW_NETLIST) ""
+set ::env(FLOW_SDC) ""
+source flow/$level/settings.tcl
+source flow/lib/stage.tcl
+
+# Limits at SS with derates, and each level's nominal share
+set insertion_limit $::env(CHECK_INSERTION_LIMIT)
+set skew_limit $::env(CHECK_SKEW_LIMIT)
+set late_derate 1.05
+set early_derate 0.95
+set share_insertion [dict get {emc_bank 280.0 emc_top 270.0} $level]
+set share_skew [dict get {emc_bank 25.0 emc_top 15.0} $level]
+set bank_figures $check_dir/clock_emc_bank.tcl
+
+proc fail {message} {
+  puts "check: clock FAIL $message"
+  exit 1
+}
+
+proc figure {text} {
+  puts "clock: $::level $text"
+}
+
+# Return the rising arrival at a pin, late or early, or fail where the
+# timer has none.
+proc arrival {pin side} {
+  set value [get_property $pin arrival_${side}_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    fail "no $side arrival at [get_full_name $pin] ($value)"
+  }
+  return $value
+}
+
+proc spread {values} {
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Open the layout at the slow corner alone
+set database $::env(CHECK_DB)
+set parasitics $::env(CHECK_PARASITICS)
+figure "layout $database, wires from $parasitics"
+if {![file exists $database]} {
+  fail "no layout of $level ($database)"
+}
+if {$level eq "emc_top" && ![file exists $bank_figures]} {
+  fail "no figures of the bank ($bank_figures), which its own run writes first"
+}
+set corners ss
+read_db $database
+read_corner_libraries
+
+# Read the functional constraints. The bank's come without their input
+# drivers, as its timing views do, because the top's tree drives its clock
+# pin and its delay is already in the top's arrival there.
+file mkdir $check_dir
+if {$level eq "emc_bank"} {
+  set sdc_copy $check_dir/clock_emc_bank.sdc
+  set input [open constraints/emc_bank.sdc]
+  set output [open $sdc_copy w]
+  puts $output "set sdc_mode func"
+  foreach line [split [read $input] "\n"] {
+    if {![regexp {^\s*set_driving_cell} $line]} {
+      puts $output $line
+    }
+  }
+  close $input
+  close $output
+  read_sdc $sdc_copy
+} else {
+  read_sdc constraints/$level.func.sdc
+}
+set_propagated_clock [all_clocks]
+
+# Annotate the wires
+if {$parasitics eq "placement"} {
+  source $kit_dir/setRC.tcl
+  if {[info exists clock_layer]} {
+    set_wire_rc -clock -layer $clock_layer
+  }
+  estimate_parasitics -placement
+} elseif {[file exists $parasitics]} {
+  read_spef $parasitics
+  with_output_to_variable annotation {report_parasitic_annotation}
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    fail "no count of unannotated drivers from the timer"
+  }
+  figure "$unannotated drivers without parasitics"
+  if {$unannotated > 0.01 * [sta::network_leaf_instance_count]} {
+    fail "$unannotated drivers without parasitics: $parasitics does not fit $database"
+  }
+} else {
+  fail "no parasitics of $level ($parasitics)"
+}
+
+# Collect the sinks: every register and SRAM clock pin on core_clk, and at
+# the top the banks' clock pins
+set sinks {}
+set bank_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "emc_bank"} {
+    lappend bank_pins $pin
+  } else {
+    lappend sinks $pin
+  }
+}
+set macro_count [llength [lsearch -all -regexp [lmap pin $sinks {get_property [get_cells -of_objects $pin] ref_name}] {^fakeram}]]
+figure "[llength $sinks] sinks on core_clk, $macro_count of them SRAMs, [llength $bank_pins] bank clock pins"
+if {[llength $sinks] == 0} {
+  fail "no register clock pin on core_clk at $level"
+}
+if {$level eq "emc_top" && [llength $bank_pins] != 8} {
+  fail "[llength $bank_pins] bank clock pins at the top, not 8"
+}
+
+# Fail where the clock port still drives sinks straight, as before the
+# tree. The database escapes the brackets in a name, and the timer does not.
+set sink_names {}
+foreach pin [concat $sinks $bank_pins] {
+  dict set sink_names [get_full_name $pin] 1
+}
+set direct 0
+set port_net [[[ord::get_db_block] findBTerm core_clk] getNet]
+foreach iterm [$port_net getITerms] {
+  set name [string map {\\ ""} [$iterm getName]]
+  if {[dict exists $sink_names $name]} {
+    incr direct
+  }
+}
+figure "$direct sinks on the core_clk port's own net"
+if {$direct > 0} {
+  fail "clock tree of $level not built: the core_clk port drives $direct sinks directly"
+}
+
+# Read each sink's arrival with the derates, then at nominal delays
+set_timing_derate -early $early_derate
+set_timing_derate -late $late_derate
+set late {}
+set early {}
+foreach pin [concat $sinks $bank_pins] {
+  dict set late $pin [arrival $pin max]
+  dict set early $pin [arrival $pin min]
+}
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set nominal {}
+foreach pin [concat $sinks $bank_pins] {
+  dict set nominal $pin [list [arrival $pin min] [arrival $pin max]]
+}
+
+# Report the level's own sinks
+lassign [spread [lmap pin $sinks {dict get $late $pin}]] late_min late_max
+lassign [spread [lmap pin $sinks {dict get $early $pin}]] early_min early_max
+lassign [spread [concat {*}[lmap pin $sinks {dict get $nominal $pin}]]] nominal_min nominal_max
+figure [format "sinks late %.1f to %.1f ps, early %.1f to %.1f ps, skew %.1f ps with derates" \
+  $late_min $late_max $early_min $early_max [expr {$late_max - $early_min}]]
+figure [format "sinks nominal %.1f to %.1f ps, spread %.1f ps" $nominal_min $nominal_max [expr {$nominal_max - $nominal_min}]]
+
+# Keep the bank's figures for the top's run
+if {$level eq "emc_bank"} {
+  figure [format "share: insertion %.1f ps against %.0f ps, skew %.1f ps against %.0f ps, nominal" \
+    $nominal_max $share_insertion [expr {$nominal_max - $nominal_min}] $share_skew]
+  set output [open $bank_figures w]
+  puts $output [list array set bank [list database $database late_max $late_max early_min $early_min \
+    nominal_min $nominal_min nominal_max $nominal_max]]
+  close $output
+  figure "figures written to $bank_figures for the top's run"
+  exit 0
+}
+
+# Report each bank pin and the top's share
+set pin_late {}
+set pin_early {}
+set pin_nominal {}
+foreach pin $bank_pins {
+  lassign [dict get $nominal $pin] low high
+  figure [format "%s late %.1f ps, early %.1f ps, nominal %.1f ps, slew %.1f ps" [get_full_name $pin] \
+    [dict get $late $pin] [dict get $early $pin] $high [get_property $pin slew_max_rise]]
+  lappend pin_late [dict get $late $pin]
+  lappend pin_early [dict get $early $pin]
+  lappend pin_nominal $low $high
+}
+lassign [spread $pin_nominal] pin_min pin_max
+figure [format "share: insertion %.1f ps against %.0f ps, skew %.1f ps against %.0f ps, nominal to the bank pins" \
+  $pin_max $share_insertion [expr {$pin_max - $pin_min}] $share_skew]
+
+# Compare the top's own registers with the banks' registers
+source $bank_figures
+figure "bank figures from $bank(database)"
+set bank_sink_min [expr {$pin_min + $bank(nominal_min)}]
+set bank_sink_max [expr {$pin_max + $bank(nominal_max)}]
+figure [format "band match: own registers %.1f to %.1f ps, bank registers %.1f to %.1f ps, nominal" \
+  $nominal_min $nominal_max $bank_sink_min $bank_sink_max]
+
+# Add the levels: the top's arrival at each bank pin and the bank's own
+# arrivals behind it, against the top's own sinks
+set total_late $late_max
+set total_early $early_min
+foreach pin_late_value $pin_late pin_early_value $pin_early {
+  set total_late [expr {max($total_late, $pin_late_value + $bank(late_max))}]
+  set total_early [expr {min($total_early, $pin_early_value + $bank(early_min))}]
+}
+set total_skew [expr {$total_late - $total_early}]
+puts [format "clock: total insertion %.1f ps, limit %.0f ps" $total_late $insertion_limit]
+puts [format "clock: total skew %.1f ps (latest late %.1f, earliest early %.1f), limit %.0f ps" \
+  $total_skew $total_late $total_early $skew_limit]
+
+# Judge the totals
+set faults {}
+if {$total_late > $insertion_limit} {
+  lappend faults [format "insertion %.1f ps over %.0f ps" $total_late $insertion_limit]
+}
+if {$total_skew > $skew_limit} {
+  lappend faults [format "skew %.1f ps over %.0f ps" $total_skew $skew_limit]
+}
+if {[llength $faults] > 0} {
+  fail [join $faults ", "]
+}
+puts "check: clock PASS"
