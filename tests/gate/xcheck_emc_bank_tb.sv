@@ -86,7 +86,7 @@ module xcheck_emc_bank_tb;
     repeat (RESET_CYCLES) @(posedge core_clk);
     #0.1ns;
     rst_n = 1'b1;
-    $display("xcheck: rst_n released at %0t after %0d core_clk edges", $realtime, edges);
+    $display("xcheck: rst_n released at %0.1f ns after %0d core_clk edges", $realtime, edges);
 
     // Run idle, then report
     repeat (IDLE_CYCLES) begin

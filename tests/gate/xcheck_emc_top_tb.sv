@@ -117,7 +117,7 @@ module xcheck_emc_top_tb;
     #(RESET_LOW);
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
-    $display("xcheck: resets released at %0t after %0d core_clk and %0d ring_clk edges",
+    $display("xcheck: resets released at %0.1f ns after %0d core_clk and %0d ring_clk edges",
              $realtime, core_edges, ring_edges);
 
     // Run idle, then report
