@@ -8,10 +8,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 CHECK_DIR ?= build/checks
 CHECK_THREADS ?= 2
 
-# Final layouts and sign-off's parasitics of each level. Wires can also be
-# estimated from the placement, with the word placement in place of a file.
-CHECK_DB_emc_bank ?= build/emc_bank/final.odb
-CHECK_DB_emc_top ?= build/emc_top/final.odb
+# Final layouts and sign-off's parasitics of each level. A layout is a DEF
+# or the router's own database. Wires can also be estimated from the
+# placement, with the word placement in place of a file.
+CHECK_DB_emc_bank ?= build/emc_bank/final.def
+CHECK_DB_emc_top ?= build/emc_top/final.def
 CHECK_SIGNOFF_DIR ?= build/signoff
 CLOCK_PARASITICS_emc_bank ?= $(CHECK_SIGNOFF_DIR)/emc_bank/parasitics/SS.spef
 CLOCK_PARASITICS_emc_top ?= $(CHECK_SIGNOFF_DIR)/emc_top/parasitics/SS.spef
@@ -24,8 +25,8 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= ss ff
 FLAT_CLOCKS ?= propagated
 ifeq ($(FLAT_SOURCE),estimate)
-FLAT_NETLIST_emc_top ?= $(CHECK_DB_emc_top:.odb=.v)
-FLAT_NETLIST_emc_bank ?= $(CHECK_DB_emc_bank:.odb=.v)
+FLAT_NETLIST_emc_top ?= $(basename $(CHECK_DB_emc_top)).v
+FLAT_NETLIST_emc_bank ?= $(basename $(CHECK_DB_emc_bank)).v
 $(foreach level,emc_top emc_bank,$(foreach corner,ss ff,$(eval FLAT_SPEF_$(level)_$(corner) ?= $(CHECK_DIR)/estimate/$(level).spef)))
 else
 FLAT_NETLIST_emc_top ?= $(CHECK_SIGNOFF_DIR)/emc_top/layout/final.v

@@ -39,7 +39,7 @@ proc spread {values} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# Open the layout at the slow corner alone
+# Check the inputs
 set database $::env(CHECK_DB)
 set parasitics $::env(CHECK_PARASITICS)
 figure "layout $database, wires from $parasitics"
@@ -49,8 +49,16 @@ if {![file exists $database]} {
 if {$level eq "emc_top" && ![file exists $bank_figures]} {
   fail "no figures of the bank ($bank_figures), which its own run writes first"
 }
+
+# Read a DEF with the kit's views, or the router's own database, and the
+# slow corner alone
+if {[file extension $database] eq ".def"} {
+  read_kit_views
+  read_def $database
+} else {
+  read_db $database
+}
 set corners ss
-read_db $database
 read_corner_libraries
 
 # Read the functional constraints. The bank's come without their input

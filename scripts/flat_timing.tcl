@@ -58,7 +58,7 @@ foreach bank $banks {
   }
 }
 set cells [sta::network_leaf_instance_count]
-figure "$cells cells in emc_top and its 8 banks"
+figure "$cells instances in emc_top and its 8 banks"
 
 # Read the wires first, and again behind the constraints, whose port loads
 # are otherwise timed without them
@@ -96,7 +96,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 }
 figure "$unannotated drivers without parasitics"
 if {$unannotated > 0.01 * $cells} {
-  fail "$unannotated drivers without parasitics, more than 1% of $cells cells"
+  fail "$unannotated drivers without parasitics, more than 1% of $cells instances"
 }
 
 # Fail where the clock port still drives registers straight, as before the

@@ -3,6 +3,10 @@
 set level $::env(CHECK_LEVEL)
 set check_dir $::env(CHECK_DIR)
 set limit $::env(CHECK_SLVT_LIMIT)
+set ::env(FLOW_NETLIST) ""
+set ::env(FLOW_SDC) ""
+source flow/$level/settings.tcl
+source flow/lib/stage.tcl
 set bank_figures $check_dir/slvt_emc_bank.tcl
 
 proc fail {message} {
@@ -10,7 +14,7 @@ proc fail {message} {
   exit 1
 }
 
-# Open the layout
+# Read a DEF with the kit's views, or the router's own database
 set database $::env(CHECK_DB)
 puts "slvt: $level layout $database"
 if {![file exists $database]} {
@@ -19,7 +23,12 @@ if {![file exists $database]} {
 if {$level eq "emc_top" && ![file exists $bank_figures]} {
   fail "no counts of the bank ($bank_figures), which its own run writes first"
 }
-read_db $database
+if {[file extension $database] eq ".def"} {
+  read_kit_views
+  read_def $database
+} else {
+  read_db $database
+}
 
 # Count the standard cells by threshold voltage. Taps, fillers and decaps
 # have no function and are left out, as are SRAMs and banks, which are

@@ -2,20 +2,30 @@
 
 set target $::env(CHECK_UTILIZATION_TARGET)
 set tolerance $::env(CHECK_UTILIZATION_TOLERANCE)
+set ::env(FLOW_NETLIST) ""
+set ::env(FLOW_SDC) ""
+source flow/emc_bank/settings.tcl
+source flow/lib/stage.tcl
 
 proc fail {message} {
   puts "check: utilization FAIL $message"
   exit 1
 }
 
-# Open the bank's layout. The eight banks of the top are placed from this
-# one layout, so its figure is that of each bank.
+# Read the bank's DEF with the kit's views, or the router's own database.
+# The eight banks of the top are placed from this one layout, so its figure
+# is that of each bank.
 set database $::env(CHECK_DB)
 puts "utilization: emc_bank layout $database"
 if {![file exists $database]} {
   fail "no layout of emc_bank ($database)"
 }
-read_db $database
+if {[file extension $database] eq ".def"} {
+  read_kit_views
+  read_def $database
+} else {
+  read_db $database
+}
 set block [ord::get_db_block]
 if {[$block getName] ne "emc_bank"} {
   fail "$database holds [$block getName], not emc_bank"

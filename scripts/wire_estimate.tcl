@@ -7,16 +7,22 @@ set ::env(FLOW_SDC) ""
 source flow/$level/settings.tcl
 source flow/lib/stage.tcl
 
-# Open the layout at the slow corner. The kit has one set of wire values,
-# so the estimate serves both corners.
+# Read a DEF with the kit's views, or the router's own database, at the
+# slow corner. The kit has one set of wire values, so the estimate serves
+# both corners.
 set database $::env(CHECK_DB)
 puts "flat-timing: $level estimate from $database"
 if {![file exists $database]} {
   puts "check: flat-timing FAIL no layout of $level ($database)"
   exit 1
 }
+if {[file extension $database] eq ".def"} {
+  read_kit_views
+  read_def $database
+} else {
+  read_db $database
+}
 set corners ss
-read_db $database
 read_corner_libraries
 
 # Estimate the wires from the placement, the clock's on its own layer as
