@@ -335,8 +335,9 @@ outputs was never exercised. The SRAMs hold unknown data throughout, and their
 behavioural models treat an unknown enable as no access, so an unknown enable
 would not show at their outputs.
 
-No final netlist exists yet. The fill, tap and decap cells of a final netlist
-are covered by ``empty.v`` and its renamed copies, but they have not been
-simulated. A final netlist written with power pins would not match the cell
-models. The top netlist is that of run 9, so the checks must be run again on
+No final netlist exists yet. The flow's netlists so far leave out the tap
+cells that its DEF holds. A copy of the bank's ``6_cts`` netlist with a tap,
+two fill and two decap cells of each flavour added passed both checks at the
+same commit, so such cells are read. A final netlist written with power pins
+would not match the cell models. The top netlist is that of run 9, so the checks must be run again on
 the top of run 10 or later.
