@@ -78,7 +78,9 @@ the synthesis run record matches that commit. No bank file has changed since
 ``2a3a20b``, so the bank under the top has the RTL of run 9's bank. The top of
 run 10 (``98860c6``) was not in the flow's build folder. The checks read
 copies of the three files in ``build/gate/netlists``, whose sha256 sums start
-with ``06b3d92d``, ``8b8b5ba7`` and ``a37bf481`` in the order of the table.
+with ``06b3d92d``, ``8b8b5ba7`` and ``a37bf481`` in the order of the table. The
+flow wrote the bank's ``6_cts.v`` again at 22:52 with another clock tree
+(``be40d943``), and both bank checks passed on that netlist too.
 
 Scan shift
 ----------
@@ -337,7 +339,7 @@ would not show at their outputs.
 
 No final netlist exists yet. The flow's netlists so far leave out the tap
 cells that its DEF holds. A copy of the bank's ``6_cts`` netlist with a tap,
-two fill and two decap cells of each flavour added passed both checks at the
-same commit, so such cells are read. A final netlist written with power pins
+two fill and two decap cells of each flavour added passed both checks with
+the same check files, so such cells are read. A final netlist written with power pins
 would not match the cell models. The top netlist is that of run 9, so the checks must be run again on
 the top of run 10 or later.
