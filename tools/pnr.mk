@@ -3,8 +3,13 @@
 PNR_THREADS ?= 4
 PNR_TOOL ?= laypnr
 
+# Options of the tree builder that OpenROAD's command lacks, handed to the
+# clock tree scripts in FLOW_CLOCK_TREE_OPTIONS. The tree may copy and size
+# the clock gates, which the bank needs to keep its insertion in budget.
+PNR_CLOCK_TREE_OPTIONS ?= -clone_clock_gates
+
 # Run a flow script: $(call pnr_run,SCRIPT,LOG)
-pnr_run = $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit -log $(2) $(1)
+pnr_run = FLOW_CLOCK_TREE_OPTIONS='$(PNR_CLOCK_TREE_OPTIONS)' $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit -log $(2) $(1)
 
 # Messages that fail a stage: constraints that match nothing, and errors
 PNR_LOG_FAULTS = \[WARNING STA-[0-9]+\] .*(not found|does nothing)|\[ERROR 
