@@ -1,0 +1,295 @@
+Target checks
+=============
+
+Four targets of the specification are not judged by the sign-off command:
+the clock's insertion and skew over both levels, the SLVT share over all
+levels, the utilization of each bank, and timing across the hierarchy. Each
+has a script of the project's own under ``scripts/``, run in the router with
+OpenROAD's commands by a make target in ``scripts/checks.mk``. The targets
+join ``SIGNOFF_CHECKS``, so ``make signoff`` runs them once both levels have
+been signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - script
+     - passes when
+     - reads by default
+   * - ``check-clock``
+     - ``clock_budget.tcl``
+     - insertion at most 595 ps and skew at most 100 ps at SS with the 5%
+       derates, over both levels
+     - ``build/LEVEL/final.def`` and sign-off's ``parasitics/SS.spef`` of
+       each level
+   * - ``check-slvt``
+     - ``slvt_share.tcl``
+     - at most 28% of all cells are SLVT
+     - ``build/LEVEL/final.def``
+   * - ``check-utilization``
+     - ``utilization.tcl``
+     - the bank is within 3 points of 52%
+     - ``build/emc_bank/final.def``
+   * - ``flat-timing``
+     - ``flat_timing.tcl``
+     - no negative setup or hold slack in ``func`` and ``shift`` at SS and FF
+     - sign-off's ``layout/final.v``, ``parasitics/SS.spef`` and
+       ``parasitics/FF.spef`` of each level
+
+Each script prints one line for each figure as it goes. Its last line is
+``check: NAME PASS``, or ``check: NAME FAIL`` with the reason, and it exits
+non-zero on a fail and whenever it can't run (a missing file, an unbuilt
+clock tree, a value it can't read). A session that ends without a verdict
+fails and shows the end of its log. One whose log holds an error, or a
+warning that a constraint matches nothing, fails too. Logs and figures go to ``build/checks``
+(``CHECK_DIR``), and the router runs with 2 threads (``CHECK_THREADS``).
+
+Running the checks on other inputs
+----------------------------------
+
+You can point the checks at any stage with the variables below. A layout
+can be a DEF or the router's own database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - use
+   * - ``CHECK_DB_emc_bank``, ``CHECK_DB_emc_top``
+     - ``build/LEVEL/final.def``
+     - layout of each level
+   * - ``CLOCK_PARASITICS_LEVEL``
+     - ``build/signoff/LEVEL/parasitics/SS.spef``
+     - a SPEF file, or ``placement`` to estimate the wires
+   * - ``FLAT_NETLIST_LEVEL``, ``FLAT_SPEF_LEVEL_CORNER``
+     - ``build/signoff/LEVEL/layout/final.v``,
+       ``build/signoff/LEVEL/parasitics/SS.spef`` and ``FF.spef``
+     - inputs of flat timing
+   * - ``FLAT_SOURCE``
+     - ``signoff``
+     - ``estimate`` reads the netlist beside each layout and wires that
+       ``make flat-estimate`` estimates from the placement
+   * - ``FLAT_CLOCKS``
+     - ``propagated``
+     - ``ideal`` for development, which never passes
+   * - ``CLOCK_INSERTION_LIMIT``, ``CLOCK_SKEW_LIMIT``, ``SLVT_LIMIT``,
+       ``UTILIZATION_TARGET``, ``UTILIZATION_TOLERANCE``
+     - 595, 100, 28, 52, 3
+     - limits
+
+For example, the clock check on the bank's clock tree and the placed top,
+with wires estimated from the placement::
+
+  make check-clock CHECK_DB_emc_bank=build/emc_bank/6_cts.odb CHECK_DB_emc_top=build/emc_top/5_place.odb \
+    CLOCK_PARASITICS_emc_bank=placement CLOCK_PARASITICS_emc_top=placement
+
+What each check counts
+----------------------
+
+Clock. The bank runs first and writes its figures for the top's run. Its
+sinks are every register and SRAM clock pin on ``core_clk``. Clock gates are
+not sinks. The bank is timed from its functional constraints without the
+``set_driving_cell`` line, as its timing views are, because the top's tree
+drives its clock pin and that delay is already in the top's arrival there.
+The top is timed from its own functional constraints, and its sinks are its
+registers and the eight bank clock pins. Each sink's rising arrival is read
+with derates of 0.95 early and 1.05 late on every cell and net, and again at
+nominal delays. The total insertion is the latest of the top's late arrival
+at each bank pin plus the bank's latest late sink, and of the top's own late
+sinks. The total skew is that less the earliest early arrival formed the same
+way. Only the two totals are judged. The bank's share (pin to its sinks) and
+the top's share (port to the bank pins) are printed at nominal delays against
+280 and 25 ps and against 270 and 15 ps, and the top's own registers are
+printed beside the banks' registers. A level whose ``core_clk`` port net still
+reaches a sink has no tree, and the check fails there without reading
+arrivals.
+
+SLVT. Every standard cell instance counts, ties, clock tree and repair
+buffers included, and is sorted by the kit's name suffix (``_R``, ``_L``,
+``_SL``). Taps, fillers and decaps are physical cells and are left out (LEF
+classes ``CORE WELLTAP`` and ``CORE SPACER``, the class of the kit's
+``DECAP`` cells), as are antenna and end cap cells and every block, which
+means the SRAMs and, at the top, the banks. The share is the bank's SLVT
+count times the number of ``emc_bank`` instances at the top, which must be
+8, plus the top's own, over the same sum of all cells.
+
+Utilization. Standard cells, taps and macros over the bank's core area, with
+fillers and decaps left out, against the floorplan check's 52% within
+3 points. The floorplan check counts every instance, which comes to the same
+before the rows are filled. On the bank of run 9 after placement both give 52.2%.
+
+Flat timing. One session for each mode and corner, one after the other. A
+session reads the corner's NLDM libraries of the three Vt and the SRAM views,
+the top's netlist and the bank's netlist linked under ``u_bank_0`` to
+``u_bank_7`` (the bank's timing views are not read), the top's SPEF, and the
+bank's SPEF once for each bank with ``read_spef -path``. The constraints are
+the top's of that mode, with the doubled derates of the bank's constraints
+(0.90 and 1.10) on the SRAMs, which the top's constraints do not hold. Clocks
+are propagated and the port budgets count from the mean clock arrival. The
+SPEF files are read before the constraints and again after them, because a
+port load set later is otherwise timed without the wires. A session fails on
+a missing file, on a bank without cells, when more than 1% of the drivers
+have no parasitics (the files do not fit the netlists), when the ``core_clk``
+port net reaches registers directly, and on negative setup or hold slack. The
+ten worst paths of each group go to ``build/checks/flat/MODE_CORNER.rpt``. A
+session of 523,674 instances took 25 to 50 s and about 2.7 GB.
+
+Results on the current layouts
+------------------------------
+
+No routed layout exists yet. The checks were run at commit ``e57caa5`` on
+copies of the flow's databases in ``build/checks/inputs``: the bank's clock
+tree stage ``build/emc_bank/6_cts.odb`` (run 9, 22,317 um², SHA-256
+``9d7830165ecd``), its placement ``5_place.odb``, and the top's placement
+``build/emc_top/5_place.odb`` (run 9, ``9701070865c2``), with the netlists
+beside them and the bank's views. Wires are estimated from the placement,
+with the bank's clock on M5 as the flow estimates it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - clock
+     - FAIL, the top has no tree
+     - bank sinks 266.0 to 300.4 ps nominal, share 300.4 ps against 280 ps
+       and spread 34.4 ps against 25 ps, 252.7 ps early to 315.4 ps late with
+       derates; the top's ``core_clk`` port drives 2,672 sinks directly
+   * - SLVT
+     - PASS
+     - 6,152 of 523,586 cells, 1.17% (bank 769 of 56,026, the clock tree
+       buffers; top 0 of 75,378)
+   * - utilization
+     - PASS
+     - 53.7% of 41,545 um² (cells 9,302.7, taps 86.5, macros 12,928.1 um²);
+       52.2% after placement
+   * - flat timing
+     - FAIL in all four sessions
+     - setup -17,880 ps and hold -17,890 ps at ``func`` SS, from the top's
+       unbuilt clock net
+
+The same databases read as DEF gave the same clock and utilization figures.
+
+With ideal clocks (``FLAT_CLOCKS=ideal``), flat timing shows the data paths
+across the hierarchy on their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold TNS
+   * - ``func`` SS
+     - -399.6 ps
+     - -53,129 ps
+     - -6.7 ps
+     - -2,534 ps
+   * - ``func`` FF
+     - +47.7 ps
+     - 0
+     - -8.2 ps
+     - -2,523 ps
+   * - ``shift`` SS
+     - +4,069.1 ps
+     - 0
+     - -6.7 ps
+     - -2,165 ps
+   * - ``shift`` FF
+     - +4,585.5 ps
+     - 0
+     - -8.2 ps
+     - -2,523 ps
+
+The worst setup path is the top's own, from station 3 to the west response
+merge, the figure of the top's placement in run 9. The worst paths that cross
+into a bank run from the far relay into bank 7::
+
+  max core_clk -248.0 g_relay[1].u_relay.gb_first$_DFF_P_ -> u_bank_7/u_queue.next_beat[1]$_DFFE_PP_
+  max core_clk -223.2 g_relay[1].u_relay.gb_first$_DFF_P_ -> u_bank_7/u_tags.u_tags_low.u_macro
+
+The worst hold paths run from the AXI and gradient input ports to their
+first registers, as at the top's placement (-8.2 ps in run 9).
+
+To see the sum over both levels and the pass line at all, the placed top was
+given a clock tree by a script outside the flow (SLVT buffers as in the bank,
+skew bounded at 15 ps), in ``build/checks/trial``. The tree is far from
+usable and only exercises the check. It puts the bank pins at 1,304 to
+1,340 ps nominal with slews of about 2 ns, and the check gives a total
+insertion of 1,722.8 ps and skew of 597.6 ps, FAIL. With limits of 2,000 and
+1,000 ps it ends on ``check: clock PASS``. Flat timing on that top found no
+register on the port net and failed on slack alone (``func`` SS setup
+-806.5 ps, hold -586.9 ps).
+
+Seen to fail
+------------
+
+Every check failed on a bad input, each with the command's last line below.
+The inputs are the copies above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - command
+     - last line
+   * - top without a clock tree
+     - ``make check-clock CHECK_DB_emc_bank=.../6_cts.odb
+       CHECK_DB_emc_top=.../5_place.odb`` with placement wires
+     - ``check: clock FAIL clock tree of emc_top not built: the core_clk port
+       drives 2672 sinks directly``
+   * - no final layout
+     - ``make check-clock``
+     - ``check: clock FAIL no layout of emc_bank (build/emc_bank/final.def)``
+   * - the top's SPEF given to the bank
+     - ``make check-clock ... CLOCK_PARASITICS_emc_bank=build/checks/estimate/emc_top.spef``
+     - ``check: clock FAIL 6898 drivers without parasitics: ... does not fit
+       .../6_cts.odb``
+   * - limit of 1%
+     - ``make check-slvt ... SLVT_LIMIT=1``
+     - ``check: slvt FAIL share 1.17% over 1%``
+   * - no final layout
+     - ``make check-slvt``
+     - ``check: slvt FAIL no layout of emc_bank (build/emc_bank/final.def)``
+   * - tolerance of 1 point
+     - ``make check-utilization ... UTILIZATION_TOLERANCE=1``
+     - ``check: utilization FAIL 53.7% is more than 1 points from 52%``
+   * - no sign-off outputs
+     - ``make flat-timing``
+     - ``check: flat-timing FAIL (func ss) no such file
+       build/signoff/emc_top/layout/final.v`` in each session, then
+       ``check: flat-timing FAIL in func-ss func-ff shift-ss shift-ff``
+   * - the bank's SPEF given to the top
+     - ``make flat-timing-func-ss ... FLAT_SOURCE=estimate
+       FLAT_SPEF_emc_top_ss=build/checks/estimate/emc_bank.spef``
+     - ``check: flat-timing FAIL (func ss) 26217 drivers without parasitics,
+       more than 1% of 523674 instances``
+   * - top without a clock tree
+     - ``make flat-timing ... FLAT_SOURCE=estimate``
+     - ``check: flat-timing FAIL (func ss) setup -17880.3 ps, hold -17890.1 ps,
+       clock tree of emc_top not built``
+
+Open and unchecked
+------------------
+
+The defaults have not been read, because no routed layout and no sign-off
+run of a routed layout exist yet. The names of sign-off's parasitics files
+(``SS.spef``, ``FF.spef``) follow its corner folders in the early runs, not a
+file seen. If a sign-off run names them otherwise, set the ``FLAT_SPEF_*`` and
+``CLOCK_PARASITICS_*`` variables. A file whose net names do not fit the
+netlist fails on the 1% rule rather than passing.
+
+The bank's arrivals are read with an ideal edge at its clock pin, while the
+top's tree delivers a slewed edge that delays the bank's root buffer a
+little, so the bank's share and the totals can read a few picoseconds low.
+The top's run prints the slew at each bank pin so that this can be judged.
+The top's arrival at a bank pin rests on the pin's capacitance in the bank's
+timing view.
+
+The clock figures above rest on wires estimated from the placement. The
+match of the top's own registers to the banks' arrival is printed and not
+judged. Flat timing judges setup and hold only. Recovery, removal, slew and
+the other checks of sign-off are not repeated, and ideal clocks never pass.
