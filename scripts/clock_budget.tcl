@@ -143,6 +143,36 @@ if {$direct > 0} {
   fail "clock tree of $level not built: the core_clk port drives $direct sinks directly"
 }
 
+# Read the arrivals of the bank's sinks at a range of slews at its clock
+# pin, with the derates and at nominal delays. The top's run takes them at
+# the slew that its tree delivers there.
+if {$level eq "emc_bank"} {
+  set table {}
+  foreach slew {0 25 50 100 150 250} {
+    set_input_transition $slew [get_ports core_clk]
+    set_timing_derate -early $early_derate
+    set_timing_derate -late $late_derate
+    set late_max [tcl::mathfunc::max {*}[lmap pin $sinks {arrival $pin max}]]
+    set early_min [tcl::mathfunc::min {*}[lmap pin $sinks {arrival $pin min}]]
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    lassign [spread [concat [lmap pin $sinks {arrival $pin min}] [lmap pin $sinks {arrival $pin max}]]] nominal_min nominal_max
+    figure [format "at %d ps input slew: late %.1f ps, early %.1f ps, skew %.1f ps with derates, nominal %.1f to %.1f ps" \
+      $slew $late_max $early_min [expr {$late_max - $early_min}] $nominal_min $nominal_max]
+    lappend table [list $slew $late_max $early_min $nominal_min $nominal_max]
+  }
+
+  # Keep the figures for the top's run
+  lassign [lindex $table 0] slew late_max early_min nominal_min nominal_max
+  figure [format "share: insertion %.1f ps against %.0f ps, skew %.1f ps against %.0f ps, nominal with an ideal edge" \
+    $nominal_max $share_insertion [expr {$nominal_max - $nominal_min}] $share_skew]
+  set output [open $bank_figures w]
+  puts $output [list array set bank [list database $database table $table]]
+  close $output
+  figure "figures written to $bank_figures for the top's run"
+  exit 0
+}
+
 # Read each sink's arrival with the derates, then at nominal delays
 set_timing_derate -early $early_derate
 set_timing_derate -late $late_derate
@@ -159,64 +189,63 @@ foreach pin [concat $sinks $bank_pins] {
   dict set nominal $pin [list [arrival $pin min] [arrival $pin max]]
 }
 
-# Report the level's own sinks
+# Report the top's own sinks
 lassign [spread [lmap pin $sinks {dict get $late $pin}]] late_min late_max
 lassign [spread [lmap pin $sinks {dict get $early $pin}]] early_min early_max
 lassign [spread [concat {*}[lmap pin $sinks {dict get $nominal $pin}]]] nominal_min nominal_max
-figure [format "sinks late %.1f to %.1f ps, early %.1f to %.1f ps, skew %.1f ps with derates" \
+figure [format "own sinks late %.1f to %.1f ps, early %.1f to %.1f ps, skew %.1f ps with derates" \
   $late_min $late_max $early_min $early_max [expr {$late_max - $early_min}]]
-figure [format "sinks nominal %.1f to %.1f ps, spread %.1f ps" $nominal_min $nominal_max [expr {$nominal_max - $nominal_min}]]
+figure [format "own sinks nominal %.1f to %.1f ps, spread %.1f ps" $nominal_min $nominal_max [expr {$nominal_max - $nominal_min}]]
 
-# Keep the bank's figures for the top's run
-if {$level eq "emc_bank"} {
-  figure [format "share: insertion %.1f ps against %.0f ps, skew %.1f ps against %.0f ps, nominal" \
-    $nominal_max $share_insertion [expr {$nominal_max - $nominal_min}] $share_skew]
-  set output [open $bank_figures w]
-  puts $output [list array set bank [list database $database late_max $late_max early_min $early_min \
-    nominal_min $nominal_min nominal_max $nominal_max]]
-  close $output
-  figure "figures written to $bank_figures for the top's run"
-  exit 0
+# Return a column of the bank's table at a slew, between its rows, or fail
+# beyond its last row.
+source $bank_figures
+figure "bank figures from $bank(database)"
+proc bank_at {slew column} {
+  set rows $::bank(table)
+  if {$slew > [lindex $rows end 0]} {
+    fail [format "slew %.1f ps at a bank clock pin, beyond the bank's table" $slew]
+  }
+  foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+    if {$slew <= [lindex $upper 0]} {
+      set fraction [expr {($slew - [lindex $lower 0]) / double([lindex $upper 0] - [lindex $lower 0])}]
+      return [expr {[lindex $lower $column] + $fraction * ([lindex $upper $column] - [lindex $lower $column])}]
+    }
+  }
 }
 
-# Report each bank pin and the top's share
-set pin_late {}
-set pin_early {}
+# Add the levels at each bank pin: the top's arrival there and the bank's
+# own arrivals behind it at the pin's slew
+set total_late $late_max
+set total_early $early_min
 set pin_nominal {}
+set bank_nominal {}
 foreach pin $bank_pins {
+  set late_slew [get_property $pin slew_max_rise]
+  set early_slew [get_property $pin slew_min_rise]
   lassign [dict get $nominal $pin] low high
-  figure [format "%s late %.1f ps, early %.1f ps, nominal %.1f ps, slew %.1f ps" [get_full_name $pin] \
-    [dict get $late $pin] [dict get $early $pin] $high [get_property $pin slew_max_rise]]
-  lappend pin_late [dict get $late $pin]
-  lappend pin_early [dict get $early $pin]
+  set bank_late [bank_at $late_slew 1]
+  figure [format "%s late %.1f ps, early %.1f ps, nominal %.1f ps, slew %.1f ps, bank sinks up to %.1f ps late behind it" \
+    [get_full_name $pin] [dict get $late $pin] [dict get $early $pin] $high $late_slew $bank_late]
+  set total_late [expr {max($total_late, [dict get $late $pin] + $bank_late)}]
+  set total_early [expr {min($total_early, [dict get $early $pin] + [bank_at $early_slew 2])}]
   lappend pin_nominal $low $high
+  lappend bank_nominal [expr {$low + [bank_at $early_slew 3]}] [expr {$high + [bank_at $late_slew 4]}]
 }
+
+# Report the top's share and how its own registers meet the banks' registers
 lassign [spread $pin_nominal] pin_min pin_max
 figure [format "share: insertion %.1f ps against %.0f ps, skew %.1f ps against %.0f ps, nominal to the bank pins" \
   $pin_max $share_insertion [expr {$pin_max - $pin_min}] $share_skew]
-
-# Compare the top's own registers with the banks' registers
-source $bank_figures
-figure "bank figures from $bank(database)"
-set bank_sink_min [expr {$pin_min + $bank(nominal_min)}]
-set bank_sink_max [expr {$pin_max + $bank(nominal_max)}]
+lassign [spread $bank_nominal] bank_min bank_max
 figure [format "band match: own registers %.1f to %.1f ps, bank registers %.1f to %.1f ps, nominal" \
-  $nominal_min $nominal_max $bank_sink_min $bank_sink_max]
+  $nominal_min $nominal_max $bank_min $bank_max]
 
-# Add the levels: the top's arrival at each bank pin and the bank's own
-# arrivals behind it, against the top's own sinks
-set total_late $late_max
-set total_early $early_min
-foreach pin_late_value $pin_late pin_early_value $pin_early {
-  set total_late [expr {max($total_late, $pin_late_value + $bank(late_max))}]
-  set total_early [expr {min($total_early, $pin_early_value + $bank(early_min))}]
-}
+# Judge the totals
 set total_skew [expr {$total_late - $total_early}]
 puts [format "clock: total insertion %.1f ps, limit %.0f ps" $total_late $insertion_limit]
 puts [format "clock: total skew %.1f ps (latest late %.1f, earliest early %.1f), limit %.0f ps" \
   $total_skew $total_late $total_early $skew_limit]
-
-# Judge the totals
 set faults {}
 if {$total_late > $insertion_limit} {
   lappend faults [format "insertion %.1f ps over %.0f ps" $total_late $insertion_limit]
