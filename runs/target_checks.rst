@@ -38,10 +38,10 @@ been signed off.
 
 Each script prints one line for each figure as it goes. Its last line is
 ``check: NAME PASS``, or ``check: NAME FAIL`` with the reason, and it exits
-non-zero on a fail and whenever it can't run (a missing file, an unbuilt
-clock tree, a value it can't read). A session that ends without a verdict
-fails and shows the end of its log. One whose log holds an error, or a
-warning that a constraint matches nothing, fails too. Logs and figures go to ``build/checks``
+non-zero on a fail and whenever it can't run (a missing file, an unbuilt clock
+tree, a value it can't read). A session that ends without a verdict fails and
+shows the end of its log. One whose log holds an error, or a warning that a
+constraint matches nothing, fails too. Logs and figures go to ``build/checks``
 (``CHECK_DIR``), and the router runs with 2 threads (``CHECK_THREADS``).
 
 Running the checks on other inputs
@@ -87,23 +87,28 @@ with wires estimated from the placement::
 What each check counts
 ----------------------
 
-Clock. The bank runs first and writes its figures for the top's run. Its
-sinks are every register and SRAM clock pin on ``core_clk``. Clock gates are
-not sinks. The bank is timed from its functional constraints without the
+Clock. The bank runs first and writes its figures for the top's run. Its sinks
+are every register and SRAM clock pin on ``core_clk``. Clock gates are not
+sinks. The bank is timed from its functional constraints without the
 ``set_driving_cell`` line, as its timing views are, because the top's tree
-drives its clock pin and that delay is already in the top's arrival there.
-The top is timed from its own functional constraints, and its sinks are its
-registers and the eight bank clock pins. Each sink's rising arrival is read
-with derates of 0.95 early and 1.05 late on every cell and net, and again at
-nominal delays. The total insertion is the latest of the top's late arrival
-at each bank pin plus the bank's latest late sink, and of the top's own late
-sinks. The total skew is that less the earliest early arrival formed the same
-way. Only the two totals are judged. The bank's share (pin to its sinks) and
-the top's share (port to the bank pins) are printed at nominal delays against
-280 and 25 ps and against 270 and 15 ps, and the top's own registers are
-printed beside the banks' registers. A level whose ``core_clk`` port net still
-reaches a sink has no tree, and the check fails there without reading
-arrivals.
+drives its clock pin and that delay is already in the top's arrival there. Its
+arrivals are read at input slews of 0, 25, 50, 100, 150 and 250 ps at the
+clock pin, because the slew that the top's tree delivers there moves them (by
+9 ps at 40 ps). The top is timed from its own functional constraints, and its
+sinks are its registers and the eight bank clock pins. Each sink's rising
+arrival is read with derates of 0.95 early and 1.05 late on every cell and
+net, and again at nominal delays. At each bank pin the bank's arrivals are
+taken between the rows of its table at the pin's slew, the latest at the
+slowest slew and the earliest at the fastest. A slew beyond 250 ps, the
+constraints' limit, fails. The total insertion is the latest of the top's late
+arrival at each bank pin plus the bank's latest late sink, and of the top's
+own late sinks. The total skew is that less the earliest early arrival formed
+the same way. Only the two totals are judged. The bank's share (pin to its
+sinks) and the top's share (port to the bank pins) are printed at nominal
+delays against 280 and 25 ps and against 270 and 15 ps, and the top's own
+registers are printed beside the banks' registers. A level whose ``core_clk``
+port net still reaches a sink has no tree, and the check fails there without
+reading arrivals.
 
 SLVT. Every standard cell instance counts, ties, clock tree and repair
 buffers included, and is sorted by the kit's name suffix (``_R``, ``_L``,
@@ -115,9 +120,10 @@ count times the number of ``emc_bank`` instances at the top, which must be
 8, plus the top's own, over the same sum of all cells.
 
 Utilization. Standard cells, taps and macros over the bank's core area, with
-fillers and decaps left out, against the floorplan check's 52% within
-3 points. The floorplan check counts every instance, which comes to the same
-before the rows are filled. On the bank of run 9 after placement both give 52.2%.
+fillers and decaps left out, against the floorplan check's 52% within 3
+points. The floorplan check counts every instance, which comes to the same
+before the rows are filled. On the bank of run 9 after placement both give
+52.2%.
 
 Flat timing. One session for each mode and corner, one after the other. A
 session reads the corner's NLDM libraries of the three Vt and the SRAM views,
@@ -138,7 +144,8 @@ session of 523,674 instances took 25 to 50 s and about 2.7 GB.
 Results on the current layouts
 ------------------------------
 
-No routed layout exists yet. The checks were run at commit ``e57caa5`` on
+No routed layout exists yet. The checks were run at commit ``e57caa5``, and
+the clock check again at ``ca1e4e5``, on
 copies of the flow's databases in ``build/checks/inputs``: the bank's clock
 tree stage ``build/emc_bank/6_cts.odb`` (run 9, 22,317 um², SHA-256
 ``9d7830165ecd``), its placement ``5_place.odb``, and the top's placement
@@ -154,9 +161,10 @@ with the bank's clock on M5 as the flow estimates it.
      - figures
    * - clock
      - FAIL, the top has no tree
-     - bank sinks 266.0 to 300.4 ps nominal, share 300.4 ps against 280 ps
-       and spread 34.4 ps against 25 ps, 252.7 ps early to 315.4 ps late with
-       derates; the top's ``core_clk`` port drives 2,672 sinks directly
+     - bank sinks 266.0 to 300.4 ps nominal with an ideal edge, share
+       300.4 ps against 280 ps and spread 34.4 ps against 25 ps, 252.7 ps
+       early to 315.4 ps late with derates (321.7 ps late at 25 ps of slew);
+       the top's ``core_clk`` port drives 2,672 sinks directly
    * - SLVT
      - PASS
      - 6,152 of 523,586 cells, 1.17% (bank 769 of 56,026, the clock tree
@@ -214,15 +222,49 @@ into a bank run from the far relay into bank 7::
 The worst hold paths run from the AXI and gradient input ports to their
 first registers, as at the top's placement (-8.2 ps in run 9).
 
-To see the sum over both levels and the pass line at all, the placed top was
-given a clock tree by a script outside the flow (SLVT buffers as in the bank,
-skew bounded at 15 ps), in ``build/checks/trial``. The tree is far from
-usable and only exercises the check. It puts the bank pins at 1,304 to
-1,340 ps nominal with slews of about 2 ns, and the check gives a total
-insertion of 1,722.8 ps and skew of 597.6 ps, FAIL. With limits of 2,000 and
-1,000 ps it ends on ``check: clock PASS``. Flat timing on that top found no
-register on the port net and failed on slack alone (``func`` SS setup
--806.5 ps, hold -586.9 ps).
+The top's clock tree is not built yet, so the sum over both levels was seen
+on two trial trees only, made by a script outside the flow in
+``build/checks/trial`` and ``build/checks/trial2``. Both took the placed top
+of run 9 and built a tree of SLVT buffers as in the bank, with the skew
+bounded at 15 ps. Neither tree is usable, and their figures only show what
+the check does.
+
+The first trial used the bank's timing view of the flow, which is written
+from the bank's placement, before its tree. Its clock pin therefore shows
+the whole unbuffered clock net, 2,326 fF, and the top's tree left slews of
+about 2 ns at the bank pins. The check failed on that, as it should::
+
+  check: clock FAIL slew 1987.3 ps at a bank clock pin, beyond the bank's table
+
+The second trial used a view written the same way from the bank's clock
+tree stage, whose clock pin shows 2.8 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second trial
+     - budget
+   * - bank pins, nominal
+     - 558.5 to 596.1 ps, slews 9.8 to 21.3 ps
+     - 270 ps, 15 ps of skew
+   * - the top's own registers, nominal
+     - 845.0 to 962.6 ps
+     - matched to the banks' registers, 809.4 to 901.6 ps
+   * - total insertion with derates
+     - 1,010.7 ps
+     - 595 ps
+   * - total skew with derates
+     - 241.8 ps
+     - 100 ps
+
+The check fails on both totals, and with limits of 1,100 and 250 ps it ends
+on ``check: clock PASS``. Flat timing on this top found no register on the
+port net and failed on slack alone, -532.5 ps of setup and -188.5 ps of hold
+at ``func`` SS, the worst hold at a request input register.
+
+The finding for the flow is that the top's tree needs the bank's views from
+the bank with its tree, or it is built against a clock pin of 2.3 pF.
 
 Seen to fail
 ------------
@@ -248,6 +290,10 @@ The inputs are the copies above.
      - ``make check-clock ... CLOCK_PARASITICS_emc_bank=build/checks/estimate/emc_top.spef``
      - ``check: clock FAIL 6898 drivers without parasitics: ... does not fit
        .../6_cts.odb``
+   * - a top tree with 2 ns slews at the bank pins (first trial)
+     - ``make check-clock ... CHECK_DB_emc_top=.../6_cts_trial.odb``
+     - ``check: clock FAIL slew 1987.3 ps at a bank clock pin, beyond the
+       bank's table``
    * - limit of 1%
      - ``make check-slvt ... SLVT_LIMIT=1``
      - ``check: slvt FAIL share 1.17% over 1%``
@@ -282,12 +328,10 @@ file seen. If a sign-off run names them otherwise, set the ``FLAT_SPEF_*`` and
 ``CLOCK_PARASITICS_*`` variables. A file whose net names do not fit the
 netlist fails on the 1% rule rather than passing.
 
-The bank's arrivals are read with an ideal edge at its clock pin, while the
-top's tree delivers a slewed edge that delays the bank's root buffer a
-little, so the bank's share and the totals can read a few picoseconds low.
-The top's run prints the slew at each bank pin so that this can be judged.
 The top's arrival at a bank pin rests on the pin's capacitance in the bank's
-timing view.
+timing view, so the clock check at the top is only as good as that view. The
+bank's arrivals between the rows of its slew table are interpolated, which
+was within 0.1 ps of a direct reading at 20 ps.
 
 The clock figures above rest on wires estimated from the placement. The
 match of the top's own registers to the banks' arrival is printed and not
