@@ -102,8 +102,11 @@ set scan_enable_fanout 32
 set clock_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_gates ICGx*_ASAP7_75t_R
 set clock_cluster_size 30
 set clock_cluster_diameter 50
+set macro_clock_pin clk
+set macro_clock_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 25
 set clock_max_latency 280
 set hold_margin 5
