@@ -413,6 +413,28 @@ cells, taps and macros, the banks at the top as macros.
      - not routed
      - not read
      - `top_retiming.rst`
+   * - 11
+     - top, timing-driven placement, seed 3
+     - ``98860c6``
+     - placement
+     - -5.4 (core_clk)
+     - -26.5
+     - -9.2
+     - not routed
+     - not routed
+     - 353,557, 89.6%
+     - `top_retiming.rst`
+   * - 11g
+     - top of run 11
+     - ``98860c6``
+     - trial global route
+     - -675.3
+     - -1,015,765
+     -
+     - 738,674
+     - not routed
+     - 353,557, 89.6%
+     - `top_routing.rst`
 
 Up to run 5 the top's WNS was set by the scan enable's paths into the ring
 clock's flops, which the constraints then bound by one core period (see

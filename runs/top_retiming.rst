@@ -75,3 +75,70 @@ register block are the next step. The output FIFO's head registers lie
 between x = 1,179 and 1,500 um, so the B0 requirement that they sit within
 about 100 um of the response pins is not met yet. The response pins
 themselves meet their budget in every run.
+
+Timing-driven placement (run 11)
+--------------------------------
+
+Run 11 placed the same netlist (RTL ``98860c6``, 39,901 cells) with two
+changes to the flow. The first global placement is timing-driven, so the
+input stage, the near relay and the register block no longer settle where
+wire length alone puts them. After legalization, repair runs a second time,
+because the legalizer moves repair's buffers out of the crowded bands and
+lengthens the paths they had mended.
+
+The slack still depends strongly on the seed. Five seeds were placed, each in
+a build folder of its own with the flow as committed but for the seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - WNS (ps)
+     - TNS (ps)
+     - worst path
+   * - 1
+     - -226.4
+     - -6,687
+     - ``u_ring_node.wdata`` to ``u_regs.ring_status`` (ring to core, bound
+       by one core period)
+   * - 2
+     - -157.5
+     - -4,145
+     - ``u_relay_near.gb_valid[0]`` at x = 898 um to ``u_bank_0``
+   * - 3
+     - -5.4
+     - -26.5
+     - ``u_relay_near.data_n`` to ``u_bank_4/cfg_beta``
+   * - 4
+     - -137.0
+     - -1,040
+     - not read
+   * - 5
+     - failed
+     - 
+     - the scan stitch left 71 flops off chain 4 and 5, so their scan inputs
+       were unconstrained and the stage stopped (see below)
+
+With wire-length placement, three seeds of the same netlist gave -245 to
+-367 ps (table above). The flow now uses seed 3, which the flow as committed
+reproduces exactly::
+
+  timing: 5_place WNS -5.4 ps, TNS -26.5 ps, hold -9.2 ps, area 353557 um2 with macros, utilization 89.6%
+
+The spread of 220 ps between seeds means that the margin is not robust: a
+small change of the netlist can move the worst path by as much. The paths
+that fail on the other seeds are the same kinds as before (the near relay
+placed east of its banks, the ring node's crossing into the register block,
+the AXI merges' returns to bank 0), so placement regions for the relays and
+the register block remain the fix. Two trials of such regions were made and
+not kept. Regions that cover the bands keep every other cell out of them,
+and the stations, which need about 100 um of the north band each, were
+pushed up to 1,000 um away (-4,204 ps). Regions in the channels between the
+banks (12 um wide) put the relays 100 to 200 um below the bank pins they
+drive (-1,779 ps).
+
+In run 11 with seed 5 the scan stitch put 22,628 and 193 flops on chains 4
+and 5, against 22,698 and 194 with every other seed, out of 22,892 swapped.
+The flow stopped at the check of the constraints, on 71 scan inputs with no
+timing, so no broken chain left the stage; the cause in the stitch is not
+found yet.

@@ -15,7 +15,11 @@ check_fanout scan_en $scan_enable_fanout
 repair_timing -setup -setup_margin $setup_margin
 global_connect
 
-# Legalize and time at the slow corner
+# Legalize, and repair again the paths that legalization lengthened,
+# because it moves repair's buffers out of the crowded bands
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

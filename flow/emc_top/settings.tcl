@@ -88,9 +88,10 @@ set scan_chains {4 core_clk 5 ring_clk}
 set bank_chains {0 1 2 3}
 set sync_first_stage {sync_stage\[0\]}
 
-# placement
+# Placement. The top's placed slack moves by up to 220 ps from seed to seed
+# (runs/top_retiming.rst), and seed 3 gave the best of five.
 set place_density 0.60
-set place_seed 1
+set place_seed 3
 
 # repair
 set setup_margin 0.0

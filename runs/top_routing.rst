@@ -1,0 +1,63 @@
+Routing demand of the top
+=========================
+
+Run 11g in the table of ``README.rst``.
+
+The placement of run 11 (RTL ``98860c6``, WNS -5.4 ps placed) was given a
+trial global route on M2 to M7, with a quarter of every layer kept back for
+the detailed router as in the bank's trials and the unbuilt clock net left
+out. The banks were their abstract views, which block M1 to M5 over the whole
+outline. The script ran outside the flow, which has no routing stage for the
+top yet::
+
+  M2             1431256        900692           62.93%             9 /  0 / 157762
+  M4             1496704       1010698           67.53%             9 /  0 / 151894
+  M6             6436044       2414480           37.51%             7 /  0 / 220342
+  M7             6415543       1812497           28.25%             0 /  6 / 171116
+  Total         19171509       7379047           38.49%            25 / 16 / 738674
+  route: 5_place overflow 738674, WNS -675.3 ps, TNS -1015764.7 ps on routed wires
+
+The layout is far from routable: 738,674 of overflow, against 2,422 for a
+bank that the detailed router closes. Overall usage is only 38%, so the
+shortage is local. The router's report lists its first 20,000 crowded gcells
+in the north band between x = 200 and 600 um and in the south band between
+400 and 1,100 um, up to 24 tracks over on one gcell edge.
+
+Cause
+-----
+
+Every cell of the top stands in the two bands, the seven 12 um channels and
+the strips at either end. A count of the nets that cross a vertical line
+through the middle of bank 2 (x = 450 um) with every pin in one band gave
+1,115 in the north band and 1,141 in the south band, and at x = 1,300 um
+917 and 583. The buses behind them are the stations' responses on their way
+to the west merge, the gradient data to banks 0 to 4, and in the south the
+write data of banks 0 to 3 on their way to the west AXI merge and the read
+data back to them.
+
+A band is 10.8 um high, which gives about 670 horizontal tracks on M2, M4
+and M6, or 500 with the reserve. What does not fit must climb onto M6 over
+the banks, the only horizontal layer there, with about 2,760 tracks over a
+bank's height after the reserve for both bands together. On paper that is
+room for the 2,256 nets at x = 450 um, but only if almost every long bus
+leaves its band, and the band's lower layers also carry the pins of its
+cells, placed at 60% density. The global router kept most of them in the
+bands.
+
+The top's size drives this. It has 39,901 cells at synthesis against the
+planned 15,000 (``size.rst``), of which the response buffers of the eight
+stations (8,448 flops) and the write queues of the two AXI merges (6,308
+flops) are the largest parts, and its merges gather whole buses at one
+point instead of passing them along a chain of stations as the plan has
+them.
+
+What follows
+------------
+
+No routing of the top was attempted beyond this trial, so the top has no
+clock tree, routed layout or GDS yet. The fix is a change of the top's RTL
+and needs the plan's review first: response and AXI merges as chains along
+the stations, so that one response bus and one write bus cross each point,
+and fewer buffered beats, which the response protocol with a shared credit
+(``size.rst``) would allow. The placement of the top is judged at global
+route from then on.
