@@ -140,5 +140,6 @@ drive (-1,779 ps).
 In run 11 with seed 5 the scan stitch put 22,628 and 193 flops on chains 4
 and 5, against 22,698 and 194 with every other seed, out of 22,892 swapped.
 The flow stopped at the check of the constraints, on 71 scan inputs with no
-timing, so no broken chain left the stage; the cause in the stitch is not
-found yet.
+timing, so no broken chain left the stage. The timing-driven placement had
+sized 71 scan flops up to ``SDFHx4``, which is not in the list of scan masters
+that the stitch looks for, so they were left off the chains.
