@@ -1,4 +1,4 @@
-# Layout flow through placement
+# Layout flow
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ifndef pnr_run
@@ -32,15 +32,19 @@ SETUP_INPUTS_emc_top := $(BANK_ABSTRACT)/emc_bank.lef $(BANK_ABSTRACT)/emc_bank_
 # Sign-off of the top also reads a typical view of the bank
 BANK_VIEWS := $(SETUP_INPUTS_emc_top) $(BANK_ABSTRACT)/emc_bank_tt.lib
 
-# Stage table: name, previous stage, script. The bank goes on to its clock
-# tree; the top's tree waits for a bank abstract with its own tree.
+# Stage table: name, previous stage, script. Each level goes on through its
+# clock tree and routing to the final layout, which writes final.def,
+# final.v and final.spef.
 FLOW_STAGES := \
   1_setup:-:setup \
   2_floorplan:1_setup:floorplan \
   3_pdn:2_floorplan:pdn \
   4_global:3_pdn:place \
-  5_place:4_global:repair
-FLOW_STAGES_emc_bank := $(FLOW_STAGES) 6_cts:5_place:cts
+  5_place:4_global:repair \
+  6_cts:5_place:cts \
+  7_route:6_cts:route \
+  8_final:7_route:final
+FLOW_STAGES_emc_bank := $(FLOW_STAGES)
 FLOW_STAGES_emc_top := $(FLOW_STAGES)
 
 .PHONY: FORCE
@@ -64,7 +68,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	  || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "flow: FAIL $(1) $(2)"; exit 1; }
 	@$$(call pnr_log_check,$(BUILD)/$(1)/logs/$(2).log)
 	@test -f $$@ || { echo "flow: FAIL $(1) $(2) wrote no database"; exit 1; }
-	@grep -E '^(stage|setup|floorplan|macro|pins|taps|grid|scan|timing|view):' $(BUILD)/$(1)/logs/$(2).log || true
+	@grep -E '^(stage|setup|floorplan|macro|pins|taps|grid|scan|clock|timing|route|view):' $(BUILD)/$(1)/logs/$(2).log || true
 	@echo "flow: $(1) $(2) done"
 
 $(word 2,$(subst _, ,$(2)))-$(1): $(BUILD)/$(1)/$(2).odb
@@ -73,8 +77,9 @@ endef
 
 $(foreach block,$(FLOW_BLOCKS),$(foreach stage,$(FLOW_STAGES_$(block)),$(eval $(call stage_rules,$(block),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage)))))))
 
-# Bank abstract for the top: the LEF, and a timing view for each corner,
-# each written in a session of its own without the driving cells
+# Bank abstract for the top from the routed layout: the LEF, and a timing
+# view for each corner, each written in a session of its own without the
+# driving cells
 
 $(BANK_ABSTRACT)/emc_bank.sdc: $(SDC_emc_bank)
 	@mkdir -p $(@D)
@@ -84,16 +89,16 @@ define bank_view
 	@mkdir -p $(BANK_ABSTRACT)
 	@echo "flow: emc_bank view $(notdir $@)"
 	@FLOW_BUILD=$(BUILD)/emc_bank FLOW_NETLIST=$(NETLIST_emc_bank) FLOW_SDC=$(BANK_ABSTRACT)/emc_bank.sdc \
-	  FLOW_VIEW=$(notdir $@) $(call pnr_run,flow/emc_bank/abstract.tcl,$(BUILD)/emc_bank/logs/6_$(notdir $@).log) \
-	  > /dev/null 2>&1 || { tail -n 30 $(BUILD)/emc_bank/logs/6_$(notdir $@).log; echo "flow: FAIL view $(notdir $@)"; exit 1; }
-	@$(call pnr_log_check,$(BUILD)/emc_bank/logs/6_$(notdir $@).log)
+	  FLOW_VIEW=$(notdir $@) $(call pnr_run,flow/emc_bank/abstract.tcl,$(BUILD)/emc_bank/logs/9_$(notdir $@).log) \
+	  > /dev/null 2>&1 || { tail -n 30 $(BUILD)/emc_bank/logs/9_$(notdir $@).log; echo "flow: FAIL view $(notdir $@)"; exit 1; }
+	@$(call pnr_log_check,$(BUILD)/emc_bank/logs/9_$(notdir $@).log)
 	@test -f $@ || { echo "flow: FAIL no view $(notdir $@)"; exit 1; }
 endef
 
-$(BANK_ABSTRACT)/emc_bank.lef: $(BUILD)/emc_bank/5_place.odb flow/emc_bank/abstract.tcl $(BANK_ABSTRACT)/emc_bank.sdc
+$(BANK_ABSTRACT)/emc_bank.lef: $(BUILD)/emc_bank/8_final.odb flow/emc_bank/abstract.tcl $(BANK_ABSTRACT)/emc_bank.sdc
 	$(bank_view)
 
-$(BANK_ABSTRACT)/emc_bank_%.lib: $(BUILD)/emc_bank/5_place.odb flow/emc_bank/abstract.tcl $(BANK_ABSTRACT)/emc_bank.sdc
+$(BANK_ABSTRACT)/emc_bank_%.lib: $(BUILD)/emc_bank/8_final.odb flow/emc_bank/abstract.tcl $(BANK_ABSTRACT)/emc_bank.sdc
 	$(bank_view)
 
 abstract-emc_bank: $(BANK_VIEWS)
@@ -113,15 +118,49 @@ $(BUILD)/emc_bank/reports/5_place.congestion.rpt: $(BUILD)/emc_bank/5_place.odb 
 route-trial-emc_bank: $(BUILD)/emc_bank/reports/5_place.congestion.rpt
 .PHONY: route-trial-emc_bank
 
-# Pictures of each placed level
-doc/%_placed.png: $(BUILD)/%/5_place.odb scripts/layout_picture.tcl
+# GDS of each level: the final DEF with the kit's cells, and the layouts of
+# the blocks that it places. The kit's macros have no layout and stay empty.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_TECH := $(KIT_DIR)/KLayout/asap7.lyt
+GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_32x46 fakeram7_64x256,$(KIT_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY := fakeram*
+GDS_LEFS_emc_top := $(BANK_ABSTRACT)/emc_bank.lef
+GDS_EXTRA_emc_top := $(BUILD)/emc_bank/final.gds
+
+define gds_rules
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/8_final.odb scripts/write_gds.py $(GDS_LEFS_$(1)) $(GDS_EXTRA_$(1))
+	@echo "flow: $(1) GDS, log in $(BUILD)/$(1)/logs/8_gds.log"
+	@rm -f $$@
+	@$(PYTHON_EXE) scripts/write_gds.py --def $(BUILD)/$(1)/final.def --top $(1) --tech $(GDS_TECH) \
+	  $(addprefix --lef ,$(GDS_LEFS) $(GDS_LEFS_$(1))) $(addprefix --gds ,$(GDS_CELLS) $(GDS_EXTRA_$(1))) \
+	  --empty '$(GDS_EMPTY)' --out $$@ > $(BUILD)/$(1)/logs/8_gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/8_gds.log; echo "flow: FAIL $(1) GDS"; exit 1; }
+	@grep '^gds:' $(BUILD)/$(1)/logs/8_gds.log
+
+final-$(1): $(BUILD)/$(1)/final.gds
+endef
+
+$(foreach block,$(FLOW_BLOCKS),$(eval $(call gds_rules,$(block))))
+
+# Pictures of each level, placed and routed
+define picture
 	@echo "flow: picture of $*"
-	@QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD)/$* FLOW_DEF=$(BUILD)/$*/5_place.def FLOW_IMAGE=$@ FLOW_BLOCK=$* \
+	@QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD)/$* FLOW_DEF=$(1) FLOW_IMAGE=$@ FLOW_BLOCK=$* \
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$*/logs/picture.log; exit 1; }
 	@test -f $@ || { echo "flow: FAIL no picture of $*"; exit 1; }
+endef
 
-pictures: doc/emc_bank_placed.png doc/emc_top_placed.png
+doc/%_placed.png: $(BUILD)/%/5_place.odb scripts/layout_picture.tcl
+	$(call picture,$(BUILD)/$*/5_place.def)
+
+doc/%_routed.png: $(BUILD)/%/8_final.odb scripts/layout_picture.tcl
+	$(call picture,$(BUILD)/$*/final.def)
+
+pictures: doc/emc_bank_placed.png doc/emc_top_placed.png doc/emc_bank_routed.png
 .PHONY: pictures
 
 # Floorplan and scan targets: the bank at the stage that CI reaches, each

@@ -9,7 +9,8 @@ set view_dir $build_dir/abstract
 if {[regexp {_(ss|tt|ff)\.lib$} $view -> corner]} {
   set corners [list $corner]
 }
-stage_open 5_place
+set ::clock_tree_built 1
+stage_open 8_final
 
 # Write the LEF with every used layer blocked over the die
 if {$view eq "emc_bank.lef"} {
@@ -18,7 +19,9 @@ if {$view eq "emc_bank.lef"} {
   exit 0
 }
 
-# Write the timing view of the corner
-estimate_parasitics -placement
+# Write the timing view of the corner on the extracted wires, with the
+# clock propagated through the tree
+set_propagated_clock [all_clocks]
+read_spef -corner $corner $build_dir/final.spef
 write_timing_model -corner $corner -library_name emc_bank_$corner $view_dir/$view
 puts "view: wrote $view_dir/$view"

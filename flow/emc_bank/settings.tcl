@@ -113,3 +113,19 @@ set hold_margin 5
 
 # trial route, which keeps back the kit's own share of each layer
 set route_reserve 0.25
+
+# routing. Repair on the global routes keeps a margin for the wires to
+# come. Detailed routing starts only from a global route with an overflow
+# near run 9's 2,422, which the detailed router closed, and with setup
+# nearly met, since ASAP7 gains 20 to 45 ps from global to detailed routes.
+set route_setup_margin 10
+set route_overflow_limit 3000
+set route_slack_floor -25
+set route_violation_limit 0
+
+# final layout, each flavour's filler beside its own cells
+set fill_masters {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -1,0 +1,68 @@
+# Routing procedures
+
+# Route globally with the congestion report beside the timing reports, and
+# return the router's total overflow.
+proc route_globally {name} {
+  set file $::build_dir/reports/$name.congestion.rpt
+  file mkdir [file dirname $file]
+  tee -variable route_log [list global_route -verbose -allow_congestion -congestion_report_file $file]
+  set overflow ""
+  foreach line [split $route_log "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+      set overflow $total
+    }
+  }
+  if {$overflow eq ""} {
+    stage_fail "no congestion total in the global route's report"
+  }
+  puts "route: $name overflow $overflow, crowded gcells in $file"
+  return $overflow
+}
+
+# Fail unless the global route is fit for detailed routing: overflow and the
+# slow corner's setup slack within their limits.
+proc check_global_route {overflow overflow_limit slack_floor} {
+  set wns [worst_slack -max -corner ss]
+  if {$overflow > $overflow_limit} {
+    stage_fail "global route overflow $overflow is over $overflow_limit"
+  }
+  if {$wns < $slack_floor} {
+    stage_fail [format "setup slack %.1f ps on global routes is below %.1f ps" $wns $slack_floor]
+  }
+  puts [format "route: global route fit for detailed routing, overflow %d of at most %d, WNS %.1f ps" \
+    $overflow $overflow_limit $wns]
+}
+
+# Return the number of violations in a detailed router's report.
+proc count_route_violations {file} {
+  if {![file exists $file]} {
+    stage_fail "the detailed route wrote no report $file"
+  }
+  set handle [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Write the layout, netlist and database of a stage without finishing it.
+# The router's patches are not kept by extraction, so this comes first.
+proc stage_save_layout {name def_file netlist_file remove_masters} {
+  write_def $def_file
+  write_verilog -remove_cells $remove_masters $netlist_file
+  write_db $::build_dir/$name.odb.part
+  puts "stage: wrote $def_file and $netlist_file"
+}
+
+# Finish a stage saved by stage_save_layout.
+proc stage_finish {name} {
+  file rename -force $::build_dir/$name.odb.part $::build_dir/$name.odb
+  puts "stage: saved $name"
+}
+
+# Read a parasitics file for each corner and report the final timing.
+proc report_extracted_timing {name spef_file} {
+  foreach corner $::corners {
+    read_spef -corner $corner $spef_file
+  }
+  report_placed_timing $name
+}
