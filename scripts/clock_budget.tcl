@@ -156,7 +156,13 @@ if {$level eq "emc_bank"} {
     set early_min [tcl::mathfunc::min {*}[lmap pin $sinks {arrival $pin min}]]
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
-    lassign [spread [concat [lmap pin $sinks {arrival $pin min}] [lmap pin $sinks {arrival $pin max}]]] nominal_min nominal_max
+    set nominal_early [lmap pin $sinks {arrival $pin min}]
+    set nominal_late [lmap pin $sinks {arrival $pin max}]
+    lassign [spread [concat $nominal_early $nominal_late]] nominal_min nominal_max
+    if {$slew == 0} {
+      set earliest [lindex $sinks [lsearch -exact -real $nominal_early $nominal_min]]
+      set latest [lindex $sinks [lsearch -exact -real $nominal_late $nominal_max]]
+    }
     figure [format "at %d ps input slew: late %.1f ps, early %.1f ps, skew %.1f ps with derates, nominal %.1f to %.1f ps" \
       $slew $late_max $early_min [expr {$late_max - $early_min}] $nominal_min $nominal_max]
     lappend table [list $slew $late_max $early_min $nominal_min $nominal_max]
@@ -164,6 +170,8 @@ if {$level eq "emc_bank"} {
 
   # Keep the figures for the top's run
   lassign [lindex $table 0] slew late_max early_min nominal_min nominal_max
+  figure [format "earliest sink %s at %.1f ps, latest %s at %.1f ps, nominal with an ideal edge" \
+    [get_full_name $earliest] $nominal_min [get_full_name $latest] $nominal_max]
   figure [format "share: insertion %.1f ps against %.0f ps, skew %.1f ps against %.0f ps, nominal with an ideal edge" \
     $nominal_max $share_insertion [expr {$nominal_max - $nominal_min}] $share_skew]
   set output [open $bank_figures w]
