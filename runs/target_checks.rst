@@ -266,6 +266,51 @@ at ``func`` SS, the worst hold at a request input register.
 The finding for the flow is that the top's tree needs the bank's views from
 the bank with its tree, or it is built against a clock pin of 2.3 pF.
 
+The routed bank
+---------------
+
+The flow's routing and final stages, which are not yet in the repository,
+then wrote a routed bank: ``build/emc_bank/final.def``, ``final.v`` and the
+extracted ``final.spef`` (SHA-256 ``62d1c8a79ad9``, ``c8a018f10f39`` and
+``7d8e9c7c92fc``). The checks read copies of them at commit ``19badeb``, with
+the top as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - utilization
+     - PASS
+     - 54.6% of 41,545 um² (cells 9,687.6, taps 86.5, macros 12,928.1 um²),
+       with 509,922 fill and decap cells of 14,578.5 um² left out, as the
+       flow's own report gives
+   * - SLVT
+     - PASS
+     - bank 640 of 59,059 cells (1.08%), all levels with the placed top 5,120
+       of 547,850 (0.93%)
+   * - clock, bank's share
+     - printed
+     - 215.1 to 265.6 ps nominal from the extracted wires, insertion within
+       280 ps, spread 50.5 ps against 25 ps; 204.3 ps early to 278.8 ps late
+       with derates
+   * - clock, with the second trial top
+     - FAIL
+     - total insertion 1,010.7 ps, skew 290.1 ps
+   * - flat timing, ideal clocks
+     - FAIL (ideal)
+     - setup WNS -399.6 ps at ``func`` SS and +47.7 ps at FF, hold -6.7 and
+       -8.2 ps, as above; the worst relay path into bank 7 ends at its tag
+       macro at -210.9 ps
+
+The latest sink of the routed bank is an SRAM clock pin
+(``u_macros.g_macro[3].u_momentum.u_macro/clk``) and the earliest a lane
+register, so the spread over the bank's skew share comes from the SRAMs
+standing later than the registers. The extracted file left 45 drivers of the
+bank without wires in the clock check and 442 in the flat run, well under
+the 1% rule, so its names fit the netlists under ``read_spef -path``.
+
 Seen to fail
 ------------
 
@@ -321,8 +366,9 @@ The inputs are the copies above.
 Open and unchecked
 ------------------
 
-The defaults have not been read, because no routed layout and no sign-off
-run of a routed layout exist yet. The names of sign-off's parasitics files
+Only the bank's routed layout has been read, from the flow's own files. No
+routed top and no sign-off run of a routed layout exist yet, so sign-off's
+netlists and parasitics have not been read. The names of sign-off's parasitics files
 (``SS.spef``, ``FF.spef``) follow its corner folders in the early runs, not a
 file seen. If a sign-off run names them otherwise, set the ``FLAT_SPEF_*`` and
 ``CLOCK_PARASITICS_*`` variables. A file whose net names do not fit the
