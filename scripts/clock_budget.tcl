@@ -115,7 +115,8 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     lappend sinks $pin
   }
 }
-set macro_count [llength [lsearch -all -regexp [lmap pin $sinks {get_property [get_cells -of_objects $pin] ref_name}] {^fakeram}]]
+set is_macro [lmap pin $sinks {expr {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters}}]
+set macro_count [llength [lsearch -all $is_macro 1]]
 figure "[llength $sinks] sinks on core_clk, $macro_count of them SRAMs, [llength $bank_pins] bank clock pins"
 if {[llength $sinks] == 0} {
   fail "no register clock pin on core_clk at $level"
@@ -162,6 +163,11 @@ if {$level eq "emc_bank"} {
     if {$slew == 0} {
       set earliest [lindex $sinks [lsearch -exact -real $nominal_early $nominal_min]]
       set latest [lindex $sinks [lsearch -exact -real $nominal_late $nominal_max]]
+      foreach group {registers SRAMs} flag {0 1} {
+        set members [lsearch -all $is_macro $flag]
+        set group_range($group) [spread [concat [lmap index $members {lindex $nominal_early $index}] \
+          [lmap index $members {lindex $nominal_late $index}]]]
+      }
     }
     figure [format "at %d ps input slew: late %.1f ps, early %.1f ps, skew %.1f ps with derates, nominal %.1f to %.1f ps" \
       $slew $late_max $early_min [expr {$late_max - $early_min}] $nominal_min $nominal_max]
@@ -170,7 +176,9 @@ if {$level eq "emc_bank"} {
 
   # Keep the figures for the top's run
   lassign [lindex $table 0] slew late_max early_min nominal_min nominal_max
-  figure [format "earliest sink %s at %.1f ps, latest %s at %.1f ps, nominal with an ideal edge" \
+  figure [format "registers %.1f to %.1f ps, SRAMs %.1f to %.1f ps, nominal with an ideal edge" \
+    {*}$group_range(registers) {*}$group_range(SRAMs)]
+  figure [format "earliest sink %s at %.1f ps, latest %s at %.1f ps" \
     [get_full_name $earliest] $nominal_min [get_full_name $latest] $nominal_max]
   figure [format "share: insertion %.1f ps against %.0f ps, skew %.1f ps against %.0f ps, nominal with an ideal edge" \
     $nominal_max $share_insertion [expr {$nominal_max - $nominal_min}] $share_skew]
