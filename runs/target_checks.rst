@@ -273,7 +273,8 @@ The flow's routing and final stages, which are not yet in the repository,
 then wrote a routed bank: ``build/emc_bank/final.def``, ``final.v`` and the
 extracted ``final.spef`` (SHA-256 ``62d1c8a79ad9``, ``c8a018f10f39`` and
 ``7d8e9c7c92fc``). The checks read copies of them at commit ``19badeb``, with
-the top as above.
+the top as above, and the clock check again at the next commit, which prints
+the registers and SRAMs apart.
 
 .. list-table::
    :header-rows: 1
@@ -305,9 +306,11 @@ the top as above.
        macro at -210.9 ps
 
 The latest sink of the routed bank is an SRAM clock pin
-(``u_macros.g_macro[3].u_momentum.u_macro/clk``) and the earliest a lane
-register, so the spread over the bank's skew share comes from the SRAMs
-standing later than the registers. The extracted file left 45 drivers of the
+(``u_macros.g_macro[3].u_momentum.u_macro/clk``, 265.6 ps) and the earliest a
+lane register (215.1 ps). The registers alone spread from 215.1 to 262.0 ps
+and the SRAMs from 224.5 to 265.6 ps, so the registers set most of the
+spread over the bank's skew share. At the clock tree stage the registers
+spread from 266.0 to 300.4 ps and the SRAMs from 281.2 to 296.4 ps. The extracted file left 45 drivers of the
 bank without wires in the clock check and 442 in the flat run, well under
 the 1% rule, so its names fit the netlists under ``read_spef -path``.
 
