@@ -144,14 +144,13 @@ session of 523,674 instances took 25 to 50 s and about 2.7 GB.
 Results on the current layouts
 ------------------------------
 
-No routed layout exists yet. The checks were run at commit ``e57caa5``, and
-the clock check again at ``ca1e4e5``, on
-copies of the flow's databases in ``build/checks/inputs``: the bank's clock
-tree stage ``build/emc_bank/6_cts.odb`` (run 9, 22,317 um², SHA-256
-``9d7830165ecd``), its placement ``5_place.odb``, and the top's placement
-``build/emc_top/5_place.odb`` (run 9, ``9701070865c2``), with the netlists
-beside them and the bank's views. Wires are estimated from the placement,
-with the bank's clock on M5 as the flow estimates it.
+The checks were first run at commit ``e57caa5``, and the clock check again at
+``ca1e4e5``, on copies of the flow's databases in ``build/checks/inputs``: the
+bank's clock tree stage ``build/emc_bank/6_cts.odb`` (run 9, 22,317 um²,
+SHA-256 ``9d7830165ecd``), its placement ``5_place.odb``, and the top's
+placement ``build/emc_top/5_place.odb`` (run 9, ``9701070865c2``), with the
+netlists beside them and the bank's views. Wires are estimated from the
+placement, with the bank's clock on M5 as the flow estimates it.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +272,7 @@ The flow's routing and final stages, which are not yet in the repository,
 then wrote a routed bank: ``build/emc_bank/final.def``, ``final.v`` and the
 extracted ``final.spef`` (SHA-256 ``62d1c8a79ad9``, ``c8a018f10f39`` and
 ``7d8e9c7c92fc``). The checks read copies of them at commit ``19badeb``, with
-the top as above, and the clock check again at the next commit, which prints
+the top as above, and the clock check again at ``38a01fe``, which prints
 the registers and SRAMs apart.
 
 .. list-table::
@@ -308,11 +307,12 @@ the registers and SRAMs apart.
 The latest sink of the routed bank is an SRAM clock pin
 (``u_macros.g_macro[3].u_momentum.u_macro/clk``, 265.6 ps) and the earliest a
 lane register (215.1 ps). The registers alone spread from 215.1 to 262.0 ps
-and the SRAMs from 224.5 to 265.6 ps, so the registers set most of the
-spread over the bank's skew share. At the clock tree stage the registers
-spread from 266.0 to 300.4 ps and the SRAMs from 281.2 to 296.4 ps. The extracted file left 45 drivers of the
-bank without wires in the clock check and 442 in the flat run, well under
-the 1% rule, so its names fit the netlists under ``read_spef -path``.
+and the SRAMs from 224.5 to 265.6 ps, so the registers set most of the spread
+over the bank's skew share. At the clock tree stage the registers spread from
+266.0 to 300.4 ps and the SRAMs from 281.2 to 296.4 ps. The extracted file
+left 45 drivers of the bank without wires in the clock check and 442 in the
+flat run, well under the 1% rule, so its names fit the netlists under
+``read_spef -path``.
 
 Seen to fail
 ------------
@@ -371,18 +371,21 @@ Open and unchecked
 
 Only the bank's routed layout has been read, from the flow's own files. No
 routed top and no sign-off run of a routed layout exist yet, so sign-off's
-netlists and parasitics have not been read. The names of sign-off's parasitics files
-(``SS.spef``, ``FF.spef``) follow its corner folders in the early runs, not a
-file seen. If a sign-off run names them otherwise, set the ``FLAT_SPEF_*`` and
-``CLOCK_PARASITICS_*`` variables. A file whose net names do not fit the
-netlist fails on the 1% rule rather than passing.
+netlists and parasitics have not been read. The names of sign-off's parasitics
+files (``SS.spef``, ``FF.spef``) follow its corner folders in the early runs,
+not a file seen. If a sign-off run names them otherwise, set the
+``FLAT_SPEF_*`` and ``CLOCK_PARASITICS_*`` variables. A file whose net names
+do not fit the netlist fails on the 1% rule rather than passing.
 
 The top's arrival at a bank pin rests on the pin's capacitance in the bank's
 timing view, so the clock check at the top is only as good as that view. The
 bank's arrivals between the rows of its slew table are interpolated, which
 was within 0.1 ps of a direct reading at 20 ps.
 
-The clock figures above rest on wires estimated from the placement. The
+The clock figures of the clock tree stage rest on wires estimated from the
+placement, and those of the routed bank on its extracted wires. The
 match of the top's own registers to the banks' arrival is printed and not
 judged. Flat timing judges setup and hold only. Recovery, removal, slew and
 the other checks of sign-off are not repeated, and ideal clocks never pass.
+The pass line of flat timing has not been seen, because no session has yet
+met both setup and hold.
