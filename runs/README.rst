@@ -435,6 +435,39 @@ cells, taps and macros, the banks at the top as macros.
      - not routed
      - 353,557, 89.6%
      - `top_routing.rst`
+   * - 12
+     - top, on the routed bank's views
+     - ``98860c6``
+     - placement
+     - +13.3
+     - 0
+     - -9.5
+     - not routed
+     - not routed
+     - 353,549, 89.6%
+     - `top_clock_tree.rst`
+   * - 12
+     - top
+     - ``98860c6``
+     - clock tree
+     - -164.3
+     - -47,439
+     - -35.0
+     - not routed
+     - not routed
+     - 355,874, 90.2%
+     - `top_clock_tree.rst`
+   * - 12
+     - top
+     - ``98860c6``
+     - global route; stopped on overflow
+     - -761.7
+     - -1,455,795
+     - -141.2
+     - 655,315
+     - not routed
+     - 355,874, 90.2%
+     - `top_routing.rst`
 
 Up to run 5 the top's WNS was set by the scan enable's paths into the ring
 clock's flops, which the constraints then bound by one core period (see

@@ -343,3 +343,24 @@ two fill and two decap cells of each flavour added passed both checks with
 the same check files, so such cells are read. A final netlist written with power pins
 would not match the cell models. The top netlist is that of run 9, so the checks must be run again on
 the top of run 10 or later.
+
+Routed bank and the top's clock tree
+------------------------------------
+
+Both checks were run again on the bank's routed netlist (``final.v`` of bank
+run 11, flow commit ``e9a1abc``) and on the top's netlist after its first
+clock tree (``6_cts.v`` of top run 12), with the routed bank under it. Both
+passed::
+
+  scan: chain 3 length 3384: 3385 bits unloaded, 0 mismatches, pass
+  scan: PASS 4 chains shifted
+  xcheck: PASS every control output known at every sample
+
+  scan: chain 3 length 27072: 27073 bits unloaded, 0 mismatches, pass
+  scan: chain 4 length 22698: 22699 bits unloaded, 0 mismatches, pass
+  scan: chain 5 length 194: 195 bits unloaded, 0 mismatches, pass
+  scan: PASS 6 chains shifted
+  xcheck: PASS every control output known at every sample
+
+The bank's shift took 4 s of simulation, the top's 54 s. The top has no
+routed netlist yet, so the checks of the final top remain to be run.

@@ -1,7 +1,7 @@
 Routing demand of the top
 =========================
 
-Run 11g in the table of ``README.rst``.
+Runs 11g and 12 in the table of ``README.rst``.
 
 The placement of run 11 (RTL ``98860c6``, WNS -5.4 ps placed) was given a
 trial global route on M2 to M7, with a quarter of every layer kept back for
@@ -51,11 +51,21 @@ flops) are the largest parts, and its merges gather whole buses at one
 point instead of passing them along a chain of stations as the plan has
 them.
 
+The flow's own routing stage of run 12, on the top with its first clock
+tree and the routed bank's views, gave the same picture::
+
+  route: 7_global overflow 655315, crowded gcells in build/emc_top/reports/7_global.congestion.rpt
+  timing: 7_global WNS -761.7 ps, TNS -1455794.7 ps, hold -141.2 ps, area 355874 um2 with macros, utilization 90.2%
+
+The stage now stops there, since repair moves cells but adds no tracks, and
+an overflow more than ten times the limit of 3,000 that the detailed router
+is given is not worth its time.
+
 What follows
 ------------
 
-No routing of the top was attempted beyond this trial, so the top has no
-clock tree, routed layout or GDS yet. The fix is a change of the top's RTL
+No detailed routing of the top was attempted, so the top has no routed
+layout or GDS yet. The fix is a change of the top's RTL
 and needs the plan's review first: response and AXI merges as chains along
 the stations, so that one response bus and one write bus cross each point,
 and fewer buffered beats, which the response protocol with a shared credit

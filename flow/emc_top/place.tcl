@@ -14,7 +14,7 @@ global_connect
 # placement. Placed for wire length alone, the input stage, the near relay
 # and the register block spread along half the strip.
 global_placement -timing_driven -density $place_density -random_seed $place_seed
-scan_stitch $scan_chains [dict values $scan_master_map] $sync_first_stage
+scan_stitch $scan_chains $scan_masters $sync_first_stage
 
 # Legalize, so that the DEF read by the early checks is a legal placement
 detailed_placement

@@ -84,6 +84,14 @@ set scan_master_map {
   DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
   DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
+# The timing-driven placement sizes some scan flops up before the stitch, so
+# every size of the scan flop is stitched.
+set scan_masters {}
+foreach vt {R L SL} {
+  foreach size {1 2 3 4} {
+    lappend scan_masters SDFHx${size}_ASAP7_75t_$vt
+  }
+}
 set scan_chains {4 core_clk 5 ring_clk}
 set bank_chains {0 1 2 3}
 set sync_first_stage {sync_stage\[0\]}
@@ -92,6 +100,39 @@ set sync_first_stage {sync_stage\[0\]}
 # (runs/top_retiming.rst), and seed 3 gave the best of five.
 set place_density 0.60
 set place_seed 3
+
+# Clock tree. The top's share of the budgets is 270 ps of insertion and
+# 15 ps of skew at the bank pins, which a spine of equal branches feeds, with
+# a repeater at least every 100 um. The top's registers get a tree of their
+# own, its skew bounded as in the bank.
+set clock_layer M6
+set spine_buffer BUFx24_ASAP7_75t_SL
+set spine_step 100
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_gates ICGx*_ASAP7_75t_R
+set clock_cluster_size 30
+set clock_cluster_diameter 50
+set clock_max_skew 25
+set clock_max_latency 270
+set hold_margin 5
+
+# routing, with the kit's share of each layer kept back as in the bank.
+# Detailed routing starts only from a global route that the detailed router
+# can close, with setup nearly met.
+set min_layer M2
+set route_reserve 0.25
+set route_setup_margin 10
+set route_overflow_limit 3000
+set route_slack_floor -25
+set route_violation_limit 0
+
+# final layout, each flavour's filler beside its own cells
+set fill_masters {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 
 # repair
 set setup_margin 0.0

@@ -1,0 +1,82 @@
+First clock tree of the top
+===========================
+
+Run 12 in the table of ``README.rst``.
+
+Run 12 is the flow as committed, from synthesis of RTL ``98860c6`` to the
+top's clock tree, on the bank's views from its routed layout (bank run 11,
+``runs/bank_route.rst``). With those views the top placed at +13.3 ps, TNS 0,
+against -5.4 ps on the views from the bank's placement (run 11 of the top).
+The bank's routed clock pin shows 2.6 fF and clock tree paths of 215 to
+266 ps at SS, where the view from placement showed the whole unbuffered
+clock net.
+
+Tree
+----
+
+The tree is built in two parts. The banks' clock pins are taken off the
+clock net, and the tree builder makes a tree for the top's 22,698 core
+registers alone, with its skew bounded at 25 ps. A spine then feeds the
+eight bank pins from the clock pin at the south centre: a binary tree of
+``BUFx24`` buffers along the south band, with equal branches and a repeater
+at least every 100 um, so that every bank pin sees the same wire and cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - run 12
+     - budget
+   * - bank clock pins, early to late
+     - 321.4 to 368.9 ps, 3.9 ps apart
+     - 270 ps, 15 ps of skew
+   * - the top's registers, without derates
+     - 691.4 to 715.9 ps, 24.5 ps apart
+     - matched to the banks' registers
+   * - the banks' registers, pin plus the view's 215 to 266 ps
+     - about 560 to 610 ps
+     - 
+   * - setup WNS, TNS
+     - -164.3 ps, -47,439 ps
+     - 0
+   * - hold WNS at FF
+     - -35.0 ps
+     - 0
+
+The spine keeps the banks within 4 ps of each other, but both parts are
+slow. The bank pins are reached 50 to 100 ps over the top's share, and the
+register tree, which spans the whole strip and passes 126 clock gates, ends
+120 to 160 ps after the banks' own registers. The sum over both levels,
+about 716 ps with the late derate 752 ps, is far over the 595 ps limit, and
+the skew between the banks' earliest registers and the top's latest, about
+240 ps with the derates, over the 100 ps limit. The flow's clock check
+(``check-clock``) judges these totals once the top is routed.
+
+The worst setup paths after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack
+     - cause
+   * - ``grad_valid`` to the enables of the input stage's beat slot gates
+     - -164.3 ps
+     - a gate's enable is timed to the gate's own clock, which the tree
+       reaches about 150 ps before the registers it clocks, and the input
+       pin leaves 550 ps of the period
+   * - the near relay and the west AXI merge into banks 0, 1 and 4
+     - -115.4 to -98.6 ps
+     - launched by the top's late registers into the banks' earlier ones
+
+What follows
+------------
+
+The register tree has to come down by about 150 ps and meet the banks'
+registers, and the bank's own spread (50.5 ps against its 25 ps share) has
+to shrink, before the totals can pass. The next tree takes its trunk from
+the spine, so that the top's registers in each bank's column hang on that
+column's tap and share its wire, and the gated pin registers of the input
+stage take their data through an enable instead of a gated clock. The route
+of this run stops at its check of the global route, whose overflow is far
+over the limit (``top_routing.rst``), so the top has no routed layout yet.
