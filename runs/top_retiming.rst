@@ -142,4 +142,7 @@ and 5, against 22,698 and 194 with every other seed, out of 22,892 swapped.
 The flow stopped at the check of the constraints, on 71 scan inputs with no
 timing, so no broken chain left the stage. The timing-driven placement had
 sized 71 scan flops up to ``SDFHx4``, which is not in the list of scan masters
-that the stitch looks for, so they were left off the chains.
+that the stitch looks for, so they were left off the chains. The top's flow
+now stitches every size of the scan flop; run 12, on the routed bank's views,
+met the same fault with seed 3 and stitched 22,698 and 194 flops once it was
+mended.
