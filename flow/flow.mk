@@ -34,7 +34,8 @@ BANK_VIEWS := $(SETUP_INPUTS_emc_top) $(BANK_ABSTRACT)/emc_bank_tt.lib
 
 # Stage table: name, previous stage, script. Each level goes on through its
 # clock tree and routing to the final layout, which writes final.def,
-# final.v and final.spef.
+# final.v and final.spef. The bank repairs its routed layout on extracted
+# wires before the final stage.
 FLOW_STAGES := \
   1_setup:-:setup \
   2_floorplan:1_setup:floorplan \
@@ -44,7 +45,7 @@ FLOW_STAGES := \
   6_cts:5_place:cts \
   7_route:6_cts:route \
   8_final:7_route:final
-FLOW_STAGES_emc_bank := $(FLOW_STAGES)
+FLOW_STAGES_emc_bank := $(filter-out 8_final:%,$(FLOW_STAGES)) 7_eco:7_route:eco 8_final:7_eco:final
 FLOW_STAGES_emc_top := $(FLOW_STAGES)
 
 .PHONY: FORCE

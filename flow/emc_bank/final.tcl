@@ -5,7 +5,7 @@ source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/route.tcl
 set ::clock_tree_built 1
-stage_open 7_route
+stage_open 7_eco
 set_propagated_clock [all_clocks]
 
 # Fill the rows and check the layout

@@ -118,10 +118,18 @@ set route_reserve 0.25
 # come. Detailed routing starts only from a global route with an overflow
 # near run 9's 2,422, which the detailed router closed, and with setup
 # nearly met, since ASAP7 gains 20 to 45 ps from global to detailed routes.
+set port_buffer BUFx4_ASAP7_75t_R
 set route_setup_margin 10
 set route_overflow_limit 3000
 set route_slack_floor -25
 set route_violation_limit 0
+
+# repair on the routed layout. Slew repair on the global routes, with a
+# margin of 20%, added 450 buffers and took the overflow from 2,400 to over
+# 6,000, so slews are repaired on the extracted wires instead.
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_setup_margin 0
 
 # final layout, each flavour's filler beside its own cells
 set fill_masters {

@@ -66,3 +66,48 @@ proc report_extracted_timing {name spef_file} {
   }
   report_placed_timing $name
 }
+
+# Put a buffer beside each port whose net meets gates other than buffers,
+# inverters and registers. Repair buffers most ports on its own, and
+# buffering all of them put 640 buffers along the pin edges.
+proc buffer_bare_ports {master skip_ports} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $master]
+  set core [$block getCoreArea]
+  set added {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $skip_ports} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {^(BUF|INV)} [$master getName]] && [$master findMTerm CLK] eq "NULL"} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set serial [llength $added]
+    set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$serial"]
+    set port_net [odb::dbNet_create $block "port_net_$serial"]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend added [$bterm getName]
+  }
+  puts "route: [llength $added] ports buffered: [join $added {, }]"
+}
