@@ -54,6 +54,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
 
+# inputs the bank does not read
+[[allow]]
+what = "unread_input"
+names = ["b_resp[0]", "r_resp[0]", "gb_last"]
+reason = "bit 0 of an AXI response tells OKAY from EXOKAY, and the bank asks for no exclusive access, so it reads only the error bit; the gradient queue numbers a row's beats itself and checks gb_last by an assertion alone"
+
 # scan chains in the functional mode
 [[crossing]]
 scheme = "other"
