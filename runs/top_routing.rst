@@ -57,7 +57,10 @@ tree and the routed bank's views, gave the same picture::
   route: 7_global overflow 655315, crowded gcells in build/emc_top/reports/7_global.congestion.rpt
   timing: 7_global WNS -761.7 ps, TNS -1455794.7 ps, hold -141.2 ps, area 355874 um2 with macros, utilization 90.2%
 
-The stage now stops there, since repair moves cells but adds no tracks, and
+The router's rounds brought the overflow down from 2,642,242 after the
+first routes, and most of the gain came early. A trial that allowed 250
+rounds in place of the 50 of the stage was stopped after 44, at 631,466,
+where the last ten rounds had gained under 1%. The stage now stops there, since repair moves cells but adds no tracks, and
 an overflow more than ten times the limit of 3,000 that the detailed router
 is given is not worth its time.
 
