@@ -64,6 +64,41 @@ where the last ten rounds had gained under 1%. The stage now stops there, since 
 an overflow more than ten times the limit of 3,000 that the detailed router
 is given is not worth its time.
 
+Merge chains
+------------
+
+A variant of the top's RTL with the merges as chains was built and tried,
+and not kept. A node above every second bank merged its two stations with
+the chain from the west, and the AXI requests ran the same way from both
+ends towards the port. The testbench passed with every hit at 13 cycles or
+less, and the mutants met their bars (26 of 30, 16 of 20). The figures, from
+the same flow with the stitch mended as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 11
+     - chains
+   * - cells, registers at synthesis
+     - 39,901, 22,892
+     - 48,033, 27,808
+   * - nets crossing x = 450 um, north and south
+     - 1,115, 1,141
+     - 968, 961
+   * - trial overflow, seeds 3, 1, 2
+     - 738,674
+     - 581,909, 582,101, 575,356
+   * - placed WNS, seeds 3, 1, 2
+     - -5.4 ps
+     - -118.1, -101.1, -182.9 ps
+
+The chains cut the overflow by a fifth and added a fifth to the cells, over
+the sign-off command's bar for the top's size, so the layout stayed far from
+routable. About 570 nets a band at x = 450 um belong to the chains and the
+request and gradient buses themselves; the rest come from the cells that
+placement spreads along the bands.
+
 What follows
 ------------
 
