@@ -19,7 +19,8 @@ run::
 
    tests/bench/run.sh
 
-It builds the bench in ``build/tb/``, runs every run with ``+period_ns=1``
+It builds the bench in ``build/tb/`` with the RTL's assertions on, so a
+property of the RTL that fails stops its run, then runs every run with ``+period_ns=1``
 added last, prints one line per run with its figures and exits non-zero if any
 run fails or if the runs take more than 40 s together. Each run's log is left
 beside the build. Set ``BENCH_BUILD`` to another folder to build elsewhere, for

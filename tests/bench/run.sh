@@ -37,7 +37,7 @@ if [ "${1:-}" = "--faults" ]; then
   build=$build/faults
 fi
 
-# compile, package first
+# Compile, package first, with the RTL's assertions on
 mkdir -p "$build"
 rtl=(rtl/emc_pkg.sv)
 for file in rtl/*.sv; do
@@ -50,7 +50,7 @@ for file in rtl/*.sv; do
   fi
 done
 echo "bench: building in $build"
-if ! verilator --binary --timing -j "$threads" --top-module emc_tb --timescale 1ns/1ps \
+if ! verilator --binary --timing --assert -j "$threads" --top-module emc_tb --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Mdir "$build/obj" \
     "${rtl[@]}" -f tb/emc_tb.f "$kit_cells" > "$build/build.log" 2>&1; then
   tail -30 "$build/build.log"
