@@ -90,17 +90,25 @@ proc buffer_bare_ports {master skip_ports} {
     if {!$bare} {
       continue
     }
+    # Keep the port on its own net, which bears its name, and move the
+    # cells to a new net behind the buffer. A port moved to a new net
+    # shares its name with the old one in the netlist, and the two merge.
     set serial [llength $added]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$serial"]
-    set port_net [odb::dbNet_create $block "port_net_$serial"]
-    $bterm disconnect
-    $bterm connect $port_net
+    set inner_net [odb::dbNet_create $block "port_net_$serial"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-      [$buffer findITerm A] connect $port_net
-      [$buffer findITerm Y] connect $net
-    } else {
       [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
+      [$buffer findITerm Y] connect $inner_net
+    } else {
+      [$buffer findITerm A] connect $inner_net
+      [$buffer findITerm Y] connect $net
     }
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
