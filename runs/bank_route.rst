@@ -1,12 +1,13 @@
 Clock tree and routing of the bank
 ==================================
 
-Runs 11 and 12 of the bank in the table of ``README.rst``.
+Runs 11 to 13 of the bank in the table of ``README.rst``.
 
 The bank's netlist is that of RTL commit ``657f8d5``, which is unchanged since,
 written by the synthesis target: 43,528 cells, 13,533 flops. Run 11 is the
-flow of commit ``e9a1abc`` (the clock tree of ``2942ff2``), and run 12 that of
-``681ec6f``, which adds a repair on the routed layout. Both were run with
+flow of commit ``e9a1abc`` (the clock tree of ``2942ff2``), run 12 that of
+``681ec6f``, which adds a repair on the routed layout, and run 13 that of
+``f1744ae``, which mends the repair's port buffers. Each was run with
 ``make -f flow/flow.mk PNR_THREADS=8 final-emc_bank``, and up to the detailed
 route they are the same layout. Floorplan and placement are those of run 9,
 and its placed figures repeat exactly (WNS +44.5 ps, 21,671 um², 52.2%). Slacks are at SS for setup and FF for hold, with the
@@ -156,36 +157,44 @@ route after repair is sensitive to small changes. The flow's limit stopped
 each of these routes. Buffering every port with the router's own command
 put 644 buffers along the pin edges.
 
-Run 12 therefore keeps run 11's route and repairs in a stage of its own,
+Runs 12 and 13 therefore keep run 11's route and repair in a stage of their own,
 ``7_eco``, on the extracted wires. It buffers the ports whose nets meet
 gates other than buffers, inverters and registers (8 ports), repairs slew
 and load with a margin of 10% inside an incremental route, routes the
 changed nets in detail and extracts again, up to three rounds. Setup and
 hold are repaired there only where they miss, because a hold repair in a
 trial of this stage added 1,750 buffers, some on the east pair's write
-data, and took the setup to -104 ps::
+data, and took the setup to -104 ps.
+
+Run 12 moved each buffered port to a new net. The netlist names a net
+after its port, so the port's old and new nets merged there, and the
+sign-off run on run 12 found 8 port nets with drivers that could fight, 7
+buffer inputs undriven and a loop through ``ev_miss`` (``bank_signoff.rst``). Run 13 keeps each port on
+its own net and moves the cells behind the buffer::
 
   route: 7_extracted has 79 pins over their slew limit
   route: 8 ports buffered: cfg_eta[15], cfg_eta[29], cfg_pair_slot, cfg_pair_valid, ev_miss, flush_start, gb_valid, rsp_credit
-  route: 7_eco_1 has 35 pins over their slew limit
-  route: 7_eco_2 has 19 pins over their slew limit
+  route: 7_eco_1 has 43 pins over their slew limit
+  timing: 7_eco_2 WNS -3.4 ps, TNS -3.4 ps, hold 3.3 ps, area 22712 um2 with macros, utilization 54.7%
+  route: 7_eco_2 has 20 pins over their slew limit
   route: 7_eco_3 has 12 pins over their slew limit
   route: detailed route of 7_eco left 0 violations, listed in build/emc_bank/reports/7_eco.drc.rpt
-  timing: 8_final WNS 27.4 ps, TNS 0.0 ps, hold 3.0 ps, area 22713 um2 with macros, utilization 54.7%
+  timing: 8_final WNS 12.7 ps, TNS 0.0 ps, hold 3.3 ps, area 22713 um2 with macros, utilization 54.7%
 
-The three rounds added 139 buffers and resized 145 cells. Each round left
-fewer slews, but not none. The 12 that remain are mostly at the inputs of
-the repair's own buffers, and two at the east pair's write enables. Their
-nets join cells about 20 um apart in the narrow band between the top of
-the macro row and the tag macros (y 169 to 177 um, x 70 to 162 um), and on
-their routed wires the slew reaches 0.41 ns at SS by the flow's timer.
+The three rounds of run 13 added 153 buffers and resized 176 cells, the
+last 17 of them for setup, which the second round had left at -3.4 ps. Each
+round left fewer slews, but not none. The 12 that remain are at the inputs
+of the repair's own buffers. Their nets join cells about 20 um apart on
+either side of the two tag macros (x 75.6 to 87.8 um), which stand 2.4 um
+above the macro row, and on their routed wires the slew reaches 0.41 ns at
+SS by the flow's timer. Run 12 ended with the same count.
 
 .. list-table::
    :header-rows: 1
 
    * - figure on extracted wires
      - run 11
-     - run 12
+     - run 13
    * - pins over the slew limit by the flow's timer, SS and FF
      - 79
      - 12
@@ -194,13 +203,13 @@ their routed wires the slew reaches 0.41 ns at SS by the flow's timer.
      - 0
    * - setup WNS at SS, TNS
      - +42.3 ps, 0
-     - +27.4 ps, 0
+     - +12.7 ps, 0
    * - hold WNS at FF
      - +6.2 ps
-     - +3.0 ps
+     - +3.3 ps
    * - register latency at SS, spread
      - 231.1 to 265.9 ps, 34.8 ps
-     - 231.1 to 268.8 ps, 37.7 ps
+     - 231.1 to 268.1 ps, 37.0 ps
    * - router violations
      - 0
      - 0
@@ -213,7 +222,7 @@ Final products
 
 ``build/emc_bank/`` holds ``final.def``, ``final.v`` (taps and fillers left
 out), ``final.spef`` and ``final.gds``. The kit has one set of extraction
-rules, so one SPEF serves every corner. The rows of run 12 hold 509,580
+rules, so one SPEF serves every corner. The rows of run 13 hold 509,568
 fillers. The
 GDS is merged by ``scripts/write_gds.py`` from the DEF and the kit's cell
 layouts, with every LEF named by its full path. The kit has no layout for
@@ -227,11 +236,11 @@ wires with one corner loaded in each session.
 What remains
 ------------
 
-Twelve pins stay over the slew limit in run 12, in the band named above,
-and were not mended in this run. The spread of the registers' clock arrival
-grew from 20.8 ps at the tree to 37.7 ps on the extracted wires, over the
-25 ps of the bank's skew share if that share is read as the spread over
-all registers. Hold is met by 3.0 ps, less than the 4 to 6 ps by which flat
+Twelve pins stay over the slew limit in run 13, beside the tag macros,
+and were not mended. The spread of the registers' clock arrival grew from
+20.8 ps at the tree to 37.0 ps on the extracted wires, over the 25 ps of
+the bank's skew share if that share is read as the spread over all
+registers. Hold is met by 3.3 ps, less than the 4 to 6 ps by which flat
 timing can read hold inside a block worse than the block alone. The flow's
 own checks end at the router's rules and the wiring, and DRC, LVS, power and
 drop are left to the sign-off runs (``bank_signoff.rst``).
