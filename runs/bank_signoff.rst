@@ -1,0 +1,126 @@
+Sign-off of the bank
+====================
+
+The first whole sign-off runs of the routed bank, ``signoff run
+signoff/emc_bank.toml -j 4``. Each figure below is from the run's
+``report.json`` and names the run of the flow whose layout it judged.
+
+First run, on run 11
+--------------------
+
+The run judged the layout of run 11 (flow commit ``e9a1abc``, RTL
+``657f8d5``) and took 75 minutes. Its verdict was SIGNOFF FAIL with 8 checks
+passed. Every check that failed did so only on the pending list: the
+checks below passed all their own items and failed on a row of
+``signoff/pending`` under which nothing failed any more.
+
+  coverage, equiv, rtl, crossings, placement, macros, grid, routing,
+  antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks
+
+The figures of the layout::
+
+  setup_slack_func_SS_ns=0.049659 hold_slack_func_FF_ns=0.005935
+  clock_latency_ns=0.246313 clock_skew_ns=0.039501 port_skew_ns=0.014116 clock_slew_ps=30.883
+  placed_cells=59059 cell_area_um2=9687.6 utilisation_pct=54.64 router_violations=0
+  wire_length_um=747443.8 vias=696481 drc_violations=0 drc_stock_markers=29109
+  power_mw=83.58 macro_power_mw=69.17 ir_drop_pct=0.935
+
+The DRC deck ran on 92 of the die's 456 windows and found nothing outside
+the 9 rules that stock blocks also break. LVS traced the GDS's metal to
+every pin, the three memory macros as black boxes with their LEF pins.
+The equivalence check held the routed netlist, with its copies of the
+clock gates, to the synthesized one with ``scan_en`` at 0. The check
+against the RTL proved all but 262 of its 42,675 compare points, the tag
+macros' address pins, which rest on 20,000 random cycles.
+
+Four checks were open or failed on their own items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - electrical
+     - 47 pins over the 0.25 ns slew limit at SS, worst 0.333 ns at
+       ``_50441_/B1``; 8 at TT, 3 at FF
+     - no slew repair after routing
+   * - electrical
+     - 7 ports meet logic with no buffer (``cfg_eta[15]``,
+       ``cfg_eta[29]``, ``cfg_pair_slot``, ``cfg_pair_valid``,
+       ``flush_start`` and 2 more)
+     - repair buffers most ports but not these
+   * - structure
+     - 3 unread inputs: ``b_resp[0]``, ``r_resp[0]``, ``gb_last``
+     - by design, not yet listed under ``[[allow]]``
+   * - gatesim
+     - 0 of 22 runs pass, synthesized and final netlist alike
+     - the top's ``select_copies`` assertion in ``emc_rsp_merge`` fails at
+       1 ns in every test with the bank as a netlist
+   * - record
+     - no row for ``emc_bank``
+     - ``runs/signoff.csv`` has no row yet
+
+The slews and the ports were then repaired in the flow's new stage
+``7_eco`` (``bank_route.rst``), and the three inputs listed under
+``[[allow]]`` with their reason.
+
+Second run, on run 12
+---------------------
+
+The run judged run 12 (flow commit ``681ec6f``) and was stopped after 12
+minutes, once the structure and equivalence checks had shown that the
+buffered ports' nets had merged with the ports' old nets in the netlist::
+
+  OPEN  structure    4 of 7 items passed, 72 s
+        fail loop: 1 combinational loops not listed under [[allow]] what = "loop": (port_buffer_4)
+        fail drivers: 8 nets with drivers that can fight not listed under [[allow]] what = "drivers": cfg_eta[15], cfg_eta[29], cfg_pair_slot, cfg_pair_valid, ev_miss and 3 more
+  OPEN  equiv        3 of 7 items passed, 409 s
+        fail outputs: 1 of 591 outputs differ from the synthesised netlist: ev_miss
+
+Run 13 keeps each port on its own net. The structure check alone, run on
+run 13 before the third whole run, passed all of its own items.
+
+Third run, on run 13
+--------------------
+
+The run judged run 13 (flow commit ``f1744ae``, configuration of
+``6dcd438``) and took 64 minutes. Its verdict was SIGNOFF FAIL with 8 checks
+passed. As in the first run, 18 checks passed all their own items and
+failed only on a pending row under which nothing fails any more, now
+structure and equiv among them::
+
+  setup_slack_func_SS_ns=0.026338 hold_slack_func_FF_ns=0.00339
+  clock_latency_ns=0.246358 clock_skew_ns=0.041947 port_skew_ns=0.014109 clock_slew_ps=30.847
+  placed_cells=59220 cell_area_um2=9698.4 utilisation_pct=54.67 router_violations=0
+  wire_length_um=746937 vias=701321 drc_violations=0 drc_stock_markers=29048
+  power_mw=83.60 macro_power_mw=69.17 ir_drop_pct=0.935
+
+Three checks stay open on their own items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - electrical
+     - 8 pins over the 0.25 ns slew limit at SS, worst 0.380 ns at
+       ``load_slew24489/A``; 5 at TT, 4 at FF
+     - nets of the slew repair's own buffers across the tag macros, which
+       the three rounds of ``7_eco`` did not mend
+   * - gatesim
+     - 0 of 22 runs pass, synthesized and final netlist alike
+     - the top's ``select_copies`` assertion in ``emc_rsp_merge`` fails at
+       1 ns in every test with the bank as a netlist
+   * - record
+     - no row for ``emc_bank``
+     - ``runs/signoff.csv`` has no row yet
+
+The port buffers and the unread inputs pass. The sign-off setup slack
+(+26.3 ps) is 13.6 ps better than the flow's own on the same extraction
+rules, and hold (+3.4 ps) agrees within 0.1 ps. The DRC deck ran on 92 of
+456 windows, so the rest of the die is unchecked by it, and the three
+memory macros, which have no layout in the kit, are black boxes in DRC and
+LVS. The timing views of the macros are typical only, so paths through them
+are estimates.
