@@ -10,8 +10,13 @@ with every track counted up to run 7a and with the kit's 25% of each layer
 kept back from run 7b on. Runs 7g to 9g were routed in detail as trials, from
 the bank's clock tree stage, with no repair after routing; their DRC count is
 the router's own, and their overflow that of the global route under them,
-clock tree included. No layout has been checked by the kit's DRC deck. Area counts
-cells, taps and macros, the banks at the top as macros.
+clock tree included. From the bank's runs 11 to 13, which the flow routes,
+slacks of the final stage are on extracted wires, the DRC count is the
+router's, and the sign-off figures in brackets are the sign-off command's on
+the same layout; its DRC deck found nothing on run 13 outside the rules that
+stock blocks also break (``bank_signoff.rst``). The top's run numbers are
+its own. Area counts cells, taps and macros, the banks at the top as
+macros.
 
 .. list-table::
    :header-rows: 1
@@ -468,6 +473,50 @@ cells, taps and macros, the banks at the top as macros.
      - not routed
      - 355,874, 90.2%
      - `top_routing.rst`
+   * - 11
+     - bank
+     - ``657f8d5``
+     - clock tree, insertion within its share
+     - +6.8
+     - 0
+     - +6.8
+     - not routed
+     - not routed
+     - 22,365, 53.8%
+     - `bank_route.rst`
+   * - 11
+     - bank
+     - ``657f8d5``
+     - final, extracted
+     - +42.3 (sign-off +49.7)
+     - 0
+     - +6.2 (sign-off +5.9)
+     - 2,414
+     - 0
+     - 22,702, 54.6%
+     - `bank_route.rst`
+   * - 12
+     - bank, repair on the routed layout
+     - ``657f8d5``
+     - final; port nets merged
+     - +27.4
+     - 0
+     - +3.0
+     - 2,414
+     - 0
+     - 22,713, 54.7%
+     - `bank_route.rst`
+   * - 13
+     - bank, ports on their own nets
+     - ``657f8d5``
+     - final, extracted, sign-off
+     - +12.7 (sign-off +26.3)
+     - 0
+     - +3.3 (sign-off +3.4)
+     - 2,414
+     - 0
+     - 22,713, 54.7%
+     - `bank_route.rst`, `bank_signoff.rst`
 
 Up to run 5 the top's WNS was set by the scan enable's paths into the ring
 clock's flops, which the constraints then bound by one core period (see

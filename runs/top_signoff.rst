@@ -1,0 +1,53 @@
+Sign-off of the top without a layout
+====================================
+
+A whole ``signoff run signoff/emc_top.toml -j 4`` was made on commit
+``af74377`` with the top's synthesized netlist of RTL ``98860c6`` and the
+bank's views from its routed layout (bank run 13). The top has no routed
+layout (``top_routing.rst``), so every check that reads ``final.def`` could
+not run, and the verdict is FAIL::
+
+  SIGNOFF FAIL emc_top (not signed off): 6 passed; failed: coverage, sdc, constrained, exceptions; open: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, levels, record; not applicable: frozen, rebuilt, faults
+  figures: bench_lookup_row_cycles=4 bench_grad_row_cycles=4 bench_cycles=5616 bench_hit_latency_cycles=13 synth_cells=39893
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause
+   * - lock, design, bench, mutants, size, goals
+     - pass
+     - mutants 27 of 30 and 18 of 20, as in CI
+   * - coverage
+     - fail
+     - only on its pending row: the coverage of the top now meets its bars,
+       so the row was narrowed to the bank
+   * - sdc, constrained, exceptions
+     - fail, could not run
+     - no ``final.def``; ``signoff run --early`` passes all three on the
+       synthesized netlist in CI
+   * - gatesim
+     - open, 0 of 12
+     - see below
+   * - every layout check, equiv, rtl, structure, levels
+     - open
+     - no routed layout or netlist of the top
+   * - record
+     - open
+     - ``runs/signoff.csv`` is written by a whole run with ``--record``
+
+The gate-level runs of the testbench on the synthesized top, with the banks
+as RTL under it, stopped at the first clock edge in every run and with every
+start state (three random seeds and all ones)::
+
+  fail synth/test=latency: fails from seed1, seed2, seed3, ones: %Error: emc_rsp_buffer.sv:314: Assertion failed in emc_tb.dut.u_u_bank_0.u_responses.credits_bounded: 'assert' failed.
+
+The banks' flops start in an arbitrary state, and so does the top's reset
+pipeline, which reaches the banks a few cycles after ``core_rst_n`` falls. In
+those cycles a bank's reset input can read as released, and its properties,
+which hold off only while their reset is low, see the arbitrary credit count.
+The properties need to hold off until their block has seen a reset. That
+changes every unit's property block, and with the synthesis script that
+keeps every register it must not add a register to the netlist, so it waits
+for the next change of the RTL.
