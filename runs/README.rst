@@ -13,8 +13,9 @@ the router's own, and their overflow that of the global route under them,
 clock tree included. From the bank's runs 11 to 13, which the flow routes,
 slacks of the final stage are on extracted wires, the DRC count is the
 router's, and the sign-off figures in brackets are the sign-off command's on
-the same layout; its DRC deck found nothing on run 13 outside the rules that
-stock blocks also break (``bank_signoff.rst``). The top's run numbers are
+the same layout; its DRC deck ran on 92 of the bank's 456 windows and found
+nothing there outside the rules that stock blocks also break
+(``bank_signoff.rst``). The top's run numbers are
 its own. Area counts cells, taps and macros, the banks at the top as
 macros.
 
