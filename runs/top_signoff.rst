@@ -47,7 +47,21 @@ The banks' flops start in an arbitrary state, and so does the top's reset
 pipeline, which reaches the banks a few cycles after ``core_rst_n`` falls. In
 those cycles a bank's reset input can read as released, and its properties,
 which hold off only while their reset is low, see the arbitrary credit count.
-The properties need to hold off until their block has seen a reset. That
-changes every unit's property block, and with the synthesis script that
-keeps every register it must not add a register to the netlist, so it waits
-for the next change of the RTL.
+The properties need to hold off until their block has seen a reset. The
+bank's whole run on its run 13 failed its gate-level runs the same way, on
+the top's ``select_copies`` in ``emc_rsp_merge`` at 1 ns (``bank_signoff.rst``).
+
+A hold-off was tried in every unit with properties: a count of the edges at
+which the unit's reset was low, kept outside synthesis by ``ifndef
+SYNTHESIS``, with the properties off until six such edges in a row (the ring
+node until its first reset). The testbench passed with it, and both
+synthesized netlists came out the same byte for byte. In the bank's
+gate-level runs the first form, which waited for a single low edge, moved the
+first failure to ``pass_available`` in a station at 2 ns, where the pipeline
+had passed on an arbitrary low and then an arbitrary high. The sign-off
+command's design check then refused the change::
+
+  fail rtl/tool_switches: 19 places where one tool reads other code than another, assertions aside: rtl/emc_arbiter.sv:15 `ifndef SYNTHESIS, ...
+
+So the count must take a form that every tool reads alike, and the change
+was not kept. The gate-level runs stay open until then.
