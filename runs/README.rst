@@ -474,6 +474,17 @@ macros.
      - not routed
      - 355,874, 90.2%
      - `top_routing.rst`
+   * - 13
+     - top, on the views of bank run 13, repair margin 10 ps
+     - ``98860c6``
+     - placement
+     - -14.7 (-62.1 without the margin)
+     - -14.7
+     - -8.5
+     - not routed
+     - not routed
+     - 353,493, 89.6%
+     - `top_retiming.rst`
    * - 11
      - bank
      - ``657f8d5``

@@ -146,3 +146,18 @@ that the stitch looks for, so they were left off the chains. The top's flow
 now stitches every size of the scan flop; run 12, on the routed bank's views,
 met the same fault with seed 3 and stitched 22,698 and 194 flops once it was
 mended.
+
+Repair margin (run 13)
+----------------------
+
+The bank's views were written again from its routed layout of bank run 13,
+whose ports gained buffers. On them the flow as committed placed the top at
+-62.1 ps, TNS -442 ps, with seed 3. The worst endpoints were one bit of the
+middle queue, fed from station 0's read select across about 860 um, which
+repair had mended to zero and legalization had lengthened again. With repair
+aiming 10 ps past the clock, the same run placed at -14.7 ps, TNS -14.7 ps,
+a single endpoint. The flow now keeps that margin. Only this one setting was
+tried::
+
+  timing: 5_place WNS -62.1 ps, TNS -442.0 ps, hold -8.5 ps, area 353563 um2 with macros, utilization 89.6%
+  timing: 5_place WNS -14.7 ps, TNS -14.7 ps, hold -8.5 ps, area 353493 um2 with macros, utilization 89.6%

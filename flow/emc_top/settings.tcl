@@ -134,6 +134,7 @@ set fill_masters {
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
 
-# repair
-set setup_margin 0.0
+# Repair aims 10 ps past the clock, because the legalization after each
+# round lengthens some of the paths it mended (run 13).
+set setup_margin 10.0
 set scan_enable_fanout 32

@@ -29,7 +29,7 @@ routed bank is in [doc/emc_bank_routed.png](doc/emc_bank_routed.png).
 | cells, top | about 15,000 | 39,901 | synthesis, RTL `98860c6` |
 | cells, all | about 231,000 | 388,125 | synthesis, RTL `657f8d5` and `98860c6` |
 | core clock, bank | 1.0 GHz at SS with OCV | setup +26.3 ps, hold +3.4 ps at sign-off (flow: +12.7 ps, +3.3 ps) | bank run 13, [runs/bank_signoff.rst](runs/bank_signoff.rst) |
-| core clock, top | 1.0 GHz at SS with OCV | +13.3 ps at placement; -164.3 ps after the first clock tree (open) | top run 12, [runs/top_clock_tree.rst](runs/top_clock_tree.rst) |
+| core clock, top | 1.0 GHz at SS with OCV | -14.7 ps at placement (top run 13, on the routed bank's views); -164.3 ps after the first clock tree (top run 12, open) | [runs/top_retiming.rst](runs/top_retiming.rst), [runs/top_clock_tree.rst](runs/top_clock_tree.rst) |
 | strip | 6:1 | 6.03:1, 1,549.6 x 257.0 um | run 9 |
 | bank utilization | 52% | 54.7% routed (`check-utilization`, within 3 points) | bank run 13 |
 | channels and bands | at most 12 um | 12 um channels, 10.8 um bands | run 9 |
