@@ -41,10 +41,10 @@ routed bank is in [doc/emc_bank_routed.png](doc/emc_bank_routed.png).
 | static IR drop | 3% per rail, 1.5% in the bank | bank 0.935% at 83.6 mW; top not routed | bank sign-off, [runs/bank_signoff.rst](runs/bank_signoff.rst) |
 | scan chains | every chain shifts | 4 of 4 in the routed bank, 6 of 6 at the top over the routed banks | [runs/gate_checks.rst](runs/gate_checks.rst) |
 | control outputs after reset | never unknown | none unknown at either level | [runs/gate_checks.rst](runs/gate_checks.rst) |
-| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, bank 28 of 30 and 16 of 20 | CI run on `ca807c3` |
+| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, bank 28 of 30 and 16 of 20 | CI run on `0fe72af` |
 
 Figures from the testbench and the mutants come from the CI run on commit
-`ca807c3` (10 steps passed in 11.1 minutes). Slack figures that include an
+`0fe72af` (10 steps passed in 12.2 minutes). Slack figures that include an
 SRAM's timing rest on typical-only views, so they are estimates.
 
 ## What is closed and open
