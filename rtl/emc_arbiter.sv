@@ -12,6 +12,23 @@ module emc_arbiter
   output logic [REQUESTS-1:0] grant
 );
 
+  // Hold the properties off until the reset has been low at six edges in a
+  // row. Every register is arbitrary before that, and the reset pipeline
+  // passes on arbitrary values for its first few edges.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd6) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd5 && rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // requests above the last winner go first
   logic [REQUESTS-1:0] mask;
   logic [REQUESTS-1:0] masked;
@@ -37,6 +54,6 @@ module emc_arbiter
     end
   end
 
-  one_winner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(winner));
+  one_winner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0(winner));
 
 endmodule

@@ -57,6 +57,23 @@ module emc_axi_merge
   input  logic [1:0]                        in_b_resp
 );
 
+  // Hold the properties off until the reset has been low at six edges in a
+  // row. Every register is arbitrary before that, and the reset pipeline
+  // passes on arbitrary values for its first few edges.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd6) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd5 && rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int PORT_W = (PORTS > 1) ? $clog2(PORTS) : 1;
   localparam int OUTSTANDING_W = 4;
 
@@ -186,8 +203,8 @@ module emc_axi_merge
 
     assign ar_ready[k] = released;
 
-    one_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ar_valid[k] |-> !entry_valid);
-    outstanding_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&outstanding_next[k]));
+    one_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ar_valid[k] |-> !entry_valid);
+    outstanding_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(&outstanding_next[k]));
   end
 
   // pick write addresses round robin
@@ -385,7 +402,7 @@ module emc_axi_merge
   assign r_data = ~r_data_n;
 
   // properties of the write order
-  read_after_writes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_after_writes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     ar_send |-> ar_ready[ar_port]);
 
 endmodule

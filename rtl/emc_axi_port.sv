@@ -72,6 +72,23 @@ module emc_axi_port
   input  logic                       axi_rlast
 );
 
+  // Hold the properties off until the reset has been low at six edges in a
+  // row. Every register is arbitrary before that, and the reset pipeline
+  // passes on arbitrary values for its first few edges.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd6) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd5 && rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int ADDR_W = BANK_ROW_W + 3;
   localparam int BALANCE_W = 4;
 
@@ -307,9 +324,9 @@ module emc_axi_port
   end
 
   // properties of the port
-  closed_gate: assert property (@(posedge clk)
+  closed_gate: assert property (@(posedge clk) disable iff (!reset_seen)
     !gate |-> !(axi_awvalid || axi_wvalid || axi_arvalid || axi_rready || axi_bready));
-  balance_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  balance_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     aw_taken |-> balance[aw_bank] != BALANCE_W'(2 ** (BALANCE_W - 1) - 1));
 
 endmodule

@@ -19,6 +19,23 @@ module emc_fifo
   output logic             full
 );
 
+  // Hold the properties off until the reset has been low at six edges in a
+  // row. Every register is arbitrary before that, and the reset pipeline
+  // passes on arbitrary values for its first few edges.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd6) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd5 && rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
   logic [DEPTH-1:0] write_slot;
@@ -88,7 +105,7 @@ module emc_fifo
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (!full || pop));
-  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> !empty);
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) push |-> (!full || pop));
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pop |-> !empty);
 
 endmodule

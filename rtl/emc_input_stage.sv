@@ -54,6 +54,23 @@ module emc_input_stage
   output logic                      framing_error
 );
 
+  // Hold the properties off until the reset has been low at six edges in a
+  // row. Every register is arbitrary before that, and the reset pipeline
+  // passes on arbitrary values for its first few edges.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd6) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd5 && rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Cycles from the dispatch of a first beat or flush_start until the bank's
   // answer (epoch_busy, flush_done) is seen here. That covers the relay and
   // the bank's input register out, up to ten cycles in the bank and the relay
@@ -611,17 +628,17 @@ module emc_input_stage
   end
 
   // properties of the ordering point
-  closed_gate_req: assert property (@(posedge clk) !(port_enable && open) |-> !req_ready);
-  closed_gate_grad: assert property (@(posedge clk) !(port_enable && open) |-> !grad_ready);
-  lookup_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) req_accept |-> lookup_pin_moves || !lookup_pin_valid);
-  grad_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grad_accept |-> grad_pin_moves || !grad_pin_valid);
-  lookup_after_older_rows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  closed_gate_req: assert property (@(posedge clk) disable iff (!reset_seen) !(port_enable && open) |-> !req_ready);
+  closed_gate_grad: assert property (@(posedge clk) disable iff (!reset_seen) !(port_enable && open) |-> !grad_ready);
+  lookup_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) req_accept |-> lookup_pin_moves || !lookup_pin_valid);
+  grad_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) grad_accept |-> grad_pin_moves || !grad_pin_valid);
+  lookup_after_older_rows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     lookup_go |-> lookup_head_wait == '0 || (lookup_head_wait == 2'd1 && first_go && grad_head_bank == lookup_head_bank));
-  row_after_older_lookups: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  row_after_older_lookups: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     first_go |-> grad_head_wait == '0);
-  lookup_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  lookup_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     lookup_head_valid |-> lk_credits[lookup_head_bank] > 3'(lookup_sent[lookup_head_bank]));
-  row_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  row_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (grad_head_valid && grad_head_first) |-> gb_credits[grad_head_bank] > 5'(row_sent[grad_head_bank]));
 
 endmodule

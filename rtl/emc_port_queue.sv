@@ -28,6 +28,23 @@ module emc_port_queue
   input  logic                  take
 );
 
+  // Hold the properties off until the reset has been low at six edges in a
+  // row. Every register is arbitrary before that, and the reset pipeline
+  // passes on arbitrary values for its first few edges.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd6) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd5 && rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The ready input reaches only the load, which gates the head's clock,
   // moves the side queues and returns their credits.
   logic load;
@@ -97,7 +114,7 @@ module emc_port_queue
 
   assign head_data = ~head_data_n;
 
-  one_side: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(side_pick));
-  no_empty_take: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> head_valid);
+  one_side: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0(side_pick));
+  no_empty_take: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) take |-> head_valid);
 
 endmodule

@@ -37,6 +37,23 @@ module emc_regs
   input  logic [1:0][2:0]         axi_errors
 );
 
+  // Hold the properties off until the reset has been low at six edges in a
+  // row. Every register is arbitrary before that, and the reset pipeline
+  // passes on arbitrary values for its first few edges.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd6) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd5 && rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [31:0] BETA_RESET = 32'h3F66_6666;
   localparam logic [31:0] ETA_RESET = 32'h3C23_D70A;
 
@@ -299,7 +316,7 @@ module emc_regs
     ring_status <= (commit_refused || flush_refused) ? 2'b10 : 2'b00;
   end
 
-  answer_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  answer_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (ring_ack && $past(ring_ack)) |-> $stable(ring_rdata) && $stable(ring_status));
 
 endmodule

@@ -25,6 +25,17 @@ module emc_ring_node
   input  logic                      core_ready
 );
 
+  // Hold the properties off until the first reset, because every register
+  // is arbitrary before it. The node's reset comes straight from its
+  // synchronizer, which asserts it at once.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [1:0] STATUS_DONE = 2'b00;
   localparam logic [1:0] STATUS_NOT_READY = 2'b01;
   localparam logic [1:0] STATUS_REFUSED = 2'b10;
@@ -175,8 +186,8 @@ module emc_ring_node
     end
   end
 
-  answer_in_free_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  answer_in_free_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (pending && in_valid) |=> pending);
-  closed_gate: assert property (@(posedge clk) !(port_enable && open) |-> !ring_out_valid);
+  closed_gate: assert property (@(posedge clk) disable iff (!reset_seen) !(port_enable && open) |-> !ring_out_valid);
 
 endmodule

@@ -24,6 +24,23 @@ module emc_rsp_fifo
   output logic                   rsp_last
 );
 
+  // Hold the properties off until the reset has been low at six edges in a
+  // row. Every register is arbitrary before that, and the reset pipeline
+  // passes on arbitrary values for its first few edges.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd6) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd5 && rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic open;
   logic head_valid;
   logic [BEAT_BITS-1:0] head_beat;
@@ -119,10 +136,10 @@ module emc_rsp_fifo
   assign rsp_last = head_last;
 
   // properties of the response link
-  closed_gate: assert property (@(posedge clk) !(port_enable && open) |-> !rsp_valid);
-  beats_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1)
+  closed_gate: assert property (@(posedge clk) disable iff (!reset_seen) !(port_enable && open) |-> !rsp_valid);
+  beats_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || port_enable !== 1'b1)
     (rsp_valid && !rsp_ready) |=> (rsp_valid && $stable(head_beat)));
-  beats_contiguous: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1)
+  beats_contiguous: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || port_enable !== 1'b1)
     (take && !rsp_last) |=> (rsp_valid && $stable(rsp_tag)));
 
 endmodule

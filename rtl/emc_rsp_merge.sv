@@ -32,6 +32,23 @@ module emc_rsp_merge
   input  logic                                  out_credit
 );
 
+  // Hold the properties off until the reset has been low at six edges in a
+  // row. Every register is arbitrary before that, and the reset pipeline
+  // passes on arbitrary values for its first few edges.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd6) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd5 && rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A beat is {tag, data}, and every response is four beats in a row, so
   // the stage counts them. Input 0 is the chain when there is one.
   localparam int FIRST_BANK = CHAIN_INPUT ? 1 : 0;
@@ -227,9 +244,9 @@ module emc_rsp_merge
   end
 
   // beats of a response stay together
-  granted_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & ~avail) == '0);
-  one_candidate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> $onehot(candidate));
-  select_copies: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) select == {SLICES{candidate}});
-  credit_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> (credits != '0 || (CREDIT_AT_ONCE && out_credit)));
+  granted_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (grant & ~avail) == '0);
+  one_candidate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) send |-> $onehot(candidate));
+  select_copies: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) select == {SLICES{candidate}});
+  credit_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) send |-> (credits != '0 || (CREDIT_AT_ONCE && out_credit)));
 
 endmodule

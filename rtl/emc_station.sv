@@ -69,6 +69,23 @@ module emc_station
   input  logic                      pass
 );
 
+  // Hold the properties off until the reset has been low at six edges in a
+  // row. Every register is arbitrary before that, and the reset pipeline
+  // passes on arbitrary values for its first few edges.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd6) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd5 && rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Register the request fields right above the bank's pins, since some of
   // them steer the bank's tag macros through logic and leave little of the
   // cycle for the wire. A station of a bank that its relay drives straight
@@ -207,13 +224,13 @@ module emc_station
   assign beat = {tag, head_data};
 
   // properties of the bank's responses
-  one_response_of_credits: assert property (@(posedge clk) STATION_RSP_CREDITS == ROW_BEATS);
-  beat_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_response_of_credits: assert property (@(posedge clk) disable iff (!reset_seen) STATION_RSP_CREDITS == ROW_BEATS);
+  beat_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     bank_valid |-> bank_last == write_slot[ROW_BEATS-1]);
-  entry_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  entry_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     bank_valid |-> !(|(filled & write_slot)));
-  one_tag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_tag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (bank_valid && !write_slot[0]) |-> bank_tag == tag);
-  pass_available: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pass |-> valid);
+  pass_available: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pass |-> valid);
 
 endmodule
