@@ -72,10 +72,11 @@ proc wire_points {net} {
 
 # Buffer each two-pin net over the slew limit whose wire is more than twice
 # as long as the span of its pins, at the point of the wire furthest from
-# both ends. The tag macros block M1 to M4, so nets between their two sides
-# go round them, up to 50 um north where the nearer tracks are full. Repair
-# takes the short way round in its estimates, so it put its buffers at the
-# two sides of the macros and left wires of 150 to 200 um between them.
+# both ends. The macros block M1 to M4, so a net between two sides of one
+# goes round it, beside the tag macros up to 50 um north where the nearer
+# tracks are full. Repair takes the short way round in its estimates, so it
+# put its buffers at the two sides of the tag macros and left wires of 150
+# to 200 um between them.
 proc split_detoured_nets {pins master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
