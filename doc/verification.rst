@@ -54,15 +54,13 @@ watchdog ends every run after 100,000 core cycles. The bench uses no DPI,
 writes no files and overrides no parameter, so the same runs serve on the
 synthesized and routed netlists.
 
-The properties of the top's units hold off until the unit's reset has been
-low at six edges in a row (the ring node's until its first reset), because
-the gate-level runs start every register in an arbitrary state and the core
+The RTL's properties hold off until their unit's reset has been low at six
+edges in a row (the ring node's until its first reset), because the
+gate-level runs start every register in an arbitrary state and the core
 reset pipeline passes on arbitrary values for its first few edges. After that
 first reset they stay on, through every later reset of the runs. The count
 that arms them starts at zero by its declaration and drives nothing but the
-properties, so synthesis removes it. The bank's units have no such hold-off,
-so with the top as a netlist a bank property can still fire in the first
-edges of a run.
+properties, so synthesis removes it and both netlists stay as they were.
 
 Testbench
 ---------

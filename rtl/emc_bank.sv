@@ -73,6 +73,23 @@ module emc_bank
   input  logic [1:0]                b_resp
 );
 
+  // Hold the properties off until the reset has been low at six edges in a
+  // row. Every register is arbitrary before that, and the reset pipeline
+  // passes on arbitrary values for its first few edges.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (reset_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd6) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd5 && reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [31:0] BETA_RESET = 32'h3F66_6666;
   localparam logic [31:0] ETA_RESET = 32'h3C23_D70A;
 
@@ -592,11 +609,11 @@ module emc_bank
 
   // no write reaches a line between the two reads of one lookup
   for (genvar l = 0; l < LANES_P; l++) begin : g_reads_whole
-    reads_whole: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
+    reads_whole: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || !reset_seen)
       between_reads && lane_write[l] |-> lane_write_address[l][7:1] != between_line);
   end
 
-  fill_apart: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
+  fill_apart: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     between_reads && fill_grant |-> fill_address[7:1] != between_line);
 
 endmodule

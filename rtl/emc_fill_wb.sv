@@ -74,6 +74,23 @@ module emc_fill_wb
   output logic                        ev_axi_error
 );
 
+  // Hold the properties off until the reset has been low at six edges in a
+  // row. Every register is arbitrary before that, and the reset pipeline
+  // passes on arbitrary values for its first few edges.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd6) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd5 && rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int FILL_PTR_W = $clog2(FILL_DEPTH);
   localparam int WB_PTR_W = $clog2(WRITEBACKS);
 
@@ -399,9 +416,9 @@ module emc_fill_wb
   // ---------------------------------------------------------------
   // rules the engine keeps
 
-  read_data_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) r_valid |-> burst_open);
-  fill_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) r_valid |-> beat_count < (FILL_PTR_W+1)'(FILL_DEPTH) || fill_grant);
-  one_read_burst: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ar_send |-> !burst_open);
-  write_response_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) b_valid_q |-> pending_valid[pending_head]);
+  read_data_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) r_valid |-> burst_open);
+  fill_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) r_valid |-> beat_count < (FILL_PTR_W+1)'(FILL_DEPTH) || fill_grant);
+  one_read_burst: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ar_send |-> !burst_open);
+  write_response_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) b_valid_q |-> pending_valid[pending_head]);
 
 endmodule

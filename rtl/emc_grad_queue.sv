@@ -30,6 +30,23 @@ module emc_grad_queue
   output logic                  crowded
 );
 
+  // Hold the properties off until the reset has been low at six edges in a
+  // row. Every register is arbitrary before that, and the reset pipeline
+  // passes on arbitrary values for its first few edges.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd6) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd5 && rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int PTR_W = $clog2(DEPTH);
 
   logic [BEAT_W-1:0] entry_data [DEPTH];
@@ -121,7 +138,7 @@ module emc_grad_queue
   end
 
   // never lose a beat, and count four to a row
-  no_beat_lost: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push && !pop |-> count < (PTR_W+1)'(DEPTH));
-  row_of_four: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) gb_valid |-> gb_last == (beat == 2'd3));
+  no_beat_lost: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) push && !pop |-> count < (PTR_W+1)'(DEPTH));
+  row_of_four: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) gb_valid |-> gb_last == (beat == 2'd3));
 
 endmodule

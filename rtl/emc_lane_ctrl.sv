@@ -45,6 +45,23 @@ module emc_lane_ctrl
   input  logic [WORD_W-1:0]     momentum_data [4]
 );
 
+  // Hold the properties off until the reset has been low at six edges in a
+  // row. Every register is arbitrary before that, and the reset pipeline
+  // passes on arbitrary values for its first few edges.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd6) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd5 && rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int STEPS = 8 / LANES_P;
   localparam int STEP_W = $clog2(STEPS);
   localparam int WRITES = 4;
@@ -317,14 +334,14 @@ module emc_lane_ctrl
     // written it. The lanes keep this by timing alone: a word's next read is
     // a whole row of steps after its read, and its write comes sooner.
     for (genvar i = 0; i < WRITES; i++) begin : g_order
-      word_after_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      word_after_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         stage_valid[l] && pending_count > 3'(i) |->
         {pending_line[pending_head + 2'(i)], pending_word[pending_head + 2'(i)]} != {stage_line[l], word});
     end
 
     // a lane never reads and writes one macro in a cycle
-    read_write_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid[l] && write_valid[l] |-> read_index[l] != write_index[l]);
-    writes_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_valid[l] && !write_q |-> pending_count < 3'(WRITES));
+    read_write_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) read_valid[l] && write_valid[l] |-> read_index[l] != write_index[l]);
+    writes_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) stage_valid[l] && !write_q |-> pending_count < 3'(WRITES));
   end
 
   // lane 0 writes next cycle on the macro that this step would read

@@ -42,6 +42,23 @@ module emc_macro_arb
   output logic [WORD_W-1:0]     momentum_data [4]
 );
 
+  // Hold the properties off until the reset has been low at six edges in a
+  // row. Every register is arbitrary before that, and the reset pipeline
+  // passes on arbitrary values for its first few edges.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd6) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd5 && rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [3:0]         lane_use;
   logic [LANES_P-1:0] lane_reads [4];
   logic [LANES_P-1:0] lane_writes [4];
@@ -155,7 +172,7 @@ module emc_macro_arb
 
   // two lane operations never share a macro
   for (genvar k = 0; k < 4; k++) begin : g_check
-    one_lane_operation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones({lane_reads[k], lane_writes[k]}) <= 1);
+    one_lane_operation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $countones({lane_reads[k], lane_writes[k]}) <= 1);
   end
 
 endmodule

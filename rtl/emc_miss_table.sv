@@ -40,6 +40,23 @@ module emc_miss_table
   input  logic                        fill_done
 );
 
+  // Hold the properties off until the reset has been low at six edges in a
+  // row. Every register is arbitrary before that, and the reset pipeline
+  // passes on arbitrary values for its first few edges.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd6) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd5 && rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [ENTRIES-1:0] dirty;
   logic [ENTRIES-1:0] fetched;
   logic [TAG_W-1:0]   victim_tag [ENTRIES];
@@ -118,7 +135,7 @@ module emc_miss_table
   assign fetch_line = {row[fetch_ptr][SET_W-1:0], way[fetch_ptr]};
 
   // one fill at a time, oldest first
-  fills_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_done |-> active[free_ptr] && fetched[free_ptr]);
-  alloc_with_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc |-> alloc_ready);
+  fills_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) fill_done |-> active[free_ptr] && fetched[free_ptr]);
+  alloc_with_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) alloc |-> alloc_ready);
 
 endmodule

@@ -51,6 +51,23 @@ module emc_rsp_buffer
   output logic                        lk_credit
 );
 
+  // Hold the properties off until the reset has been low at six edges in a
+  // row. Every register is arbitrary before that, and the reset pipeline
+  // passes on arbitrary values for its first few edges.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd6) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd5 && rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [RSP_ENTRIES-1:0]  entry_valid;
   logic [RSP_ENTRIES-1:0]  resolved;
   logic [RSP_ENTRIES-1:0]  wait_fill;
@@ -310,7 +327,7 @@ module emc_rsp_buffer
   assign lk_credit = rsp_last;
 
   // a response starts with room for all four beats at the station
-  start_with_credits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> credits >= 4'd4);
-  credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= 4'(STATION_RSP_CREDITS));
+  start_with_credits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) start |-> credits >= 4'd4);
+  credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) credits <= 4'(STATION_RSP_CREDITS));
 
 endmodule

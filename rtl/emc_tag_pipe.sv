@@ -73,6 +73,23 @@ module emc_tag_pipe
   output logic                        ev_miss
 );
 
+  // Hold the properties off until the reset has been low at six edges in a
+  // row. Every register is arbitrary before that, and the reset pipeline
+  // passes on arbitrary values for its first few edges.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd6) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd5 && rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int ARRIVALS = 6;
   localparam int WAITERS = QUEUE_ROWS + RSP_ENTRIES;
 
@@ -540,15 +557,15 @@ module emc_tag_pipe
   // rules the pipeline keeps
 
   // never two valid ways with one tag in a set
-  one_way_per_tag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) s1_valid |-> $countones(hit) <= 1);
+  one_way_per_tag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) s1_valid |-> $countones(hit) <= 1);
 
   // a pending way never hits
-  pending_never_hits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) resolve && matched == '0 && !alloc |-> !set_pending[hit_way]);
+  pending_never_hits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) resolve && matched == '0 && !alloc |-> !set_pending[hit_way]);
 
   // a victim is never a way whose fill is still to come
-  victim_filled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc |-> !set_pending[victim]);
+  victim_filled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) alloc |-> !set_pending[victim]);
 
-  arrivals_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) arrival_count <= 3'(ARRIVALS));
-  waiters_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) waiter_push |-> !waiter_valid[waiter_tail]);
+  arrivals_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) arrival_count <= 3'(ARRIVALS));
+  waiters_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) waiter_push |-> !waiter_valid[waiter_tail]);
 
 endmodule

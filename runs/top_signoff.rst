@@ -65,3 +65,17 @@ command's design check then refused the change::
 
 So the count must take a form that every tool reads alike, and the change
 was not kept. The gate-level runs stay open until then.
+
+The count now stands in the RTL without any switch: its two registers start
+at zero by their declarations, and they drive nothing but the properties, so
+synthesis removes them. The design check passes it, the testbench passes on
+the RTL (15 of 15 items, hit latency 13 cycles), and the synthesized netlists
+of both levels are the same byte for byte as before. The bank's gate-level
+runs on its run 13 then passed, on the synthesized and the routed netlist
+from every start state::
+
+  FAIL  gatesim      22 of 23 items passed, 959 s
+        fail pending/*: nothing fails under the pending row emc_*:gatesim: remove the row
+
+The one failing item is the pending row that no longer had a miss under it.
+The top's gate-level runs stay open, because the top has no routed netlist.
