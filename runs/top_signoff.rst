@@ -78,4 +78,10 @@ from every start state::
         fail pending/*: nothing fails under the pending row emc_*:gatesim: remove the row
 
 The one failing item is the pending row that no longer had a miss under it.
-The top's gate-level runs stay open, because the top has no routed netlist.
+With the same count in the bank's units, the top's 11 runs on its
+synthesized netlist, with the banks as RTL, passed from every start state as
+well. The top's gate-level runs stay open only because the top has no routed
+netlist::
+
+  OPEN  gatesim      11 of 12 items passed, 244 s
+        error final/build: files.def: there is no file build/emc_top/final.def
