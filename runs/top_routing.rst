@@ -109,3 +109,33 @@ the stations, so that one response bus and one write bus cross each point,
 and fewer buffered beats, which the response protocol with a shared credit
 (``size.rst``) would allow. The placement of the top is judged at global
 route from then on.
+
+Routes over the banks
+---------------------
+
+The plan routes the top's east-west buses over the banks on M6, where a bank
+offers about 2,450 usable horizontal tracks, so a band of 10.8 um should not
+have to carry them. The guides of a trial global route on the placement of
+run 13 (the committed flow and netlist, 671,887 of overflow) show that the
+router does take that way: 17,185 nets have M6 or M7 guides more than 5 um
+inside a bank's outline, and more than half of all M6 guide area lies over
+the banks. A second trial held every net whose pins span more than 60 um
+(29,314 nets) to M6 and M7 with the router's per-net layer setting, and the
+overflow only fell to 615,397::
+
+  M2             1432090        839196           58.60%             9 /  0 / 125196
+  M4             1496704        933367           62.36%             8 /  0 / 118093
+  M6             6436044       2534301           39.38%             7 /  0 / 195860
+  M7             6415543       2100056           32.73%             0 /  5 / 153382
+  Total         19172343       7207327           37.59%            24 / 13 / 615397
+
+The crowded gcells of that trial lie in the bands and at the bands' inner
+edges (y = 10 to 20 um and 230 to 250 um), where vertical congestion now
+gathers. A net that leaves a band for the M6 tracks over a bank must climb on
+M7, the only vertical layer over the banks, across the band's edge, at both
+of its ends. About 12 usable M7 tracks cross each micron of that edge, fewer
+where the top's M7 straps and pins stand, and the nets of the bands need more
+crossings than that. The tracks over the banks are there, but the way onto
+them is as narrow as the band, so the band's height decides the overflow. The
+measurements of ``top_demand.rst`` agree: taller bands close the overflow
+where cutting the stations' and AXI queues' buffers does not.
