@@ -99,17 +99,6 @@ routable. About 570 nets a band at x = 450 um belong to the chains and the
 request and gradient buses themselves; the rest come from the cells that
 placement spreads along the bands.
 
-What follows
-------------
-
-No detailed routing of the top was attempted, so the top has no routed
-layout or GDS yet. The fix is a change of the top's RTL
-and needs the plan's review first: response and AXI merges as chains along
-the stations, so that one response bus and one write bus cross each point,
-and fewer buffered beats, which the response protocol with a shared credit
-(``size.rst``) would allow. The placement of the top is judged at global
-route from then on.
-
 Routes over the banks
 ---------------------
 
@@ -139,3 +128,12 @@ crossings than that. The tracks over the banks are there, but the way onto
 them is as narrow as the band, so the band's height decides the overflow. The
 measurements of ``top_demand.rst`` agree: taller bands close the overflow
 where cutting the stations' and AXI queues' buffers does not.
+
+What follows
+------------
+
+No detailed routing of the top was attempted, so the top has no routed
+layout or GDS yet. The band height decides the overflow (``top_demand.rst``),
+and bands of 32.4 um keep the strip at 6:1 only with a wider and shorter
+bank, which the floorplan change in ``outline.rst`` tries. That change
+re-hardens the bank, and its review is in ``doc/design_review.rst``.
