@@ -5,10 +5,11 @@ The top's cells stand in two bands of 10.8 um along the north and south edges
 of the strip, and the long buses between the stations, the merges and the AXI
 port run along these bands (``top_routing.rst``). The runs below vary the
 band height and the depth of the top's largest buffers, first alone and then
-together, and judge each placement at a trial global route. Their names, E0
-to E7, belong to this record. They tell you which change of the plan would
-bring the overflow under the limit of 3,000 that the detailed router is
-given.
+together, and judge each placement at a trial global route, the ones
+nearest the limit also with their clock tree in the flow's route stage.
+Their names, E0 to E7, belong to this record. They tell you which change of
+the plan would bring the overflow under the limit of 3,000 that the detailed
+router is given.
 
 How the runs were made
 ----------------------
@@ -52,10 +53,10 @@ were changed and the strips stayed at 12 um.
      - as synthesized
      - 10.8 um
      - 257.04 um, 6.03:1
-   * - E1a, E1c, E1d, E1b
+   * - E1a, E1c, E1d, E1b, E1e, E1f
      - as synthesized
-     - 21.6, 28.08, 30.24 and 32.4 um
-     - 278.64 to 300.24 um, 5.56:1 to 5.16:1
+     - 21.6, 28.08, 30.24, 32.4, 34.56 and 36.72 um
+     - 278.64 to 308.88 um, 5.56:1 to 5.02:1
    * - E2
      - each station holds one beat and its tag instead of four beats
      - 10.8 um
@@ -103,7 +104,7 @@ Results
      - bands (um)
      - cells, registers at synthesis
      - cells placed
-     - overflow
+     - trial overflow
      - M2, M4, M6, M7
      - crossing x = 450 um, north and south
      - crossing x = 1,300 um, north and south
@@ -153,6 +154,24 @@ Results
      - 1,053, 986
      - 873, 582
      - +69.1
+   * - E1e
+     - 34.56
+     - 39,901, 22,892
+     - 73,766
+     - 1,302
+     - 300, 767, 203, 32
+     - 1,056, 925
+     - 874, 583
+     - +73.4
+   * - E1f
+     - 36.72
+     - 39,901, 22,892
+     - 73,751
+     - 541
+     - 121, 349, 48, 23
+     - 1,052, 913
+     - 876, 583
+     - +95.8
    * - E2
      - 10.8
      - 29,929, 16,660
@@ -279,14 +298,122 @@ With both bands taller the north band keeps the larger share. At 28.08 um
 
   Tightest area (497.0, 286.1) (499.3, 288.4) um: 107% of what detailed routing can fill; 0.1% of the die is above 100%.
 
+With the clock tree
+-------------------
+
+The trial leaves out the clock, so the placements nearest the limit were
+carried on through the flow's own clock tree and route stages (``6_cts``,
+``7_route``) without any change. The route stage routes globally with the
+tree (``7_global``), repairs setup and hold on those wires, routes again
+(``7_repaired``) and goes on to the detailed router only with an overflow of
+at most 3,000 and a setup slack of at least -25 ps. The clock tree stage
+adds 10,000 to 14,000 cells, most of them hold buffers, and the repair on the
+global routes adds more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bands (um)
+     - netlist
+     - trial overflow
+     - WNS after the tree (ps)
+     - overflow at ``7_global``, ``7_repaired``
+     - hold buffers of the repair
+     - WNS at ``7_repaired`` (ps)
+     - stage stopped by
+   * - E1b
+     - 32.4
+     - as synthesized
+     - 1,811
+     - +7.2
+     - 5,077, 7,359
+     - 22,239
+     - -393.1
+     - overflow
+   * - E1e
+     - 34.56
+     - as synthesized
+     - 1,302
+     - +31.9
+     - 2,276, 2,159
+     - 3,583
+     - -99.6
+     - setup
+   * - E1e, seed 1
+     - 34.56
+     - as synthesized
+     - 1,600
+     - +7.9
+     - 1,522, 2,301
+     - 3,724
+     - -227.7
+     - setup
+   * - E1f
+     - 36.72
+     - as synthesized
+     - 541
+     - -12.2
+     - 1,167, 1,003
+     - 17,419
+     - -93.1
+     - setup
+   * - E6
+     - 25.92
+     - as E3
+     - 3,049
+     - -66.0
+     - 5,023, 3,010
+     - 504
+     - -172.3
+     - overflow
+   * - E5
+     - 28.08
+     - as E3
+     - 689
+     - -38.9
+     - 1,467, 1,160
+     - 5,469
+     - -270.0
+     - setup
+   * - E5, seed 1
+     - 28.08
+     - as E3
+     - 1,489
+     - -30.2
+     - 1,969, 871
+     - 1,788
+     - -88.5
+     - setup
+   * - E5, seed 2
+     - 28.08
+     - as E3
+     - 1,479
+     - -8.0
+     - 1,859, 1,032
+     - 4,808
+     - -87.2
+     - setup
+
+The overflow at ``7_global`` lies up to 3,300 above the trial's, and the
+repair moves it by another -2,000 to +2,300, mostly through the hold buffers
+that it adds. These vary with the seed from 504 to 22,239, and in E1b they
+took the overflow from 5,077 to 7,359, most of it in the north band as
+before. No run reached the detailed router. Every run that met the overflow
+limit missed setup on the global routes by 87 to 270 ps, so the wires
+between the bands' registers are the next limit once the bands are tall
+enough.
+
 What the figures say
 --------------------
 
-Band height is what brings the top under the limit. The present netlist
-comes under it at 32.4 um on all three seeds and sits at it at 30.24 um.
-The north band's crossings at x = 450 um stay between 1,050 and 1,205
-whatever the height, so the height adds tracks to a fixed demand. A band has
-about 46 free horizontal tracks per micron of height after the reserve
+Band height is what brings the top under the limit. At the trial the
+present netlist comes under it at 32.4 um on all three seeds and sits at it
+at 30.24 um. With its clock tree and the route stage's repair it needs
+34.56 um (2,159 and 2,301 on two seeds), and 32.4 um stopped at 7,359. The
+north band's crossings at x = 450 um stay between 1,050 and 1,205 whatever
+the height, so the height adds tracks to a fixed demand. A band has about 46
+free horizontal tracks per micron of height after the reserve
 (``top_routing.rst``), so these crossings alone take 23 to 26 um before any
 of the band's local wiring.
 
@@ -304,37 +431,57 @@ netlist came near the limit at 10.8 um, so no change of buffer depth alone,
 nor the merge chains of ``top_routing.rst`` (575,356 at best), will route
 the present floorplan.
 
-Shallower buffers lower the band height that is needed by about 4 um. The
-netlist of E3 routes at 28.08 um on all three seeds and sits at the limit at
-25.92 um, against 30.24 to 32.4 um for the present one. Cutting the response
-chains and the port's queues as well (E3b, E4b) bought nothing more. The
-throughput of these shallower buffers was not measured.
+Shallower buffers lower the band height that is needed by about 6.5 um. The
+netlist of E3 meets the limit at 28.08 um on all three seeds, at the trial
+(689 to 1,489) and after the route stage's repair (871 to 1,160), and sits at
+it at 25.92 um (3,010 after repair). Cutting the response chains and the
+port's queues as well (E3b, E4b) bought nothing more. The throughput of
+these shallower buffers was not measured.
 
-Taller bands also help timing. The channels between the banks emptied
-(12,813 cells in them in E0, 403 in E1b), and the placed WNS of the present
-netlist went from -14.7 ps to between +51.8 and +90.0 ps on every taller
-floorplan and seed.
+Taller bands also help timing at placement. The channels between the banks
+emptied (12,813 cells in them in E0, 403 in E1b), and the placed WNS of the
+present netlist went from -14.7 ps to between +51.8 and +95.8 ps on every
+taller floorplan and seed. On the global routes that gain is gone, as the
+route stage's table shows.
 
-Either way the floorplan changes. Bands of 32.4 um give a die of
-1,549.6 x 300.2 um, 5.16:1 and 16.8% more area, and bands of 28.08 um give
-1,549.6 x 291.6 um, 5.31:1 and 13.4% more. The specification's bands of at
-most 12 um and its ratio of 6:1, which the floorplan check holds within 0.1,
-would both have to change. The choice is therefore between taller bands on
-the present top, at about 32 um, and a top whose stations hold one beat and
-whose AXI merges queue one write, at about 28 um. The one-beat station needs
-the response protocol with a shared credit of ``size.rst``.
+Either way the floorplan changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - bands
+     - die
+     - ratio
+     - die area
+   * - present netlist
+     - 34.56 um
+     - 1,549.6 x 304.6 um
+     - 5.09:1
+     - +18.5%
+   * - one-beat stations, one-entry merge write queues
+     - 28.08 um
+     - 1,549.6 x 291.6 um
+     - 5.31:1
+     - +13.4%
+
+The specification's bands of at most 12 um and its ratio of 6:1, which the
+floorplan check holds within 0.1, would both have to change. The one-beat
+station needs the response protocol with a shared credit of ``size.rst``.
+Whichever is chosen, setup on the global routes (87 to 393 ps short in every
+run above) has to be closed before the detailed router is started.
 
 What was not checked
 --------------------
 
-No clock tree was built, and the clock net stayed unrouted in every trial.
-The top's first tree (run 12) adds buffers in the south band that these
-figures do not include. No run was routed in detail, so a global route under
-3,000 is the flow's condition for starting the detailed router and not proof
-that it closes. The slacks on the trial's wires (-634 ps in E0, -205 ps in
-E1b) are of routes that overflow and were not analysed. The floorplan check
-was not run on the taller floorplans, and its ratio would fail there. Runs
-far from the limit used seed 3 alone, where the seed matters little (the
-merge chain runs of ``top_routing.rst`` varied by about 1%). A lower reserve
-over the banks was not tried, because the overflow there disappears with the
-bands' own.
+The trials leave the clock net unrouted. Only the runs in the route stage's
+table include a clock tree, and none of them was routed in detail, so a
+global route under 3,000 is the flow's condition for starting the detailed
+router and not proof that it closes. The slacks on the trial's wires (-634
+ps in E0, -205 ps in E1b) are of routes that overflow and were not
+analysed. The floorplan check was not run on the taller floorplans, and its
+ratio would fail there. Runs far from the limit used seed 3 alone, where the
+seed matters little (the merge chain runs of ``top_routing.rst`` varied by
+about 1%). The route stage of E1e was run on two seeds and that of E1b and
+E1f on one. A lower reserve over the banks was not tried, because the
+overflow there disappears with the bands' own.
