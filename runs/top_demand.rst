@@ -255,13 +255,16 @@ moves with the seed, so the runs there were repeated with seeds 1 and 2:
 
    * - run
      - bands (um)
-     - overflow, seeds 3, 1 and 2
+     - trial overflow, seeds 3, 1 and 2
    * - E1d
      - 30.24
      - 3,146, 2,769, 3,879
    * - E1b
      - 32.4
      - 1,811, 1,924, 1,296
+   * - E1e
+     - 34.56
+     - 1,302, 1,600, not run
    * - E6
      - 25.92
      - 3,049, 2,574, 2,274
@@ -330,6 +333,24 @@ global routes adds more.
      - 5,077, 7,359
      - 22,239
      - -393.1
+     - overflow
+   * - E1b, seed 1
+     - 32.4
+     - as synthesized
+     - 1,924
+     - -1.2
+     - 3,916, 3,233
+     - 5,006
+     - -227.3
+     - overflow
+   * - E1b, seed 2
+     - 32.4
+     - as synthesized
+     - 1,296
+     - +4.6
+     - 3,808, 3,594
+     - 6,407
+     - -98.8
      - overflow
    * - E1e
      - 34.56
@@ -410,12 +431,12 @@ What the figures say
 Band height is what brings the top under the limit. At the trial the
 present netlist comes under it at 32.4 um on all three seeds and sits at it
 at 30.24 um. With its clock tree and the route stage's repair it needs
-34.56 um (2,159 and 2,301 on two seeds), and 32.4 um stopped at 7,359. The
-north band's crossings at x = 450 um stay between 1,050 and 1,205 whatever
-the height, so the height adds tracks to a fixed demand. A band has about 46
-free horizontal tracks per micron of height after the reserve
-(``top_routing.rst``), so these crossings alone take 23 to 26 um before any
-of the band's local wiring.
+34.56 um (2,159 and 2,301 on two seeds), and at 32.4 um it stayed over the
+limit on all three seeds (3,233 to 7,359). The north band's crossings at
+x = 450 um stay between 1,050 and 1,205 whatever the height, so the height
+adds tracks to a fixed demand. A band has about 46 free horizontal tracks per
+micron of height after the reserve (``top_routing.rst``), so these crossings
+alone take 23 to 26 um before any of the band's local wiring.
 
 Both bands need that height. E7 has the die of E1d but gives the north band
 32.4 um and the south band 28.08 um, and its overflow rose to 4,959 and 5,393
@@ -477,11 +498,11 @@ What was not checked
 The trials leave the clock net unrouted. Only the runs in the route stage's
 table include a clock tree, and none of them was routed in detail, so a
 global route under 3,000 is the flow's condition for starting the detailed
-router and not proof that it closes. The slacks on the trial's wires (-634
-ps in E0, -205 ps in E1b) are of routes that overflow and were not
+router and not proof that it closes. The slacks on the trial's wires
+(-634 ps in E0, -205 ps in E1b) are of routes that overflow and were not
 analysed. The floorplan check was not run on the taller floorplans, and its
 ratio would fail there. Runs far from the limit used seed 3 alone, where the
 seed matters little (the merge chain runs of ``top_routing.rst`` varied by
-about 1%). The route stage of E1e was run on two seeds and that of E1b and
-E1f on one. A lower reserve over the banks was not tried, because the
-overflow there disappears with the bands' own.
+about 1%). The route stage ran on three seeds for E1b and E5, on two for
+E1e and on one for E1f and E6. A lower reserve over the banks was not tried,
+because the overflow there disappears with the bands' own.
