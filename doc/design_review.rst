@@ -182,3 +182,77 @@ Two figures were corrected without a fault being shown:
 * The bank outline became about 168 x 200 um. At that width one row of four
   macro pairs leaves channels of about 8 um, so the pair buses also use M5 over
   the macros.
+
+Review of the band height
+-------------------------
+
+The top's global route overflowed by about 670,000 with the plan's bands of
+10.8 um (``runs/top_routing.rst``). The change proposed was bands of 32.4 um,
+with a wider and shorter bank of the same area so that the strip stays 6:1.
+It was reviewed like the plan, by a reviewer given only the requirements, the
+plan and the proposal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F-1
+     - The plan took the bands for channels and chose 10.8 um as the largest
+       height under 12 um. Read that way, a band of 32.4 um is 20.4 um over
+       the limit.
+     - high
+     - The requirements limit the channels between the banks, which stay at
+       12 um, and the plan's own words place channels between banks and
+       between macros. The bands' height was the plan's figure, and it
+       changes with this review.
+     - floorplan check, channel widths
+   * - F-2
+     - Over one bank M6 offers about 2,450 usable tracks, more than the
+       crossing nets need, so an overflow of 671,887 would mean that the
+       routes do not use M6 over the banks, and the die would grow by 18.5%
+       for nothing.
+     - medium
+     - Measured: 17,185 nets have M6 or M7 guides over a bank's interior, and
+       holding 29,314 long nets to M6 and M7 left 615,397. The climb onto M6
+       crosses the band's edge on M7 alone, which is where the overflow
+       gathers.
+     - ``runs/top_routing.rst``, routes over the banks
+   * - F-3
+     - The spine from the south-centre pin to the end banks grows from
+       683.5 um to 762.7 um. At 35 ps per 100 um the top's share is 267 ps,
+       and with a bank tree of 311 ps the insertion with derates is 607 ps,
+       over 595 ps.
+     - medium
+     - The bank's tree must stay at 300 ps or less. The routed bank of run 13
+       reaches its registers at 231 to 268 ps, which gives
+       1.05 x (268 + 267) = 562 ps.
+     - ``check-clock`` after the top's tree
+   * - F-4
+     - The near relay drives banks 0 to 4, whose same pins lie 834.6 um
+       apart, so the relay register stands more than 400 um from one of them.
+     - low
+     - None in the plan. The paths from the near relay to banks 0 and 4 are
+       read at the first placement of the new outline.
+     - top placement, relay paths
+   * - F-5
+     - The change is more than a band height. Pins on the north and south
+       edges move by up to 92 um, the bank abstract changes, the area of 128
+       instances grows by 9.5 mm², and the bank's results of run 13 no longer
+       apply.
+     - low
+     - The specification and the integration notes give the new outline, and
+       the bank is re-hardened and signed off again.
+     - integration notes, the bank's next whole sign-off run
+   * - F-6
+     - Found in the plan itself: the reset pipeline reaches the station over
+       bank 0 in two hops that cross the strip's height as well, at least
+       818 um together, not the 360 um and 270 um that the plan gives.
+     - low
+     - None in the plan. The hops are timed like every other path, with no
+       exception on the reset net, and sign-off timing decides.
+     - sign-off timing of the reset paths
