@@ -248,9 +248,8 @@ outline).
 The banks are placed on a 0.432 um grid in x and a 2.16 um grid in y, where
 the top's sites, rows and M5 tracks meet, so the banks' own pins and grid
 stay on the top's tracks. Each band is therefore a multiple of 2.16 um.
-The floorplan check holds the die to 6:1 within 0.1. It also holds the bands
-to 12 um, after the specification's bands of about 12 um, and fails on this
-outline until that rule is changed.
+The floorplan check holds the die to 6:1 within 0.1, the channels between
+banks to 12 um, and the bands to the heights that the settings give.
 
 The top's cells take about 11% of the core outside the banks. The channels
 between the banks have rows too, but with the taller bands placement leaves
