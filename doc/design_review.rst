@@ -190,7 +190,11 @@ The top's global route overflowed by about 670,000 with the plan's bands of
 10.8 um (``runs/top_routing.rst``). The change proposed was bands of 32.4 um,
 with a wider and shorter bank of the same area so that the strip stays 6:1.
 It was reviewed like the plan, by a reviewer given only the requirements, the
-plan and the proposal.
+plan and the proposal. The change was then tried (``runs/outline.rst``): the
+top's trial route came under the limit, but the wider bank stopped at its
+own route stage, so the plan and the flow keep the previous outline until a
+bank of the new shape routes. The findings below stand for that next
+attempt.
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +212,8 @@ plan and the proposal.
      - high
      - The requirements limit the channels between the banks, which stay at
        12 um, and the plan's own words place channels between banks and
-       between macros. The bands' height was the plan's figure, and it
-       changes with this review.
+       between macros. The bands' height is the plan's own figure, which
+       this review allows to change.
      - floorplan check, channel widths
    * - F-2
      - Over one bank M6 offers about 2,450 usable tracks, more than the
@@ -245,8 +249,8 @@ plan and the proposal.
        instances grows by 9.5 mm², and the bank's results of run 13 no longer
        apply.
      - low
-     - The specification and the integration notes give the new outline, and
-       the bank is re-hardened and signed off again.
+     - When the outline is taken, the specification and the integration
+       notes give it, and the bank is re-hardened and signed off again.
      - integration notes, the bank's next whole sign-off run
    * - F-6
      - Found in the plan itself: the reset pipeline reaches the station over

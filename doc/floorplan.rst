@@ -5,12 +5,11 @@ The block is laid out in two levels. The bank partition ``emc_bank`` is
 placed once and its abstract is used eight times by the top level
 ``emc_top``, which sets the banks side by side in a strip between the tensor
 cluster (north) and the HBM controller (south). Both levels go through the
-same flow stages. The outlines below are those of the outline runs
-(``runs/outline.rst``) at commit ``382c4a5``, on the netlists of RTL
-``657f8d5`` (bank) and ``98860c6`` (top), and the clock tree figures are
-those of run 9. The flow derives both outlines from the netlists each time it
-runs, so a grown netlist gives a larger bank and a longer strip at the same
-ratio.
+same flow stages, and this page gives the sizes, the pin plan, the supply grid
+and the clock and scan structure that the flow builds. The figures below are
+those of run 9, on the netlists of RTL commit ``2a3a20b``. The flow derives
+the outlines from the netlists each time it runs, so a grown netlist gives a
+taller bank and a lower ratio, which the floorplan check reports.
 
 Bank
 ----
@@ -18,8 +17,8 @@ Bank
 Outline
 ~~~~~~~
 
-The area of the bank gives 52% utilization, counted as standard cells, taps
-and macros over the core, and its width gives the top's strip its 6:1.
+The width of the bank is set by its row of data macros, and the height gives
+52% utilization, counted as standard cells, taps and macros over the core.
 Utilization is counted after the timing repair of placement, because that is
 the layout that you carry into the clock tree. The floorplan stage finds
 every area below in the netlist and the kit's views and computes the core
@@ -46,46 +45,39 @@ from them.
 
 Four pairs of 2 x 16.72 um macros with an 11 um channel each are 44.44 um
 wide. Each pair starts on the site grid two sites after the previous one
-ends, so the macro row is 178.09 um wide. The macros block M1 to M4 and count
-as wide metal, which the kit's M4 keeps 72 nm from any other metal, so the
-pairs stand 110 nm apart.
+ends, so the core is 178.09 um wide. The macros block M1 to M4 and count as
+wide metal, which the kit's M4 keeps 72 nm from any other metal, so the pairs
+stand 110 nm apart. The core height is then 233.28 um (864 rows), and the
+core area 41,545 um². With a margin of 1.08 um the die is 180.25 x 235.44 um.
+The placement of run 9 measured 52.2%.
 
-The top's die is eight bank widths, seven channels and two end strips long,
-and the bank height and both bands high (see Top level). At a fixed core
-area a wider bank therefore gives a longer and lower strip. The floorplan
-stage widens the core from the macro row one site at a time, gives each width
-the least whole number of rows that holds 41,498 um², and stops at the first
-width at which the strip reaches 6:1. With the top's bands of 64.8 um
-together, the core is 194.83 x 213.03 um (789 rows), 16.74 um wider than the
-macro row, and the die is 196.99 x 215.19 um. The placement measured 52.5%.
+The pair channel is the one free width in the strip, and it sets the ratio.
+The top adds 108 um to eight bank widths and 21.6 um to the bank height (see
+Top level), so with the core area fixed by the netlist:
 
 .. list-table::
    :header-rows: 1
 
-   * - bank die
-     - core width
-     - bands, together
+   * - pair channel
+     - bank die
      - top die
      - ratio
-   * - 180.25 x 235.44 um (run 9)
-     - the macro row
-     - 21.6 um
+   * - 8 um, pairs 2.17 um apart (run 5)
+     - 174.42 x 243.00 um
+     - 1,501.2 x 264.6 um
+     - 5.7:1
+   * - 11 um, pairs 110 nm apart (run 9)
+     - 180.25 x 235.44 um
      - 1,549.6 x 257.0 um
-     - 6.03:1
-   * - 180.25 x 235.44 um
-     - the macro row
-     - 64.8 um
-     - 1,549.6 x 300.2 um
-     - 5.16:1
-   * - 196.99 x 215.19 um
-     - from the ratio
-     - 64.8 um
-     - 1,680.9 x 280.0 um
-     - 6.00:1
+     - 6.0:1
+   * - 12 um, pairs abutting (run 7f)
+     - 184.03 x 230.58 um
+     - 1,577.2 x 252.2 um
+     - 6.3:1
 
-The pair channel stays at 11 um, because the trial routes gave 12 um no gain
-over 11 um once the channels hold no cells (see the runs, routing demand of
-the bank).
+At 52% and 12 um channels the strip would be longer than 6:1, and the trial
+routes gave 12 um no gain over 11 um once the channels hold no cells (see the
+runs, routing demand of the bank).
 
 Macros
 ~~~~~~
@@ -100,8 +92,8 @@ hierarchy may change without a change to the scripts.
      - place
      - orientation
    * - weight macro ``Wk`` (``u_macros.g_macro[k].u_weight``)
-     - pair ``k`` from the west, in one row against the core's east edge,
-       10 um north of its middle
+     - pair ``k`` from the west, in one row across the core, 10 um north of
+       its middle
      - MY, pins facing east into the pair channel
    * - momentum macro ``Mk`` (``u_macros.g_macro[k].u_momentum``)
      - 11 um east of ``Wk``
@@ -125,13 +117,6 @@ The macro row sits 10 um north of the middle. The north part holds the lanes,
 tables, queue and input stage, but the south part is where the fill and
 write-back buses meet the AXI pins, and it was the most crowded part of the
 trial routes with the row at or below the middle.
-
-The row stands against the east edge of the core, and the 16.74 um that the
-core has beyond it lie at the west edge. There the extra rows join the north
-and south parts beside the response pins (north) and the write-back pins
-(south), and the gradient queue keeps its place above the last pair. Of the
-four places tried for that width, the west edge gave the least overflow in
-the trial routes (see the runs, outline).
 
 Every macro has a keep-out of 1.08 um, where the rows are cut. Macros are
 placed on a row boundary that also puts their M4 pins on the M4 tracks
@@ -187,21 +172,16 @@ The bank is placed at a target density of 0.45, below the 0.6 of the first
 runs, so that the parts beside the macro row keep room for the wires that
 leave the channels. Placement repair runs twice, once before and once after
 the first legalization, because the legalizer moves repair's buffers out of
-the macro row by up to 50 um. On the present outline the bank met the slow
-corner at placement with 41.2 ps to spare, and its trial route ended with
-2,287 of overflow. Half of it lies along the south edge of the macro row at
-the ends of the pair channels, and most of the rest along its north edge
-beside the tag macros and the gradient queue. On the previous outline, run 9
-gave 44.5 ps and 2,422, and a detailed route of that bank with its clock tree
-ended with no violation (see the runs, routing demand of the bank). The
-present outline has had no clock tree or detailed route yet.
+the macro row by up to 50 um. Run 9 met the slow corner at placement with
+44.5 ps to spare, and its trial route ended with 2,422 of overflow, most of
+it inside the channels. A detailed route of the same bank with its clock
+tree ended with no violation (see the runs, routing demand of the bank).
 
 .. figure:: emc_bank_placed.png
    :width: 50%
 
-   The bank of run 9 after placement, on the previous outline of
-   180.25 x 235.44 um, shaded by cell density. The four pair channels in the
-   macro row hold no cells.
+   The bank of run 9 after placement, shaded by cell density. The four pair
+   channels in the macro row hold no cells.
 
 Top level
 ---------
@@ -211,9 +191,10 @@ Outline
 
 The banks stand west to east, ``u_bank_0`` at the west end, with channels
 of at most 12 um between them, a strip of 12 um at the west end for the ring
-node and 12 um at the east end. A band of 34.56 um runs along the north edge
-and one of 30.24 um along the south edge. The floorplan stage takes the
-bank's size from its abstract and computes the die from it.
+node and 12 um at the east end. Bands of 10.8 um run along the north and
+south edges, the largest height under 12 um that keeps the banks on the
+top's row and track grid. The floorplan stage takes the bank's size from its
+abstract and computes the die from it.
 
 .. list-table::
    :header-rows: 1
@@ -221,48 +202,35 @@ bank's size from its abstract and computes the die from it.
    * - item
      - figure
    * - bank outline
-     - 196.99 x 215.19 um
+     - 180.25 x 235.44 um
    * - step between banks, on a 0.432 um grid
-     - 208.66 um (channels of 11.66 um)
-   * - die, 8 banks plus 105.0 um by the bank plus 64.8 um
-     - 1,680.91 x 279.99 um
+     - 192.24 um (channels of 11.99 um)
+   * - die, 8 banks plus 108 um, on a 0.432 um grid
+     - 1,549.58 x 257.04 um
    * - ratio
-     - 6.00:1
+     - 6.0:1
    * - top cells at placement
-     - about 14,200 um²
+     - about 13,900 um²
    * - core outside the banks
-     - about 127,300 um²
-
-The bands are as tall as the top's routing needs. About 1,050 nets cross
-each band at any point, most of them buses between the stations, the merges
-and the AXI port, and the banks block M1 to M5, so these nets must keep to
-the bands until they climb to M6 and M7. On the previous bank, bands of
-10.8 um overflowed the trial route by 671,887, bands of 21.6 um by 73,071
-and bands of 32.4 um by 1,811, against the 3,000 that the detailed router is
-given. With equal bands of 32.4 um round the present bank, the north band
-held nine tenths of the overflow and two of three placement seeds went over
-3,000, so 2.16 um of the south band was given to the north band. The
-overflow then stayed between 1,091 and 1,976 on three seeds (see the runs,
-outline).
+     - about 54,900 um²
 
 The banks are placed on a 0.432 um grid in x and a 2.16 um grid in y, where
 the top's sites, rows and M5 tracks meet, so the banks' own pins and grid
-stay on the top's tracks. Each band is therefore a multiple of 2.16 um.
-The floorplan check holds the die to 6:1 within 0.1, the channels between
-banks to 12 um, and the bands to the heights that the settings give.
+stay on the top's tracks. The floorplan check holds the die to 6:1 within
+0.1.
 
-The top's cells take about 11% of the core outside the banks. The channels
-between the banks have rows too, but with the taller bands placement leaves
-them almost empty (about 260 cells, against 12,813 with bands of 10.8 um).
-When the bands were 10.8 um, closing the channels to cells took the worst
-path between ``core_clk`` registers at placement from -161 ps to -694 ps in
-run 5b, because the relays and the response merge could no longer sit
-between the banks that they serve (see the runs, top placement).
+The top's cells take about 25% of the core outside the banks, and the
+channels between the banks have rows too. The specification keeps every top
+cell in the bands and the end strips, where they would take more than a
+third. With the channels closed to cells, the worst path between
+``core_clk`` registers at placement fell from -161 ps to -694 ps in run 5b,
+because the relays and the response merge could no longer sit between the
+banks that they serve (see the runs, top placement).
 
 .. figure:: emc_top_placed.png
 
-   The top of run 9 after placement, on the previous outline with bands of
-   10.8 um, shaded by cell density, with the eight bank abstracts drawn full.
+   The top of run 9 after placement, shaded by cell density, with the eight
+   bank abstracts drawn full.
 
 Pins
 ~~~~

@@ -432,7 +432,7 @@ the one ring synchronizer.
      - beside each group of ports
      - 2
    * - quarter stage
-     - south band, near x = 420 um and x = 1,260 um
+     - south band, near x = 345 um and x = 1,035 um
      - 3
    * - station stage
      - north band, over each bank
@@ -631,38 +631,33 @@ and write-back engines and their line buffers). The north part must fit the
 46.8 um of the queue macro. The link pins are on the bank's north edge and the
 AXI pins on its south edge, all on M5. The bank routes up to M5.
 
-The banks stand side by side between a north band of 34.56 um and a south
-band of 30.24 um, with channels of 12 um between them and strips of 12 um at
-both ends, the west one for the ring node. A strip of banks w wide and h tall
-is therefore 8w + 108 um long and h + 64.8 um high. The channels between banks
-and between macros are held to 12 um. The bands are not channels, and their
-height is set by the top's wiring: about 1,050 nets cross each band at any
-point, and bands of 10.8 um left the top's trial global route 671,887 over its
-tracks where 32.4 um left 1,811 (``runs/top_demand.rst``). The north band is
-the taller, because the stations' response and gradient buses make it the
-more crowded.
-
-The bank's width follows from the strip. The macro row sets the least width,
-and the core is widened from it until the strip reaches 6:1, while the height
-gives 52%. The spare width, about 17 um, lies west of the macro row, where
-placement gives it to the north and south parts and the gradient queue keeps
-its place at the east edge.
+The banks stand side by side between a north and a south band of about 12 um,
+with channels of 12 um between them and a strip of 12 um at the west end for
+the ring node. A strip of banks w wide and h tall is therefore 8w + 108 um
+long and h + 24 um high.
 
 .. list-table:: Strip
    :header-rows: 1
 
-   * - bank outline
-     - bands
+   * - bank cells
+     - bank outline
      - strip
      - ratio
-   * - 180.25 x 235.44 um, macro row width (bank runs 9 to 14)
-     - 10.8 um
-     - 1,549.6 x 257.0 um
-     - 6.0:1, top overflow 671,887
-   * - 196.99 x 215.19 um, widened (``runs/outline.rst``)
-     - 34.56 and 30.24 um
-     - 1,680.9 x 280.0 um
-     - 6.0:1, top overflow 1,091 to 1,976
+   * - 4,500 um² (estimate above)
+     - 168 x 200 um
+     - 1,452 x 224 um
+     - 6.5:1
+   * - 6,100 um²
+     - 168 x 218 um
+     - 1,452 x 242 um
+     - 6.0:1
+
+The strip meets 6:1 at 52% when a bank carries about 6,100 um² of cells. Note
+that the buffers that this page names hold about 8,200 bits in a bank (four
+responses of 1,024 bits and two line buffers of 2,048 bits), more than the
+7,000 flops of the estimate, which points to the higher figure. The outline is
+therefore set from the first synthesis. The width stays that of the macro row,
+the height gives 52%, and the strip is checked against 6:1.
 
 The top's cells sit in the bands, the channels between banks and the ring
 strip, and the top routes its east-west buses over the banks on M6 and M7.
@@ -674,7 +669,7 @@ the top synthesizes to about 39,000 cells, more than its estimate of 15,000
 
 Every register-to-register wire is kept to about 400 um where the RTL can
 fix it, so that a repeated wire fits in the cycle with its stage's logic.
-On a strip of about 1,680 um the longest paths are these.
+On a strip of about 1,550 um the longest paths are these.
 
 .. list-table::
    :header-rows: 1
@@ -683,16 +678,16 @@ On a strip of about 1,680 um the longest paths are these.
      - distance
      - register hops
    * - request, input stage to bank 0
-     - about 760 um
+     - about 700 um
      - 2, through the near relay
    * - request, input stage to bank 7
-     - about 980 um
+     - about 900 um
      - 3, through the far relay and bank 7's station
    * - response, bank 0 to the output FIFO
-     - about 1,470 um
+     - about 1,350 um
      - 5, through its station and three merge stages
    * - core reset, south centre to bank 0 or bank 7
-     - about 830 um
+     - about 750 um
      - 3, through the reset pipeline
 
 Placement has not yet held every register where these hops assume, and the

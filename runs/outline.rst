@@ -204,21 +204,46 @@ bank with bands of 32.4 um gave +69.1 ps on seed 3. The top's channels are
 nearly empty (258 cells in the channels and end strips, against 12,813 in
 E0).
 
+The bank through its route stage
+--------------------------------
+
+The bank of the new outline was then run through the committed stages from
+setup on, on the same netlist, up to the route stage. Placement came out as
+in the trial (+41.2 ps, 52.5%), and the clock tree stage met its own check
+(+22.8 ps). The route stage stopped at its overflow limit::
+
+  route: 7_global overflow 4861
+  timing: 7_global WNS -956.4 ps, TNS -25066.9 ps, hold -42.9 ps, area 22287 um2 with macros, utilization 53.7%
+  route: 7_repaired overflow 23728
+  timing: 7_repaired WNS -130.2 ps, TNS -1487.8 ps, hold -91.4 ps, area 23049 um2 with macros, utilization 55.5%
+  stage: FAIL global route overflow 23728 is over 3000
+
+On the previous outline the same stage gave 2,606 and -266.1 ps on the
+global route, and 2,414 and -19.2 ps after repair. The worst path on the
+global route runs from lane 0's ``pending_head`` to the write port of
+``u_macros.g_macro[3].u_momentum``, the macro at the east edge, and ends in a
+gate that drives 33 fF with a slew of 542 ps. The router takes the lanes'
+wires to the east pair round the macro row, whose pair channels are closed
+to cells, and the repair that follows adds enough buffers there to raise the
+overflow fivefold. The crowded gcells lie round (92, 162) um, by the tag
+macros above pair 1. With the spare width west of the row, the lanes stand
+further from the east pair than before.
+
+The outline is therefore not taken into the flow yet. The flow, the
+specification and the floorplan check keep the bank of 180.25 x 235.44 um and
+the bands of 10.8 um, and the bank's runs 13 and 14 stand. The next attempt
+must place the lanes and the write multiplexers against the pairs that they
+serve, or give the spare width where the lanes' wires to the east pair do not
+cross the row.
+
 What was not checked
 --------------------
 
-* Neither level has a clock tree or a detailed route on this outline. A
-  trial overflow under 3,000 is the flow's condition for starting the
-  detailed router, not proof that it closes. The slacks on the trial routes
-  were not analysed.
-* The bank's clock tree, routing, repair, views and sign-off were not run on
-  the new outline, so the routed figures of bank run 13 and the top's timing
-  views belong to the previous one.
-* The floorplan check passes on the bank and fails on the top, because it
-  holds the bands to 12 um after the specification's bands of about 12 um.
-  The specification's floorplan section (width set by the macro row, a strip
-  of 8w + 108 by h + 24 um) no longer describes the layout and was not
-  changed.
+* The top has no clock tree or detailed route on this outline, and the bank
+  stops at its route stage. A trial overflow under 3,000 is the flow's
+  condition for starting the detailed router, not proof that it closes.
+* The floorplan check, the specification and ``doc/floorplan.rst`` describe
+  the previous outline, which the flow still builds.
 * The pictures in ``doc/`` still show run 9, and the run table in
   ``README.rst`` does not list these runs.
 * Only the west and east places of the bank's spare width and the previous

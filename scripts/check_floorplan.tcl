@@ -35,7 +35,6 @@ proc pin_edge {inst} {
 # channels at the bank, banks in order with narrow channels at the top.
 proc check_macro_plan {macros} {
   global block_name dbu die pair_channel max_channel weight_pattern momentum_pattern bank_pattern
-  global north_band south_band
   set faults {}
   if {$block_name eq "emc_bank"} {
     set row_y {}
@@ -98,9 +97,8 @@ proc check_macro_plan {macros} {
       }
       set north [expr {([$die yMax] - [[$inst getBBox] yMax]) / $dbu}]
       set south [expr {([[$inst getBBox] yMin] - [$die yMin]) / $dbu}]
-      if {abs($north - $north_band) > 0.01 || abs($south - $south_band) > 0.01} {
-        lappend faults [format "bands of %.2f and %.2f um by %s, planned %.2f and %.2f" \
-          $north $south [$inst getName] $north_band $south_band]
+      if {$north > $max_channel || $south > $max_channel} {
+        lappend faults [format "bands of %.2f and %.2f um by %s" $north $south [$inst getName]]
       }
       incr k
     }

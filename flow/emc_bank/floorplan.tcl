@@ -26,45 +26,23 @@ if {[lsort [array names weight]] ne {0 1 2 3} || [lsort [array names momentum]] 
   stage_fail "data macros do not form pairs 0 to 3"
 }
 
-# Measure the macro row. Pairs follow each other on the site grid, so the
-# channel of each pair stays exact.
+# Take the core width from the macro row. Pairs follow each other on the
+# site grid, so the channel of each pair stays exact.
 lassign [site_size $site] site_width row_height
 set macro_width [expr {[[$weight(0) getMaster] getWidth] / $dbu}]
 set macro_height [expr {[[$weight(0) getMaster] getHeight] / $dbu}]
 set pair_width [expr {2 * $macro_width + $pair_channel}]
 set pair_step [grid_ceil [expr {$pair_width + $pair_gap}] $site_width]
-set row_width [grid_ceil [expr {3 * $pair_step + $pair_width}] $site_width]
+set core_width [grid_ceil [expr {3 * $pair_step + $pair_width}] $site_width]
 
-# Find the core area that placement will hold at the target: macros, cells
-# with their scan twins, and the allowance for taps and repair
+# Take the core height from the area that placement will hold: macros,
+# cells with their scan twins, and the allowance for taps and repair
 lassign [netlist_areas $scan_master_map] macro_area cell_area scan_area
 set placed_area [expr {$macro_area + $cell_area * (1 + $placement_allowance) + $scan_area}]
-set core_area [expr {$placed_area / $target_utilization}]
+set core_height [grid_ceil [expr {$placed_area / $target_utilization / $core_width}] $row_height]
 puts [format "floorplan: macros %.0f um2, cells %.0f um2, scan swap %.0f um2, placed about %.0f um2" \
   $macro_area $cell_area $scan_area $placed_area]
-
-# Widen the core a site at a time from the macro row until the top's strip
-# reaches its ratio
-set core_sites [expr {round($row_width / $site_width)}]
-while 1 {
-  set core_width [expr {$core_sites * $site_width}]
-  set core_height [grid_ceil [expr {$core_area / $core_width}] $row_height]
-  set bank_width [expr {$core_width + 2 * $core_margin}]
-  set bank_height [expr {$core_height + 2 * $core_margin}]
-  set strip_step [grid_floor [expr {$bank_width + $strip_channel}] $strip_grid]
-  set strip_width [grid_floor [expr {[grid_floor $strip_end $strip_grid] + 7 * $strip_step + $bank_width + $strip_end}] $strip_grid]
-  set strip_height [expr {$strip_bands + $bank_height}]
-  if {$strip_width / $strip_height >= $strip_ratio} {
-    break
-  }
-  if {$core_width > 2 * $row_width} {
-    stage_fail "no core up to twice the macro row's width gives the strip $strip_ratio:1"
-  }
-  incr core_sites
-}
-puts [format "floorplan: core %.3f x %.3f um for %.0f%%, %.3f um wider than the macro row" \
-  $core_width $core_height [expr {100 * $target_utilization}] [expr {$core_width - $row_width}]]
-puts [format "floorplan: strip %.3f x %.3f um, %.3f:1" $strip_width $strip_height [expr {$strip_width / $strip_height}]]
+puts [format "floorplan: core %.3f x %.3f um for %.0f%%" $core_width $core_height [expr {100 * $target_utilization}]]
 
 # Size the die and make the rows
 set core_llx $core_margin
@@ -86,14 +64,10 @@ set core_urx [expr {[$core xMax] / $dbu}]
 set core_ury [expr {[$core yMax] / $dbu}]
 set core_height [expr {$core_ury - $core_lly}]
 
-# Place the pairs west to east against the east edge, Wk mirrored so its
-# pins face east. The spare width stays west of the row, where it joins the
-# write-back and response paths and leaves the queue above the last pair.
-# With the spare width east, the cells beside the row ran into the queue.
-set row_x [snap_site_x [expr {$core_urx - $row_width}]]
+# Place the pairs west to east, Wk mirrored so its pins face east
 set row_y [snap_macro_y [expr {$core_lly + ($core_height - $macro_height) / 2.0 + $data_row_offset}]]
 for {set k 0} {$k < 4} {incr k} {
-  set pair_x [expr {$row_x + $k * $pair_step}]
+  set pair_x [expr {$core_llx + $k * $pair_step}]
   place_fixed_macro $weight($k) $pair_x $row_y MY
   place_fixed_macro $momentum($k) [expr {$pair_x + $macro_width + $pair_channel}] $row_y R0
 }

@@ -28,12 +28,12 @@ set target_utilization 0.52
 set placement_allowance 0.078
 
 # The eight data macros stand as four pairs across the middle, weight macro
-# mirrored so that both pin edges face the pair channel. The pairs stand two
-# sites apart, because a macro counts as wide metal on M1 to M4, and the
-# kit's M4 keeps 72 nm between wide metal and any other. The row stands
-# 10 um north of the middle, because the south part, where the fill and
-# write-back buses meet the AXI pins, was the most crowded in the trial
-# routes.
+# mirrored so that both pin edges face the pair channel. A channel of 11 um
+# gives the strip its 6:1. The pairs stand two sites apart, because a macro
+# counts as wide metal on M1 to M4, and the kit's M4 keeps 72 nm between
+# wide metal and any other. The row stands 10 um north of the middle, because
+# the south part, where the fill and write-back buses meet the AXI pins, was
+# the most crowded in the trial routes.
 set data_master fakeram_256x128
 set weight_pattern {g_macro\\?\[(\d+)\\?\]\.u_weight\.}
 set momentum_pattern {g_macro\\?\[(\d+)\\?\]\.u_momentum\.}
@@ -43,16 +43,6 @@ set data_row_offset 10.0
 set tag_master fakeram_32x46
 set queue_master fakeram7_64x256
 set macro_halo 1.08
-
-# The core is widened past the macro row until the top's strip reaches 6:1,
-# its height shrinking to keep 52%. The strip is built as the top's
-# floorplan builds it, from the top's bands (both together), channels, end
-# strips and grid.
-set strip_ratio 6.0
-set strip_bands 64.8
-set strip_channel 12.0
-set strip_end 12.0
-set strip_grid 0.432
 
 # pins, by prefix of the port name; the top's stations sit above each bank,
 # so the order along an edge is left to the pin placer

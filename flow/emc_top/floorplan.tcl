@@ -27,12 +27,12 @@ if {[lsort -integer [array names bank]] ne {0 1 2 3 4 5 6 7}} {
 set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set bank_width [expr {[[$bank(0) getMaster] getWidth] / $dbu}]
 set bank_height [expr {[[$bank(0) getMaster] getHeight] / $dbu}]
-set bank_y [grid_floor $south_band 2.16]
+set bank_y [grid_floor $band_height 2.16]
 set bank_step [grid_floor [expr {$bank_width + $bank_channel}] 0.432]
 set first_x [grid_floor $ring_strip 0.432]
 set last_x [expr {$first_x + 7 * $bank_step}]
-set die_width [grid_floor [expr {$last_x + $bank_width + $ring_strip}] 0.432]
-set die_height [expr {$bank_y + $bank_height + [grid_floor $north_band 2.16]}]
+set die_width [grid_floor [expr {$last_x + $bank_width + $band_height}] 0.432]
+set die_height [expr {2 * $bank_y + $bank_height}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

@@ -23,13 +23,7 @@ set core_margin 1.08
 set max_layer M7
 set bank_master emc_bank
 set bank_pattern {^u_bank_(\d+)$}
-# About 1,050 nets cross each band at any point. Bands of 10.8 um
-# overflowed the trial route by 671,887 and bands of 32.4 um by 1,811,
-# against the 3,000 that the detailed router is given. With equal bands the
-# north one took nine tenths of the overflow, so it is 4.32 um taller than
-# the south one. Both are rounded down to 2.16 um.
-set south_band 30.24
-set north_band 34.56
+set band_height 12.0
 set bank_channel 12.0
 set ring_strip 12.0
 set macro_halo 1.08
