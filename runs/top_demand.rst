@@ -264,7 +264,7 @@ moves with the seed, so the runs there were repeated with seeds 1 and 2:
      - 1,811, 1,924, 1,296
    * - E1e
      - 34.56
-     - 1,302, 1,600, not run
+     - 1,302, 1,600, 1,588
    * - E6
      - 25.92
      - 3,049, 2,574, 2,274
@@ -370,6 +370,15 @@ global routes adds more.
      - 3,724
      - -227.7
      - setup
+   * - E1e, seed 2
+     - 34.56
+     - as synthesized
+     - 1,588
+     - +13.8
+     - 2,535, 1,482
+     - 2
+     - -60.4
+     - setup
    * - E1f
      - 36.72
      - as synthesized
@@ -417,13 +426,13 @@ global routes adds more.
      - setup
 
 The overflow at ``7_global`` lies up to 3,300 above the trial's, and the
-repair moves it by another -2,000 to +2,300, mostly through the hold buffers
-that it adds. These vary with the seed from 504 to 22,239, and in E1b they
-took the overflow from 5,077 to 7,359, most of it in the north band as
-before. No run reached the detailed router. Every run that met the overflow
-limit missed setup on the global routes by 87 to 270 ps, so the wires
-between the bands' registers are the next limit once the bands are tall
-enough.
+repair moves it by another -2,000 to +2,300. The repair also adds 2 to
+22,239 hold buffers, a number that varies with the seed. In E1b, where it
+added the most, the overflow rose from 5,077 to 7,359, most of it in the
+north band as before. No run reached the detailed router. Every run that
+met the overflow limit missed setup on the global routes by 60 to 270 ps, so
+the wires between the bands' registers are the next limit once the bands are
+tall enough.
 
 What the figures say
 --------------------
@@ -431,7 +440,7 @@ What the figures say
 Band height is what brings the top under the limit. At the trial the
 present netlist comes under it at 32.4 um on all three seeds and sits at it
 at 30.24 um. With its clock tree and the route stage's repair it needs
-34.56 um (2,159 and 2,301 on two seeds), and at 32.4 um it stayed over the
+34.56 um (1,482 to 2,301 on three seeds), and at 32.4 um it stayed over the
 limit on all three seeds (3,233 to 7,359). The north band's crossings at
 x = 450 um stay between 1,050 and 1,205 whatever the height, so the height
 adds tracks to a fixed demand. A band has about 46 free horizontal tracks per
@@ -489,7 +498,7 @@ Either way the floorplan changes:
 The specification's bands of at most 12 um and its ratio of 6:1, which the
 floorplan check holds within 0.1, would both have to change. The one-beat
 station needs the response protocol with a shared credit of ``size.rst``.
-Whichever is chosen, setup on the global routes (87 to 393 ps short in every
+Whichever is chosen, setup on the global routes (60 to 393 ps short in every
 run above) has to be closed before the detailed router is started.
 
 What was not checked
@@ -503,6 +512,6 @@ router and not proof that it closes. The slacks on the trial's wires
 analysed. The floorplan check was not run on the taller floorplans, and its
 ratio would fail there. Runs far from the limit used seed 3 alone, where the
 seed matters little (the merge chain runs of ``top_routing.rst`` varied by
-about 1%). The route stage ran on three seeds for E1b and E5, on two for
-E1e and on one for E1f and E6. A lower reserve over the banks was not tried,
+about 1%). The route stage ran on three seeds for E1b, E1e and E5, and on
+one for E1f and E6. A lower reserve over the banks was not tried,
 because the overflow there disappears with the bands' own.
