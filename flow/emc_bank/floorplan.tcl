@@ -86,11 +86,13 @@ set core_urx [expr {[$core xMax] / $dbu}]
 set core_ury [expr {[$core yMax] / $dbu}]
 set core_height [expr {$core_ury - $core_lly}]
 
-# Place the pairs west to east against the east edge, Wk mirrored so its
-# pins face east. The spare width stays west of the row, where it joins the
-# write-back and response paths and leaves the queue above the last pair.
-# With the spare width east, the cells beside the row ran into the queue.
-set row_x [snap_site_x [expr {$core_urx - $row_width}]]
+# Place the pairs west to east from the west edge, Wk mirrored so its pins
+# face east. The spare width lies east of the row, so the queue stands over
+# M3 and leaves the north end of pair 3's channel open. Every data macro has
+# its clock, address and control pins at that end. Under the queue, M3's
+# clock came up to 170 ps late on the global route, and the hold buffers of
+# its write data found no room near the pins.
+set row_x [snap_site_x $core_llx]
 set row_y [snap_macro_y [expr {$core_lly + ($core_height - $macro_height) / 2.0 + $data_row_offset}]]
 for {set k 0} {$k < 4} {incr k} {
   set pair_x [expr {$row_x + $k * $pair_step}]
@@ -143,5 +145,15 @@ for {set k 0} {$k < 4} {incr k} {
   incr cleared [clear_box $channel_x $row_y [expr {$channel_x + $pair_channel}] $row_top]
 }
 puts "floorplan: pair channels kept free of cells, $cleared row pieces removed"
+
+# Keep the spare width free of cells as well. It lies under the queue, and
+# its rows reach the north part only through the 2.16 um gap below the
+# queue. Rows in the spare width also let the placer move the tag pipeline
+# round the end of the row into the south part, which left the lanes in the
+# north part.
+set row_end [expr {[[$momentum(3) getBBox] xMax] / $dbu}]
+set cleared [clear_box $row_end $row_y $core_urx $row_top]
+puts [format "floorplan: spare width east of the row, %.3f um, kept free of cells, %d row pieces removed" \
+  [expr {$core_urx - $row_end}] $cleared]
 
 stage_save 2_floorplan
