@@ -229,12 +229,13 @@ overflow fivefold. The crowded gcells lie round (92, 162) um, by the tag
 macros above pair 1. With the spare width west of the row, the lanes stand
 further from the east pair than before.
 
-The outline is therefore not taken into the flow yet. The flow, the
-specification and the floorplan check keep the bank of 180.25 x 235.44 um and
-the bands of 10.8 um, and the bank's runs 13 and 14 stand. The next attempt
-must place the lanes and the write multiplexers against the pairs that they
-serve, or give the spare width where the lanes' wires to the east pair do not
-cross the row.
+The outline was therefore not taken into the flow at first. The next
+attempt (``outline_bank.rst``) found two causes, the lanes drawn into the
+short north part and pair 3's clock and control pins under the gradient
+queue, and placed the row from the west edge with the spare width east of it
+free of cells. Its route stage then passed, and the flow took the new
+outline. The bank's runs 13 and 14 and their sign-off belong to the previous
+outline.
 
 What was not checked
 --------------------
