@@ -35,8 +35,8 @@ proc route_in_detail {name} {
   }
 }
 
-proc center {inst} {
-  set box [$inst getBBox]
+proc center {object} {
+  set box [$object getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
@@ -44,42 +44,131 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# Return the length of a routed net's wire and the points along it, in
-# database units
-proc wire_points {net} {
-  set length 0
-  set points {}
+# Return a routed net's wire as a graph, a dict from each point {x y} to
+# its neighbours and the lengths to them, in database units. A via joins
+# its layers at one point, so the points carry no layer. A branch may
+# start inside another piece, which is cut there.
+proc wire_graph {net} {
+  set pieces {}
   set previous {}
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
   while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+    if {$code == $odb::dbWireDecoder_PATH} {
       set previous {}
     } elseif {$code in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
       set previous [lrange [$decoder getPoint] 0 1]
-      lappend points $previous
     } elseif {$code in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
       set point [lrange [$decoder getPoint] 0 1]
-      if {$previous ne {}} {
-        set length [expr {$length + [distance $point $previous]}]
+      if {$previous eq {}} {
+        set previous $point
       }
-      lappend points $point
+      lappend pieces [list $previous $point]
       set previous $point
     }
   }
-  list $length $points
+
+  # Index the ends of the pieces by row and column
+  set rows [dict create]
+  set columns [dict create]
+  foreach piece $pieces {
+    foreach point $piece {
+      lassign $point x y
+      dict set rows $y $x 1
+      dict set columns $x $y 1
+    }
+  }
+
+  # Join the points along each piece in order
+  set graph [dict create]
+  foreach piece $pieces {
+    lassign $piece a b
+    lassign $a ax ay
+    lassign $b bx by
+    set points {}
+    if {$ay == $by} {
+      foreach x [dict keys [dict get $rows $ay]] {
+        if {$x >= min($ax, $bx) && $x <= max($ax, $bx)} {
+          lappend points [list $x $ay]
+        }
+      }
+      set points [lsort -integer -index 0 $points]
+    } else {
+      foreach y [dict keys [dict get $columns $ax]] {
+        if {$y >= min($ay, $by) && $y <= max($ay, $by)} {
+          lappend points [list $ax $y]
+        }
+      }
+      set points [lsort -integer -index 1 $points]
+    }
+    dict lappend graph [lindex $points 0]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+      set length [distance $from $to]
+      dict lappend graph $from [list $to $length]
+      dict lappend graph $to [list $from $length]
+    }
+  }
+  return $graph
 }
 
-# Buffer each two-pin net over the slew limit whose wire is more than twice
-# as long as the span of its pins, at the point of the wire furthest from
-# both ends. The macros block M1 to M4, so a net between two sides of one
-# goes round it, beside the tag macros up to 50 um north where the nearer
-# tracks are full. Repair takes the short way round in its estimates, so it
-# put its buffers at the two sides of the tag macros and left wires of 150
-# to 200 um between them.
+# Return the wire's point nearest to a pin
+proc nearest_point {graph pin} {
+  set best {}
+  set best_distance {}
+  foreach point [dict keys $graph] {
+    set gap [distance $point $pin]
+    if {$best eq {} || $gap < $best_distance} {
+      set best $point
+      set best_distance $gap
+    }
+  }
+  return $best
+}
+
+# Return the length of wire from the start to every point, and the point
+# before each on the way
+proc wire_distances {graph start} {
+  set lengths [dict create $start 0]
+  set before [dict create]
+  set queue [list $start]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set point [lindex $queue $index]
+    set length [dict get $lengths $point]
+    foreach step [dict get $graph $point] {
+      lassign $step next gap
+      if {![dict exists $lengths $next] || [dict get $lengths $next] > $length + $gap} {
+        dict set lengths $next [expr {$length + $gap}]
+        dict set before $next $point
+        lappend queue $next
+      }
+    }
+  }
+  list $lengths $before
+}
+
+proc on_way {before point start via} {
+  while {$point ne $start} {
+    if {$point eq $via} {
+      return 1
+    }
+    set point [dict get $before $point]
+  }
+  expr {$point eq $via}
+}
+
+# Buffer each net over the slew limit whose wire is more than twice as long
+# as the box of its pins is wide and high together. The macros block M1
+# to M4, so a net between two sides of one goes round it, and a net along
+# a crowded edge of the macro row goes round the crowd, beside the tag
+# macros up to the top of the core or under the south ends of the pair
+# channels. Repair takes the short way in its estimates, so its buffers
+# leave the detour in place. The buffer goes at the point of the longest
+# detour to a load that lies furthest from both of its ends, off the
+# macros, and takes the loads whose wire passes there.
 proc split_detoured_nets {pins master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -98,24 +187,74 @@ proc split_detoured_nets {pins master} {
     if {$net in $done || [$net getWire] eq "NULL" || [llength [$net getBTerms]] > 0} {
       continue
     }
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 2} {
+
+    # Find the driver and the loads on the wire
+    set driver {}
+    set loads {}
+    set load_pins [dict create]
+    foreach net_pin [get_pins -of_objects $sta_net] {
+      set iterm [sta::sta_to_db_pin $net_pin]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+        dict set load_pins $iterm $net_pin
+      }
+    }
+    if {$driver eq {} || [llength $loads] == 0} {
       continue
     }
-    set ends {}
-    foreach iterm $iterms {
-      lappend ends [center [$iterm getInst]]
+    # Compare the wire with the box of the pins
+    set graph [wire_graph $net]
+    set length 0
+    dict for {point steps} $graph {
+      foreach step $steps {
+        set length [expr {$length + [lindex $step 1] / 2.0}]
+      }
     }
-    lassign [wire_points $net] length points
-    set span [distance {*}$ends]
+    set xs {}
+    set ys {}
+    foreach iterm [concat [list $driver] $loads] {
+      lassign [center $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$length <= 2 * $span} {
       continue
     }
 
-    # Find the furthest point off the macros
+    # Find the load with the longest detour
+    set driver_end [center $driver]
+    set start [nearest_point $graph $driver_end]
+    lassign [wire_distances $graph $start] lengths before
+    set worst {}
+    set worst_detour 0
+    set reached 1
+    set load_point [dict create]
+    foreach load $loads {
+      set point [nearest_point $graph [center $load]]
+      if {![dict exists $lengths $point]} {
+        set reached 0
+        break
+      }
+      dict set load_point $load $point
+      set detour [expr {[dict get $lengths $point] - [distance $driver_end [center $load]]}]
+      if {$detour > $worst_detour} {
+        set worst $load
+        set worst_detour $detour
+      }
+    }
+    if {!$reached || $worst eq {}} {
+      continue
+    }
+
+    # Find the point of that detour furthest from both ends, off the macros
+    set worst_end [center $worst]
     set best {}
     set reach -1
-    foreach point $points {
+    set point [dict get $load_point $worst]
+    while {$point ne $start} {
       lassign $point x y
       set covered 0
       foreach box $macros {
@@ -123,22 +262,39 @@ proc split_detoured_nets {pins master} {
           set covered 1
         }
       }
-      set nearer [expr {min([distance $point [lindex $ends 0]], [distance $point [lindex $ends 1]])}]
+      set nearer [expr {min([distance $point $driver_end], [distance $point $worst_end])}]
       if {!$covered && $nearer > $reach} {
         set reach $nearer
         set best $point
       }
+      set point [dict get $before $point]
     }
     if {$best eq {}} {
       continue
     }
 
+    # Give the buffer the loads whose wire passes that point
+    set beyond {}
+    foreach load $loads {
+      if {[on_way $before [dict get $load_point $load] $start $best]} {
+        lappend beyond [dict get $load_pins $load]
+      }
+    }
     odb::dbWire_destroy [$net getWire]
-    set location [list [expr {[lindex $best 0] / double($dbu)}] [expr {[lindex $best 1] / double($dbu)}]]
-    set buffer [insert_buffer -buffer_cell $master -net $sta_net -location $location \
-      -buffer_name split_buffer -net_name split_net]
-    puts [format "route: %s on %s, %.1f um of wire over a span of %.1f um, buffered at (%.1f, %.1f)" \
-      [get_full_name $buffer] [$net getName] [expr {$length / double($dbu)}] [expr {$span / double($dbu)}] {*}$location]
+    lassign $best x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {[llength $beyond] == [llength $loads]} {
+      set buffer [insert_buffer -buffer_cell $master -net $sta_net -location $location \
+        -buffer_name split_buffer -net_name split_net]
+    } else {
+      set buffer [insert_buffer -buffer_cell $master -load_pins $beyond -location $location \
+        -buffer_name split_buffer -net_name split_net]
+    }
+    puts [format "route: %s on %s, %.1f um of wire over a span of %.1f um, %d of %d loads buffered at (%.1f, %.1f)" \
+      [get_full_name $buffer] [$net getName] [expr {$length / $dbu}] [expr {$span / double($dbu)}] \
+      [llength $beyond] [llength $loads] {*}$location]
     lappend done $net
   }
   puts "route: [llength $done] detoured nets buffered"
