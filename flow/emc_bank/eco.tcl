@@ -25,14 +25,21 @@ proc extract_and_count {name} {
   return $pins
 }
 
+# Route the changed nets in detail. The router stops once its count no
+# longer falls, and a further call goes on from its wires, so it is called
+# up to three times. The ends of the pair channels are the tightest places
+# of the bank, and a round that changes many nets there can stall.
 proc route_in_detail {name} {
   set drc_file $::build_dir/reports/$name.drc.rpt
-  detailed_route -output_drc $drc_file -verbose 1
-  set violations [count_route_violations $drc_file]
-  puts "route: detailed route of $name left $violations violations, listed in $drc_file"
-  if {$violations > $::route_violation_limit} {
-    stage_fail "$violations violations after the detailed route of $name"
+  for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -output_drc $drc_file -verbose 1
+    set violations [count_route_violations $drc_file]
+    puts "route: detailed route $call of $name left $violations violations, listed in $drc_file"
+    if {$violations <= $::route_violation_limit} {
+      return
+    }
   }
+  stage_fail "$violations violations after the detailed route of $name"
 }
 
 proc center {object} {
@@ -298,6 +305,7 @@ proc split_detoured_nets {pins master} {
     lappend done $net
   }
   puts "route: [llength $done] detoured nets buffered"
+  return [llength $done]
 }
 
 set pins [extract_and_count 7_extracted]
