@@ -319,14 +319,21 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $route_reserve
 # them. Timing is repaired only where it misses, since a repair of hold
 # here put 1,750 buffers on the east pair's write data and took 100 ps of
 # its setup.
+#
+# Repair waits for the second round when the first buffers detoured nets.
+# On the present outline the first round buffers about a hundred of them,
+# whose loads stand at the ends of the pair channels, and with repair in
+# the same round the router stalled there at 67 violations.
 set split_buffer BUFx4_ASAP7_75t_R
 for {set round 1} {$round <= 6} {incr round} {
   global_route -start_incremental
   if {$round == 1} {
     buffer_bare_ports $port_buffer [list $clock_port]
   }
-  split_detoured_nets $pins $split_buffer
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  set split [split_detoured_nets $pins $split_buffer]
+  if {$split == 0 || $round > 1} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  }
   if {[worst_slack -max -corner ss] < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
