@@ -271,3 +271,228 @@ What was not checked
   at the east edge with the spare width west of it, and neither the run
   table in ``runs/README.rst`` nor ``README.md`` lists these runs.
 * Neither ``make ci`` nor the sign-off command was run.
+
+Repair of the routed bank
+-------------------------
+
+The route of run B could not be finished by the repair stage, ``7_eco``.
+On the extracted wires 238 pins were over the 250 ps slew limit, where the
+previous outline had 79. The first round left 171 of them and missed setup,
+and the second round's detailed route stopped with 67 violations::
+
+  route: 7_extracted has 238 pins over their slew limit
+  timing: 7_eco_1 WNS -38.0 ps, TNS -81.6 ps, hold 3.9 ps, area 22703 um2 with macros, utilization 54.7%
+  route: 7_eco_1 has 171 pins over their slew limit
+  stage: FAIL 67 violations after the detailed route of 7_eco_2
+
+Every run below but the floorplan trials at the end starts from the route
+of run B, which the flow repeats exactly (2,237 of overflow and +11.9 ps
+after repair). The failed run is the flow of commit ``fb6a9b9``. The kept
+run is the flow of commit ``8871279``, made with ``make -o
+build/synth/emc_bank/synth.v final-emc_bank abstract-emc_bank`` at 4
+threads. The two trials on the way are the flows of ``6b07721`` and
+``f49ad22``, and the second was stopped during its third call of the
+router. For a comparison on the same tools, the previous outline was also
+run again through its route stage with the flow of commit ``83dda48``, in
+a folder of its own. It gave the figures of run 11 (2,414 and -19.2 ps
+after repair, 79 pins at ``7_extracted``, +42.3 ps).
+
+The failing pins
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at ``7_extracted``
+     - previous outline
+     - present outline
+   * - pins over the slew limit, nets
+     - 79, 36
+     - 238, 116
+   * - worst slew
+     - 364 ps
+     - 515 ps
+   * - pins on nets driven along the row's north edge
+     - 73
+     - 156
+   * - pins on nets driven along the row's south edge
+     - 6
+     - 80
+   * - nets whose wire is over twice their pins' box
+     - 36
+     - 102
+   * - pins over the limit on the global route after repair
+     - 191
+     - 277
+
+Of the 238 pins, 221 are inputs of the write multiplexers in front of the
+data macros' ``wd_in`` pins, on nets from the lanes' ``collect_weight`` and
+``collect_momentum`` registers. Each register bit reaches the multiplexer of
+its macro in all four pairs. Placement repair split these nets into
+branches of 2 to 5 loads, driven mostly by BUFx3 and BUFx4 buffers
+(``rebuffer*``), and each branch runs along one edge of the macro row from
+one pair's channel end to another, 60 to 95 um away. The routed wires of
+the 116 nets are 96 to 247 um long (187 um at the median), with 18 to
+61 fF. The worst pin,
+``_50717_/A1``, is on ``net9996``, which a BUFx3 at (121.1, 161.9) drives to
+multiplexers at x = 49.8 and 72.1 um through 195 um of wire and 41 fF.
+
+The north branches cross the column of the tag macros (x = 75.6 to 87.8 um).
+The 2.4 um gap below the tags is full, so their wires go over the tags, as
+high as y = 214.9 um, next to the die's north edge. The south branches drop
+below the south ends of channels 1 and 2, as low as y = 11 um, and come
+back up.
+
+Why there are three times as many
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros block M1 to M4 and M5 runs north to south, so every wire from
+west to east crosses the bank in its north or south part, on M2 or M4. The
+present outline is 20 um lower, and the macro row keeps its 84 um, so each
+part lost 10 um. The wider bank carries about as many wires across as
+before. The table counts the nets that cross a line from south to north on
+the detailed routes of both outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - previous outline
+     - present outline
+   * - x = 100 um, south part
+     - 1,267 nets in 85.3 um, 14.9 per um
+     - 1,438 nets in 74.5 um, 19.3 per um
+   * - x = 81.7 um, south part
+     - 1,291 nets, 15.1 per um
+     - 1,381 nets, 18.5 per um
+   * - x = 81.7 um, north part beside the tag macros
+     - 1,174 nets in 52.8 um, 22.3 per um
+     - 1,077 nets in 43.3 um, 24.9 per um
+   * - x = 100 um, north part
+     - 885 nets in 64.0 um, 13.8 per um
+     - 850 nets in 54.5 um, 15.6 per um
+
+On the previous outline the lowest 32 um of the south part held fewer than
+35 nets in every 4 um at x = 81.7 um, so a detour found free tracks near the
+row. On the present outline every 4 um from y = 16 to 76 um holds 66 to 112.
+The global route already detours the branches, and the detailed route keeps
+most of the detours (238 pins against 79).
+
+Two things in ``7_eco`` then failed. Its split of detoured nets took nets of
+two pins only, and 2 of the 116 qualified. Repair estimates a new net by the
+short way, so its 186 buffers left the detours in place, and the wires of
+its own new nets detoured as well. On a net that repair had buffered, a
+BUFx2 drove 43.5 fF, and the path from ``u_engine.beat_read_ptr[1]`` into
+``u_macros.g_macro[0].u_weight`` missed by 38.0 ps. The second round's route
+stopped at 67 violations. Of these, 50 lie at the south ends of channels 1
+and 2 (x = 61 to 64, 71 to 74 and 106 to 110 um, y = 72 to 76 um), 14 at
+their north ends and 3 at the west corner of the tag macros. At the south
+ends the router ran out of tracks. There each channel's 500 or more
+nets turn west and east, the write multiplexers and the loads of the read
+data stand, and the global route is tightest (130% at (107.2, 74.1) um).
+
+Fix
+~~~
+
+``7_eco`` now reads each routed wire as a tree, and buffers any net over
+the slew limit whose wire is more than twice its pins' box, whatever its
+fanout. A BUFx4 goes at the point of the longest detour to a load that lies
+furthest from both ends of that detour, off the macros, and drives the
+loads whose wire passes there. In the first round it buffered 101 of the
+116 nets, 66 at y = 187 to 214 um and 35 at y = 12 to 48 um, and 92 of
+the buffers took only part of their net's loads.
+
+When the first round buffers detoured nets, it repairs nothing else, and
+repair starts in the second round. With both in one round (the first
+trial), 367 nets were routed anew, many of them at the south ends of
+channels 1 and 2, and the router stopped there at 67 violations. With the
+buffers alone, 94 nets were routed anew and the route was clean.
+
+Each round now calls the detailed router up to three times before the stage
+fails, because a new call starts from the wires that the last one left. In
+the second trial a second call took the first round's 67 violations to 38,
+and the second round of the kept run needed two calls (9, then 0).
+
+The floorplan and the earlier stages are unchanged. The kept run prints::
+
+  route: 7_extracted has 238 pins over their slew limit
+  route: 101 detoured nets buffered
+  timing: 7_eco_1 WNS 37.5 ps, TNS 0.0 ps, hold 4.2 ps, area 22709 um2 with macros, utilization 54.7%
+  route: 7_eco_1 has 29 pins over their slew limit
+  route: detailed route 2 of 7_eco_2 left 0 violations, listed in build/emc_bank/reports/7_eco_2.drc.rpt
+  timing: 7_eco_2 WNS -40.1 ps, TNS -77.1 ps, hold 4.3 ps, area 22710 um2 with macros, utilization 54.7%
+  route: 15 detoured nets buffered
+  route: 7_eco_3 has 0 pins over their slew limit
+  route: detailed route 1 of 7_eco left 0 violations, listed in build/emc_bank/reports/7_eco.drc.rpt
+  timing: 8_final WNS 24.7 ps, TNS 0.0 ps, hold 4.3 ps, area 22714 um2 with macros, utilization 54.7%
+
+In the second round, repair (67 buffers, 62 cells resized) buffered again
+the net behind the failed run's -38.0 ps path. Its new wire detoured, and
+setup fell to -40.1 ps. The third round buffered 15 detoured nets, that one
+among them, and resized 7 cells for setup. At ``8_final`` the worst slew is
+225.8 ps at ``_47938_/A1``, and no pin is over its slew or load limit.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - failed run
+     - kept run
+   * - pins over the slew limit at ``7_extracted``
+     - 238
+     - 238
+   * - pins over the slew limit after round 1
+     - 171
+     - 29
+   * - pins over the slew limit at the end, flow's timer
+     - stage failed
+     - 0 (SS and FF), worst 225.8 ps
+   * - setup WNS at SS after round 1, at ``8_final``
+     - -38.0 ps, none
+     - +37.5 ps, +24.7 ps
+   * - hold WNS at FF after round 1, at ``8_final``
+     - +3.9 ps, none
+     - +4.2 ps, +4.3 ps
+   * - router violations
+     - 67 in round 2
+     - 0
+   * - rounds, buffers on detours
+     - 2, 11
+     - 3, 116
+   * - utilization at ``8_final``
+     - none
+     - 54.7%
+
+What failed, and what was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two floorplans with bands free of cells beside the macro row were tried
+first and not kept. Bands of 3.24 um along both edges of the row took the
+global route after repair to 1,872 and the pins over the limit on the
+global route from 277 to 233, but the clock tree stage fell to +4.7 ps and
+the route stage stopped at -42.9 ps after repair, on an input path into
+the tag macros. A band along the south edge alone gave 1,628 before repair
+and 6,888 after it, and the stage stopped. Letting a round hand its router
+violations on to the next round was tried as well, but extraction refuses
+a layout with shorts. These three trials were made with changes that are
+not in the history, on the flow of ``6b07721``.
+
+* Only placement seed 1 was run, and only on run B's route.
+* The figures are the flow's own. The sign-off command, with its own
+  extraction and one session for each corner, was not run. On run 14 it
+  read one net's slew 11% higher than the flow (``bank_slew.rst``), and
+  11% over the flow's worst of 225.8 ps would be 250.6 ps, just over the
+  limit.
+* DRC, LVS, antenna, power, IR drop, equivalence and the gate-level runs
+  were not run on the new layout, nor was ``make ci``.
+* The top was not placed on the new views.
+* The new split was not run on the previous outline.
+* The floorplan's ``clear_box`` reads a cell that it has already removed
+  when its box takes several pieces of one row, as the bands did, and the
+  stage stops. The trials mended it, but the flow keeps the old procedure,
+  since its present boxes never take two pieces of a row.
+* The GDS and the bank's LEF and timing views were written again, but the
+  picture in ``doc/`` is still that of run 13.
