@@ -10,7 +10,7 @@ with every track counted up to run 7a and with the kit's 25% of each layer
 kept back from run 7b on. Runs 7g to 9g were routed in detail as trials, from
 the bank's clock tree stage, with no repair after routing; their DRC count is
 the router's own, and their overflow that of the global route under them,
-clock tree included. From the bank's runs 11 to 13, which the flow routes,
+clock tree included. From the bank's runs 11 to 14, which the flow routes,
 slacks of the final stage are on extracted wires, the DRC count is the
 router's, and the sign-off figures in brackets are the sign-off command's on
 the same layout; its DRC deck ran on 92 of the bank's 456 windows and found
@@ -529,6 +529,39 @@ macros.
      - 0
      - 22,713, 54.7%
      - `bank_route.rst`, `bank_signoff.rst`
+   * - 14
+     - bank, detoured nets buffered in ``7_eco``
+     - ``657f8d5``
+     - final, extracted, sign-off
+     - +14.0 (sign-off +29.2)
+     - 0
+     - +3.3 (sign-off +3.3)
+     - 2,414
+     - 0
+     - 22,716, 54.7%
+     - `bank_slew.rst`, `bank_signoff.rst`
+   * - E0 to E7
+     - top, bands of 10.8 to 36.72 um, and cut-down netlists for measurement
+     - ``98860c6``
+     - trial global route; clock tree and route stage for the runs nearest the limit
+     - -14.7 to +95.8 placed; -60.4 to -393.1 on global routes
+     -
+     -
+     - 671,887 (10.8 um) to 541 (36.72 um); 1,482 to 2,301 after repair at 34.56 um
+     - not routed
+     - 347,735 to 357,623
+     - `top_demand.rst`, `top_routing.rst`
+   * - O1
+     - bank 196.99 x 215.19 um, top bands of 34.56 and 30.24 um, 6.00:1
+     - ``657f8d5``, ``98860c6``
+     - bank route stage (failed); top trial global route
+     - bank +41.2 placed, -130.2 after repair; top -37.5 to +20.7 placed
+     -
+     - bank -91.4
+     - bank 23,728 after repair; top 1,091 to 1,976
+     - not routed
+     - bank 23,049, 55.5%
+     - `outline.rst`
 
 Up to run 5 the top's WNS was set by the scan enable's paths into the ring
 clock's flops, which the constraints then bound by one core period (see
