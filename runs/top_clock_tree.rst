@@ -80,3 +80,40 @@ column's tap and share its wire, and the gated pin registers of the input
 stage take their data through an enable instead of a gated clock. The route
 of this run stops at its check of the global route, whose overflow is far
 over the limit (``top_routing.rst``), so the top has no routed layout yet.
+
+Repeater step of the spine
+--------------------------
+
+Top run 14, on the views of bank run 14 with the flow of commit
+``388faac``, reached the bank pins at 328 to 376 ps (earliest and latest
+arrival at SS with the derates), 58 ps over the 270 ps share at the
+earliest. Each stretch of the spine between repeaters was 96 um long and
+took about 40 ps, so the eight repeaters between the clock pin and bank 0
+took most of the time.
+
+Run 14a sets the step to 150 um. The longest branch then has five
+repeaters 128 um apart, and each stretch takes about 48 ps. The wire of one
+stretch is 1.5 kOhm and 22.8 fF on M6, so about half of that is the wire's
+own delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 14, step 100 um
+     - run 14a, step 150 um
+   * - bank pins, earliest to latest
+     - 328 to 376 ps
+     - 319 to 365 ps
+   * - top registers
+     - 645 to 668 ps
+     - 645 to 668 ps
+   * - setup and hold after the tree
+     - -97.3 ps, -69.9 ps
+     - -87.8 ps, -69.7 ps
+
+The spine is still about 50 ps over its share. The rest lies in the wire's
+resistance, so a wider wire on the spine is the next step. Its effect shows
+only on routed or extracted wires, because the estimate after placement
+takes each layer at its default width, and the top has no routed layout
+yet.

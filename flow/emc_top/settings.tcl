@@ -102,12 +102,15 @@ set place_density 0.60
 set place_seed 3
 
 # Clock tree. The top's share of the budgets is 270 ps of insertion and
-# 15 ps of skew at the bank pins, which a spine of equal branches feeds, with
-# a repeater at least every 100 um. The top's registers get a tree of their
-# own, its skew bounded as in the bank.
+# 15 ps of skew at the bank pins, which a spine of equal branches feeds. With
+# a repeater every 96 um each stretch took about 40 ps, mostly in the
+# repeater, so the bank pins were reached at 332 to 376 ps (top run 14). On
+# M6 a stretch of 150 um adds about 23 ps of wire to some 22 ps of
+# repeater, which brings the spine nearer 0.3 ps/um. The top's registers get
+# a tree of their own, its skew bounded as in the bank.
 set clock_layer M6
 set spine_buffer BUFx24_ASAP7_75t_SL
-set spine_step 100
+set spine_step 150
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_gates ICGx*_ASAP7_75t_R
