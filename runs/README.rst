@@ -562,6 +562,50 @@ macros.
      - not routed
      - bank 23,049, 55.5%
      - `outline.rst`
+   * - 14
+     - top, on the views of bank run 14
+     - ``98860c6``
+     - clock tree
+     - +20.0 placed, -97.3 after the tree
+     - -10,076.7
+     - -69.9
+     - not routed
+     - not routed
+     - 355,778, 90.2%
+     - `top_fences.rst`
+   * - 14a
+     - top as run 14, spine repeaters up to 150 um apart
+     - ``98860c6``
+     - clock tree
+     - +20.0 placed, -87.8 after the tree
+     - -12,003.5
+     - -69.7
+     - not routed
+     - not routed
+     - 355,804, 90.2%
+     - `top_clock_tree.rst`
+   * - F0
+     - top on the wider bank, views before its route, seed 3
+     - ``98860c6``
+     - route stage, stopped on overflow after repair
+     - +11.7 placed, -75.7 after the tree, -210.3 after repair
+     - -112,528.9
+     - -39.7
+     - 3,067, 3,152 after repair
+     - not routed
+     - 357,319, 76.6%
+     - `top_fences.rst`
+   * - F1 to F4
+     - as F0, with placement fences for the stations, the near relay and the response output
+     - ``98860c6``
+     - placement to global route (F4)
+     - -1,036.3 to +69.8 placed; -593.6 on the global route (F4)
+     -
+     -
+     - 74,521 (F4)
+     - not routed
+     - 353,476 to 355,073
+     - `top_fences.rst`
 
 Up to run 5 the top's WNS was set by the scan enable's paths into the ring
 clock's flops, which the constraints then bound by one core period (see

@@ -124,3 +124,65 @@ rules, and hold (+3.4 ps) agrees within 0.1 ps. The DRC deck ran on 92 of
 memory macros, which have no layout in the kit, are black boxes in DRC and
 LVS. The timing views of the macros are typical only, so paths through them
 are estimates.
+
+Fourth run, on run 14
+---------------------
+
+The run judged run 14 (``bank_slew.rst``), rebuilt from a clean build folder
+at commit ``388faac`` with ``make final-emc_bank abstract-emc_bank`` at the
+flow's 4 threads. The rebuild reproduced run 14 exactly: 2,414 of overflow
+after the route stage's repair, 79 pins over the slew limit on the first
+extraction and none after four rounds of ``7_eco``, and a final stage at
++14.0 ps and +3.3 ps. The run was made with ``--record`` and took 91
+minutes. Its verdict was SIGNOFF FAIL with 27 checks passed::
+
+  FAIL  record       0 of 1 items passed, 0 s
+          fail pending/*: nothing fails under the pending row emc_*:record: remove the row
+          note: 17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL emc_bank (not signed off): 27 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Every check but record passed all its items, with nothing left under a
+pending row: lock, size, structure, design, crossings, grid, lvs, equiv,
+placement, coverage, bench, parasitics, slack, corners, rtl, power,
+routing, macros, ir, gatesim, exceptions, constrained, clocks, sdc, drc,
+mutants and electrical. The figures of the layout::
+
+  setup_slack_func_SS_ns=0.029215 hold_slack_func_FF_ns=0.003334
+  setup_slack_func_TT_ns=0.153886 setup_slack_func_FF_ns=0.220487 hold_slack_func_SS_ns=0.025464
+  clock_latency_ns=0.246359 clock_skew_ns=0.041061 port_skew_ns=0.014082 clock_slew_ps=30.847
+  placed_cells=59249 cell_area_um2=9701.2 utilisation_pct=54.68 router_violations=0
+  wire_length_um=746450 vias=700759 drc_violations=0 drc_stock_markers=29027
+  power_mw=83.60 macro_power_mw=69.17 ir_drop_pct=0.935
+  lines_percent=99.3 branches_percent=97.8 mutants_percent=93.3 control_mutants_percent=85.0
+
+The gate-level runs, which stopped at a property in the first cycles on run
+13, now pass 22 of 22, with the properties held off until their unit has
+seen a reset. The equivalence check proved the netlist with run 14's
+buffers. The rtl check rests 263 of its 42,675 compare points, the tag
+macros' address pins, on 20,000 random cycles and not on a proof. The
+mutants check leaves survivors 8, 19, 97, 101 and 105, within its bars. The
+DRC deck ran on 92 of 456 windows and found 29,027 markers in 9 rules that
+stock blocks also break.
+
+The one failure is the pending row of the record, which named both levels
+until the bank had a row in ``runs/signoff.csv``. The run wrote that row,
+and the pending row now names the top alone.
+
+Fifth run, on run 14
+--------------------
+
+The same layout was judged again at commit ``3c09cd2``, whose pending list
+holds no row for the bank, with ``signoff run signoff/emc_bank.toml -j 4``
+and no other option. The run took 99 minutes::
+
+  PASS  record       19 of 19 items passed, 0 s
+  figures: bench_lookup_row_cycles=4 bench_grad_row_cycles=4 bench_cycles=5616 bench_hit_latency_cycles=13 synth_cells=43517 die_area_um2=42439 core_area_um2=41545 cell_area_um2=9701.2 wire_length_um=7.4645e+05 power_mw=83.603 period_ns=1 setup_slack_ns=0.029215 hold_slack_ns=0.003334 timed_endpoints=58298 exceptions=6 excepted_endpoints=16 max_delays_ns=10
+  SIGNOFF PASS emc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Every figure repeated that of the fourth run. The bank is signed off on the
+layout of run 14, built by the flow of that commit. The notes that the run
+prints still hold and are not judged by it: the macro timing views are
+typical only, so paths through them and the power and IR drop figures are
+estimates; the DRC deck covered 92 of 456 windows; the three memory macros
+are black boxes in DRC and LVS; 263 compare points of the rtl check rest on
+random cycles; and the equivalence checks compare with ``scan_en`` at 0.
