@@ -10,7 +10,7 @@ with every track counted up to run 7a and with the kit's 25% of each layer
 kept back from run 7b on. Runs 7g to 9g were routed in detail as trials, from
 the bank's clock tree stage, with no repair after routing; their DRC count is
 the router's own, and their overflow that of the global route under them,
-clock tree included. From the bank's runs 11 to 13, which the flow routes,
+clock tree included. From the bank's runs 11 to 14, which the flow routes,
 slacks of the final stage are on extracted wires, the DRC count is the
 router's, and the sign-off figures in brackets are the sign-off command's on
 the same layout; its DRC deck ran on 92 of the bank's 456 windows and found
@@ -529,6 +529,83 @@ macros.
      - 0
      - 22,713, 54.7%
      - `bank_route.rst`, `bank_signoff.rst`
+   * - 14
+     - bank, detoured nets buffered in ``7_eco``
+     - ``657f8d5``
+     - final, extracted, sign-off
+     - +14.0 (sign-off +29.2)
+     - 0
+     - +3.3 (sign-off +3.3)
+     - 2,414
+     - 0
+     - 22,716, 54.7%
+     - `bank_slew.rst`, `bank_signoff.rst`
+   * - E0 to E7
+     - top, bands of 10.8 to 36.72 um, and cut-down netlists for measurement
+     - ``98860c6``
+     - trial global route; clock tree and route stage for the runs nearest the limit
+     - -14.7 to +95.8 placed; -60.4 to -393.1 on global routes
+     -
+     -
+     - 671,887 (10.8 um) to 541 (36.72 um); 1,482 to 2,301 after repair at 34.56 um
+     - not routed
+     - 347,735 to 357,623
+     - `top_demand.rst`, `top_routing.rst`
+   * - O1
+     - bank 196.99 x 215.19 um, top bands of 34.56 and 30.24 um, 6.00:1
+     - ``657f8d5``, ``98860c6``
+     - bank route stage (failed); top trial global route
+     - bank +41.2 placed, -130.2 after repair; top -37.5 to +20.7 placed
+     -
+     - bank -91.4
+     - bank 23,728 after repair; top 1,091 to 1,976
+     - not routed
+     - bank 23,049, 55.5%
+     - `outline.rst`
+   * - 14
+     - top, on the views of bank run 14
+     - ``98860c6``
+     - clock tree
+     - +20.0 placed, -97.3 after the tree
+     - -10,076.7
+     - -69.9
+     - not routed
+     - not routed
+     - 355,778, 90.2%
+     - `top_fences.rst`
+   * - 14a
+     - top as run 14, spine repeaters up to 150 um apart
+     - ``98860c6``
+     - clock tree
+     - +20.0 placed, -87.8 after the tree
+     - -12,003.5
+     - -69.7
+     - not routed
+     - not routed
+     - 355,804, 90.2%
+     - `top_clock_tree.rst`
+   * - F0
+     - top on the wider bank, views before its route, seed 3
+     - ``98860c6``
+     - route stage, stopped on overflow after repair
+     - +11.7 placed, -75.7 after the tree, -210.3 after repair
+     - -112,528.9
+     - -39.7
+     - 3,067, 3,152 after repair
+     - not routed
+     - 357,319, 76.6%
+     - `top_fences.rst`
+   * - F1 to F4
+     - as F0, with placement fences for the stations, the near relay and the response output
+     - ``98860c6``
+     - placement to global route (F4)
+     - -1,036.3 to +69.8 placed; -593.6 on the global route (F4)
+     -
+     -
+     - 74,521 (F4)
+     - not routed
+     - 353,476 to 355,073
+     - `top_fences.rst`
 
 Up to run 5 the top's WNS was set by the scan enable's paths into the ring
 clock's flops, which the constraints then bound by one core period (see
