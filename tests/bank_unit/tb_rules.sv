@@ -291,7 +291,10 @@ module tb_rules;
   initial begin
     void'($value$plusargs("case=%s", name));
     $display("tb_rules: case %s", name);
-    repeat (3) @(negedge clk);
+
+    // Hold the reset for eight edges, because the units' properties stay
+    // off until they have seen it low at six edges in a row
+    repeat (8) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
     case (name)
