@@ -10,7 +10,7 @@ with every track counted up to run 7a and with the kit's 25% of each layer
 kept back from run 7b on. Runs 7g to 9g were routed in detail as trials, from
 the bank's clock tree stage, with no repair after routing; their DRC count is
 the router's own, and their overflow that of the global route under them,
-clock tree included. From the bank's runs 11 to 14, which the flow routes,
+clock tree included. From the bank's runs 11 to 15, which the flow routes,
 slacks of the final stage are on extracted wires, the DRC count is the
 router's, and the sign-off figures in brackets are the sign-off command's on
 the same layout; its DRC deck ran on 92 of the bank's 456 windows and found
@@ -540,6 +540,17 @@ macros.
      - 0
      - 22,716, 54.7%
      - `bank_slew.rst`, `bank_signoff.rst`
+   * - 15
+     - bank 196.99 x 215.19 um, macro row from the west edge, detoured nets of any fanout buffered in ``7_eco``
+     - ``657f8d5``
+     - final, extracted, sign-off
+     - +24.7 (sign-off +48.1)
+     - 0
+     - +4.3 (sign-off +0.6)
+     - 2,237
+     - 0
+     - 22,714, 54.7%
+     - `outline_bank.rst`, `bank_signoff.rst`
    * - E0 to E7
      - top, bands of 10.8 to 36.72 um, and cut-down netlists for measurement
      - ``98860c6``

@@ -186,3 +186,33 @@ typical only, so paths through them and the power and IR drop figures are
 estimates; the DRC deck covered 92 of 456 windows; the three memory macros
 are black boxes in DRC and LVS; 263 compare points of the rtl check rest on
 random cycles; and the equivalence checks compare with ``scan_en`` at 0.
+
+Sixth run, on run 15
+--------------------
+
+Run 15 is the bank of the wider outline (``outline_bank.rst``), with the
+repair stage of commit ``8871279``. It was judged at commit ``a40f011``,
+whose bank flow is that of the present outline, with ``signoff run
+signoff/emc_bank.toml -j 4 --record``, and took 77 minutes::
+
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS emc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The figures of the layout::
+
+  setup_slack_func_SS_ns=0.048097 hold_slack_func_FF_ns=0.002215 hold_slack_shift_FF_ns=0.000637
+  setup_slack_func_TT_ns=0.162379 setup_slack_func_FF_ns=0.221483 hold_slack_func_SS_ns=0.019839
+  clock_latency_ns=0.249184 clock_skew_ns=0.045835 port_skew_ns=0.025594 clock_slew_ps=31.768
+  placed_cells=58538 cell_area_um2=9708.5 utilisation_pct=54.72 router_violations=0
+  wire_length_um=761398 vias=712991 drc_violations=0 drc_stock_markers=27667
+  power_mw=84.01 macro_power_mw=69.17 ir_drop_pct=0.935
+  lines_percent=99.3 branches_percent=97.8 mutants_percent=93.3 control_mutants_percent=85.0
+
+Against run 14, setup at SS gains 18.9 ps and the die is 196.99 x 215.19 um
+instead of 180.25 x 235.44 um. Hold in the shift mode at FF is +0.6 ps, the
+least margin of any figure, so a small change of the layout can turn it. The
+record check wrote the figures of run 15 into ``runs/signoff.csv`` and
+compared nothing, so a run without ``--record`` is needed to see it pass.
+The DRC deck ran on 88 of 440 windows and found 27,667 markers in 10 rules
+that stock blocks also break. The rtl check rests 260 of 42,675 compare
+points on random cycles. The notes of the fifth run hold here too.

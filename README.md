@@ -6,16 +6,24 @@ one HBM3 pseudo-channel of a recommendation training accelerator. It holds
 eight bank partitions (`emc_bank`, hardened once and placed eight times) under
 a top level (`emc_top`) that steers lookups and gradient rows by row index,
 merges responses, arbitrates one 256-bit AXI4 manager and hosts the register
-ring. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C. The design is
-not signed off. The bank is routed to GDS and has had a whole sign-off run.
-The top ends at its first clock tree, because its global route overflows
-(see below).
+ring. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
-![emc_top after placement](doc/emc_top_placed.png)
+The design is not signed off. The bank partition is: a whole run of the
+sign-off command gave SIGNOFF PASS on the layout that the flow now builds
+(bank run 15, commit `a40f011`), as it did on the previous outline (run 14,
+commit `3c09cd2`). The present bank is wider and lower, so that the top's
+bands can be tall enough to route. The top has its clock tree but no routed
+layout: its route stage stops at the overflow limit, and its 256-bit buses
+from one register to four or five banks miss setup by up to 210 ps (see
+below).
 
-The picture shows the top after placement in run 11 (RTL `98860c6`): the
-eight banks as abstracts, the top's cells in the bands and channels. The
-routed bank is in [doc/emc_bank_routed.png](doc/emc_bank_routed.png).
+![emc_bank after routing](doc/emc_bank_routed.png)
+
+The picture shows the routed bank of run 15 (RTL `657f8d5`, flow
+`8871279`): the eight data macros in a row across the middle from the west
+edge, the tag macros and the gradient queue north of it, and the spare width
+east of the row free of cells. The top after placement is in
+[doc/emc_top_placed.png](doc/emc_top_placed.png).
 
 ## Targets and results
 
@@ -28,24 +36,25 @@ routed bank is in [doc/emc_bank_routed.png](doc/emc_bank_routed.png).
 | cells, bank | about 27,000 | 43,528 (13,533 flops), `LANES` = 2 | synthesis, RTL `657f8d5`, [runs/size.rst](runs/size.rst) |
 | cells, top | about 15,000 | 39,901 | synthesis, RTL `98860c6` |
 | cells, all | about 231,000 | 388,125 | synthesis, RTL `657f8d5` and `98860c6` |
-| core clock, bank | 1.0 GHz at SS with OCV | setup +26.3 ps, hold +3.4 ps at sign-off (flow: +12.7 ps, +3.3 ps) | bank run 13, [runs/bank_signoff.rst](runs/bank_signoff.rst) |
-| core clock, top | 1.0 GHz at SS with OCV | -14.7 ps at placement (top run 13, on the routed bank's views); -164.3 ps after the first clock tree (top run 12, open) | [runs/top_retiming.rst](runs/top_retiming.rst), [runs/top_clock_tree.rst](runs/top_clock_tree.rst) |
-| strip | 6:1 | 6.03:1, 1,549.6 x 257.0 um | run 9 |
-| bank utilization | 52% | 54.7% routed (`check-utilization`, within 3 points) | bank run 13 |
-| channels and bands | at most 12 um | 12 um channels, 10.8 um bands | run 9 |
-| bank routing | to M5 | 0 router violations; sign-off DRC clean on 92 of 456 windows, LVS passes; 8 pins over the slew limit (open) | bank run 13, [runs/bank_signoff.rst](runs/bank_signoff.rst) |
-| top routing | to M7 | global route overflow 655,315 (open) | top run 12, [runs/top_routing.rst](runs/top_routing.rst) |
-| clock insertion, skew | 595 ps, 100 ps over both levels with derates | bank 231 to 268 ps from its pin (37.0 ps apart) on extracted wires; with the top's first tree about 752 ps and 220 ps in all (open) | bank run 13, top run 12 |
+| core clock, bank | 1.0 GHz at SS with OCV | sign-off setup +48.1 ps, hold +0.6 ps (run 15; flow +24.7 ps, +4.3 ps); +29.2 ps and +3.3 ps on run 14 | [runs/bank_signoff.rst](runs/bank_signoff.rst), [runs/outline_bank.rst](runs/outline_bank.rst) |
+| core clock, top | 1.0 GHz at SS with OCV | +20.0 ps at placement, -87.8 ps after the clock tree (top run 14a); -210.3 ps on global routes round the wider bank (run F0) (open) | [runs/top_clock_tree.rst](runs/top_clock_tree.rst), [runs/top_fences.rst](runs/top_fences.rst) |
+| strip | 6:1 | 6.00:1, 1,680.9 x 280.0 um (run 14: 6.03:1) | [runs/outline.rst](runs/outline.rst) |
+| bank utilization | 52% | 54.7% routed in runs 14 and 15 (`check-utilization` on run 14, within 3 points) | bank runs 14, 15 |
+| channels | at most 12 um | 12 um between banks; the top's bands are 34.56 and 30.24 um ([doc/design_review.rst](doc/design_review.rst)) | flow |
+| bank routing | to M5 | 0 router violations, 0 pins over the slew limit; sign-off DRC clean on 92 of 456 windows, LVS passes (run 14); the same for run 15, DRC clean on 88 of 440 windows | [runs/bank_signoff.rst](runs/bank_signoff.rst) |
+| top routing | to M7 | global route overflow 3,152 after repair, over the router's limit of 3,000 (run F0; 671,887 with the previous 10.8 um bands) (open) | [runs/top_fences.rst](runs/top_fences.rst), [runs/top_demand.rst](runs/top_demand.rst) |
+| clock insertion, skew | 595 ps, 100 ps over both levels with derates | bank 215.7 to 271.8 ps from its pin, 56.2 ps apart against its 25 ps share (`check-clock`); the top's tree reaches the bank pins at 319 to 365 ps and its own registers at 645 to 668 ps (open) | bank run 14, top run 14a |
 | uncertainty, port budgets, derates | as specified | in the constraints; `signoff run --early` passes both levels | CI |
 | SLVT share | at most 28% | 0.93% (routed bank, placed top) | `check-slvt`, [runs/target_checks.rst](runs/target_checks.rst) |
-| static IR drop | 3% per rail, 1.5% in the bank | bank 0.935% at 83.6 mW; top not routed | bank sign-off, [runs/bank_signoff.rst](runs/bank_signoff.rst) |
+| static IR drop | 3% per rail, 1.5% in the bank | bank 0.935% at 83.6 mW (run 14), 0.935% at 84.0 mW (run 15); top not routed | [runs/bank_signoff.rst](runs/bank_signoff.rst) |
 | scan chains | every chain shifts | 4 of 4 in the routed bank, 6 of 6 at the top over the routed banks | [runs/gate_checks.rst](runs/gate_checks.rst) |
 | control outputs after reset | never unknown | none unknown at either level | [runs/gate_checks.rst](runs/gate_checks.rst) |
-| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, bank 28 of 30 and 16 of 20 | CI run on `0fe72af` |
+| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, bank 28 of 30 and 17 of 20 | top: CI steps on `3154472`; bank: sign-off of runs 14 and 15 |
 
-Figures from the testbench and the mutants come from the CI run on commit
-`0fe72af` (10 steps passed in 12.2 minutes). Slack figures that include an
-SRAM's timing rest on typical-only views, so they are estimates.
+Figures from the testbench and the top's mutants come from the CI checks of sources and testbench on commit `3154472`. Slack, power and IR figures that include an SRAM rest on
+typical-only views or the specification's macro power, so they are
+estimates. Sign-off figures of run 14 come from the whole run at commit
+`3c09cd2`, and those of run 15 from the whole run at commit `a40f011`.
 
 ## What is closed and open
 
@@ -53,23 +62,22 @@ Closed: the specification and review table, the two protocol models, the
 arithmetic reference model with its cross-check, the full RTL of both levels,
 the self-checking testbench with a case for every review finding and the
 mutant bars at both levels, constraints of both levels and modes, placement
-of both levels within 5% of the period, the bank's clock tree, routing,
-extraction, GDS and views with a whole sign-off run, the top's first clock
-tree, and the project's own check scripts (scan shift, reset X check, clock
-budget, SLVT share, utilization, flat timing), each seen to fail on a bad
-input.
+of both levels, the bank's clock tree, routing, extraction, GDS and views
+with SIGNOFF PASS on both outlines, the top's clock tree, and
+the project's own check scripts (scan shift, reset X check, clock budget,
+SLVT share, utilization, flat timing), each seen to fail on a bad input.
 
 Open, each with its figure in `signoff/pending`:
 
-* the top's global route overflows by 655,315: its bands carry about 1,100
-  crossing nets each against about 500 tracks, and the top has 2.7 times
-  its planned cells, so it needs a change of its RTL and plan before it can
-  be routed;
-* the top's first clock tree is 150 ps too slow and misses both clock totals;
-  setup after it misses by 164 ps;
-* the bank's sign-off run leaves 8 pins over the slew limit, and the
-  gate-level runs of both levels stop at an RTL property in the first
-  cycles, before the reset pipeline has reached it;
+* the top's route stage stops at 3,152 of overflow against 3,000, and its
+  256-bit buses from the near relay and the AXI merges miss setup by up to
+  210 ps on the global routes, because one register feeds banks 400 to
+  700 um away; on this strip that needs a change of the top's register
+  stages ([runs/top_fences.rst](runs/top_fences.rst));
+* the top's clock tree reaches the bank pins at 319 to 365 ps against its
+  270 ps share and its own registers at 645 to 668 ps, and the bank's sinks
+  lie 56.2 ps apart against a 25 ps share, so both clock totals over the
+  two levels are missed;
 * the cell counts are over the plan (see above);
 * RTL freeze, coverage in CI, and the B0 revision, which follows A0 sign-off.
 
@@ -83,7 +91,7 @@ on both levels and the floorplan check. `make model` runs the protocol models
 (it needs the `rumur` package). `tests/bench/run.sh` runs the testbench alone.
 `make signoff` builds both levels from synthesis to GDS, runs the sign-off
 command on each and then the project's own checks; it stops today at the
-top's global route.
+top's route stage.
 
 The project needs the machine's `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), the ASAP7 platform of OpenROAD-flow-scripts,
