@@ -11,7 +11,11 @@ clock tree, and on the top's netlist after placement with each of them under
 it. Each was seen to fail on broken copies of those netlists.
 
 The figures below come from the checks at commit ``e855475``, run on
-2026-12-20 between 22:48 and 22:53 UTC.
+2026-12-20 between 22:48 and 22:53 UTC. At commit ``5fc674a`` both checks
+were run again on the final netlist of bank run 15, the routed bank of the
+present outline, and passed: its four chains of 3,383 and 3,384 flops
+shifted with no mismatch, and 1,038 samples after reset held no unknown
+control output.
 
 Running the checks
 ------------------

@@ -22,8 +22,8 @@ below).
 The picture shows the routed bank of run 15 (RTL `657f8d5`, flow
 `8871279`): the eight data macros in a row across the middle from the west
 edge, the tag macros and the gradient queue north of it, and the spare width
-east of the row free of cells. The top after placement is in
-[doc/emc_top_placed.png](doc/emc_top_placed.png).
+east of the row free of cells. The top after placement on the previous
+outline (top run 11) is in [doc/emc_top_placed.png](doc/emc_top_placed.png).
 
 ## Targets and results
 
@@ -47,13 +47,14 @@ east of the row free of cells. The top after placement is in
 | uncertainty, port budgets, derates | as specified | in the constraints; `signoff run --early` passes both levels | CI |
 | SLVT share | at most 28% | 0.93% (routed bank, placed top) | `check-slvt`, [runs/target_checks.rst](runs/target_checks.rst) |
 | static IR drop | 3% per rail, 1.5% in the bank | bank 0.935% at 83.6 mW (run 14), 0.935% at 84.0 mW (run 15); top not routed | [runs/bank_signoff.rst](runs/bank_signoff.rst) |
-| scan chains | every chain shifts | 4 of 4 in the routed bank, 6 of 6 at the top over the routed banks | [runs/gate_checks.rst](runs/gate_checks.rst) |
+| scan chains | every chain shifts | 4 of 4 in the routed bank (run 15), 6 of 6 at the top after its first clock tree over the routed banks | [runs/gate_checks.rst](runs/gate_checks.rst) |
 | control outputs after reset | never unknown | none unknown at either level | [runs/gate_checks.rst](runs/gate_checks.rst) |
 | mutants | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, bank 28 of 30 and 17 of 20 | top: CI steps on `3154472`; bank: sign-off of runs 14 and 15 |
 
-Figures from the testbench and the top's mutants come from the CI checks of sources and testbench on commit `3154472`. Slack, power and IR figures that include an SRAM rest on
-typical-only views or the specification's macro power, so they are
-estimates. Sign-off figures of run 14 come from the whole run at commit
+Figures from the testbench and the top's mutants come from the CI checks of
+sources and testbench on commit `3154472`. Slack, power and IR figures that
+include an SRAM rest on typical-only views or the specification's macro
+power, so they are estimates. Sign-off figures of run 14 come from the whole run at commit
 `3c09cd2`, and those of run 15 from the whole run at commit `a40f011`.
 
 ## What is closed and open
@@ -75,9 +76,9 @@ Open, each with its figure in `signoff/pending`:
   700 um away; on this strip that needs a change of the top's register
   stages ([runs/top_fences.rst](runs/top_fences.rst));
 * the top's clock tree reaches the bank pins at 319 to 365 ps against its
-  270 ps share and its own registers at 645 to 668 ps, and the bank's sinks
-  lie 56.2 ps apart against a 25 ps share, so both clock totals over the
-  two levels are missed;
+  270 ps share and its own registers at 645 to 668 ps (top run 14a, on the
+  previous outline), and the bank's sinks lie 56.2 ps apart against a 25 ps
+  share (run 14), so both clock totals over the two levels are missed;
 * the cell counts are over the plan (see above);
 * RTL freeze, coverage in CI, and the B0 revision, which follows A0 sign-off.
 
