@@ -256,6 +256,11 @@ does not depend on where the row stands.
 What was not checked
 --------------------
 
+This list is that of the route stage. The repair stage, the sign-off of the
+bank (``bank_signoff.rst``, sixth run), the top's runs on this bank
+(``top_fences.rst``) and the updated documents came later, as the next
+section and those records say.
+
 * Only placement seeds 1 and 2 were run through the route stage, and
   runs A and C only on seed 1.
 * The bank's stages after the route (``7_eco`` and ``8_final``) were not
