@@ -49,10 +49,10 @@ outline (top run 11) is in [doc/emc_top_placed.png](doc/emc_top_placed.png).
 | static IR drop | 3% per rail, 1.5% in the bank | bank 0.935% at 83.6 mW (run 14), 0.935% at 84.0 mW (run 15); top not routed | [runs/bank_signoff.rst](runs/bank_signoff.rst) |
 | scan chains | every chain shifts | 4 of 4 in the routed bank (run 15), 6 of 6 at the top after its first clock tree over the routed banks | [runs/gate_checks.rst](runs/gate_checks.rst) |
 | control outputs after reset | never unknown | none unknown at either level | [runs/gate_checks.rst](runs/gate_checks.rst) |
-| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, bank 28 of 30 and 17 of 20 | top: CI steps on `3154472`; bank: sign-off of runs 14 and 15 |
+| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, bank 28 of 30 and 17 of 20 | CI run on `5fc674a`, and the bank's sign-off runs |
 
-Figures from the testbench and the top's mutants come from the CI checks of
-sources and testbench on commit `3154472`. Slack, power and IR figures that
+Figures from the testbench and the mutants come from the CI run on commit
+`5fc674a` (10 steps passed in 11.9 minutes). Slack, power and IR figures that
 include an SRAM rest on typical-only views or the specification's macro
 power, so they are estimates. Sign-off figures of run 14 come from the whole run at commit
 `3c09cd2`, and those of run 15 from the whole run at commit `a40f011`.
