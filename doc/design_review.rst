@@ -239,8 +239,9 @@ stage once its macro row started at the west edge
      - The near relay drives banks 0 to 4, whose same pins lie 834.6 um
        apart, so the relay register stands more than 400 um from one of them.
      - low
-     - None in the plan. The paths from the near relay to banks 0 and 4 are
-       read at the first placement of the new outline.
+     - None in the plan at the time. The top's runs on the new outline
+       confirmed it (``runs/top_fences.rst``), and the change of the relays
+       below fixes it.
      - top placement, relay paths
    * - F-5
      - The change is more than a band height. Pins on the north and south
@@ -259,3 +260,79 @@ stage once its macro row started at the west edge
      - None in the plan. The hops are timed like every other path, with no
        exception on the reset net, and sign-off timing decides.
      - sign-off timing of the reset paths
+
+Review of the relays and the read data registers
+------------------------------------------------
+
+With one near relay for banks 0 to 4, one hop of the request data was at
+least 487 um on the wider strip, and the top missed setup by 210 ps on these
+buses and on the AXI read data (``runs/top_fences.rst``). The change splits
+the near relay into a west relay for banks 0 to 3 and a middle relay for
+bank 4, which also feeds the far relay for banks 5 to 7, and gives the read
+data of the pair of banks farther from the port in each AXI half one more
+register between those two banks. It was reviewed like the plan, by a
+reviewer given only the requirements, the plan and the change, with the pin
+positions of the wider outline. Findings P-3 and P-4 concern parts that the
+change does not touch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P-1
+     - The far relay stands over bank 6 to reach banks 5 to 7, so its return
+       registers, which feed the input stage's credit counters at about
+       x = 800 um, would be at least 423 um from them.
+     - high
+     - The return registers belong to the far relay in the RTL but are placed
+       apart from its request registers, over bank 5 at x = 1,150 um, between
+       the far stations and the input stage. Returns keep their two cycles.
+     - the flow's table of fixed register blocks, top timing
+   * - P-2
+     - Over banks 1 and 2, as the plan first said, the west relay is 408 to
+       511 um from bank 3's data pins or from the input stage.
+     - low
+     - The relay stands at x = 470 to 510 um, at most about 340 um from the
+       input stage and from the data pins of banks 0 and 3.
+     - the flow's table of fixed register blocks
+   * - P-3
+     - Bank 0's response takes three hops from its station to the output
+       FIFO in the north-east corner. With the station over bank 0 they
+       average at least 457 um. The plan's latency table also gave 13 cycles
+       to bank 4, whose response shares the path of bank 5.
+     - high
+     - Bank 0's station stands at x = 430 um, the chain queues of the middle
+       and east merge stages at about 830 and 1,215 um and the output FIFO at
+       1,600 um, so every hop is about 400 um. The latency table now gives
+       each bank its figure, 12 cycles at banks 4, 6 and 7 and 13 elsewhere,
+       which ``test=latency`` measures.
+     - the flow's table of fixed register blocks, ``test=latency``
+   * - P-4
+     - The reset pipeline's quarter stages at x = 420 and 1,260 um are
+       840 um apart, so one hop from the synchronizer is at least 420 um, and
+       the hops on to the stations over banks 0 and 7 at least 426 um.
+     - low
+     - None in the plan, as for F-6. The reset paths are timed with no
+       exception.
+     - sign-off timing of the reset paths
+   * - P-5
+     - The plan put the register block beside the input stage in one place
+       and at the west end of the north band in another, 680 um away, where
+       its one-cycle signals to the input stage could not reach.
+     - low
+     - The block stands beside the input stage, and the specification says
+       so in both places.
+     - top placement
+   * - P-6
+     - The east half's read register could stand 360 um from both the port
+       and bank 7, so the register of banks 6 and 7 adds 262 flops and a
+       cycle of fill latency without need.
+     - low
+     - Kept. A read data hop of about 400 um missed setup by 180 ps in top
+       run F0, so 360 um leaves no margin, and fill latency has no budget.
+     - top timing of the read data paths

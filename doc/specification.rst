@@ -131,14 +131,17 @@ Units of the top
        each row, lookup and gradient credits for every bank, and the order of
        forwarding. A lookup or first beat is taken only while every bank has
        a spare credit of its kind, so no accepted request waits for a credit.
-   * - near relay
-     - north band, over banks 2 to 4
-     - Registers the request, gradient, coefficient and flush fields once and
-       drives banks 0 to 4 directly.
-   * - far relay and far stations
-     - north band, over banks 5 to 7
-     - The far relay registers the same fields, and a station above each of
-       banks 5 to 7 registers them again next to the bank's pins.
+   * - west and middle relays
+     - north band, over bank 2 at x = 470 to 510 um, and over bank 4 at
+       x = 1,020 to 1,060 um
+     - Register the request, gradient, coefficient and flush fields and the
+       beat bus once. The west relay drives banks 0 to 3 directly, the middle
+       relay drives bank 4 and the far relay.
+   * - far relay
+     - north band, over bank 6 at x = 1,380 to 1,420 um, its return
+       registers over bank 5 at x = 1,150 um
+     - Registers the middle relay's fields for banks 5 to 7 once more and
+       drives those banks directly.
    * - bank stations
      - north band, over each bank
      - Register the bank's response beats, credits, events and status on the
@@ -154,7 +157,9 @@ Units of the top
    * - AXI merges
      - south band, one for each half
      - Queue each bank's AW, W and AR items against the credits they grant,
-       and merge them towards the port.
+       and merge them towards the port. The read data of the pair of banks
+       farther from the port passes one more register, between those two
+       banks.
    * - AXI port
      - south band, centre
      - Keeps the order at the port, and returns R and B to the bank that the
@@ -176,7 +181,10 @@ Units of the top
 
 Each stage forwards only against the credits of the stage ahead, so nothing
 between a bank and the pins ever stalls with data on a wire. A station holds
-exactly one response (four beats), the bank's response credits.
+exactly one response (four beats), the bank's response credits. A bank's
+credits, events and status return through its station and one relay
+register, the far banks' from the far relay straight to the input stage, so
+they take two cycles back from every bank.
 
 Units of the bank
 -----------------
@@ -236,38 +244,50 @@ order. Both lanes use the pair of the row's epoch for the whole row.
 Hit path
 --------
 
-A hit returns its first beat 13 cycles after it was accepted. Cycle 0 is the
-edge at which ``req_valid`` and ``req_ready`` are both sampled high, and the
-first beat is transferred at edge 13 with ``rsp_ready`` high.
+A hit returns its first beat at most 13 cycles after it was accepted. Cycle 0
+is the edge at which ``req_valid`` and ``req_ready`` are both sampled high, and
+the first beat is transferred at edge 13 at the latest with ``rsp_ready``
+high.
 
 .. list-table::
    :header-rows: 1
 
    * - stretch
-     - banks 0 to 4
-     - banks 5 to 7
-   * - pin register (edge 0) to the bank's input register
-     - 2 cycles, through the near relay
-     - 3 cycles, through the far relay and the bank's station
+     - banks 0 to 3
+     - bank 4
+     - bank 5
+     - banks 6 and 7
+   * - pin register (edge 0) to the bank's input register, through the
+       relays
+     - 2 cycles, west
+     - 2 cycles, middle
+     - 3 cycles, middle and far
+     - 3 cycles, middle and far
    * - bank input register to the bank's response register (tag read and
        check, hit way, two reads of the four weight macros)
      - 6 cycles
      - 6 cycles
+     - 6 cycles
+     - 6 cycles
    * - bank response register to the transfer, through the station, the
-       merge stages and the output FIFO
+       chain queues of the merge stages and the output FIFO
      - 5 cycles
      - 4 cycles
+     - 4 cycles
+     - 3 cycles
    * - total
      - 13 cycles
+     - 12 cycles
      - 13 cycles
+     - 12 cycles
 
-Banks 0 to 4 are near enough to the input pins for one register stage, and
-they gain the cycle back on the longer way to the response pins in the
+Banks 0 to 4 are near enough to the input pins for one relay stage, and banks
+0 to 3 spend the cycle on the longer way to the response pins in the
 north-east corner. Banks 5 to 7 are too far from the input pins for one stage
 and close to the response pins. Within each bank, lookups and gradient beats
 take the same path and the same number of cycles, so the order of rule 2
-holds at every bank. The testbench run ``test=latency`` measures 13 cycles
-at every bank, with no cycle to spare.
+holds at every bank. The testbench run ``test=latency`` measures each bank
+and gives the worst, 13 cycles, with no cycle to spare.
 
 Throughput
 ----------
@@ -487,12 +507,12 @@ Registers and the crossing
 --------------------------
 
 The registers are listed in Interface. They live in the core domain, in the
-register block at the west end of the north band. The ring node only forwards
-frames and carries one access at a time across, as a four-phase request and
-acknowledge through ``emc_sync`` synchronizers. The address, write flag and
-write data are held stable from the request until the acknowledge rises, and
-the read data from the acknowledge until the request falls, so only the
-request and acknowledge are synchronized.
+register block beside the input stage. The ring node at the west end only
+forwards frames and carries one access at a time across, as a four-phase
+request and acknowledge through ``emc_sync`` synchronizers. The address, write
+flag and write data are held stable from the request until the acknowledge
+rises, and the read data from the acknowledge until the request falls, so only
+the request and acknowledge are synchronized.
 
 .. list-table::
    :header-rows: 1
@@ -684,11 +704,20 @@ On a strip of about 1,680 um the longest paths are these.
      - distance
      - register hops
    * - request, input stage to bank 0
-     - about 760 um
-     - 2, through the near relay
+     - 640 to 760 um
+     - 2, through the west relay
+   * - request, input stage to bank 4
+     - 150 to 280 um
+     - 2, through the middle relay
    * - request, input stage to bank 7
-     - about 980 um
-     - 3, through the far relay and bank 7's station
+     - 740 to 910 um
+     - 3, through the middle and far relays
+   * - read data, AXI port to bank 0
+     - 770 to 830 um
+     - 3, through the west merge and the read register of banks 0 and 1
+   * - read data, AXI port to bank 7
+     - 690 to 750 um
+     - 3, through the east merge and the read register of banks 6 and 7
    * - response, bank 0 to the output FIFO
      - about 1,470 um
      - 5, through its station and three merge stages

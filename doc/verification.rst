@@ -669,8 +669,8 @@ them.
   other holder of its set, and every holder other than the walk (a queued
   row, a reader, a fill) wakes it when it lets go. Without the walk's wake
   the request only waits longer and may take another way.
-* The top bit of a half relay's count of AXI error events in one cycle, which
-  stands for four events. The port delivers at most one read beat and one
+* The top bit of the west relay's count of AXI error events in one cycle,
+  which stands for four events. The port delivers at most one read beat and one
   write response a cycle, and a bank passes on at most one event a cycle, so
   four banks of one half report in one cycle only after two of them have built
   up a backlog through error responses to a read and a write in the same

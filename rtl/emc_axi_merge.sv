@@ -8,7 +8,8 @@ module emc_axi_merge
   parameter int AW_OUT_CREDITS = 2,
   parameter int W_OUT_CREDITS = 3,
   parameter int AR_OUT_CREDITS = 2,
-  parameter int ORDER_DEPTH = 4
+  parameter int ORDER_DEPTH = 4,
+  parameter int FAR_PAIR = 0
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -28,7 +29,7 @@ module emc_axi_merge
 
   // read data and write responses to the banks
   output logic [PORTS-1:0]                  r_valid,
-  output logic [BEAT_W-1:0]                 r_data,
+  output logic [1:0][BEAT_W-1:0]            r_data,
   output logic [PORTS-1:0][1:0]             r_resp,
   output logic [PORTS-1:0]                  r_last,
   output logic [PORTS-1:0]                  b_valid,
@@ -359,9 +360,12 @@ module emc_axi_merge
   // bank steers its fill logic with r_valid, r_last and r_resp, and its
   // write-back logic with b_valid, so each bank gets its own register of
   // these, which can stand by its pins. The data is shared.
-  logic r_here;
-  logic b_here;
-  logic r_clk;
+  logic             r_here;
+  logic             b_here;
+  logic             r_clk;
+  logic [PORTS-1:0] r_valid_near;
+  logic [PORTS-1:0][1:0] r_resp_near;
+  logic [PORTS-1:0] r_last_near;
 
   assign r_here = in_r_valid && (in_r_bank >> PORT_W) == 3'(FIRST_BANK >> PORT_W);
   assign b_here = in_b_valid && (in_b_bank >> PORT_W) == 3'(FIRST_BANK >> PORT_W);
@@ -369,10 +373,10 @@ module emc_axi_merge
   always_ff @(posedge clk) begin
     for (int k = 0; k < PORTS; k++) begin
       if (!rst_n) begin
-        r_valid[k] <= 1'b0;
+        r_valid_near[k] <= 1'b0;
         b_valid[k] <= 1'b0;
       end else begin
-        r_valid[k] <= r_here && in_r_bank[PORT_W-1:0] == PORT_W'(k);
+        r_valid_near[k] <= r_here && in_r_bank[PORT_W-1:0] == PORT_W'(k);
         b_valid[k] <= b_here && in_b_bank[PORT_W-1:0] == PORT_W'(k);
       end
     end
@@ -380,8 +384,8 @@ module emc_axi_merge
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < PORTS; k++) begin
-      r_resp[k] <= in_r_resp;
-      r_last[k] <= in_r_last;
+      r_resp_near[k] <= in_r_resp;
+      r_last_near[k] <= in_r_last;
     end
     b_resp <= in_b_resp;
   end
@@ -399,7 +403,63 @@ module emc_axi_merge
     r_data_n <= ~in_r_data;
   end
 
-  assign r_data = ~r_data_n;
+  // The pair of banks farther from the port takes its read data one stage
+  // later, from a register of its own between its two banks, so that no
+  // read data wire spans the whole half. Only fills take this stage, and
+  // no budget counts their latency.
+  localparam int PAIR_PORTS = PORTS / 2;
+  localparam int FAR_FIRST = FAR_PAIR * PAIR_PORTS;
+
+  logic [PAIR_PORTS-1:0]      far_valid;
+  logic [PAIR_PORTS-1:0][1:0] far_resp;
+  logic [PAIR_PORTS-1:0]      far_last;
+  logic                       far_clk;
+  logic [BEAT_W-1:0]          far_data_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      far_valid <= '0;
+    end else begin
+      far_valid <= r_valid_near[FAR_FIRST +: PAIR_PORTS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    far_resp <= r_resp_near[FAR_FIRST +: PAIR_PORTS];
+    far_last <= r_last_near[FAR_FIRST +: PAIR_PORTS];
+  end
+
+  emc_clock_gate u_far_gate (
+    .clk         (clk),
+    .enable      (|r_valid_near[FAR_FIRST +: PAIR_PORTS]),
+    .test_enable (scan_en),
+    .gated_clk   (far_clk)
+  );
+
+  always_ff @(posedge far_clk) begin
+    far_data_n <= r_data_n;
+  end
+
+  // each bank's flags and each pair's data from its stage
+  for (genvar k = 0; k < PORTS; k++) begin : g_read_port
+    if (k >= FAR_FIRST && k < FAR_FIRST + PAIR_PORTS) begin : g_far
+      assign r_valid[k] = far_valid[k - FAR_FIRST];
+      assign r_resp[k] = far_resp[k - FAR_FIRST];
+      assign r_last[k] = far_last[k - FAR_FIRST];
+    end else begin : g_near
+      assign r_valid[k] = r_valid_near[k];
+      assign r_resp[k] = r_resp_near[k];
+      assign r_last[k] = r_last_near[k];
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_pair_data
+    if (p == FAR_PAIR) begin : g_far
+      assign r_data[p] = ~far_data_n;
+    end else begin : g_near
+      assign r_data[p] = ~r_data_n;
+    end
+  end
 
   // properties of the write order
   read_after_writes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)

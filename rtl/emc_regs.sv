@@ -31,10 +31,10 @@ module emc_regs
   input  logic                    lookup_accepted,
   input  logic                    row_accepted,
   input  logic                    framing_error,
-  input  logic [1:0][2:0]         hits,
-  input  logic [1:0][2:0]         misses,
-  input  logic [1:0][2:0]         writebacks,
-  input  logic [1:0][2:0]         axi_errors
+  input  logic [2:0][2:0]         hits,
+  input  logic [2:0][2:0]         misses,
+  input  logic [2:0][2:0]         writebacks,
+  input  logic [2:0][2:0]         axi_errors
 );
 
   // Hold the properties off until the reset has been low at six edges in a
@@ -247,10 +247,10 @@ module emc_regs
       miss_sum <= '0;
       event_sum <= '0;
     end else begin
-      hit_sum <= 4'(hits[0]) + 4'(hits[1]);
-      miss_sum <= 4'(misses[0]) + 4'(misses[1]);
-      event_sum[0] <= 4'(writebacks[0]) + 4'(writebacks[1]);
-      event_sum[1] <= 4'(axi_errors[0]) + 4'(axi_errors[1]);
+      hit_sum <= 4'(hits[0]) + 4'(hits[1]) + 4'(hits[2]);
+      miss_sum <= 4'(misses[0]) + 4'(misses[1]) + 4'(misses[2]);
+      event_sum[0] <= 4'(writebacks[0]) + 4'(writebacks[1]) + 4'(writebacks[2]);
+      event_sum[1] <= 4'(axi_errors[0]) + 4'(axi_errors[1]) + 4'(axi_errors[2]);
     end
   end
 

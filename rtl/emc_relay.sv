@@ -3,7 +3,8 @@
 module emc_relay
   import emc_pkg::*;
 #(
-  parameter int PORTS = 4
+  parameter int PORTS = 4,
+  parameter int RETURNS = PORTS
 ) (
   input  logic                         clk,
   input  logic                         scan_en,
@@ -42,27 +43,27 @@ module emc_relay
   output logic [BEAT_W-1:0]            gb_data,
 
   // returns from the stations
-  input  logic [PORTS-1:0]             in_lk_credit,
-  input  logic [PORTS-1:0]             in_gb_credit,
-  input  logic [PORTS-1:0][1:0]        in_epoch_busy,
-  input  logic [PORTS-1:0]             in_flush_done,
-  input  logic [PORTS-1:0]             in_ev_hit,
-  input  logic [PORTS-1:0]             in_ev_miss,
-  input  logic [PORTS-1:0]             in_ev_writeback,
-  input  logic [PORTS-1:0]             in_ev_axi_error,
+  input  logic [RETURNS-1:0]           in_lk_credit,
+  input  logic [RETURNS-1:0]           in_gb_credit,
+  input  logic [RETURNS-1:0][1:0]      in_epoch_busy,
+  input  logic [RETURNS-1:0]           in_flush_done,
+  input  logic [RETURNS-1:0]           in_ev_hit,
+  input  logic [RETURNS-1:0]           in_ev_miss,
+  input  logic [RETURNS-1:0]           in_ev_writeback,
+  input  logic [RETURNS-1:0]           in_ev_axi_error,
 
   // returns to the input stage and the registers
-  output logic [PORTS-1:0]             lk_credit,
-  output logic [PORTS-1:0]             gb_credit,
+  output logic [RETURNS-1:0]           lk_credit,
+  output logic [RETURNS-1:0]           gb_credit,
   output logic [1:0]                   epoch_busy,
   output logic                         flush_done,
-  output logic [$clog2(PORTS+1)-1:0]   hits,
-  output logic [$clog2(PORTS+1)-1:0]   misses,
-  output logic [$clog2(PORTS+1)-1:0]   writebacks,
-  output logic [$clog2(PORTS+1)-1:0]   axi_errors
+  output logic [$clog2(RETURNS+1)-1:0] hits,
+  output logic [$clog2(RETURNS+1)-1:0] misses,
+  output logic [$clog2(RETURNS+1)-1:0] writebacks,
+  output logic [$clog2(RETURNS+1)-1:0] axi_errors
 );
 
-  localparam int SUM_W = $clog2(PORTS + 1);
+  localparam int SUM_W = $clog2(RETURNS + 1);
 
   // Register the request fields. None needs a reset, because the input
   // stage holds the dispatch at zero for as long as the reset lasts. The
@@ -117,9 +118,9 @@ module emc_relay
   assign gb_data = ~data_n;
 
   // sum the events
-  function automatic logic [SUM_W-1:0] ones(input logic [PORTS-1:0] bits);
+  function automatic logic [SUM_W-1:0] ones(input logic [RETURNS-1:0] bits);
     ones = '0;
-    for (int k = 0; k < PORTS; k++) begin
+    for (int k = 0; k < RETURNS; k++) begin
       ones += SUM_W'(bits[k]);
     end
   endfunction
@@ -129,7 +130,7 @@ module emc_relay
 
   always_comb begin
     busy_any = '0;
-    for (int k = 0; k < PORTS; k++) begin
+    for (int k = 0; k < RETURNS; k++) begin
       busy_any |= in_epoch_busy[k];
     end
   end

@@ -3,38 +3,11 @@
 module emc_station
   import emc_pkg::*;
 #(
-  parameter bit REQUEST_STAGE = 1'b1,
   parameter int BEAT_BITS = BEAT_W + REQ_TAG_W
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
-
-  // request fields from the relay
-  input  logic                      in_lk_valid,
-  input  logic [BANK_ROW_W-1:0]     in_lk_row,
-  input  logic [REQ_TAG_W-1:0]      in_lk_tag,
-  input  logic                      in_gb_valid,
-  input  logic                      in_gb_first,
-  input  logic                      in_gb_last,
-  input  logic [BANK_ROW_W-1:0]     in_gb_row,
-  input  logic                      in_gb_epoch,
-  input  logic                      in_cfg_valid,
-  input  logic                      in_cfg_slot,
-  input  logic                      in_flush_start,
-
-  // request fields to the bank
-  output logic                      lk_valid,
-  output logic [BANK_ROW_W-1:0]     lk_row,
-  output logic [REQ_TAG_W-1:0]      lk_tag,
-  output logic                      gb_valid,
-  output logic                      gb_first,
-  output logic                      gb_last,
-  output logic [BANK_ROW_W-1:0]     gb_row,
-  output logic                      gb_epoch,
-  output logic                      cfg_valid,
-  output logic                      cfg_slot,
-  output logic                      flush_start,
 
   // returns from the bank
   input  logic                      bank_lk_credit,
@@ -84,56 +57,6 @@ module emc_station
     if (reset_edges == 3'd5 && rst_n === 1'b0) begin
       reset_seen <= 1'b1;
     end
-  end
-
-  // Register the request fields right above the bank's pins, since some of
-  // them steer the bank's tag macros through logic and leave little of the
-  // cycle for the wire. A station of a bank that its relay drives straight
-  // passes them on. They need no reset, as the relay's do not. The rows,
-  // the tag and the flags are held inverted, so the bank takes them without
-  // an inverter behind the kit's inverting flops.
-  if (REQUEST_STAGE) begin : g_request
-    logic [BANK_ROW_W-1:0] lk_row_n;
-    logic [REQ_TAG_W-1:0]  lk_tag_n;
-    logic                  gb_first_n;
-    logic                  gb_last_n;
-    logic [BANK_ROW_W-1:0] gb_row_n;
-    logic                  gb_epoch_n;
-    logic                  cfg_slot_n;
-
-    always_ff @(posedge clk) begin
-      lk_valid <= in_lk_valid;
-      gb_valid <= in_gb_valid;
-      cfg_valid <= in_cfg_valid;
-      flush_start <= in_flush_start;
-      lk_row_n <= ~in_lk_row;
-      lk_tag_n <= ~in_lk_tag;
-      gb_first_n <= ~in_gb_first;
-      gb_last_n <= ~in_gb_last;
-      gb_row_n <= ~in_gb_row;
-      gb_epoch_n <= ~in_gb_epoch;
-      cfg_slot_n <= ~in_cfg_slot;
-    end
-
-    assign lk_row = ~lk_row_n;
-    assign lk_tag = ~lk_tag_n;
-    assign gb_first = ~gb_first_n;
-    assign gb_last = ~gb_last_n;
-    assign gb_row = ~gb_row_n;
-    assign gb_epoch = ~gb_epoch_n;
-    assign cfg_slot = ~cfg_slot_n;
-  end else begin : g_no_request
-    assign lk_valid = in_lk_valid;
-    assign lk_row = in_lk_row;
-    assign lk_tag = in_lk_tag;
-    assign gb_valid = in_gb_valid;
-    assign gb_first = in_gb_first;
-    assign gb_last = in_gb_last;
-    assign gb_row = in_gb_row;
-    assign gb_epoch = in_gb_epoch;
-    assign cfg_valid = in_cfg_valid;
-    assign cfg_slot = in_cfg_slot;
-    assign flush_start = in_flush_start;
   end
 
   // Register the bank's returns before they travel to be merged. The bank

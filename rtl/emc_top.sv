@@ -173,12 +173,12 @@ module emc_top
   logic                  disp_flush_start;
   logic [BANKS-1:0]      ret_lk_credit;
   logic [BANKS-1:0]      ret_gb_credit;
-  logic [1:0][1:0]       ret_epoch_busy;
-  logic [1:0]            ret_flush_done;
-  logic [1:0][2:0]       ret_hits;
-  logic [1:0][2:0]       ret_misses;
-  logic [1:0][2:0]       ret_writebacks;
-  logic [1:0][2:0]       ret_axi_errors;
+  logic [2:0][1:0]       ret_epoch_busy;
+  logic [2:0]            ret_flush_done;
+  logic [2:0][2:0]       ret_hits;
+  logic [2:0][2:0]       ret_misses;
+  logic [2:0][2:0]       ret_writebacks;
+  logic [2:0][2:0]       ret_axi_errors;
   logic                  commit_request;
   logic [31:0]           pair_beta;
   logic [31:0]           pair_eta;
@@ -218,7 +218,7 @@ module emc_top
     .flush_start     (disp_flush_start),
     .lk_credit       (ret_lk_credit),
     .gb_credit       (ret_gb_credit),
-    .epoch_busy      (ret_epoch_busy[0] | ret_epoch_busy[1]),
+    .epoch_busy      (ret_epoch_busy[0] | ret_epoch_busy[1] | ret_epoch_busy[2]),
     .flush_done      (&ret_flush_done),
     .commit_request  (commit_request),
     .pair_beta       (pair_beta),
@@ -290,49 +290,60 @@ module emc_top
     .axi_errors      (ret_axi_errors)
   );
 
-  // The relay of the banks nearest the input pins drives them straight.
-  // The far banks lie beyond the reach of one cycle from there, so their
-  // relay feeds a station above each bank, which registers the request
-  // fields once more, and their beat bus register follows the near relay's.
-  // Every field of a bank thus arrives in the same cycle, and the far banks'
-  // responses have one stage less to the output.
-  localparam int NEAR_BANKS = 5;
-  localparam int FAR_BANKS = BANKS - NEAR_BANKS;
+  // Three relays carry the request fields and the beat bus to the banks,
+  // so that no register drives a wire much longer than 400 um. The west
+  // relay drives banks 0 to 3 and the middle relay bank 4, one stage from
+  // the input stage. The middle relay also feeds the far relay, which drives
+  // banks 5 to 7 one stage later. Every field of a bank arrives in the same
+  // cycle, and the far banks' responses have one stage less to the output.
+  localparam int WEST_RELAY_BANKS = 4;
+  localparam int MIDDLE_BANK = WEST_RELAY_BANKS;
+  localparam int FAR_FIRST = MIDDLE_BANK + 1;
+  localparam int FAR_RELAY_BANKS = BANKS - FAR_FIRST;
 
-  logic [BANKS-1:0]            relay_lk_valid;
-  logic [1:0][BANK_ROW_W-1:0]  relay_lk_row;
-  logic [1:0][REQ_TAG_W-1:0]   relay_lk_tag;
-  logic [BANKS-1:0]            relay_gb_valid;
-  logic [1:0]                  relay_gb_first;
-  logic [1:0]                  relay_gb_last;
-  logic [1:0][BANK_ROW_W-1:0]  relay_gb_row;
-  logic [1:0]                  relay_gb_epoch;
-  logic [1:0][BEAT_W-1:0]      relay_gb_data;
-  logic [1:0]                  relay_cfg_valid;
-  logic [1:0]                  relay_cfg_slot;
-  logic [1:0]                  relay_flush_start;
-  logic [BANKS-1:0]            station_lk_credit;
-  logic [BANKS-1:0]            station_gb_credit;
-  logic [BANKS-1:0][1:0]       station_epoch_busy;
-  logic [BANKS-1:0]            station_flush_done;
-  logic [BANKS-1:0]            station_ev_hit;
-  logic [BANKS-1:0]            station_ev_miss;
-  logic [BANKS-1:0]            station_ev_writeback;
-  logic [BANKS-1:0]            station_ev_axi_error;
-  logic [1:0]                  far_hits;
-  logic [1:0]                  far_misses;
-  logic [1:0]                  far_writebacks;
-  logic [1:0]                  far_axi_errors;
+  // request fields of the west (0), middle (1) and far (2) relays
+  logic [2:0][BANK_ROW_W-1:0]         relay_lk_row;
+  logic [2:0][REQ_TAG_W-1:0]          relay_lk_tag;
+  logic [2:0]                         relay_gb_first;
+  logic [2:0]                         relay_gb_last;
+  logic [2:0][BANK_ROW_W-1:0]         relay_gb_row;
+  logic [2:0]                         relay_gb_epoch;
+  logic [2:0][BEAT_W-1:0]             relay_gb_data;
+  logic [2:0]                         relay_cfg_valid;
+  logic [2:0]                         relay_cfg_slot;
+  logic [2:0]                         relay_flush_start;
+  logic [WEST_RELAY_BANKS-1:0]        west_lk_valid;
+  logic [WEST_RELAY_BANKS-1:0]        west_gb_valid;
+  logic [BANKS-1:MIDDLE_BANK]         middle_lk_valid;
+  logic [BANKS-1:MIDDLE_BANK]         middle_gb_valid;
+  logic [BANKS-1:FAR_FIRST]           far_lk_valid;
+  logic [BANKS-1:FAR_FIRST]           far_gb_valid;
+  logic [BANKS-1:0]                   station_lk_credit;
+  logic [BANKS-1:0]                   station_gb_credit;
+  logic [BANKS-1:0][1:0]              station_epoch_busy;
+  logic [BANKS-1:0]                   station_flush_done;
+  logic [BANKS-1:0]                   station_ev_hit;
+  logic [BANKS-1:0]                   station_ev_miss;
+  logic [BANKS-1:0]                   station_ev_writeback;
+  logic [BANKS-1:0]                   station_ev_axi_error;
+  logic                               middle_hits;
+  logic                               middle_misses;
+  logic                               middle_writebacks;
+  logic                               middle_axi_errors;
+  logic [1:0]                         far_hits;
+  logic [1:0]                         far_misses;
+  logic [1:0]                         far_writebacks;
+  logic [1:0]                         far_axi_errors;
 
   emc_relay #(
-    .PORTS (NEAR_BANKS)
-  ) u_relay_near (
+    .PORTS (WEST_RELAY_BANKS)
+  ) u_relay_west (
     .clk             (core_clk),
     .scan_en         (scan_en),
-    .in_lk_valid     (disp_lk_valid[NEAR_BANKS-1:0]),
+    .in_lk_valid     (disp_lk_valid[WEST_RELAY_BANKS-1:0]),
     .in_lk_row       (disp_lk_row),
     .in_lk_tag       (disp_lk_tag),
-    .in_gb_valid     (disp_gb_valid[NEAR_BANKS-1:0]),
+    .in_gb_valid     (disp_gb_valid[WEST_RELAY_BANKS-1:0]),
     .in_gb_first     (disp_gb_first),
     .in_gb_last      (disp_gb_last),
     .in_gb_row       (disp_gb_row),
@@ -340,12 +351,12 @@ module emc_top
     .in_cfg_valid    (disp_cfg_valid),
     .in_cfg_slot     (disp_cfg_slot),
     .in_flush_start  (disp_flush_start),
-    .in_data_load    ((|disp_gb_valid) || disp_cfg_valid),
+    .in_data_load    ((|disp_gb_valid[WEST_RELAY_BANKS-1:0]) || disp_cfg_valid),
     .in_gb_data      (disp_gb_data),
-    .lk_valid        (relay_lk_valid[NEAR_BANKS-1:0]),
+    .lk_valid        (west_lk_valid),
     .lk_row          (relay_lk_row[0]),
     .lk_tag          (relay_lk_tag[0]),
-    .gb_valid        (relay_gb_valid[NEAR_BANKS-1:0]),
+    .gb_valid        (west_gb_valid),
     .gb_first        (relay_gb_first[0]),
     .gb_last         (relay_gb_last[0]),
     .gb_row          (relay_gb_row[0]),
@@ -354,16 +365,16 @@ module emc_top
     .cfg_slot        (relay_cfg_slot[0]),
     .flush_start     (relay_flush_start[0]),
     .gb_data         (relay_gb_data[0]),
-    .in_lk_credit    (station_lk_credit[NEAR_BANKS-1:0]),
-    .in_gb_credit    (station_gb_credit[NEAR_BANKS-1:0]),
-    .in_epoch_busy   (station_epoch_busy[NEAR_BANKS-1:0]),
-    .in_flush_done   (station_flush_done[NEAR_BANKS-1:0]),
-    .in_ev_hit       (station_ev_hit[NEAR_BANKS-1:0]),
-    .in_ev_miss      (station_ev_miss[NEAR_BANKS-1:0]),
-    .in_ev_writeback (station_ev_writeback[NEAR_BANKS-1:0]),
-    .in_ev_axi_error (station_ev_axi_error[NEAR_BANKS-1:0]),
-    .lk_credit       (ret_lk_credit[NEAR_BANKS-1:0]),
-    .gb_credit       (ret_gb_credit[NEAR_BANKS-1:0]),
+    .in_lk_credit    (station_lk_credit[WEST_RELAY_BANKS-1:0]),
+    .in_gb_credit    (station_gb_credit[WEST_RELAY_BANKS-1:0]),
+    .in_epoch_busy   (station_epoch_busy[WEST_RELAY_BANKS-1:0]),
+    .in_flush_done   (station_flush_done[WEST_RELAY_BANKS-1:0]),
+    .in_ev_hit       (station_ev_hit[WEST_RELAY_BANKS-1:0]),
+    .in_ev_miss      (station_ev_miss[WEST_RELAY_BANKS-1:0]),
+    .in_ev_writeback (station_ev_writeback[WEST_RELAY_BANKS-1:0]),
+    .in_ev_axi_error (station_ev_axi_error[WEST_RELAY_BANKS-1:0]),
+    .lk_credit       (ret_lk_credit[WEST_RELAY_BANKS-1:0]),
+    .gb_credit       (ret_gb_credit[WEST_RELAY_BANKS-1:0]),
     .epoch_busy      (ret_epoch_busy[0]),
     .flush_done      (ret_flush_done[0]),
     .hits            (ret_hits[0]),
@@ -372,15 +383,19 @@ module emc_top
     .axi_errors      (ret_axi_errors[0])
   );
 
+  // The middle relay registers the returns of bank 4 only. Those of the far
+  // banks go from the far relay straight to the input stage, so every
+  // bank's credits take two stages back, as its requests do on the way out.
   emc_relay #(
-    .PORTS (FAR_BANKS)
-  ) u_relay_far (
+    .PORTS   (BANKS - MIDDLE_BANK),
+    .RETURNS (1)
+  ) u_relay_middle (
     .clk             (core_clk),
     .scan_en         (scan_en),
-    .in_lk_valid     (disp_lk_valid[BANKS-1:NEAR_BANKS]),
+    .in_lk_valid     (disp_lk_valid[BANKS-1:MIDDLE_BANK]),
     .in_lk_row       (disp_lk_row),
     .in_lk_tag       (disp_lk_tag),
-    .in_gb_valid     (disp_gb_valid[BANKS-1:NEAR_BANKS]),
+    .in_gb_valid     (disp_gb_valid[BANKS-1:MIDDLE_BANK]),
     .in_gb_first     (disp_gb_first),
     .in_gb_last      (disp_gb_last),
     .in_gb_row       (disp_gb_row),
@@ -388,12 +403,12 @@ module emc_top
     .in_cfg_valid    (disp_cfg_valid),
     .in_cfg_slot     (disp_cfg_slot),
     .in_flush_start  (disp_flush_start),
-    .in_data_load    ((|relay_gb_valid[BANKS-1:NEAR_BANKS]) || relay_cfg_valid[1]),
-    .in_gb_data      (relay_gb_data[0]),
-    .lk_valid        (relay_lk_valid[BANKS-1:NEAR_BANKS]),
+    .in_data_load    ((|disp_gb_valid[BANKS-1:MIDDLE_BANK]) || disp_cfg_valid),
+    .in_gb_data      (disp_gb_data),
+    .lk_valid        (middle_lk_valid),
     .lk_row          (relay_lk_row[1]),
     .lk_tag          (relay_lk_tag[1]),
-    .gb_valid        (relay_gb_valid[BANKS-1:NEAR_BANKS]),
+    .gb_valid        (middle_gb_valid),
     .gb_first        (relay_gb_first[1]),
     .gb_last         (relay_gb_last[1]),
     .gb_row          (relay_gb_row[1]),
@@ -402,30 +417,82 @@ module emc_top
     .cfg_slot        (relay_cfg_slot[1]),
     .flush_start     (relay_flush_start[1]),
     .gb_data         (relay_gb_data[1]),
-    .in_lk_credit    (station_lk_credit[BANKS-1:NEAR_BANKS]),
-    .in_gb_credit    (station_gb_credit[BANKS-1:NEAR_BANKS]),
-    .in_epoch_busy   (station_epoch_busy[BANKS-1:NEAR_BANKS]),
-    .in_flush_done   (station_flush_done[BANKS-1:NEAR_BANKS]),
-    .in_ev_hit       (station_ev_hit[BANKS-1:NEAR_BANKS]),
-    .in_ev_miss      (station_ev_miss[BANKS-1:NEAR_BANKS]),
-    .in_ev_writeback (station_ev_writeback[BANKS-1:NEAR_BANKS]),
-    .in_ev_axi_error (station_ev_axi_error[BANKS-1:NEAR_BANKS]),
-    .lk_credit       (ret_lk_credit[BANKS-1:NEAR_BANKS]),
-    .gb_credit       (ret_gb_credit[BANKS-1:NEAR_BANKS]),
+    .in_lk_credit    (station_lk_credit[MIDDLE_BANK]),
+    .in_gb_credit    (station_gb_credit[MIDDLE_BANK]),
+    .in_epoch_busy   (station_epoch_busy[MIDDLE_BANK]),
+    .in_flush_done   (station_flush_done[MIDDLE_BANK]),
+    .in_ev_hit       (station_ev_hit[MIDDLE_BANK]),
+    .in_ev_miss      (station_ev_miss[MIDDLE_BANK]),
+    .in_ev_writeback (station_ev_writeback[MIDDLE_BANK]),
+    .in_ev_axi_error (station_ev_axi_error[MIDDLE_BANK]),
+    .lk_credit       (ret_lk_credit[MIDDLE_BANK]),
+    .gb_credit       (ret_gb_credit[MIDDLE_BANK]),
     .epoch_busy      (ret_epoch_busy[1]),
     .flush_done      (ret_flush_done[1]),
+    .hits            (middle_hits),
+    .misses          (middle_misses),
+    .writebacks      (middle_writebacks),
+    .axi_errors      (middle_axi_errors)
+  );
+
+  emc_relay #(
+    .PORTS (FAR_RELAY_BANKS)
+  ) u_relay_far (
+    .clk             (core_clk),
+    .scan_en         (scan_en),
+    .in_lk_valid     (middle_lk_valid[BANKS-1:FAR_FIRST]),
+    .in_lk_row       (relay_lk_row[1]),
+    .in_lk_tag       (relay_lk_tag[1]),
+    .in_gb_valid     (middle_gb_valid[BANKS-1:FAR_FIRST]),
+    .in_gb_first     (relay_gb_first[1]),
+    .in_gb_last      (relay_gb_last[1]),
+    .in_gb_row       (relay_gb_row[1]),
+    .in_gb_epoch     (relay_gb_epoch[1]),
+    .in_cfg_valid    (relay_cfg_valid[1]),
+    .in_cfg_slot     (relay_cfg_slot[1]),
+    .in_flush_start  (relay_flush_start[1]),
+    .in_data_load    ((|middle_gb_valid[BANKS-1:FAR_FIRST]) || relay_cfg_valid[1]),
+    .in_gb_data      (relay_gb_data[1]),
+    .lk_valid        (far_lk_valid),
+    .lk_row          (relay_lk_row[2]),
+    .lk_tag          (relay_lk_tag[2]),
+    .gb_valid        (far_gb_valid),
+    .gb_first        (relay_gb_first[2]),
+    .gb_last         (relay_gb_last[2]),
+    .gb_row          (relay_gb_row[2]),
+    .gb_epoch        (relay_gb_epoch[2]),
+    .cfg_valid       (relay_cfg_valid[2]),
+    .cfg_slot        (relay_cfg_slot[2]),
+    .flush_start     (relay_flush_start[2]),
+    .gb_data         (relay_gb_data[2]),
+    .in_lk_credit    (station_lk_credit[BANKS-1:FAR_FIRST]),
+    .in_gb_credit    (station_gb_credit[BANKS-1:FAR_FIRST]),
+    .in_epoch_busy   (station_epoch_busy[BANKS-1:FAR_FIRST]),
+    .in_flush_done   (station_flush_done[BANKS-1:FAR_FIRST]),
+    .in_ev_hit       (station_ev_hit[BANKS-1:FAR_FIRST]),
+    .in_ev_miss      (station_ev_miss[BANKS-1:FAR_FIRST]),
+    .in_ev_writeback (station_ev_writeback[BANKS-1:FAR_FIRST]),
+    .in_ev_axi_error (station_ev_axi_error[BANKS-1:FAR_FIRST]),
+    .lk_credit       (ret_lk_credit[BANKS-1:FAR_FIRST]),
+    .gb_credit       (ret_gb_credit[BANKS-1:FAR_FIRST]),
+    .epoch_busy      (ret_epoch_busy[2]),
+    .flush_done      (ret_flush_done[2]),
     .hits            (far_hits),
     .misses          (far_misses),
     .writebacks      (far_writebacks),
     .axi_errors      (far_axi_errors)
   );
 
-  assign ret_hits[1] = 3'(far_hits);
-  assign ret_misses[1] = 3'(far_misses);
-  assign ret_writebacks[1] = 3'(far_writebacks);
-  assign ret_axi_errors[1] = 3'(far_axi_errors);
+  assign ret_hits[1] = 3'(middle_hits);
+  assign ret_misses[1] = 3'(middle_misses);
+  assign ret_writebacks[1] = 3'(middle_writebacks);
+  assign ret_axi_errors[1] = 3'(middle_axi_errors);
+  assign ret_hits[2] = 3'(far_hits);
+  assign ret_misses[2] = 3'(far_misses);
+  assign ret_writebacks[2] = 3'(far_writebacks);
+  assign ret_axi_errors[2] = 3'(far_axi_errors);
 
-  // stations, one above each bank
+  // request fields of each bank, from its relay
   logic [BANKS-1:0]                  bank_lk_valid;
   logic [BANKS-1:0][BANK_ROW_W-1:0]  bank_lk_row;
   logic [BANKS-1:0][REQ_TAG_W-1:0]   bank_lk_tag;
@@ -438,6 +505,26 @@ module emc_top
   logic [BANKS-1:0]                  bank_cfg_slot;
   logic [BANKS-1:0]                  bank_flush_start;
   logic [BANKS-1:0][BEAT_W-1:0]      bank_gb_data;
+
+  assign bank_lk_valid = {far_lk_valid, middle_lk_valid[MIDDLE_BANK], west_lk_valid};
+  assign bank_gb_valid = {far_gb_valid, middle_gb_valid[MIDDLE_BANK], west_gb_valid};
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_fields
+    localparam int G = (b < MIDDLE_BANK) ? 0 : (b == MIDDLE_BANK) ? 1 : 2;
+
+    assign bank_lk_row[b] = relay_lk_row[G];
+    assign bank_lk_tag[b] = relay_lk_tag[G];
+    assign bank_gb_first[b] = relay_gb_first[G];
+    assign bank_gb_last[b] = relay_gb_last[G];
+    assign bank_gb_row[b] = relay_gb_row[G];
+    assign bank_gb_epoch[b] = relay_gb_epoch[G];
+    assign bank_cfg_valid[b] = relay_cfg_valid[G];
+    assign bank_cfg_slot[b] = relay_cfg_slot[G];
+    assign bank_flush_start[b] = relay_flush_start[G];
+    assign bank_gb_data[b] = relay_gb_data[G];
+  end
+
+  // stations, one above each bank
   logic [BANKS-1:0]                  bank_lk_credit;
   logic [BANKS-1:0]                  bank_gb_credit;
   logic [BANKS-1:0][1:0]             bank_epoch_busy;
@@ -456,38 +543,10 @@ module emc_top
   logic [BANKS-1:0]                  station_pass;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_station
-    localparam int G = (b >= NEAR_BANKS) ? 1 : 0;
-
-    assign bank_gb_data[b] = relay_gb_data[G];
-
-    emc_station #(
-      .REQUEST_STAGE (G == 1)
-    ) u_station (
+    emc_station u_station (
       .clk               (core_clk),
       .rst_n             (unit_rst_n[b]),
       .scan_en           (scan_en),
-      .in_lk_valid       (relay_lk_valid[b]),
-      .in_lk_row         (relay_lk_row[G]),
-      .in_lk_tag         (relay_lk_tag[G]),
-      .in_gb_valid       (relay_gb_valid[b]),
-      .in_gb_first       (relay_gb_first[G]),
-      .in_gb_last        (relay_gb_last[G]),
-      .in_gb_row         (relay_gb_row[G]),
-      .in_gb_epoch       (relay_gb_epoch[G]),
-      .in_cfg_valid      (relay_cfg_valid[G]),
-      .in_cfg_slot       (relay_cfg_slot[G]),
-      .in_flush_start    (relay_flush_start[G]),
-      .lk_valid          (bank_lk_valid[b]),
-      .lk_row            (bank_lk_row[b]),
-      .lk_tag            (bank_lk_tag[b]),
-      .gb_valid          (bank_gb_valid[b]),
-      .gb_first          (bank_gb_first[b]),
-      .gb_last           (bank_gb_last[b]),
-      .gb_row            (bank_gb_row[b]),
-      .gb_epoch          (bank_gb_epoch[b]),
-      .cfg_valid         (bank_cfg_valid[b]),
-      .cfg_slot          (bank_cfg_slot[b]),
-      .flush_start       (bank_flush_start[b]),
       .bank_lk_credit    (bank_lk_credit[b]),
       .bank_gb_credit    (bank_gb_credit[b]),
       .bank_epoch_busy   (bank_epoch_busy[b]),
@@ -527,7 +586,7 @@ module emc_top
   logic [BANKS-1:0][BANK_ROW_W-1:0]  bank_ar_row;
   logic [BANKS-1:0]                  bank_ar_credit;
   logic [BANKS-1:0]                  bank_r_valid;
-  logic [1:0][BEAT_W-1:0]            bank_r_data;
+  logic [BANKS/2-1:0][BEAT_W-1:0]    bank_r_data;
   logic [BANKS-1:0][1:0]             bank_r_resp;
   logic [BANKS-1:0]                  bank_r_last;
   logic [BANKS-1:0]                  bank_b_valid;
@@ -683,7 +742,7 @@ module emc_top
     .ar_row         (bank_ar_row[2]),
     .ar_credit      (bank_ar_credit[2]),
     .r_valid        (bank_r_valid[2]),
-    .r_data         (bank_r_data[0]),
+    .r_data         (bank_r_data[1]),
     .r_resp         (bank_r_resp[2]),
     .r_last         (bank_r_last[2]),
     .b_valid        (bank_b_valid[2]),
@@ -734,7 +793,7 @@ module emc_top
     .ar_row         (bank_ar_row[3]),
     .ar_credit      (bank_ar_credit[3]),
     .r_valid        (bank_r_valid[3]),
-    .r_data         (bank_r_data[0]),
+    .r_data         (bank_r_data[1]),
     .r_resp         (bank_r_resp[3]),
     .r_last         (bank_r_last[3]),
     .b_valid        (bank_b_valid[3]),
@@ -785,7 +844,7 @@ module emc_top
     .ar_row         (bank_ar_row[4]),
     .ar_credit      (bank_ar_credit[4]),
     .r_valid        (bank_r_valid[4]),
-    .r_data         (bank_r_data[1]),
+    .r_data         (bank_r_data[2]),
     .r_resp         (bank_r_resp[4]),
     .r_last         (bank_r_last[4]),
     .b_valid        (bank_b_valid[4]),
@@ -836,7 +895,7 @@ module emc_top
     .ar_row         (bank_ar_row[5]),
     .ar_credit      (bank_ar_credit[5]),
     .r_valid        (bank_r_valid[5]),
-    .r_data         (bank_r_data[1]),
+    .r_data         (bank_r_data[2]),
     .r_resp         (bank_r_resp[5]),
     .r_last         (bank_r_last[5]),
     .b_valid        (bank_b_valid[5]),
@@ -887,7 +946,7 @@ module emc_top
     .ar_row         (bank_ar_row[6]),
     .ar_credit      (bank_ar_credit[6]),
     .r_valid        (bank_r_valid[6]),
-    .r_data         (bank_r_data[1]),
+    .r_data         (bank_r_data[3]),
     .r_resp         (bank_r_resp[6]),
     .r_last         (bank_r_last[6]),
     .b_valid        (bank_b_valid[6]),
@@ -938,7 +997,7 @@ module emc_top
     .ar_row         (bank_ar_row[7]),
     .ar_credit      (bank_ar_credit[7]),
     .r_valid        (bank_r_valid[7]),
-    .r_data         (bank_r_data[1]),
+    .r_data         (bank_r_data[3]),
     .r_resp         (bank_r_resp[7]),
     .r_last         (bank_r_last[7]),
     .b_valid        (bank_b_valid[7]),
@@ -1085,6 +1144,7 @@ module emc_top
     emc_axi_merge #(
       .FIRST_BANK     (h * HALF),
       .PORTS          (HALF),
+      .FAR_PAIR       (h == 0 ? 0 : 1),
       .AW_OUT_CREDITS (AXI_CHAIN_DEPTH),
       .W_OUT_CREDITS  (AXI_CHAIN_DEPTH),
       .AR_OUT_CREDITS (AXI_CHAIN_DEPTH)
@@ -1103,7 +1163,7 @@ module emc_top
       .ar_row        (bank_ar_row[h*HALF +: HALF]),
       .ar_credit     (bank_ar_credit[h*HALF +: HALF]),
       .r_valid       (bank_r_valid[h*HALF +: HALF]),
-      .r_data        (bank_r_data[h]),
+      .r_data        (bank_r_data[2*h +: 2]),
       .r_resp        (bank_r_resp[h*HALF +: HALF]),
       .r_last        (bank_r_last[h*HALF +: HALF]),
       .b_valid       (bank_b_valid[h*HALF +: HALF]),
