@@ -17,6 +17,8 @@ OPENROAD ?= openroad
 
 FLOW_BLOCKS := emc_bank emc_top
 FLOW_LIBRARY := $(sort $(wildcard $(FLOW_ROOT)/flow/lib/*.tcl))
+# relative names, so that a build folder can move between checkouts
+FLOW_LIBRARY_FILES := $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_LIBRARY))
 
 # What the checks and the equivalence proof read: the bank through global
 # placement, its DEF and its netlist
@@ -57,7 +59,7 @@ define stage_rules
 $(BUILD)/$(1)/$(2).sum: FORCE $(if $(filter -,$(3)),$(NETLIST_$(1)) $(SETUP_INPUTS_$(1)),| $(BUILD)/$(1)/$(3).odb)
 	@mkdir -p $$(@D)/logs
 	@{ $(if $(filter -,$(3)),sha256sum $(NETLIST_$(1)) $(SETUP_INPUTS_$(1));,cat $(BUILD)/$(1)/$(3).sum;) \
-	  sha256sum flow/$(1)/$(4).tcl flow/$(1)/settings.tcl $(FLOW_LIBRARY) tools/pnr.mk $(SDC_$(1)) $(wildcard constraints/$(1)*.sdc); \
+	  sha256sum flow/$(1)/$(4).tcl flow/$(1)/settings.tcl $(FLOW_LIBRARY_FILES) tools/pnr.mk $(SDC_$(1)) $(wildcard constraints/$(1)*.sdc); \
 	  echo $(NETLIST_$(1)) $(SDC_$(1)); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) $(2) has new inputs"; fi
 
