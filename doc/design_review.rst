@@ -270,7 +270,8 @@ buses and on the AXI read data (``runs/top_fences.rst``). The change splits
 the near relay into a west relay for banks 0 to 3 and a middle relay for
 bank 4, which also feeds the far relay for banks 5 to 7, and gives the read
 data of the pair of banks farther from the port in each AXI half one more
-register between those two banks. It was reviewed like the plan, by a
+register between those two banks. The relays were later given a copy of
+their registers for each bank (see P-2). It was reviewed like the plan, by a
 reviewer given only the requirements, the plan and the change, with the pin
 positions of the wider outline. Findings P-3 and P-4 concern parts that the
 change does not touch.
@@ -289,29 +290,34 @@ change does not touch.
        registers, which feed the input stage's credit counters at about
        x = 800 um, would be at least 423 um from them.
      - high
-     - The return registers belong to the far relay in the RTL but are placed
-       apart from its request registers, over bank 5 at x = 1,150 um, between
-       the far stations and the input stage. Returns keep their two cycles.
-     - the flow's table of fixed register blocks, top timing
+     - The return registers belong to the far relay in the RTL but are
+       placed apart from its request registers, between the far stations and
+       the input stage. They carry single bits with little logic, and none of
+       their paths is among the failing paths of top run R7b.
+     - top timing of the return paths
    * - P-2
      - Over banks 1 and 2, as the plan first said, the west relay is 408 to
        511 um from bank 3's data pins or from the input stage.
      - low
-     - The relay stands at x = 470 to 510 um, at most about 340 um from the
-       input stage and from the data pins of banks 0 and 3.
-     - the flow's table of fixed register blocks
+     - The placer put a relay register that drives several banks next to its
+       driver, so the west relay stood by the input stage and missed by
+       56.6 ps in top run R7b, and fixed in place it crowded the stations of
+       banks 0 to 3. Each relay now registers each bank's fields and beats in
+       a copy of its own, which the placer puts along that bank's way. No
+       relay path to banks 0 to 4 fails in run R13a.
+     - top timing of the relay paths
    * - P-3
      - Bank 0's response takes three hops from its station to the output
        FIFO in the north-east corner. With the station over bank 0 they
        average at least 457 um. The plan's latency table also gave 13 cycles
        to bank 4, whose response shares the path of bank 5.
      - high
-     - Bank 0's station stands at x = 430 um, the chain queues of the middle
-       and east merge stages at about 830 and 1,215 um and the output FIFO at
-       1,600 um, so every hop is about 400 um. The latency table now gives
-       each bank its figure, 12 cycles at banks 4, 6 and 7 and 13 elsewhere,
-       which ``test=latency`` measures.
-     - the flow's table of fixed register blocks, ``test=latency``
+     - The station of bank 0 stands east of its bank, beside the west merge,
+       so the hops to the FIFO stay near 400 um and the hop from the bank
+       grows instead. Open: that hop misses by 40.1 ps in top run R7b. The
+       latency table now gives each bank its figure, 12 cycles at banks 4, 6
+       and 7 and 13 elsewhere, which ``test=latency`` measures.
+     - top timing of the response paths, ``test=latency``
    * - P-4
      - The reset pipeline's quarter stages at x = 420 and 1,260 um are
        840 um apart, so one hop from the synchronizer is at least 420 um, and

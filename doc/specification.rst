@@ -132,15 +132,16 @@ Units of the top
        forwarding. A lookup or first beat is taken only while every bank has
        a spare credit of its kind, so no accepted request waits for a credit.
    * - west and middle relays
-     - north band, over bank 2 at x = 470 to 510 um, and over bank 4 at
-       x = 1,020 to 1,060 um
+     - north band, over bank 2 at about x = 450 to 500 um, and over bank 4 at
+       about x = 1,000 to 1,060 um
      - Register the request, gradient, coefficient and flush fields and the
-       beat bus once. The west relay drives banks 0 to 3 directly, the middle
-       relay drives bank 4 and the far relay.
+       beat bus once, in a copy for each bank, which loads only that bank's
+       beats and pairs. The west relay drives banks 0 to 3 directly, the
+       middle relay drives bank 4 and the far relay.
    * - far relay
-     - north band, over bank 6 at x = 1,380 to 1,420 um, its return
-       registers over bank 5 at x = 1,150 um
-     - Registers the middle relay's fields for banks 5 to 7 once more and
+     - north band, over bank 6 at about x = 1,380 to 1,420 um, its return
+       registers between the far stations and the input stage
+     - Registers the middle relay's copies for banks 5 to 7 once more and
        drives those banks directly.
    * - bank stations
      - north band, over each bank
@@ -725,8 +726,12 @@ On a strip of about 1,680 um the longest paths are these.
      - about 830 um
      - 3, through the reset pipeline
 
-Placement has not yet held every register where these hops assume, and the
-top misses 1.0 GHz at placement (``runs/top_placement.rst``).
+Placement does not yet hold every register where these hops assume. The
+placer puts a register that drives several banks next to its single driver,
+so the west relay stands by the input stage and the far relay over bank 5,
+and the stations of banks 0 to 3 stand together beside the west merge. On
+the global routes the top then misses 1.0 GHz by about 57 ps on these hops
+(``runs/top_relays.rst``).
 
 Clocks
 ------

@@ -9,38 +9,35 @@ module emc_relay
   input  logic                         clk,
   input  logic                         scan_en,
 
-  // dispatch from the input stage
-  input  logic [PORTS-1:0]             in_lk_valid,
-  input  logic [BANK_ROW_W-1:0]        in_lk_row,
-  input  logic [REQ_TAG_W-1:0]         in_lk_tag,
-  input  logic [PORTS-1:0]             in_gb_valid,
-  input  logic                         in_gb_first,
-  input  logic                         in_gb_last,
-  input  logic [BANK_ROW_W-1:0]        in_gb_row,
-  input  logic                         in_gb_epoch,
-  input  logic                         in_cfg_valid,
-  input  logic                         in_cfg_slot,
-  input  logic                         in_flush_start,
+  // dispatch from the input stage or the relay before, a copy for each bank
+  input  logic [PORTS-1:0]                  in_lk_valid,
+  input  logic [PORTS-1:0][BANK_ROW_W-1:0]  in_lk_row,
+  input  logic [PORTS-1:0][REQ_TAG_W-1:0]   in_lk_tag,
+  input  logic [PORTS-1:0]                  in_gb_valid,
+  input  logic [PORTS-1:0]                  in_gb_first,
+  input  logic [PORTS-1:0]                  in_gb_last,
+  input  logic [PORTS-1:0][BANK_ROW_W-1:0]  in_gb_row,
+  input  logic [PORTS-1:0]                  in_gb_epoch,
+  input  logic [PORTS-1:0]                  in_cfg_valid,
+  input  logic [PORTS-1:0]                  in_cfg_slot,
+  input  logic [PORTS-1:0]                  in_flush_start,
 
-  // beat bus, which also carries the pair, and when it moves
-  input  logic                         in_data_load,
-  input  logic [BEAT_W-1:0]            in_gb_data,
+  // beat bus, which also carries the pair
+  input  logic [PORTS-1:0][BEAT_W-1:0]      in_gb_data,
 
-  // request fields to the banks or their stations
-  output logic [PORTS-1:0]             lk_valid,
-  output logic [BANK_ROW_W-1:0]        lk_row,
-  output logic [REQ_TAG_W-1:0]         lk_tag,
-  output logic [PORTS-1:0]             gb_valid,
-  output logic                         gb_first,
-  output logic                         gb_last,
-  output logic [BANK_ROW_W-1:0]        gb_row,
-  output logic                         gb_epoch,
-  output logic                         cfg_valid,
-  output logic                         cfg_slot,
-  output logic                         flush_start,
-
-  // beat bus to the banks
-  output logic [BEAT_W-1:0]            gb_data,
+  // request fields and beat bus to the banks or the next relay
+  output logic [PORTS-1:0]                  lk_valid,
+  output logic [PORTS-1:0][BANK_ROW_W-1:0]  lk_row,
+  output logic [PORTS-1:0][REQ_TAG_W-1:0]   lk_tag,
+  output logic [PORTS-1:0]                  gb_valid,
+  output logic [PORTS-1:0]                  gb_first,
+  output logic [PORTS-1:0]                  gb_last,
+  output logic [PORTS-1:0][BANK_ROW_W-1:0]  gb_row,
+  output logic [PORTS-1:0]                  gb_epoch,
+  output logic [PORTS-1:0]                  cfg_valid,
+  output logic [PORTS-1:0]                  cfg_slot,
+  output logic [PORTS-1:0]                  flush_start,
+  output logic [PORTS-1:0][BEAT_W-1:0]      gb_data,
 
   // returns from the stations
   input  logic [RETURNS-1:0]           in_lk_credit,
@@ -65,57 +62,60 @@ module emc_relay
 
   localparam int SUM_W = $clog2(RETURNS + 1);
 
-  // Register the request fields. None needs a reset, because the input
-  // stage holds the dispatch at zero for as long as the reset lasts. The
-  // rows, the tag and the flags are held inverted, so a bank takes them
-  // without an inverter behind the kit's inverting flops.
-  logic [BANK_ROW_W-1:0] lk_row_n;
-  logic [REQ_TAG_W-1:0]  lk_tag_n;
-  logic                  gb_first_n;
-  logic                  gb_last_n;
-  logic [BANK_ROW_W-1:0] gb_row_n;
-  logic                  gb_epoch_n;
-  logic                  cfg_slot_n;
+  // Register each bank's request fields and beat bus in a copy of its own.
+  // Each copy then drives one wire to one bank, which the placer can put
+  // anywhere along the way, and the bus of a bank switches only for its
+  // own beats. None needs a reset, because the input stage holds the
+  // dispatch at zero for as long as the reset lasts. The rows, the tag, the
+  // flags and the beats are held inverted, so a bank takes them without an
+  // inverter behind the kit's inverting flops.
+  for (genvar k = 0; k < PORTS; k++) begin : g_port
+    logic [BANK_ROW_W-1:0] lk_row_n;
+    logic [REQ_TAG_W-1:0]  lk_tag_n;
+    logic                  gb_first_n;
+    logic                  gb_last_n;
+    logic [BANK_ROW_W-1:0] gb_row_n;
+    logic                  gb_epoch_n;
+    logic                  cfg_slot_n;
+    logic                  data_clk;
+    logic [BEAT_W-1:0]     data_n;
 
-  always_ff @(posedge clk) begin
-    lk_valid <= in_lk_valid;
-    gb_valid <= in_gb_valid;
-    cfg_valid <= in_cfg_valid;
-    flush_start <= in_flush_start;
-    lk_row_n <= ~in_lk_row;
-    lk_tag_n <= ~in_lk_tag;
-    gb_first_n <= ~in_gb_first;
-    gb_last_n <= ~in_gb_last;
-    gb_row_n <= ~in_gb_row;
-    gb_epoch_n <= ~in_gb_epoch;
-    cfg_slot_n <= ~in_cfg_slot;
+    always_ff @(posedge clk) begin
+      lk_valid[k] <= in_lk_valid[k];
+      gb_valid[k] <= in_gb_valid[k];
+      cfg_valid[k] <= in_cfg_valid[k];
+      flush_start[k] <= in_flush_start[k];
+      lk_row_n <= ~in_lk_row[k];
+      lk_tag_n <= ~in_lk_tag[k];
+      gb_first_n <= ~in_gb_first[k];
+      gb_last_n <= ~in_gb_last[k];
+      gb_row_n <= ~in_gb_row[k];
+      gb_epoch_n <= ~in_gb_epoch[k];
+      cfg_slot_n <= ~in_cfg_slot[k];
+    end
+
+    assign lk_row[k] = ~lk_row_n;
+    assign lk_tag[k] = ~lk_tag_n;
+    assign gb_first[k] = ~gb_first_n;
+    assign gb_last[k] = ~gb_last_n;
+    assign gb_row[k] = ~gb_row_n;
+    assign gb_epoch[k] = ~gb_epoch_n;
+    assign cfg_slot[k] = ~cfg_slot_n;
+
+    // load the beat bus with the bank's beats and pairs only
+    emc_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (in_gb_valid[k] || in_cfg_valid[k]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data_n <= ~in_gb_data[k];
+    end
+
+    assign gb_data[k] = ~data_n;
   end
-
-  assign lk_row = ~lk_row_n;
-  assign lk_tag = ~lk_tag_n;
-  assign gb_first = ~gb_first_n;
-  assign gb_last = ~gb_last_n;
-  assign gb_row = ~gb_row_n;
-  assign gb_epoch = ~gb_epoch_n;
-  assign cfg_slot = ~cfg_slot_n;
-
-  // Register the beat bus under a clock gate, inverted, so the banks take
-  // every bit without an inverter behind the kit's inverting flops.
-  logic              data_clk;
-  logic [BEAT_W-1:0] data_n;
-
-  emc_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (in_data_load),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    data_n <= ~in_gb_data;
-  end
-
-  assign gb_data = ~data_n;
 
   // sum the events
   function automatic logic [SUM_W-1:0] ones(input logic [RETURNS-1:0] bits);

@@ -301,23 +301,32 @@ module emc_top
   localparam int FAR_FIRST = MIDDLE_BANK + 1;
   localparam int FAR_RELAY_BANKS = BANKS - FAR_FIRST;
 
-  // request fields of the west (0), middle (1) and far (2) relays
-  logic [2:0][BANK_ROW_W-1:0]         relay_lk_row;
-  logic [2:0][REQ_TAG_W-1:0]          relay_lk_tag;
-  logic [2:0]                         relay_gb_first;
-  logic [2:0]                         relay_gb_last;
-  logic [2:0][BANK_ROW_W-1:0]         relay_gb_row;
-  logic [2:0]                         relay_gb_epoch;
-  logic [2:0][BEAT_W-1:0]             relay_gb_data;
-  logic [2:0]                         relay_cfg_valid;
-  logic [2:0]                         relay_cfg_slot;
-  logic [2:0]                         relay_flush_start;
-  logic [WEST_RELAY_BANKS-1:0]        west_lk_valid;
-  logic [WEST_RELAY_BANKS-1:0]        west_gb_valid;
-  logic [BANKS-1:MIDDLE_BANK]         middle_lk_valid;
-  logic [BANKS-1:MIDDLE_BANK]         middle_gb_valid;
-  logic [BANKS-1:FAR_FIRST]           far_lk_valid;
-  logic [BANKS-1:FAR_FIRST]           far_gb_valid;
+  // request fields and beat bus of each bank from its relay, and those of
+  // the far banks from the middle relay on their way to the far relay
+  logic [BANKS-1:0]                   bank_lk_valid;
+  logic [BANKS-1:0][BANK_ROW_W-1:0]   bank_lk_row;
+  logic [BANKS-1:0][REQ_TAG_W-1:0]    bank_lk_tag;
+  logic [BANKS-1:0]                   bank_gb_valid;
+  logic [BANKS-1:0]                   bank_gb_first;
+  logic [BANKS-1:0]                   bank_gb_last;
+  logic [BANKS-1:0][BANK_ROW_W-1:0]   bank_gb_row;
+  logic [BANKS-1:0]                   bank_gb_epoch;
+  logic [BANKS-1:0]                   bank_cfg_valid;
+  logic [BANKS-1:0]                   bank_cfg_slot;
+  logic [BANKS-1:0]                   bank_flush_start;
+  logic [BANKS-1:0][BEAT_W-1:0]       bank_gb_data;
+  logic [BANKS-1:FAR_FIRST]                  far_lk_valid;
+  logic [BANKS-1:FAR_FIRST][BANK_ROW_W-1:0]  far_lk_row;
+  logic [BANKS-1:FAR_FIRST][REQ_TAG_W-1:0]   far_lk_tag;
+  logic [BANKS-1:FAR_FIRST]                  far_gb_valid;
+  logic [BANKS-1:FAR_FIRST]                  far_gb_first;
+  logic [BANKS-1:FAR_FIRST]                  far_gb_last;
+  logic [BANKS-1:FAR_FIRST][BANK_ROW_W-1:0]  far_gb_row;
+  logic [BANKS-1:FAR_FIRST]                  far_gb_epoch;
+  logic [BANKS-1:FAR_FIRST]                  far_cfg_valid;
+  logic [BANKS-1:FAR_FIRST]                  far_cfg_slot;
+  logic [BANKS-1:FAR_FIRST]                  far_flush_start;
+  logic [BANKS-1:FAR_FIRST][BEAT_W-1:0]      far_gb_data;
   logic [BANKS-1:0]                   station_lk_credit;
   logic [BANKS-1:0]                   station_gb_credit;
   logic [BANKS-1:0][1:0]              station_epoch_busy;
@@ -341,30 +350,29 @@ module emc_top
     .clk             (core_clk),
     .scan_en         (scan_en),
     .in_lk_valid     (disp_lk_valid[WEST_RELAY_BANKS-1:0]),
-    .in_lk_row       (disp_lk_row),
-    .in_lk_tag       (disp_lk_tag),
+    .in_lk_row       ({WEST_RELAY_BANKS{disp_lk_row}}),
+    .in_lk_tag       ({WEST_RELAY_BANKS{disp_lk_tag}}),
     .in_gb_valid     (disp_gb_valid[WEST_RELAY_BANKS-1:0]),
-    .in_gb_first     (disp_gb_first),
-    .in_gb_last      (disp_gb_last),
-    .in_gb_row       (disp_gb_row),
-    .in_gb_epoch     (disp_gb_epoch),
-    .in_cfg_valid    (disp_cfg_valid),
-    .in_cfg_slot     (disp_cfg_slot),
-    .in_flush_start  (disp_flush_start),
-    .in_data_load    ((|disp_gb_valid[WEST_RELAY_BANKS-1:0]) || disp_cfg_valid),
-    .in_gb_data      (disp_gb_data),
-    .lk_valid        (west_lk_valid),
-    .lk_row          (relay_lk_row[0]),
-    .lk_tag          (relay_lk_tag[0]),
-    .gb_valid        (west_gb_valid),
-    .gb_first        (relay_gb_first[0]),
-    .gb_last         (relay_gb_last[0]),
-    .gb_row          (relay_gb_row[0]),
-    .gb_epoch        (relay_gb_epoch[0]),
-    .cfg_valid       (relay_cfg_valid[0]),
-    .cfg_slot        (relay_cfg_slot[0]),
-    .flush_start     (relay_flush_start[0]),
-    .gb_data         (relay_gb_data[0]),
+    .in_gb_first     ({WEST_RELAY_BANKS{disp_gb_first}}),
+    .in_gb_last      ({WEST_RELAY_BANKS{disp_gb_last}}),
+    .in_gb_row       ({WEST_RELAY_BANKS{disp_gb_row}}),
+    .in_gb_epoch     ({WEST_RELAY_BANKS{disp_gb_epoch}}),
+    .in_cfg_valid    ({WEST_RELAY_BANKS{disp_cfg_valid}}),
+    .in_cfg_slot     ({WEST_RELAY_BANKS{disp_cfg_slot}}),
+    .in_flush_start  ({WEST_RELAY_BANKS{disp_flush_start}}),
+    .in_gb_data      ({WEST_RELAY_BANKS{disp_gb_data}}),
+    .lk_valid        (bank_lk_valid[WEST_RELAY_BANKS-1:0]),
+    .lk_row          (bank_lk_row[WEST_RELAY_BANKS-1:0]),
+    .lk_tag          (bank_lk_tag[WEST_RELAY_BANKS-1:0]),
+    .gb_valid        (bank_gb_valid[WEST_RELAY_BANKS-1:0]),
+    .gb_first        (bank_gb_first[WEST_RELAY_BANKS-1:0]),
+    .gb_last         (bank_gb_last[WEST_RELAY_BANKS-1:0]),
+    .gb_row          (bank_gb_row[WEST_RELAY_BANKS-1:0]),
+    .gb_epoch        (bank_gb_epoch[WEST_RELAY_BANKS-1:0]),
+    .cfg_valid       (bank_cfg_valid[WEST_RELAY_BANKS-1:0]),
+    .cfg_slot        (bank_cfg_slot[WEST_RELAY_BANKS-1:0]),
+    .flush_start     (bank_flush_start[WEST_RELAY_BANKS-1:0]),
+    .gb_data         (bank_gb_data[WEST_RELAY_BANKS-1:0]),
     .in_lk_credit    (station_lk_credit[WEST_RELAY_BANKS-1:0]),
     .in_gb_credit    (station_gb_credit[WEST_RELAY_BANKS-1:0]),
     .in_epoch_busy   (station_epoch_busy[WEST_RELAY_BANKS-1:0]),
@@ -393,30 +401,29 @@ module emc_top
     .clk             (core_clk),
     .scan_en         (scan_en),
     .in_lk_valid     (disp_lk_valid[BANKS-1:MIDDLE_BANK]),
-    .in_lk_row       (disp_lk_row),
-    .in_lk_tag       (disp_lk_tag),
+    .in_lk_row       ({BANKS - MIDDLE_BANK{disp_lk_row}}),
+    .in_lk_tag       ({BANKS - MIDDLE_BANK{disp_lk_tag}}),
     .in_gb_valid     (disp_gb_valid[BANKS-1:MIDDLE_BANK]),
-    .in_gb_first     (disp_gb_first),
-    .in_gb_last      (disp_gb_last),
-    .in_gb_row       (disp_gb_row),
-    .in_gb_epoch     (disp_gb_epoch),
-    .in_cfg_valid    (disp_cfg_valid),
-    .in_cfg_slot     (disp_cfg_slot),
-    .in_flush_start  (disp_flush_start),
-    .in_data_load    ((|disp_gb_valid[BANKS-1:MIDDLE_BANK]) || disp_cfg_valid),
-    .in_gb_data      (disp_gb_data),
-    .lk_valid        (middle_lk_valid),
-    .lk_row          (relay_lk_row[1]),
-    .lk_tag          (relay_lk_tag[1]),
-    .gb_valid        (middle_gb_valid),
-    .gb_first        (relay_gb_first[1]),
-    .gb_last         (relay_gb_last[1]),
-    .gb_row          (relay_gb_row[1]),
-    .gb_epoch        (relay_gb_epoch[1]),
-    .cfg_valid       (relay_cfg_valid[1]),
-    .cfg_slot        (relay_cfg_slot[1]),
-    .flush_start     (relay_flush_start[1]),
-    .gb_data         (relay_gb_data[1]),
+    .in_gb_first     ({BANKS - MIDDLE_BANK{disp_gb_first}}),
+    .in_gb_last      ({BANKS - MIDDLE_BANK{disp_gb_last}}),
+    .in_gb_row       ({BANKS - MIDDLE_BANK{disp_gb_row}}),
+    .in_gb_epoch     ({BANKS - MIDDLE_BANK{disp_gb_epoch}}),
+    .in_cfg_valid    ({BANKS - MIDDLE_BANK{disp_cfg_valid}}),
+    .in_cfg_slot     ({BANKS - MIDDLE_BANK{disp_cfg_slot}}),
+    .in_flush_start  ({BANKS - MIDDLE_BANK{disp_flush_start}}),
+    .in_gb_data      ({BANKS - MIDDLE_BANK{disp_gb_data}}),
+    .lk_valid        ({far_lk_valid, bank_lk_valid[MIDDLE_BANK]}),
+    .lk_row          ({far_lk_row, bank_lk_row[MIDDLE_BANK]}),
+    .lk_tag          ({far_lk_tag, bank_lk_tag[MIDDLE_BANK]}),
+    .gb_valid        ({far_gb_valid, bank_gb_valid[MIDDLE_BANK]}),
+    .gb_first        ({far_gb_first, bank_gb_first[MIDDLE_BANK]}),
+    .gb_last         ({far_gb_last, bank_gb_last[MIDDLE_BANK]}),
+    .gb_row          ({far_gb_row, bank_gb_row[MIDDLE_BANK]}),
+    .gb_epoch        ({far_gb_epoch, bank_gb_epoch[MIDDLE_BANK]}),
+    .cfg_valid       ({far_cfg_valid, bank_cfg_valid[MIDDLE_BANK]}),
+    .cfg_slot        ({far_cfg_slot, bank_cfg_slot[MIDDLE_BANK]}),
+    .flush_start     ({far_flush_start, bank_flush_start[MIDDLE_BANK]}),
+    .gb_data         ({far_gb_data, bank_gb_data[MIDDLE_BANK]}),
     .in_lk_credit    (station_lk_credit[MIDDLE_BANK]),
     .in_gb_credit    (station_gb_credit[MIDDLE_BANK]),
     .in_epoch_busy   (station_epoch_busy[MIDDLE_BANK]),
@@ -440,31 +447,30 @@ module emc_top
   ) u_relay_far (
     .clk             (core_clk),
     .scan_en         (scan_en),
-    .in_lk_valid     (middle_lk_valid[BANKS-1:FAR_FIRST]),
-    .in_lk_row       (relay_lk_row[1]),
-    .in_lk_tag       (relay_lk_tag[1]),
-    .in_gb_valid     (middle_gb_valid[BANKS-1:FAR_FIRST]),
-    .in_gb_first     (relay_gb_first[1]),
-    .in_gb_last      (relay_gb_last[1]),
-    .in_gb_row       (relay_gb_row[1]),
-    .in_gb_epoch     (relay_gb_epoch[1]),
-    .in_cfg_valid    (relay_cfg_valid[1]),
-    .in_cfg_slot     (relay_cfg_slot[1]),
-    .in_flush_start  (relay_flush_start[1]),
-    .in_data_load    ((|middle_gb_valid[BANKS-1:FAR_FIRST]) || relay_cfg_valid[1]),
-    .in_gb_data      (relay_gb_data[1]),
-    .lk_valid        (far_lk_valid),
-    .lk_row          (relay_lk_row[2]),
-    .lk_tag          (relay_lk_tag[2]),
-    .gb_valid        (far_gb_valid),
-    .gb_first        (relay_gb_first[2]),
-    .gb_last         (relay_gb_last[2]),
-    .gb_row          (relay_gb_row[2]),
-    .gb_epoch        (relay_gb_epoch[2]),
-    .cfg_valid       (relay_cfg_valid[2]),
-    .cfg_slot        (relay_cfg_slot[2]),
-    .flush_start     (relay_flush_start[2]),
-    .gb_data         (relay_gb_data[2]),
+    .in_lk_valid     (far_lk_valid),
+    .in_lk_row       (far_lk_row),
+    .in_lk_tag       (far_lk_tag),
+    .in_gb_valid     (far_gb_valid),
+    .in_gb_first     (far_gb_first),
+    .in_gb_last      (far_gb_last),
+    .in_gb_row       (far_gb_row),
+    .in_gb_epoch     (far_gb_epoch),
+    .in_cfg_valid    (far_cfg_valid),
+    .in_cfg_slot     (far_cfg_slot),
+    .in_flush_start  (far_flush_start),
+    .in_gb_data      (far_gb_data),
+    .lk_valid        (bank_lk_valid[BANKS-1:FAR_FIRST]),
+    .lk_row          (bank_lk_row[BANKS-1:FAR_FIRST]),
+    .lk_tag          (bank_lk_tag[BANKS-1:FAR_FIRST]),
+    .gb_valid        (bank_gb_valid[BANKS-1:FAR_FIRST]),
+    .gb_first        (bank_gb_first[BANKS-1:FAR_FIRST]),
+    .gb_last         (bank_gb_last[BANKS-1:FAR_FIRST]),
+    .gb_row          (bank_gb_row[BANKS-1:FAR_FIRST]),
+    .gb_epoch        (bank_gb_epoch[BANKS-1:FAR_FIRST]),
+    .cfg_valid       (bank_cfg_valid[BANKS-1:FAR_FIRST]),
+    .cfg_slot        (bank_cfg_slot[BANKS-1:FAR_FIRST]),
+    .flush_start     (bank_flush_start[BANKS-1:FAR_FIRST]),
+    .gb_data         (bank_gb_data[BANKS-1:FAR_FIRST]),
     .in_lk_credit    (station_lk_credit[BANKS-1:FAR_FIRST]),
     .in_gb_credit    (station_gb_credit[BANKS-1:FAR_FIRST]),
     .in_epoch_busy   (station_epoch_busy[BANKS-1:FAR_FIRST]),
@@ -491,38 +497,6 @@ module emc_top
   assign ret_misses[2] = 3'(far_misses);
   assign ret_writebacks[2] = 3'(far_writebacks);
   assign ret_axi_errors[2] = 3'(far_axi_errors);
-
-  // request fields of each bank, from its relay
-  logic [BANKS-1:0]                  bank_lk_valid;
-  logic [BANKS-1:0][BANK_ROW_W-1:0]  bank_lk_row;
-  logic [BANKS-1:0][REQ_TAG_W-1:0]   bank_lk_tag;
-  logic [BANKS-1:0]                  bank_gb_valid;
-  logic [BANKS-1:0]                  bank_gb_first;
-  logic [BANKS-1:0]                  bank_gb_last;
-  logic [BANKS-1:0][BANK_ROW_W-1:0]  bank_gb_row;
-  logic [BANKS-1:0]                  bank_gb_epoch;
-  logic [BANKS-1:0]                  bank_cfg_valid;
-  logic [BANKS-1:0]                  bank_cfg_slot;
-  logic [BANKS-1:0]                  bank_flush_start;
-  logic [BANKS-1:0][BEAT_W-1:0]      bank_gb_data;
-
-  assign bank_lk_valid = {far_lk_valid, middle_lk_valid[MIDDLE_BANK], west_lk_valid};
-  assign bank_gb_valid = {far_gb_valid, middle_gb_valid[MIDDLE_BANK], west_gb_valid};
-
-  for (genvar b = 0; b < BANKS; b++) begin : g_bank_fields
-    localparam int G = (b < MIDDLE_BANK) ? 0 : (b == MIDDLE_BANK) ? 1 : 2;
-
-    assign bank_lk_row[b] = relay_lk_row[G];
-    assign bank_lk_tag[b] = relay_lk_tag[G];
-    assign bank_gb_first[b] = relay_gb_first[G];
-    assign bank_gb_last[b] = relay_gb_last[G];
-    assign bank_gb_row[b] = relay_gb_row[G];
-    assign bank_gb_epoch[b] = relay_gb_epoch[G];
-    assign bank_cfg_valid[b] = relay_cfg_valid[G];
-    assign bank_cfg_slot[b] = relay_cfg_slot[G];
-    assign bank_flush_start[b] = relay_flush_start[G];
-    assign bank_gb_data[b] = relay_gb_data[G];
-  end
 
   // stations, one above each bank
   logic [BANKS-1:0]                  bank_lk_credit;
