@@ -617,6 +617,72 @@ macros.
      - not routed
      - 353,476 to 355,073
      - `top_fences.rst`
+   * - R1
+     - top with three relays, views of bank run 15, seed 3
+     - ``171d3cc``
+     - route stage, stopped on overflow after repair
+     - +25.4 placed, +12.1 after the tree, -106.3 after repair
+     - -3,310.1
+     - -45.3
+     - 5,446, 5,482 after repair
+     - not routed
+     - 358,401, 76.8%
+     - `top_relays.rst`
+   * - R2 to R6b
+     - as R1, with registers fixed in blocks before placement
+     - ``171d3cc``
+     - placement to route stage
+     - -0.9 to +71.0 placed; -397.2 to -696.4 on global routes
+     -
+     -
+     - 22,079 to 203,851
+     - not routed
+     -
+     - `top_relays.rst`
+   * - R7b
+     - as R1, routability mode, density 0.45
+     - ``171d3cc``
+     - route stage, stopped on overflow after repair
+     - +55.0 placed, +9.7 after the tree, -56.7 after repair
+     - -1,061.2
+     - -5.2
+     - 3,599, 4,004 after repair
+     - not routed
+     - 358,321, 76.8%
+     - `top_relays.rst`
+   * - R7a, R7c to R12c
+     - as R7b with other seeds, densities or fixed relays, and the clock matched at the port from R11
+     - ``171d3cc``
+     - route stage, stopped after repair
+     - -45.3 to -291.8 after repair
+     - -1,018.9 to -85,675.2
+     - -5.2 to -47.7
+     - 1,133 to 8,880 after repair
+     - not routed
+     -
+     - `top_relays.rst`
+   * - R13a
+     - as R7b with a relay copy for each bank and the clock matched at the port; the flow of this commit
+     - ``89ae533``
+     - route stage, stopped on overflow and slack after repair
+     - +76.8 placed, +5.6 after the tree, -41.2 after repair
+     - -215.5
+     - -12.1
+     - 4,035 after repair
+     - not routed
+     - 359,894, 77.2%
+     - `top_relays.rst`
+   * - R13b to R15c
+     - as R13a with other seeds or densities, or the output FIFO fixed by its pins
+     - ``89ae533``
+     - route stage, stopped after repair
+     - -37.8 to -101.1 after repair
+     -
+     -
+     - 3,663 to 6,300 after repair
+     - not routed
+     -
+     - `top_relays.rst`
 
 Up to run 5 the top's WNS was set by the scan enable's paths into the ring
 clock's flops, which the constraints then bound by one core period (see

@@ -101,6 +101,80 @@ foreach iterm $bank_clocks {
   puts "clock: $name pin [lindex [split [string trim $text] \n] 0]"
 }
 
+# Mean clock arrival at the banks' pins and at a sample of the top's
+# registers, midway between early and late, at the slow corner
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    tee -variable text -quiet [list report_arrival -scene ss -digits 3 $pin]
+    if {![regexp { r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+      stage_fail "no clock arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc clock_offset {bank_pins register_pins} {
+  estimate_parasitics -placement
+  set offset [expr {[mean_arrival $register_pins] - [mean_arrival $bank_pins] - $::bank_clock_insertion}]
+  puts [format "clock: the top's registers stand %+.1f ps from the banks' registers" $offset]
+  return $offset
+}
+
+# Put count buffers in series between the port's net and the given loads.
+proc delay_clock_loads {name loads count} {
+  set block [ord::get_db_block]
+  set root [$block findInst clkspine_root]
+  set x [[$root getBBox] xMin]
+  set y [[$root getBBox] yMin]
+  set net [[$block findBTerm $::clock_port] getNet]
+  for {set index 1} {$index <= $count} {incr index} {
+    set net [spine_buffer "${name}_$index" $x $y $net]
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [[$block findInst "${name}_1"] findITerm A]
+}
+
+# Match the top's registers to the banks' registers, which the bank's view
+# puts bank_clock_insertion after its clock pin, by delaying the early side
+# at the port. The top's registers take their tree's whole latency, which
+# moved from 469 to 854 ps with the placement (runs/top_relays.rst).
+set bank_pins [lmap iterm $bank_clocks {get_pins [[$iterm getInst] getName]/$clock_port}]
+set register_pins {}
+set count 0
+set skip [concat $macro_masters $clock_gates $bank_master]
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  if {[lsearch -glob $skip [get_property [$pin instance] ref_name]] < 0 && [incr count] % 25 == 0} {
+    lappend register_pins $pin
+  }
+}
+set offset [clock_offset $bank_pins $register_pins]
+if {abs($offset) > $clock_match_tolerance} {
+  set port_net [[$block findBTerm $clock_port] getNet]
+  set spine_input [[$block findInst clkspine_root] findITerm A]
+  if {$offset > 0} {
+    set side spine
+    set loads [list $spine_input]
+  } else {
+    set side registers
+    set loads [lsearch -all -inline -not -exact [$port_net getITerms] $spine_input]
+  }
+  set first [delay_clock_loads clkdelay_${side}_a $loads 1]
+  set moved [expr {abs($offset - [clock_offset $bank_pins $register_pins])}]
+  set more [expr {$moved > 1.0 ? int(round((abs($offset) - $moved) / $moved)) : 0}]
+  if {$more > 0} {
+    delay_clock_loads clkdelay_${side}_b [list $first] $more
+    clock_offset $bank_pins $register_pins
+  }
+  set buffers [expr {$more + 1}]
+  puts [format "clock: the %s delayed by %d buffer%s of about %.1f ps" $side $buffers \
+    [expr {$buffers == 1 ? "" : "s"}] $moved]
+}
+
 # Repair setup, then hold at the fast corner, and legalize
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -10,10 +10,12 @@ stage_open 3_pdn
 scan_swap $scan_master_map scan_en
 global_connect
 
-# Place for timing from the start, then stitch the chains by that
-# placement. Placed for wire length alone, the input stage, the near relay
-# and the register block spread along half the strip.
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# Place for timing and routability from the start, then stitch the chains
+# by that placement. Placed for wire length alone, the input stage, the
+# relays and the register block spread along half the strip. Without the
+# routability mode the stations of banks 0 to 3 crowd the north band beside
+# the west merge.
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 scan_stitch $scan_chains $scan_masters $sync_first_stage
 
 # Legalize, so that the DEF read by the early checks is a legal placement

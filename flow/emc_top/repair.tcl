@@ -6,7 +6,7 @@ source flow/lib/report.tcl
 stage_open 4_global
 
 # Place again for timing from the stitched placement
-global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -incremental -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 
 # Repair slew, load and fanout, which also buffers the scan enable

@@ -103,8 +103,12 @@ set bank_chains {0 1 2 3}
 set sync_first_stage {sync_stage\[0\]}
 
 # Placement. The top's placed slack moves by up to 220 ps from seed to seed
-# (runs/top_retiming.rst), and seed 3 gave the best of five.
-set place_density 0.60
+# (runs/top_retiming.rst), and seed 3 gave the best of five. With the
+# placer's routability mode and a density of 0.45, the stations of banks 0
+# to 3 and the AXI merges spread, and the global route after repair went
+# from 5,482 of overflow and -106.3 ps (density 0.60, top run R1) to 4,004
+# and -56.7 ps (top run R7b, runs/top_relays.rst).
+set place_density 0.45
 set place_seed 3
 
 # Clock tree. The top's share of the budgets is 270 ps of insertion and
@@ -124,6 +128,11 @@ set clock_cluster_size 30
 set clock_cluster_diameter 50
 set clock_max_skew 25
 set clock_max_latency 270
+# The bank's view gives 215 to 272 ps from its clock pin to its registers
+# at SS. The top's registers are matched to the middle, within the
+# tolerance.
+set bank_clock_insertion 244
+set clock_match_tolerance 10
 set hold_margin 5
 
 # routing, with the kit's share of each layer kept back as in the bank.
