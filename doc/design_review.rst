@@ -314,7 +314,9 @@ change does not touch.
      - high
      - The station of bank 0 stands east of its bank, beside the west merge,
        so the hops to the FIFO stay near 400 um and the hop from the bank
-       grows instead. Open: that hop misses by 40.1 ps in top run R7b. The
+       grows instead. It missed by 40.1 ps in top run R7b and passes in run
+       R13a, where the FIFO, 250 um from its pins, misses on ``rsp_ready``
+       by 27.6 ps instead. The
        latency table now gives each bank its figure, 12 cycles at banks 4, 6
        and 7 and 13 elsewhere, which ``test=latency`` measures.
      - top timing of the response paths, ``test=latency``

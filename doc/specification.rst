@@ -727,11 +727,12 @@ On a strip of about 1,680 um the longest paths are these.
      - 3, through the reset pipeline
 
 Placement does not yet hold every register where these hops assume. The
-placer puts a register that drives several banks next to its single driver,
-so the west relay stands by the input stage and the far relay over bank 5,
-and the stations of banks 0 to 3 stand together beside the west merge. On
-the global routes the top then misses 1.0 GHz by about 57 ps on these hops
-(``runs/top_relays.rst``).
+relays keep a copy of their registers for each bank, because the placer
+puts a register that drives several banks next to its single driver. The
+stations of banks 0 to 3 stand together beside the west merge, over bank 2,
+and the output FIFO beside the east merge, about 250 um west of the
+response pins. On the global routes after repair the top misses 1.0 GHz by
+41.2 ps (``runs/top_relays.rst``).
 
 Clocks
 ------

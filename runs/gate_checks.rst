@@ -368,3 +368,20 @@ passed::
 
 The bank's shift took 4 s of simulation, the top's 54 s. The top has no
 routed netlist yet, so the checks of the final top remain to be run.
+
+Top with the relay copies
+-------------------------
+
+The top's RTL changed with the relays (``89ae533``), so both checks were
+run again on its netlist after the clock tree of top run R13a (``6_cts.v``,
+flow ``4df3b60``), with the routed bank of run 15 under it. Both passed::
+
+  scan: chain 3 length 27072: 27073 bits unloaded, 0 mismatches, pass
+  scan: chain 4 length 25957: 25958 bits unloaded, 0 mismatches, pass
+  scan: chain 5 length 194: 195 bits unloaded, 0 mismatches, pass
+  scan: PASS 6 chains shifted
+  xcheck: 0 of 14 core outputs unknown after core_clk edge 2
+  xcheck: PASS every control output known at every sample
+
+The top's core chain grew from 22,698 to 25,957 flops with the copies. The
+checks of the final top remain to be run.

@@ -13,17 +13,20 @@ sign-off command gave SIGNOFF PASS on the layout that the flow now builds
 (bank run 15, commit `a40f011`), as it did on the previous outline (run 14,
 commit `3c09cd2`). The present bank is wider and lower, so that the top's
 bands can be tall enough to route. The top has its clock tree but no routed
-layout: its route stage stops at the overflow limit, and its 256-bit buses
-from one register to four or five banks miss setup by up to 210 ps (see
-below).
+layout: its route stage stops at both of its limits, with 4,035 of overflow
+against 3,000 and -41.2 ps against -25 ps on the global routes after repair
+(top run R13a, see below).
 
 ![emc_bank after routing](doc/emc_bank_routed.png)
 
 The picture shows the routed bank of run 15 (RTL `657f8d5`, flow
 `8871279`): the eight data macros in a row across the middle from the west
 edge, the tag macros and the gradient queue north of it, and the spare width
-east of the row free of cells. The top after placement on the previous
-outline (top run 11) is in [doc/emc_top_placed.png](doc/emc_top_placed.png).
+east of the row free of cells. The top after placement (top run R13a, RTL
+`89ae533`, flow `4df3b60`) is in [doc/emc_top_placed.png](doc/emc_top_placed.png),
+with its cells gathered in the north band over banks 2, 4 and 6, where the
+stations and the response merges stand, and in the south band at the AXI
+port and the two AXI merges.
 
 ## Targets and results
 
@@ -34,25 +37,26 @@ outline (top run 11) is in [doc/emc_top_placed.png](doc/emc_top_placed.png).
 | gradient rows, sustained | one every 4 cycles | 4.00 | testbench `test=workload` |
 | SRAMs | 88 | 88 (11 a bank) | netlists |
 | cells, bank | about 27,000 | 43,528 (13,533 flops), `LANES` = 2 | synthesis, RTL `657f8d5`, [runs/size.rst](runs/size.rst) |
-| cells, top | about 15,000 | 39,901 | synthesis, RTL `98860c6` |
-| cells, all | about 231,000 | 388,125 | synthesis, RTL `657f8d5` and `98860c6` |
+| cells, top | about 15,000 | 44,471 | synthesis, RTL `89ae533` |
+| cells, all | about 231,000 | 392,695 | synthesis, RTL `657f8d5` and `89ae533` |
 | core clock, bank | 1.0 GHz at SS with OCV | sign-off setup +48.1 ps, hold +0.6 ps (run 15; flow +24.7 ps, +4.3 ps); +29.2 ps and +3.3 ps on run 14 | [runs/bank_signoff.rst](runs/bank_signoff.rst), [runs/outline_bank.rst](runs/outline_bank.rst) |
-| core clock, top | 1.0 GHz at SS with OCV | +20.0 ps at placement, -87.8 ps after the clock tree (top run 14a); -210.3 ps on global routes round the wider bank (run F0) (open) | [runs/top_clock_tree.rst](runs/top_clock_tree.rst), [runs/top_fences.rst](runs/top_fences.rst) |
+| core clock, top | 1.0 GHz at SS with OCV | +76.8 ps at placement, +5.6 ps after the clock tree, -41.2 ps (TNS -215.5 ps) on the global routes after repair (top run R13a); -210.3 ps before the relay change (run F0) (open) | [runs/top_relays.rst](runs/top_relays.rst), [runs/top_fences.rst](runs/top_fences.rst) |
 | strip | 6:1 | 6.00:1, 1,680.9 x 280.0 um (run 14: 6.03:1) | [runs/outline.rst](runs/outline.rst) |
 | bank utilization | 52% | 54.7% routed in runs 14 and 15 (`check-utilization` on run 14, within 3 points) | bank runs 14, 15 |
 | channels | at most 12 um | 12 um between banks; the top's bands are 34.56 and 30.24 um ([doc/design_review.rst](doc/design_review.rst)) | flow |
 | bank routing | to M5 | 0 router violations, 0 pins over the slew limit; sign-off DRC clean on 92 of 456 windows, LVS passes (run 14); the same for run 15, DRC clean on 88 of 440 windows | [runs/bank_signoff.rst](runs/bank_signoff.rst) |
-| top routing | to M7 | global route overflow 3,152 after repair, over the router's limit of 3,000 (run F0; 671,887 with the previous 10.8 um bands) (open) | [runs/top_fences.rst](runs/top_fences.rst), [runs/top_demand.rst](runs/top_demand.rst) |
-| clock insertion, skew | 595 ps, 100 ps over both levels with derates | bank 215.7 to 271.8 ps from its pin, 56.2 ps apart against its 25 ps share (`check-clock`); the top's tree reaches the bank pins at 319 to 365 ps and its own registers at 645 to 668 ps (open) | bank run 14, top run 14a |
+| top routing | to M7 | global route overflow 4,035 after repair, over the router's limit of 3,000 (top run R13a; 3,152 in run F0, 671,887 with the previous 10.8 um bands) (open) | [runs/top_relays.rst](runs/top_relays.rst), [runs/top_demand.rst](runs/top_demand.rst) |
+| clock insertion, skew | 595 ps, 100 ps over both levels with derates | bank 215.7 to 271.8 ps from its pin, 56.2 ps apart against its 25 ps share (`check-clock`); the top's spine reaches the bank pins at 353 to 403 ps and its tree the top's registers at 668 to 687 ps, the two matched at the port (open) | bank run 14, top run R13a |
 | uncertainty, port budgets, derates | as specified | in the constraints; `signoff run --early` passes both levels | CI |
 | SLVT share | at most 28% | 0.93% (routed bank, placed top) | `check-slvt`, [runs/target_checks.rst](runs/target_checks.rst) |
 | static IR drop | 3% per rail, 1.5% in the bank | bank 0.935% at 83.6 mW (run 14), 0.935% at 84.0 mW (run 15); top not routed | [runs/bank_signoff.rst](runs/bank_signoff.rst) |
-| scan chains | every chain shifts | 4 of 4 in the routed bank (run 15), 6 of 6 at the top after its first clock tree over the routed banks | [runs/gate_checks.rst](runs/gate_checks.rst) |
+| scan chains | every chain shifts | 4 of 4 in the routed bank (run 15), 6 of 6 at the top after its clock tree (top run R13a) over the routed banks | [runs/gate_checks.rst](runs/gate_checks.rst) |
 | control outputs after reset | never unknown | none unknown at either level | [runs/gate_checks.rst](runs/gate_checks.rst) |
-| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, bank 28 of 30 and 17 of 20 | CI run on `5fc674a`, and the bank's sign-off runs |
+| mutants | 26 of 30, 14 of 20 | top 26 of 30 and 18 of 20, bank 28 of 30 and 17 of 20 | CI run on `6d86947`, and the bank's sign-off runs |
 
 Figures from the testbench and the mutants come from the CI run on commit
-`5fc674a` (10 steps passed in 11.9 minutes). Slack, power and IR figures that
+`6d86947` (10 steps passed in 13.6 minutes). The hit latency is the worst
+over the eight banks, 12 cycles at banks 4, 6 and 7 and 13 at the others. Slack, power and IR figures that
 include an SRAM rest on typical-only views or the specification's macro
 power, so they are estimates. Sign-off figures of run 14 come from the whole run at commit
 `3c09cd2`, and those of run 15 from the whole run at commit `a40f011`.
@@ -70,15 +74,17 @@ SLVT share, utilization, flat timing), each seen to fail on a bad input.
 
 Open, each with its figure in `signoff/pending`:
 
-* the top's route stage stops at 3,152 of overflow against 3,000, and its
-  256-bit buses from the near relay and the AXI merges miss setup by up to
-  210 ps on the global routes, because one register feeds banks 400 to
-  700 um away; on this strip that needs a change of the top's register
-  stages ([runs/top_fences.rst](runs/top_fences.rst));
-* the top's clock tree reaches the bank pins at 319 to 365 ps against its
-  270 ps share and its own registers at 645 to 668 ps (top run 14a, on the
-  previous outline), and the bank's sinks lie 56.2 ps apart against a 25 ps
-  share (run 14), so both clock totals over the two levels are missed;
+* the top's route stage stops at 4,035 of overflow against 3,000 and at
+  -41.2 ps against -25 ps on the global routes after repair (top run R13a).
+  The relays now give each bank a register of its own, which took the worst
+  slack from -210.3 ps to -41.2 ps; the overflow sits round the stations of
+  banks 0 to 3 and the east AXI merge
+  ([runs/top_relays.rst](runs/top_relays.rst));
+* the top's tree reaches its registers at 668 to 687 ps, and its spine the
+  bank pins at 353 to 403 ps against its 270 ps share before the port delay
+  that matches the two (top run R13a), and the bank's sinks lie 56.2 ps apart
+  against a 25 ps share (run 14), so both clock totals over the two levels
+  are missed;
 * the cell counts are over the plan (see above);
 * RTL freeze, coverage in CI, and the B0 revision, which follows A0 sign-off.
 
