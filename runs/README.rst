@@ -672,8 +672,8 @@ macros.
      - not routed
      - 359,894, 77.2%
      - `top_relays.rst`
-   * - R13b to R15c
-     - as R13a with other seeds or densities, or the output FIFO fixed by its pins
+   * - R13b to R16c
+     - as R13a with other seeds, densities or routability settings, or the output FIFO fixed by its pins
      - ``89ae533``
      - route stage, stopped after repair
      - -37.8 to -101.1 after repair

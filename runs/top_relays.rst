@@ -336,6 +336,11 @@ Runs R15a to R15c tried the copies at a density of 0.35 (5,297 of overflow,
 one flop in six sites over 100 um (5,895, -90.9 ps). None came under either
 limit.
 
+Runs R16a to R16c gave the placer's routability mode more to do: the global
+router in place of its own estimate of congestion (R16a, the same placement
+and result as R13a), a lower target and a larger inflation of crowded cells
+(R16b, 5,119 of overflow and -103.4 ps), and both (R16c, the same as R16b).
+
 What the runs say
 -----------------
 
