@@ -15,9 +15,12 @@ How the runs were made
 ----------------------
 
 The top is the synthesis target's netlist of RTL ``171d3cc`` (41,154 cells,
-23,543 flops), placed at 4 threads with seed 3 unless the table says
-otherwise. The bank views are those written from the routed bank of run 15
-(``outline_bank.rst``). Run R1 is the flow of ``6122243`` unchanged. The
+23,543 flops) in runs R1 to R12c and of RTL ``89ae533`` (44,471 cells,
+26,151 flops) from run R13a on, placed at 4 threads with seed 3 unless the
+table says otherwise. The bank views are those written from the routed bank of run 15
+(``outline_bank.rst``). Run R1 is the flow of ``6122243`` unchanged, and run R13a is the flow of
+``4df3b60``, which the build folder of this repository repeats with the same
+figures. The
 later runs were each made in a build folder of their own from a copy of the
 flow with the change the table gives. All of them stop at the route stage,
 whose limits are an overflow of 3,000 and a slack of -25 ps.
@@ -272,14 +275,14 @@ flops (44,471 cells, 26,151 flops).
    * - R12a
      - ``171d3cc``
      - 0.35, 3
-     - +72.0, +9.8 (spine delayed)
+     - +93.3, +9.8 (spine delayed)
      - 1,641
      - -140.7, -15,184.8
      - -30.0
    * - R12b
      - ``171d3cc``
      - 0.40, 3
-     - +22.9, +2.1
+     - +44.1, +2.1
      - 1,595
      - -145.0, -14,217.3
      - -24.4
@@ -293,7 +296,7 @@ flops (44,471 cells, 26,151 flops).
    * - R13a
      - ``89ae533``
      - 0.45, 3
-     - +34.8, -6.8
+     - +56.1, -6.8
      - 4,035
      - -41.2, -215.5
      - -12.1
@@ -307,7 +310,7 @@ flops (44,471 cells, 26,151 flops).
    * - R13c
      - ``89ae533``
      - 0.45, 2
-     - +76.3, -6.7
+     - +97.4, -6.7
      - 4,904
      - -65.9, -273.9
      - -12.5
@@ -321,7 +324,7 @@ is::
   -15.7  axi_wready                -> u_axi_port ... u_w_queue ... u_icg
   -12.1  g_station[2] ... value[65] -> g_station[1] ... value[43]   (hold)
 
-The output FIFO stands beside the east merge, 300 to 360 um west of the
+The output FIFO stands beside the east merge, about 250 um west of the
 response pins whose ready reads it directly. Of the overflow of R13a, 2,878
 lies in the north band at x = 400 to 650 um, round the stations of banks 0
 to 3, and 497 in the south band at the east AXI merge.
@@ -356,8 +359,9 @@ gives run R13a: 4,035 of overflow and -41.2 ps after repair. The route stage
 still stops, on both limits.
 
 The overflow is local. It sits round the stations of banks 0 to 3 and the
-east AXI merge, and a lower density that spreads them brings it under the
-limit only at the cost of longer hops.
+east AXI merge. With the relays of ``171d3cc`` a lower density brought it
+under the limit at the cost of longer hops (R9c, R12a, R12b), and with the
+copies it did not (R13b, R15a).
 
 What was not checked
 --------------------
