@@ -144,7 +144,8 @@ Units of the top
      - Registers the middle relay's copies for banks 5 to 7 once more and
        drives those banks directly.
    * - bank stations
-     - north band, over each bank
+     - north band, near their banks, those of banks 0 to 3 together beside
+       the west merge
      - Register the bank's response beats, credits, events and status on the
        way back.
    * - response merge stages
