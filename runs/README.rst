@@ -672,14 +672,14 @@ macros.
      - not routed
      - 359,894, 77.2%
      - `top_relays.rst`
-   * - R13b to R16c
-     - as R13a with other seeds, densities or routability settings, or the output FIFO fixed by its pins
+   * - R13b to R17c
+     - as R13a with other seeds, densities, routability settings or cell padding, or the output FIFO fixed by its pins
      - ``89ae533``
      - route stage, stopped after repair
-     - -37.8 to -101.1 after repair
+     - -37.8 to -103.4 after repair
      -
      -
-     - 3,663 to 6,300 after repair
+     - 3,394 to 6,436 after repair
      - not routed
      -
      - `top_relays.rst`

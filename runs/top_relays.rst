@@ -344,6 +344,14 @@ router in place of its own estimate of congestion (R16a, the same placement
 and result as R13a), a lower target and a larger inflation of crowded cells
 (R16b, 5,119 of overflow and -103.4 ps), and both (R16c, the same as R16b).
 
+Runs R17a to R17c padded cells before both global placements, to thin the
+pins round the stations: one site on each side of every station cell
+(R17a, 3,394 of overflow, -50.3 ps, TNS -3,468.1 ps, hold -25.9 ps), two
+sites (R17b, 6,436 and -56.5 ps), and one site on each side of every cell
+(R17c, 5,976 and -47.6 ps). R17a comes nearest the overflow limit, but with
+a tenfold TNS and a hold miss of 25.9 ps, on one seed, so the flow does not
+take it.
+
 What the runs say
 -----------------
 
