@@ -389,3 +389,13 @@ judged. Flat timing judges setup and hold only. Recovery, removal, slew and
 the other checks of sign-off are not repeated, and ideal clocks never pass.
 The pass line of flat timing has not been seen, because no session has yet
 met both setup and hold.
+
+SLVT share with the relay copies
+--------------------------------
+
+``check-slvt`` was run again on the routed bank of run 15 and the top of run
+R13a after its clock tree (``6_cts.odb``), which is not its final layout::
+
+  slvt: emc_top 97479 cells, RVT 76343, LVT 19615, SLVT 1521 (1.56%), 22576 taps, fillers and decaps left out, 8 blocks
+  slvt: all levels 6609 SLVT of 565783 cells, 1.17%, limit 28%
+  check: slvt PASS

@@ -48,7 +48,7 @@ port and the two AXI merges.
 | top routing | to M7 | global route overflow 4,035 after repair, over the router's limit of 3,000 (top run R13a; 3,152 in run F0, 671,887 with the previous 10.8 um bands) (open) | [runs/top_relays.rst](runs/top_relays.rst), [runs/top_demand.rst](runs/top_demand.rst) |
 | clock insertion, skew | 595 ps, 100 ps over both levels with derates | bank 215.7 to 271.8 ps from its pin, 56.2 ps apart against its 25 ps share (`check-clock`); the top's spine reaches the bank pins at 353 to 403 ps and its tree the top's registers at 668 to 687 ps, the two matched at the port (open) | bank run 14, top run R13a |
 | uncertainty, port budgets, derates | as specified | in the constraints; `signoff run --early` passes both levels | CI |
-| SLVT share | at most 28% | 0.93% (routed bank, placed top) | `check-slvt`, [runs/target_checks.rst](runs/target_checks.rst) |
+| SLVT share | at most 28% | 1.17% (routed bank of run 15, top of run R13a after its clock tree) | `check-slvt`, [runs/target_checks.rst](runs/target_checks.rst) |
 | static IR drop | 3% per rail, 1.5% in the bank | bank 0.935% at 83.6 mW (run 14), 0.935% at 84.0 mW (run 15); top not routed | [runs/bank_signoff.rst](runs/bank_signoff.rst) |
 | scan chains | every chain shifts | 4 of 4 in the routed bank (run 15), 6 of 6 at the top after its clock tree (top run R13a) over the routed banks | [runs/gate_checks.rst](runs/gate_checks.rst) |
 | control outputs after reset | never unknown | none unknown at either level | [runs/gate_checks.rst](runs/gate_checks.rst) |
