@@ -8,8 +8,12 @@ PNR_TOOL ?= laypnr
 # the clock gates, which the bank needs to keep its insertion in budget.
 PNR_CLOCK_TREE_OPTIONS ?= -clone_clock_gates
 
+# Procedures of the top's routed stages that read the router's own wiring
+# check, handed over in FLOW_ROUTE_HOOKS
+PNR_ROUTE_HOOKS ?= tools/route_hooks.tcl
+
 # Run a flow script: $(call pnr_run,SCRIPT,LOG)
-pnr_run = FLOW_CLOCK_TREE_OPTIONS='$(PNR_CLOCK_TREE_OPTIONS)' $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit -log $(2) $(1)
+pnr_run = FLOW_CLOCK_TREE_OPTIONS='$(PNR_CLOCK_TREE_OPTIONS)' FLOW_ROUTE_HOOKS='$(PNR_ROUTE_HOOKS)' $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit -log $(2) $(1)
 
 # Messages that fail a stage: constraints that match nothing, and errors
 PNR_LOG_FAULTS = \[WARNING STA-[0-9]+\] .*(not found|does nothing)|\[ERROR 
