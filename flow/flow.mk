@@ -36,7 +36,7 @@ BANK_VIEWS := $(SETUP_INPUTS_emc_top) $(BANK_ABSTRACT)/emc_bank_tt.lib
 
 # Stage table: name, previous stage, script. Each level goes on through its
 # clock tree and routing to the final layout, which writes final.def,
-# final.v and final.spef. The bank repairs its routed layout on extracted
+# final.v and final.spef. Each level repairs its routed layout on extracted
 # wires before the final stage.
 FLOW_STAGES := \
   1_setup:-:setup \
@@ -48,7 +48,12 @@ FLOW_STAGES := \
   7_route:6_cts:route \
   8_final:7_route:final
 FLOW_STAGES_emc_bank := $(filter-out 8_final:%,$(FLOW_STAGES)) 7_eco:7_route:eco 8_final:7_eco:final
-FLOW_STAGES_emc_top := $(FLOW_STAGES)
+FLOW_STAGES_emc_top := $(FLOW_STAGES_emc_bank)
+
+# Further inputs of single stages: the router's hooks of the top's routed
+# stages
+STAGE_FILES_emc_top_7_eco := $(PNR_ROUTE_HOOKS)
+STAGE_FILES_emc_top_8_final := $(PNR_ROUTE_HOOKS)
 
 .PHONY: FORCE
 FORCE:
@@ -59,7 +64,7 @@ define stage_rules
 $(BUILD)/$(1)/$(2).sum: FORCE $(if $(filter -,$(3)),$(NETLIST_$(1)) $(SETUP_INPUTS_$(1)),| $(BUILD)/$(1)/$(3).odb)
 	@mkdir -p $$(@D)/logs
 	@{ $(if $(filter -,$(3)),sha256sum $(NETLIST_$(1)) $(SETUP_INPUTS_$(1));,cat $(BUILD)/$(1)/$(3).sum;) \
-	  sha256sum flow/$(1)/$(4).tcl flow/$(1)/settings.tcl $(FLOW_LIBRARY_FILES) tools/pnr.mk $(SDC_$(1)) $(wildcard constraints/$(1)*.sdc); \
+	  sha256sum flow/$(1)/$(4).tcl flow/$(1)/settings.tcl $(FLOW_LIBRARY_FILES) tools/pnr.mk $(SDC_$(1)) $(wildcard constraints/$(1)*.sdc) $(STAGE_FILES_$(1)_$(2)); \
 	  echo $(NETLIST_$(1)) $(SDC_$(1)); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) $(2) has new inputs"; fi
 

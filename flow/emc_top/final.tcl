@@ -4,18 +4,16 @@ source flow/emc_top/settings.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/route.tcl
+source $::env(FLOW_ROUTE_HOOKS)
 set ::clock_tree_built 1
-stage_open 7_route
+stage_open 7_eco
 set_propagated_clock [all_clocks]
 
 # Fill the rows and check the layout
 filler_placement $fill_masters
 global_connect
 check_placement
-set faults [check_wiring]
-if {$faults > 0} {
-  stage_fail "$faults wiring faults"
-}
+check_routed_wiring
 
 # Save the layout before extraction, which drops the router's patches
 stage_save_layout 8_final $build_dir/final.def $build_dir/final.v [concat $tap_master $fill_masters]
