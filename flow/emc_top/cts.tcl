@@ -5,6 +5,7 @@ source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/clock.tcl
+source flow/lib/scan.tcl
 stage_open 5_place
 
 # Estimate the tree's wires on the spine's layer
@@ -174,6 +175,133 @@ if {abs($offset) > $clock_match_tolerance} {
   puts [format "clock: the %s delayed by %d buffer%s of about %.1f ps" $side $buffers \
     [expr {$buffers == 1 ? "" : "s"}] $moved]
 }
+
+# Return the scan input that a net reaches, directly or through buffers
+proc next_scan_input {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return NULL
+}
+
+# Return the flops of a chain in order from its scan_in port
+proc chain_flops {index} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  while {[set si [next_scan_input $net]] ne "NULL"} {
+    set inst [$si getInst]
+    lappend flops $inst
+    if {[llength $flops] > 100000} {
+      stage_fail "chain $index does not end"
+    }
+    set net [[$inst findITerm QN] getNet]
+  }
+  return $flops
+}
+
+# Remove buffers and inverters left driving nothing, repeatedly, since a
+# removed one can leave its driver without loads
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      set loads 0
+      if {$net ne "NULL"} {
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+      }
+      if {$loads == 0} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+        set found 1
+      }
+    }
+  }
+  return $removed
+}
+
+# Stitch each chain again with the flops of one clock net next to each
+# other. Neighbours on different branches of the tree see the derates on
+# all of the branches that they do not share, and their shift paths then
+# missed hold by up to 100 ps at the fast corner: repair put 21,264 hold
+# buffers on scan inputs in run D1. The leaf nets are taken in nearest
+# neighbour order from the chain's scan_in pin, and the flops of each leaf
+# in nearest neighbour order from where the last leaf ended. Each chain
+# keeps its flops, so chains stay within one clock.
+proc stitch_by_leaf {indices first_stage_pattern} {
+  set block [ord::get_db_block]
+  foreach index $indices {
+    set leaves [dict create]
+    foreach inst [chain_flops $index] {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      lassign [$inst getLocation] x y
+      dict lappend leaves $leaf [list [$inst getName] $x $y]
+    }
+    set centres {}
+    dict for {leaf flops} $leaves {
+      set sx 0
+      set sy 0
+      foreach flop $flops {
+        set sx [expr {$sx + [lindex $flop 1]}]
+        set sy [expr {$sy + [lindex $flop 2]}]
+      }
+      lappend centres [list $leaf [expr {$sx / [llength $flops]}] [expr {$sy / [llength $flops]}]]
+    }
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    lassign [pin_centre $scan_in] x y
+    set order {}
+    foreach centre [nearest_neighbour_order $centres $x $y] {
+      set part [nearest_neighbour_order [dict get $leaves [lindex $centre 0]] $x $y]
+      set order [concat $order $part]
+      lassign [lindex $part end] name x y
+    }
+    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+      if {![regexp $first_stage_pattern [lindex $order $last 0]]} {
+        break
+      }
+    }
+    if {$last >= 0} {
+      set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    }
+    connect_chain $scan_in $scan_out $order
+    puts "scan: chain $index stitched again over [dict size $leaves] clock leaf nets, [llength $order] flops"
+  }
+  puts "scan: [remove_unloaded_buffers] buffers left without loads removed"
+}
+
+set top_chains {}
+foreach {index clock} $scan_chains {
+  lappend top_chains $index
+}
+stitch_by_leaf $top_chains $sync_first_stage
 
 # Repair setup, then hold at the fast corner, and legalize
 repair_timing -setup -setup_margin $setup_margin

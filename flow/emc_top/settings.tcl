@@ -138,16 +138,16 @@ set hold_margin 5
 # routing, with the kit's share of each layer kept back as in the bank.
 # Detailed routing starts only from a global route that the detailed router
 # can close, with setup nearly met. The limits were the bank's at first.
-# The top's route of run D1 had 4,035 of overflow, every crowded edge with
-# tracks left beyond the share kept back, and the detailed router closed it
-# with no violations in 12 rounds. Its -41.2 ps on the global routes came to
-# -30.1 ps on extracted wires, and one round of repair on the routed layout
-# met setup and hold.
+# Top runs D1 and S1 went on from 4,035 and 5,421 of overflow, every crowded
+# edge with tracks left beyond the share kept back, and the detailed router
+# closed both with no violations in 12 and 10 rounds. Their -41.2 and
+# -89.5 ps on the global routes came to -30.1 and -40.7 ps on extracted
+# wires, and one round of repair on the routed layout met setup and hold.
 set min_layer M2
 set route_reserve 0.25
 set route_setup_margin 10
-set route_overflow_limit 4500
-set route_slack_floor -50
+set route_overflow_limit 6000
+set route_slack_floor -100
 set route_violation_limit 0
 
 # repair on the routed layout, with the bank's margins
