@@ -100,6 +100,22 @@ lef = "build/emc_bank/abstract/emc_bank.lef"
 gds = "build/emc_bank/final.gds"
 lib = { slow = "build/emc_bank/abstract/emc_bank_ss.lib", typical = "build/emc_bank/abstract/emc_bank_tt.lib", fast = "build/emc_bank/abstract/emc_bank_ff.lib" }
 
+# AXI fields that a line transfer never varies
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
+  "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]",
+  "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]",
+  "axi_awaddr[4]", "axi_awaddr[5]", "axi_awaddr[6]", "axi_awaddr[7]",
+  "axi_arlen[0]", "axi_arlen[1]", "axi_arlen[2]", "axi_arlen[3]",
+  "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]",
+  "axi_awlen[0]", "axi_awlen[1]", "axi_awlen[2]", "axi_awlen[3]",
+  "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]",
+  "axi_arsize[0]", "axi_arsize[1]", "axi_arsize[2]", "axi_awsize[0]",
+  "axi_awsize[1]", "axi_awsize[2]", "axi_arburst[0]", "axi_arburst[1]",
+  "axi_awburst[0]", "axi_awburst[1]", "axi_arid[3]", "axi_awid[3]"]
+reason = "a line moves as one eight-beat INCR burst of 32-byte beats from a 256-byte aligned address, so the low eight address bits, the length, size and burst fields are fixed, and the ID's top bit is 0 because the ID carries the bank number in its low three bits (doc/integration.rst)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
