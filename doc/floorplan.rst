@@ -378,6 +378,14 @@ chain, and each band is ordered by nearest neighbour from its ``scan_in`` pin.
 No chain ends on the first stage of a synchronizer. The scan flop has only an
 inverted output, so every chain inverts at each flop.
 
+The top's chains are stitched again once its clock tree is built, with the
+flops of one clock leaf net next to each other: the leaf nets in nearest
+neighbour order from the chain's ``scan_in`` pin, and the flops of each leaf
+from where the last one ended. Two neighbours on one leaf share the whole
+tree, so their shift path carries no derate between branches, and hold
+repair of the shift paths then needs few buffers. Each chain keeps its
+flops.
+
 .. list-table::
    :header-rows: 1
 
@@ -428,8 +436,19 @@ change. Each stage saves a database, a DEF and a netlist under
    * - ``route-trial-emc_bank``
      - a global route of the placed bank with the kit's 25% of each layer kept
        back, its overflow, the crowded gcells and the slack on the routed wires
-   * - ``cts-emc_bank``
-     - the bank's clock tree, setup and hold repair
+   * - ``cts-BLOCK``
+     - the clock tree, setup and hold repair; at the top also the spine to
+       the banks and the chains stitched again by clock leaf
+   * - ``route-BLOCK``
+     - global routing, repair on the global routes and detailed routing; fails
+       on an overflow or a slack past the level's limits, or on a violation
+       left by the detailed router
+   * - ``eco-BLOCK``
+     - repair of slew, load, setup and hold on the extracted wires of the
+       routed layout, and a route of the changed nets
+   * - ``final-BLOCK``
+     - fillers, the wiring check, ``final.def``, ``final.v``, ``final.spef``
+       and the GDS
    * - ``abstract-emc_bank``
      - the bank's LEF and a timing view for each of the slow, typical and fast
        corners
@@ -437,7 +456,8 @@ change. Each stage saves a database, a DEF and a netlist under
      - the floorplan and scan check, on the bank after global placement or on
        either level after placement
    * - ``pictures``
-     - ``doc/emc_bank_placed.png`` and ``doc/emc_top_placed.png``
+     - ``doc/emc_bank_placed.png``, ``doc/emc_top_placed.png``,
+       ``doc/emc_bank_routed.png`` and ``doc/emc_top_routed.png``
 
 A stage fails on a constraint that matches nothing, on an error of the
 router, on a macro that is not fixed inside the core or that overlaps

@@ -821,7 +821,8 @@ Test
 ----
 
 Flops are swapped for scan flops after the floorplan and stitched by location
-after a first placement. Clock gates use ``emc_clock_gate``, a wrapper around
+after a first placement. The top's chains are stitched again by clock leaf
+after its clock tree. Clock gates use ``emc_clock_gate``, a wrapper around
 the kit's integrated clock gate, with ``scan_en`` on its test enable, so every
 gated register shifts.
 

@@ -168,7 +168,7 @@ doc/%_placed.png: $(BUILD)/%/5_place.odb scripts/layout_picture.tcl
 doc/%_routed.png: $(BUILD)/%/8_final.odb scripts/layout_picture.tcl
 	$(call picture,$(BUILD)/$*/final.def)
 
-pictures: doc/emc_bank_placed.png doc/emc_top_placed.png doc/emc_bank_routed.png
+pictures: doc/emc_bank_placed.png doc/emc_top_placed.png doc/emc_bank_routed.png doc/emc_top_routed.png
 .PHONY: pictures
 
 # Floorplan and scan targets: the bank at the stage that CI reaches, each

@@ -662,7 +662,7 @@ macros.
      -
      - `top_relays.rst`
    * - R13a
-     - as R7b with a relay copy for each bank and the clock matched at the port; the flow of this commit
+     - as R7b with a relay copy for each bank and the clock matched at the port; flow ``4df3b60``
      - ``89ae533``
      - route stage, stopped on overflow and slack after repair
      - +76.8 placed, +5.6 after the tree, -41.2 after repair
@@ -683,6 +683,39 @@ macros.
      - not routed
      -
      - `top_relays.rst`
+   * - D1
+     - top, R13a routed on past the stage's limits, with repair on the routed layout (flow ``43c1af7``)
+     - ``89ae533``
+     - final layout and GDS
+     - -41.2 after repair on global routes, -30.1 extracted, +3.4 after repair on the routed layout
+     - 0
+     - +2.1
+     - 4,035 after repair
+     - 0
+     - 360,316, 77.3%
+     - `top_route.rst`
+   * - R18, S1
+     - top, chains stitched again by clock leaf after the tree, flow ``9841cab``, in the build folder of this repository (R18) and in one of its own (S1)
+     - ``89ae533``
+     - final layout and GDS; whole sign-off run
+     - -89.5 after repair on global routes, -40.7 extracted, +6.5 after repair on the routed layout
+     - 0
+     - +0.6
+     - 5,421 after repair
+     - 0
+     - 358,609, 76.9%
+     - `top_route.rst`, `top_signoff.rst`
+   * - C1
+     - top, R18 with its registers hung on the spine by bank column
+     - ``89ae533``
+     - clock tree, stopped
+     - -38.8 after the tree
+     - -231.2
+     - +6.5
+     - not routed
+     - not routed
+     - 356,865, 76.5%
+     - `top_clock_tree.rst`
 
 Up to run 5 the top's WNS was set by the scan enable's paths into the ring
 clock's flops, which the constraints then bound by one core period (see

@@ -385,3 +385,17 @@ flow ``4df3b60``), with the routed bank of run 15 under it. Both passed::
 
 The top's core chain grew from 22,698 to 25,957 flops with the copies. The
 checks of the final top remain to be run.
+
+Final top
+---------
+
+Both checks were run on the final netlist of top run R18 (``final.v``, flow
+``9841cab``), whose chains were stitched again after the clock tree, with
+the routed bank of run 15 under it (``make scan-shift-emc_top
+xcheck-emc_top``). Both passed::
+
+  scan: chain 4 length 25957: 25958 bits unloaded, 0 mismatches, pass
+  scan: chain 5 length 194: 195 bits unloaded, 0 mismatches, pass
+  scan: PASS 6 chains shifted
+  xcheck: 0 of 14 core outputs unknown after core_clk edge 2
+  xcheck: PASS every control output known at every sample

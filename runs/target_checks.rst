@@ -399,3 +399,13 @@ R13a after its clock tree (``6_cts.odb``), which is not its final layout::
   slvt: emc_top 97479 cells, RVT 76343, LVT 19615, SLVT 1521 (1.56%), 22576 taps, fillers and decaps left out, 8 blocks
   slvt: all levels 6609 SLVT of 565783 cells, 1.17%, limit 28%
   check: slvt PASS
+
+SLVT share of the final layouts
+-------------------------------
+
+``check-slvt`` on the final layouts of bank run 15 and top run R18 (flow
+``9841cab``)::
+
+  slvt: emc_top 109919 cells, RVT 80844, LVT 27589, SLVT 1486 (1.35%), 3491362 taps, fillers and decaps left out, 8 blocks
+  slvt: all levels 6574 SLVT of 578223 cells, 1.14%, limit 28%
+  check: slvt PASS

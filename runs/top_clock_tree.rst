@@ -117,3 +117,42 @@ resistance, so a wider wire on the spine is the next step. Its effect shows
 only on routed or extracted wires, because the estimate after placement
 takes each layer at its default width, and the top has no routed layout
 yet.
+
+Registers hung on the spine (run C1, not taken)
+-----------------------------------------------
+
+Run C1 tried to take the top's registers off the tree that spans the strip
+from the clock pin. It started from the placement of run R18 (flow
+``9841cab``), built the spine first, and gave each bank column a root buffer
+beside its spine tap that took the clock pins of the top standing over that
+column. The tree builder was then given the eight root nets, and the gated
+clock nets behind the clock gates, as nets to build on. The port delay that
+had matched the two parts was left out, and each column was to get buffers
+ahead of its root where its registers stood early against its bank's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS, estimated wires
+     - R18
+     - C1
+   * - bank clock pins
+     - 353 to 403 ps
+     - 327 to 374 ps
+   * - the top's registers
+     - 668 to 687 ps
+     - 524 to 918 ps
+   * - the top's registers against the bank below them
+     - -6.8 ps, matched at the port
+     - +43 to +197 ps by column
+
+The bank pins came 26 to 29 ps earlier without the port delay, and the spine
+now also drives the column roots. The top's registers spread over 394 ps,
+because a tree built on named nets does not go on through the clock gates,
+so the trees behind the 1,000 or so gates were built each on its own and
+were not balanced against the column trees above them. Every column ended
+late against its bank, which a delay ahead of its root cannot mend. The run
+was stopped after the clock tree stage, and the flow keeps the tree of R18.
+Hanging the registers on the spine needs the gated trees balanced with their
+column, for example by building each column from its root with the gates
+under it, which the tree builder here does only from a clock's source.
