@@ -35,9 +35,9 @@ FLOORPLAN_CHECK_TARGET ?= check-emc_bank
 PLACED_DEF_emc_bank ?= build/emc_bank/5_place.def
 PLACED_NETLIST_emc_bank ?= build/emc_bank/5_place.v
 
-# Sources and testbench at each level, with mutants. Coverage joins at RTL
-# freeze.
-DESIGN_CHECKS ?= lock,design,bench,mutants
+# Sources and testbench at each level, with mutants, and coverage from RTL
+# freeze on
+DESIGN_CHECKS ?= lock,design,bench,mutants,coverage
 $(addprefix signoff-design-,$(LEVELS)): signoff-design-%:
 	$(SIGNOFF) signoff/$*.toml --only $(DESIGN_CHECKS)
 

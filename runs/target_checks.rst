@@ -409,3 +409,47 @@ SLVT share of the final layouts
   slvt: emc_top 109919 cells, RVT 80844, LVT 27589, SLVT 1486 (1.35%), 3491362 taps, fillers and decaps left out, 8 blocks
   slvt: all levels 6574 SLVT of 578223 cells, 1.14%, limit 28%
   check: slvt PASS
+
+Clock totals over both levels on the routed top
+-----------------------------------------------
+
+``check-clock`` on the final layouts of bank run 15 and top run R18 (flow
+``9841cab``), with the parasitics of each level's whole sign-off run::
+
+  clock: emc_top share: insertion 492.9 ps against 270 ps, skew 29.0 ps against 15 ps, nominal to the bank pins
+  clock: emc_top band match: own registers 625.0 to 684.9 ps, bank registers 682.5 to 768.4 ps, nominal
+  clock: total insertion 806.8 ps, limit 595 ps
+  clock: total skew 213.1 ps (latest late 806.8, earliest early 593.8), limit 100 ps
+  check: clock FAIL insertion 806.8 ps over 595 ps, skew 213.1 ps over 100 ps
+
+The spine reaches the bank pins at 473.1 to 492.9 ps nominal, about 100 ps
+later than the estimates of the clock stage, and the bank's sinks lie up to
+289 ps behind their pin. The top's own registers are matched to the banks'
+registers on those estimates, so on the extracted wires they stand 58 to
+84 ps early. Both totals miss by far. Runs C1, X1 and X2
+(``top_clock_tree.rst``) tried the next steps and were not taken.
+
+Flat timing of the routed top
+-----------------------------
+
+``make flat-timing`` on the same layouts and parasitics, the eight banks
+read by their instance paths (578,311 instances)::
+
+  flat-timing: func ss setup WNS -66.5 ps, TNS -5057.9 ps
+  flat-timing: func ss worst setup path rsp_ready to u_rsp_out.u_fifo.g_entry[2].g_gated.u_gate.u_icg/ENA, slack -66.5 ps
+  flat-timing: func ff hold WNS -37.0 ps, TNS -13373.6 ps
+  flat-timing: func ff worst hold path u_axi_port.u_w_queue.head_data_n[153]$_DFF_P_/QN to axi_wdata[153], slack -37.0 ps
+  check: flat-timing PASS (shift ss)
+  flat-timing: shift ff worst hold path u_axi_port.u_w_queue.head_data_n[153]$_DFF_P_/QN to axi_wdata[153], slack -37.0 ps
+  check: flat-timing FAIL in func-ss func-ff shift-ff
+
+Each session also reported 366 drivers without parasitics, under its 1%
+rule. The flat view times the port budgets from the mean clock arrival over
+all registers, the banks' included, which the routed clock puts about 60 ps
+later than the mean over the top's own registers that the top's sign-off
+uses. The output ports' hold (``axi_wdata``) and the input ports' setup
+(``rsp_ready`` into the output FIFO's gates) lose that much. The other hold
+misses at FF run from the west relay into bank 2 (-36.6 ps), where the top's
+registers, clocked early against the banks on the extracted wires, launch
+into the bank's registers. The bank's timing view, by which the top is
+repaired, does not show these misses, so they stay open.

@@ -156,3 +156,43 @@ was stopped after the clock tree stage, and the flow keeps the tree of R18.
 Hanging the registers on the spine needs the gated trees balanced with their
 column, for example by building each column from its root with the gates
 under it, which the tree builder here does only from a clock's source.
+
+A wide spine on the upper layers (runs X1 and X2, not taken)
+-------------------------------------------------------------
+
+On the sign-off parasitics of run R18 the spine reaches the bank pins at
+473 to 493 ps nominal (``target_checks.rst``), against 353 to 403 ps early
+to late on the estimates of the clock stage. Its wire lies on M6 as planned
+(2,502 um of its 2,710 um, from the final DEF), so the extracted wire is
+simply slower than the estimate. Run X1 gave the spine's nets a rule of triple width
+and double spacing on M6 and M7 and kept the clock's trunks on those two
+layers in the route stage. Run X2 also asked the tree builder for at most
+150 um between the cells of the register tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, SS, estimated wires
+     - R18
+     - X1
+     - X2
+   * - bank pins before the match
+     - about 353 to 403 ps less the port delay
+     - 290 to 327 ps
+     - 290 to 327 ps
+   * - the top's registers
+     - 668 to 687 ps
+     - 668 to 687 ps
+     - 668 to 687 ps
+   * - spine delayed at the port to match
+     - 3 buffers
+     - 6 buffers
+     - 6 buffers
+
+The wide spine came about 60 ps faster, but the top's registers did not move,
+so the match at the port gave the time back as delay. The bank's outputs
+into the stations then launched later, and the route stage of X1 stopped at
+6,142 of overflow and -122.6 ps (bank 0 to station 0) against its limits of
+6,000 and -100 ps. X2 left the register tree as it was. Neither is in the
+flow. The insertion over both levels is set by the top's register tree,
+which has to come down by about 120 ps before a faster spine helps.
