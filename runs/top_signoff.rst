@@ -85,3 +85,76 @@ netlist::
 
   OPEN  gatesim      11 of 12 items passed, 244 s
         error final/build: files.def: there is no file build/emc_top/final.def
+
+Sign-off of the routed top (run R18)
+------------------------------------
+
+Top run R18 (flow ``9841cab``, RTL ``89ae533``) is the first routed top, on
+the views of bank run 15 (``top_route.rst``). Its sign-off was made in two
+parts.
+
+A whole ``signoff run signoff/emc_top.toml -j 4 --record`` on commit
+``b6d86d2`` passed every check that it finished in its first 75 minutes::
+
+  PASS  size         2 of 2 items passed, 201 s
+  PASS  structure    7 of 7 items passed, 221 s
+  PASS  design       14 of 14 items passed, 233 s
+  PASS  bench        15 of 15 items passed, 336 s
+  PASS  equiv        6 of 6 items passed, 416 s
+  PASS  coverage     3 of 3 items passed, 436 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  rtl          6 of 6 items passed, 492 s
+  PASS  crossings    9 of 9 items passed, 2043 s
+  PASS  gatesim      22 of 22 items passed, 2083 s
+  PASS  mutants      2 of 2 items passed, 3212 s
+
+The mutants' survivors are those of CI (top 26 of 30 and 18 of 20), and the
+gate-level runs pass on the synthesized and the final netlist from every
+start state. The run was then stopped in its DRC. The check cuts the top's
+die of 1,680.9 x 280.0 um into 10 um windows and checks a fifth of them, 947
+windows. Each window took 2 to 21 minutes in the kit's deck on this machine
+(window 0 from 21:26 to 21:47 beside the mutants, later ones about 3 minutes
+a job), so the check needs about 12 hours at 4 jobs, more than a session
+lasts. The bank's 88 windows took 69 minutes. The DRC of the top is
+therefore open with a ``tool:`` reason, and the detailed router's own count,
+0 violations after routing and after each repair (``top_route.rst``),
+stands in for it.
+
+The remaining checks were then run with ``--only`` on the same layout, at 8
+jobs (and the timing checks again at 4 jobs in a folder of their own, with
+the same results)::
+
+  PASS  placement    4 of 4 items passed, 572 s
+  PASS  lvs          7 of 8 items passed, 5496 s
+  OPEN  electrical   18 of 19 items passed, 6092 s
+        fail port_buffers: 7 ports meet logic with no buffer or pad between: axi_awready, axi_bvalid, axi_rvalid, core_rst_n, ring_in_valid and 2 more
+  PASS  parasitics   3 of 3 items passed, 6098 s
+  OPEN  slack        33 of 36 items passed, 6101 s
+        fail setup/func/SS: -0.017361 ns (at least 0), u_bank_7/aw_valid to g_axi_merge[1].u_axi_merge.g_read[3].released$_DFF_P_/D; 31 of 57979 endpoints miss, by 0.1751 ns in all
+        fail hold/func/FF: -0.029889 ns (at least 0), u_relay_west.g_port[2].data_n[62]$_DFF_P_/QN to u_bank_2/gb_data[62]; 374 of 57965 endpoints miss, by 2.355 ns in all
+        fail hold/shift/FF: -0.029889 ns (at least 0), u_relay_west.g_port[2].data_n[62]$_DFF_P_/QN to u_bank_2/gb_data[62]; 374 of 57971 endpoints miss, by 2.355 ns in all
+  PASS  corners      11 of 11 items passed, 6101 s
+  PASS  grid         7 of 7 items passed, 9545 s
+  PASS  macros       7 of 7 items passed, 9712 s
+
+The LVS item that failed is the pending row from before routing, which had
+nothing left under it.
+
+The slack misses are the sign-off's extraction against the flow's. The
+repair on the routed layout timed the same paths on the flow's extraction
+at +6.5 ps setup and +0.6 ps hold. On the worst hold path the sign-off's
+parasitics bring the spine to the pin of bank 2 at 382.7 ps, and the flow's
+at 344.7 ps; the launch from the top's tree differs by 10 ps only. The bank's
+view gives the same hold time in both (119 ps). A session with the fast
+corner alone gave the flow's figure again, so the corners of the flow's
+session are not the cause. The misses need repair against the sign-off's
+parasitics or with a margin for the spine, which the flow does not have yet.
+
+The seven bare ports are inputs and outputs whose net meets logic directly.
+The bank's repair on its routed layout puts a buffer beside such a port,
+and the top's repair does not yet do so.
+
+The checks of routing, power, IR drop, clocks, constraints, levels and the
+record had not ended three hours into that run, the routing check's own
+process alone having run over two and a half hours, when these figures were
+written down. They are on the pending list until a run ends.

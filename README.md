@@ -10,23 +10,20 @@ ring. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
 The design is not signed off. The bank partition is: a whole run of the
 sign-off command gave SIGNOFF PASS on the layout that the flow now builds
-(bank run 15, commit `a40f011`), as it did on the previous outline (run 14,
-commit `3c09cd2`). The present bank is wider and lower, so that the top's
-bands can be tall enough to route. The top has its clock tree but no routed
-layout: its route stage stops at both of its limits, with 4,035 of overflow
-against 3,000 and -41.2 ps against -25 ps on the global routes after repair
-(top run R13a, see below).
+(bank run 15, commit `a40f011`). The top is routed with no router violations
+and extracted, with its GDS (top run R18, flow `9841cab`, RTL `89ae533`), and
+its sign-off run leaves the clock totals over both levels, flat timing and the
+checks listed below open.
 
-![emc_bank after routing](doc/emc_bank_routed.png)
+![emc_top after routing](doc/emc_top_routed.png)
 
-The picture shows the routed bank of run 15 (RTL `657f8d5`, flow
-`8871279`): the eight data macros in a row across the middle from the west
-edge, the tag macros and the gradient queue north of it, and the spare width
-east of the row free of cells. The top after placement (top run R13a, RTL
-`89ae533`, flow `4df3b60`) is in [doc/emc_top_placed.png](doc/emc_top_placed.png),
-with its cells gathered in the north band over banks 2, 4 and 6, where the
-stations and the response merges stand, and in the south band at the AXI
-port and the two AXI merges.
+The picture shows the routed top of run R18: the eight banks side by side
+across the strip, the stations, relays and response merges in the north band,
+and the AXI port and its two merges in the south band. The colours over the
+bands give the placement density. The routed bank of run 15 is in
+[doc/emc_bank_routed.png](doc/emc_bank_routed.png), and both levels after
+placement in [doc/emc_bank_placed.png](doc/emc_bank_placed.png) and
+[doc/emc_top_placed.png](doc/emc_top_placed.png).
 
 ## Targets and results
 
@@ -37,25 +34,25 @@ port and the two AXI merges.
 | gradient rows, sustained | one every 4 cycles | 4.00 | testbench `test=workload` |
 | SRAMs | 88 | 88 (11 a bank) | netlists |
 | cells, bank | about 27,000 | 43,528 (13,533 flops), `LANES` = 2 | synthesis, RTL `657f8d5`, [runs/size.rst](runs/size.rst) |
-| cells, top | about 15,000 | 44,471 | synthesis, RTL `89ae533` |
+| cells, top | about 15,000 | 44,471 at synthesis; 109,919 routed, of which 26,704 are hold buffers | synthesis, RTL `89ae533`; top run R18, [runs/top_route.rst](runs/top_route.rst) |
 | cells, all | about 231,000 | 392,695 | synthesis, RTL `657f8d5` and `89ae533` |
 | core clock, bank | 1.0 GHz at SS with OCV | sign-off setup +48.1 ps, hold +0.6 ps (run 15; flow +24.7 ps, +4.3 ps); +29.2 ps and +3.3 ps on run 14 | [runs/bank_signoff.rst](runs/bank_signoff.rst), [runs/outline_bank.rst](runs/outline_bank.rst) |
-| core clock, top | 1.0 GHz at SS with OCV | +76.8 ps at placement, +5.6 ps after the clock tree, -41.2 ps (TNS -215.5 ps) on the global routes after repair (top run R13a); -210.3 ps before the relay change (run F0) (open) | [runs/top_relays.rst](runs/top_relays.rst), [runs/top_fences.rst](runs/top_fences.rst) |
+| core clock, top | 1.0 GHz at SS with OCV | sign-off setup -17.4 ps at SS on 31 endpoints, hold -29.9 ps at FF on 374 (top run R18); +6.5 ps and +0.6 ps on the flow's extraction; flat over both levels -66.5 ps and -37.0 ps (open) | [runs/top_signoff.rst](runs/top_signoff.rst), [runs/target_checks.rst](runs/target_checks.rst) |
 | strip | 6:1 | 6.00:1, 1,680.9 x 280.0 um (run 14: 6.03:1) | [runs/outline.rst](runs/outline.rst) |
 | bank utilization | 52% | 54.7% routed in runs 14 and 15 (`check-utilization` on run 14, within 3 points) | bank runs 14, 15 |
 | channels | at most 12 um | 12 um between banks; the top's bands are 34.56 and 30.24 um ([doc/design_review.rst](doc/design_review.rst)) | flow |
 | bank routing | to M5 | 0 router violations, 0 pins over the slew limit; sign-off DRC clean on 92 of 456 windows, LVS passes (run 14); the same for run 15, DRC clean on 88 of 440 windows | [runs/bank_signoff.rst](runs/bank_signoff.rst) |
-| top routing | to M7 | global route overflow 4,035 after repair, over the router's limit of 3,000 (top run R13a; 3,152 in run F0, 671,887 with the previous 10.8 um bands) (open) | [runs/top_relays.rst](runs/top_relays.rst), [runs/top_demand.rst](runs/top_demand.rst) |
-| clock insertion, skew | 595 ps, 100 ps over both levels with derates | bank 215.7 to 271.8 ps from its pin, 56.2 ps apart against its 25 ps share (`check-clock`); the top's spine reaches the bank pins at 353 to 403 ps and its tree the top's registers at 668 to 687 ps, the two matched at the port (open) | bank run 14, top run R13a |
+| top routing | to M7 | 0 router violations after 10 rounds, from 5,421 of global route overflow; 0 pins over the slew or load limit on the flow's extraction (top run R18) | [runs/top_route.rst](runs/top_route.rst) |
+| clock insertion, skew | 595 ps, 100 ps over both levels with derates | 806.8 ps and 213.1 ps: the spine reaches the bank pins at 473 to 493 ps nominal, the bank's sinks lie up to 289 ps behind them, and the top's tree reaches its registers at 625 to 685 ps (open) | `check-clock` on bank run 15 and top run R18, [runs/target_checks.rst](runs/target_checks.rst) |
 | uncertainty, port budgets, derates | as specified | in the constraints; `signoff run --early` passes both levels | CI |
-| SLVT share | at most 28% | 1.17% (routed bank of run 15, top of run R13a after its clock tree) | `check-slvt`, [runs/target_checks.rst](runs/target_checks.rst) |
-| static IR drop | 3% per rail, 1.5% in the bank | bank 0.935% at 83.6 mW (run 14), 0.935% at 84.0 mW (run 15); top not routed | [runs/bank_signoff.rst](runs/bank_signoff.rst) |
-| scan chains | every chain shifts | 4 of 4 in the routed bank (run 15), 6 of 6 at the top after its clock tree (top run R13a) over the routed banks | [runs/gate_checks.rst](runs/gate_checks.rst) |
+| SLVT share | at most 28% | 1.14% of 578,223 cells (bank run 15, top run R18) | `check-slvt`, [runs/target_checks.rst](runs/target_checks.rst) |
+| static IR drop | 3% per rail, 1.5% in the bank | bank 0.935% at 83.6 mW (run 14), 0.935% at 84.0 mW (run 15); top not yet judged, its sign-off run on top run R18 had not ended | [runs/bank_signoff.rst](runs/bank_signoff.rst) |
+| scan chains | every chain shifts | 4 of 4 in the routed bank (run 15), 6 of 6 in the final top (run R18) over the routed banks | [runs/gate_checks.rst](runs/gate_checks.rst) |
 | control outputs after reset | never unknown | none unknown at either level | [runs/gate_checks.rst](runs/gate_checks.rst) |
-| mutants | 26 of 30, 14 of 20 | top 26 of 30 and 18 of 20, bank 28 of 30 and 17 of 20 | CI run on `6d86947`, and the bank's sign-off runs |
+| mutants, coverage | 26 of 30, 14 of 20; coverage as the sign-off command's bars | top 26 of 30 and 18 of 20, bank 28 of 30 and 17 of 20; coverage passes at both levels | CI run on `1c7ef78` |
 
-Figures from the testbench and the mutants come from the CI run on commit
-`6d86947` (10 steps passed in 13.6 minutes). The hit latency is the worst
+Figures from the testbench, the mutants and coverage come from the CI run on
+commit `1c7ef78` (10 steps passed in 13.7 minutes). The hit latency is the worst
 over the eight banks, 12 cycles at banks 4, 6 and 7 and 13 at the others. Slack, power and IR figures that
 include an SRAM rest on typical-only views or the specification's macro
 power, so they are estimates. Sign-off figures of run 14 come from the whole run at commit
@@ -63,42 +60,56 @@ power, so they are estimates. Sign-off figures of run 14 come from the whole run
 
 ## What is closed and open
 
+The RTL is frozen at commit `89ae533`, the last to change it, and CI runs
+coverage from commit `1c7ef78` on.
+
 Closed: the specification and review table, the two protocol models, the
 arithmetic reference model with its cross-check, the full RTL of both levels,
 the self-checking testbench with a case for every review finding and the
-mutant bars at both levels, constraints of both levels and modes, placement
-of both levels, the bank's clock tree, routing, extraction, GDS and views
-with SIGNOFF PASS on both outlines, the top's clock tree, and
+mutant bars at both levels, constraints of both levels and modes, the bank
+through routing, GDS and views with SIGNOFF PASS, the top through placement,
+its clock tree, routing with no router violations, repair on the extracted
+wires, GDS and the scan shift and reset X check of its final netlist, and
 the project's own check scripts (scan shift, reset X check, clock budget,
 SLVT share, utilization, flat timing), each seen to fail on a bad input.
 
 Open, each with its figure in `signoff/pending`:
 
-* the top's route stage stops at 4,035 of overflow against 3,000 and at
-  -41.2 ps against -25 ps on the global routes after repair (top run R13a).
-  The relays now give each bank a register of its own, which took the worst
-  slack from -210.3 ps to -41.2 ps; the overflow sits round the stations of
-  banks 0 to 3 and the east AXI merge
-  ([runs/top_relays.rst](runs/top_relays.rst));
-* the top's tree reaches its registers at 668 to 687 ps, and its spine the
-  bank pins at 353 to 403 ps against its 270 ps share before the port delay
-  that matches the two (top run R13a), and the bank's sinks lie 56.2 ps apart
-  against a 25 ps share (run 14), so both clock totals over the two levels
-  are missed;
+* both clock totals over the two levels: 806.8 ps of insertion against
+  595 ps and 213.1 ps of skew against 100 ps (`check-clock`, bank run 15 and
+  top run R18). The spine reaches the bank pins at 473 to 493 ps and the top's
+  own tree its registers at 625 to 685 ps, and the bank's sinks lie 56.2 ps
+  apart against a 25 ps share (bank run 14). Three ways to shorten the top's part were
+  tried and not taken ([runs/top_clock_tree.rst](runs/top_clock_tree.rst));
+* the top's sign-off slack: -17.4 ps of setup at SS on 31 endpoints and
+  -29.9 ps of hold at FF on 374 endpoints, where the sign-off's parasitics
+  put the spine later than the flow's extraction on which the routed top was
+  repaired, and 7 bare ports that the top's repair does not yet buffer
+  ([runs/top_signoff.rst](runs/top_signoff.rst));
+* flat timing over both levels: -66.5 ps of setup at SS and -37.0 ps of hold
+  at FF, on port and boundary paths that the bank's timing view does not show
+  ([runs/target_checks.rst](runs/target_checks.rst));
+* the top's DRC, which the sign-off command cannot finish in a session at this
+  die size (947 windows, about 12 hours); the router's count of 0 stands in;
+* the top's checks of routing, power, IR drop, clocks and constraints
+  (`sdc`, `constrained`, `exceptions`), levels and the record, whose
+  sign-off run on top run R18 had not ended after three hours, when these
+  figures were taken; the other layout checks (placement, LVS, grid, macros,
+  parasitics, corners) passed;
 * the cell counts are over the plan (see above);
-* RTL freeze, coverage in CI, and the B0 revision, which follows A0 sign-off.
+* the B0 revision, which follows A0 sign-off.
 
 ## Using the repository
 
 `make ci` is the test command. It runs the sign-off command's checks of
-sources, testbench and mutants on both levels, the arithmetic tests and the
+sources, testbench, mutants and coverage on both levels, the arithmetic tests and the
 bank's unit benches, synthesis, the flow through global placement of the bank,
 the equivalence check of that netlist against the RTL, `signoff run --early`
 on both levels and the floorplan check. `make model` runs the protocol models
 (it needs the `rumur` package). `tests/bench/run.sh` runs the testbench alone.
 `make signoff` builds both levels from synthesis to GDS, runs the sign-off
-command on each and then the project's own checks; it stops today at the
-top's route stage.
+command on each and then the project's own checks. The top's sign-off run
+takes over 12 hours, most of it in the DRC of its 947 windows.
 
 The project needs the machine's `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), the ASAP7 platform of OpenROAD-flow-scripts,
