@@ -137,6 +137,19 @@ the same results)::
   PASS  grid         7 of 7 items passed, 9545 s
   PASS  macros       7 of 7 items passed, 9712 s
 
+The timing checks' own run ended with::
+
+  PASS  exceptions   3 of 3 items passed, 8554 s
+  PASS  constrained  19 of 19 items passed, 8554 s
+  FAIL  clocks       16 of 17 items passed, 8555 s
+        fail pending/*: nothing fails under the pending row emc_top:clocks: remove the row
+  PASS  sdc          23 of 23 items passed, 8556 s
+  figures: period_ns=1 setup_slack_ns=-0.017361 hold_slack_ns=-0.029889 timed_endpoints=1.1726e+05 exceptions=12 excepted_endpoints=636 max_delays_ns=11
+
+The clocks check judges the top's own registers against the mean arrival at
+its ports, and passes; the row it names was the one from before routing.
+The totals over both levels are the project's own check (``check-clock``).
+
 The LVS item that failed is the pending row from before routing, which had
 nothing left under it.
 
@@ -154,7 +167,7 @@ The seven bare ports are inputs and outputs whose net meets logic directly.
 The bank's repair on its routed layout puts a buffer beside such a port,
 and the top's repair does not yet do so.
 
-The checks of routing, power, IR drop, clocks, constraints, levels and the
-record had not ended three hours into that run, the routing check's own
+The checks of routing, power, IR drop, levels and the record had not ended
+three hours into the run of the layout checks, the routing check's own
 process alone having run over two and a half hours, when these figures were
 written down. They are on the pending list until a run ends.

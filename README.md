@@ -91,11 +91,11 @@ Open, each with its figure in `signoff/pending`:
   ([runs/target_checks.rst](runs/target_checks.rst));
 * the top's DRC, which the sign-off command cannot finish in a session at this
   die size (947 windows, about 12 hours); the router's count of 0 stands in;
-* the top's checks of routing, power, IR drop, clocks and constraints
-  (`sdc`, `constrained`, `exceptions`), levels and the record, whose
+* the top's checks of routing, power, IR drop, levels and the record, whose
   sign-off run on top run R18 had not ended after three hours, when these
-  figures were taken; the other layout checks (placement, LVS, grid, macros,
-  parasitics, corners) passed;
+  figures were taken; the other layout and timing checks (placement, LVS,
+  grid, macros, parasitics, corners, clocks, sdc, constrained, exceptions)
+  passed;
 * the cell counts are over the plan (see above);
 * the B0 revision, which follows A0 sign-off.
 
