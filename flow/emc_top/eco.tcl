@@ -10,8 +10,7 @@ stage_open 7_route
 set_propagated_clock [all_clocks]
 
 proc extract_and_report {name} {
-  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
-  write_spef $::build_dir/reports/$name.spef
+  extract_wires $::build_dir/reports/$name.spef
   report_extracted_timing $name $::build_dir/reports/$name.spef
   tee -variable slews -quiet {report_check_types -max_slew -max_capacitance -violators}
   set count [regexp -all -line {\(VIOLATED\)$} $slews]
@@ -52,13 +51,17 @@ proc clear_faulty_wires {} {
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_reserve
 set limits [extract_and_report 7_extracted]
 
-# Repair slews, loads, setup and hold where they miss on the extracted
-# wires, route the changed nets, and extract again
+# Buffer the ports that repair left on logic, repair slews, loads, setup and
+# hold where they miss on the extracted wires, route the changed nets, and
+# extract again. The first round always runs, for the port buffers.
 for {set round 1} {$round <= 3} {incr round} {
-  if {$limits == 0 && [wiring_fault_count] == 0 && [worst_slack -max -corner ss] >= 0 && [worst_slack -min -corner ff] >= 0} {
+  if {$round > 1 && $limits == 0 && [wiring_fault_count] == 0 && [worst_slack -max -corner ss] >= 0 && [worst_slack -min -corner ff] >= 0} {
     break
   }
   global_route -start_incremental
+  if {$round == 1} {
+    buffer_bare_ports $port_buffer $unbuffered_ports
+  }
   clear_faulty_wires
   if {$limits > 0} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -67,7 +70,7 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {[worst_slack -min -corner ff] < 0} {
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $eco_hold_margin
   }
   global_connect
   detailed_placement

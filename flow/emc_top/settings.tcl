@@ -150,10 +150,15 @@ set route_overflow_limit 6000
 set route_slack_floor -100
 set route_violation_limit 0
 
-# repair on the routed layout, with the bank's margins
+# repair on the routed layout, with the bank's slew and load margins. Setup
+# and hold keep 2 ps in hand, because the last detailed route follows the last
+# extraction.
 set eco_slew_margin 10
 set eco_cap_margin 10
-set eco_setup_margin 0
+set eco_setup_margin 2
+set eco_hold_margin 2
+set port_buffer BUFx4_ASAP7_75t_R
+set unbuffered_ports {core_clk ring_clk}
 
 # final layout, each flavour's filler beside its own cells
 set fill_masters {

@@ -59,6 +59,29 @@ proc stage_finish {name} {
   puts "stage: saved $name"
 }
 
+# Extract the routed wires into a parasitics file. The technology LEF gives
+# the cut layers no resistance, and extraction takes it from the database, so
+# each cut layer first gets the resistance of the kit's RC table, which that
+# table gives in kilohms. Without it the clock spine reached bank 2 38 ps
+# earlier than on the sign-off's parasitics (top run R18).
+proc extract_wires {spef_file} {
+  set handle [open $::kit_dir/setRC.tcl]
+  set table [read $handle]
+  close $handle
+  set tech [ord::get_db_tech]
+  set cuts 0
+  foreach {line layer kilohms} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $table] {
+    [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+    incr cuts
+  }
+  if {$cuts == 0} {
+    stage_fail "no cut resistance in $::kit_dir/setRC.tcl"
+  }
+  puts "route: $cuts cut layers given the RC table's resistance"
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $spef_file
+}
+
 # Read a parasitics file for each corner and report the final timing.
 proc report_extracted_timing {name spef_file} {
   foreach corner $::corners {
