@@ -11,7 +11,8 @@ set_propagated_clock [all_clocks]
 # Time the routed layout on its extracted wires, and return the pins over
 # their slew limit
 proc extract_and_count {name} {
-  extract_wires $::build_dir/reports/$name.spef
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $::build_dir/reports/$name.spef
   report_extracted_timing $name $::build_dir/reports/$name.spef
   tee -variable slews -quiet {report_check_types -max_slew -violators}
   set pins {}

@@ -22,7 +22,8 @@ stage_save_layout 8_final $build_dir/final.def $build_dir/final.v [concat $tap_m
 
 # Extract the wires and time every corner on them. The kit has one set of
 # extraction rules, so one file serves all corners.
-extract_wires $build_dir/final.spef
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
 report_extracted_timing 8_final $build_dir/final.spef
 
 stage_finish 8_final
