@@ -151,14 +151,34 @@ set route_slack_floor -100
 set route_violation_limit 0
 
 # repair on the routed layout, with the bank's slew and load margins. Setup
-# and hold keep 2 ps in hand, because the last detailed route follows the last
-# extraction.
+# and hold keep some time in hand, because the last detailed route follows
+# the last extraction, and in run R20 the incremental route of the third
+# round left a hold path at -7.6 ps where the worst had been -0.2 ps.
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 2
-set eco_hold_margin 2
+set eco_hold_margin 4
+set eco_rounds 4
 set port_buffer BUFx4_ASAP7_75t_R
 set unbuffered_ports {core_clk ring_clk}
+
+# Clock gates whose enables repair could not mend get a buffer ahead of their
+# clock pin (runs R20 and R21). The response FIFO's entry gates take their
+# enables from rsp_ready, whose input delay counts from the registers' mean
+# clock arrival, while the gates sit about 190 ps up the tree, and their
+# entries have over 170 ps of setup in hand both ways. The middle relay's
+# data gates of ports 2 and 3 take theirs from the input stage across the
+# strip, and their registers have 3 to 7 ps of setup on the paths in and
+# over 550 ps on the paths out, where a later clock also adds to the hold
+# into the banks.
+set late_clock_gates {
+  u_rsp_out.u_fifo.g_entry*.u_icg
+  u_relay_middle.g_port\[2\].u_data_gate.u_icg
+  u_relay_middle.g_port\[3\].u_data_gate.u_icg
+}
+set gate_delay_buffer BUFx4_ASAP7_75t_R
+set extraction_tool openroad
+set extraction_threads 4
 
 # final layout, each flavour's filler beside its own cells
 set fill_masters {

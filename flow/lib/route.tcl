@@ -59,27 +59,49 @@ proc stage_finish {name} {
   puts "stage: saved $name"
 }
 
-# Extract the routed wires into a parasitics file. The technology LEF gives
-# the cut layers no resistance, and extraction takes it from the database, so
-# each cut layer first gets the resistance of the kit's RC table, which that
-# table gives in kilohms. Without it the clock spine reached bank 2 38 ps
-# earlier than on the sign-off's parasitics (top run R18).
+# Extract the routed wires into a parasitics file with OpenROAD, in a
+# session of its own on a DEF of the layout. The router's own extraction read
+# the clock spine of top run R18 about 37 ps faster than the sign-off's,
+# which is OpenROAD's, from wires of the same resistance and capacitance, so
+# repair on it left setup and hold misses that only the sign-off saw. The
+# technology LEF gives the cut layers no resistance, so each first gets that
+# of the kit's RC table, which is in kilohms.
 proc extract_wires {spef_file} {
+  set stem [file rootname $spef_file]
   set handle [open $::kit_dir/setRC.tcl]
   set table [read $handle]
   close $handle
-  set tech [ord::get_db_tech]
-  set cuts 0
-  foreach {line layer kilohms} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $table] {
-    [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
-    incr cuts
-  }
-  if {$cuts == 0} {
+  set cuts [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $table]
+  if {[llength $cuts] == 0} {
     stage_fail "no cut resistance in $::kit_dir/setRC.tcl"
   }
-  puts "route: $cuts cut layers given the RC table's resistance"
-  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
-  write_spef $spef_file
+
+  # Write the layout and the extraction script
+  write_def $stem.extract.def
+  set handle [open $stem.extract.tcl w]
+  foreach lef [kit_view_lefs] {
+    puts $handle [list read_lef $lef]
+  }
+  puts $handle [list read_def $stem.extract.def]
+  foreach {line layer kilohms} $cuts {
+    puts $handle "\[\[ord::get_db_tech\] findLayer $layer\] setResistance [expr {$kilohms * 1000.0}]"
+  }
+  puts $handle [list define_process_corner -ext_model_index 0 rules]
+  puts $handle [list extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules]
+  puts $handle [list write_spef $spef_file.part]
+  close $handle
+
+  # Run it and keep only the parasitics
+  file delete -force $spef_file $spef_file.part
+  if {[catch {exec $::extraction_tool -no_splash -no_init -threads $::extraction_threads -exit $stem.extract.tcl >& $stem.extract.log} message]} {
+    stage_fail "extraction stopped, see $stem.extract.log: $message"
+  }
+  if {![file exists $spef_file.part]} {
+    stage_fail "extraction wrote no $spef_file, see $stem.extract.log"
+  }
+  file rename -force $spef_file.part $spef_file
+  file delete $stem.extract.def
+  puts "route: extracted $spef_file with [expr {[llength $cuts] / 3}] cut layers given the RC table's resistance"
 }
 
 # Read a parasitics file for each corner and report the final timing.
@@ -90,9 +112,10 @@ proc report_extracted_timing {name spef_file} {
   report_placed_timing $name
 }
 
-# Put a buffer beside each port whose net meets gates other than buffers,
-# inverters and registers. Repair buffers most ports on its own, and
-# buffering all of them put 640 buffers along the pin edges.
+# Put a buffer beside each port whose net meets cells other than buffers and
+# inverters, registers included (the top's reset pin met its synchronizer's
+# first register). Repair buffers most ports on its own, and buffering all of
+# them put 640 buffers along the pin edges.
 proc buffer_bare_ports {master skip_ports} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $master]
@@ -106,7 +129,7 @@ proc buffer_bare_ports {master skip_ports} {
     set bare 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![regexp {^(BUF|INV)} [$master getName]] && [$master findMTerm CLK] eq "NULL"} {
+      if {![regexp {^(BUF|INV)} [$master getName]]} {
         set bare 1
       }
     }

@@ -1,16 +1,21 @@
 # Stage open and save
 
-# Read the kit's LEFs, then those of any hardened blocks. Used by the first
-# stage only, since a saved database already holds the LEF views.
-proc read_kit_views {} {
-  read_lef $::kit_dir/lef/asap7_tech_1x_201209.lef
+# List the kit's LEFs, technology first, then those of any hardened blocks.
+proc kit_view_lefs {} {
+  set lefs [list $::kit_dir/lef/asap7_tech_1x_201209.lef]
   foreach vt $::vt_list {
-    read_lef $::kit_dir/lef/asap7sc7p5t_28_[string trimright $vt VT]_1x_220121a.lef
+    lappend lefs $::kit_dir/lef/asap7sc7p5t_28_[string trimright $vt VT]_1x_220121a.lef
   }
   foreach macro $::macro_masters {
-    read_lef $::kit_dir/lef/$macro.lef
+    lappend lefs $::kit_dir/lef/$macro.lef
   }
-  foreach lef $::block_lefs {
+  return [concat $lefs $::block_lefs]
+}
+
+# Read the LEFs. Used by the first stage only, since a saved database
+# already holds the LEF views.
+proc read_kit_views {} {
+  foreach lef [kit_view_lefs] {
     read_lef $lef
   }
 }
