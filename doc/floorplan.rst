@@ -363,8 +363,19 @@ tree from SLVT buffers in clusters of at most 30 sinks, bounds the skew at
 25 ps, reads the constraints again behind the tree and repairs setup and then
 hold at the fast corner. In run 9 the tree's registers lie 293 to 311 ps
 from the clock pin, 31 ps over the bank's budget, with 18 ps of skew (see the
-runs, first clock tree of the bank). The top's tree waits for a bank abstract that carries the
-bank's own tree.
+runs, first clock tree of the bank).
+
+The top's tree is built in two parts. The tree builder makes a tree for the
+top's own registers with its skew bounded at 25 ps, and a spine of
+``BUFx24`` buffers with equal branches feeds the eight bank pins. The earlier
+of the two parts is delayed at the clock pin so that the banks' registers
+meet the top's (``runs/top_clock_tree.rst``). After routing, the repair stage puts one
+buffer ahead of the clock pin of six clock gates whose enables repair could
+not mend: the response FIFO's four entry gates, enabled from ``rsp_ready``,
+and the middle relay's data gates of ports 2 and 3. A gate's enable is
+checked at its own clock pin, which lies up the tree from the registers
+whose mean arrival the port budgets count from, and the registers behind
+these gates have the setup in hand (``runs/top_eco.rst``).
 
 Scan
 ----
@@ -445,7 +456,10 @@ change. Each stage saves a database, a DEF and a netlist under
        left by the detailed router
    * - ``eco-BLOCK``
      - repair of slew, load, setup and hold on the extracted wires of the
-       routed layout, and a route of the changed nets
+       routed layout, and a route of the changed nets; at the top also a
+       buffer at each port that met logic and ahead of the clock pins of the
+       gates that ``late_clock_gates`` names, with the wires extracted by
+       OpenROAD as at sign-off
    * - ``final-BLOCK``
      - fillers, the wiring check, ``final.def``, ``final.v``, ``final.spef``
        and the GDS

@@ -705,6 +705,50 @@ macros.
      - 0
      - 358,609, 76.9%
      - `top_route.rst`, `top_signoff.rst`
+   * - R19
+     - top, R18's routes repaired again with the cut layers' resistance set for the router's extraction and the bare ports buffered, flow ``55fc7d7``
+     - ``89ae533``
+     - final layout and GDS
+     - -40.7 extracted, +4.4 after repair, both on the router's extraction
+     - 0
+     - +4.7
+     - 5,421 after repair
+     - 0
+     - 358,642, 76.9%
+     - `top_eco.rst`
+   * - R20
+     - top, R19 repaired on OpenROAD's extraction with the response FIFO's gates delayed (not committed)
+     - ``89ae533``
+     - final layout; its GDS step failed
+     - -81.4 extracted, -0.9 after repair
+     - -0.9
+     - -7.6
+     - 5,421 after repair
+     - 0
+     - 359,065, 77.0%
+     - `top_eco.rst`
+   * - R21
+     - top, R20 with the middle relay's gates of ports 2 and 3 delayed, four rounds and 4 ps of hold in hand (not committed)
+     - ``89ae533``
+     - final layout and GDS
+     - +1.4 after repair, -6.2 in the final stage
+     - -16.0
+     - +4.7
+     - 5,421 after repair
+     - 0
+     - 359,046, 77.0%
+     - `top_eco.rst`
+   * - R22
+     - top, R21 with the constraints read again on the extracted wires, flow ``bf638a9``
+     - ``89ae533``
+     - final layout and GDS; sign-off run of every check but DRC and mutants
+     - -81.4 extracted, +1.3 after repair, on OpenROAD's extraction
+     - 0
+     - +4.0
+     - 5,421 after repair
+     - 0
+     - 359,115, 77.0%
+     - `top_eco.rst`, `top_signoff.rst`
    * - C1
      - top, R18 with its registers hung on the spine by bank column
      - ``89ae533``

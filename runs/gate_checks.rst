@@ -399,3 +399,13 @@ xcheck-emc_top``). Both passed::
   scan: PASS 6 chains shifted
   xcheck: 0 of 14 core outputs unknown after core_clk edge 2
   xcheck: PASS every control output known at every sample
+
+The same checks passed on the final netlist of top run R22 (flow
+``bf638a9``), whose repair added port buffers, hold buffers and six clock
+gate delays (``top_eco.rst``)::
+
+  scan: chain 4 length 25957: 25958 bits unloaded, 0 mismatches, pass
+  scan: chain 5 length 194: 195 bits unloaded, 0 mismatches, pass
+  scan: PASS 6 chains shifted
+  xcheck: 0 of 14 core outputs unknown after core_clk edge 2
+  xcheck: PASS every control output known at every sample

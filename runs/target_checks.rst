@@ -453,3 +453,34 @@ misses at FF run from the west relay into bank 2 (-36.6 ps), where the top's
 registers, clocked early against the banks on the extracted wires, launch
 into the bank's registers. The bank's timing view, by which the top is
 repaired, does not show these misses, so they stay open.
+
+Top run R22
+-----------
+
+The same three checks on the final layouts of bank run 15 and top run R22
+(flow ``bf638a9``), with the parasitics of the sign-off run of R22 at the top
+and of bank run 15's whole run::
+
+  slvt: emc_top 116260 cells, RVT 87617, LVT 27150, SLVT 1493 (1.28%), 3474081 taps, fillers and decaps left out, 8 blocks
+  slvt: all levels 6581 SLVT of 584564 cells, 1.13%, limit 28%
+  check: slvt PASS
+  clock: emc_top band match: own registers 624.4 to 706.8 ps, bank registers 682.5 to 768.4 ps, nominal
+  clock: total insertion 806.8 ps, limit 595 ps
+  clock: total skew 213.7 ps (latest late 806.8, earliest early 593.1), limit 100 ps
+  check: clock FAIL insertion 806.8 ps over 595 ps, skew 213.7 ps over 100 ps
+  flat-timing: func ss worst setup path rsp_ready to u_rsp_out.u_fifo.g_entry[2].g_gated.u_gate.u_icg/ENA, slack -56.9 ps
+  flat-timing: func ff hold WNS -38.0 ps, TNS -1165.8 ps
+  flat-timing: func ff worst hold path u_axi_port.u_w_queue.head_data_n[153]$_DFF_P_/QN to axi_wdata[153], slack -38.0 ps
+  check: flat-timing FAIL in func-ss func-ff shift-ff
+
+The clock tree and spine are those of R18, so the totals stand. The top's
+own registers now reach 706.8 ps, because the six clock gates that the
+repair delayed (``top_eco.rst``) sit behind one more buffer. Flat hold
+improved from -13,373.6 to -1,165.8 ps of TNS: the misses from the west relay
+into bank 2 are gone, since the top was repaired on the parasitics that the
+sign-off gives. What is left misses on port paths, which the flat view
+counts from the mean clock arrival over every register, the banks'
+included: the ``axi_wdata`` outputs at FF, and at SS the paths from
+``rsp_ready`` into the response FIFO's gates and count (-56.9 ps, against
++1.3 ps on the top's own view) and from the request pins into the input
+stage's pin registers.

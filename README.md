@@ -10,14 +10,14 @@ ring. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
 The design is not signed off. The bank partition is: a whole run of the
 sign-off command gave SIGNOFF PASS on the layout that the flow now builds
-(bank run 15, commit `a40f011`). The top is routed with no router violations
-and extracted, with its GDS (top run R18, flow `9841cab`, RTL `89ae533`), and
-its sign-off run leaves the clock totals over both levels, flat timing and the
-checks listed below open.
+(bank run 15, commit `a40f011`). The top is routed with no router violations,
+repaired on the same extraction as the sign-off's, with its GDS (top run R22,
+flow `bf638a9`, RTL `89ae533`). The clock totals over both levels, flat
+timing, the top's DRC and the items listed below stay open.
 
 ![emc_top after routing](doc/emc_top_routed.png)
 
-The picture shows the routed top of run R18: the eight banks side by side
+The picture shows the routed top of run R22: the eight banks side by side
 across the strip, the stations, relays and response merges in the north band,
 and the AXI port and its two merges in the south band. The colours over the
 bands give the placement density. The routed bank of run 15 is in
@@ -34,7 +34,7 @@ placement in [doc/emc_bank_placed.png](doc/emc_bank_placed.png) and
 | gradient rows, sustained | one every 4 cycles | 4.00 | testbench `test=workload` |
 | SRAMs | 88 | 88 (11 a bank) | netlists |
 | cells, bank | about 27,000 | 43,528 (13,533 flops), `LANES` = 2 | synthesis, RTL `657f8d5`, [runs/size.rst](runs/size.rst) |
-| cells, top | about 15,000 | 44,471 at synthesis; 109,919 routed, of which 26,704 are hold buffers | synthesis, RTL `89ae533`; top run R18, [runs/top_route.rst](runs/top_route.rst) |
+| cells, top | about 15,000 | 44,471 at synthesis; 116,260 routed, of which 33,623 are hold buffers | synthesis, RTL `89ae533`; top run R22, [runs/top_eco.rst](runs/top_eco.rst) |
 | cells, all | about 231,000 | 392,695 | synthesis, RTL `657f8d5` and `89ae533` |
 | core clock, bank | 1.0 GHz at SS with OCV | sign-off setup +48.1 ps, hold +0.6 ps (run 15; flow +24.7 ps, +4.3 ps); +29.2 ps and +3.3 ps on run 14 | [runs/bank_signoff.rst](runs/bank_signoff.rst), [runs/outline_bank.rst](runs/outline_bank.rst) |
 | core clock, top | 1.0 GHz at SS with OCV | sign-off setup -17.4 ps at SS on 31 endpoints, hold -29.9 ps at FF on 374 (top run R18); +6.5 ps and +0.6 ps on the flow's extraction; flat over both levels -66.5 ps and -37.0 ps (open) | [runs/top_signoff.rst](runs/top_signoff.rst), [runs/target_checks.rst](runs/target_checks.rst) |
@@ -43,11 +43,11 @@ placement in [doc/emc_bank_placed.png](doc/emc_bank_placed.png) and
 | channels | at most 12 um | 12 um between banks; the top's bands are 34.56 and 30.24 um ([doc/design_review.rst](doc/design_review.rst)) | flow |
 | bank routing | to M5 | 0 router violations, 0 pins over the slew limit; sign-off DRC clean on 92 of 456 windows, LVS passes (run 14); the same for run 15, DRC clean on 88 of 440 windows | [runs/bank_signoff.rst](runs/bank_signoff.rst) |
 | top routing | to M7 | 0 router violations after 10 rounds, from 5,421 of global route overflow; 0 pins over the slew or load limit on the flow's extraction (top run R18) | [runs/top_route.rst](runs/top_route.rst) |
-| clock insertion, skew | 595 ps, 100 ps over both levels with derates | 806.8 ps and 213.1 ps: the spine reaches the bank pins at 473 to 493 ps nominal, the bank's sinks lie up to 289 ps behind them, and the top's tree reaches its registers at 625 to 685 ps (open) | `check-clock` on bank run 15 and top run R18, [runs/target_checks.rst](runs/target_checks.rst) |
+| clock insertion, skew | 595 ps, 100 ps over both levels with derates | 806.8 ps and 213.7 ps: the spine reaches the bank pins at 473 to 493 ps nominal, the bank's sinks lie up to 289 ps behind them, and the top's tree reaches its registers at 624 to 707 ps (open) | `check-clock` on bank run 15 and top run R22, [runs/target_checks.rst](runs/target_checks.rst) |
 | uncertainty, port budgets, derates | as specified | in the constraints; `signoff run --early` passes both levels | CI |
-| SLVT share | at most 28% | 1.14% of 578,223 cells (bank run 15, top run R18) | `check-slvt`, [runs/target_checks.rst](runs/target_checks.rst) |
+| SLVT share | at most 28% | 1.13% of 584,564 cells (bank run 15, top run R22) | `check-slvt`, [runs/target_checks.rst](runs/target_checks.rst) |
 | static IR drop | 3% per rail, 1.5% in the bank | bank 0.935% at 83.6 mW (run 14), 0.935% at 84.0 mW (run 15); top not yet judged, its sign-off run on top run R18 had not ended | [runs/bank_signoff.rst](runs/bank_signoff.rst) |
-| scan chains | every chain shifts | 4 of 4 in the routed bank (run 15), 6 of 6 in the final top (run R18) over the routed banks | [runs/gate_checks.rst](runs/gate_checks.rst) |
+| scan chains | every chain shifts | 4 of 4 in the routed bank (run 15), 6 of 6 in the final top (run R22) over the routed banks | [runs/gate_checks.rst](runs/gate_checks.rst) |
 | control outputs after reset | never unknown | none unknown at either level | [runs/gate_checks.rst](runs/gate_checks.rst) |
 | mutants, coverage | 26 of 30, 14 of 20; coverage as the sign-off command's bars | top 26 of 30 and 18 of 20, bank 28 of 30 and 17 of 20; coverage passes at both levels | CI run on `1c7ef78` |
 
