@@ -171,3 +171,57 @@ The checks of routing, power, IR drop, levels and the record had not ended
 three hours into the run of the layout checks, the routing check's own
 process alone having run over two and a half hours, when these figures were
 written down. They are on the pending list until a run ends.
+
+Sign-off of top run R22
+-----------------------
+
+Top run R22 (flow ``bf638a9``, RTL ``89ae533``) is R18's routed top repaired
+again on OpenROAD's extraction, with its ports buffered and six clock gates
+delayed (``top_eco.rst``). Its sign-off was run with ``--only`` on every
+check but the DRC (see R18) and the mutants, whose RTL and testbench are
+those of CI. The first run, at 12 jobs, was stopped by the machine's
+out-of-memory killer after 19 minutes, when a CI trial started beside it,
+and what it had finished stands::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 184 s
+  PASS  structure    7 of 7 items passed, 201 s
+  PASS  design       14 of 14 items passed, 217 s
+  PASS  bench        15 of 15 items passed, 255 s
+  PASS  coverage     3 of 3 items passed, 312 s
+  PASS  equiv        6 of 6 items passed, 327 s
+  PASS  rtl          6 of 6 items passed, 354 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  gatesim      22 of 22 items passed, 685 s
+  PASS  placement    4 of 4 items passed, 1125 s
+
+The remaining checks were run again alone, at 8 jobs::
+
+The remaining checks were run again at 8 jobs, with only a run of the
+crossings check beside them. The command's own process then held about 16 GB and ran its
+routing trace and its timing sessions one at a time, each session 15 to 25
+minutes, so only these had ended when the figures here were taken::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  bench        15 of 15 items passed, 252 s
+  PASS  crossings    9 of 9 items passed, 551 s   (a run of its own)
+
+The timing sessions that had ended wrote their worst paths
+(``timing/MODE/CORNER/sta.tsv``)::
+
+  func/SS   setup  +0.001565 ns  u_bank_0/rsp_data[245] to g_station[0].u_station.g_entry[2].value[245]
+  func/TT   setup  +0.141929 ns  rsp_ready to u_rsp_out.u_head_gate.u_icg/ENA
+  func/TT   hold   +0.017934 ns  g_axi_merge[0].u_axi_merge.r_data_n[3] to r_data_n[23] (scan input)
+  shift/FF  hold   +0.003978 ns  g_axi_merge[0].u_axi_merge.far_data_n[168] to u_bank_1/r_data[168]
+  func/SS   hold   +0.030938 ns  u_input.beat_slot[166] to beat_slot[204] (scan input)
+
+These agree with the flow's timing of R22 on its own extraction of the same
+layout (+1.3 ps and +4.0 ps), and the sign-off's parasitics, read into the
+flow's timer, gave the same +1.3 ps and +4.0 ps. The verdicts of slack and
+electrical, and those of the checks of the layout (routing, power, IR drop,
+LVS, grid, macros) and of clocks, sdc, constrained, exceptions, corners,
+parasitics, levels and goals, had not been reached, and they stay open on
+the pending list where they had never passed (routing, power, IR drop,
+slack, electrical). The DRC was started in a run of its own as well and
+stopped after 23 minutes, after the first run had been killed for memory,
+while it was still in the routing trace that comes before its first window.

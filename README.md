@@ -37,22 +37,22 @@ placement in [doc/emc_bank_placed.png](doc/emc_bank_placed.png) and
 | cells, top | about 15,000 | 44,471 at synthesis; 116,260 routed, of which 33,623 are hold buffers | synthesis, RTL `89ae533`; top run R22, [runs/top_eco.rst](runs/top_eco.rst) |
 | cells, all | about 231,000 | 392,695 | synthesis, RTL `657f8d5` and `89ae533` |
 | core clock, bank | 1.0 GHz at SS with OCV | sign-off setup +48.1 ps, hold +0.6 ps (run 15; flow +24.7 ps, +4.3 ps); +29.2 ps and +3.3 ps on run 14 | [runs/bank_signoff.rst](runs/bank_signoff.rst), [runs/outline_bank.rst](runs/outline_bank.rst) |
-| core clock, top | 1.0 GHz at SS with OCV | sign-off setup -17.4 ps at SS on 31 endpoints, hold -29.9 ps at FF on 374 (top run R18); +6.5 ps and +0.6 ps on the flow's extraction; flat over both levels -66.5 ps and -37.0 ps (open) | [runs/top_signoff.rst](runs/top_signoff.rst), [runs/target_checks.rst](runs/target_checks.rst) |
+| core clock, top | 1.0 GHz at SS with OCV | +1.3 ps setup at SS and +4.0 ps hold at FF on OpenROAD's extraction (top run R22); the sign-off's sessions that ended gave +1.6 ps and +4.0 ps, its verdict not reached; flat over both levels -56.9 ps and -38.0 ps (open) | [runs/top_eco.rst](runs/top_eco.rst), [runs/top_signoff.rst](runs/top_signoff.rst), [runs/target_checks.rst](runs/target_checks.rst) |
 | strip | 6:1 | 6.00:1, 1,680.9 x 280.0 um (run 14: 6.03:1) | [runs/outline.rst](runs/outline.rst) |
 | bank utilization | 52% | 54.7% routed in runs 14 and 15 (`check-utilization` on run 14, within 3 points) | bank runs 14, 15 |
 | channels | at most 12 um | 12 um between banks; the top's bands are 34.56 and 30.24 um ([doc/design_review.rst](doc/design_review.rst)) | flow |
 | bank routing | to M5 | 0 router violations, 0 pins over the slew limit; sign-off DRC clean on 92 of 456 windows, LVS passes (run 14); the same for run 15, DRC clean on 88 of 440 windows | [runs/bank_signoff.rst](runs/bank_signoff.rst) |
-| top routing | to M7 | 0 router violations after 10 rounds, from 5,421 of global route overflow; 0 pins over the slew or load limit on the flow's extraction (top run R18) | [runs/top_route.rst](runs/top_route.rst) |
+| top routing | to M7 | 0 router violations, from 5,421 of global route overflow; 0 pins over the slew or load limit on OpenROAD's extraction (top run R22) | [runs/top_route.rst](runs/top_route.rst), [runs/top_eco.rst](runs/top_eco.rst) |
 | clock insertion, skew | 595 ps, 100 ps over both levels with derates | 806.8 ps and 213.7 ps: the spine reaches the bank pins at 473 to 493 ps nominal, the bank's sinks lie up to 289 ps behind them, and the top's tree reaches its registers at 624 to 707 ps (open) | `check-clock` on bank run 15 and top run R22, [runs/target_checks.rst](runs/target_checks.rst) |
 | uncertainty, port budgets, derates | as specified | in the constraints; `signoff run --early` passes both levels | CI |
 | SLVT share | at most 28% | 1.13% of 584,564 cells (bank run 15, top run R22) | `check-slvt`, [runs/target_checks.rst](runs/target_checks.rst) |
-| static IR drop | 3% per rail, 1.5% in the bank | bank 0.935% at 83.6 mW (run 14), 0.935% at 84.0 mW (run 15); top not yet judged, its sign-off run on top run R18 had not ended | [runs/bank_signoff.rst](runs/bank_signoff.rst) |
+| static IR drop | 3% per rail, 1.5% in the bank | bank 0.935% at 83.6 mW (run 14), 0.935% at 84.0 mW (run 15); top not yet judged, its sign-off runs on top runs R18 and R22 had not reached it | [runs/bank_signoff.rst](runs/bank_signoff.rst) |
 | scan chains | every chain shifts | 4 of 4 in the routed bank (run 15), 6 of 6 in the final top (run R22) over the routed banks | [runs/gate_checks.rst](runs/gate_checks.rst) |
 | control outputs after reset | never unknown | none unknown at either level | [runs/gate_checks.rst](runs/gate_checks.rst) |
-| mutants, coverage | 26 of 30, 14 of 20; coverage as the sign-off command's bars | top 26 of 30 and 18 of 20, bank 28 of 30 and 17 of 20; coverage passes at both levels | CI run on `1c7ef78` |
+| mutants, coverage | 26 of 30, 14 of 20; coverage as the sign-off command's bars | top 26 of 30 and 18 of 20, bank 28 of 30 and 17 of 20; coverage passes at both levels | CI run on `bf638a9` |
 
 Figures from the testbench, the mutants and coverage come from the CI run on
-commit `1c7ef78` (10 steps passed in 13.7 minutes). The hit latency is the worst
+commit `bf638a9` (10 steps passed in 14.5 minutes). The hit latency is the worst
 over the eight banks, 12 cycles at banks 4, 6 and 7 and 13 at the others. Slack, power and IR figures that
 include an SRAM rest on typical-only views or the specification's macro
 power, so they are estimates. Sign-off figures of run 14 come from the whole run at commit
@@ -68,34 +68,36 @@ arithmetic reference model with its cross-check, the full RTL of both levels,
 the self-checking testbench with a case for every review finding and the
 mutant bars at both levels, constraints of both levels and modes, the bank
 through routing, GDS and views with SIGNOFF PASS, the top through placement,
-its clock tree, routing with no router violations, repair on the extracted
-wires, GDS and the scan shift and reset X check of its final netlist, and
-the project's own check scripts (scan shift, reset X check, clock budget,
-SLVT share, utilization, flat timing), each seen to fail on a bad input.
+its clock tree, routing with no router violations, repair on the same
+extraction as the sign-off's, GDS and the scan shift and reset X check of its
+final netlist, and the project's own check scripts (scan shift, reset X
+check, clock budget, SLVT share, utilization, flat timing), each seen to
+fail on a bad input. On top run R22 the sign-off command passed lock, size,
+structure, design, bench, coverage, equiv, rtl, crossings, gatesim (22 of
+22) and placement ([runs/top_signoff.rst](runs/top_signoff.rst)).
 
 Open, each with its figure in `signoff/pending`:
 
 * both clock totals over the two levels: 806.8 ps of insertion against
-  595 ps and 213.1 ps of skew against 100 ps (`check-clock`, bank run 15 and
-  top run R18). The spine reaches the bank pins at 473 to 493 ps and the top's
-  own tree its registers at 625 to 685 ps, and the bank's sinks lie 56.2 ps
-  apart against a 25 ps share (bank run 14). Three ways to shorten the top's part were
-  tried and not taken ([runs/top_clock_tree.rst](runs/top_clock_tree.rst));
-* the top's sign-off slack: -17.4 ps of setup at SS on 31 endpoints and
-  -29.9 ps of hold at FF on 374 endpoints, where the sign-off's parasitics
-  put the spine later than the flow's extraction on which the routed top was
-  repaired, and 7 bare ports that the top's repair does not yet buffer
-  ([runs/top_signoff.rst](runs/top_signoff.rst));
-* flat timing over both levels: -66.5 ps of setup at SS and -37.0 ps of hold
-  at FF, on port and boundary paths that the bank's timing view does not show
+  595 ps and 213.7 ps of skew against 100 ps (`check-clock`, bank run 15 and
+  top run R22). The spine reaches the bank pins at 473 to 493 ps and the top's
+  own tree its registers at 624 to 707 ps, and the bank's sinks lie 56.1 ps
+  apart against a 25 ps share. Three ways to shorten the top's part were
+  tried and missed ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)), and
+  a fix needs the trees of both levels reworked;
+* flat timing over both levels: -56.9 ps of setup at SS and -38.0 ps of hold
+  at FF, on port paths, which the flat view counts from the mean clock
+  arrival over the banks' registers too
   ([runs/target_checks.rst](runs/target_checks.rst));
+* the top's slack, electrical, routing, power and IR drop on run R22, whose
+  sign-off run had not reached these verdicts when these figures were taken.
+  Its timing sessions that had ended gave +1.6 ps of setup (func, SS) and
+  +4.0 ps of hold (shift, FF), as the flow's own timing on the same
+  extraction does (+1.3 ps and +4.0 ps). The checks of LVS, grid, macros,
+  clocks, sdc, constrained, exceptions, corners and parasitics passed on
+  run R18 and had not ended on R22;
 * the top's DRC, which the sign-off command cannot finish in a session at this
   die size (947 windows, about 12 hours); the router's count of 0 stands in;
-* the top's checks of routing, power, IR drop, levels and the record, whose
-  sign-off run on top run R18 had not ended after three hours, when these
-  figures were taken; the other layout and timing checks (placement, LVS,
-  grid, macros, parasitics, corners, clocks, sdc, constrained, exceptions)
-  passed;
 * the cell counts are over the plan (see above);
 * the B0 revision, which follows A0 sign-off.
 
