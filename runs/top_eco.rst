@@ -21,9 +21,10 @@ pin 38 ps later.
 A first guess was the resistance of the vias. The technology LEF gives the
 cut layers none, and the sign-off's extraction sets them from the kit's RC
 table before it extracts. Run R19 set them in the same way before the
-router's extraction. Its parasitics file came out the same as R18's to the
-last digit, so the router's extraction takes its via resistance from
-elsewhere, and the guess was wrong.
+router's extraction. Its first extraction gave R18's slacks to the tenth of a
+picosecond (-40.7 ps, -293.1 ps of TNS, -17.7 ps of hold) and the same
+resistances on the spine, so the router's extraction takes its via
+resistance from elsewhere, and the guess was wrong.
 
 The two extractions were then compared net by net on the spine. Their totals
 agree within 5%::
