@@ -200,11 +200,21 @@ The remaining checks were run again alone, at 8 jobs::
 The remaining checks were run again at 8 jobs, with only a run of the
 crossings check beside them. The command's own process then held about 16 GB and ran its
 routing trace and its timing sessions one at a time, each session 15 to 25
-minutes, so only these had ended when the figures here were taken::
+minutes, so these had ended when the figures here were taken::
 
   PASS  lock         2 of 2 items passed, 0 s
   PASS  bench        15 of 15 items passed, 252 s
   PASS  crossings    9 of 9 items passed, 551 s   (a run of its own)
+  PASS  lvs          7 of 7 items passed, 6168 s
+  FAIL  electrical   19 of 20 items passed, 7102 s
+        fail pending/*: nothing fails under the pending row emc_top:electrical: remove the row
+  PASS  parasitics   3 of 3 items passed, 7113 s
+  FAIL  slack        36 of 37 items passed, 7116 s
+        fail pending/*: nothing fails under the pending row emc_top:slack: remove the row
+  PASS  corners      11 of 11 items passed, 7116 s
+
+Slack and electrical pass in every mode and corner; each failed only on its
+pending row from R18, which is now removed.
 
 The timing sessions that had ended wrote their worst paths
 (``timing/MODE/CORNER/sta.tsv``)::
@@ -212,16 +222,15 @@ The timing sessions that had ended wrote their worst paths
   func/SS   setup  +0.001565 ns  u_bank_0/rsp_data[245] to g_station[0].u_station.g_entry[2].value[245]
   func/TT   setup  +0.141929 ns  rsp_ready to u_rsp_out.u_head_gate.u_icg/ENA
   func/TT   hold   +0.017934 ns  g_axi_merge[0].u_axi_merge.r_data_n[3] to r_data_n[23] (scan input)
-  shift/FF  hold   +0.003978 ns  g_axi_merge[0].u_axi_merge.far_data_n[168] to u_bank_1/r_data[168]
+  func/FF   hold   +0.003978 ns  g_axi_merge[0].u_axi_merge.far_data_n[168] to u_bank_1/r_data[168]
+  shift/FF  hold   +0.003978 ns  the same path
   func/SS   hold   +0.030938 ns  u_input.beat_slot[166] to beat_slot[204] (scan input)
 
 These agree with the flow's timing of R22 on its own extraction of the same
 layout (+1.3 ps and +4.0 ps), and the sign-off's parasitics, read into the
-flow's timer, gave the same +1.3 ps and +4.0 ps. The verdicts of slack and
-electrical, and those of the checks of the layout (routing, power, IR drop,
-LVS, grid, macros) and of clocks, sdc, constrained, exceptions, corners,
-parasitics, levels and goals, had not been reached, and they stay open on
-the pending list where they had never passed (routing, power, IR drop,
-slack, electrical). The DRC was started in a run of its own as well and
+flow's timer, gave the same +1.3 ps and +4.0 ps. The verdicts of routing, power, IR drop, grid, macros, clocks, sdc,
+constrained, exceptions, levels and goals had not been reached when this
+record was written, and routing, power and IR drop, which have never been
+judged on a routed top, stay on the pending list. The DRC was started in a run of its own as well and
 stopped after 23 minutes, after the first run had been killed for memory,
 while it was still in the routing trace that comes before its first window.

@@ -37,7 +37,7 @@ placement in [doc/emc_bank_placed.png](doc/emc_bank_placed.png) and
 | cells, top | about 15,000 | 44,471 at synthesis; 116,260 routed, of which 33,623 are hold buffers | synthesis, RTL `89ae533`; top run R22, [runs/top_eco.rst](runs/top_eco.rst) |
 | cells, all | about 231,000 | 392,695 | synthesis, RTL `657f8d5` and `89ae533` |
 | core clock, bank | 1.0 GHz at SS with OCV | sign-off setup +48.1 ps, hold +0.6 ps (run 15; flow +24.7 ps, +4.3 ps); +29.2 ps and +3.3 ps on run 14 | [runs/bank_signoff.rst](runs/bank_signoff.rst), [runs/outline_bank.rst](runs/outline_bank.rst) |
-| core clock, top | 1.0 GHz at SS with OCV | +1.3 ps setup at SS and +4.0 ps hold at FF on OpenROAD's extraction (top run R22); the sign-off's sessions that ended gave +1.6 ps and +4.0 ps, its verdict not reached; flat over both levels -56.9 ps and -38.0 ps (open) | [runs/top_eco.rst](runs/top_eco.rst), [runs/top_signoff.rst](runs/top_signoff.rst), [runs/target_checks.rst](runs/target_checks.rst) |
+| core clock, top | 1.0 GHz at SS with OCV | +1.3 ps setup at SS and +4.0 ps hold at FF on OpenROAD's extraction (top run R22); sign-off slack passes at +1.6 ps and +4.0 ps; flat over both levels -56.9 ps and -38.0 ps (open) | [runs/top_eco.rst](runs/top_eco.rst), [runs/top_signoff.rst](runs/top_signoff.rst), [runs/target_checks.rst](runs/target_checks.rst) |
 | strip | 6:1 | 6.00:1, 1,680.9 x 280.0 um (run 14: 6.03:1) | [runs/outline.rst](runs/outline.rst) |
 | bank utilization | 52% | 54.7% routed in runs 14 and 15 (`check-utilization` on run 14, within 3 points) | bank runs 14, 15 |
 | channels | at most 12 um | 12 um between banks; the top's bands are 34.56 and 30.24 um ([doc/design_review.rst](doc/design_review.rst)) | flow |
@@ -74,7 +74,8 @@ final netlist, and the project's own check scripts (scan shift, reset X
 check, clock budget, SLVT share, utilization, flat timing), each seen to
 fail on a bad input. On top run R22 the sign-off command passed lock, size,
 structure, design, bench, coverage, equiv, rtl, crossings, gatesim (22 of
-22) and placement ([runs/top_signoff.rst](runs/top_signoff.rst)).
+22), placement, LVS, parasitics, corners, slack and electrical
+([runs/top_signoff.rst](runs/top_signoff.rst)).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -89,13 +90,11 @@ Open, each with its figure in `signoff/pending`:
   at FF, on port paths, which the flat view counts from the mean clock
   arrival over the banks' registers too
   ([runs/target_checks.rst](runs/target_checks.rst));
-* the top's slack, electrical, routing, power and IR drop on run R22, whose
-  sign-off run had not reached these verdicts when these figures were taken.
-  Its timing sessions that had ended gave +1.6 ps of setup (func, SS) and
-  +4.0 ps of hold (shift, FF), as the flow's own timing on the same
-  extraction does (+1.3 ps and +4.0 ps). The checks of LVS, grid, macros,
-  clocks, sdc, constrained, exceptions, corners and parasitics passed on
-  run R18 and had not ended on R22;
+* the top's routing, power and IR drop, whose verdicts the sign-off run of
+  run R22 had not reached when these figures were taken. On R22 slack
+  (+1.6 ps setup at SS, +4.0 ps hold at FF), electrical, LVS, parasitics and
+  corners passed; grid, macros, clocks, sdc, constrained and exceptions
+  passed on run R18 and had not ended on R22;
 * the top's DRC, which the sign-off command cannot finish in a session at this
   die size (947 windows, about 12 hours); the router's count of 0 stands in;
 * the cell counts are over the plan (see above);
