@@ -142,8 +142,40 @@ wires, because a gate's check is made at its own clock pin, up the tree
 from its registers. Six gates now carry a delay that was found by reading
 the paths of these runs, and the list is a setting of the flow that a
 changed tree may need to revise. The repair's first round adds over 12,000
-hold buffers on OpenROAD's extraction, where their places were not looked
-at. OpenROAD's extraction takes about five minutes a call at the top, so the
+hold buffers on OpenROAD's extraction. Each of the 33,623 hold buffers in
+the final database of R22 was followed back to the first cell that drives
+its chain and forward to the first cell it feeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - hold buffers
+   * - the top's registers
+     - a bank
+     - 11,786
+   * - a bank
+     - the top's registers
+     - 7,909
+   * - the top's registers
+     - the top's registers
+     - 6,328
+   * - an input port
+     - the top's registers
+     - 5,449
+   * - the top's registers
+     - an output port
+     - 2,113
+   * - an input port
+     - a bank
+     - 38
+
+The largest groups run from the relays into banks 1 to 6 and from banks 2,
+5 and 6 into their station and the AXI merges, 200 to 440 chains each.
+Nearly 60% of the buffers sit on paths between the two levels, whose
+clocks end at different points of the tree, so a better match of the top's
+registers to the banks' sinks would remove most of them. OpenROAD's extraction takes about five minutes a call at the top, so the
 repair stage now takes about 22 minutes in place of 2. Flat timing over both levels still misses on port
 paths (``target_checks.rst``), because the trees put the banks' registers
 about 60 ps after the top's.
