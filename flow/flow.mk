@@ -153,6 +153,10 @@ endef
 
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call gds_rules,$(block))))
 
+# The top's final target also writes the bank's typical view, which its
+# sign-off reads and its layout does not
+final-emc_top: $(BANK_ABSTRACT)/emc_bank_tt.lib
+
 # Pictures of each level, placed and routed
 define picture
 	@echo "flow: picture of $*"
