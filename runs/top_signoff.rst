@@ -195,8 +195,6 @@ and what it had finished stands::
   PASS  gatesim      22 of 22 items passed, 685 s
   PASS  placement    4 of 4 items passed, 1125 s
 
-The remaining checks were run again alone, at 8 jobs::
-
 The remaining checks were run again at 8 jobs, with only a run of the
 crossings check beside them. The command's own process then held about 16 GB and ran its
 routing trace and its timing sessions one at a time, each session 15 to 25
@@ -234,3 +232,45 @@ record was written, and routing, power and IR drop, which have never been
 judged on a routed top, stay on the pending list. The DRC was started in a run of its own as well and
 stopped after 23 minutes, after the first run had been killed for memory,
 while it was still in the routing trace that comes before its first window.
+
+Run R22 rebuilt from a clean build folder
+-----------------------------------------
+
+The build folder was lost with its machine, so ``make final-emc_top`` was
+run on commit ``9e990c7`` from an empty one, at 4 threads. It wrote the bank
+and the top again, from synthesis to GDS, with the same figures as bank run
+15 and top run R22 at every stage shown here::
+
+  timing: 8_final WNS 24.7 ps, TNS 0.0 ps, hold 4.3 ps, area 22714 um2 with macros, utilization 54.7%    (bank)
+  route: global route fit for detailed routing, overflow 5421 of at most 6000, WNS -89.5 ps             (top)
+  route: detailed route 1 of 7_eco left 0 violations, listed in build/emc_top/reports/7_eco.drc.rpt
+  timing: 8_final WNS 1.3 ps, TNS 0.0 ps, hold 4.0 ps, area 359115 um2 with macros, utilization 77.0%   (top)
+
+The clean build showed one fault of the make file. The top's final target
+did not write the bank's typical view, which the top's sign-off reads, so
+the first checks below stopped on ``there is no file
+build/emc_bank/abstract/emc_bank_tt.lib``. The final target of the top now
+writes it, and the checks were started again.
+
+The checks that had not been judged on R22 were then run with ``--only``,
+each group in a folder of its own at 4 jobs::
+
+  PASS  grid         7 of 7 items passed, 671 s
+  PASS  macros       7 of 7 items passed, 698 s
+  FAIL  routing      6 of 7 items passed, 1714 s
+        fail pending/*: nothing fails under the pending row emc_top:routing: remove the row
+  OPEN  power        0 of 1 items passed, 856 s
+        error run: power.macro_mw: fakeram_256x128 must be a macro of the layout, with a power above zero
+  OPEN  ir           0 of 1 items passed, 856 s
+
+The routing check passes on the routed top, so its pending row is removed.
+Power and IR drop cannot run at the top. The top's locked limits give a power for
+each SRAM type, and the command asks for each of them to be a macro of the
+layout, but the SRAMs are macros of the bank, and the top places the
+eight banks as its macros. The two rows stay open with that message. The
+bank's power and IR drop pass at its own level (``bank_signoff.rst``), and
+the top's IR drop has no figure of its own.
+
+The checks of clocks, sdc, constrained and exceptions were started on the
+rebuilt R22 in a fourth run and had not ended when this record was written.
+The DRC was not run again on it.

@@ -12,7 +12,7 @@ The design is not signed off. The bank partition is: a whole run of the
 sign-off command gave SIGNOFF PASS on the layout that the flow now builds
 (bank run 15, commit `a40f011`). The top is routed with no router violations,
 repaired on the same extraction as the sign-off's, with its GDS (top run R22,
-flow `bf638a9`, RTL `89ae533`). The clock totals over both levels, flat
+flow `bf638a9`, RTL `89ae533`), and a build from an empty folder gave both levels again with the same figures. The clock totals over both levels, flat
 timing, the top's DRC and the items listed below stay open.
 
 ![emc_top after routing](doc/emc_top_routed.png)
@@ -42,11 +42,11 @@ placement in [doc/emc_bank_placed.png](doc/emc_bank_placed.png) and
 | bank utilization | 52% | 54.7% routed in runs 14 and 15 (`check-utilization` on run 14, within 3 points) | bank runs 14, 15 |
 | channels | at most 12 um | 12 um between banks; the top's bands are 34.56 and 30.24 um ([doc/design_review.rst](doc/design_review.rst)) | flow |
 | bank routing | to M5 | 0 router violations, 0 pins over the slew limit; sign-off DRC clean on 92 of 456 windows, LVS passes (run 14); the same for run 15, DRC clean on 88 of 440 windows | [runs/bank_signoff.rst](runs/bank_signoff.rst) |
-| top routing | to M7 | 0 router violations, from 5,421 of global route overflow; 0 pins over the slew or load limit on OpenROAD's extraction (top run R22) | [runs/top_route.rst](runs/top_route.rst), [runs/top_eco.rst](runs/top_eco.rst) |
+| top routing | to M7 | 0 router violations, from 5,421 of global route overflow; 0 pins over the slew or load limit on OpenROAD's extraction; the sign-off routing check passes (top run R22) | [runs/top_route.rst](runs/top_route.rst), [runs/top_eco.rst](runs/top_eco.rst) |
 | clock insertion, skew | 595 ps, 100 ps over both levels with derates | 806.8 ps and 213.7 ps: the spine reaches the bank pins at 473 to 493 ps nominal, the bank's sinks lie up to 289 ps behind them, and the top's tree reaches its registers at 624 to 707 ps (open) | `check-clock` on bank run 15 and top run R22, [runs/target_checks.rst](runs/target_checks.rst) |
 | uncertainty, port budgets, derates | as specified | in the constraints; `signoff run --early` passes both levels | CI |
 | SLVT share | at most 28% | 1.13% of 584,564 cells (bank run 15, top run R22) | `check-slvt`, [runs/target_checks.rst](runs/target_checks.rst) |
-| static IR drop | 3% per rail, 1.5% in the bank | bank 0.935% at 83.6 mW (run 14), 0.935% at 84.0 mW (run 15); top not yet judged, its sign-off runs on top runs R18 and R22 had not reached it | [runs/bank_signoff.rst](runs/bank_signoff.rst) |
+| static IR drop | 3% per rail, 1.5% in the bank | bank 0.935% at 83.6 mW (run 14), 0.935% at 84.0 mW (run 15); top not judged: the command asks for the SRAMs to be macros of the top's layout, where the banks are (open) | [runs/bank_signoff.rst](runs/bank_signoff.rst) |
 | scan chains | every chain shifts | 4 of 4 in the routed bank (run 15), 6 of 6 in the final top (run R22) over the routed banks | [runs/gate_checks.rst](runs/gate_checks.rst) |
 | control outputs after reset | never unknown | none unknown at either level | [runs/gate_checks.rst](runs/gate_checks.rst) |
 | mutants, coverage | 26 of 30, 14 of 20; coverage as the sign-off command's bars | top 26 of 30 and 18 of 20, bank 28 of 30 and 17 of 20; coverage passes at both levels | CI run on `bf638a9` |
@@ -70,11 +70,12 @@ mutant bars at both levels, constraints of both levels and modes, the bank
 through routing, GDS and views with SIGNOFF PASS, the top through placement,
 its clock tree, routing with no router violations, repair on the same
 extraction as the sign-off's, GDS and the scan shift and reset X check of its
-final netlist, and the project's own check scripts (scan shift, reset X
+final netlist, a build of both levels from an empty folder to GDS, and the project's own check scripts (scan shift, reset X
 check, clock budget, SLVT share, utilization, flat timing), each seen to
 fail on a bad input. On top run R22 the sign-off command passed lock, size,
 structure, design, bench, coverage, equiv, rtl, crossings, gatesim (22 of
-22), placement, LVS, parasitics, corners, slack and electrical
+22), placement, LVS, parasitics, corners, slack and electrical, and on R22
+rebuilt grid, macros and routing
 ([runs/top_signoff.rst](runs/top_signoff.rst)).
 
 Open, each with its figure in `signoff/pending`:
@@ -90,11 +91,12 @@ Open, each with its figure in `signoff/pending`:
   at FF, on port paths, which the flat view counts from the mean clock
   arrival over the banks' registers too
   ([runs/target_checks.rst](runs/target_checks.rst));
-* the top's routing, power and IR drop, whose verdicts the sign-off run of
-  run R22 had not reached when these figures were taken. On R22 slack
-  (+1.6 ps setup at SS, +4.0 ps hold at FF), electrical, LVS, parasitics and
-  corners passed; grid, macros, clocks, sdc, constrained and exceptions
-  passed on run R18 and had not ended on R22;
+* the top's power and IR drop, which the command cannot judge at the top:
+  the locked limits give a power for each SRAM type, and the command asks
+  for each to be a macro of the top's layout, whose macros are the banks.
+  The bank's power and IR drop pass at its own level;
+* the checks of clocks, sdc, constrained and exceptions on R22, which passed
+  on run R18 and had not ended on R22 when these figures were taken;
 * the top's DRC, which the sign-off command cannot finish in a session at this
   die size (947 windows, about 12 hours); the router's count of 0 stands in;
 * the cell counts are over the plan (see above);
