@@ -32,3 +32,8 @@ uncertainty_ns = [0.008, 0.030]
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram7_64x256 = 4.0
 macro_mw.fakeram_32x46 = 1.0
+
+# outline: standard cells and macros of the frozen RTL at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 44600

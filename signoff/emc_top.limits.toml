@@ -93,12 +93,6 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# macro power counted by the specification
-[power]
-macro_mw.fakeram_256x128 = 4.0
-macro_mw.fakeram7_64x256 = 4.0
-macro_mw.fakeram_32x46 = 1.0
-
 # sustained throughput: one lookup row and one gradient row every 4 cycles
 [[goal]]
 figure = "bench_lookup_row_cycles"
@@ -112,3 +106,9 @@ max = 4.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 13
+
+# outline: the 6:1 strip that holds eight banks at 52% utilization side by
+# side, with 12 um channels and the top's bands of 64.8 um in all
+[[goal]]
+figure = "die_area_um2"
+max = 491400
