@@ -58,6 +58,12 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 	$(MAKE) $(FINAL_TARGET_$*)
 	$(SIGNOFF) signoff/$*.toml
 
+# The top's supply feed points, written from its grid into a file that its
+# sign-off configuration includes and that is committed
+power-sources: build/emc_top/3_pdn.odb
+	$(PYTHON_EXE) scripts/power_sources.py --def build/emc_top/3_pdn.def --out signoff/emc_top.power.toml
+.PHONY: power-sources
+
 signoff:
 	$(MAKE) signoff-emc_bank
 	$(MAKE) signoff-emc_top

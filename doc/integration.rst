@@ -137,12 +137,22 @@ Power feed points
 -----------------
 
 The top's grid runs on M6 and M7 over the banks, and the banks' grids end on
-M5 below it. The chip grid feeds the top from above only. It lands on every
-M7 strap of the top wherever one of its own straps crosses it, and nowhere
-else. The static IR analysis of the top places its supply sources at those
-crossings, and the top's 1.5% share of the drop is counted from them. The
-coordinates follow from the top's strap pitch and the chip's upper strap
-pitch.
+M5 below it. The chip grid feeds the top from above only. Its M8 straps run
+east to west across the block, VDD and VSS taking turns every 21.6 um, so
+each net has a strap every 43.2 um, the first VDD strap 21.6 um and the
+first VSS strap 43.2 um above the block's south edge. Each one lands on every
+M7 strap of the top of its own net that it crosses, and nowhere else. The
+top's M7 straps of each net stand 10.8 um apart, so on the 280 um tall block
+each net has 155 straps and 6 chip straps, and 930 feed points.
+
+The static IR analysis of the top places its supply sources at those
+crossings (``signoff/emc_top.power.toml``, written by
+``scripts/power_sources.py`` from the top's grid with ``make
+power-sources``), and the top's 1.5% share of the drop is counted from them.
+The bank's 1.5% is counted from its own M5 supply pins, where the top's grid
+reaches them. If the chip's straps are placed at another pitch or offset,
+write the file again with the script's ``--pitch`` and ``--first`` options
+and run the top's power and IR checks again.
 
 B0 port changes
 ---------------

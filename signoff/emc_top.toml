@@ -1,5 +1,5 @@
 # Obidos-EMC top level
-include = "signoff/emc_top.limits.toml"
+include = ["signoff/emc_top.limits.toml", "signoff/emc_top.power.toml"]
 design = "design.json"
 
 [files]
