@@ -1,0 +1,248 @@
+B0 revision as an ECO on the routed top
+=======================================
+
+B0 moves the response link (``rsp_valid``, ``rsp_ready``, ``rsp_last``,
+``rsp_tag``, ``rsp_data``) from the east end of the north edge to the east
+edge, tightens the response outputs from 450 to 550 ps of output delay and
+the AXI port from 400 to 500 ps each way, and keeps the RTL. It is built as
+an ECO on the routed database of top run R22 rebuilt from an empty build
+folder (flow ``39096bb``, RTL ``89ae533``, bank run 15's views), which
+``make final-emc_top`` wrote as ``build/emc_top/8_final.odb`` at +1.3 ps of
+setup at SS and +4.0 ps of hold at FF. The ECO is ``eco/emc_top_b0.tcl``
+with the B0 constraints in ``eco/constraints/``, run by ``eco/eco.mk`` with
+the router at 4 threads, and the A0 top's own ``final.tcl`` then fills,
+extracts and writes the final layout under ``build/emc_top_b0/``.
+
+What the ECO does
+-----------------
+
+The script opens the A0 database, takes out the fillers and times it on
+A0's own extraction, once with the A0 budgets and once with B0's. It records
+every cell and the 1,877 cells of the two clock trees (buffers, inverters
+and clock gates reached from ``core_clk`` and ``ring_clk``). The 267 response
+ports are then found by query in the agreed order and placed with
+``place_pin`` on M6, the flow's layer for pins across vertical edges, from
+the top row of the core southward at 0.128 um, the pitch of the A0 north
+pins (two M6 tracks). ``rsp_valid`` is at y = 278.848 um and ``rsp_data[255]``
+at 244.800 um, so the link spans the north band. The wires of the moved
+ports are destroyed, the buffer of ``rsp_ready`` goes beside its new pin,
+and the nets are routed in an incremental session before any repair.
+
+Up to four rounds then repair on extracted wires: ``repair_design`` where a
+limit is broken, ``repair_timing -setup`` without pin swaps, and
+``repair_timing -hold``, with the clock tree's cells and nets marked
+``dont_touch``. Each round ends with the changed nets routed in detail and
+a new extraction. For ``detailed_placement`` every start cell whose master
+and place are unchanged is locked, and gets its status back after it. The
+ECO fails if a locked cell or a clock tree cell has moved or changed size.
+
+Two fixes were needed beyond plain repair. A0's hold repair strung up to
+seven hold buffers on some AXI paths, and setup repair never removed them,
+so each round shrinks the hold buffers on the paths that miss setup to
+``BUFx2_ASAP7_75t_R`` where hold at FF keeps its 4 ps margin, and removes
+those whose whole delay hold can spare (487 shrunk and 26 removed in the
+first round). The router's setup repair also stopped early with
+99,000 um² of the core free, because of its price of area per picosecond,
+so ``tools/eco_hooks.tcl`` raises that price for the ECO.
+
+Results
+-------
+
+Worst setup slack at SS and the number of ends that miss, on the port
+groups that B0 changes, from ``build/emc_top_b0/logs/7_eco.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout and budgets
+     - response outputs
+     - ``rsp_ready``
+     - AXI outputs
+     - AXI inputs
+     - WNS, TNS (ps)
+   * - A0, A0 budgets
+     - +4.9
+     - +1.4
+     - +60.7
+     - +13.9
+     - +1.3, 0
+   * - A0, B0 budgets
+     - -95.1 (69 of 266)
+     - +1.4
+     - -39.3 (141 of 330)
+     - -86.1 (85 of 407)
+     - -95.1, -6,952
+   * - pins moved, before repair
+     - -121.6 (132)
+     - -36.6 (12 of 21)
+     - -39.3 (141)
+     - -86.1 (85)
+     - -121.6, -10,637
+   * - B0 after the ECO
+     - -3.3 (3)
+     - -13.8 (5)
+     - +0.6
+     - -2.5 (1)
+     - -13.8, -62.5
+
+Hold at FF is +4.1 ps after the ECO, no pin is over its slew or load limit,
+and the router left no violation and no wiring fault. The final stage
+reads the same -13.8 ps and +4.1 ps on its own extraction.
+
+The script went through four forms, each run from the same A0 database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - response outputs
+     - ``rsp_ready``
+     - AXI outputs
+     - AXI inputs
+   * - B1
+     - every start cell put back and locked, a resize kept only where it
+       fits in place
+     - -122.0
+     - -38.3
+     - -26.8
+     - -48.1
+   * - B2
+     - resized cells and cells moved by repair legalized
+     - -3.3
+     - -17.1
+     - -6.9
+     - -10.5
+   * - B3
+     - higher price of area, ``rsp_ready``'s buffer beside its pin
+     - -2.1
+     - -14.8
+     - -4.9
+     - -8.2
+   * - B4
+     - hold buffers shrunk or removed on late paths
+     - -3.3
+     - -13.8
+     - +0.6
+     - -2.5
+
+In B1 the repair's resizes that did not fit in place were undone, and the
+next round set them back to A0's sizes, so slack went back and forth
+between -95.7 and -122.0 ps.
+
+Cells touched
+-------------
+
+``eco/touched_cells.py`` compares the B0 DEF with A0's, and the make target
+fails above 10% or on any change to a clock tree cell, a new flop or a moved
+macro::
+
+  touched: 116268 cells in the start, taps and fill left out
+  touched: added       1327    1.14%
+  touched: removed       26    0.02%
+  touched: resized     2034    1.75%
+  touched: moved        636    0.55%
+  touched: in all       3480    2.99% of at most 10%
+  touched: clock trees of core_clk, ring_clk: 1877 cells in the start, 1877 after
+  touched: 8 macros compared, 0 flops added
+
+It was seen to fail with ``--limit 0.1`` on the same DEFs (2.99% over 0.1%)
+and on a copy of A0's DEF in which ``clkbuf_leaf_62_core_clk`` was moved by
+0.54 um (1 fault, exit 1).
+
+Why B0 does not close
+---------------------
+
+The specification's B0 section says that A0 keeps at least 100 ps of slack
+on every response and AXI port path. In the flow's timing R22 rebuilt keeps
+4.9 ps on the response outputs, 1.4 ps on ``rsp_ready``, 13.9 ps on the AXI inputs and
+60.7 ps on the AXI outputs, so B0's 100 ps are taken from paths that had
+none to give. The output registers of the response link
+(``u_rsp_out.head_beat_n``) sit at x = 1,261.8 to 1,457.8 um along the
+north band, 223 to 419 um from the east edge, and are clocked at about
+691 ps, against the 614 ps at which the output budget's reference register
+is captured at SS with the early derate. Repair recovered these paths to
+-3.3 ps in the flow's timing, where three ends miss, and the sign-off
+passes them (see below).
+
+Six of the nine ends that still miss are clock gate enables, whose check is
+made at the gate's clock pin, up the tree from its registers. The worst runs
+from the moved ``rsp_ready`` pin through its buffer and 152 um of wire to the
+first gate (about 100 um more than from the A0 pin), then through four gates
+and two buffers to the response FIFO's entry gate, 325 um west of the pin::
+
+  clock network delay (propagated)   701.6
+  input external delay               450.0   1151.6  rsp_ready (in)
+  port_buffer_11 .. rebuffer59927             1452.7  u_rsp_out.u_fifo.g_entry[2].g_gated.u_gate.u_icg/ENA
+  clock network delay (propagated)   537.0   1537.0
+  clock uncertainty                  -30.0
+  library setup time                 -69.1
+  slack                                        -13.8
+
+The gate's clock arrives 165 ps before the budget's reference. A0 mended
+the entry gates' enables by delaying their clocks by one buffer each, a
+change of the clock tree that B0 may not make, and the last two rounds of repair
+changed nothing on these paths. The AXI input that misses by 2.5 ps is of the
+same kind (``axi_wready`` into a W queue entry gate, ``ICGx6p67DC`` with
+115 ps of setup). The remaining misses need the response FIFO's clock gates,
+which are clock tree cells, and the control logic before them nearer the
+east edge, or a later clock at those gates. Both change A0's clock tree, so
+B0 cannot close on A0's layout within the rules of the ECO.
+
+Sign-off trial
+--------------
+
+``signoff run signoff/emc_top_b0.toml --only frozen,equiv,slack,electrical
+-j 4 --out build/signoff/emc_top_b0_trial`` (signoff 1.6d) on the layout
+above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - equiv
+     - pass, 6 of 6 items, with ``scan_en`` at 0
+   * - frozen
+     - pass, 4 of 4 items (ports, logic, clock tree and outline against
+       A0's ``final.def``)
+   * - slack
+     - fail, 35 of 36 items: setup in ``func`` at SS -13.5 ps, 6 of 57,979
+       endpoints miss by 55.0 ps in all; hold +4.1 ps at FF; output setup
+       +74.3 ps at SS (``rsp_valid``)
+   * - electrical
+     - pass, 19 of 19 items
+
+The five ends that the command's report lists are the response FIFO's
+gate enables from ``rsp_ready``, at -13.5 to -7.9 ps, each 0.3 ps better
+than in the flow's timing. The sixth is not listed, and in the flow's
+timing the next is the AXI gate enable at -2.5 ps. The response outputs
+pass at sign-off with 74.3 ps in hand where the flow gives -3.3 ps, because
+the sign-off times each corner in a session of its own and takes another
+register as the mean clock arrival (``u_relay_far.g_port[0].data_n[184]``,
+against ``g_station[3]`` in the flow). The command's figures agree with the
+touched-cell count: 1,327 cells added, 26 removed, 2,034 resized and 636
+moved, with 6,454 nets rerouted.
+
+The frozen check starts from A0's ``final.def``, because the sign-off's
+timer cannot read the router's database. It keeps no placement: B0 moves
+resized cells and removes hold buffers, and the check of placement counts
+every such cell. The macros' places are held by ``eco/touched_cells.py``.
+
+In the functional mode the locked limits' entries for ``rsp_*`` and
+``axi_*`` come ahead of B0's own, so the command judges the SDC's port
+delays against 0.450 ns on the response link and 0.400 ns on the AXI port,
+which the 0.550 and 0.500 ns of the B0 SDC exceed. In the shift mode B0's
+entries bind (0.550 ns out and 0.450 ns in on the response link, 0.500 ns
+on the AXI port).
+
+Not checked
+-----------
+
+The stages were run with ``make -f Makefile -f eco/eco.mk
+final-emc_top_b0`` on the A0 build above, so a rebuild of both revisions
+from an empty build folder was not made. The ECO was not run through the
+whole sign-off: DRC, LVS, routing, antenna, clocks, sdc, constrained,
+exceptions, gatesim and the scan shift of the B0 netlist were not run, and
+the bank took no part. No report of the bank's timing views was made, since
+B0 leaves the bank unchanged.
