@@ -22,6 +22,7 @@ include tools/synth.mk
 # layout, model and testbench
 -include tools/pnr.mk
 -include flow/flow.mk
+-include eco/eco.mk
 -include model/murphi/model.mk
 
 # the project's own checks of netlists and layouts
@@ -64,9 +65,19 @@ power-sources: build/emc_top/3_pdn.odb
 	$(PYTHON_EXE) scripts/power_sources.py --def build/emc_top/3_pdn.def --out signoff/emc_top.power.toml
 .PHONY: power-sources
 
+# The bank's sign-off runs beside the top's flow, once the bank's views are
+# written. The top's sign-off then takes the most cores that memory allows,
+# since its DRC is most of its time.
+SIGNOFF_TOP_JOBS ?= 12
 signoff:
-	$(MAKE) signoff-emc_bank
-	$(MAKE) signoff-emc_top
+	$(MAKE) final-emc_bank abstract-emc_bank
+	$(MAKE) signoff-emc_bank & bank=$$!; \
+	  $(MAKE) final-emc_top; top=$$?; \
+	  wait $$bank; bank=$$?; \
+	  test $$top -eq 0 && test $$bank -eq 0
+	signoff run -j $(SIGNOFF_TOP_JOBS) signoff/emc_top.toml
+	$(MAKE) final-emc_top_b0
+	signoff run -j $(SIGNOFF_TOP_JOBS) signoff/emc_top_b0.toml
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS))
 
 # short tests of the project's own, each building in its own folder
