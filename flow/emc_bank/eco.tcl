@@ -4,6 +4,7 @@ source flow/emc_bank/settings.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/route.tcl
+source flow/lib/clock.tcl
 set ::clock_tree_built 1
 stage_open 7_route
 set_propagated_clock [all_clocks]
@@ -31,15 +32,36 @@ proc extract_and_count {name} {
 # of the bank, and a round that changes many nets there can stall.
 proc route_in_detail {name} {
   set drc_file $::build_dir/reports/$name.drc.rpt
-  for {set call 1} {$call <= 3} {incr call} {
+  for {set call 1} {$call <= 5} {incr call} {
     detailed_route -output_drc $drc_file -verbose 1
     set violations [count_route_violations $drc_file]
     puts "route: detailed route $call of $name left $violations violations, listed in $drc_file"
     if {$violations <= $::route_violation_limit} {
       return
     }
+    if {$call >= 3} {
+      clear_violating_wires $drc_file
+    }
   }
   stage_fail "$violations violations after the detailed route of $name"
+}
+
+# Remove the wires of the nets that the router's report names, so that the
+# next call draws them anew. A short left after three calls stayed put
+# through further calls on the same wires (run B17).
+proc clear_violating_wires {drc_file} {
+  set handle [open $drc_file]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+  close $handle
+  set cleared {}
+  foreach name $names {
+    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend cleared [$net getName]
+    }
+  }
+  puts "route: wires of [llength $cleared] nets cleared for the next call: [join $cleared {, }]"
 }
 
 proc center {object} {
@@ -330,6 +352,9 @@ for {set round 1} {$round <= 6} {incr round} {
   if {$round == 1} {
     buffer_bare_ports $port_buffer [list $clock_port]
   }
+  if {$round <= $clock_window_rounds} {
+    balance_clock_leaves $clock_gate_pattern $clock_window $clock_window_step $clock_window_buffer
+  }
   set split [split_detoured_nets $pins $split_buffer]
   if {$split == 0 || $round > 1} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -337,8 +362,8 @@ for {set round 1} {$round <= 6} {incr round} {
   if {[worst_slack -max -corner ss] < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
-  if {[worst_slack -min -corner ff] < 0} {
-    repair_timing -hold -hold_margin 0
+  if {[worst_slack -min -corner ff] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
   }
   global_connect
   detailed_placement
@@ -346,12 +371,13 @@ for {set round 1} {$round <= 6} {incr round} {
   global_route -end_incremental
   route_in_detail 7_eco_$round
   set pins [extract_and_count 7_eco_$round]
-  if {[llength $pins] == 0} {
+  if {[llength $pins] == 0 && $round >= $clock_window_rounds} {
     break
   }
 }
 
 # Route once more, because extraction drops the router's patches
 route_in_detail 7_eco
+report_register_insertion core_clk ss [list $clock_gate_pattern]
 
 stage_save 7_eco

@@ -140,6 +140,18 @@ set route_violation_limit 0
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 0
+# Hold keeps 6 ps in hand at FF, because flat timing over both levels read
+# hold inside the bank 4 to 6 ps worse than the bank's own view.
+set eco_hold_margin 6
+# Clock leaves are brought within 22 ps of each other on the extracted
+# wires, under the bank's skew share of 25 ps, in the first round. A
+# leaf's own buffer, put once more ahead of its 30 registers, adds about
+# 16 ps, where a buffer of four added 35 ps (run B16).
+set clock_gate_pattern ICGx*_ASAP7_75t_*
+set clock_window 22
+set clock_window_step 16
+set clock_window_buffer BUFx16f_ASAP7_75t_SL
+set clock_window_rounds 1
 
 # final layout, each flavour's filler beside its own cells
 set fill_masters {
