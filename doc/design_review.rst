@@ -344,3 +344,86 @@ change does not touch.
      - Kept. A read data hop of about 400 um missed setup by 180 ps in top
        run F0, so 360 um leaves no margin, and fill latency has no budget.
      - top timing of the read data paths
+
+Clock tree over both levels
+---------------------------
+
+The clocking section was changed from a spine with a separate register tree
+to one tree over both levels: a spine of inverters to a tap under each bank
+pin, a root in each band of each column, and delay buffers that bring every
+root and bank to the same arrival. It was reviewed like the plan, by a
+reviewer given the requirements, the new section and the flow scripts, who
+worked the budgets by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CK-1
+     - The window of 521 to 567 ps is a little wide: 1.05 x 567 ps is
+       595.35 ps, and 595.35 - 0.95 x 521 ps is 100.4 ps.
+     - low
+     - The window is 522 to 566 ps (594.3 ps and 98.4 ps), 44 ps wide.
+     - ``check-clock``, which applies the derates to the arrivals and not
+       to the window's edges
+   * - CK-2
+     - The routed repair put a buffer of about 22 ps ahead of every entry
+       gate of the response FIFO. A leaf at 5 ps over the centre then ends
+       at 599.6 ps with the late derate, over 595 ps, and the leaf window
+       can delay a leaf but never bring one back.
+     - high
+     - Open. The buffer mends setup from ``rsp_ready`` into the gates'
+       enables, which reach them about 190 ps before their registers.
+       Cloning the entry gates down to their leaves would give the enables
+       that time without a later clock, and has not been tried.
+     - ``check-clock`` and the slack of ``rsp_ready`` into the gates
+   * - CK-3
+     - The matching gave each bank its own count of whole 22 ps buffers, so
+       two banks whose registers were 0.2 ps apart got one and two buffers,
+       21.8 ps apart against a 5 ps share.
+     - high
+     - The banks are matched as one group from their mean, so all eight get
+       the same count. The routed repair may also take a root's delay
+       buffers away, and matches to the latest root that has none left.
+     - the clock tree stage's target report, ``check-clock``
+   * - CK-4
+     - Nothing holds the bank to a share of the window: its settings still
+       give 280 ps and 25 ps, the top counts it as a fixed 244 ps, and its
+       leaf window ends at the 99th percentile, so a few leaves may lie
+       above it.
+     - medium
+     - The bank's routed repair brings its leaves into 22 ps, and
+       ``check-clock`` judges every sink of both levels, the banks' from
+       their extracted wires, against 595 ps and 100 ps. The 244 ps is the
+       middle of the bank's view, and stays a setting of the top.
+     - ``check-clock``
+   * - CK-5
+     - B0 moves ``rsp_ready`` round the corner to the east edge, which adds
+       about 20 ps of wire to its path into the FIFO's entry gates. That
+       path has less than about 29 ps in A0, and B0 may not add a clock
+       buffer.
+     - medium
+     - Open with CK-2, and with the B0 readiness of the response link.
+     - B0's slack on the ``rsp_ready`` paths
+   * - CK-6
+     - The A0 routed repair changes clock cells in its first rounds, so it
+       cannot serve as the B0 ECO.
+     - medium
+     - B0 has a script of its own in ``eco/`` that locks every cell it does
+       not change and moves no clock cell, and the sign-off's frozen check
+       compares its clock tree with A0's.
+     - the frozen check of B0
+   * - CK-7
+     - The port shares assume the block's clock at its nominal arrival on
+       both sides, but setup takes the capture clock early and the launch
+       clock late, so each port path has about 27 ps less than the share
+       says.
+     - low
+     - None needed for timing, since static timing includes the derates.
+       The specification's shares are nominal.
+     - sign-off slack of the port paths

@@ -687,13 +687,61 @@ that pair's channel, where the macros' clock and control pins are, open.
      - 1,680.9 x 280.0 um
      - 6.0:1, top overflow 1,091 to 1,976
 
+Planned size and outline
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis corrected the plan's cell counts. The bank synthesizes
+to 43,528 cells with ``LANES`` at 2, against the 27,000 planned, because its
+buffers need about 13,500 flops where the plan counted 7,000: four lookup
+entries that each hold a whole 1,024-bit response, the fill line buffer, the
+gradient input buffer and the two lanes' FP32 pipelines. The top synthesizes
+to 44,471 cells against 15,000, because each station holds four 265-bit
+response beats for its bank and the AXI merges hold two write beats each.
+These are the planned sizes from then on, and the RTL is frozen at them. The
+top's synthesis must stay under 45,000 cells, 1.5 times the 30,000 that its
+limits state, so no change may add cells there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned first
+     - planned now (synthesis)
+     - reason
+   * - bank
+     - 27,000
+     - 43,528
+     - about 13,500 flops in its buffers and lanes, not 7,000
+   * - top
+     - 15,000
+     - 44,471
+     - four response beats a bank in the stations, two write beats in each
+       AXI merge
+   * - all levels
+     - 231,000
+     - 392,695
+     - 8 banks and the top
+
+The outline is a goal of the limits on the die area. The bank's is 44,600
+um², which holds its frozen cells and macros at 52%: the routed bank takes
+about 9,550 um² of standard cells and taps beside its 12,928 um² of macros,
+and 22,478 um² / 0.52 = 43,230 um², with the rounding of the macro row's
+width and the rows' height. The top's is 491,400 um², the 6:1 strip that
+holds eight such banks side by side with 12 um channels and 12 um end
+strips, and bands of 64.8 um in all. A bank of 44,600 um² at the strip's
+height of h - 64.8 um gives w = 44,600 / (h - 64.8), and 8w + 108 = 6h
+then gives h = 286.4 um and a strip of about 1,718 x 286.4 um, about
+492,000 um². The limit is 491,400 um², slightly under that figure. The
+present outline, a bank of 196.99 x 215.19 um (42,390.7 um²) in a strip of
+1,680.9 x 280.0 um (470,652 um²), meets both.
+
 The top's cells sit in the bands, the channels between banks and the ring
 strip, and the top routes its east-west buses over the banks on M6 and M7.
 The tight spots are local, at the output FIFO in the last 100 um of the north
 band and at the AXI pin registers at the south centre. The stations hold one
 response of four beats for each bank and the AXI merges two write beats, so
-the top synthesizes to about 39,000 cells, more than its estimate of 15,000
-(see ``runs/size.rst``).
+the top synthesizes to 44,471 cells (see Planned size and outline and
+``runs/size.rst``).
 
 Every register-to-register wire is kept to about 400 um where the RTL can
 fix it, so that a repeated wire fits in the cycle with its stage's logic.
@@ -738,43 +786,87 @@ response pins. On the global routes after repair the top misses 1.0 GHz by
 Clocks
 ------
 
-``core_clk`` enters at the south centre. The top's tree is a balanced binary
-spine to the eight bank clock pins, and the band registers hang on the nearest
-branch with their insertion matched to the banks' arrival. SRAM clock pins are
-balanced with the registers they talk to. ``ring_clk`` has a small tree of its
-own in the ring node at the west end.
+``core_clk`` enters at the south centre. One tree serves both levels, and
+every register and SRAM clock pin of the block, in the banks and in the top,
+is meant to be reached at the same time.
+
+The top's part starts with a spine, a balanced binary tree of strong clock
+inverters along the south band with a repeater at least every 150 um, and a
+buffer at its root where the count of inverters to the taps is odd. It ends at a tap
+under each bank's clock pin, which is placed at the middle of the bank's
+south edge, where the spine passes closest. The spine's wires are three
+times the normal width at twice the spacing, on M6 and M7. Each tap drives
+its bank's clock pin and two column roots, one beside the tap for the top's
+registers in the south band over that bank, and one in the north band, fed
+by a riser that crosses the bank on M6 and M7. A column reaches halfway to
+the next bank. The tree builder builds one tree from each column root, with
+the clock gates of the column and their registers in the same tree, so the
+gated branches are balanced against the rest of the column. All clock gates
+of the top are SLVT cells, like the tree's buffers. Delay buffers are then
+put ahead of each bank pin and each column root, so that every column's
+registers and every bank's registers arrive at the same time. The bank's
+registers are counted from its clock pin with the insertion that its timing
+view gives, and all eight banks get the same delay. The buffers are
+legalized after each of three passes, because legalizing them moves them.
+The repair stage on the routed layout matches the roots and banks once more
+on the extracted wires, taking delay buffers away where a root came out
+late, and then brings the top's leaves into a window of 25 ps around the
+banks' registers.
+
+The flow does not build the top's part this way yet. Its first build (runs
+K1 to K14, ``runs/clock_both_levels.rst``) came out about 120 ps later on
+extracted wires than the tree builder's session reported, and missed both
+limits by about as much as the earlier tree, so the top keeps that tree: a
+spine of buffers from the clock pin to the bank pins, and a tree for the
+top's registers from the clock pin, matched to the banks' registers at the
+port (``runs/top_clock_tree.rst``).
+
+Inside the bank, the tree builder builds the tree from the clock pin, and
+the SRAM clock pins are hung on the register tree beside their nearest
+ungated leaf buffer. The tree builder balances on wires estimated from the
+placement. On the extracted wires of the routed bank the spread doubled, so
+the repair stage on the routed layout brings the leaves into a window of
+22 ps. A leaf that is early by more than half a step gets one more leaf
+buffer ahead of its registers, and an RVT clock gate above a late leaf is
+swapped for its SLVT version. ``ring_clk`` has a small tree of its own in the
+ring node at the west end.
 
 The limits are 595 ps of insertion and 100 ps of skew at SS, with the 5% late
-and early derates. The nominal budgets are set so that the derated sums meet
-them.
+and early derates. Every sink of both levels must therefore arrive between
+522 and 566 ps after the clock port, nominal at SS, because
+
+* 1.05 x 566 ps = 594.3 ps, and
+* 1.05 x 566 ps - 0.95 x 522 ps = 98.4 ps.
+
+The window is shared out as below. The bank's insertion is whatever its
+tree gives, and the top's part is fitted to it, so only the sum and the
+spreads are budgets.
 
 .. list-table::
    :header-rows: 1
 
-   * - budget
-     - bank
-     - top, port to bank pins
-     - nominal sum
-     - at SS with derates
-     - limit
-   * - insertion
-     - 280 ps
-     - 270 ps
-     - 550 ps
-     - 1.05 x 550 = 578 ps
-     - 595 ps
-   * - skew
-     - 25 ps
-     - 15 ps
-     - 40 ps
-     - 1.05 x 550 - 0.95 x 510 = 93 ps
-     - 100 ps
+   * - part
+     - nominal at SS
+     - spread
+   * - clock port to the bank pins (spine and tap)
+     - about 300 ps
+     - 5 ps between banks
+   * - bank pin to the bank's registers and SRAMs
+     - about 245 ps
+     - 22 ps
+   * - clock port to the top's registers (spine, column root, column tree)
+     - matched to the banks' registers
+     - 25 ps in a column
+   * - every sink of both levels
+     - 522 to 566 ps
+     - 44 ps
 
-The skew line counts the latest path at full insertion against the earliest at
-550 - 25 - 15 = 510 ps, because the paths to the two end banks share almost
-nothing. A top budget of 300 ps would give 1.05 x 580 = 609 ps, and skew
-budgets of 40 and 30 ps would give 1.05 x 580 - 0.95 x 510 = 124 ps, both over
-their limits. The clock budget script applies these derates over both levels.
+The plan first gave 280 ps and 25 ps to the bank and 270 ps and 15 ps to the
+top's part from the port to the bank pins. A spine of about 730 um from the
+port to the end banks' pins takes about 300 ps at SS even with inverters,
+while the bank's tree takes less than 280 ps, so the sum is kept and the
+share moves. The project's clock script applies the derates over both
+levels.
 
 Power
 -----
@@ -876,11 +968,11 @@ Budgets to track
      - figure
      - where it is measured
    * - bank cells
-     - about 27,000
-     - first synthesis, with ``LANES`` then fixed
+     - 43,528 (27,000 before the first synthesis)
+     - synthesis, with ``LANES`` at 2
    * - top cells
-     - about 15,000
-     - first synthesis
+     - 44,471 (15,000 before the first synthesis), at most 45,000
+     - synthesis
    * - SRAMs
      - 88
      - netlist count

@@ -760,6 +760,116 @@ macros.
      - not routed
      - 356,865, 76.5%
      - `top_clock_tree.rst`
+   * - B16
+     - bank, leaves brought into a window on the extracted wires by a buffer of four
+     - ``89ae533``
+     - final layout and GDS
+     - +0.6
+     - 0
+     - +8.6
+     - 2,237 after repair
+     - 0
+     - 22,995, 55.4%
+     - `clock_both_levels.rst`
+   * - B17
+     - bank, B16 with the leaf's own buffer
+     - ``89ae533``
+     - routed repair, stopped: one short after three detailed routes
+     - +27.0 after the first round
+     - 0
+     - +8.3
+     - 2,237 after repair
+     - 1
+     - 22,862, 55.1%
+     - `clock_both_levels.rst`
+   * - B18
+     - bank, B17 with leaf drivers resized, three rounds
+     - ``89ae533``
+     - routed repair, stopped: five violations after five detailed routes
+     - +26.2 after the first round
+     - 0
+     - +9.0
+     - 2,237 after repair
+     - 5
+     - 22,858, 55.1%
+     - `clock_both_levels.rst`
+   * - B19
+     - bank, B18 with the window in the first round only
+     - ``89ae533``
+     - final layout and GDS; whole sign-off run, SIGNOFF PASS
+     - +2.6 (sign-off +29.7)
+     - 0
+     - +9.0 (sign-off +8.2)
+     - 2,237 after repair
+     - 0
+     - 22,863, 55.1%
+     - `clock_both_levels.rst`
+   * - K7
+     - top, one tree over both levels: spine of buffers, column roots in both bands
+     - ``89ae533``
+     - final layout and GDS
+     - +2.0
+     - 0
+     - +10.4
+     - 4,381 after repair
+     - 0
+     - 357,289, 76.6%
+     - `clock_both_levels.rst`
+   * - K9
+     - top, K7 with a spine of inverters and matching on the routed layout
+     - ``89ae533``
+     - final layout and GDS
+     - -0.6
+     - -0.6
+     - +3.9
+     - 5,755 after repair
+     - 0
+     - 357,602, 76.7%
+     - `clock_both_levels.rst`
+   * - K12
+     - top, K9 with even samples and legalized passes
+     - ``89ae533``
+     - route stage, stopped at 6,001 of overflow
+     - -19.9 after repair
+     - -34.4
+     - +8.5
+     - 6,001 after repair
+     - not routed
+     - 357,867, 76.7%
+     - `clock_both_levels.rst`
+   * - K13
+     - top, K12 with the clock's trunks on M4 to M7
+     - ``89ae533``
+     - route stage, stopped at -162.0 ps
+     - -162.0 after repair
+     - -81,176.7
+     - -18.8
+     - 5,592 after repair
+     - not routed
+     - 357,917, 76.7%
+     - `clock_both_levels.rst`
+   * - K14
+     - top, K12 with an overflow limit of 6,500, on bank B19
+     - ``89ae533``
+     - final layout and GDS
+     - -8.1
+     - -15.8
+     - +2.5
+     - 4,886 after repair
+     - 0
+     - 357,920, 76.7%
+     - `clock_both_levels.rst`
+   * - R23
+     - top, the flow of R22 on the views of bank B19, commit ``26f78bd``
+     - ``89ae533``
+     - final layout and GDS; sign-off of the timing and physical groups
+     - -33.9 extracted, +1.5 after repair, on OpenROAD's extraction
+     - 0
+     - +4.1
+     - 3,457 after repair
+     - 0
+     - 358,963, 77.0%
+     - `clock_both_levels.rst`, `top_signoff.rst`
 
 Up to run 5 the top's WNS was set by the scan enable's paths into the ring
 clock's flops, which the constraints then bound by one core period (see

@@ -409,3 +409,16 @@ gate delays (``top_eco.rst``)::
   scan: PASS 6 chains shifted
   xcheck: 0 of 14 core outputs unknown after core_clk edge 2
   xcheck: PASS every control output known at every sample
+
+On bank run B19 and top run R23 (commit ``26f78bd``), whose bank has the
+clock window's leaf buffers, both levels passed again (``make
+scan-shift-emc_bank xcheck-emc_bank scan-shift-emc_top xcheck-emc_top``)::
+
+  scan: chain 3 length 3384: 3385 bits unloaded, 0 mismatches, pass
+  scan: PASS 4 chains shifted
+  xcheck: PASS every control output known at every sample
+  scan: PASS 6 chains shifted
+  xcheck: PASS every control output known at every sample
+
+The first three lines are the bank's, the last two the top's over the eight
+routed banks.

@@ -484,3 +484,33 @@ included: the ``axi_wdata`` outputs at FF, and at SS the paths from
 ``rsp_ready`` into the response FIFO's gates and count (-56.9 ps, against
 +1.3 ps on the top's own view) and from the request pins into the input
 stage's pin registers.
+
+Bank run B19 and top run R23
+----------------------------
+
+The checks on the final layouts of bank run B19 and top run R23 (commit
+``26f78bd``), with the flow's own extraction of each level
+(``CLOCK_PARASITICS_*`` and ``FLAT_SPEF_*`` set to ``build/LEVEL/final.spef``,
+``FLAT_NETLIST_*`` to ``build/LEVEL/final.v``). On top run R22 this reading
+gave 807.7 ps and 214.5 ps for the clock and -52.2 ps and -34.8 ps for flat
+timing, against the sign-off parasitics' 806.8, 213.7, -56.9 and -38.0 ps::
+
+  clock: emc_top own sinks nominal 511.5 to 612.8 ps, spread 101.3 ps
+  clock: emc_top share: insertion 420.4 ps against 270 ps, skew 52.6 ps against 15 ps, nominal to the bank pins
+  clock: emc_top band match: own registers 511.5 to 612.8 ps, bank registers 591.5 to 688.2 ps, nominal
+  clock: total insertion 722.6 ps, limit 595 ps
+  clock: total skew 236.7 ps (latest late 722.6, earliest early 485.9), limit 100 ps
+  check: clock FAIL insertion 722.6 ps over 595 ps, skew 236.7 ps over 100 ps
+  flat-timing: func ss worst setup path axi_rdata[51] to u_axi_port.r_data[51]$_DFF_P_/D, slack -75.4 ps
+  flat-timing: func ff worst hold path u_axi_port.u_ar_queue.head_data_n[3]$_DFF_P_/QN to axi_araddr[11], slack -62.8 ps
+  slvt: all levels 7264 SLVT of 598352 cells, 1.21%, limit 28%
+  check: slvt PASS
+  utilization: 55.1% of a core of 41505.1 um2, target 52% within 3 points
+  check: utilization FAIL 55.1% is more than 3 points from 52%
+
+The bank's faster and tighter tree (B19) brings the insertion down by
+85 ps against R22, but the top's registers, matched at the port on the tree
+builder's own timing, now arrive about 80 ps before the banks' registers.
+That mismatch is the skew, and it moves the mean clock arrival from which
+the flat view counts the port budgets away from the top's own registers,
+which gives the AXI port's misses.
