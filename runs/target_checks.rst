@@ -508,8 +508,17 @@ timing, against the sign-off parasitics' 806.8, 213.7, -56.9 and -38.0 ps::
   utilization: 55.1% of a core of 41505.1 um2, target 52% within 3 points
   check: utilization FAIL 55.1% is more than 3 points from 52%
 
+On the sign-off's parasitics of both levels (the bank's whole run and the
+top's run of the timing group, ``CLOCK_PARASITICS_*`` and ``FLAT_*`` set to
+those files) the same checks read::
+
+  clock: total insertion 729.4 ps, limit 595 ps
+  clock: total skew 243.5 ps (latest late 729.4, earliest early 485.9), limit 100 ps
+  flat-timing: func ss worst setup path axi_rdata[51] to u_axi_port.r_data[51]$_DFF_P_/D, slack -75.1 ps
+  flat-timing: func ff worst hold path u_axi_port.u_ar_queue.head_data_n[3]$_DFF_P_/QN to axi_araddr[11], slack -64.9 ps
+
 The bank's faster and tighter tree (B19) brings the insertion down by
-85 ps against R22, but the top's registers, matched at the port on the tree
+about 80 ps against R22, but the top's registers, matched at the port on the tree
 builder's own timing, now arrive about 80 ps before the banks' registers.
 That mismatch is the skew, and it moves the mean clock arrival from which
 the flat view counts the port budgets away from the top's own registers,

@@ -246,3 +246,68 @@ whole sign-off: DRC, LVS, routing, antenna, clocks, sdc, constrained,
 exceptions, gatesim and the scan shift of the B0 netlist were not run, and
 the bank took no part. No report of the bank's timing views was made, since
 B0 leaves the bank unchanged.
+
+B0 on top run R23
+-----------------
+
+The A0 top changed after these runs: R23 is R22's flow on the views of bank
+run B19 (commit ``26f78bd``), and the ECO was run on it unchanged
+(``make final-emc_top_b0``, commit ``0174e6c``). On R23 the response
+link's ``rsp_ready`` paths have 60 ps in hand against B0's budgets before
+the pins move, where R22 had 1.4 ps, and two rounds of repair closed every
+port group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout and budgets
+     - response outputs
+     - ``rsp_ready``
+     - AXI outputs
+     - AXI inputs
+     - WNS (ps)
+   * - A0 (R23), B0 budgets
+     - -56.1 (40 of 266)
+     - +60.0
+     - -31.3 (128 of 330)
+     - -98.5 (329 of 392)
+     - -98.5
+   * - pins moved, before repair
+     - -100.0 (135)
+     - +14.2
+     - -31.3 (128)
+     - -98.5 (329)
+     - -100.0
+   * - after round 1
+     - -16.6 (123)
+     - +14.2
+     - -7.4 (2)
+     - -11.3 (3)
+     - -16.6
+   * - after round 2, B0 final
+     - +17.6
+     - +6.4
+     - +49.0
+     - +8.7
+     - +3.9
+
+Hold at FF is +4.3 ps, and the final stage reads +3.9 ps and +4.3 ps on
+its own extraction. The cells touched, against R23's 114,808::
+
+  touched: added        503    0.44%
+  touched: removed     1309    1.14%
+  touched: resized     5547    4.83%
+  touched: moved       2729    2.38%
+  touched: in all       7603    6.62% of at most 10%
+  touched: clock trees of core_clk, ring_clk: 2149 cells in the start, 2149 after
+  touched: 8 macros compared, 0 flops added
+
+The sign-off run of this B0 (``--only frozen,equiv,slack,electrical``) was
+started and stopped after its equivalence check had passed (6 of 6 items),
+to leave the machine's memory to A0's timing checks, so frozen, slack and
+electrical were not judged on it. The figures above are the flow's.
+
+A0's own margins on these paths are still far under the 100 ps of the
+specification's B0 section, and the response registers still stand where
+R22 has them, so B0 closes here by repair, with 6.6% of the cells touched,
+not by the layout that the specification plans.

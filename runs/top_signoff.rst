@@ -274,3 +274,36 @@ the top's IR drop has no figure of its own.
 The checks of clocks, sdc, constrained and exceptions were started on the
 rebuilt R22 in a fourth run and had not ended when this record was written.
 The DRC was not run again on it.
+
+Sign-off of top run R23
+-----------------------
+
+Top run R23 is R22's flow on the views of bank run B19 (commit ``26f78bd``,
+RTL ``89ae533``), which signed off whole with SIGNOFF PASS. Two runs of the
+layout's groups were made side by side at 4 jobs on commit ``0174e6c``. The
+physical group ended::
+
+  PASS  grid         7 of 7 items passed, 1078 s
+  PASS  macros       7 of 7 items passed, 1237 s
+  FAIL  power        4 of 5 items passed, 1683 s
+          fail pending/*: nothing fails under the pending row emc_top:power: remove the row
+  PASS  placement    4 of 4 items passed, 1825 s
+          fail drop/VDD: 6.8387 % (at most 1.5), 47.9 mV at u_bank_2 (525.048, 137.842)
+          fail drop/VSS: 6.1827 % (at most 1.5), 43.3 mV at u_bank_2 (527.556, 137.828)
+  PASS  routing      6 of 6 items passed, 4269 s
+  PASS  levels       1 of 1 items passed, 0 s
+  figures: ... power_mw=700.63
+
+The power check's one failed item was the pending row of the top's power,
+which no longer had a miss under it and is removed. The IR drop and the
+command's single node for each bank are in ``top_power.rst``.
+
+The timing group (slack, electrical, parasitics, corners, clocks) wrote the
+sign-off parasitics and then lost its STA session of the shift mode at SS to
+the machine's memory (``openroad exited with -9``), while a third run, B0's,
+was going too. Its items are errors, not results. A second run of slack,
+electrical and clocks was started alone at 3 jobs. The clock totals and flat
+timing of ``target_checks.rst`` use the parasitics that the first run wrote.
+DRC, LVS, gatesim, equivalence and the checks of sources and testbench were
+not run again on R23. Its netlist differs from R22's only in the repair of
+the routed layout.
