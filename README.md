@@ -119,7 +119,7 @@ Open, each with its figure in `signoff/pending`:
   223 to 419 um from the east edge, and A0 keeps far less than the 100 ps
   on the response and AXI port paths that the specification's B0 section
   asks for ([runs/top_b0.rst](runs/top_b0.rst));
-* the table of where the top's hold buffers sit (``runs/top_eco.rst``) was
+* the table of where the top's hold buffers sit (`runs/top_eco.rst`) was
   not made again for R23, which has 30,276 of them against R22's 33,623;
 * the cell counts over the first plan, now the specification's planned
   size (see above); hand-off views of both revisions and release 1.0.
