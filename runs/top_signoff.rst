@@ -302,7 +302,16 @@ The timing group (slack, electrical, parasitics, corners, clocks) wrote the
 sign-off parasitics and then lost its STA session of the shift mode at SS to
 the machine's memory (``openroad exited with -9``), while a third run, B0's,
 was going too. Its items are errors, not results. A second run of slack,
-electrical and clocks was started alone at 3 jobs. The clock totals and flat
+electrical and clocks alone at 3 jobs gave::
+
+  PASS  electrical   19 of 19 items passed, 2566 s
+  FAIL  slack        35 of 36 items passed, 2568 s
+          fail setup/func/SS: -0.002198 ns (at least 0), axi_rdata[107] to u_axi_port.r_data[107]$_DFF_P_/D; 9 of 57963 endpoints miss, by 0.01028 ns in all
+
+Its clocks check had not ended at landing. The flow's last extraction read
++1.5 ps on the same layout, so the sign-off's session finds 3.7 ps more on
+these AXI inputs, whose budget counts from another register as the mean
+clock arrival. The clock totals and flat
 timing of ``target_checks.rst`` use the parasitics that the first run wrote.
 DRC, LVS, gatesim, equivalence and the checks of sources and testbench were
 not run again on R23. Its netlist differs from R22's only in the repair of

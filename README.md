@@ -41,7 +41,7 @@ another run.
 | cells, bank | 43,528 at synthesis (27,000 before it) | 43,517 at sign-off; 60,444 placed | not touched | synthesis, [runs/size.rst](runs/size.rst), bank B19 sign-off |
 | cells, top | 44,471 at synthesis, at most 45,000 | 114,808 routed, of which 30,276 are hold buffers | 503 added and 1,309 removed against A0 | synthesis, top run R23 |
 | core clock, bank | 1.0 GHz at SS with OCV | sign-off setup +29.7 ps, hold +8.2 ps (flow +2.6 ps, +9.0 ps) | not touched | [runs/clock_both_levels.rst](runs/clock_both_levels.rst) |
-| core clock, top | 1.0 GHz at SS with OCV | flow +1.5 ps setup at SS, +4.1 ps hold at FF on OpenROAD's extraction; the sign-off's timing checks not finished on R23 | flow +3.9 ps setup, +4.3 ps hold; the sign-off's equivalence check passes, its slack was not judged on this B0 (on B0 of R22 it missed by 13.5 ps) | top run R23, [runs/top_b0.rst](runs/top_b0.rst) |
+| core clock, top | 1.0 GHz at SS with OCV | flow +1.5 ps setup at SS, +4.1 ps hold at FF on OpenROAD's extraction; sign-off setup -2.2 ps in `func` at SS on 9 AXI read-data inputs (open), hold and electrical pass | flow +3.9 ps setup, +4.3 ps hold; the sign-off's equivalence check passes, its slack was not judged on this B0 (on B0 of R22 it missed by 13.5 ps) | top run R23, [runs/top_b0.rst](runs/top_b0.rst) |
 | flat timing over both levels | no miss | setup -75.1 ps, hold -64.9 ps (open) | not run | `flat-timing` on the sign-off's parasitics |
 | strip, outline | 6:1; bank at most 44,600 um², top at most 491,400 um² | 6.00:1, 1,680.9 x 280.0 um; 42,390.7 and 470,652 um² | unchanged | [runs/outline.rst](runs/outline.rst) |
 | bank utilization | 52% | 55.1% routed, 0.1 point over the check's 3 (open) | unchanged | `check-utilization` |
@@ -101,10 +101,10 @@ Open, each with its figure in `signoff/pending`:
   which draws each bank's current at one node in its middle, and 2.36% by
   the project's mesh check, which spreads it over the bank's M5 pins
   ([runs/top_power.rst](runs/top_power.rst));
-* the top's sign-off timing checks on R23 (slack, electrical, clocks,
-  parasitics and corners), whose first run lost an STA session to the
-  machine's memory. The flow's timing on the same extraction is +1.5 ps of
-  setup and +4.1 ps of hold;
+* the top's sign-off setup on R23: -2.2 ps in `func` at SS on 9 endpoints
+  (`axi_rdata` into the AXI port's read register), where the flow reads
+  +1.5 ps; hold and electrical pass, and the clocks check had not ended at
+  landing;
 * the top's DRC, which the sign-off command cannot finish in a session at
   this die size (947 windows, about 12 hours); the router's count of 0
   stands in. It was not run again this time, and no whole run of the top
