@@ -357,6 +357,7 @@ module emc_input_stage
 
   // hold the beats under clock gates
   logic                   grad_pin_clk;
+  logic                   grad_index_clk;
   logic                   grad_entry_clk;
 
   emc_clock_gate u_grad_pin_gate (
@@ -366,6 +367,16 @@ module emc_input_stage
     .gated_clk   (grad_pin_clk)
   );
 
+  // A row goes where its first beat's index points. The later beats' index
+  // is not looked at, since a sender that ends a row early sends the next
+  // row's index on beats that still belong to this row.
+  emc_clock_gate u_grad_index_gate (
+    .clk         (clk),
+    .enable      (grad_accept && beat_count == '0),
+    .test_enable (scan_en),
+    .gated_clk   (grad_index_clk)
+  );
+
   emc_clock_gate u_grad_entry_gate (
     .clk         (clk),
     .enable      (grad_entry_load),
@@ -373,8 +384,11 @@ module emc_input_stage
     .gated_clk   (grad_entry_clk)
   );
 
-  always_ff @(posedge grad_pin_clk) begin
+  always_ff @(posedge grad_index_clk) begin
     grad_pin_index <= grad_index;
+  end
+
+  always_ff @(posedge grad_pin_clk) begin
     grad_pin_first <= beat_count == '0;
     grad_pin_last <= beat_count == 2'd3;
     grad_pin_epoch <= (beat_count == '0) ? epoch_q : row_epoch;

@@ -9,6 +9,7 @@ module emc_rsp_merge
   parameter int OUT_CREDITS = 5,
   parameter bit CHAIN_BYPASS = 1'b1,
   parameter bit CREDIT_AT_ONCE = 1'b1,
+  parameter bit CHAIN_EARLY_CREDIT = 1'b0,
   parameter bit OUT_REGISTER = 1'b1,
   parameter int BEAT_BITS = BEAT_W + REQ_TAG_W
 ) (
@@ -25,11 +26,13 @@ module emc_rsp_merge
   input  logic                                  chain_valid,
   input  logic [BEAT_BITS-1:0]                  chain_beat,
   output logic                                  chain_credit,
+  output logic                                  chain_early_credit,
 
   // the chain to the east
   output logic                                  out_valid,
   output logic [BEAT_BITS-1:0]                  out_beat,
-  input  logic                                  out_credit
+  input  logic                                  out_credit,
+  input  logic                                  out_early_credit
 );
 
   // Hold the properties off until the reset has been low at six edges in a
@@ -59,6 +62,8 @@ module emc_rsp_merge
   logic [INPUTS-1:0]                candidate;
   logic [BEAT_BITS-1:0]             chain_leg;
   logic [INPUTS-1:0]                grant;
+  logic                             locked;
+  logic                             next_locked;
 
   // Queue the chain. A queue that is bypassed when empty keeps the latency;
   // one that is not ends the long wire from the stage before in a register,
@@ -101,17 +106,37 @@ module emc_rsp_merge
       .full        ()
     );
 
-    // return a chain credit for every chain beat passed on
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        chain_credit <= 1'b0;
-      end else begin
-        chain_credit <= grant[0];
+    // Return a chain credit for every chain beat passed on. With early
+    // credits, the last three beats of a response are returned in the cycle
+    // they leave, on a wire of their own, because they follow the first
+    // beat without a condition. The stage before counts both a cycle later,
+    // so a slot is reused only after its beat has left. That takes a cycle
+    // off the loop and puts no logic behind either wire.
+    if (CHAIN_EARLY_CREDIT) begin : g_early_credit
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          chain_credit <= 1'b0;
+          chain_early_credit <= 1'b0;
+        end else begin
+          chain_credit <= grant[0] && !locked;
+          chain_early_credit <= next_locked && candidate[0];
+        end
       end
+    end else begin : g_late_credit
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          chain_credit <= 1'b0;
+        end else begin
+          chain_credit <= grant[0];
+        end
+      end
+
+      assign chain_early_credit = 1'b0;
     end
   end else begin : g_no_chain
     assign chain_leg = '0;
     assign chain_credit = 1'b0;
+    assign chain_early_credit = 1'b0;
   end
 
   for (genvar i = 0; i < BANK_INPUTS; i++) begin : g_station
@@ -132,8 +157,6 @@ module emc_rsp_merge
 
   logic [INPUTS-1:0] pick_next;
   logic              picked;
-  logic              locked;
-  logic              next_locked;
   logic [1:0]        beat_count;
   logic              start_ok;
   logic              send;
@@ -165,7 +188,7 @@ module emc_rsp_merge
   logic                credits_full;
   logic                credits_short;
 
-  assign next_credits = credits - CREDIT_W'(send) + CREDIT_W'(out_credit);
+  assign next_credits = credits - CREDIT_W'(send) + CREDIT_W'(out_credit) + CREDIT_W'(out_early_credit);
   assign start_ok = credits_full || (CREDIT_AT_ONCE && credits_short && out_credit);
 
   always_ff @(posedge clk) begin
@@ -247,6 +270,9 @@ module emc_rsp_merge
   granted_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (grant & ~avail) == '0);
   one_candidate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) send |-> $onehot(candidate));
   select_copies: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) select == {SLICES{candidate}});
+  early_credit_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    chain_early_credit |-> grant[0] && locked);
+  credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) credits <= CREDIT_W'(OUT_CREDITS));
   credit_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) send |-> (credits != '0 || (CREDIT_AT_ONCE && out_credit)));
 
 endmodule

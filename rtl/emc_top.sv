@@ -82,12 +82,13 @@ module emc_top
   localparam int RSP_BEAT_W = BEAT_W + REQ_TAG_W;
 
   // Depths of the queues between stages. A stage starts a response only
-  // with four beats free ahead. The output FIFO's five cover that and its
-  // credit loop, for a response every four cycles. The west stage counts
-  // its returned credits a cycle later, so the east stage's chain queue
-  // needs six for that rate. An AXI queue at the port is bypassed into its
+  // with four beats free ahead, so a queue of four lets its stage start
+  // again only once the last beat has left and its credit is back. The
+  // west stage's five, with the last three credits of a response returned
+  // early, give it a response every five cycles, which a burst of lookups
+  // to banks 0 to 3 needs. An AXI queue at the port is bypassed into its
   // head, so two entries cover its loop.
-  localparam int RSP_WEST_DEPTH = 4;
+  localparam int RSP_WEST_DEPTH = 5;
   localparam int RSP_MIDDLE_DEPTH = 5;
   localparam int RSP_OUT_DEPTH = 4;
   localparam int AXI_CHAIN_DEPTH = 2;
@@ -1004,75 +1005,87 @@ module emc_top
   logic                  merge_east_valid;
   logic [RSP_BEAT_W-1:0] merge_east_beat;
   logic                  merge_east_credit;
+  logic                  merge_west_early_credit;
+  logic                  merge_middle_early_credit;
   logic                  unused_chain_credit;
+  logic                  unused_chain_early_credit;
 
   emc_rsp_merge #(
-    .BANK_INPUTS    (WEST_BANKS),
-    .CHAIN_INPUT    (1'b0),
-    .CHAIN_DEPTH    (1),
-    .CHAIN_BYPASS   (1'b0),
-    .OUT_CREDITS    (RSP_WEST_DEPTH),
-    .CREDIT_AT_ONCE (1'b0),
-    .OUT_REGISTER   (1'b0)
+    .BANK_INPUTS        (WEST_BANKS),
+    .CHAIN_INPUT        (1'b0),
+    .CHAIN_DEPTH        (1),
+    .CHAIN_BYPASS       (1'b0),
+    .OUT_CREDITS        (RSP_WEST_DEPTH),
+    .CREDIT_AT_ONCE     (1'b0),
+    .CHAIN_EARLY_CREDIT (1'b0),
+    .OUT_REGISTER       (1'b0)
   ) u_rsp_merge_west (
-    .clk           (core_clk),
-    .rst_n         (unit_rst_n[UNIT_MERGE_WEST]),
-    .scan_en       (scan_en),
-    .station_valid (station_valid[WEST_BANKS-1:0]),
-    .station_beat  (station_beat[WEST_BANKS-1:0]),
-    .station_pass  (station_pass[WEST_BANKS-1:0]),
-    .chain_valid   (1'b0),
-    .chain_beat    ('0),
-    .chain_credit  (unused_chain_credit),
-    .out_valid     (merge_west_valid),
-    .out_beat      (merge_west_beat),
-    .out_credit    (merge_west_credit)
+    .clk                (core_clk),
+    .rst_n              (unit_rst_n[UNIT_MERGE_WEST]),
+    .scan_en            (scan_en),
+    .station_valid      (station_valid[WEST_BANKS-1:0]),
+    .station_beat       (station_beat[WEST_BANKS-1:0]),
+    .station_pass       (station_pass[WEST_BANKS-1:0]),
+    .chain_valid        (1'b0),
+    .chain_beat         ('0),
+    .chain_credit       (unused_chain_credit),
+    .chain_early_credit (unused_chain_early_credit),
+    .out_valid          (merge_west_valid),
+    .out_beat           (merge_west_beat),
+    .out_credit         (merge_west_credit),
+    .out_early_credit   (merge_west_early_credit)
   );
 
   emc_rsp_merge #(
-    .BANK_INPUTS    (MIDDLE_BANKS),
-    .CHAIN_INPUT    (1'b1),
-    .CHAIN_DEPTH    (RSP_WEST_DEPTH),
-    .CHAIN_BYPASS   (1'b0),
-    .OUT_CREDITS    (RSP_MIDDLE_DEPTH),
-    .CREDIT_AT_ONCE (1'b1),
-    .OUT_REGISTER   (1'b0)
+    .BANK_INPUTS        (MIDDLE_BANKS),
+    .CHAIN_INPUT        (1'b1),
+    .CHAIN_DEPTH        (RSP_WEST_DEPTH),
+    .CHAIN_BYPASS       (1'b0),
+    .OUT_CREDITS        (RSP_MIDDLE_DEPTH),
+    .CREDIT_AT_ONCE     (1'b1),
+    .CHAIN_EARLY_CREDIT (1'b1),
+    .OUT_REGISTER       (1'b0)
   ) u_rsp_merge_middle (
-    .clk           (core_clk),
-    .rst_n         (unit_rst_n[UNIT_MERGE_MIDDLE]),
-    .scan_en       (scan_en),
-    .station_valid (station_valid[MIDDLE_FIRST +: MIDDLE_BANKS]),
-    .station_beat  (station_beat[MIDDLE_FIRST +: MIDDLE_BANKS]),
-    .station_pass  (station_pass[MIDDLE_FIRST +: MIDDLE_BANKS]),
-    .chain_valid   (merge_west_valid),
-    .chain_beat    (merge_west_beat),
-    .chain_credit  (merge_west_credit),
-    .out_valid     (merge_middle_valid),
-    .out_beat      (merge_middle_beat),
-    .out_credit    (merge_middle_credit)
+    .clk                (core_clk),
+    .rst_n              (unit_rst_n[UNIT_MERGE_MIDDLE]),
+    .scan_en            (scan_en),
+    .station_valid      (station_valid[MIDDLE_FIRST +: MIDDLE_BANKS]),
+    .station_beat       (station_beat[MIDDLE_FIRST +: MIDDLE_BANKS]),
+    .station_pass       (station_pass[MIDDLE_FIRST +: MIDDLE_BANKS]),
+    .chain_valid        (merge_west_valid),
+    .chain_beat         (merge_west_beat),
+    .chain_credit       (merge_west_credit),
+    .chain_early_credit (merge_west_early_credit),
+    .out_valid          (merge_middle_valid),
+    .out_beat           (merge_middle_beat),
+    .out_credit         (merge_middle_credit),
+    .out_early_credit   (merge_middle_early_credit)
   );
 
   emc_rsp_merge #(
-    .BANK_INPUTS    (EAST_BANKS),
-    .CHAIN_INPUT    (1'b1),
-    .CHAIN_DEPTH    (RSP_MIDDLE_DEPTH),
-    .CHAIN_BYPASS   (1'b0),
-    .OUT_CREDITS    (RSP_OUT_DEPTH),
-    .CREDIT_AT_ONCE (1'b1),
-    .OUT_REGISTER   (1'b0)
+    .BANK_INPUTS        (EAST_BANKS),
+    .CHAIN_INPUT        (1'b1),
+    .CHAIN_DEPTH        (RSP_MIDDLE_DEPTH),
+    .CHAIN_BYPASS       (1'b0),
+    .OUT_CREDITS        (RSP_OUT_DEPTH),
+    .CREDIT_AT_ONCE     (1'b1),
+    .CHAIN_EARLY_CREDIT (1'b0),
+    .OUT_REGISTER       (1'b0)
   ) u_rsp_merge_east (
-    .clk           (core_clk),
-    .rst_n         (unit_rst_n[UNIT_MERGE_EAST]),
-    .scan_en       (scan_en),
-    .station_valid (station_valid[BANKS-1:EAST_FIRST]),
-    .station_beat  (station_beat[BANKS-1:EAST_FIRST]),
-    .station_pass  (station_pass[BANKS-1:EAST_FIRST]),
-    .chain_valid   (merge_middle_valid),
-    .chain_beat    (merge_middle_beat),
-    .chain_credit  (merge_middle_credit),
-    .out_valid     (merge_east_valid),
-    .out_beat      (merge_east_beat),
-    .out_credit    (merge_east_credit)
+    .clk                (core_clk),
+    .rst_n              (unit_rst_n[UNIT_MERGE_EAST]),
+    .scan_en            (scan_en),
+    .station_valid      (station_valid[BANKS-1:EAST_FIRST]),
+    .station_beat       (station_beat[BANKS-1:EAST_FIRST]),
+    .station_pass       (station_pass[BANKS-1:EAST_FIRST]),
+    .chain_valid        (merge_middle_valid),
+    .chain_beat         (merge_middle_beat),
+    .chain_credit       (merge_middle_credit),
+    .chain_early_credit (merge_middle_early_credit),
+    .out_valid          (merge_east_valid),
+    .out_beat           (merge_east_beat),
+    .out_credit         (merge_east_credit),
+    .out_early_credit   (1'b0)
   );
 
   emc_rsp_fifo #(
