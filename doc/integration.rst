@@ -119,9 +119,10 @@ The ring controller must follow these rules.
    returned. If you keep more, leave at least one ring cycle in each round
    without a frame, because a node that holds a response sends it only in a
    cycle in which no frame arrives.
-3. Time out a request after 300 ring cycles. A round of 128 nodes, about 8
+3. Time out a request after 600 ring cycles. A frame passes a node in two
+   ring cycles, so a round of 128 nodes takes 256 cycles. That round, about 8
    cycles for the access and at most one more round of waiting for a free
-   cycle come to about 270 cycles.
+   cycle come to about 520 cycles.
 4. Repeat a request answered with status 01 once the core is out of reset.
    Status 10 answers a request to a busy node, or a ``COMMAND`` write whose
    commit or flush was refused because one is still running. Repeat such a

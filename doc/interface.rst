@@ -61,8 +61,9 @@ Lookup requests
 
 A lookup is accepted at a rising edge where ``req_valid`` and ``req_ready``
 are both 1 (edge 0 of that lookup). ``req_valid`` may not depend on
-``req_ready``. Every accepted lookup gets exactly one response, unless a core
-reset intervenes (see Resets).
+``req_ready``. An offer may be withdrawn or changed before it is taken. Every
+accepted lookup gets exactly one response, unless a core reset intervenes (see
+Resets).
 
 Gradient rows
 -------------
@@ -92,7 +93,8 @@ Gradient rows
      - 1 on the fourth beat of a row, 0 on the others.
 
 A gradient row is four beats. The beats of one row may be separated by idle
-cycles, and rows follow each other without any gap. The block counts beats:
+cycles, and rows follow each other without any gap. An offered beat may be
+withdrawn or changed before it is taken. The block counts beats:
 every fourth accepted beat ends a row. If ``grad_last`` does not agree with
 that count, the beat is still taken as the count says and the sticky bit
 ``STATUS.FRAMING`` is set. A row counts as accepted at the edge that accepts
@@ -147,14 +149,19 @@ interleaved with another response. Once its first beat is offered,
 ``rsp_valid`` stays 1 until the fourth beat has been taken, and
 ``rsp_data``, ``rsp_tag`` and ``rsp_last`` hold while a beat waits. Responses may
 return in any order, across banks and within a bank, and are matched by tag.
+Nothing bounds how long a lookup waits while the responses of its bank back
+up, because the bank starts its lowest-numbered ready entry first and a new
+lookup takes the lowest free entry.
 
-Hit latency: when a lookup hits, the link is idle, no gradient row or fill is
-in the lookup's bank and ``rsp_ready`` is 1, the first beat is transferred at
-edge 13 at the latest, counted from edge 0 at which the lookup was accepted.
+Hit latency: when a lookup hits, the response link is idle, no gradient row or
+fill is in the lookup's bank and ``rsp_ready`` is 1, the first beat is
+transferred at edge 13 at the latest, counted from edge 0 at which the lookup
+was accepted.
 
 Throughput: with lookups and gradient rows spread evenly over the eight banks,
 all hitting, ``rsp_ready`` held at 1, the block sustains one lookup and one
-gradient row every four cycles.
+gradient row every four cycles (a gradient row every 8 cycles with ``LANES``
+at 1).
 
 AXI4 manager
 ------------
@@ -217,7 +224,7 @@ Register ring
 
 The ring connects the 128 instances in series. Each node takes one frame per
 ``ring_clk`` cycle: a frame on ``ring_in`` at edge t is on ``ring_out`` from
-just after edge t+1.
+just after edge t+1, so a frame passes a node in two ring cycles.
 
 .. list-table::
    :header-rows: 1
@@ -272,10 +279,11 @@ A request taken by the node crosses to the core clock, is performed, and comes
 back as a response in the same frame with ``response`` set, ``hops`` 0 and the
 status. The response leaves in the first ring cycle in which no frame arrives
 to be passed on; no passing frame is ever dropped or delayed for it. A request
-that arrives while the node has an access in flight is answered at once with
-status 10, as is any request while the core is in reset (status 01) or to an
-address that is not in the table (status 11). The response to a write
-carries its write data, whatever its status.
+that arrives while the node has an access in flight is answered in its own
+slot, as a passing frame would leave, with status 10, as is any request while
+the core is in reset (status 01) or to an address that is not in the table
+(status 11). Where more than one applies, 01 comes before 10 and 10 before
+11. The response to a write carries its write data, whatever its status.
 
 The ring controller must keep at most one request for each node in flight and
 should keep only one frame on the whole ring, sending the next after the
@@ -328,7 +336,8 @@ All registers live in the core clock domain and are 32 bits wide.
      - 0
      - Bit 0 ``FLUSH_BUSY``, bit 1 ``COMMIT_BUSY``, bit 2 ``AXI_ERROR``
        (sticky), bit 3 ``FRAMING`` (sticky), bit 4 ``EPOCH`` (the current
-       pair's epoch, 0 after reset, inverted by every commit performed).
+       pair's epoch, 0 after reset, inverted by every commit performed). Bits 5
+       to 31 read as 0.
    * - 0x08
      - ``LOOKUPS``
      - read
@@ -370,7 +379,8 @@ Each gradient row carries the epoch of the pair that is current when its first
 beat is accepted, and uses that pair for every element. A commit takes the
 shadow pair at the moment the ``COMMAND`` write is performed, and waits while
 any accepted gradient row still carries the previous epoch (``COMMIT_BUSY`` is
-1 meanwhile). It then makes the new pair current at a gradient row boundary.
+1 meanwhile). It then makes the new pair current, also while a row is half
+sent. That row keeps the pair of its first beat.
 A commit written while ``COMMIT_BUSY`` is 1 is ignored and answered with
 status 10. A row whose first beat was accepted before the ``COMMAND`` write
 was sent uses the old pair; a row accepted after the response to a later read
@@ -416,7 +426,8 @@ Where requests meet
      - ``grad_ready`` falls. A request held at the top for lack of room in a
        bank holds the later lookups and gradient first beats of the other link
        to that bank. The remaining beats of a row already started are never
-       held.
+       held for lack of room. A commit takes one cycle of the gradient link,
+       which can fall inside a row.
    * - Write-back and fetch of one bank
      - Victim first, as under AXI4 manager.
    * - Write-back and fetch of one row
@@ -451,7 +462,7 @@ during a core reset is answered with status 01, and so is an access that
 was in flight when the core reset began.
 
 Ring reset: ``ring_out_valid`` is 0 from the third ``ring_clk`` edge after
-``ring_rst_n`` falls until the node is out of reset, and a frame at the third
+``ring_rst_n`` falls until the node is out of reset, and a frame at the fourth
 ``ring_clk`` edge after ``ring_rst_n`` rises is taken normally. The frame in the node and
 the access in flight are lost. The reset itself never changes a core
 register; a write whose request had already crossed may still be performed,

@@ -21,7 +21,9 @@ Reset
 ``rst_n`` is the core reset after the top's synchronizer and its pipeline, so
 it is synchronous to ``core_clk``. Every bank flop that needs a reset uses it
 synchronously. The bank registers ``rst_n`` once and uses only that copy.
-Each bank sees assertion and release at the same edge.
+Each bank sees assertion and release at the same edge. ``rst_n`` must be low
+at one rising edge at least, and the bank takes a lookup or a gradient beat
+from the second edge after ``rst_n`` rises.
 
 Lookups
 -------
@@ -30,7 +32,10 @@ Lookups
 always takes it. The top sends a lookup only when it holds a lookup credit for
 the bank. The bank starts with ``RSP_ENTRIES`` (4) credits at the top and
 returns one by a one-cycle pulse of ``lk_credit`` when a response buffer entry
-frees, after the last beat of its response has left for the station.
+frees, after the last beat of its response has left for the station. With no
+gradient row or fill in the bank and four response credits held, a hit's
+first beat is on ``rsp_valid`` at the sixth edge after the edge that takes
+``lk_valid``.
 
 Gradient beats
 --------------
@@ -96,8 +101,8 @@ AXI requests
 ``aw_valid``, ``aw_row``: the address of a write-back. ``w_valid``,
 ``w_data``, ``w_last``: its eight beats, beat 7 with ``w_last``. ``ar_valid``,
 ``ar_row``: a fetch. Each of the three channels has its own credits at the
-bank (``STATION_AW_CREDITS``, ``STATION_W_CREDITS``, ``STATION_AR_CREDITS``)
-and a one-cycle return pulse (``aw_credit``, ``w_credit``, ``ar_credit``) per
+bank (``STATION_AW_CREDITS``, ``STATION_W_CREDITS``, ``STATION_AR_CREDITS``,
+2 each) and a one-cycle return pulse (``aw_credit``, ``w_credit``, ``ar_credit``) per
 item the station passes on. The bank issues a victim's AW and all its W beats
 before the AR of the fetch that replaces it; the top then keeps that order at
 the AXI port. The bank issues at most one AR at a time: the next only after

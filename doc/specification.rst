@@ -265,7 +265,8 @@ high.
      - 2 cycles, middle
      - 3 cycles, middle and far
      - 3 cycles, middle and far
-   * - bank input register to the bank's response register (tag read and
+   * - edge that takes ``lk_valid`` at the bank to the first beat on the
+       bank's ``rsp_valid`` (tag read and
        check, hit way, two reads of the four weight macros)
      - 6 cycles
      - 6 cycles
@@ -308,7 +309,8 @@ In 32 cycles a weight macro serves 2 lane reads, 2 lane writes and 2 lookup
 reads, and the queue macro 4 beat writes and 4 beat reads.
 
 With ``LANES`` at 1, one lane owns all four pairs, a row takes 64 cycles, and
-the block sustains a gradient row every 8 cycles.
+the block sustains a gradient row every 8 cycles and still a lookup every 4
+to rows without a gradient row in flight.
 
 Ordering rules
 --------------
@@ -360,8 +362,8 @@ the ports is in Interface, under Where requests meet.
    while one runs is refused.
 7. A commit takes the shadow pair and waits, with ``STATUS.COMMIT_BUSY`` set,
    until no accepted gradient row still carries the previous epoch. Only then
-   is that epoch's pair slot rewritten and the new epoch made current, at a
-   gradient row boundary. A second commit while one waits is refused.
+   is that epoch's pair slot rewritten and the new epoch made current, also
+   while a row is half sent. That row keeps the pair of its first beat. A second commit while one waits is refused.
 8. A core reset also resets the tensor cluster's ends of the three links and
    the HBM controller's port. After the reset, the next gradient beat is a
    first beat, and no earlier lookup is answered.
