@@ -338,7 +338,7 @@ set limits [extract_and_report 7_b0_pins]
 eco_repair_settings
 set hold_trim_buffer BUFx2_ASAP7_75t_R
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {$limits == 0 && [wiring_fault_count] == 0 && [worst_slack -max -corner ss] >= 0 && [worst_slack -min -corner ff] >= 0} {
+  if {$limits == 0 && [wiring_fault_count] == 0 && [worst_slack -max -corner ss] >= $eco_setup_goal && [worst_slack -min -corner ff] >= 0} {
     break
   }
   global_route -start_incremental
@@ -347,13 +347,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$limits > 0} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   }
-  if {[worst_slack -max -corner ss] < 0} {
+  if {[worst_slack -max -corner ss] < $eco_setup_goal} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   }
   if {[worst_slack -min -corner ff] < 0} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
-  if {[worst_slack -max -corner ss] < 0} {
+  if {[worst_slack -max -corner ss] < $eco_setup_goal} {
     trim_hold_buffers $hold_trim_buffer $eco_hold_margin
   }
   protect_clock_tree $clock_cells 0

@@ -77,7 +77,7 @@ set limits [extract_and_report 7_extracted]
 # hold where they miss on the extracted wires, route the changed nets, and
 # extract again. The first round always runs, for the port buffers.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {$round > 1 && $limits == 0 && [wiring_fault_count] == 0 && [worst_slack -max -corner ss] >= 0 && [worst_slack -min -corner ff] >= 0} {
+  if {$round > 1 && $limits == 0 && [wiring_fault_count] == 0 && [worst_slack -max -corner ss] >= $eco_setup_goal && [worst_slack -min -corner ff] >= 0} {
     break
   }
   global_route -start_incremental
@@ -89,7 +89,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$limits > 0} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   }
-  if {[worst_slack -max -corner ss] < 0} {
+  if {[worst_slack -max -corner ss] < $eco_setup_goal} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {[worst_slack -min -corner ff] < 0} {

@@ -156,9 +156,14 @@ set route_violation_limit 0
 # round left a hold path at -7.6 ps where the worst had been -0.2 ps.
 set eco_slew_margin 10
 set eco_cap_margin 10
-set eco_setup_margin 2
 set eco_hold_margin 4
 set eco_rounds 4
+
+# Repair setup until it has 4 ps in hand on the extracted wires, because
+# the sign-off's session read the AXI read-data inputs of top run R23
+# 3.7 ps later than the flow's last extraction did.
+set eco_setup_goal 4
+set eco_setup_margin 6
 set port_buffer BUFx4_ASAP7_75t_R
 set unbuffered_ports {core_clk ring_clk}
 
