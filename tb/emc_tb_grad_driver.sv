@@ -84,7 +84,7 @@ module emc_tb_grad_driver
       end
     end
     if (grad_valid) begin
-      grad_index = current.row;
+      grad_index = current.beat_rows[beat];
       grad_data = current.data[256*beat +: 256];
       grad_last = current.last_bits[beat];
     end else begin

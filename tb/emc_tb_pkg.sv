@@ -122,6 +122,7 @@ package emc_tb_pkg;
   class grad_item;
     int id;
     index_t row;
+    index_t beat_rows[4];
     row_t data;
     int gap[4];
     logic [3:0] last_bits;

@@ -19,6 +19,7 @@ package emc_tb_runs;
     localparam longint SETTLE_LIMIT = 20000;
     localparam int RING_LIMIT = 400;
     localparam longint HIT_LATENCY_LIMIT = 13;
+    localparam longint CHANGED_INDEX_LIMIT = 400;
     localparam real ROW_CYCLES_GOAL = 4.0;
 
     random_stream stream;
@@ -135,6 +136,9 @@ package emc_tb_runs;
       item = new();
       item.id = item_count++;
       item.row = row;
+      foreach (item.beat_rows[b]) begin
+        item.beat_rows[b] = row;
+      end
       item.data = gradient_row(stream, special);
       foreach (item.gap[b]) begin
         item.gap[b] = stream.range(0, gap_max);
@@ -1718,7 +1722,64 @@ package emc_tb_runs;
         ring_wait(passing);
       end
       note($sformatf("ring: %0d frames passed through the node", ring_passed));
+      changed_index_rows();
       flush_and_check("ring");
+    endtask
+
+    // Rows whose beats 2 and 3 carry the index of a row in another bank, as
+    // from a sender that ends a row after two beats, first with grad_last
+    // on beats 1 and 3 and then with grad_last right. The block samples the
+    // index with the first beat, so the whole row must go to its first row
+    // and the other row must come back unchanged.
+    task changed_index_rows();
+      index_t first_row;
+      index_t other_row;
+      longint limit;
+      int grad;
+      first_row = row_of(2, 9, 8'h77);
+      other_row = row_of(6, 4, 8'h79);
+      void'(lookup(first_row));
+      void'(lookup(other_row));
+      settle(0);
+      for (int round = 0; round < 2; round++) begin
+        grad = gradient(first_row, 0, -1, (round == 0) ? 4'b1010 : 4'b1000);
+        grad_queue[grad_queue.size() - 1].beat_rows[2] = other_row;
+        grad_queue[grad_queue.size() - 1].beat_rows[3] = other_row;
+        while ((grad_queue.size() > 0) || grad_driver_busy) begin
+          @(core_tick);
+        end
+        cycles(8);
+        void'(lookup(first_row));
+        void'(lookup(other_row));
+
+        // A bank left with a partial row holds every later lookup for ever,
+        // so the run ends here rather than at the watchdog.
+        limit = core_edge + CHANGED_INDEX_LIMIT;
+        while (!links_idle() && (core_edge < limit)) begin
+          @(core_tick);
+        end
+        if (!links_idle()) begin
+          fail($sformatf("ring: lookups of rows %h and %h still owed %0d cycles after a row whose beats 2 and 3 carried %h (%0d owed)",
+                         first_row, other_row, CHANGED_INDEX_LIMIT, other_row, model.outstanding_lookups()));
+          finish_run();
+          return;
+        end
+
+        // FRAMING follows grad_last alone
+        if (round == 0) begin
+          expect_register(REG_STATUS, 32'h8, "ring: STATUS after grad_last on beats 1 and 3");
+          write_expect(REG_STATUS, 32'h8, STATUS_DONE, "ring: STATUS");
+        end
+        expect_register(REG_STATUS, 32'h0, "ring: STATUS after a row with a changed index");
+      end
+
+      // rows after them keep in step
+      grad = gradient(other_row);
+      void'(lookup(other_row, 0, grad));
+      grad = gradient(first_row);
+      void'(lookup(first_row, 0, grad));
+      settle(1);
+      note("ring: rows with another bank's index on beats 2 and 3 done");
     endtask
 
     // Four rows keep one set busy while a fifth waits for a way
