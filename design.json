@@ -85,6 +85,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=throughput",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ordering",

@@ -106,6 +106,7 @@ module emc_tb_rsp_monitor
             tag_busy[tag] = 0;
             responses_done++;
             response_edges.push_back(core_edge + 1);
+            response_waits.push_back(tag_first_beat_edge[tag] - tag_accept_edge[tag]);
             beats = 0;
           end
         end

@@ -21,6 +21,13 @@ package emc_tb_runs;
     localparam longint HIT_LATENCY_LIMIT = 13;
     localparam longint CHANGED_INDEX_LIMIT = 400;
     localparam real ROW_CYCLES_GOAL = 4.0;
+    localparam int TURN_WARM_ROWS = 100;
+    localparam int TURN_WINDOW_ROWS = 400;
+
+    // At one lookup every 4 cycles the banks' 32 response entries turn over
+    // every 128 cycles. A paced lookup is allowed two turnovers and the hit
+    // latency, 269 cycles.
+    localparam longint TURN_WAIT_LIMIT = longint'(2 * BANKS * RSP_ENTRIES * ROW_BEATS) + HIT_LATENCY_LIMIT;
 
     random_stream stream;
     bit settled_pair;
@@ -488,6 +495,119 @@ package emc_tb_runs;
         fail($sformatf("workload: %0d fetches during the steady phase", ar_count - fetches_before));
       end
       flush_and_check("workload");
+    endtask
+
+    // Lookups and gradient rows that take the banks in turn, 0 to 7, all
+    // hitting rows resident in six sets of each bank
+    task run_throughput();
+      index_t looked[8][6];
+      index_t updated[8][6];
+      logic [31:0] lookups_before;
+      logic [31:0] hits_before;
+      logic [31:0] lookups_after;
+      logic [31:0] hits_after;
+      int fetches_before;
+      for (int j = 0; j < 6; j++) begin
+        for (int b = 0; b < 8; b++) begin
+          looked[b][j] = row_of(b, 1 + j, 2000 + j);
+          updated[b][j] = row_of(b, 8 + j, 2010 + j);
+          void'(lookup(looked[b][j]));
+          void'(lookup(updated[b][j]));
+        end
+      end
+      settle(0);
+      read_register(REG_LOOKUPS, lookups_before, 1);
+      read_register(REG_HITS, hits_before, 1);
+      fetches_before = ar_count;
+      note("throughput: 96 rows resident, steady traffic starts");
+
+      turn_case("mixed", looked, updated);
+      turn_case("alone", looked, updated);
+      turn_case("paced", looked, updated);
+
+      // every lookup hit and nothing was fetched
+      read_register(REG_LOOKUPS, lookups_after, 1);
+      read_register(REG_HITS, hits_after, 1);
+      if ((hits_after - hits_before) != (lookups_after - lookups_before)) begin
+        fail($sformatf("throughput: %0d hits for %0d lookups to resident rows", hits_after - hits_before,
+                       lookups_after - lookups_before));
+      end
+      if (ar_count != fetches_before) begin
+        fail($sformatf("throughput: %0d fetches during the steady traffic", ar_count - fetches_before));
+      end
+      flush_and_check("throughput");
+    endtask
+
+    // One case of lookups with the banks in turn: with gradient rows back
+    // to back, alone, or paced at exactly one every 4 cycles
+    task turn_case(string label, index_t looked[8][6], index_t updated[8][6]);
+      int total;
+      int response_base;
+      int grad_base;
+      longint worst;
+      real limit;
+      real lookup_figure;
+      real grad_figure;
+      // traffic goes on for 40 rows past the window
+      total = TURN_WARM_ROWS + TURN_WINDOW_ROWS + 40;
+      response_base = response_edges.size();
+      grad_base = grad_row_edges.size();
+
+      // offer the traffic
+      if (label == "paced") begin
+        for (int k = 0; k < total; k++) begin
+          void'(lookup(looked[k % 8][(k / 8) % 6]));
+          cycles(4);
+        end
+      end else begin
+        for (int k = 0; k < total; k++) begin
+          void'(lookup(looked[k % 8][(k / 8) % 6]));
+          if (label == "mixed") begin
+            void'(gradient(updated[k % 8][(k / 8) % 6]));
+          end
+        end
+      end
+      settle(0);
+      if (response_edges.size() < response_base + total) begin
+        fail($sformatf("throughput %s: %0d responses for %0d lookups", label, response_edges.size() - response_base,
+                       total));
+        return;
+      end
+
+      // rates over the window, which may gain one row at its ends
+      limit = ROW_CYCLES_GOAL * real'(TURN_WINDOW_ROWS + 1) / real'(TURN_WINDOW_ROWS);
+      lookup_figure = real'(response_edges[response_base + TURN_WARM_ROWS + TURN_WINDOW_ROWS]
+                            - response_edges[response_base + TURN_WARM_ROWS]) / real'(TURN_WINDOW_ROWS);
+      $display("FIGURE turn_%s_lookup_row_cycles %0.3f", label, lookup_figure);
+      if (lookup_figure > limit) begin
+        fail($sformatf("throughput %s: %0.3f cycles per lookup row with the banks in turn, the specification asks for 4",
+                       label, lookup_figure));
+      end
+      if (label == "mixed") begin
+        grad_figure = real'(grad_row_edges[grad_base + TURN_WARM_ROWS + TURN_WINDOW_ROWS]
+                            - grad_row_edges[grad_base + TURN_WARM_ROWS]) / real'(TURN_WINDOW_ROWS);
+        $display("FIGURE turn_%s_grad_row_cycles %0.3f", label, grad_figure);
+        if (grad_figure > limit) begin
+          fail($sformatf("throughput %s: %0.3f cycles per gradient row with the banks in turn, the specification asks for 4",
+                         label, grad_figure));
+        end
+      end
+
+      // Take the worst wait from acceptance to the first beat, and bound it
+      // only when paced. With req_valid held the block is offered more than
+      // it takes, and the specification bounds no wait then.
+      worst = 0;
+      for (int i = response_base; i < response_base + total; i++) begin
+        if (response_waits[i] > worst) begin
+          worst = response_waits[i];
+        end
+      end
+      $display("FIGURE turn_%s_worst_wait_cycles %0d", label, worst);
+      if ((label == "paced") && (worst > TURN_WAIT_LIMIT)) begin
+        fail($sformatf("throughput paced: a lookup waited %0d cycles for its first beat, the bound is %0d", worst,
+                       TURN_WAIT_LIMIT));
+      end
+      note($sformatf("throughput: %s lookups done", label));
     endtask
 
     // One uncontended hit in every bank
@@ -1987,6 +2107,7 @@ package emc_tb_runs;
       case (test_name)
         "workload": run_workload();
         "latency": run_latency();
+        "throughput": run_throughput();
         "core_reset": run_core_reset();
         "ring_reset": run_ring_reset();
         "ordering": run_ordering();

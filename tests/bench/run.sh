@@ -9,6 +9,7 @@ threads=4
 runs=(
   "+test=workload"
   "+test=latency"
+  "+test=throughput"
   "+test=core_reset"
   "+test=ring_reset"
   "+test=ordering"
