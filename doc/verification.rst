@@ -329,7 +329,23 @@ Runs
        cleared by a write of 1 and nothing else, ``FRAMING`` set by a wrong
        ``grad_last``, status 11 and 10 at once, the node's response held
        until a free cycle, counters.
-     - R2-4, registers
+       Last, two rows whose beats 2 and 3 carry the index of a row in another
+       bank, one with ``grad_last`` on beats 1 and 3 and one with it on beat 3
+       alone, each followed by lookups of both rows: the whole row applied to
+       the first beat's row, the other row unchanged, ``FRAMING`` set by the
+       first and not by the second, both lookups answered within 400 cycles.
+     - R2-4, registers, row framing
+   * - ``throughput``
+     - 96 resident rows, six sets of each bank for lookups and six others
+       for gradient rows. Three cases of 540 lookups that take the banks in
+       turn, 0 to 7: with gradient rows back to back, alone with
+       ``req_valid`` held at 1, and offered exactly one every 4 cycles.
+     - Cycles per response row over 400 rows after 100 at most 4.01 in each
+       case (and per gradient row in the first), every lookup a hit, no
+       fetch, in the paced case no lookup waiting over 269 cycles (two
+       turnovers of the 32 response entries at that rate and the hit
+       latency), memory after a flush.
+     - lookup rate with responses of the west banks together
    * - ``starve``
      - Rows A to D fill one set with gradient rows arriving continually. After
        20 rows, a lookup to row E of the same set, and in a second round a

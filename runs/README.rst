@@ -870,6 +870,45 @@ macros.
      - 0
      - 358,963, 77.0%
      - `clock_both_levels.rst`, `top_signoff.rst`
+   * - B19 again
+     - bank, B19's flow built again from an empty build folder, commit
+       ``0fc1985``
+     - ``bef4637``
+     - final layout and GDS; whole sign-off run with ``--record``, SIGNOFF
+       PASS
+     - +2.6 (sign-off +29.7)
+     - 0
+     - +9.0 (sign-off +8.2)
+     - 2,237 after repair
+     - 0
+     - 22,863, 55.1%
+     - `top_signoff.rst`
+   * - R24
+     - top, R23's flow with a setup goal of 4 ps in the routed repair, on
+       bank B19 built again, commit ``0fc1985``
+     - ``bef4637``
+     - final layout and GDS; sign-off without DRC
+     - -24.2 after repair on the global route, -18.2 extracted, +2.9 after
+       repair, on OpenROAD's extraction
+     - 0
+     - +5.1
+     - 5,511 after repair
+     - 0
+     - 358,245, 76.8%
+     - `top_signoff.rst`, `top_b0.rst`
+   * - E1
+     - top, R24 with B0's budgets on the response and AXI ports in the
+       layout flow's constraints
+     - ``bef4637``
+     - final layout and GDS, not taken
+     - -82.0 after repair on the global route, -62.0 after repair, against
+       B0's budgets; ``req_ready`` -48.1 against A0's
+     - -5,140.4
+     - +4.9
+     - 5,442 after repair
+     - 0
+     - 359,281, 77.0%
+     - `top_b0.rst`
 
 Up to run 5 the top's WNS was set by the scan enable's paths into the ring
 clock's flops, which the constraints then bound by one core period (see

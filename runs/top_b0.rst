@@ -311,3 +311,99 @@ A0's own margins on these paths are still far under the 100 ps of the
 specification's B0 section, and the response registers still stand where
 R22 has them, so B0 closes here by repair, with 6.6% of the cells touched,
 not by the layout that the specification plans.
+
+B0 on top run R24
+-----------------
+
+Top run R24 is the A0 top laid out again on the RTL of commit ``bef4637``
+(see ``top_signoff.rst``), and the ECO was run on it unchanged but for the
+setup goal of 4 ps that its rounds now share with A0's (commit
+``0fc1985``). Repair stopped after its first round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout and budgets
+     - response outputs
+     - ``rsp_ready``
+     - AXI outputs
+     - AXI inputs
+     - WNS (ps)
+   * - A0 (R24), B0 budgets
+     - -50.1 (13 of 266)
+     - +2.9
+     - +3.8
+     - -92.6 (70 of 395)
+     - -92.6
+   * - pins moved, before repair
+     - -88.7 (65)
+     - -29.7 (8 of 25)
+     - +3.8
+     - -92.6 (70)
+     - -92.6
+   * - after round 1
+     - -25.0 (63)
+     - -29.8 (8)
+     - +3.8
+     - -26.6 (12)
+     - -29.8
+   * - after round 4, B0 final
+     - -19.7 (62)
+     - -29.8 (8)
+     - +3.8
+     - -26.6 (12)
+     - -29.8
+
+Hold at FF is +5.2 ps. The ECO touched 208 cells (0.20%: 21 added, 40
+removed, 144 resized, 29 moved) and left the 1,908 cells of both clock trees
+as they were. The misses are the same kind as on R22. The eight
+``rsp_ready`` ends are enables of the response FIFO's entry gates, and the
+twelve AXI ends are enables of the W queue's entry gates from
+``axi_wready``. Each gate's clock arrives about 160 ps before the budget's
+reference and its setup time is 113 to 124 ps::
+
+  clock network delay (propagated)   602.6
+  input external delay               500.0   1102.6  axi_wready (in)
+  port_buffer_5 .. clkgate_enable59246        1323.6  ..u_w_queue..g_entry_1__g_gated_u_gate_u_icg/ENA
+  clock network delay (propagated)   440.2   1440.2
+  clock uncertainty                  -30.0
+  library setup time                -113.1
+  slack                                        -26.6
+
+No repair of the data path reaches them, and the gates are clock tree cells
+that B0 may neither move nor delay. The response outputs miss because the
+response FIFO's head stands at x = 1,253 to 1,451 um, 230 to 430 um from
+the east edge where B0 puts the pins.
+
+A0 laid out with B0's budgets (run E1)
+--------------------------------------
+
+Run E1 asked whether A0 can be laid out for B0 without a change of its
+structure. It is R24's flow with the layout flow's constraints giving the
+response link 550 ps and the AXI port 500 ps, B0's budgets, at A0's pins,
+in a build folder of its own on the same netlist and bank views. The
+sign-off's constraints were not changed. E1 placed at +16.1 ps (R24:
++80.3 ps), left -82.0 ps after repair on the global route (R24: -24.2 ps)
+and ended its four rounds of repair on the routed layout at -62.0 ps.
+Timed on its final extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group, B0 budgets at A0's pins
+     - worst setup (ps), ends that miss
+   * - response outputs
+     - +53.4, 0 of 266
+   * - ``rsp_ready``
+     - -62.0, 12 of 24 (the response FIFO's entry and head gates)
+   * - AXI outputs
+     - -37.6, 300 of 330
+   * - AXI inputs
+     - +0.5, 0 of 393
+
+``req_ready``, which keeps A0's 450 ps, missed by 48.1 ps, so E1 is not an
+A0 either. With the placement pulled towards B0's budgets, the misses moved
+to the clock gates behind the ready inputs and to the AXI outputs, and
+repair left them there. E1 was not taken, and its constraint change is not
+in the flow. No run was made with the clocks of those gates and registers
+set for B0's budgets, which is a change of A0's clock tree.

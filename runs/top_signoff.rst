@@ -316,3 +316,85 @@ timing of ``target_checks.rst`` use the parasitics that the first run wrote.
 DRC, LVS, gatesim, equivalence and the checks of sources and testbench were
 not run again on R23. Its netlist differs from R22's only in the repair of
 the routed layout.
+
+Sign-off of top run R24
+-----------------------
+
+The RTL of commit ``bef4637`` holds the first gradient beat's index for the
+whole row and gives the west response stage a fifth queue entry with early
+credits. Both levels were built again from an empty build folder at 4
+threads on commit ``0fc1985``. The bank came out as bank run B19 to the
+last figure, and its whole sign-off run with ``--record`` gave SIGNOFF PASS
+(setup +29.7 ps, hold +8.2 ps, 84.19 mW on the new workload's activity, IR
+drop 0.94% and 0.92%, DRC clean on its windows, 4,042 s). The top, run
+R24, is R23's flow with the routed repair's setup goal of 4 ps::
+
+  route: global route fit for detailed routing, overflow 5511 of at most 6000, WNS -24.2 ps
+  route: detailed route left 0 violations, listed in build/emc_top/reports/7_route.drc.rpt
+  timing: 7_extracted WNS -18.2 ps, TNS -18.3 ps, hold -46.5 ps, area 357693 um2 with macros, utilization 76.7%
+  timing: 8_final WNS 2.9 ps, TNS 0.0 ps, hold 5.1 ps, area 358245 um2 with macros, utilization 76.8%
+
+The repair reached +2.9 ps in its first round on the extracted wires and
+changed nothing in the other three, so the goal of 4 ps was not met. R24
+has 104,609 cells besides taps and fill, 22,761 of them hold buffers, and
+synthesis counts 44,838 of its own.
+
+The sign-off ran in two groups side by side, at 4 and 6 jobs, each in a
+folder of its own, and B0's trial third. The DRC was left out::
+
+  PASS  placement    4 of 4 items passed, 4624 s
+  FAIL  electrical   17 of 19 items passed, 5783 s
+          fail slew/func/SS: 2 pins over; worst rebuffer10517/A 0.2683 ns (at most 0.25), u_bank_0/rsp_data[145] 0.2659 ns (at most 0.25)
+  PASS  parasitics   3 of 3 items passed, 5790 s
+  PASS  corners      11 of 11 items passed, 5797 s
+  FAIL  slack        36 of 37 items passed, 5799 s
+          fail pending/*: nothing fails under the pending row emc_top:slack: remove the row
+  PASS  grid         7 of 7 items passed, 8575 s
+  PASS  macros       7 of 7 items passed, 8705 s
+  PASS  power        4 of 4 items passed, 9214 s
+  OPEN  ir           0 of 2 items passed, 10808 s
+          fail drop/VDD: 6.8424 % (at most 1.5), 47.9 mV at u_bank_2 (525.048, 137.842)
+          fail drop/VSS: 6.1859 % (at most 1.5), 43.3 mV at u_bank_2 (527.556, 137.828)
+
+  PASS  lock, size, design, structure, bench (16 of 16), coverage, equiv, rtl,
+        crossings, gatesim (24 of 24), mutants (2 of 2)
+
+Setup and hold pass in every mode and corner, so the pending row of the
+top's slack is removed. The flow's last round of repair ended with two pins
+over its slew margin, and the sign-off finds them over the limit itself;
+they are listed as ``emc_top:electrical``. The mutants that survived are of
+the kinds that ``doc/verification.rst`` lists as left alive. The IR drop is
+as on R23 by the command, and the project's mesh check on R24's power per
+instance reads 2.54% on VDD and 1.82% on VSS at the worst node, 1.97% and
+1.66% at the banks' M5 pins.
+
+The project's own checks on R24 and bank B19 read, with the sign-off's
+parasitics of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - R23
+     - R24
+   * - ``check-clock`` insertion, skew
+     - 729.4 ps, 243.5 ps
+     - 705.1 ps, 216.7 ps
+   * - ``flat-timing`` setup at SS, hold at FF
+     - -75.1 ps, -64.9 ps
+     - -47.9 ps (``rsp_ready`` into a response FIFO gate), -15.9 ps
+       (the AW queue's head into ``axi_awaddr``)
+   * - ``check-slvt``
+     - 1.21%
+     - 1.19% of 588,153 cells
+   * - scan shift, reset X check
+     - pass
+     - pass at both levels
+
+Flat timing read the flow's netlist of R24 with the sign-off's parasitics,
+which leaves 368 drivers without parasitics, so its figures are close but
+not exact.
+
+Not run on R24: the DRC (``emc_top:drc``), and with it a whole run with
+``--record``. The checks of routing, clocks, sdc, constrained and
+exceptions were still running when this record was written.
