@@ -407,3 +407,16 @@ to the clock gates behind the ready inputs and to the AXI outputs, and
 repair left them there. E1 was not taken, and its constraint change is not
 in the flow. No run was made with the clocks of those gates and registers
 set for B0's budgets, which is a change of A0's clock tree.
+
+``signoff run signoff/emc_top_b0.toml --only frozen,equiv,slack,electrical
+-j 3`` on B0 of R24::
+
+  PASS  equiv        6 of 6 items passed, 245 s
+  PASS  frozen       4 of 4 items passed, 801 s
+  PASS  electrical   19 of 19 items passed, 4390 s
+  FAIL  slack        35 of 36 items passed, 4393 s
+          fail setup/func/SS: -0.029213 ns (at least 0), rsp_ready to clone_1_u_rsp_out_u_fifo_g_entry_3__g_gated_u_gate_u_icg/ENA; 19 of 58500 endpoints miss, by 0.3137 ns in all
+
+The response outputs, which the flow reads at -19.7 ps, pass at sign-off, as
+on R22. The pending row ``emc_top_b0:slack`` holds the figure. The other
+groups of B0's sign-off were not run.

@@ -10,15 +10,15 @@ ring. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
 The design is not signed off. The bank partition is: a whole run of the
 sign-off command gave SIGNOFF PASS on the layout that the flow now builds
-(bank run B19, commit `26f78bd`). The top is routed with no router
-violations, repaired on the same extraction as the sign-off's, with its GDS
-(top run R23, the same flow on bank B19's views, commit `26f78bd`, RTL
-`89ae533`). The clock totals over both levels, flat timing, the top's IR
-drop and DRC, B0's timing and the items listed below stay open.
+(bank run B19, built again on commit `0fc1985`). The top is routed with no
+router violations and passes setup and hold at sign-off (top run R24, commit
+`0fc1985`, RTL `bef4637`). The clock totals over both levels, flat timing,
+two slew pins, the top's IR drop and DRC, B0's timing and the items listed
+below stay open.
 
 ![emc_top after routing](doc/emc_top_routed.png)
 
-The picture shows the routed top of run R23: the eight banks side by side
+The picture shows the routed top of run R24: the eight banks side by side
 across the strip, the stations, relays and response merges in the north band,
 and the AXI port and its two merges in the south band. The colours over the
 bands give the placement density. The routed bank of run B19 is in
@@ -28,48 +28,51 @@ placement in [doc/emc_bank_placed.png](doc/emc_bank_placed.png) and
 
 ## Targets and results
 
-Figures of A0 come from bank run B19 and top run R23 (commit `26f78bd`),
-and those of B0 from the ECO on R23 (commit `0174e6c`), unless a row names
+Figures of A0 come from bank run B19 and top run R24 (commit `0fc1985`),
+and those of B0 from the ECO on R24 (the same commit), unless a row names
 another run.
 
 | target | specification | A0 | B0 | from |
 |---|---|---|---|---|
 | hit latency, first beat | at most 13 cycles | 13 | the same RTL | testbench `test=latency` |
-| lookup rows, sustained | one every 4 cycles | 4.00 | the same RTL | testbench `test=workload` |
+| lookup rows, sustained | one every 4 cycles | 4.00; 4.00 with the banks taken in turn, with and without gradient rows and paced at one every 4 cycles | the same RTL | testbench `test=workload`, `test=throughput` |
 | gradient rows, sustained | one every 4 cycles | 4.00 | the same RTL | testbench `test=workload` |
 | SRAMs | 88 | 88 (11 a bank) | 88 | netlists |
 | cells, bank | 43,528 at synthesis (27,000 before it) | 43,517 at sign-off; 60,444 placed | not touched | synthesis, [runs/size.rst](runs/size.rst), bank B19 sign-off |
-| cells, top | 44,471 at synthesis, at most 45,000 | 114,808 routed, of which 30,276 are hold buffers | 503 added and 1,309 removed against A0 | synthesis, top run R23 |
-| core clock, bank | 1.0 GHz at SS with OCV | sign-off setup +29.7 ps, hold +8.2 ps (flow +2.6 ps, +9.0 ps) | not touched | [runs/clock_both_levels.rst](runs/clock_both_levels.rst) |
-| core clock, top | 1.0 GHz at SS with OCV | flow +1.5 ps setup at SS, +4.1 ps hold at FF on OpenROAD's extraction; sign-off setup -2.2 ps in `func` at SS on 9 AXI read-data inputs (open), hold and electrical pass | flow +3.9 ps setup, +4.3 ps hold; the sign-off's equivalence check passes, its slack was not judged on this B0 (on B0 of R22 it missed by 13.5 ps) | top run R23, [runs/top_b0.rst](runs/top_b0.rst) |
-| flat timing over both levels | no miss | setup -75.1 ps, hold -64.9 ps (open) | not run | `flat-timing` on the sign-off's parasitics |
+| cells, top | 44,838 at synthesis, at most 45,000 | 104,609 routed, of which 22,761 are hold buffers | 21 added, 40 removed against A0 | synthesis, top run R24 |
+| core clock, bank | 1.0 GHz at SS with OCV | sign-off setup +29.7 ps, hold +8.2 ps (flow +2.6 ps, +9.0 ps) | not touched | [runs/top_signoff.rst](runs/top_signoff.rst) |
+| core clock, top | 1.0 GHz at SS with OCV | sign-off slack passes in both modes at SS and FF; flow +2.9 ps setup, +5.1 ps hold; 2 pins at 0.268 and 0.266 ns of slew against 0.25 ns (open) | sign-off setup -29.2 ps in `func` at SS on 19 ends (`rsp_ready` and `axi_wready` into clock gate enables), electrical, equivalence and frozen pass; flow -29.8 ps, +5.2 ps hold (open) | top run R24, [runs/top_b0.rst](runs/top_b0.rst) |
+| flat timing over both levels | no miss | setup -47.9 ps, hold -15.9 ps (open) | not run | `flat-timing` on the sign-off's parasitics |
 | strip, outline | 6:1; bank at most 44,600 um², top at most 491,400 um² | 6.00:1, 1,680.9 x 280.0 um; 42,390.7 and 470,652 um² | unchanged | [runs/outline.rst](runs/outline.rst) |
 | bank utilization | 52% | 55.1% routed, 0.1 point over the check's 3 (open) | unchanged | `check-utilization` |
 | channels | at most 12 um | 12 um between banks; bands of 34.56 and 30.24 um ([doc/design_review.rst](doc/design_review.rst)) | unchanged | flow |
-| bank routing | to M5 | 0 router violations; sign-off DRC clean on 88 of 440 windows, LVS passes | not touched | bank B19 sign-off |
-| top routing | to M7 | 0 router violations, from 3,457 of global route overflow; the sign-off routing check passes | 0 router violations | top run R23 |
-| clock insertion, skew | 595 ps, 100 ps over both levels with derates | 729.4 ps and 243.5 ps on the sign-off's parasitics (open); one tree over both levels came to 827.8 ps and 217.6 ps on the flow's | clock tree unchanged | `check-clock`, [runs/clock_both_levels.rst](runs/clock_both_levels.rst) |
+| bank routing | to M5 | 0 router violations; sign-off DRC clean on its windows, LVS passes | not touched | bank B19 sign-off |
+| top routing | to M7 | 0 router violations, from 5,511 of global route overflow; sign-off LVS passes | 0 router violations | top run R24 |
+| clock insertion, skew | 595 ps, 100 ps over both levels with derates | 705.1 ps and 216.7 ps on the sign-off's parasitics (open); one tree over both levels came to 827.8 ps and 217.6 ps on the flow's | clock trees unchanged | `check-clock`, [runs/clock_both_levels.rst](runs/clock_both_levels.rst) |
 | uncertainty, port budgets, derates | as specified | in the constraints; `signoff run --early` passes both levels | B0's own SDC | CI |
-| SLVT share | at most 28% | 1.21% of 598,352 cells | | `check-slvt` |
-| power | | 700.63 mW at TT, the banks 8 x 84.15 mW (estimate) | | sign-off power at TT |
-| static IR drop | 3% per rail, 1.5% in each level | bank 0.935%; top 6.84% and 6.18% by the sign-off command, which draws each bank at one node; 2.36% and 2.04% by the project's mesh check, 2.77% and 2.59% in all at the banks' cells (open, [runs/top_power.rst](runs/top_power.rst)) | | sign-off, `scripts/top_grid_drop.py` |
+| SLVT share | at most 28% | 1.19% of 588,153 cells | | `check-slvt` |
+| power | | sign-off power passes, the banks 8 x 84.19 mW (estimate) | | sign-off power at TT |
+| static IR drop | 3% per rail, 1.5% in each level | bank 0.94%; top 6.84% and 6.19% by the sign-off command, which draws each bank at one node; 2.54% and 1.82% by the project's mesh check, 1.97% and 1.66% at the banks' pins, 2.91% and 2.58% in all at the banks' cells (open, [runs/top_power.rst](runs/top_power.rst)) | | sign-off, `scripts/top_grid_drop.py` |
 | scan chains | every chain shifts | 4 of 4 in the bank, 6 of 6 in the top over the routed banks | | [runs/gate_checks.rst](runs/gate_checks.rst) |
 | control outputs after reset | never unknown | none unknown at either level | | [runs/gate_checks.rst](runs/gate_checks.rst) |
-| B0 cells touched | at most 10% a level | | 6.62% (503 added, 1,309 removed, 5,547 resized, 2,729 moved), clock trees of 2,149 cells unchanged, no flop added | `eco/touched_cells.py` |
-| mutants, coverage | 26 of 30, 14 of 20; coverage as the sign-off command's bars | top 26 of 30 and 18 of 20, bank 28 of 30 and 17 of 20; coverage passes at both levels | the same RTL | CI run on `bf638a9`, bank B19 sign-off |
+| B0 cells touched | at most 10% a level | | 0.20% (21 added, 40 removed, 144 resized, 29 moved), clock trees of 1,908 cells unchanged, no flop added | `eco/touched_cells.py` |
+| mutants, coverage | 26 of 30, 14 of 20; coverage as the sign-off command's bars | both levels pass their bars; coverage passes at both levels | the same RTL | sign-off runs of bank B19 and top R24 |
 
 Figures from the testbench, the mutants and coverage come from the CI run on
-commit `bf638a9` and the bank's sign-off run of B19. The hit latency is the
-worst over the eight banks. Slack, power and IR figures that include an SRAM
-rest on typical-only views or the specification's macro power, so they are
-estimates. The flow's extraction of the top is OpenROAD's, as the sign-off's,
-and `check-clock` on it read top run R22 within 1 ps of the sign-off's own
-parasitics.
+commit `3601585` and the sign-off runs of bank B19 and top R24. The hit
+latency is the worst over the eight banks. Slack, power and IR figures that
+include an SRAM rest on typical-only views or the specification's macro
+power, so they are estimates. The flow's extraction of the top is
+OpenROAD's, as the sign-off's.
 
 ## What is closed and open
 
-The RTL is frozen at commit `89ae533`, the last to change it, and CI runs
-coverage from commit `1c7ef78` on.
+The RTL is frozen at commit `bef4637`, the last to change it, and CI runs
+coverage from commit `1c7ef78` on. That commit holds each gradient row's
+first index for its later beats and gives the west response stage a fifth
+queue entry with early credits. It was taken into A0 by a new layout run of
+the top (R24) and B0 was made again from it; no ECO or metal change of the
+earlier layout was needed for it.
 
 Closed: the specification and review tables, the two protocol models, the
 arithmetic reference model with its cross-check, the full RTL of both levels,
@@ -82,45 +85,49 @@ its final netlist, the B0 ECO as a make stage on the routed A0 top with its
 cells-touched check and sign-off configuration, and the project's own check
 scripts (scan shift, reset X check, clock budget, SLVT share, utilization,
 flat timing, the top's grid drop), each seen to fail on a bad input. On top
-run R23 the sign-off command passed grid, macros, placement, routing, levels and power (its only failed item was the old pending row of power), and its timing checks were cut short when the machine ran out of memory
+run R24 the sign-off command passed slack, placement, grid, macros, power,
+parasitics, corners, LVS, equivalence, the RTL match, structure, crossings,
+gate simulation, the testbench, coverage and mutants
 ([runs/top_signoff.rst](runs/top_signoff.rst)).
 
 Open, each with its figure in `signoff/pending`:
 
-* both clock totals over the two levels: 729.4 ps of insertion against
-  595 ps and 243.5 ps of skew against 100 ps (`check-clock` on the
-  sign-off's parasitics, bank run B19 and top run R23). One tree over both levels was designed and built (runs
-  K1 to K14): it came to 827.8 ps and 217.6 ps, because its matching ran on
-  the tree builder's own timing, about 100 ps early, and the spine alone
-  takes about 360 ps at SS. This is the first of three attempts at the
-  structure as a whole ([runs/clock_both_levels.rst](runs/clock_both_levels.rst));
-* flat timing over both levels: -75.1 ps of setup at SS and -64.9 ps of hold
-  at FF, on AXI port paths, which the flat view counts from the mean clock
-  arrival over the banks' registers too, about 80 ps after the top's own;
+* both clock totals over the two levels: 705.1 ps of insertion against
+  595 ps and 216.7 ps of skew against 100 ps (`check-clock` on the
+  sign-off's parasitics, bank run B19 and top run R24). One tree over both
+  levels was designed and built (runs K1 to K14): it came to 827.8 ps and
+  217.6 ps, because its matching ran on the tree builder's own timing, about
+  100 ps early, and the spine alone takes about 360 ps at SS. This is the
+  first of three attempts at the structure as a whole
+  ([runs/clock_both_levels.rst](runs/clock_both_levels.rst));
+* flat timing over both levels: -47.9 ps of setup at SS on `rsp_ready`
+  into a response FIFO gate and -15.9 ps of hold at FF into `axi_awaddr`,
+  which the flat view counts from the mean clock arrival over the banks'
+  registers too;
+* two pins of the top over the slew limit at SS, 0.268 and 0.266 ns against
+  0.25 ns, which the flow's last repair round left over its margin;
 * the top's IR drop, over its 1.5% share: 6.84% by the sign-off command,
-  which draws each bank's current at one node in its middle, and 2.36% by
+  which draws each bank's current at one node in its middle, and 2.54% by
   the project's mesh check, which spreads it over the bank's M5 pins
   ([runs/top_power.rst](runs/top_power.rst));
-* the top's sign-off setup on R23: -2.2 ps in `func` at SS on 9 endpoints
-  (`axi_rdata` into the AXI port's read register), where the flow reads
-  +1.5 ps; hold and electrical pass, and the clocks check had not ended at
-  landing;
 * the top's DRC, which the sign-off command cannot finish in a session at
   this die size (947 windows, about 12 hours); the router's count of 0
-  stands in. It was not run again this time, and no whole run of the top
+  stands in. It was not run again on R24, and no whole run of the top
   exists;
 * the bank's utilization, 55.1% against 52% within 3 points;
-* B0: on top run R23 the ECO meets B0's budgets in the flow's timing
-  (+3.9 ps and +4.3 ps) with 6.62% of the cells touched and the clock trees
-  unchanged, but only its equivalence check has been run at sign-off, and
-  no whole B0 run, hand-off views or release exist
+* B0: on top run R24 the ECO misses B0's budgets at sign-off by 29.2 ps
+  on 19 ends, the `rsp_ready` paths into the response FIFO's clock gates and
+  `axi_wready` into the W queue's gates (in the flow also 19.7 ps on the
+  response outputs), with 0.20% of the cells touched and the clock trees
+  unchanged. Its equivalence, frozen and electrical checks pass, and the
+  other groups were not run on it.
+  Those gates' clocks arrive about 160 ps before the budget's reference,
+  and B0 may not change them. A0 laid out with B0's budgets in the flow's
+  constraints (run E1) missed A0's own `req_ready` budget and was not taken
   ([runs/top_b0.rst](runs/top_b0.rst));
-* the B0-ready layout of A0: the response link's output registers stand
-  223 to 419 um from the east edge, and A0 keeps far less than the 100 ps
-  on the response and AXI port paths that the specification's B0 section
-  asks for ([runs/top_b0.rst](runs/top_b0.rst));
-* the table of where the top's hold buffers sit (`runs/top_eco.rst`) was
-  not made again for R23, which has 30,276 of them against R22's 33,623;
+* the B0-ready layout of A0: the response FIFO stands 230 to 430 um from
+  the east edge, and A0 keeps far less than the 100 ps on the response and
+  AXI port paths that the specification's B0 section asks for;
 * the cell counts over the first plan, now the specification's planned
   size (see above); hand-off views of both revisions and release 1.0.
 
