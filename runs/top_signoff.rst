@@ -396,5 +396,6 @@ which leaves 368 drivers without parasitics, so its figures are close but
 not exact.
 
 Not run on R24: the DRC (``emc_top:drc``), and with it a whole run with
-``--record``. The checks of routing, clocks, sdc, constrained and
-exceptions were still running when this record was written.
+``--record``. The checks of routing, clocks, sdc, constrained, exceptions,
+LVS, levels and goals were still running when this record was written, so
+none of them is claimed here.
