@@ -396,6 +396,13 @@ which leaves 368 drivers without parasitics, so its figures are close but
 not exact.
 
 Not run on R24: the DRC (``emc_top:drc``), and with it a whole run with
-``--record``. The checks of routing, clocks, sdc, constrained, exceptions,
+``--record``. The physical and timing group ended later with::
+
+  PASS  exceptions   3 of 3 items passed, 13253 s
+  PASS  clocks       16 of 16 items passed, 13255 s
+  PASS  constrained  19 of 19 items passed, 13255 s
+  PASS  sdc          23 of 23 items passed, 13258 s
+  PASS  routing      6 of 6 items passed, 14871 s
+
 LVS, levels and goals were still running when this record was written, so
 none of them is claimed here.

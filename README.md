@@ -47,7 +47,7 @@ another run.
 | bank utilization | 52% | 55.1% routed, 0.1 point over the check's 3 (open) | unchanged | `check-utilization` |
 | channels | at most 12 um | 12 um between banks; bands of 34.56 and 30.24 um ([doc/design_review.rst](doc/design_review.rst)) | unchanged | flow |
 | bank routing | to M5 | 0 router violations; sign-off DRC clean on its windows, LVS passes | not touched | bank B19 sign-off |
-| top routing | to M7 | 0 router violations, from 5,511 of global route overflow; the sign-off's routing and LVS checks had not ended at landing | 0 router violations | top run R24 |
+| top routing | to M7 | 0 router violations, from 5,511 of global route overflow; the sign-off's routing check passes, its LVS had not ended at landing | 0 router violations | top run R24 |
 | clock insertion, skew | 595 ps, 100 ps over both levels with derates | 705.1 ps and 216.7 ps on the sign-off's parasitics (open); one tree over both levels came to 827.8 ps and 217.6 ps on the flow's | clock trees unchanged | `check-clock`, [runs/clock_both_levels.rst](runs/clock_both_levels.rst) |
 | uncertainty, port budgets, derates | as specified | in the constraints; `signoff run --early` passes both levels | B0's own SDC | CI |
 | SLVT share | at most 28% | 1.19% of 588,153 cells | | `check-slvt` |
@@ -85,8 +85,9 @@ its final netlist, the B0 ECO as a make stage on the routed A0 top with its
 cells-touched check and sign-off configuration, and the project's own check
 scripts (scan shift, reset X check, clock budget, SLVT share, utilization,
 flat timing, the top's grid drop), each seen to fail on a bad input. On top
-run R24 the sign-off command passed slack, placement, grid, macros, power,
-parasitics, corners, equivalence, the RTL match, structure, crossings,
+run R24 the sign-off command passed slack, clocks, sdc, constrained,
+exceptions, routing, placement, grid, macros, power, parasitics, corners,
+equivalence, the RTL match, structure, crossings,
 gate simulation, the testbench, coverage and mutants
 ([runs/top_signoff.rst](runs/top_signoff.rst)).
 
