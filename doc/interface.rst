@@ -158,10 +158,16 @@ fill is in the lookup's bank and ``rsp_ready`` is 1, the first beat is
 transferred at edge 13 at the latest, counted from edge 0 at which the lookup
 was accepted.
 
-Throughput: with lookups and gradient rows spread evenly over the eight banks,
-all hitting, ``rsp_ready`` held at 1, the block sustains one lookup and one
-gradient row every four cycles (a gradient row every 8 cycles with ``LANES``
-at 1).
+Throughput: with lookups and gradient rows spread evenly over the eight banks
+(each bank takes one of every eight lookups and one of every eight rows), all
+hitting rows without a gradient row in flight, ``rsp_ready`` held at 1, the
+block sustains one lookup and one gradient row every four cycles (with
+``LANES`` at 1, a gradient row every 8 cycles, and a lookup every 4 to rows
+without a gradient row in flight). With two lanes and ``req_valid`` held at 1,
+lookups alone whose bank is drawn at random for each one came to 0.98 every
+four cycles over 24,000 cycles, and lookups that each follow their row's
+gradient row by less than 32 cycles, the banks in turn, to one every four
+cycles (``runs/lookup_rates.rst``).
 
 AXI4 manager
 ------------
