@@ -99,7 +99,58 @@ proc extract_and_report {name} {
   report_port_paths $name
   tee -variable slews -quiet {report_check_types -max_slew -max_capacitance -violators}
   set count [regexp -all -line {\(VIOLATED\)$} $slews]
-  puts "route: $name has $count pins over their slew or load limit"
+
+  # Repair while a pin is inside the margin, as the A0 top's repair does
+  set slew_left [expr {100.0 * [sta::max_slew_check_slack_limit]}]
+  set load_left [expr {100.0 * [sta::max_capacitance_check_slack_limit]}]
+  set ::inside_margin [expr {$slew_left < $::eco_slew_margin || $load_left < $::eco_cap_margin}]
+  puts [format "route: %s has %d pins over their slew or load limit, and the worst keep %.1f%% of the slew limit and %.1f%% of the load limit" \
+    $name $count $slew_left $load_left]
+  return $count
+}
+
+# Put a buffer halfway along the wire to each pin that repair left inside
+# the slew margin, or beside the driver where the pin is the driver's own.
+# Repair does not cut a routed wire for its length alone (see the A0 top's
+# repair stage).
+proc split_slow_wires {master} {
+  set limit [sta::max_slew_check_limit]
+  set_max_transition [expr {$limit * (100 - $::eco_slew_margin) / 100.0}] [current_design]
+  tee -variable slews -quiet {report_check_types -max_slew -violators}
+  read_sdc $::sdc_file
+  set count 0
+  foreach line [split $slews "\n"] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {[get_full_name $driver] eq [get_full_name $pin]} {
+      set buffer [insert_buffer -buffer_cell $master -net $net \
+        -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+        -buffer_name slew_split -net_name slew_split_net]
+    } else {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+      set buffer [insert_buffer -buffer_cell $master -load_pins $pin \
+        -location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]] \
+        -buffer_name slew_split -net_name slew_split_net]
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$db_net getWire]
+    }
+    puts "route: $name split by [get_full_name $buffer]"
+    incr count
+  }
   return $count
 }
 
@@ -329,7 +380,7 @@ global_route -end_incremental
 route_in_detail 7_b0_pins
 
 # Time the moved pins' wires before any repair
-set limits [extract_and_report 7_b0_pins]
+extract_and_report 7_b0_pins
 
 # Repair slews, loads, setup and hold where they miss on the extracted
 # wires, with the clock tree marked so that repair leaves it, route the
@@ -337,32 +388,36 @@ set limits [extract_and_report 7_b0_pins]
 # the logic in its A0 form.
 eco_repair_settings
 set hold_trim_buffer BUFx2_ASAP7_75t_R
+set eco_hold_goal 2
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {$limits == 0 && [wiring_fault_count] == 0 && [worst_slack -max -corner ss] >= $eco_setup_goal && [worst_slack -min -corner ff] >= 0} {
+  if {!$inside_margin && [wiring_fault_count] == 0 && [worst_slack -max -corner ss] >= $eco_setup_goal && [worst_slack -min -corner ff] >= $eco_hold_goal} {
     break
   }
   global_route -start_incremental
   clear_faulty_wires
   protect_clock_tree $clock_cells 1
-  if {$limits > 0} {
+  if {$inside_margin} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    split_slow_wires $port_buffer
   }
   if {[worst_slack -max -corner ss] < $eco_setup_goal} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   }
-  if {[worst_slack -min -corner ff] < 0} {
+  if {[worst_slack -min -corner ff] < $eco_hold_goal} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
   if {[worst_slack -max -corner ss] < $eco_setup_goal} {
     trim_hold_buffers $hold_trim_buffer $eco_hold_margin
   }
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  split_slow_wires $port_buffer
   protect_clock_tree $clock_cells 0
   global_connect
   place_new_cells $start
   check_placement
   global_route -end_incremental
   route_in_detail 7_b0_$round
-  set limits [extract_and_report 7_b0_$round]
+  extract_and_report 7_b0_$round
 }
 
 # Fail when a clock tree cell has moved or changed size

@@ -11,7 +11,7 @@ stage_open 5_place
 # Estimate the tree's wires on the spine's layer
 set_wire_rc -clock -layer $clock_layer
 unset_dont_use [get_lib_cells [concat $clock_buffers $clock_root_buffer $spine_buffer]]
-unset_dont_use [get_lib_cells $clock_gates]
+unset_dont_use [get_lib_cells $clock_gate_sizes]
 
 
 # Build the tree for the top's registers alone, with its skew bounded, and
