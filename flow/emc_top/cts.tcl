@@ -11,7 +11,7 @@ stage_open 5_place
 # Estimate the tree's wires on the spine's layer
 set_wire_rc -clock -layer $clock_layer
 unset_dont_use [get_lib_cells [concat $clock_buffers $clock_root_buffer $spine_buffer]]
-unset_dont_use [get_lib_cells $clock_gate_sizes]
+unset_dont_use [get_lib_cells $clock_gates]
 
 
 # Build the tree for the top's registers alone, with its skew bounded, and
@@ -21,6 +21,17 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   {*}$::env(FLOW_CLOCK_TREE_OPTIONS)
 global_connect
+
+# Resize the gates behind the ready inputs off the DC sizes
+set resized {}
+foreach cell [get_fanout -from [get_ports $ready_ports] -only_cells -flat] {
+  set master [get_property $cell ref_name]
+  if {[dict exists $ready_gate_sizes $master]} {
+    replace_cell $cell [dict get $ready_gate_sizes $master]
+    lappend resized "[get_full_name $cell] $master"
+  }
+}
+puts "clock: [llength $resized] gates behind the ready inputs taken off the DC sizes: [join $resized {, }]"
 
 # Feed the banks from the clock pin by a spine: a binary tree of equal
 # branches along the south band, to a tap below each bank's clock pin

@@ -124,11 +124,19 @@ set spine_step 150
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_gates ICGx*_ASAP7_75t_R
-# The tree may copy and size the clock gates, but not into the DC gates,
-# whose enable needs about 107 ps of setup at SS against 57 to 65 ps for
-# the others. The response FIFO's and the AXI queues' entry gates take their
-# enables from rsp_ready and the AXI readies, which B0 gives less time.
-set clock_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+# The clock gates behind rsp_ready and the AXI readies, the response FIFO's
+# and the AXI queues' entry gates, are taken off the DC sizes after the tree
+# is built, because a DC gate's enable needs about 107 ps of setup at SS
+# against 57 to 65 ps for the others, and B0 gives those inputs less time.
+# The other gates keep the DC sizes, which drive their trees faster.
+set ready_ports {rsp_ready axi_awready axi_wready axi_arready}
+set ready_gate_sizes {
+  ICGx2p67DC_ASAP7_75t_R ICGx3_ASAP7_75t_R
+  ICGx4DC_ASAP7_75t_R ICGx4_ASAP7_75t_R
+  ICGx5p33DC_ASAP7_75t_R ICGx5_ASAP7_75t_R
+  ICGx6p67DC_ASAP7_75t_R ICGx5_ASAP7_75t_R
+  ICGx8DC_ASAP7_75t_R ICGx5_ASAP7_75t_R
+}
 set clock_cluster_size 30
 set clock_cluster_diameter 50
 set clock_max_skew 25
