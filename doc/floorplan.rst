@@ -369,7 +369,13 @@ The top's tree is built in two parts. The tree builder makes a tree for the
 top's own registers with its skew bounded at 25 ps, and a spine of
 ``BUFx24`` buffers with equal branches feeds the eight bank pins. The earlier
 of the two parts is delayed at the clock pin so that the banks' registers
-meet the top's (``runs/top_clock_tree.rst``). After routing, the repair stage puts one
+meet the top's (``runs/top_clock_tree.rst``). The tree builder may copy and
+size the clock gates. The gates whose enables come from ``rsp_ready`` and the
+AXI readies, the response FIFO's and the AXI queues' entry and head gates and
+their copies, are then resized off the DC gates, whose enable needs about
+107 ps of setup at SS against 57 to 65 ps for the others, because B0 gives
+those inputs less time and may not change the gates (``runs/top_b0.rst``).
+After routing, the repair stage puts one
 buffer ahead of the clock pin of six clock gates whose enables repair could
 not mend: the response FIFO's four entry gates, enabled from ``rsp_ready``,
 and the middle relay's data gates of ports 2 and 3. A gate's enable is

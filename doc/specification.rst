@@ -608,9 +608,8 @@ the setup uncertainty.
      - asynchronous
 
 In A0 the block's share is 520 ps on the links and 570 ps on the AXI ports.
-In B0 it falls to 420 ps on the response outputs and 470 ps on the AXI ports,
-which is why A0 keeps at least 100 ps of slack on every such path (see B0
-revision). The ring and scan ports get the rest of the 10 ns period, 6 ns
+In B0 it falls to 420 ps on the response outputs and 470 ps on the AXI ports
+(see B0 revision). The ring and scan ports get the rest of the 10 ns period, 6 ns
 less the setup uncertainty of their clock.
 
 Floorplan
@@ -953,12 +952,15 @@ outlines stay where they are, and at most 10% of each level's cells are added,
 resized or moved. You report B0 as equivalent to the A0 netlist, with its
 clock tree unchanged and the share of cells touched.
 
-A0 is laid out for that change. The response pins and the output FIFO sit at
-the east end of the north edge, within about 100 um of the north-east corner,
-so B0 moves the pins round the corner and rebuffers the wires without a new
-register. The AXI pin registers sit next to their pins, and every response and
-AXI port path keeps at least 100 ps of slack in A0, which is what B0 takes
-away.
+A0 is laid out for that change. The response pins sit at the east end of
+the north edge, within 100 um of the north-east corner, so B0 moves them
+round the corner and rebuffers the wires without a new register. The AXI pin
+registers sit next to their pins. The clock gates whose enables come from
+``rsp_ready`` and the AXI readies are kept off the DC gate sizes, because B0
+gives those inputs less time and may neither move nor resize the gates.
+A0 does not keep 100 ps of slack on every port path. B0's repair of the data
+paths, with the removal of hold buffers that a path no longer needs, recovers
+what B0's budgets take away (``runs/top_b0.rst``).
 
 Budgets to track
 ----------------

@@ -909,6 +909,66 @@ macros.
      - 0
      - 359,281, 77.0%
      - `top_b0.rst`
+   * - R25
+     - top, R24 with more input delay on the ready inputs in the layout
+       flow's constraints
+     - ``bef4637``
+     - route stage, stopped at -136.4 ps
+     - -136.4 after repair on the global route
+     - -31,770.5
+     - -4.1
+     - 5,609 after repair
+     - not routed
+     - 358,198, 76.8%
+     - `top_b0.rst`
+   * - R26
+     - top, R25 with the response pins in the last 40 um of the north edge
+     - ``bef4637``
+     - final layout and GDS, not taken
+     - -70.3 against the larger input delays
+     - -5,638.9
+     - +4.9
+     - 4,538 after repair
+     - 0
+     - 358,878, 76.9%
+     - `top_b0.rst`
+   * - R27
+     - top, R24 with every clock gate kept off the DC sizes, routed repair
+       inside the slew margin
+     - ``bef4637``
+     - final layout and GDS; B0 on it
+     - +5.1
+     - 0
+     - +0.6
+     - 5,193 after repair
+     - 0
+     - 359,880, 77.2%
+     - `top_b0.rst`
+   * - R28
+     - top, R27 with wires split inside the slew margin and a hold goal of
+       2 ps
+     - ``bef4637``
+     - final layout and GDS; B0 on it; sign-off stopped for R29
+     - +5.1
+     - 0
+     - +4.2
+     - 5,193 after repair
+     - 0
+     - 359,879, 77.2%
+     - `top_b0.rst`
+   * - R29
+     - top, R28 with only the gates behind the ready inputs off the DC
+       sizes, commit ``8dabc3f``
+     - ``bef4637``
+     - final layout and GDS; sign-off without DRC; B0 on it
+     - -38.2 after repair on the global route, +9.9 extracted, +8.9 after
+       repair, on OpenROAD's extraction
+     - 0
+     - +4.3
+     - 4,544 after repair
+     - 0
+     - 358,013, 76.8%
+     - `top_signoff.rst`, `top_b0.rst`
 
 Up to run 5 the top's WNS was set by the scan enable's paths into the ring
 clock's flops, which the constraints then bound by one core period (see

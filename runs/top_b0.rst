@@ -420,3 +420,87 @@ set for B0's budgets, which is a change of A0's clock tree.
 The response outputs, which the flow reads at -19.7 ps, pass at sign-off, as
 on R22. The pending row ``emc_top_b0:slack`` holds the figure. The other
 groups of B0's sign-off were not run.
+
+A0 laid out for B0 (runs R25 to R29)
+------------------------------------
+
+B0's misses on R24 are clock gate enables behind ``rsp_ready`` and
+``axi_wready``. Their gates are ``ICGx5p33DC`` and ``ICGx6p67DC`` cells, which
+the tree builder chose when it copied and sized the gates. The kit's DC gates
+need 107 to 113 ps of enable setup at SS with sharp edges, the other gates
+(``ICGx1`` to ``ICGx5``) 57 to 65 ps, so a DC gate costs each of these paths
+about 50 ps that B0 cannot win back. Five runs of A0 were made from R24's
+flow, each with the routed repair's slew fix of ``top_signoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change from R24
+     - A0 (flow, SS and FF)
+     - B0 (flow)
+   * - R25
+     - layout constraints give ``rsp_ready`` 60 ps and the AXI readies
+       110 ps more input delay
+     - stopped at the global route, -136.4 ps (``u_input.commit_ready`` into
+       the middle relay's data registers)
+     - not made
+   * - R26
+     - R25 with the response pins in the last 40 um of the north edge
+     - -70.3 ps against those constraints, +4.9 ps hold
+     - -85.8 ps after one round, AXI ready gate enables behind up to seven
+       hold buffers, not finished
+   * - R27
+     - every top clock gate kept to ``ICGx1`` to ``ICGx5``
+     - +5.1 ps, +0.6 ps, one pin at 5.8% of its slew limit in hand
+     - +1.6 ps, +0.5 ps
+   * - R28
+     - R27's repair with the wire split and a hold goal of 2 ps
+     - +5.1 ps, +4.2 ps
+     - +1.6 ps, +4.3 ps, 2.45% of the cells touched
+   * - R29
+     - only the 53 gates behind the ready inputs taken off the DC sizes
+     - +8.9 ps, +4.3 ps
+     - +3.3 ps, +4.3 ps, 0.82% of the cells touched
+
+The larger input delays of R25 and R26 moved the placement, and the ready
+inputs' paths to the AXI queues carry hold buffers that the registers behind
+them need at FF, so those paths did not come within B0's budgets and the
+constraint change was dropped. Barring the DC gates from the whole tree (R27,
+R28) closed B0, but the top's tree came out about 110 ps later (its registers
+at 723 to 749 ps before matching, against 542 to 569 ps in R29), the spine
+was delayed by six buffers to meet it, and the banks' insertion would have
+grown by as much. R29 lets the tree builder use every size, and then resizes
+the gates whose enables the ready inputs reach (found by their fan-out, with
+their copies) to the nearest non-DC gate.
+
+B0 on R29, by port group (from ``build/emc_top_b0/logs/7_eco.log``)::
+
+  timing: a0_budgets response outputs setup    40.9 ps, 0 of 266 ends miss
+  timing: a0_budgets rsp_ready        setup    13.9 ps, 0 of 25 ends miss
+  timing: a0_budgets AXI outputs      setup   110.6 ps, 0 of 330 ends miss
+  timing: a0_budgets AXI inputs       setup     8.9 ps, 0 of 395 ends miss
+  timing: 7_b0_pins response outputs setup   -92.9 ps, 29 of 266 ends miss
+  timing: 7_b0_pins rsp_ready        setup   -20.0 ps, 4 of 25 ends miss
+  timing: 7_b0_pins AXI outputs      setup    10.6 ps, 0 of 330 ends miss
+  timing: 7_b0_pins AXI inputs       setup   -91.1 ps, 46 of 395 ends miss
+  timing: 7_b0_4 response outputs setup    24.1 ps, 0 of 266 ends miss
+  timing: 7_b0_4 rsp_ready        setup     3.3 ps, 0 of 25 ends miss
+  timing: 7_b0_4 AXI outputs      setup    25.0 ps, 0 of 330 ends miss
+  timing: 7_b0_4 AXI inputs       setup     4.9 ps, 0 of 395 ends miss
+
+and the cells touched::
+
+  touched: 102288 cells in the start, taps and fill left out
+  touched: added        337    0.33%
+  touched: removed        0    0.00%
+  touched: resized      497    0.49%
+  touched: moved        118    0.12%
+  touched: in all        836    0.82% of at most 10%
+  touched: clock trees of core_clk, ring_clk: 1908 cells in the start, 1908 after
+  touched: 8 macros compared, 0 flops added
+
+A0's own margins on the port paths stay under the 100 ps that the
+specification's B0 section once planned. The specification now states what
+A0 does for B0 and that B0's repair recovers the rest. B0's ECO script takes
+the same slew and hold changes as A0's repair stage.
