@@ -504,3 +504,29 @@ A0's own margins on the port paths stay under the 100 ps that the
 specification's B0 section once planned. The specification now states what
 A0 does for B0 and that B0's repair recovers the rest. B0's ECO script takes
 the same slew and hold changes as A0's repair stage.
+
+Sign-off of B0 on R29
+---------------------
+
+``signoff run signoff/emc_top_b0.toml`` in three groups, each with
+``--only`` and a folder of its own (signoff 1.6d)::
+
+  PASS  equiv        6 of 6 items passed, 126 s
+  PASS  frozen       4 of 4 items passed, 432 s
+  PASS  electrical   19 of 19 items passed, 2408 s
+  PASS  parasitics   3 of 3 items passed, 2415 s
+  FAIL  slack        36 of 37 items passed, 2418 s
+          fail pending/*: nothing fails under the pending row emc_top_b0:slack: remove the row
+  PASS  corners      11 of 11 items passed, 2418 s
+  PASS  exceptions, clocks, constrained, sdc
+  PASS  lock, size, design, structure, rtl, placement, bench (16 of 16),
+        crossings, coverage, gatesim (24 of 24), mutants (2 of 2), levels,
+        goals (4 of 4)
+
+Every timing item passes: setup +4.2 ps in ``func`` at SS (``rsp_ready``
+into a response FIFO entry gate, an ``ICGx5`` now), output setup +47.1 ps
+(``rsp_data[33]``), hold +4.3 ps at FF in both modes, worst slew 0.2243 ns at
+``rsp_data[80]``. The failing item is the command's demand that the pending
+row ``emc_top_b0:slack`` go, and it was removed. The command counts 337
+cells added, 497 resized, 118 moved and 1,437 nets rerouted, as
+``eco/touched_cells.py`` does.

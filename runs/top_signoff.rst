@@ -406,3 +406,87 @@ Not run on R24: the DRC (``emc_top:drc``), and with it a whole run with
 
 LVS, levels and goals were still running when this record was written, so
 none of them is claimed here.
+
+Sign-off of top run R29
+-----------------------
+
+Top run R29 is R24's flow with two changes (commits ``7941e1e`` and
+``8dabc3f``). The routed repair now runs while any pin is inside its 10%
+slew margin and puts a buffer halfway along a routed wire that repair leaves
+there, and the clock gates behind the ready inputs are taken off the DC sizes
+for B0 (``top_b0.rst``). On R24 the flow's last round had left two pins
+between the margin and the limit, and the sign-off read them at 0.268 and
+0.266 ns. R28, the first run with the repair change, left one such pin, a
+buffer input 204 um from its driver on a scan output's path, at 5.8% in hand
+through four rounds, because repair does not cut a routed wire for its length
+alone (``RSZ-9430``); the wire split then took it. The bank is bank run B19,
+built again from an empty build folder on commit ``c884f97``, and its whole
+sign-off run gave SIGNOFF PASS with the figures of B19 to the last digit.
+
+The flow::
+
+  route: global route fit for detailed routing, overflow 4544 of at most 6000, WNS -38.2 ps
+  timing: 7_extracted WNS 9.9 ps, TNS 0.0 ps, hold -29.5 ps, area 357513 um2 with macros, utilization 76.7%
+  timing: 7_eco_1 WNS 8.9 ps, TNS 0.0 ps, hold 4.3 ps, area 358013 um2 with macros, utilization 76.8%
+  route: 7_eco_1 has 0 pins over their slew or load limit, and the worst keep 12.6% of the slew limit and 83.2% of the load limit
+
+R29 has 102,288 cells besides taps and fill, 20,364 of them hold buffers
+(R24: 104,609 and 22,761).
+
+The sign-off ran in groups, each with ``--only`` and a folder of its own:
+the timing checks at 4 jobs, the layout checks at 5, the logic checks at 3,
+and the DRC alone at 6 jobs. The timing group::
+
+  PASS  parasitics   3 of 3 items passed, 2432 s
+  PASS  slack        36 of 36 items passed, 2434 s
+  PASS  corners      11 of 11 items passed, 2434 s
+  PASS  exceptions   3 of 3 items passed, 4750 s
+  PASS  constrained  19 of 19 items passed, 4750 s
+  PASS  clocks       16 of 16 items passed, 4750 s
+  PASS  sdc          23 of 23 items passed, 4752 s
+  FAIL  electrical   19 of 20 items passed, 2426 s
+          fail pending/*: nothing fails under the pending row emc_top:electrical: remove the row
+
+Every electrical item passes, the worst slew being 0.2186 ns at SS
+(``u_relay_west.g_port[0].data_n[220]$_DFF_P_/SE``). The one failing item
+is the command's own demand that the pending row go, and it was removed.
+Setup is +9.7 ps in ``func`` at SS (``axi_arready`` into an AR queue count
+register) and hold +4.3 ps at FF, in both modes.
+
+The logic group, and a run of the testbench, placement and goals together,
+since the goals read the die area from the placement check::
+
+  PASS  lock, size, structure, design, equiv, rtl, bench (16 of 16),
+        coverage, crossings, gatesim (24 of 24), mutants (2 of 2), levels
+  PASS  goals        4 of 4 items passed, 0 s
+
+The project's own checks on R29 and bank B19, with the sign-off's
+parasitics and, for flat timing, its netlists of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - R24
+     - R29
+   * - ``check-clock`` insertion, skew
+     - 705.1 ps, 216.7 ps
+     - 717.1 ps, 222.1 ps
+   * - ``flat-timing`` setup at SS, hold at FF
+     - -47.9 ps, -15.9 ps (flow netlist)
+     - -44.1 ps (``axi_arready`` into an AR queue count register), -4.3 ps
+       (the response head register into ``rsp_data[212]``)
+   * - ``check-slvt``
+     - 1.19%
+     - 1.20% of 585,832 cells
+   * - scan shift, reset X check
+     - pass
+     - pass (6 of 6 chains)
+
+The clock totals came out 12.0 ps and 5.4 ps worse than on R24. The spine
+reaches banks 0 to 3 at 395 to 409 ps nominal and banks 4 to 7 at 374 to
+381 ps. Both halves have the same buffers and repeaters, and each stretch of
+the west half is 4 to 14 ps slower on the extracted wires (to bank 3:
+``clkspine_4_0_repeater_1`` 71.9 ps against 66.2 ps for its east twin,
+``clkspine_4_0_repeater_2`` 84.5 against 70.5 ps). The spine's wiring was
+not looked at further, and nothing in R29's changes touches it.
