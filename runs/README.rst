@@ -960,7 +960,8 @@ macros.
      - top, R28 with only the gates behind the ready inputs off the DC
        sizes, commit ``8dabc3f``
      - ``bef4637``
-     - final layout and GDS; sign-off without DRC; B0 on it
+     - final layout and GDS; sign-off in groups, DRC stopped after 485 of
+       947 windows, IR killed for memory; B0 on it
      - -38.2 after repair on the global route, +9.9 extracted, +8.9 after
        repair, on OpenROAD's extraction
      - 0

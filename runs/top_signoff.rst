@@ -490,3 +490,34 @@ the west half is 4 to 14 ps slower on the extracted wires (to bank 3:
 ``clkspine_4_0_repeater_1`` 71.9 ps against 66.2 ps for its east twin,
 ``clkspine_4_0_repeater_2`` 84.5 against 70.5 ps). The spine's wiring was
 not looked at further, and nothing in R29's changes touches it.
+
+LVS ran in a group of its own, after the layout group had been killed::
+
+  PASS  lvs          7 of 7 items passed, 1431 s
+
+The layout group (placement, grid, macros, power, IR, routing, LVS at
+5 jobs) passed placement and power and was then killed for memory twice, in
+its IR check, which took about 36 GB beside the other groups. The IR drop
+of R29 is therefore not measured by the command. The project's mesh check on
+R29's power per instance (``scripts/top_grid_drop.py``) reads::
+
+  grid: VDD worst 16.33 mV in the mesh, 13.27 mV at a bank's M5 pins with 1.92 mV in V5, 2.332% of 0.7 V, limit 1.5%
+  grid: VSS worst 12.78 mV in the mesh, 11.60 mV at a bank's M5 pins with 1.87 mV in V5, 1.825% of 0.7 V, limit 1.5%
+
+against 2.54% and 1.82% on R24.
+
+The DRC was run again, alone in its group at 6 jobs beside the others. It
+compared the GDS with the database from 21:18 to 21:33, cut the die into its
+947 windows of 10 um by 21:42, and ran the kit's deck on 485 windows by
+22:56, about 6.6 windows a minute, where the earlier attempt had taken 2
+to 21 minutes a window. It was stopped there, before it judged anything, to
+free memory for LVS and the routing check, so a run of about three hours on
+its own remains. The raw markers of the finished windows, counted from the
+deck's reports, hold beside the stock rules ``GCUT.AUX.1`` (560 in 161
+windows), ``M4.W.5`` (286 in 100), ``M5.W.5`` (48 in 21), ``M2.A.1`` (45),
+``V1.M2.EN.2`` (41), ``M3.A.1`` (8), and 1 or 2 each of ``ACTIVE.AUX.1``,
+``M6.W.5``, ``M7.W.5`` and ``M2.W.1``. The raw reports of the bank's passing
+run hold ``GCUT.AUX.1``, ``M4.W.5``, ``M2.A.1``, ``V1.M2.EN.2`` and
+``M3.A.1`` too, and none of them is in what that run judged, since a marker
+counts only inside its window and off a black box's pins. Which of the top's
+would count was not worked out.
