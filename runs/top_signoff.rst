@@ -491,9 +491,13 @@ the west half is 4 to 14 ps slower on the extracted wires (to bank 3:
 ``clkspine_4_0_repeater_2`` 84.5 against 70.5 ps). The spine's wiring was
 not looked at further, and nothing in R29's changes touches it.
 
-LVS ran in a group of its own, after the layout group had been killed::
+LVS ran in a group of its own, after the layout group had been killed, and
+grid, macros and routing in another::
 
   PASS  lvs          7 of 7 items passed, 1431 s
+  PASS  grid         7 of 7 items passed, 918 s
+  PASS  macros       7 of 7 items passed, 1254 s
+  PASS  routing      6 of 6 items passed, 2452 s
 
 The layout group (placement, grid, macros, power, IR, routing, LVS at
 5 jobs) passed placement and power and was then killed for memory twice, in

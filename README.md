@@ -48,7 +48,7 @@ row names another run.
 | bank utilization | 52% | 55.1% routed, 0.1 point over the check's 3 (open) | unchanged | `check-utilization` |
 | channels | at most 12 um | 12 um between banks; bands of 34.56 and 30.24 um ([doc/design_review.rst](doc/design_review.rst)) | unchanged | flow |
 | bank routing | to M5 | 0 router violations; sign-off DRC clean on its windows, LVS passes | not touched | bank B19 sign-off |
-| top routing | to M7 | 0 router violations, from 4,544 of global route overflow; the sign-off's LVS, grid and macros checks pass; its routing check had not ended at landing | 0 router violations; its LVS was killed for memory, and its routing, grid and macros checks were not run | top run R29 |
+| top routing | to M7 | 0 router violations, from 4,544 of global route overflow; the sign-off's routing, LVS, grid and macros checks pass | 0 router violations; its LVS was killed for memory, and its routing, grid and macros checks were not run | top run R29 |
 | clock insertion, skew | 595 ps, 100 ps over both levels with derates | 717.1 ps and 222.1 ps on the sign-off's parasitics (open; R24 705.1 ps and 216.7 ps) | clock trees unchanged | `check-clock`, [runs/clock_both_levels.rst](runs/clock_both_levels.rst) |
 | uncertainty, port budgets, derates | as specified | in the constraints; `signoff run --early` passes both levels | B0's own SDC | CI |
 | SLVT share | at most 28% | 1.20% of 585,832 cells | | `check-slvt` |
@@ -88,7 +88,7 @@ scripts (scan shift, reset X check, clock budget, SLVT share, utilization,
 flat timing, the top's grid drop), each seen to fail on a bad input. On top
 run R29 the sign-off command passed slack, electrical, clocks, sdc,
 constrained, exceptions, parasitics, corners, placement, power,
-grid, macros, LVS, equivalence, the RTL match, structure, crossings, gate simulation,
+grid, macros, routing, LVS, equivalence, the RTL match, structure, crossings, gate simulation,
 the testbench, coverage, mutants, levels and goals; on B0 it passed slack,
 electrical, equivalence, frozen, clocks, sdc, constrained, exceptions,
 parasitics, corners, placement, the RTL match, structure, crossings, gate
@@ -115,11 +115,10 @@ Open, each with its figure in `signoff/pending`:
   command draws each bank's current at one node in its middle and the
   project's mesh check spreads it over the bank's M5 pins
   ([runs/top_power.rst](runs/top_power.rst));
-* the top's DRC: it was run again on R29 and stopped after 485 of its 947 windows to free memory for LVS; at about 6.6 windows a minute a run of its own needs about three hours, and the router's count of 0 violations stands in until then; the top's routing check on R29 had not ended at landing either;
-* the sign-off checks that did not run to the end on R29 and its B0: the
-  top's routing check had not ended at landing, and B0's LVS was killed for
-  memory (it took about 30 GB beside the top's routing check), so B0's grid,
-  macros, routing, IR and LVS were not judged;
+* the top's DRC: it was run again on R29 and stopped after 485 of its 947 windows to free memory for LVS; at about 6.6 windows a minute a run of its own needs about three hours, and the router's count of 0 violations stands in until then;
+* B0's layout checks: its LVS was killed for memory (it took about 30 GB
+  beside the top's routing check), so B0's grid, macros, power, IR, routing
+  and LVS were not judged;
 * the bank's utilization, 55.1% against 52% within 3 points;
 * A0's slack on the response and AXI port paths stays under the 100 ps that
   B0 takes away (13.9 ps on `rsp_ready`, 8.9 ps on the AXI inputs), so B0
