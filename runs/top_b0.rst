@@ -531,8 +531,11 @@ row ``emc_top_b0:slack`` go, and it was removed. The command counts 337
 cells added, 497 resized, 118 moved and 1,437 nets rerouted, as
 ``eco/touched_cells.py`` does.
 
-B0's layout checks did not run to the end. Its group of grid, macros,
-power, IR, routing and LVS was killed for memory beside the top's layout
-group, and an LVS run of its own was killed again after 24 minutes, at about
-30 GB, beside the top's routing check. Grid, macros, power, IR, routing, LVS
-and DRC are therefore not judged on B0.
+B0's layout checks did not all run. Its group of grid, macros, power, IR,
+routing and LVS was killed for memory beside the top's layout group, and an
+LVS run of its own was killed again at about 30 GB beside the top's routing
+check. A third LVS run, alone on the machine at 6 jobs, passed::
+
+  PASS  lvs          7 of 7 items passed, 1234 s
+
+Grid, macros, power, IR, routing and DRC are not judged on B0.

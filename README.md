@@ -48,7 +48,7 @@ row names another run.
 | bank utilization | 52% | 55.1% routed, 0.1 point over the check's 3 (open) | unchanged | `check-utilization` |
 | channels | at most 12 um | 12 um between banks; bands of 34.56 and 30.24 um ([doc/design_review.rst](doc/design_review.rst)) | unchanged | flow |
 | bank routing | to M5 | 0 router violations; sign-off DRC clean on its windows, LVS passes | not touched | bank B19 sign-off |
-| top routing | to M7 | 0 router violations, from 4,544 of global route overflow; the sign-off's routing, LVS, grid and macros checks pass | 0 router violations; its LVS was killed for memory, and its routing, grid and macros checks were not run | top run R29 |
+| top routing | to M7 | 0 router violations, from 4,544 of global route overflow; the sign-off's routing, LVS, grid and macros checks pass | 0 router violations; its LVS passes at sign-off; its routing, grid and macros checks were not run | top run R29 |
 | clock insertion, skew | 595 ps, 100 ps over both levels with derates | 717.1 ps and 222.1 ps on the sign-off's parasitics (open; R24 705.1 ps and 216.7 ps) | clock trees unchanged | `check-clock`, [runs/clock_both_levels.rst](runs/clock_both_levels.rst) |
 | uncertainty, port budgets, derates | as specified | in the constraints; `signoff run --early` passes both levels | B0's own SDC | CI |
 | SLVT share | at most 28% | 1.20% of 585,832 cells | | `check-slvt` |
@@ -91,8 +91,8 @@ constrained, exceptions, parasitics, corners, placement, power,
 grid, macros, routing, LVS, equivalence, the RTL match, structure, crossings, gate simulation,
 the testbench, coverage, mutants, levels and goals; on B0 it passed slack,
 electrical, equivalence, frozen, clocks, sdc, constrained, exceptions,
-parasitics, corners, placement, the RTL match, structure, crossings, gate
-simulation, the testbench, coverage, mutants, levels and goals
+parasitics, corners, placement, LVS, the RTL match, structure, crossings,
+gate simulation, the testbench, coverage, mutants, levels and goals
 ([runs/top_signoff.rst](runs/top_signoff.rst), [runs/top_b0.rst](runs/top_b0.rst)).
 
 Open, each with its figure in `signoff/pending`:
@@ -116,9 +116,8 @@ Open, each with its figure in `signoff/pending`:
   project's mesh check spreads it over the bank's M5 pins
   ([runs/top_power.rst](runs/top_power.rst));
 * the top's DRC: it was run again on R29 and stopped after 485 of its 947 windows to free memory for LVS; at about 6.6 windows a minute a run of its own needs about three hours, and the router's count of 0 violations stands in until then;
-* B0's layout checks: its LVS was killed for memory (it took about 30 GB
-  beside the top's routing check), so B0's grid, macros, power, IR, routing
-  and LVS were not judged;
+* B0's layout checks: its LVS passes, but its grid, macros, power, IR and
+  routing checks were killed for memory beside the top's and are not judged;
 * the bank's utilization, 55.1% against 52% within 3 points;
 * A0's slack on the response and AXI port paths stays under the 100 ps that
   B0 takes away (13.9 ps on `rsp_ready`, 8.9 ps on the AXI inputs), so B0
