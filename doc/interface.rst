@@ -165,9 +165,11 @@ block sustains one lookup and one gradient row every four cycles (with
 ``LANES`` at 1, a gradient row every 8 cycles, and a lookup every 4 to rows
 without a gradient row in flight). With two lanes and ``req_valid`` held at 1,
 lookups alone whose bank is drawn at random for each one came to 0.98 every
-four cycles over 24,000 cycles, and lookups that each follow their row's
-gradient row by less than 32 cycles, the banks in turn, to one every four
-cycles (``runs/lookup_rates.rst``).
+four cycles over 24,000 cycles, and lookups, each offered less than 32 cycles
+after its row's first beat, of rows that get no other gradient row while one
+is in flight, the banks in turn, to one every four cycles
+(``runs/lookup_rates.rst``). No rate is promised for lookups of a row that
+gets a second gradient row while one is in flight.
 
 AXI4 manager
 ------------

@@ -13,8 +13,9 @@ more) and raises the settle bound to 100,000 cycles:
 - ``random``: lookups alone with ``req_valid`` held at 1, each to a resident
   row of a bank drawn at random (``$urandom``).
 - ``trail``: gradient rows back to back with the banks in turn, 0 to 7, over
-  48 resident rows, and after each a lookup of the same row that is offered
-  only once that row's first beat has been accepted.
+  48 resident rows, each bank's six rows in turn, so that a row's gradient
+  rows come 192 cycles apart, and after each a lookup of the same row that is
+  offered only once that row's first beat has been accepted.
 
 Each was run with the simulator on seeds 1 to 6::
 
