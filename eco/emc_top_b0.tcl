@@ -337,6 +337,7 @@ set first [lsearch -sorted -integer -bisect $tracks [[$block getCoreArea] yMax]]
 set die_x [expr {[[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron])}]
 set dbu [$block getDbUnitsPerMicron]
 
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_reserve
 global_route -start_incremental
 set index $first

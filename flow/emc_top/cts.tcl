@@ -99,6 +99,17 @@ foreach iterm $bank_clocks net $level_nets {
 }
 puts "clock: spine to [llength $bank_clocks] bank clock pins, repeaters every $spine_step um at most"
 
+# Give the spine's nets twice each layer's spacing, as the tree builder
+# gives its own trunks. Without it, coupling to the neighbours was about
+# half of each spine net's capacitance, and the neighbours differ from one
+# stretch to its twin.
+create_ndr -name clock_spine -spacing *2 -width *1
+foreach net [$block getNets] {
+  if {[string match clkspine_* [$net getName]]} {
+    assign_ndr -ndr clock_spine -net [$net getName]
+  }
+}
+
 # Read the constraints again behind the tree, so that the port budgets
 # count from the registers' mean clock arrival
 set ::clock_tree_built 1

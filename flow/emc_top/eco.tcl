@@ -125,6 +125,7 @@ proc split_slow_wires {master} {
   return $count
 }
 
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_reserve
 extract_and_report 7_extracted
 

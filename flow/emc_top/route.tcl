@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 
 # Route globally on the top's layers, with the kit's share of each layer
 # kept back for the detailed router
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_reserve
 set overflow [route_globally 7_global]
 estimate_parasitics -global_routing

@@ -158,6 +158,12 @@ set hold_margin 5
 # wires, and one round of repair on the routed layout met setup and hold.
 set min_layer M2
 set route_reserve 0.25
+# The router gives its clock range to the nets that feed other clock cells
+# (the spine and the tree's trunks) and leaves the leaf nets on the signal
+# layers. The tree is built and matched on M6 wire estimates, and with the
+# full range the spine of run R29 went 99 um down to M4 on one stretch of
+# the west half, so banks 0 to 3 got the clock 34 ps after banks 4 to 7.
+set clock_min_layer M6
 set route_setup_margin 10
 set route_overflow_limit 6000
 set route_slack_floor -100
