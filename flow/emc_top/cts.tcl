@@ -140,8 +140,8 @@ proc mean_arrival {pins} {
 
 proc clock_offset {bank_pins register_pins} {
   estimate_parasitics -placement
-  set offset [expr {[mean_arrival $register_pins] - [mean_arrival $bank_pins] - $::bank_clock_insertion}]
-  puts [format "clock: the top's registers stand %+.1f ps from the banks' registers" $offset]
+  set offset [expr {[mean_arrival $register_pins] - [mean_arrival $bank_pins] - $::bank_clock_insertion - $::clock_match_lead}]
+  puts [format "clock: the top's registers stand %+.1f ps from their aim, %.0f ps after the banks' registers" $offset $::clock_match_lead]
   return $offset
 }
 
@@ -163,8 +163,8 @@ proc delay_clock_loads {name loads count} {
 }
 
 # Match the top's registers to the banks' registers, which the bank's view
-# puts bank_clock_insertion after its clock pin, by delaying the early side
-# at the port. The top's registers take their tree's whole latency, which
+# puts bank_clock_insertion after its clock pin, with the lead set above, by
+# delaying the early side at the port. The top's registers take their tree's whole latency, which
 # moved from 469 to 854 ps with the placement (runs/top_relays.rst).
 set bank_pins [lmap iterm $bank_clocks {get_pins [[$iterm getInst] getName]/$clock_port}]
 set register_pins {}

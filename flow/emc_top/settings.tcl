@@ -146,6 +146,13 @@ set clock_max_latency 270
 # tolerance.
 set bank_clock_insertion 244
 set clock_match_tolerance 10
+# On routed wires the top's registers came out 33 ps (run R29) and 46 ps
+# (run R31) earlier against the banks' registers than the placement's
+# estimates put them, and flat timing counts the port budgets from the mean
+# over both. The match therefore aims the top's registers 20 ps late on the
+# estimates. Aiming all the way would put the top's latest registers after
+# the banks' and raise the insertion over both levels.
+set clock_match_lead 20
 set hold_margin 5
 
 # routing, with the kit's share of each layer kept back as in the bank.
