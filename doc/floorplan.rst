@@ -367,9 +367,13 @@ runs, first clock tree of the bank).
 
 The top's tree is built in two parts. The tree builder makes a tree for the
 top's own registers with its skew bounded at 25 ps, and a spine of
-``BUFx24`` buffers with equal branches feeds the eight bank pins. The earlier
-of the two parts is delayed at the clock pin so that the banks' registers
-meet the top's (``runs/top_clock_tree.rst``). The tree builder may copy and
+``BUFx24`` buffers with equal branches feeds the eight bank pins. The
+spine's nets get twice each layer's spacing, and the router keeps the spine
+and the tree's trunks on M6 and M7, the layer that the tree is estimated on,
+while the leaf nets take the signal layers. The earlier of the two parts is
+delayed at the clock pin so that the top's registers stand 20 ps after the
+banks' registers on the placement's estimates, because on the routed wires
+they come out earlier (``runs/top_clock_tree.rst``, ``runs/top_spine.rst``). The tree builder may copy and
 size the clock gates. The gates whose enables come from ``rsp_ready`` and the
 AXI readies, the response FIFO's and the AXI queues' entry and head gates and
 their copies, are then resized off the DC gates, whose enable needs about

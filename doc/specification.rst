@@ -818,9 +818,10 @@ The flow does not build the top's part this way yet. Its first build (runs
 K1 to K14, ``runs/clock_both_levels.rst``) came out about 120 ps later on
 extracted wires than the tree builder's session reported, and missed both
 limits by about as much as the earlier tree, so the top keeps that tree: a
-spine of buffers from the clock pin to the bank pins, and a tree for the
-top's registers from the clock pin, matched to the banks' registers at the
-port (``runs/top_clock_tree.rst``).
+spine of buffers from the clock pin to the bank pins, routed on M6 and M7 at
+twice the normal spacing, and a tree for the top's registers from the clock
+pin, matched to the banks' registers at the port (``runs/top_clock_tree.rst``,
+``runs/top_spine.rst``).
 
 Inside the bank, the tree builder builds the tree from the clock pin, and
 the SRAM clock pins are hung on the register tree beside their nearest

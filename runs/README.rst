@@ -970,6 +970,44 @@ macros.
      - 0
      - 358,013, 76.8%
      - `top_signoff.rst`, `top_b0.rst`
+   * - R30
+     - top, R29 with the router's clock range at M6 to M7, commit
+       ``ed72828`` in part
+     - ``bef4637``
+     - final layout and GDS
+     - -23.3 after repair on the global route, +14.4 extracted, +13.1 after
+       repair
+     - 0
+     - +3.7
+     - 4,239 after repair
+     - 0
+     - 358,162, 76.8%
+     - `top_spine.rst`
+   * - R31
+     - top, R30 with double spacing on the spine, commit ``ed72828``
+     - ``bef4637``
+     - final layout and GDS; B0 on it
+     - -48.2 after repair on the global route, -15.9 extracted, +7.2 after
+       repair
+     - 0
+     - +7.0
+     - 5,308 after repair
+     - 0
+     - 357,218, 76.6%
+     - `top_spine.rst`
+   * - R32
+     - top, R31 with the top's registers aimed 20 ps after the banks',
+       commit ``90a1a53``
+     - ``bef4637``
+     - final layout and GDS; sign-off in groups; B0 on it
+     - -34.0 after repair on the global route, +17.6 extracted, +19.8 after
+       repair
+     - 0
+     - +10.2
+     - 4,874 after repair
+     - 0
+     - 357,340, 76.6%
+     - `top_spine.rst`
 
 Up to run 5 the top's WNS was set by the scan enable's paths into the ring
 clock's flops, which the constraints then bound by one core period (see

@@ -539,3 +539,39 @@ check. A third LVS run, alone on the machine at 6 jobs, passed::
   PASS  lvs          7 of 7 items passed, 1234 s
 
 Grid, macros, power, IR, routing and DRC are not judged on B0.
+
+B0 on top run R32
+-----------------
+
+Top run R32 (``top_spine.rst``) changes the clock spine's routing and the
+match of the top's registers, and B0 was made on it again with the same ECO
+script. Its repair ended in two rounds::
+
+  timing: 7_b0_2 WNS 6.0 ps, TNS 0.0 ps, hold 9.9 ps, area 357351 um2 with macros, utilization 76.6%
+  timing: 7_b0_2 response outputs setup     6.0 ps, 0 of 266 ends miss; hold   97.5 ps, 0 of 266 miss
+  timing: 7_b0_2 rsp_ready        setup     7.8 ps, 0 of 25 ends miss; hold   80.1 ps, 0 of 25 miss
+  timing: 7_b0_2 AXI outputs      setup    30.6 ps, 0 of 330 ends miss; hold   52.8 ps, 0 of 330 miss
+  timing: 7_b0_2 AXI inputs       setup     6.3 ps, 0 of 395 ends miss; hold   17.9 ps, 0 of 395 miss
+  touched: in all        313    0.33% of at most 10%
+  touched: clock trees of core_clk, ring_clk: 1909 cells in the start, 1909 after
+
+It added 20 cells, resized 293 and moved 72 of R32's 94,174 (R29: 337, 497
+and 118). The sign-off in groups, each with ``--only`` and a folder of its
+own (signoff 1.6d)::
+
+  PASS  equiv        6 of 6 items passed, 133 s
+  PASS  frozen       4 of 4 items passed, 452 s
+  PASS  electrical   19 of 19 items passed, 2536 s
+  PASS  parasitics   3 of 3 items passed, 2540 s
+  PASS  slack        36 of 36 items passed, 2544 s
+  PASS  corners      11 of 11 items passed, 2544 s
+  PASS  exceptions   3 of 3 items passed, 5206 s
+  PASS  clocks       16 of 16 items passed, 5207 s
+  PASS  constrained  19 of 19 items passed, 5207 s
+  PASS  sdc          23 of 23 items passed, 5208 s
+
+Setup is +3.9 ps in ``func`` at SS (``axi_arready`` into the AR queue's
+credit register) and hold +9.9 ps at FF (the response head register into a
+response FIFO entry), in both modes, with the worst slew at 0.2249 ns. The
+frozen check counts 20 cells added, 293 resized, 72 moved and 619 nets
+rerouted, with no change to ports, logic, clock tree or outline.

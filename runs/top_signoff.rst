@@ -525,3 +525,71 @@ run hold ``GCUT.AUX.1``, ``M4.W.5``, ``M2.A.1``, ``V1.M2.EN.2`` and
 ``M3.A.1`` too, and none of them is in what that run judged, since a marker
 counts only inside its window and off a black box's pins. Which of the top's
 would count was not worked out.
+
+Sign-off of top run R32
+-----------------------
+
+Top run R32 routes the clock spine and the tree's trunks on M6 and M7, with
+twice the spacing on the spine, and aims the top's registers 20 ps after the
+banks' (commits ``ed72828`` and ``90a1a53``, ``top_spine.rst``). The bank is
+bank run B19. Its GDS was written again by the rebuild, so its whole
+sign-off was run again on it, with the same figures to the last digit::
+
+  SIGNOFF PASS emc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The flow::
+
+  route: global route fit for detailed routing, overflow 4874 of at most 6000, WNS -34.0 ps
+  timing: 7_extracted WNS 17.6 ps, TNS 0.0 ps, hold -8.7 ps, area 357271 um2 with macros, utilization 76.6%
+  timing: 7_eco_1 WNS 19.8 ps, TNS 0.0 ps, hold 10.2 ps, area 357340 um2 with macros, utilization 76.6%
+
+R32 has 94,174 cells besides taps and fill, 12,507 of them hold buffers
+(R29: 102,288 and 20,364). The sign-off ran in groups, each with ``--only``
+and a folder of its own (signoff 1.6d). The timing group at 4 jobs::
+
+  PASS  electrical   19 of 19 items passed, 2409 s
+  PASS  parasitics   3 of 3 items passed, 2413 s
+  PASS  slack        36 of 36 items passed, 2415 s
+  PASS  corners      11 of 11 items passed, 2415 s
+  PASS  exceptions   3 of 3 items passed, 4962 s
+  PASS  clocks       16 of 16 items passed, 4963 s
+  PASS  constrained  19 of 19 items passed, 4963 s
+  PASS  sdc          23 of 23 items passed, 4964 s
+
+Setup is +18.4 ps in ``func`` at SS (``rsp_ready`` into a response FIFO
+entry gate) and hold +10.2 ps at FF (between two registers of station 1), in
+both modes. The worst slew is 0.2249 ns against 0.25 ns, at a buffer input.
+
+The logic group at 3 jobs, with placement and goals::
+
+  PASS  lock, size, structure, design, equiv, rtl, coverage, bench (16 of
+        16), crossings, placement, gatesim (24 of 24), mutants (2 of 2),
+        goals (4 of 4)
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail emc_bank: no run of its own has judged this GDS; see 'signoff help levels'
+
+The bank's whole run on the rewritten GDS then passed, and ``levels`` alone
+passed after it (85 s).
+
+The project's own checks on R32 and bank B19, with the sign-off's parasitics
+and, for flat timing, its netlists of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - R29
+     - R32
+   * - ``check-clock`` insertion, skew
+     - 717.1 ps, 222.1 ps
+     - 679.5 ps, 175.3 ps
+   * - ``flat-timing`` setup at SS, hold at FF
+     - -44.1 ps, -4.3 ps
+     - +4.3 ps (``rsp_ready`` into a response FIFO gate), +5.8 ps (the
+       west relay into bank 3), both modes; 368 drivers without parasitics
+   * - ``check-slvt``
+     - 1.20%
+     - 1.22% of 577,718 cells
+   * - scan shift, reset X check
+     - pass
+     - pass (6 of 6 chains)
