@@ -575,3 +575,21 @@ credit register) and hold +9.9 ps at FF (the response head register into a
 response FIFO entry), in both modes, with the worst slew at 0.2249 ns. The
 frozen check counts 20 cells added, 293 resized, 72 moved and 619 nets
 rerouted, with no change to ports, logic, clock tree or outline.
+
+B0's layout group, grid, macros, power and routing at 3 jobs, ran to the
+end for the first time::
+
+  PASS  grid         7 of 7 items passed, 1510 s
+  PASS  power        4 of 4 items passed, 2094 s
+  PASS  macros       7 of 7 items passed, 2676 s
+  PASS  routing      6 of 6 items passed, 4267 s
+
+The power check gives 701.5 mW. LVS then ran alone beside the top's
+routing check, at 2 jobs::
+
+  FAIL  lvs          7 of 8 items passed, 1247 s
+          fail pending/*: nothing fails under the pending row emc_top_b0:lvs: remove the row
+
+Every LVS item passes, and the row, written while the run was thought too
+large to finish, was removed. IR and DRC were not run on this B0, and they
+are open at the top as well.

@@ -593,3 +593,29 @@ and, for flat timing, its netlists of this run:
    * - scan shift, reset X check
      - pass
      - pass (6 of 6 chains)
+
+LVS ran in a group of its own at 4 jobs, then grid, macros, power and
+routing at 3 jobs beside B0's layout group::
+
+  PASS  lvs          7 of 7 items passed, 1399 s
+  PASS  power        4 of 4 items passed, 1382 s
+  PASS  grid         7 of 7 items passed, 1597 s
+  PASS  macros       7 of 7 items passed, 2060 s
+  ERROR routing      5 of 6 items passed, 2539 s
+          error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 115 STEP 2428 ;; see .../routing/tile17-3.log
+
+The routing check's tile was killed for memory while both groups traced
+their routing, and the check was run again at 1 job, beside B0's LVS::
+
+  PASS  routing      6 of 6 items passed, 3971 s
+
+The power check gives 701.3 mW with each bank at its own run's 84.19 mW. The
+project's mesh check on R32's power per instance reads::
+
+  grid: VDD worst 16.30 mV in the mesh, 13.24 mV at a bank's M5 pins with 1.92 mV in V5, 2.329% of 0.7 V, limit 1.5%
+  grid: VSS worst 12.46 mV in the mesh, 11.60 mV at a bank's M5 pins with 1.87 mV in V5, 1.780% of 0.7 V, limit 1.5%
+
+against 2.332% and 1.825% on R29. The command's IR check (about 36 GB) and
+DRC (about three hours alone) were not run on R32. The routing check notes
+that it holds nets with a non-default rule to the LEF's spacing, so the
+spine's double spacing rests on the router alone.

@@ -24,7 +24,7 @@ stage builds and matches the tree on M6 wire estimates. In the south band,
 where the spine runs among the AXI buses, it took 99 um of one west stretch
 down to M4, whose resistance is about twice M6's (2,839 ohm against 2,034 ohm
 for the twin in the sign-off's parasitics). A trial global route of R29's
-clock stage showed that the same freedom put whole stretches on M4 elsewhere
+clock stage database, made by a short script outside the flow, showed that the same freedom put whole stretches on M4 elsewhere
 too (``clkspine_2_2_repeater_1_net`` 107 um on M4), so which half came out
 slower was a matter of congestion. The spine's nets also had no non-default
 rule, where the tree builder gives each of its 682 trunk nets twice the
